@@ -1,0 +1,190 @@
+.. ===========================================================================
+.. design_review.rst -- review findings of the plan and their cover
+.. ===========================================================================
+
+========================
+Brolga-PLE design review
+========================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it, and again after the specification was
+written. Each finding gives a failing case that can be shown. The findings, the
+change that each one caused and the test or run that covers it are listed in
+the following table. Severity is high where a frame can be misdelivered or the
+block can hang, medium where a target or an operating mode is lost, and low
+where only margin or efficiency is lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - Descriptor n is accepted at E0 and n+1 at E2. The SA address of n is
+       sampled at E3 and the DA address of n+1 at E4, so an SA read register
+       at E5 captures the row of n+1. Learned SAs miss and queue spurious
+       learns.
+     - high
+     - SA read register at E4, SA compare and learn decision at E5. Every
+       read takes one cycle (specification 3.2).
+     - bench learning, back-to-back learned SAs with indices that differ
+       from the next DA's
+   * - R2
+     - Backbone hits never refresh or move an entry, so a peer that moves
+       from uplink 12 to 13 keeps receiving traffic on 12, and a busy peer
+       ages out while customer entries point at it.
+     - high
+     - The backbone queue also takes hits with an age above 0 or another
+       uplink, and updates the entry in place (specification 5.1, 5.3).
+     - bench learning, uplink move; bench aging, busy peer with a short
+       aging period
+   * - R3
+     - With aging on and a rule that held ``desc_ready`` low for learning,
+       1,000 descriptors offered every cycle measured 62.44 per us or less.
+     - medium
+     - Learning and aging use free slots only; only a starved APB table
+       access holds ``desc_ready`` low. The workload run has a capacity phase
+       that alone prints the figure and a peak phase for power.
+     - bench workload, FIGURE descriptors_per_us
+   * - R4
+     - The flood list was written through the switched table engine, so it
+       could not be loaded with the rail off.
+     - medium
+     - The flood list has its own always-on APB path in the odd slots.
+     - bench power, flood-list write with the rail off
+   * - R5
+     - Back-to-back frames of one new host queue its key twice, so a burst of
+       LEARN_DEPTH new hosts loses its last member.
+     - low
+     - A request whose key is queued or executing is dropped as a duplicate.
+     - bench learning, burst of LEARN_DEPTH new SAs sent twice each
+   * - R6
+     - With 64 peers in 256 two-way sets, about half of all configurations
+       have an index with three peers, and the third is never learned.
+     - medium
+     - A new peer evicts the older non-static way; a 3-bit generation stored
+       with the peer location makes stale customer entries miss.
+     - bench learning, three peers on one backbone index
+   * - E1
+     - The power-up clear ran inside ``u_pbb`` and its done signal passed the
+       data clamps, which opened only after the clear, so power-up hung.
+     - high
+     - The status signals have their own clamp, released with the switched
+       reset (specification 8.1).
+     - bench power; power-sequence simulation on the final netlist
+   * - E2
+     - ``rst_n`` released with the rail off waited for a clear that could not
+       run; ``presetn`` alone dropped the rail with the clamps open.
+     - high
+     - Clamp, clock and reset controls reset to clamped, stopped and in
+       reset; ``rst_n`` repeats the power-up tail only when the state is on;
+       ``presetn`` powers down through the clamps (specification 7.3).
+     - bench resets, each reset alone with the rail on and off
+   * - E3
+     - The clamp enable and ``pwr_pbb_en`` were scan flip-flops, so shift
+       moved the clamps and toggled the regulator.
+     - high
+     - In test mode the clamps follow ``pwr_pbb_good`` and ``pwr_pbb_en``
+       holds; its register is left out of the chains.
+     - scan shift simulation with the rail on and off (not built yet)
+   * - E4
+     - A table read with the rail off waited for a completion that came back
+       clamped, so ``pready`` stayed low.
+     - medium
+     - Every such access ends within 64 ``pclk`` cycles with ``pslverr``.
+     - bench apb, table reads with the rail off, during ``rst_n`` and
+       during the clear
+   * - E5
+     - Customer macros are read in every cycle, so BIST entry broke the
+       macro's rule of a quiet cycle around ``A_BIST_EN``.
+     - medium
+     - BIST entry closes ``desc_ready``, drains, idles the engines and holds
+       ``A_MEN`` and ``A_BIST_MEN`` low around the change.
+     - bench bist; BIST simulation on the final netlist (not built yet)
+   * - B1
+     - No signal can cross a macro row vertically, and the rows left about
+       52 um of gaps for 150 to 180 nets.
+     - medium
+     - Each customer row is split by a vertical channel of at least 100 um.
+     - global-route congestion map of the placed floorplan
+   * - B2
+     - The command's clock figures leave out the macros' clock pins, so an
+       insertion outside the window at the SRAMs would pass.
+     - medium
+     - A project script reads every flip-flop and macro clock pin against
+       2.4 to 3.0 ns and 0.6 ns of skew.
+     - clock window script (not built yet)
+   * - B3
+     - The macros' input hold is 1.05 to 1.22 ns at the slow corner, so a
+       register clocked before its macro needs up to 1.7 ns of delay cells.
+     - low
+     - Macro clock pins lead their input and read registers by 0.3 to 0.5 ns;
+       unused BIST pins and the bit masks are tied.
+     - hold-cell count after the first clock tree (not built yet)
+   * - B4
+     - The locked cell ceiling lets a netlist pass at up to 93,000 cells.
+     - low
+     - None: the ceiling is the specification's. The planned 31,000 is met
+       through LEARN_DEPTH and reported against 31,000.
+     - cell count at the first synthesis, runs/
+   * - C1
+     - A backbone location that is aged out or deleted keeps its generation,
+       so a new peer learned into it matches the customer entries of the old
+       one and their frames go to the wrong peer; eight evictions of one
+       location wrap the generation likewise.
+     - high
+     - The generation is kept through invalidation and incremented whenever
+       the location receives a different MAC. Each change starts a purge of
+       the customer entries that hold the location, and no second change
+       starts before the purge ends (specification 5.4).
+     - bench learning, peer deleted and its location reused
+   * - C2
+     - The flood list holds random data after power-on and March data after
+       BIST, so lookups after ``rst_n`` flood to random ports.
+     - high
+     - The flood list is cleared in hardware after every ``rst_n`` and every
+       BIST run, before ``desc_ready`` rises. Registers that drive macro
+       pins have no asynchronous reset.
+     - bench resets, lookups after ``rst_n`` with no reload
+   * - C3
+     - ``presetn`` closed the clamps asynchronously, so a register could
+       capture hit = 1 with some port bits already clamped, a valid unicast to
+       a wrong port.
+     - high
+     - ``presetn`` is synchronized into ``clk`` and the clamps close on a clk
+       edge; ``pwr_pbb_en`` falls only once the clamps are on.
+     - bench power, ``presetn`` during traffic
+   * - C4
+     - The rails can differ within their tolerance, but sign-off puts both
+       domains at one corner. With VDD_PBB at 1.08 V and VDD high, paths from
+       always-on registers into the switched domain launch up to 0.5 ns early
+       and can fail hold.
+     - medium
+     - Paths between the domains are also timed with the rails at opposite
+       limits (switched cells at the 1.08 V library and always-on cells at
+       the 1.35 V one, both slow at 125 C), and repaired to that result.
+     - cross-rail timing script (not built yet)
+   * - C5
+     - A quick power-down and power-up accepts the old rail-good, and a dip of
+       rail-good during the table clear goes unnoticed.
+     - high
+     - The sequencer waits for rail-good low before raising ``pwr_pbb_en``,
+       and any loss of rail-good after the power-up wait is a fault.
+     - bench power, quick power cycle and a dip during STARTING
+
+2 Noted without a change
+========================
+
+Registers on port paths must lie within 0.3 ns of their mean clock arrival,
+which is tighter than the 0.6 ns skew window, so the port registers are kept on
+a compact branch of the tree. A parallel March test may draw more macro power
+than the functional peak; the macros are tested in groups if the BIST run's
+power exceeds it. The taps are read as five per rail on each of the north and
+south edges.

@@ -1,0 +1,554 @@
+.. ===========================================================================
+.. specification.rst -- Brolga-PLE design specification
+.. ===========================================================================
+
+=====================================
+Brolga-PLE learning engine datasheet
+=====================================
+
+1 Design
+========
+
+Brolga-PLE is the provider backbone bridging learning engine of a metro
+aggregation switch with 12 customer ports (0 to 11) and 2 backbone uplinks
+(12 and 13). It sits between the classifier and the forwarding stage. For
+every frame descriptor it searches the customer table for the destination,
+learns the source, and returns an 80-bit forwarding result at a fixed latency
+of 8 cycles. Ports, packing and registers are given in the interface datasheet
+(doc/interface.rst), which is part of this specification.
+
+The block is flat, is built in IHP SG13G2, and holds about 31,000 standard
+cells and 11 SRAM macros. It runs at 125 MHz on ``clk``, with APB on its own
+50 MHz clock ``pclk``. The hash tables, the searches, learning and aging sit in
+a switched supply domain (VDD_PBB) that the board regulator turns off in
+standby and in customer-bridge configurations. The ports, the flood list, APB,
+the counters, the power sequencer and the BIST sequencer are always on (VDD).
+
+A descriptor is accepted at most once every two cycles, because the destination
+(DA) and source (SA) searches of the customer table alternate on the same
+macros. This gives 62.5 M descriptors per second, against 47.6 Mpps of 64-byte
+frames at 32 Gb/s (12 x 1 Gb/s plus 2 x 10 Gb/s at 84 bytes a frame).
+
+2 Units
+=======
+
+The RTL has one module per file. SRAMs, clock gates and synchronizers sit
+behind wrappers. The units are listed in the following table.
+
+================  ==========  =========  ======================================================
+Unit              Domain      Clock      Function
+================  ==========  =========  ======================================================
+brolga_ple        both        both       top level
+ple_desc_in       always-on   clk        descriptor register, slot phase, ``desc_ready``
+ple_result        always-on   clk        action, result register, fixed-latency alignment
+ple_clamp         always-on   clk        AND/OR clamps on every signal out of ``u_pbb``
+ple_flood         always-on   clk, pclk  flood-list macro, its read path and its APB path
+ple_apb           always-on   pclk, clk  APB slave, registers, clk-side request bridges
+ple_counters      always-on   clk        event counters and their snapshot
+ple_power_seq     always-on   pclk, clk  power sequencer and its clk-side controls
+ple_bist_ctrl     always-on   clk        March sequencer for all 11 macros
+ple_pbb_core      switched    clk        container of the switched logic, instance ``u_pbb``
+ple_hash          switched    clk        CRC hash to a table index, three instances
+ple_ctable        switched    clk        four customer ways, read registers, compare, way select
+ple_btable        switched    clk        two backbone ways, read registers, compare
+ple_learn_queue   switched    clk        learn queue, LEARN_DEPTH entries, two instances
+ple_table_engine  switched    clk        read-verify-write engine, one for each table
+ple_arbiter       switched    clk        slot owner of each table
+ple_bist_compare  both        clk        expected data and sticky compare of one macro
+ple_sram_512x64   switched    clk        customer key way
+ple_sram_512x16   switched    clk        customer result way
+ple_sram_256x64   switched    clk        backbone way
+ple_sram_512x32   always-on   clk        flood list
+ple_clock_gate    always-on   clk        clock gate with test enable
+ple_sync          any         any        two-stage synchronizer
+ple_reset_sync    any         any        reset synchronizer, asynchronous assertion
+================  ==========  =========  ======================================================
+
+Every cell of the switched domain is inside ``u_pbb``. The switched clock gate
+``u_pbb_clock_gate`` is on the always-on side. The parameter LEARN_DEPTH of
+``brolga_ple`` sets the depth of each learn queue (section 5.2).
+
+3 Pipeline
+==========
+
+3.1 Slot phase
+--------------
+
+A slot phase register toggles in every cycle once ``rst_n`` has been released.
+``desc_ready`` can be 1 only in cycles of phase 0, so a descriptor is accepted
+at the edge that ends a phase-0 cycle. That edge is E0, and E1 to E8 are the
+following edges. Every later access of that descriptor then falls into a fixed
+slot. An edge that ends a phase-0 cycle is an even slot and one that ends a
+phase-1 cycle is an odd slot.
+
+3.2 Edges
+---------
+
+The pipeline of one descriptor is given in the following table, by the clock
+edge at which each register or macro samples.
+
+====  ============================  ============================  ========================
+Edge  Customer table                Backbone table                Flood list and result
+====  ============================  ============================  ========================
+E0    descriptor register
+E1    hash registers (DA, SA)       hash register (backbone SA)
+E2    DA address sampled            search address sampled        service address sampled
+                                    (decapsulation)
+E3    DA read register;             read register                 bitmap register
+      SA address sampled
+E4    DA compare, way select;       compare, peer location
+      SA read register
+E5    SA compare, learn decision    peer read address sampled
+                                    (encapsulation)
+E6    learn queue write             read register
+E7    switched outputs registered   way select, generation check
+E8                                                                result register,
+                                                                  ``res_valid``
+====  ============================  ============================  ========================
+
+Every SRAM read takes exactly one cycle from the address edge to the read
+register, because a macro's data output changes on its next read. The DA
+search of a descriptor uses even slots of the customer macros and its SA
+search odd slots, so a descriptor accepted at every second edge keeps every
+customer slot busy. On the backbone macros a decapsulation search uses an even
+slot (E2) and an encapsulation peer read an odd slot (E5), so the two kinds
+never collide and at least half of the backbone slots are free. The customer
+read registers and compare logic are shared by the DA and SA searches on
+alternate cycles. Each way compares its own key beside its read registers, so
+only the match and the 16-bit result word of each way travel to the way
+select.
+
+The results of ``u_pbb`` are registered at E7, pass the clamps and are taken
+into the result register at E8 together with the always-on part of the
+pipeline (tag, direction, ingress port, I-SID and the flood bitmap, which is
+read at E2 and registered at E3). The latency is 8 cycles with the rail on or
+off.
+
+3.3 Read cycle margin
+---------------------
+
+The SRAM read binds the clock. At the slow corner the 512x64 macro's clock to
+output is 6.42 to 6.66 ns. With a period of 8 ns, 0.24 ns of setup
+uncertainty, 5% of derate on the macro's delay (0.33 ns) and a read register
+setup of about 0.1 ns, about 0.6 ns is left for the wire and the clock skew
+between the macro and its read register. Each read register is therefore
+placed at its macro's data pins, has no logic before it, and is clocked no
+earlier than its macro.
+
+4 Searches and forwarding
+=========================
+
+The destination search reads the four customer ways at index h(customer_da,
+service) and compares each way's MAC, service and valid bit. At most one way
+can match, because learning never writes a key into an index that holds it
+already. The forwarding decision is given in section 3.1 of the interface
+datasheet.
+
+On encapsulation a hit with a remote result starts the peer read: both
+backbone ways are read at the index of the stored location at E5, and at E7
+the way of the location is selected. The peer is valid when that entry is
+valid and its generation equals the generation in the customer result word.
+Otherwise the destination counts as a miss and the frame is flooded.
+
+The source search reads the customer ways at index h(customer_sa, service) at
+E3. On decapsulation the backbone table is searched at E2 for backbone_sa
+(index h(backbone_sa)), giving its location, generation, uplink, age and
+static bit at E4.
+
+While the switched domain is not ready, ``u_pbb`` makes no search and its
+clamped outputs read as a miss.
+
+5 Learning and aging
+====================
+
+5.1 Learn requests
+------------------
+
+Learn requests are made at E5 when CTRL.learn_enable is 1 and the switched
+domain is ready. The customer request asks for (customer_sa, service) with the
+result that the descriptor implies: the ingress port on encapsulation, and on
+decapsulation a peer given by backbone_sa. It is made when the source search
+misses (a new address), when it hits a non-static entry with another result (a
+move), and when it hits a non-static entry with the same result and an age
+above 0 (a refresh). On decapsulation the result is the same when the entry is
+remote and its location and generation equal those found by the backbone
+search at E4.
+
+The backbone request, on decapsulation only, asks for backbone_sa with the
+uplink given by bit 0 of the ingress port. It is made when the backbone search
+misses, hits a non-static entry with the other uplink, or hits a non-static
+entry with an age above 0.
+
+5.2 Learn queues
+----------------
+
+Each of the two queues is a FIFO of LEARN_DEPTH entries (8 by default, 4 to 16
+accepted). A customer entry holds the MAC, service, index, the kind of result
+and either the ingress port or backbone_sa. A backbone entry holds the MAC,
+index and uplink. A request whose key (MAC and service for the customer queue,
+MAC for the backbone queue) equals that of an entry in the queue or of the
+request being executed is dropped as a duplicate and counted in CNT_DUPLICATE.
+A request that finds its queue full is dropped, counted in CNT_DROPPED and
+reported by ``learn_dropped``. Otherwise it is written at E6 and reported by
+``learn_queued``. A burst of LEARN_DEPTH new addresses is therefore learned
+without loss however often each address repeats.
+
+The queues are emptied, and requests are not accepted, while the switched
+domain is in reset, is being cleared, or BIST holds it.
+
+5.3 Table engines
+-----------------
+
+All writes to a table pass through its table engine, which carries out one
+operation at a time: it reads the index, checks the ways again and then writes.
+Searches only read, so a stale search result can cause at most a redundant
+learn request. An operation takes a read slot, a compare cycle and a write
+slot, using free slots only (section 6).
+
+A customer learn is carried out as follows.
+
+1. On decapsulation the peer is resolved first. The customer engine waits
+   until every backbone request queued before this one has been carried out,
+   then reads both backbone ways at h(backbone_sa). The valid way holding
+   backbone_sa gives the location {way, index} and the generation. If none
+   holds it, the request is dropped and counted in CNT_DROPPED.
+2. The four ways at the index are read. If a valid way holds the key, its
+   result word is written with the new result and its age set to 0, unless the
+   entry is static.
+3. Otherwise the lowest-numbered invalid way is written with the key (valid 1,
+   static 0, age 0) and the result word.
+4. Otherwise the request is dropped and counted in CNT_TABLE_FULL.
+
+Every write counts in CNT_LEARNED.
+
+A backbone learn is carried out as follows.
+
+1. Both ways at the index are read. If a valid way holds the MAC, its uplink is
+   written and its age set to 0, unless the entry is static. The location, and
+   so the peer index, does not change.
+2. Otherwise the lowest-numbered invalid way is chosen. If both ways are valid,
+   the non-static way with the greater age is chosen, way 0 on a tie, and its
+   entry is evicted (CNT_EVICTED). If both are static, the request is dropped
+   (CNT_DROPPED).
+3. The chosen word is written with the MAC, uplink, valid 1, static 0, age 0
+   and used 1. Its generation is incremented when the word was used and held
+   another MAC, and kept otherwise.
+
+5.4 Generation and purge
+------------------------
+
+Each backbone location carries a 3-bit generation, which customer entries store
+with the peer location. The generation is kept through invalidation (aging or
+an APB delete) and is incremented whenever the location receives a different
+MAC. A customer entry of an old peer therefore fails the generation check as
+soon as a new peer takes its location.
+
+Because the generation wraps after eight changes, every change starts a purge
+of the customer table for that location: the customer engine sweeps the 512
+indices and invalidates each remote entry that holds the location with another
+generation, static entries included. A backbone learn or APB write that would
+change a generation waits until no purge is running, so at most one purge is in
+progress and a generation value never returns to a location while an entry
+that holds it remains. A peer that returns to its own location after aging
+keeps the generation, and its customer entries become valid again.
+
+5.5 Aging
+---------
+
+When CTRL.aging_enable is 1, an aging step is due every AGE_INTERVAL cycles in
+the customer table and every 2 AGE_INTERVAL cycles in the backbone table. A
+step visits the next index in turn (0 to 511, or 0 to 255, then again from 0).
+For each valid non-static way it invalidates the entry if its age is 3 (counted
+in CNT_AGED), and otherwise increments the age. Only the valid bit and age
+change, so MAC, generation and used bits are kept. At most one step of each
+table is due at a time, and an interval that ends while a step is still due
+adds none. One sweep takes 512 intervals in both tables, so an entry that is
+not refreshed is removed between three and four sweeps after its last refresh.
+
+5.6 Clear
+---------
+
+A clear writes 0 to every word of both tables, 512 indices of the customer
+table in parallel over its four ways and 256 of the backbone table, one index
+per cycle. No search is made while the domain is not ready, so a clear takes
+every slot and lasts 512 cycles. A clear follows every release of the
+switched reset and every BIST run.
+
+6 Arbiter
+=========
+
+Each table has a slot owner for every edge. A slot belongs to the search that
+needs it (section 3.2), and is free otherwise. The arbiter gives each free
+slot of a table to its engine, whose next operation is chosen when it is idle:
+an APB table access first, then learning and aging in turn, where a purge step
+takes the turn of aging. Learning and aging use free slots only, and never
+hold ``desc_ready`` low. An APB table access that has waited more than
+TBL_WAIT_LIMIT slot pairs without a free slot holds ``desc_ready`` low for one
+slot pair, which frees one even and one odd slot.
+
+At 47.6 Mpps a descriptor arrives every 2.63 cycles, so 24% of the customer
+slots are free (1 - 2 / 2.63). A customer learn takes two slots, so up to
+about 5.7 M learns per second can be carried out at the peak rate with aging
+idle, and a burst of LEARN_DEPTH new addresses is learned within a few
+microseconds.
+
+7 Clocks and resets
+===================
+
+7.1 Clocks
+----------
+
+``clk`` runs at 125 MHz and ``pclk`` at 50 MHz, asynchronous to each other. In
+scan shift both carry a 20 MHz shift clock, and no scan chain mixes them. The
+switched domain's clock ``pbb_clk`` is ``clk`` gated by ``u_pbb_clock_gate``
+(an integrated clock gate with its test enable on ``test_mode``). Each macro's
+``A_CLK`` and ``A_BIST_CLK`` share one clock net, because the data outputs
+have timing arcs from ``A_CLK`` only.
+
+The ``clk`` insertion delay lies between 2.4 and 3.0 ns at every flip-flop and
+macro clock pin in both domains at the slow corner, with at most 0.6 ns of
+skew at every corner, to match the classifier and forwarding pipeline.
+Registers on port paths lie within 0.3 ns of their mean arrival. Each macro's
+clock pin is placed 0.3 to 0.5 ns earlier than its input registers, which
+helps input hold (up to 1.22 ns on ``A_DIN`` and ``A_BM`` at the slow corner).
+Read registers are clocked no earlier than their macro (section 3.3).
+
+7.2 Crossings
+-------------
+
+Every signal between ``clk`` and ``pclk``, and ``pwr_pbb_good``, passes a
+two-stage synchronizer (``ple_sync``) or is held data qualified by one. Requests
+from APB to the clk side (table access, flood-list access, counter snapshot,
+BIST start) are four-phase handshakes whose command and data are held stable
+while the request is up. Configuration (CTRL, AGE_INTERVAL, TBL_WAIT_LIMIT) is
+copied into the clk domain by a handshake of its own after each write. Each
+crossing is bounded by a maximum delay of 8 ns.
+
+7.3 Resets
+----------
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through a
+reset synchronizer in their own domain. Registers that drive macro pins have no
+asynchronous reset. They are cleared through their D inputs, so that an
+asynchronous reset never changes a macro input between clock edges. Every table
+is cleared after any reset, so an access cut short by a reset never leaves a
+corrupt entry in use.
+
+``rst_n`` alone resets the clk domain: the descriptor and result pipelines, the
+counters, the clk-side half of every crossing, the BIST sequencer and the
+clk-side power controls. The switched domain is clamped, its clock stopped and
+its reset asserted. On release the flood list is cleared (512 cycles), and
+``desc_ready`` rises in the 520th cycle after the release edge, whatever the
+rail state; its first cycle may move by one because of the synchronizer.
+Until the switched domain is running and cleared, lookups return a miss and the
+flood list. If the sequencer's state is STARTING or ON, the clk side repeats
+the tail of power-up by itself: clock, reset release, table clear, unclamp. The
+sequencer's state, the registers and ``pwr_pbb_en`` are not changed. An APB
+access to the clk side that meets ``rst_n`` ends with ``pslverr``.
+
+``presetn`` alone resets the pclk domain: the APB slave and its registers and
+the sequencer, which returns to OFF and so powers the switched domain down. ``presetn`` is synchronized into ``clk``, so
+the clamps and the switched reset are asserted on a clk edge, within four clk
+cycles, and ``pwr_pbb_en`` falls only after the clamps are on. The switched
+domain stays down until software requests power-up. The flood list, counters
+and ``desc_ready`` are not affected, apart from the configuration copies in the
+clk domain, which return to their reset values.
+
+``rst_n`` must be held low for at least 4 ``clk`` cycles and ``presetn`` for
+at least 4 ``pclk`` cycles (10 clk cycles), with both clocks running. This
+covers the two synchronizer stages of every crossing and of ``presetn`` into
+``clk``. No port accepts a transfer while the logic behind it is in reset:
+``desc_ready`` is 0 while ``rst_n`` is low, and APB is held in reset by
+``presetn``.
+
+8 Supply domains and power sequencing
+=====================================
+
+8.1 Domains and clamps
+----------------------
+
+VDD is the always-on rail and VDD_PBB the switched rail, with one shared VSS.
+The board regulator switches VDD_PBB, so the block has no power switch. It
+drives ``pwr_pbb_en`` and reads ``pwr_pbb_good``. The UPF
+(constraints/brolga_ple.upf) describes the two domains, their supplies and the
+clamps.
+
+Every signal from ``u_pbb`` into the always-on logic passes a clamp in
+``ple_clamp`` on the always-on side: an AND gate to 0, or an OR gate to 1 for
+the engine idle status. The data clamps are driven by the register
+``u_power_seq.data_clamp_q`` and the status clamps (clear done, engine idle)
+by ``u_power_seq.status_clamp_q``, both asserted and released on a clk edge.
+The status clamps are released with the switched reset, so that the sequencer
+sees the clear finish while the data clamps are still on. In test mode every
+clamp follows ``pwr_pbb_good`` directly, on with the rail off and off with the
+rail on, and the ``pwr_pbb_en`` register holds its value and is left out of
+the scan chains, so scan shift moves neither the clamps nor the rail.
+
+8.2 Sequencer
+-------------
+
+The sequencer runs on ``pclk``. Its states are given in the following table.
+
+==========  =============  ===================================================
+State       pwr_pbb_en     Leaves for
+==========  =============  ===================================================
+OFF         0              WAIT_LOW when PWR_CTRL.power_on is 1
+WAIT_LOW    0              WAIT_GOOD once rail-good is low; OFF with
+                           low_timeout after PWR_TIMEOUT
+WAIT_GOOD   1              STARTING once rail-good is high; STOPPING with
+                           good_timeout after PWR_TIMEOUT
+STARTING    1              ON when the clk side reports ready
+ON          1              STOPPING when power_on is 0
+STOPPING    1, then 0      OFF when the clk side reports quiet and the enable
+                           has fallen
+==========  =============  ===================================================
+
+A loss of rail-good in STARTING or ON is a fault (rail_lost): power_on is
+cleared and the sequencer goes to STOPPING, which clamps within 4 pclk and 4
+clk cycles of the loss. Any fault clears power_on, so software must request
+power-up again. Requiring rail-good low in WAIT_LOW means that a quick
+power-down and power-up never accepts the old rail-good, and any loss of
+rail-good after the wait is a fault, so a dip during the table clear is never
+missed.
+
+The clk side carries out the steps. When the synchronized run level from the
+sequencer rises (in STARTING), it starts the switched clock, waits two cycles,
+releases the switched reset and the status clamps, starts the table clear,
+waits for clear done and releases the data clamps, then reports ready. When
+run falls, or ``presetn`` is seen low, it asserts the data and status clamps
+on one edge, asserts the switched reset at the next, stops the clock two cycles
+later and reports quiet. ``pwr_pbb_en`` can fall only while the clk side
+reports quiet. A request to power down during power-up is carried out when the
+step in progress ends. While BIST runs, PWR_CTRL changes take effect at its
+end.
+
+9 BIST
+======
+
+Memory BIST runs March C- on all 11 macros in parallel through their BIST
+ports, under APB control. Its elements are: up (w0); up (r0, w1); up (r1, w0);
+down (r0, w1); down (r1, w0); up (r0), where 0 is an all-zero word and 1 an
+all-one word, over the 512 addresses. The 256-word macros are idle in the
+upper half. A start is ignored while the sequencer is in WAIT_LOW, WAIT_GOOD,
+STARTING or STOPPING.
+
+On start CTRL.lookup_enable is cleared and ``desc_ready`` falls. The sequencer
+waits 10 cycles for the pipeline to drain and for the table engines to go idle
+(queued learns are discarded), holds ``A_MEN`` and ``A_BIST_MEN`` low for the
+cycle before and the cycle after ``A_BIST_EN`` changes, as the macro
+datasheet requires, and runs the March elements. Each ``ple_bist_compare``
+keeps a sticky fail flag for its macro. The switched macros are tested only
+when the domain is ready for the whole run, and are otherwise reported as not
+tested in BIST_TESTED. BIST destroys the contents, so at the end both tables
+and the flood list are cleared. ``desc_ready`` stays low until software sets
+CTRL.lookup_enable again, and software must reload the flood list.
+
+10 Floorplan and power grid
+===========================
+
+10.1 Sizes
+----------
+
+The standard cells are estimated at 0.70 mm2 after scan, clock tree and
+repair, including about 4,000 hold cells at the macro inputs, and the macros
+occupy 1.048 mm2. At 52% utilization (cells and macros over the core area) the
+core is 1.75 / 0.52 = 3.36 mm2, or 2,245 x 1,497 um at 1.5:1. A customer row is
+2,043 um wide without gaps (two 784.48 um key macros, two 236.80 um result
+macros), and with the 100 um always-on column and a 100 um vertical channel it
+needs 2,243 um. The outline is fixed from the measured cell area at RTL freeze.
+
+10.2 Rows
+---------
+
+Descriptors enter and results leave on the west edge, and the control
+interfaces are on the south edge. The always-on logic forms an L along the
+west and south edges, and the switched region is one rectangle in the
+north-east. The rows from south to north are given in the following table.
+
+=====================  ==================================================  ============
+Row                    Contents                                            Height (um)
+=====================  ==================================================  ============
+always-on south band   flood-list macro at the south-west corner (MX),     about 280
+                       APB, counters, sequencer, BIST sequencer
+backbone row           two 256x64 macros side by side, MX, pins up         119
+backbone channel       backbone read registers, compare, engine, queue     about 200
+customer south row     way 0, channel, way 1; each a 512x64 beside a       191
+                       512x16, MX, pins up
+customer channel       read registers, compare, way select, hashes, key    about 400
+                       pipeline, engine, queue
+customer north row     way 2, channel, way 3; R0, pins down, at the        191
+                       north edge
+=====================  ==================================================  ============
+
+Metal1 to Metal4 are blocked over the macros, Metal5 runs horizontally and
+TopMetal1 carries only supplies, so no signal crosses a macro row vertically.
+Each customer row is split between its two ways by a vertical channel at least
+100 um wide, which carries the peer index and peer location between the
+customer and backbone channels. The backbone hash and key come from the west
+column straight into the backbone channel.
+
+10.3 Power grid
+---------------
+
+The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+straps. In the switched region the rails and Metal5 straps are VDD_PBB and VSS,
+and elsewhere VDD and VSS. TopMetal1 straps of all three nets cross the whole
+block and drop vias only into their own domain. Metal5 straps cross the
+macros' Metal4 supply pins. The power pins are TopMetal1 shapes, five taps per
+rail on the north edge and five on the south edge, where the chip's TopMetal2
+lands. They are the feed points for IR drop, whose limit is 2% of each rail at
+1.25 times the peak power, so 1.6% at the peak workload. Signals use Metal1 to
+Metal5, and nothing is drawn on TopMetal2.
+
+11 Test
+=======
+
+The design is fully scanned with 16 chains, each within one supply domain and
+one clock, so the always-on chains can be tested with the rail off. The
+``pwr_pbb_en`` register is the only flip-flop outside the chains. In test mode
+the internal resets follow ``rst_n`` (clk and switched domains) and
+``presetn`` (pclk domain) directly, so that the tester controls them.
+
+12 Timing
+=========
+
+Timing is signed off in four modes at the slow corner (1.08 V, 125 C) and the
+fast corner (1.32 V, -40 C), with extracted parasitics and 5% of derate early
+and late on cells and nets. The modes are given in the following table.
+
+=========  ===========================================  ====================
+Mode       Case analysis                                Clocks (ns)
+=========  ===========================================  ====================
+func_on    test_mode 0, scan_en 0                        clk 8, pclk 20
+func_off   as func_on, and the data and status clamp      clk 8, pclk 20
+           enables held at 1
+shift      test_mode 1, scan_en 1                         clk 50, pclk 50
+bist       as func_on, and the BIST select held at 1      clk 8, pclk 20
+=========  ===========================================  ====================
+
+In func_off the switched clock is left running, so that no register becomes
+unclocked, and the clamps alone cut the switched logic from the always-on
+logic. The budgets at the ports count from the mean clock arrival at the
+registers and are given in the following table. Every port is driven by an
+``sg13g2_buf_2`` and loaded with 10 fF, the result ports with 25 fF.
+
+=======================================  =====  ==========  ===========
+Ports                                    Clock  Input (ns)  Output (ns)
+=======================================  =====  ==========  ===========
+desc_valid, desc_data                    clk    3.6
+desc_ready                               clk                3.6
+res_valid, res_data                      clk                4.0
+paddr, psel, penable, pwrite, pwdata     pclk   8.0
+prdata, pready, pslverr, pwr_pbb_en      pclk               8.0
+=======================================  =====  ==========  ===========
+
+The setup uncertainty is 0.24 ns on ``clk`` and 0.6 ns on ``pclk``, and the
+hold uncertainty 0.05 ns. Every crossing between ``clk`` and ``pclk``, and the
+asynchronous inputs ``pwr_pbb_good``, ``rst_n`` and ``presetn``, is bounded by
+a maximum delay of 8 ns without a hold check.
+
+The two rails come from different regulators and can sit at opposite ends of
+their tolerance. Paths between the domains are therefore also timed with the
+switched cells at 1.08 V and the always-on cells at 1.35 V (both slow silicon
+at 125 C), and with the opposite pair, for setup and hold. These paths are
+repaired to the worse result.
