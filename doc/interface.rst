@@ -144,7 +144,8 @@ encapsulation, the peer location and generation of backbone_sa on
 decapsulation). ``learn_queued`` and ``learn_dropped`` report the requests that
 this descriptor made to the two learn queues (specification section 5). A
 request that is dropped as a duplicate sets neither flag. Both flags are 0
-when learning is disabled.
+when learning is disabled. A filtered result has ``da_hit`` 1 and
+``egress_port`` 0.
 
 4 Registers
 ===========
@@ -192,8 +193,11 @@ Offset   Name            Type  Description
 0x800    FLOOD_LIST      RW    flood list, entry S at 0x800 + 4 S
 =======  ==============  ====  =============================================
 
-Every register is reset by ``presetn`` alone, except that the counters and
-their snapshot registers belong to the clk domain and are reset by ``rst_n``. The fields of
+Every register is reset by ``presetn`` alone, except that the counters, their
+snapshot registers and the BIST status registers (BIST_STATUS, BIST_FAIL,
+BIST_TESTED) belong to the clk domain and are reset by ``rst_n``. While
+``rst_n`` holds the clk side, reads of the counters, BIST_FAIL and BIST_TESTED
+and a BIST start end with ``pslverr``. The fields of
 each register are given in the following tables, with reset values.
 
 CTRL (0x004):
@@ -209,7 +213,8 @@ Bit   Name            Reset  Description
 AGE_INTERVAL (0x008), bits 23:0, reset ``24'h001000``: the number of clk
 cycles between two aging steps of the customer table. The backbone table steps
 at twice this interval, so both tables are swept in 512 intervals. A value of 0
-is treated as 1.
+reads back as 0 and is used as 1. CTRL, AGE_INTERVAL and TBL_WAIT_LIMIT are
+copied to the clk side after every write and again after every ``rst_n``.
 
 TBL_WAIT_LIMIT (0x00C), bits 7:0, reset 16: the number of slot pairs that a
 table access may wait for a free SRAM slot before ``desc_ready`` is held low
@@ -250,7 +255,9 @@ Bit   Name            Set when
 2     low_timeout     ``pwr_pbb_good`` did not fall within PWR_TIMEOUT
 ====  ==============  ========================================================
 
-PWR_TIMEOUT (0x02C), bits 23:0, reset 50,000 (1 ms at 50 MHz).
+PWR_TIMEOUT (0x02C), bits 23:0, reset 50,000 (1 ms at 50 MHz). A wait that
+has lasted PWR_TIMEOUT cycles ends with its fault in the next cycle, and a
+value lowered during a wait takes effect at once.
 
 TBL_CMD (0x040):
 
@@ -269,22 +276,36 @@ table). The access ends with ``pslverr``, and changes nothing, when the
 switched domain is not ready, when a backbone access names way 2 or 3, a
 backbone index above 255, or when it is not served within 64 ``pclk`` cycles.
 On a backbone write the generation and used bits of the written word are
-ignored and kept by the hardware (specification section 5.5).
+ignored and kept by the hardware (specification section 5.4): used becomes
+1 when the written word is valid, and the generation is incremented when the
+word was used and the written MAC differs from the stored one. A delete that
+keeps the MAC therefore keeps the generation, and bits 63:57 are written as
+given. A customer write stores both words exactly as given. An access that
+is refused at once (switched domain not ready, bad backbone way or index)
+leaves TBL_CMD unchanged. An access that times out ends with ``pslverr`` but
+its request stays with the clk side, so it can still be carried out later.
+Writes of TBL_CMD and TBL_DATA wait until such a request has finished. A time
+out needs a TBL_WAIT_LIMIT far above its reset value.
 
 CNT_SNAPSHOT (0x07C): a write of any value copies all ten counters into
 CNT_DESC to CNT_EVICTED in one clk cycle. The write completes when the copy is
 made, so a following read sees the counts of one instant. The counters are
-32 bits wide and wrap.
+32 bits wide and wrap. CNT_DESC, CNT_DA_HIT, CNT_FLOOD and CNT_SA_HIT count
+results as they leave the result register, so a descriptor is counted 8
+cycles after its acceptance.
 
 BIST_CTRL (0x0C0), bit 0 ``start``: writing 1 starts a BIST run unless one is
 in progress. The bit reads as 0.
 
 BIST_STATUS (0x0C4): bit 0 ``busy``, bit 1 ``done`` (set at the end of a run,
-cleared by the next start).
+cleared by the next start). ``busy`` includes a start that is still crossing
+to the clk side. ``presetn`` does not stop a run.
 
 BIST_FAIL (0x0C8) and BIST_TESTED (0x0CC), bits 10:0, one bit per macro in the
 following order: 0 to 3 customer key ways 0 to 3, 4 to 7 customer result ways
-0 to 3, 8 and 9 backbone ways 0 and 1, 10 flood list.
+0 to 3, 8 and 9 backbone ways 0 and 1, 10 flood list. Both are written at the
+end of a run and hold the previous run's values until then. A fail bit is set
+only for a tested macro.
 
 FLOOD_LIST (0x800 to 0xFFC): entry S holds the port bitmap of service S in
 bits 13:0. Bits 31:14 are stored and read back but not used. An access waits

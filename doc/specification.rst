@@ -191,7 +191,9 @@ request being executed is dropped as a duplicate and counted in CNT_DUPLICATE.
 A request that finds its queue full is dropped, counted in CNT_DROPPED and
 reported by ``learn_dropped``. Otherwise it is written at E6 and reported by
 ``learn_queued``. A burst of LEARN_DEPTH new addresses is therefore learned
-without loss however often each address repeats.
+without loss however often each address repeats. An entry leaves its queue
+only when its operation has finished, so the entry being executed counts
+toward LEARN_DEPTH.
 
 The queues are emptied, and requests are not accepted, while the switched
 domain is in reset, is being cleared, or BIST holds it.
@@ -219,7 +221,9 @@ A customer learn is carried out as follows.
    static 0, age 0) and the result word.
 4. Otherwise the request is dropped and counted in CNT_TABLE_FULL.
 
-Every write counts in CNT_LEARNED.
+Every write counts in CNT_LEARNED. A customer request on decapsulation records
+how many backbone requests were outstanding when it was queued, its own
+included, and may start only when all of them have been carried out.
 
 A backbone learn is carried out as follows.
 
@@ -249,7 +253,10 @@ indices and invalidates each remote entry that holds the location with another
 generation, static entries included. A backbone learn or APB write that would
 change a generation waits until no purge is running, so at most one purge is in
 progress and a generation value never returns to a location while an entry
-that holds it remains. A peer that returns to its own location after aging
+that holds it remains. A backbone learn that meets a running purge is put
+back and retried after it. An APB write that meets one waits, and because a
+purge takes about 3,100 cycles under no load, the access normally ends with
+``pslverr`` and must be repeated. A peer that returns to its own location after aging
 keeps the generation, and its customer entries become valid again.
 
 5.5 Aging
@@ -262,7 +269,9 @@ For each valid non-static way it invalidates the entry if its age is 3 (counted
 in CNT_AGED), and otherwise increments the age. Only the valid bit and age
 change, so MAC, generation and used bits are kept. At most one step of each
 table is due at a time, and an interval that ends while a step is still due
-adds none. One sweep takes 512 intervals in both tables, so an entry that is
+adds none. A step takes 6 to 7 cycles, so with an AGE_INTERVAL below 7 a
+sweep takes longer than 512 intervals. One sweep takes 512 intervals in both
+tables, so an entry that is
 not refreshed is removed between three and four sweeps after its last refresh.
 
 5.6 Clear
@@ -270,8 +279,10 @@ not refreshed is removed between three and four sweeps after its last refresh.
 
 A clear writes 0 to every word of both tables, 512 indices of the customer
 table in parallel over its four ways and 256 of the backbone table, one index
-per cycle. No search is made while the domain is not ready, so a clear takes
-every slot and lasts 512 cycles. A clear follows every release of the
+per cycle. No search is made while the domain is not ready or clearing, so a
+clear takes every slot and lasts 513 cycles from its start to clear done.
+Falling ``ready`` and the start of a clear abandon any operation in flight and
+empty the learn queues. A clear follows every release of the
 switched reset and every BIST run.
 
 6 Arbiter
@@ -419,8 +430,10 @@ run falls, or ``presetn`` is seen low, it asserts the data and status clamps
 on one edge, asserts the switched reset at the next, stops the clock two cycles
 later and reports quiet. ``pwr_pbb_en`` can fall only while the clk side
 reports quiet. A request to power down during power-up is carried out when the
-step in progress ends. While BIST runs, PWR_CTRL changes take effect at its
-end.
+step in progress ends: WAIT_LOW returns to OFF, and WAIT_GOOD and STARTING
+go to STOPPING. In STOPPING the enable is held for at least 4 pclk cycles
+before the quiet report is trusted, so that a report from before the fault is
+never used. While BIST runs, PWR_CTRL changes take effect at its end.
 
 9 BIST
 ======
@@ -433,14 +446,17 @@ upper half. A start is ignored while the sequencer is in WAIT_LOW, WAIT_GOOD,
 STARTING or STOPPING.
 
 On start CTRL.lookup_enable is cleared and ``desc_ready`` falls. The sequencer
-waits 10 cycles for the pipeline to drain and for the table engines to go idle
-(queued learns are discarded), holds ``A_MEN`` and ``A_BIST_MEN`` low for the
+waits 10 cycles for the pipeline to drain, raises the BIST hold (the engines
+abandon any operation in flight before its write, queued learns and a running
+purge are discarded, and an APB table access ends with an error), waits for
+the engines to go idle, holds ``A_MEN`` and ``A_BIST_MEN`` low for the
 cycle before and the cycle after ``A_BIST_EN`` changes, as the macro
 datasheet requires, and runs the March elements. Each ``ple_bist_compare``
 keeps a sticky fail flag for its macro. The switched macros are tested only
 when the domain is ready for the whole run, and are otherwise reported as not
-tested in BIST_TESTED. BIST destroys the contents, so at the end both tables
-and the flood list are cleared. ``desc_ready`` stays low until software sets
+tested in BIST_TESTED. BIST destroys the contents, so at the end the flood
+list is cleared, and both tables are cleared through the sequencer's clk side
+(data clamps on) when the switched domain took part. ``desc_ready`` stays low until software sets
 CTRL.lookup_enable again, and software must reload the flood list.
 
 10 Floorplan and power grid
