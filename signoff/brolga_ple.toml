@@ -1,0 +1,193 @@
+# ============================================================================
+# brolga_ple.toml -- sign-off configuration of the Brolga-PLE block
+# ============================================================================
+
+include = "signoff/brolga_ple.limits.toml"
+design  = "design.json"
+
+# Flat block of about 29,000 cells and 11 macros
+patience = 2
+
+[files]
+synth = "build/flow/1_synth.v"
+odb   = "build/flow/6_final.odb"
+gds   = "build/flow/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Timing modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func_on"
+sdc  = ["constraints/func_on.sdc"]
+
+[[mode]]
+name = "func_off"
+sdc  = ["constraints/func_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["constraints/bist.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ----------------------------------------------------------------------------
+
+# The scan ports have no budget in the specification. They get the result
+# budget in every mode, against the clock of their chain.
+[[timing.port]]
+name     = "scan_in*"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_out*"
+output_ns = [0.0, 4.0]
+
+# In shift the functional ports keep their functional budgets.
+[[timing.port]]
+name      = "desc_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.6]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name      = "res_*"
+modes     = ["shift"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name     = ["paddr*", "psel", "penable", "pwrite", "pwdata*"]
+modes    = ["shift"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name      = ["prdata*", "pready", "pslverr", "pwr_pbb_en"]
+modes     = ["shift"]
+output_ns = [0.0, 8.0]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "in test mode the internal resets follow rst_n and presetn directly, so that the tester controls them"
+
+[[crossing]]
+scheme = "other"
+from   = ["presetn", "u_power_seq.quiet_q_reg"]
+to     = ["u_power_seq.rail_enable_q_reg"]
+reason = "the asynchronous clear of the rail enable is released only while the pclk domain is in reset and the sequencer is OFF, so the register's D input is 0 at the release"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+reason = "asserted asynchronously and released through ple_reset_sync in their own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["pwr_pbb_good"]
+reason = "an outside pin, rail-good from the VDD_PBB regulator"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = [
+    "u_apb.alive_q_reg",
+    "u_apb.bist_req_q_reg",
+    "u_apb.config_ack_q_reg",
+    "u_apb.config_req_q_reg",
+    "u_apb.flood_req_q_reg",
+    "u_apb.snapshot_req_q_reg",
+    "u_apb.table_ack_q_reg",
+    "u_apb.table_req_q_reg",
+    "u_bist_ctrl.busy_q_reg",
+    "u_bist_ctrl.done_q_reg",
+    "u_bist_ctrl.start_ack_q_reg",
+    "u_counters.snapshot_ack_q_reg",
+    "u_desc_in.desc_open_q_reg",
+    "u_flood.apb_ack_q_reg",
+    "u_flood.clear_q_reg",
+    "u_power_seq.quiet_q_reg",
+    "u_power_seq.ready_q_reg",
+    "u_power_seq.run_q_reg",
+]
+reason = "request and acknowledge levels of the four-phase handshakes, and status levels, each into its own ple_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = [
+    "u_apb.tbl_index_q[*]_reg",
+    "u_apb.tbl_way_q[*]_reg",
+    "u_apb.tbl_table_q_reg",
+    "u_apb.tbl_write_q_reg",
+    "u_apb.tbl_data0_q[*]_reg",
+    "u_apb.tbl_data1_q[*]_reg",
+    "u_apb.tbl_data2_q[*]_reg",
+    "u_apb.flood_index_q[*]_reg",
+    "u_apb.flood_write_q_reg",
+    "u_apb.flood_wdata_q[*]_reg",
+]
+reason = "table and flood-list commands, held on pclk while the request is up and taken on clk after its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = [
+    "u_apb.ctrl_shadow_q[*]_reg",
+    "u_apb.age_shadow_q[*]_reg",
+    "u_apb.wait_shadow_q[*]_reg",
+]
+reason = "configuration shadow, held on pclk while the copy request is up and copied on clk after u_sync_config_request"
+
+[[crossing]]
+scheme = "qualified"
+from   = [
+    "u_apb.table_rdata_held[*]_reg",
+    "u_apb.table_error_held_reg",
+    "u_flood.apb_rdata_q[*]_reg",
+    "u_flood.apb_error_q_reg",
+    "u_counters.snapshot_q[*]_reg",
+    "u_bist_ctrl.fail_q[*]_reg",
+    "u_bist_ctrl.tested_q[*]_reg",
+]
+reason = "read data and status of the clk side, held while the acknowledge or done level is up and taken on pclk after its synchronizer"
+
+# ----------------------------------------------------------------------------
+# Netlist structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]"]
+reason = "APB addresses are byte addresses of 32-bit registers, so bits 1:0 are ignored"
+
+# ----------------------------------------------------------------------------
+# Inserted logic
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in at the floorplan and the 16 chains are stitched at placement"
