@@ -3,7 +3,7 @@
 // ============================================================================
 
 module brolga_ple #(
-  parameter int LEARN_DEPTH = 8
+  parameter int LEARN_DEPTH = 15
 ) (
   input  logic         clk,
   input  logic         rst_n,

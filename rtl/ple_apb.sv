@@ -341,7 +341,9 @@ module ple_apb (
   logic        backbone_bad;
 
   assign word        = paddr[11:2];
-  assign setup       = psel & ~penable & (apb_state_q == APB_IDLE);
+  // An access whose setup phase fell into the reset is taken up in its
+  // access phase, so the first transfer after presetn is never lost.
+  assign setup       = psel & (apb_state_q == APB_IDLE);
   assign waiting     = (apb_state_q == APB_WAIT);
   assign write_setup = setup & pwrite;
   assign is_flood    = paddr[11];
@@ -790,8 +792,6 @@ module ple_apb (
       table_state_q    <= TABLE_IDLE;
       tbl_req_q        <= 1'b0;
       table_ack_q      <= 1'b0;
-      table_error_held <= 1'b0;
-      table_rdata_held <= '0;
     end else if (!apb_alive) begin
       table_state_q <= TABLE_IDLE;
       tbl_req_q     <= 1'b0;
@@ -801,7 +801,6 @@ module ple_apb (
         TABLE_IDLE: begin
           if (table_req_sync & ~tbl_ack) begin
             if (~pbb_ready | bist_busy) begin
-              table_error_held <= 1'b1;
               table_ack_q      <= 1'b1;
               table_state_q    <= TABLE_DONE;
             end else begin
@@ -813,13 +812,10 @@ module ple_apb (
         TABLE_BUSY: begin
           if (tbl_ack) begin
             tbl_req_q        <= 1'b0;
-            table_error_held <= tbl_error;
-            table_rdata_held <= tbl_rdata;
             table_ack_q      <= 1'b1;
             table_state_q    <= TABLE_DONE;
           end else if (!pbb_ready) begin
             tbl_req_q        <= 1'b0;
-            table_error_held <= 1'b1;
             table_ack_q      <= 1'b1;
             table_state_q    <= TABLE_DONE;
           end
@@ -831,6 +827,28 @@ module ple_apb (
           end
         end
       endcase
+    end
+  end
+
+  // Held response
+  // It has no reset, so that a response already acknowledged to pclk stays
+  // intact when rst_n meets the end of the transfer.
+  logic table_refuse;
+  logic table_answer;
+  logic table_abandon;
+
+  assign table_refuse  = (table_state_q == TABLE_IDLE) & table_req_sync & ~tbl_ack & (~pbb_ready | bist_busy);
+  assign table_answer  = (table_state_q == TABLE_BUSY) & tbl_ack;
+  assign table_abandon = (table_state_q == TABLE_BUSY) & ~tbl_ack & ~pbb_ready;
+
+  always_ff @(posedge clk) begin
+    if (clk_rst_n & apb_alive) begin
+      if (table_answer) begin
+        table_error_held <= tbl_error;
+        table_rdata_held <= tbl_rdata;
+      end else if (table_refuse | table_abandon) begin
+        table_error_held <= 1'b1;
+      end
     end
   end
 

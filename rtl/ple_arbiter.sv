@@ -182,8 +182,24 @@ module ple_arbiter (
   logic       hold_fire;
   logic       hold_second;
 
+  logic [2:0] hold_guard;
+
   assign table_free = apb_table ? backbone_free : customer_free;
-  assign hold_fire  = apb_waiting & slot_phase & ~pair_free & ~table_free & ~desc_hold & (pairs_waited >= tbl_wait_limit);
+  assign hold_fire  = apb_waiting & slot_phase & ~pair_free & ~table_free & ~desc_hold
+                    & (hold_guard == 3'd0) & (pairs_waited >= tbl_wait_limit);
+
+  // The slots that a hold frees reach the table only two to four cycles after
+  // it, so no second hold fires before they have been offered. Without the
+  // guard a limit of 0 closed two slot pairs.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_guard <= '0;
+    end else if (hold_fire) begin
+      hold_guard <= 3'd6;
+    end else if (hold_guard != 3'd0) begin
+      hold_guard <= hold_guard - 3'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -108,8 +108,6 @@ module ple_flood (
     if (!rst_n) begin
       apb_state_q <= APB_IDLE;
       apb_ack_q   <= 1'b0;
-      apb_error_q <= 1'b0;
-      apb_rdata_q <= '0;
     end else if (!apb_alive) begin
       apb_state_q <= APB_IDLE;
       apb_ack_q   <= 1'b0;
@@ -118,11 +116,9 @@ module ple_flood (
         APB_IDLE: begin
           if (request_sync & ~apb_ack_q) begin
             if (clear_q | bist_busy) begin
-              apb_error_q <= 1'b1;
               apb_ack_q   <= 1'b1;
               apb_state_q <= APB_DONE;
             end else begin
-              apb_error_q <= 1'b0;
               apb_state_q <= APB_SLOT;
             end
           end
@@ -144,7 +140,6 @@ module ple_flood (
           apb_state_q <= APB_CAPTURE;
         end
         APB_CAPTURE: begin
-          apb_rdata_q <= read_q;
           apb_ack_q   <= 1'b1;
           apb_state_q <= APB_DONE;
         end
@@ -159,6 +154,24 @@ module ple_flood (
   end
 
   assign apb_ack   = apb_ack_q;
+  // Held response
+  // It has no reset, so that a response already acknowledged to pclk stays
+  // intact when rst_n meets the end of the transfer.
+  logic apb_begin;
+
+  assign apb_begin = (apb_state_q == APB_IDLE) & request_sync & ~apb_ack_q;
+
+  always_ff @(posedge clk) begin
+    if (rst_n & apb_alive) begin
+      if (apb_begin) begin
+        apb_error_q <= clear_q | bist_busy;
+      end
+      if (apb_state_q == APB_CAPTURE) begin
+        apb_rdata_q <= read_q;
+      end
+    end
+  end
+
   assign apb_error = apb_error_q;
   assign apb_rdata = apb_rdata_q;
 

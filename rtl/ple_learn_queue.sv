@@ -63,13 +63,20 @@ module ple_learn_queue #(
   assign head_data  = entry_data[read_pointer];
 
   // Entry storage
+  // The free entry at the write pointer takes every request, duplicate or
+  // not, because only the valid bit and the pointer follow the duplicate
+  // check. This keeps the wide comparison out of the storage enables.
+  logic store;
+
+  assign store = request & ~full & ~flush;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int entry = 0; entry < DEPTH; entry++) begin
         entry_key[entry]  <= '0;
         entry_data[entry] <= '0;
       end
-    end else if (accepted) begin
+    end else if (store) begin
       entry_key[write_pointer]  <= request_key;
       entry_data[write_pointer] <= request_data;
     end
