@@ -182,8 +182,9 @@ entry with an age above 0.
 5.2 Learn queues
 ----------------
 
-Each of the two queues is a FIFO of LEARN_DEPTH entries (8 by default, 4 to 16
-accepted). A customer entry holds the MAC, service, index, the kind of result
+Each of the two queues is a FIFO of LEARN_DEPTH entries (4 to 16 accepted).
+The design uses 12, the depth whose synthesis came nearest the planned
+31,000 logic cells. A customer entry holds the MAC, service, index, the kind of result
 and either the ingress port or backbone_sa. A backbone entry holds the MAC,
 index and uplink. A request whose key (MAC and service for the customer queue,
 MAC for the backbone queue) equals that of an entry in the queue or of the

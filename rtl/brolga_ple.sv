@@ -3,7 +3,7 @@
 // ============================================================================
 
 module brolga_ple #(
-  parameter int LEARN_DEPTH = 15
+  parameter int LEARN_DEPTH = 12
 ) (
   input  logic         clk,
   input  logic         rst_n,

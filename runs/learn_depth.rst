@@ -37,11 +37,31 @@ queue entry) and their duplicate comparators. The count is
 not monotonic between 14 and 16, because ABC maps the wider duplicate
 comparators and the queue pointers differently at each depth.
 
-3 Decision
+3 Second sweep
+==============
+
+The RTL fixes of commit 9a52534 (APB responses, learn-queue storage enables)
+and the flow's final synthesis settings moved every count, so the sweep was
+repeated on that RTL into build/size/eN. The counts are given in the following
+table.
+
+===========  ===========  ==========  =======  =========
+LEARN_DEPTH  Logic cells  Flip-flops  Buffers  Tie cells
+===========  ===========  ==========  =======  =========
+12           30,840       5,946       4,182    1,601
+13           32,229       6,136       4,242    1,601
+14           32,773       6,326       4,302    1,601
+15           32,549       6,531       4,544    1,601
+16           32,135       6,724       4,816    1,601
+===========  ===========  ==========  =======  =========
+
+Between 12 and 16 the count moves by about 1,000 cells from ABC's mapping
+alone, which is as much as four steps of depth add.
+
+4 Decision
 ==========
 
-LEARN_DEPTH is set to 15, whose 31,085 logic cells lie nearest the planned
-31,000. A burst of 15 new addresses is then learned without loss. The chip
-area reported by Yosys at depth 15 is 1,637,013 um2 with the macros
-(1,048,000 um2), so the cells take about 0.59 mm2 before scan, clock tree and
-repair.
+LEARN_DEPTH is set to 12, whose 30,840 logic cells lie nearest the planned
+31,000 in the second sweep (depth 15 was nearest in the first). A burst of 12
+new addresses is then learned without loss. Bursts longer than the queue are
+dropped and counted, as the learning run shows.
