@@ -179,13 +179,9 @@ module ple_btable (
       .bist_data   (bist_data)
     );
 
-    // Read register, straight from the macro output
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        read_q <= '0;
-      end else begin
-        read_q <= dout;
-      end
+    // Read register, straight from the macro output and without reset
+    always_ff @(posedge clk) begin
+      read_q <= dout;
     end
 
     assign read_words[64*way +: 64] = read_q;

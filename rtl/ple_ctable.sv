@@ -192,15 +192,11 @@ module ple_ctable (
 
     // Read registers
     // Nothing may sit between the macro output and these flops, because the
-    // macro's clock to output leaves about 0.6 ns of the cycle.
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        key_read_q    <= '0;
-        result_read_q <= '0;
-      end else begin
-        key_read_q    <= key_dout;
-        result_read_q <= result_dout;
-      end
+    // macro's clock to output leaves about 0.6 ns of the cycle. They have no
+    // reset, which keeps the switched reset tree off the read path.
+    always_ff @(posedge clk) begin
+      key_read_q    <= key_dout;
+      result_read_q <= result_dout;
     end
 
     assign read_key_words[64*way +: 64]    = key_read_q;

@@ -231,13 +231,9 @@ module ple_flood (
   // ----------------------------------------------------------------------------
 
   // The macro's clock-to-output leaves about 0.6 ns, so the read register
-  // takes A_DOUT at every edge with no logic before it.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_q <= '0;
-    end else begin
-      read_q <= dout;
-    end
+  // takes A_DOUT at every edge with no logic before it, and has no reset.
+  always_ff @(posedge clk) begin
+    read_q <= dout;
   end
 
   assign flood_entry = read_q[13:0];

@@ -127,7 +127,7 @@ module ple_learn_queue #(
         end
       end else begin
         for (int entry = 0; entry < DEPTH; entry++) begin
-          if (accepted && (write_pointer == POINTER_WIDTH'(entry))) begin
+          if (store && (write_pointer == POINTER_WIDTH'(entry))) begin
             entry_wait[entry] <= request_wait;
           end else if (release_wait && (entry_wait[entry] != '0)) begin
             entry_wait[entry] <= entry_wait[entry] - 1'b1;
