@@ -291,8 +291,9 @@ CNT_SNAPSHOT (0x07C): a write of any value copies all ten counters into
 CNT_DESC to CNT_EVICTED in one clk cycle. The write completes when the copy is
 made, so a following read sees the counts of one instant. The counters are
 32 bits wide and wrap. CNT_DESC, CNT_DA_HIT, CNT_FLOOD and CNT_SA_HIT count
-results as they leave the result register, so a descriptor is counted 8
-cycles after its acceptance.
+results as they leave the result register, so a descriptor is counted 10
+cycles after its acceptance, and every event reaches its counter two cycles
+after it happens.
 
 BIST_CTRL (0x0C0), bit 0 ``start``: writing 1 starts a BIST run unless one is
 in progress. The bit reads as 0.

@@ -183,7 +183,7 @@ entry with an age above 0.
 ----------------
 
 Each of the two queues is a FIFO of LEARN_DEPTH entries (4 to 16 accepted).
-The design uses 12, the depth whose synthesis came nearest the planned
+The design uses 13, the depth whose synthesis came nearest the planned
 31,000 logic cells. A customer entry holds the MAC, service, index, the kind of result
 and either the ingress port or backbone_sa. A backbone entry holds the MAC,
 index and uplink. A request whose key (MAC and service for the customer queue,

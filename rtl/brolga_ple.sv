@@ -3,7 +3,7 @@
 // ============================================================================
 
 module brolga_ple #(
-  parameter int LEARN_DEPTH = 12
+  parameter int LEARN_DEPTH = 13
 ) (
   input  logic         clk,
   input  logic         rst_n,

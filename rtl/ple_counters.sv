@@ -98,12 +98,18 @@ module ple_counters (
   // Counters
   // ----------------------------------------------------------------------------
 
+  // The increments are registered first, so that the result register's
+  // fan-out and the event decode stay out of the 32-bit carry.
+  logic [COUNTERS-1:0][2:0] increment_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_q <= '0;
+      increment_q <= '0;
+      count_q     <= '0;
     end else begin
+      increment_q <= increment;
       for (int index = 0; index < COUNTERS; index++) begin
-        count_q[index] <= count_q[index] + 32'(increment[index]);
+        count_q[index] <= count_q[index] + 32'(increment_q[index]);
       end
     end
   end

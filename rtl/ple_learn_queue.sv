@@ -65,10 +65,11 @@ module ple_learn_queue #(
   // Entry storage
   // The free entry at the write pointer takes every request, duplicate or
   // not, because only the valid bit and the pointer follow the duplicate
-  // check. This keeps the wide comparison out of the storage enables.
+  // check and the flush. This keeps the wide comparison and the flush out of
+  // the storage enables.
   logic store;
 
-  assign store = request & ~full & ~flush;
+  assign store = request & ~full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -58,10 +58,28 @@ LEARN_DEPTH  Logic cells  Flip-flops  Buffers  Tie cells
 Between 12 and 16 the count moves by about 1,000 cells from ABC's mapping
 alone, which is as much as four steps of depth add.
 
-4 Decision
+4 Third sweep
+=============
+
+Taking the reset off the 480 SRAM read register bits (commit a96315a) turned
+their reset flip-flops into plain ones with a tie cell each and moved the
+counts again. The third sweep, into build/size/fN, gave the following counts.
+
+===========  ===========  ==========  =======  =========
+LEARN_DEPTH  Logic cells  Flip-flops  Buffers  Tie cells
+===========  ===========  ==========  =======  =========
+12           29,037       5,946       4,058    2,081
+13           30,345       6,136       4,158    2,081
+14           32,867       6,326       4,364    2,081
+16           33,710       6,724       9,070    2,081
+===========  ===========  ==========  =======  =========
+
+5 Decision
 ==========
 
-LEARN_DEPTH is set to 12, whose 30,840 logic cells lie nearest the planned
-31,000 in the second sweep (depth 15 was nearest in the first). A burst of 12
-new addresses is then learned without loss. Bursts longer than the queue are
-dropped and counted, as the learning run shows.
+LEARN_DEPTH is set to 13, whose 30,345 logic cells lie nearest the planned
+31,000 in the third sweep (depth 15 was nearest in the first and 12 in the
+second). The spread between sweeps shows that ABC moves the count by about
+1,000 cells, as much as four steps of depth, so the depth is fixed again only
+at RTL freeze. A burst of 13 new addresses is learned without loss, and bursts
+longer than the queue are dropped and counted, as the learning run shows.

@@ -1,0 +1,363 @@
+# ============================================================================
+# common.tcl -- libraries, constraints and supplies for every stage
+# ============================================================================
+
+source $::env(FLOW_CONFIG)
+
+set build_dir $::env(FLOW_BUILD)
+set report_dir $build_dir/reports
+set_thread_count $::env(THREADS)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+proc read_libraries {} {
+    global tech_lef cell_lef macro_lefs cell_lib_slow macro_libs_slow
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $macro_lefs {
+        read_lef $lef
+    }
+    read_liberty $cell_lib_slow
+    foreach lib $macro_libs_slow {
+        read_liberty $lib
+    }
+}
+
+proc load_stage {name} {
+    global build_dir
+    read_libraries
+    read_db $build_dir/$name.odb
+}
+
+proc save_stage {name} {
+    global build_dir
+    write_db $build_dir/$name.odb
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# Every warning of the SDC read fails the stage, so that a constraint that
+# matches nothing (STA-0366, STA-0368 and the like) never passes unseen.
+proc read_constraints {} {
+    foreach file $::env(FLOW_SDC) {
+        utl::teeStringBegin
+        set failed [catch {read_sdc $file} message]
+        set text [utl::teeStringEnd]
+        if {$failed} {
+            utl::error FLW 1 "SDC $file: $message"
+        }
+        set warnings [regexp -all -inline -line {^.*\[WARNING [A-Z]+-[0-9]+\].*$} $text]
+        if {[llength $warnings] > 0} {
+            utl::error FLW 2 "SDC $file gave [llength $warnings] warnings, the first: [lindex $warnings 0]"
+        }
+    }
+}
+
+# check_setup prints one warning a class. Any of them fails.
+proc check_constraints {report} {
+    utl::teeStringBegin
+    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock \
+        -loops -generated_clocks
+    set text [utl::teeStringEnd]
+    set channel [open $report w]
+    puts $channel $text
+    close $channel
+    if {[string trim $text] ne ""} {
+        utl::error FLW 3 "check_setup is not clean, see $report"
+    }
+    puts "check_setup: clean"
+}
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+proc supply_net {name type} {
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+    }
+    $net setSpecial
+    $net setSigType $type
+    if {[$block findBTerm $name] eq "NULL"} {
+        set bterm [odb::dbBTerm_create $net $name]
+        $bterm setSigType $type
+        $bterm setIoType INOUT
+    }
+    return $net
+}
+
+proc expected_supply {inst_name type} {
+    global switched_pattern supply_always_on supply_switched supply_ground
+    if {$type eq "GROUND"} {
+        return $supply_ground
+    }
+    if {[string match $switched_pattern $inst_name]} {
+        return $supply_switched
+    }
+    return $supply_always_on
+}
+
+# add_global_connection -region leaves region cells on the first rule's net
+# without a message, so every supply pin is connected here by name instead.
+proc connect_supplies {} {
+    global supply_always_on supply_switched supply_ground
+    set block [ord::get_db_block]
+    supply_net $supply_always_on POWER
+    supply_net $supply_switched POWER
+    supply_net $supply_ground GROUND
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ne "POWER" && $type ne "GROUND"} {
+                continue
+            }
+            set net [$block findNet [expected_supply $name $type]]
+            if {[$iterm getNet] ne $net} {
+                if {[$iterm getNet] ne "NULL"} {
+                    $iterm disconnect
+                }
+                $iterm connect $net
+            }
+            $iterm setSpecial
+        }
+    }
+}
+
+proc check_supplies {report} {
+    global supply_always_on supply_switched supply_ground
+    set block [ord::get_db_block]
+    array set pins [list $supply_always_on 0 $supply_switched 0 $supply_ground 0]
+    array set cells [list $supply_always_on 0 $supply_switched 0]
+    set faults {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set power_net ""
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            set type [$mterm getSigType]
+            if {$type ne "POWER" && $type ne "GROUND"} {
+                continue
+            }
+            set expected [expected_supply $name $type]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                lappend faults "$name/[$mterm getName] unconnected, expected $expected"
+                continue
+            }
+            set actual [$net getName]
+            if {$actual ne $expected} {
+                lappend faults "$name/[$mterm getName] on $actual, expected $expected"
+                continue
+            }
+            incr pins($actual)
+            if {$type eq "POWER"} {
+                set power_net $actual
+            }
+        }
+        if {$power_net ne ""} {
+            incr cells($power_net)
+        }
+    }
+    set channel [open $report w]
+    puts $channel [format "%-10s %10s %10s" net pins instances]
+    foreach net [list $supply_always_on $supply_switched $supply_ground] {
+        set count [expr {[info exists cells($net)] ? $cells($net) : "-"}]
+        puts $channel [format "%-10s %10d %10s" $net $pins($net) $count]
+    }
+    puts $channel "faults: [llength $faults]"
+    foreach fault $faults {
+        puts $channel "  $fault"
+    }
+    close $channel
+    puts [exec cat $report]
+    if {[llength $faults] > 0} {
+        utl::error FLW 4 "[llength $faults] supply pins unconnected or on the wrong net, see $report"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Switched region
+# ----------------------------------------------------------------------------
+
+proc find_insts_by_pattern {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc is_switched {inst} {
+    global switched_pattern joined
+    return [expr {[string match $switched_pattern [$inst getName]] || [info exists joined($inst)]}]
+}
+
+# Cells that a tool added since the list was taken join u_pbb when a switched
+# cell drives them or when they drive switched cells only. Otherwise they stay
+# always-on, so the clamps remain the first always-on cells on every path out.
+# Clamps added by the flow are always-on by definition.
+proc assign_new_cells {original} {
+    global joined
+    array unset joined
+    set block [ord::get_db_block]
+    set group [$block findGroup pbb_group]
+    foreach name $original {
+        set old($name) 1
+    }
+    set fresh {}
+    foreach inst [$block getInsts] {
+        if {![info exists old([$inst getName])]} {
+            lappend fresh $inst
+        }
+    }
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst $fresh {
+            set name [$inst getName]
+            if {[info exists joined($inst)] || [string match $::switched_pattern $name] \
+                    || [string match $::clamp_pattern $name]} {
+                continue
+            }
+            set driven_by_switched 0
+            set loads 0
+            set switched_loads 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} {
+                    continue
+                }
+                if {[$iterm isInputSignal]} {
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal] && [is_switched [$other getInst]]} {
+                            set driven_by_switched 1
+                        }
+                    }
+                } elseif {[$iterm isOutputSignal]} {
+                    incr loads [llength [$net getBTerms]]
+                    foreach other [$net getITerms] {
+                        if {$other ne $iterm} {
+                            incr loads
+                            incr switched_loads [is_switched [$other getInst]]
+                        }
+                    }
+                }
+            }
+            if {$driven_by_switched || ($loads > 0 && $switched_loads == $loads)} {
+                set joined($inst) 1
+                set changed 1
+            }
+        }
+    }
+    set moved 0
+    foreach inst $fresh {
+        if {[info exists joined($inst)]} {
+            $inst rename "u_pbb.[$inst getName]"
+            $group addInst $inst
+            incr moved
+        } elseif {[string match $::switched_pattern [$inst getName]] && [$inst getGroup] eq "NULL"} {
+            $group addInst $inst
+            incr moved
+        }
+    }
+    array unset joined
+    puts "region: [llength $fresh] new cells, $moved of them joined u_pbb"
+}
+
+# The region holds exactly the u_pbb cells, and they lie inside its box.
+proc check_region {report} {
+    global switched_pattern
+    set block [ord::get_db_block]
+    set region [$block findRegion pbb_region]
+    set box [lindex [$region getBoundaries] 0]
+    set faults {}
+    set inside 0
+    set outside 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set member [expr {[$inst getGroup] ne "NULL"}]
+        set switched [string match $switched_pattern $name]
+        if {$member != $switched} {
+            lappend faults "$name: group member $member, switched name $switched"
+        }
+        set bbox [$inst getBBox]
+        set within [expr {[$bbox xMin] >= [$box xMin] && [$bbox xMax] <= [$box xMax] \
+            && [$bbox yMin] >= [$box yMin] && [$bbox yMax] <= [$box yMax]}]
+        set overlap [expr {[$bbox xMax] > [$box xMin] && [$bbox xMin] < [$box xMax] \
+            && [$bbox yMax] > [$box yMin] && [$bbox yMin] < [$box yMax]}]
+        if {$switched} {
+            incr inside
+            if {!$within} {
+                lappend faults "$name: switched cell outside the region"
+            }
+        } else {
+            incr outside
+            if {$overlap} {
+                lappend faults "$name: always-on cell inside the region"
+            }
+        }
+    }
+    set channel [open $report w]
+    puts $channel "switched instances:  $inside"
+    puts $channel "always-on instances: $outside"
+    puts $channel "faults: [llength $faults]"
+    foreach fault $faults {
+        puts $channel "  $fault"
+    }
+    close $channel
+    puts "region: $inside switched and $outside always-on instances, [llength $faults] faults"
+    if {[llength $faults] > 0} {
+        utl::error FLW 5 "switched region check failed, see $report"
+    }
+}
+
+# Global placement and repair leave some cells on the wrong side of the
+# region edge, since their group is only known afterwards. Each is moved to
+# the nearest point on its own side, so that legalization stays local.
+proc pull_into_domain {} {
+    global switched_pattern
+    set block [ord::get_db_block]
+    set box [lindex [[$block findRegion pbb_region] getBoundaries] 0]
+    set site [[lindex [$block getRows] 0] getSite]
+    set gap [expr {4 * [$site getHeight]}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+            continue
+        }
+        set bbox [$inst getBBox]
+        set width [expr {[$bbox xMax] - [$bbox xMin]}]
+        set height [expr {[$bbox yMax] - [$bbox yMin]}]
+        lassign [$inst getLocation] x y
+        if {[string match $switched_pattern [$inst getName]]} {
+            set new_x [expr {min(max($x, [$box xMin] + $gap), [$box xMax] - $width)}]
+            set new_y [expr {min(max($y, [$box yMin] + $gap), [$box yMax] - $height)}]
+        } elseif {[$bbox xMax] > [$box xMin] && [$bbox yMax] > [$box yMin]} {
+            set west_x [expr {[$box xMin] - $gap - $width}]
+            set south_y [expr {[$box yMin] - $gap - $height}]
+            if {$x - $west_x < $y - $south_y} {
+                set new_x $west_x
+                set new_y $y
+            } else {
+                set new_x $x
+                set new_y $south_y
+            }
+        } else {
+            continue
+        }
+        if {$new_x != $x || $new_y != $y} {
+            $inst setLocation $new_x $new_y
+            incr moved
+        }
+    }
+    puts "region: $moved cells moved to their own side of the region edge"
+}

@@ -1,0 +1,196 @@
+# ============================================================================
+# config.tcl -- implementation flow settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Common
+# ----------------------------------------------------------------------------
+
+set design_top             brolga_ple
+set platform_dir           $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir               $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+set tech_lef               $platform_dir/lef/sg13g2_tech.lef
+set cell_lef               $platform_dir/lef/sg13g2_stdcell.lef
+set cell_lib_slow          $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+set macro_masters          {
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_512x16_c2_bm_bist
+    RM_IHPSG13_1P_256x64_c2_bm_bist
+    RM_IHPSG13_1P_512x32_c2_bm_bist
+}
+set macro_lefs             {}
+set macro_libs_slow        {}
+foreach master $macro_masters {
+    lappend macro_lefs      $sram_dir/lef/$master.lef
+    lappend macro_libs_slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
+}
+
+# Kit cells that mapping and repair must never pick
+set dont_use_cells         {
+    sg13g2_sighold
+    sg13g2_lgcp_1
+    sg13g2_slgcp_1
+    sg13g2_dfrbp_2
+    sg13g2_IOPad*
+}
+
+set switched_pattern       {u_pbb.*}
+set clamp_pattern          {u_clamp.*}
+set supply_always_on       VDD
+set supply_switched        VDD_PBB
+set supply_ground          VSS
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set synth_clock_ps         8000
+set synth_driver_cell      sg13g2_buf_4
+set synth_load_ff          6.0
+set synth_tie_high         {sg13g2_tiehi L_HI}
+set synth_tie_low          {sg13g2_tielo L_LO}
+
+# Delay-oriented ABC script, since the default one gives slow logic on this
+# kit
+set synth_abc_script       {+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c}
+
+# Mapped as separate modules and flattened last. This keeps the u_pbb prefix
+# on every switched cell and stops logic from merging across the domain edge
+# or into the clamps.
+set synth_keep_modules     {ple_pbb_core ple_clamp}
+
+# The data clamp enable is where the switched scan chains get their clamp.
+set synth_keep_nets        {ple_clamp data_clamp}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_twins             {
+    sg13g2_dfrbp_1    sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2    sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1   sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2   sg13g2_sdfrbpq_2
+}
+set scan_chain_count       16
+set scan_enable_port       scan_en
+set scan_in_port           scan_in
+set scan_out_port          scan_out
+
+# The rail enable must hold its value through shift.
+set scan_exclude           {u_power_seq.rail_enable_q_reg}
+
+# First stages of synchronizers may sit inside a chain but never at its end.
+set scan_sync_first        {*.stage1_q_reg}
+
+# Switched chains end in a clamp, data AND NOT clamp: cell, clamp pin,
+# data pin and output pin, and the data clamp net of the clamp unit.
+set scan_clamp_cell        {sg13g2_nor2b_1 A B_N Y}
+set scan_clamp_enable      {u_clamp.data_clamp}
+set scan_band              40.0
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set fp_site                CoreSite
+set fp_utilization         0.52
+set fp_aspect              1.5
+set fp_margin              {10.08 11.34}
+
+# Growth of the synthesized and scan-replaced cell area through the clock
+# tree, timing repair and the hold cells at the macro inputs
+set fp_cell_growth         1.22
+
+# Stacking from south to north (um). The backbone channel takes what
+# remains above its minimum.
+set fp_south_band          280.0
+set fp_customer_chan       400.0
+set fp_backbone_chan       200.0
+set fp_west_column         140.0
+set fp_way_channel         140.0
+set fp_way_gap             10.0
+set fp_macro_halo          5.0
+
+# Macros by master and instance pattern
+set fp_flood_macro         {RM_IHPSG13_1P_512x32_c2_bm_bist u_flood.*u_macro}
+set fp_backbone_macro      {RM_IHPSG13_1P_256x64_c2_bm_bist u_pbb.u_btable.g_way*u_macro}
+set fp_key_macro           {RM_IHPSG13_1P_512x64_c2_bm_bist u_pbb.u_ctable.g_way*u_key.u_macro}
+set fp_result_macro        {RM_IHPSG13_1P_512x16_c2_bm_bist u_pbb.u_ctable.g_way*u_result.u_macro}
+
+# Pins by side
+set fp_pins_west           {clk rst_n desc_* res_*}
+set fp_pins_south          {pclk presetn p* pwr_pbb_* test_mode scan_*}
+set fp_pin_layer_h         Metal3
+set fp_pin_layer_v         Metal2
+
+# Routing tracks on the cell grid (x and y pitch), since the kit's miss it
+set fp_tracks              {
+    Metal1 0.48 0.42
+    Metal2 0.48 0.42
+    Metal3 0.48 0.42
+    Metal4 0.48 0.42
+    Metal5 0.48 0.42
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Peak estimate at the typical corner, 125 MHz, from the macros' Liberty read
+# energies: four 512x64 reads a cycle at 69 pJ, four 512x16 at 20 pJ and one
+# 256x64 at 50 pJ make 57 mW, and the switched cells about 15 mW, so 72 mW or
+# 60 mA on VDD_PBB. The always-on side (flood list at 36 pJ every other
+# cycle, ports, APB, counters) is about 8 mW on VDD. The limit is 1.6% of
+# 1.2 V, 19 mV, at the peak workload.
+#
+# TopMetal1: five 16 um straps a net, each fed at both ends over 1,540 um,
+# 0.021 ohm/sq, so 2.0 ohm. 12 mA a strap with a uniform load drops
+# 12 mA x 2.0 / 8 = 3.0 mV.
+# Metal5 over a 512x64 macro: 3 um straps at an 18 um pitch a net, ten a
+# macro, carry 7.2 mA / 10 = 0.72 mA each to the TopMetal1 strap over the
+# macro, at most 390 um away (VDD_PBB) or 650 um (VSS). At 0.034 ohm/um that
+# is 0.72 mA x 0.034 x 390 / 2 = 4.8 mV, and 8.0 mV on VSS.
+# Rails: 0.44 um Metal1, 0.31 ohm/um, join TopMetal1 at most 300 um from any
+# cell and carry under 0.1 uA/um, so under 2 mV.
+# Current density stays below 2 mA/um on Metal5 and 15 mA/um on TopMetal1.
+set pdn_rail_width         0.44
+set pdn_tm1_width          16.0
+set pdn_tm1_taps           5
+set pdn_tm1_pin_length     5.0
+set pdn_macro_m5_width     3.0
+set pdn_macro_m5_pitch     18.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density          0.55
+set place_pad_global       1
+set place_pad_detail       0
+set place_max_displacement {600 400}
+
+# Setup repair after buffering; the placement estimate reads about 0.6 ns
+# better than global route, so a margin is kept.
+set place_setup_margin     0.3
+set place_repair_tns       100
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+set route_min_layer        Metal2
+set route_max_layer        Metal5
+set route_adjustment       {Metal2 0.5 Metal3 0.4 Metal4 0.1 Metal5 0.1}
+set route_iterations       50
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+set check_utilization      {0.45 0.60}
+set check_aspect           {1.40 1.60}
+set check_pin_reach        50.0
+set check_chain_spread     0.15
