@@ -58,7 +58,7 @@ where only margin or efficiency is lost.
        could not be loaded with the rail off.
      - medium
      - The flood list has its own always-on APB path in the odd slots.
-     - bench power, flood-list write with the rail off
+     - bench apb, flood-list write with the rail off
    * - R5
      - Back-to-back frames of one new host queue its key twice, so a burst of
        LEARN_DEPTH new hosts loses its last member.
@@ -100,7 +100,8 @@ where only margin or efficiency is lost.
      - medium
      - Every such access ends within 64 ``pclk`` cycles with ``pslverr``.
      - bench apb, table reads with the rail off, during ``rst_n`` and
-       during the clear
+       during the clear; bench reset_cross, resets in every cycle of a
+       transfer
    * - E5
      - Customer macros are read in every cycle, so BIST entry broke the
        macro's rule of a quiet cycle around ``A_BIST_EN``.
@@ -160,7 +161,7 @@ where only margin or efficiency is lost.
      - high
      - ``presetn`` is synchronized into ``clk`` and the clamps close on a clk
        edge; ``pwr_pbb_en`` falls only once the clamps are on.
-     - bench power, ``presetn`` during traffic
+     - bench resets, ``presetn`` during traffic with the rail on
    * - C4
      - The rails can differ within their tolerance, but sign-off puts both
        domains at one corner. With VDD_PBB at 1.08 V and VDD high, paths from
