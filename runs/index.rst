@@ -76,9 +76,16 @@ customer channel:
 4 Global route
 ==============
 
-Global route is not part of make ci and was not run on d1f68ab. An earlier
-run of the flow (RTL before commit 9a52534, same floorplan) routed with no
+Global route is not part of make ci and was not run on the committed flow.
+An earlier run of the flow (RTL before commit 9a52534) routed with no
 overflow and read -2.79 ns on the 8 ns bound of the held APB command into
-u_pbb. A later run with changed layer adjustments ended with 111,022
-overflow (64 horizontal, 93 vertical) and failed its own check (FLW-0051).
-Neither run is repeatable from a commit, so global route stays open.
+u_pbb. A later run ended with 111,022 overflow (64 horizontal, 93 vertical)
+and failed its own check (FLW-0051). Its cause was global placement keeping
+its own timing buffers, which know nothing of the switched region and landed
+on either side of it, so that moving them into their domain stretched the
+wires. A flow change that stops placement keeping those buffers
+(``-keep_resize_below_overflow 0``), a wider west column and way channel
+(140 um) and lower Metal2 and Metal3 adjustments then routed with no overflow
+and -3.00 ns WNS, on paths from the always-on south band into u_pbb (the
+switched reset and the APB table command). That change is not committed yet,
+so global route stays open.

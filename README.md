@@ -41,7 +41,9 @@ short:
 
 - The bench's `apb` run: a starved table read with TBL_WAIT_LIMIT 0 closes
   two slot pairs where the specification allows one.
-- Global route: not repeatable from a commit yet (runs/index.rst section 4).
+- Global route: not run on the committed flow; a flow change still to be
+  committed routed with no overflow but -3.00 ns of setup (runs/index.rst
+  section 4).
 - Clock tree, detailed routing, fill, GDS, the hand-off views (LEF, Liberty,
   SPEF, netlist) and every layout, timing and deck check of the sign-off run.
 - Scan enable is not buffered yet (slew violations on the SCE pins in the
