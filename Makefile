@@ -69,6 +69,8 @@ IMAGE_INPUTS  = $(BUILD)/4_place.odb flow/common.tcl flow/image.tcl
 .PHONY: FORCE
 FORCE:
 
+.DELETE_ON_ERROR:
+
 # The config file itself is hashed per section, not as a whole.
 $(BUILD)/1_synth.sha256: FORCE
 	$(call stamp,Common|Synthesis,$(filter-out $(CONFIG),$(SYNTH_INPUTS)),$(YOSYS_VERSION))
@@ -104,7 +106,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.sha256
 
 $(BUILD)/4_place.odb: $(BUILD)/4_place.sha256
 	$(OPENROAD_RUN) flow/place.tcl > $(LOGS)/4_place.log 2>&1 || { tail -20 $(LOGS)/4_place.log; exit 1; }
-	@grep -E "^(region|check_setup|tns|wns|worst slack|Design area)" $(LOGS)/4_place.log
+	@grep -E "^(region|check_setup|electrical|tns|wns|worst slack|Design area)" $(LOGS)/4_place.log
 
 $(BUILD)/5_groute.odb: $(BUILD)/5_groute.sha256
 	$(OPENROAD_RUN) flow/groute.tcl > $(LOGS)/5_groute.log 2>&1 || { tail -20 $(LOGS)/5_groute.log; exit 1; }

@@ -31,9 +31,11 @@ proc load_stage {name} {
     read_db $build_dir/$name.odb
 }
 
+# An interrupted write leaves no database that make would take as current.
 proc save_stage {name} {
     global build_dir
-    write_db $build_dir/$name.odb
+    write_db $build_dir/$name.odb.tmp
+    file rename -force $build_dir/$name.odb.tmp $build_dir/$name.odb
 }
 
 # ----------------------------------------------------------------------------

@@ -33,7 +33,6 @@ set dont_use_cells         {
     sg13g2_lgcp_1
     sg13g2_slgcp_1
     sg13g2_dfrbp_2
-    sg13g2_IOPad*
 }
 
 set switched_pattern       {u_pbb.*}

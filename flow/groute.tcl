@@ -12,8 +12,8 @@ source $platform_dir/setRC.tcl
 # Layers
 # ----------------------------------------------------------------------------
 
-# Lower capacity on Metal2 and Metal3 keeps the detailed router out of the
-# crowded lower layers, at under half the run time of a flat adjustment.
+# Metal2 and Metal3 keep spare capacity for the detailed router. At 0.65
+# and 0.5, with 100 um channels, the first run overflowed at the macro rows.
 set_routing_layers -signal $route_min_layer-$route_max_layer
 foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment

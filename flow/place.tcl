@@ -92,20 +92,33 @@ source $::env(FLOW_SCAN)
 # Buffering and legalization
 # ----------------------------------------------------------------------------
 
+# repair_design skips nets under case analysis, and scan_en now reaches
+# every scan flop, so its functional constant is lifted while buffering.
+set scan_enable [get_ports $scan_enable_port]
+unset_case_analysis $scan_enable
 estimate_parasitics -placement
 repair_design
+set_case_analysis 0 $scan_enable
 repair_timing -setup -setup_margin $place_setup_margin -repair_tns $place_repair_tns
 
 # Buffers added here join no supply domain by themselves. One that a switched
 # cell drives, or that drives switched cells only, becomes part of u_pbb.
-assign_new_cells $original
-pull_into_domain
-
-set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
-if {[catch {detailed_placement -max_displacement $place_max_displacement} message] == 1} {
-    save_stage 4_place_failed
-    utl::error FLW 43 "detailed placement failed, database in 4_place_failed.odb: $message"
+proc legalize {original} {
+    assign_new_cells $original
+    pull_into_domain
+    set_placement_padding -global -left $::place_pad_detail -right $::place_pad_detail
+    if {[catch {detailed_placement -max_displacement $::place_max_displacement} message] == 1} {
+        save_stage 4_place_failed
+        utl::error FLW 43 "detailed placement failed, database in 4_place_failed.odb: $message"
+    }
 }
+legalize $original
+
+# The first pass leaves fanout buffers that drive macro pins beyond their
+# 0.6 ns slew limit. A second pass on legal positions meets it.
+estimate_parasitics -placement
+repair_design
+legalize $original
 optimize_mirroring
 check_placement -verbose
 
@@ -129,6 +142,9 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
 report_checks -path_delay min -group_path_count 5 > $report_dir/4_place_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $report_dir/4_place_electrical.txt
+set channel [open $report_dir/4_place_electrical.txt r]
+puts "electrical: [regexp -all {VIOLATED} [read $channel]] slew, capacitance and fanout violators"
+close $channel
 
 save_stage 4_place
 write_def $build_dir/4_place.def

@@ -98,7 +98,9 @@ check -assert -mapped
 # Netlist and reports
 # ----------------------------------------------------------------------------
 
-write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v
+# Written under a temporary name first, so that an interrupted run leaves no
+# netlist that make would take as current.
+write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v.tmp
 tee -o $build_dir/reports/synth_stat.txt stat -liberty $cell_lib_slow {*}$macro_lib_args
 tee -o $build_dir/reports/synth_check.txt check
 
@@ -116,3 +118,4 @@ puts $channel [format "%-16s %8d" "buffers" $buffers]
 puts $channel [format "%-16s %8d" "tie cells" $ties]
 puts $channel [format "%-16s %8d" "macros" $macros]
 close $channel
+file rename -force $build_dir/1_synth.v.tmp $build_dir/1_synth.v
