@@ -189,8 +189,7 @@ module ple_arbiter (
                     & (hold_guard == 3'd0) & (pairs_waited >= tbl_wait_limit);
 
   // The slots that a hold frees reach the table only two to four cycles after
-  // it, so no second hold fires before they have been offered. Without the
-  // guard a limit of 0 closed two slot pairs.
+  // it, so no second hold fires before they have been offered.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_guard <= '0;

@@ -674,12 +674,20 @@ module ple_pbb_core #(
   logic apb_refuse;
   logic customer_apb_pending;
   logic backbone_apb_pending;
+  logic apb_slot_request;
+  logic apb_waiting;
 
   assign apb_open             = tbl_req & ~tbl_ack & ~apb_active;
   assign apb_bad_address      = tbl_table & (tbl_way[1] | tbl_index[8]);
   assign apb_refuse           = apb_open & (apb_bad_address | ~engine_enable);
   assign customer_apb_pending = apb_open & ~tbl_table & engine_enable;
   assign backbone_apb_pending = apb_open & tbl_table & ~apb_bad_address & ~apb_purge_wait & engine_enable;
+
+  // An access waits for a slot until it starts and then only while its engine
+  // asks for one. The acknowledge follows the last slot by several cycles, and
+  // counting that time as starvation closed a second slot pair.
+  assign apb_slot_request = tbl_table ? backbone_request : customer_request;
+  assign apb_waiting      = tbl_req & ~tbl_ack & engine_enable & (~apb_active | apb_slot_request);
 
   // An access whose request falls before it is served (APB time-out) is
   // finished without an acknowledge, so a later request is never answered
@@ -818,7 +826,7 @@ module ple_pbb_core #(
     .backbone_start_apb     (backbone_start_apb),
     .backbone_start_learn   (backbone_start_learn),
     .backbone_start_age     (backbone_start_age),
-    .apb_waiting            (tbl_req & ~tbl_ack & engine_enable),
+    .apb_waiting            (apb_waiting),
     .apb_table              (tbl_table),
     .tbl_wait_limit         (tbl_wait_limit),
     .desc_hold              (desc_hold)
