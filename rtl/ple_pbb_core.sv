@@ -83,6 +83,20 @@ module ple_pbb_core #(
   localparam int WAIT_WIDTH  = $clog2(LEARN_DEPTH + 2);
 
   // ==========================================================================
+  // Slot phase
+  // ==========================================================================
+
+  // Own copy of the slot phase, which toggles in every cycle once rst_n is
+  // released. Taking the inverse of the always-on register one cycle early
+  // keeps both equal, and keeps the enable of every pipeline register off a
+  // long wire from the west column.
+  logic phase_q;
+
+  always_ff @(posedge clk) begin
+    phase_q <= ~slot_phase;
+  end
+
+  // ==========================================================================
   // Enables
   // ==========================================================================
 
@@ -151,7 +165,7 @@ module ple_pbb_core #(
       stage1_bsa       <= '0;
       stage1_sa_index  <= '0;
       stage1_bsa_index <= '0;
-    end else if (slot_phase) begin
+    end else if (phase_q) begin
       stage1_valid     <= lookup_valid & search_enable;
       stage1_decap     <= lookup_direction;
       stage1_port      <= lookup_port;
@@ -183,7 +197,7 @@ module ple_pbb_core #(
       stage3_bsa       <= '0;
       stage3_sa_index  <= '0;
       stage3_bsa_index <= '0;
-    end else if (slot_phase) begin
+    end else if (phase_q) begin
       stage3_valid     <= stage1_valid;
       stage3_decap     <= stage1_decap;
       stage3_port      <= stage1_port;
@@ -460,7 +474,7 @@ module ple_pbb_core #(
       stage5_bb_uplink     <= 1'b0;
       stage5_bb_static     <= 1'b0;
       stage5_bb_age        <= '0;
-    end else if (slot_phase) begin
+    end else if (phase_q) begin
       stage5_valid         <= stage3_valid;
       stage5_decap         <= stage3_decap;
       stage5_port          <= stage3_port;
@@ -503,7 +517,7 @@ module ple_pbb_core #(
 
   assign backbone_current = stage5_bb_hit & (stage5_bb_static | ((stage5_bb_uplink == stage5_port[0]) & (stage5_bb_age == 2'd0)));
 
-  assign learn_now              = ~slot_phase & stage5_valid & learn_enable & queue_enable;
+  assign learn_now              = ~phase_q & stage5_valid & learn_enable & queue_enable;
   assign customer_learn_request = learn_now & ~sa_current;
   assign backbone_learn_request = learn_now & stage5_decap & ~backbone_current;
 
@@ -608,7 +622,7 @@ module ple_pbb_core #(
       stage6_sa_hit        <= 1'b0;
       stage6_learn_queued  <= 1'b0;
       stage6_learn_dropped <= 1'b0;
-    end else if (!slot_phase) begin
+    end else if (!phase_q) begin
       stage6_sa_hit        <= stage5_valid & sa_hit_now;
       stage6_learn_queued  <= customer_accepted | backbone_accepted;
       stage6_learn_dropped <= customer_queue_full_drop | backbone_queue_full_drop;
@@ -641,7 +655,7 @@ module ple_pbb_core #(
       sa_hit        <= 1'b0;
       learn_queued  <= 1'b0;
       learn_dropped <= 1'b0;
-    end else if (slot_phase) begin
+    end else if (phase_q) begin
       hit_local     <= local_hit;
       hit_remote    <= remote_hit & (stage5_decap | peer_valid);
       hit_port      <= local_hit ? stage5_da_result[4:1] : 4'd0;
@@ -793,7 +807,7 @@ module ple_pbb_core #(
   ple_arbiter u_arbiter (
     .clk                    (clk),
     .rst_n                  (rst_n),
-    .slot_phase             (slot_phase),
+    .slot_phase             (phase_q),
     .search_enable          (search_enable),
     .lookup_valid           (lookup_valid),
     .lookup_direction       (lookup_direction),
