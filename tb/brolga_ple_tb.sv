@@ -483,6 +483,32 @@ class ple_bench;
     return mac;
   endfunction
 
+  // First index from start on, wrapping, whose ways the model holds empty
+  function int free_customer_index(int start);
+    int index;
+    for (int k = 0; k < CUSTOMER_INDICES; k++) begin
+      index = (start + k) % CUSTOMER_INDICES;
+      if (!model.committed.customer_key[0][index][57] && !model.committed.customer_key[1][index][57] &&
+          !model.committed.customer_key[2][index][57] && !model.committed.customer_key[3][index][57])
+        return index;
+    end
+    fail("no customer index with four empty ways");
+    return 0;
+  endfunction
+
+  // Never used since the last clear, so a write changes no generation
+  function int free_backbone_index(int start);
+    int index;
+    for (int k = 0; k < BACKBONE_INDICES; k++) begin
+      index = (start + k) % BACKBONE_INDICES;
+      if (!model.committed.backbone[0][index][49] && !model.committed.backbone[0][index][56] &&
+          !model.committed.backbone[1][index][49] && !model.committed.backbone[1][index][56])
+        return index;
+    end
+    fail("no unused backbone index");
+    return 0;
+  endfunction
+
   function logic [47:0] peer_mac_at(int index, logic [47:0] start);
     logic [47:0] mac;
     mac = start;
@@ -550,10 +576,50 @@ class ple_bench;
   int          apb_reply_waits     = 0;
   bit          apb_reply_completed = 0;
 
+  // A read that follows the next transfer back to back, with psel held
+  bit          apb_chain_pending   = 0;
+  bit          apb_chain_busy      = 0;
+  logic [11:0] apb_chain_address   = '0;
+  logic [31:0] apb_chain_data      = '0;
+  bit          apb_chain_error     = 0;
+  int          apb_chain_waits     = 0;
+  bit          apb_chain_completed = 0;
+
+  // Setup phase from this falling edge, then the access phase until pready
+  task apb_chained_read();
+    port.penable = 1'b0;
+    port.paddr   = apb_chain_address;
+    port.pwrite  = 1'b0;
+    port.pwdata  = 32'd0;
+    @(negedge port.pclk);
+    if (port.presetn !== 1'b1)
+      return;
+    port.penable = 1'b1;
+    forever begin
+      #(pclk_half_ns - 1.0);
+      if (port.presetn !== 1'b1)
+        break;
+      if (port.pready === 1'b1) begin
+        apb_chain_completed = 1;
+        apb_chain_data      = port.prdata;
+        apb_chain_error     = (port.pslverr === 1'b1);
+        break;
+      end
+      apb_chain_waits++;
+      if (apb_chain_waits >= APB_LIMIT)
+        break;
+      @(negedge port.pclk);
+    end
+    if (port.presetn === 1'b1)
+      @(negedge port.pclk);
+  endtask
+
   task apb_master();
+    bit chained;
     begin : apb_master_body
     forever begin
       @(negedge port.pclk);
+      chained = 0;
       if (apb_request_count != apb_done_count) begin
         apb_reply_data      = 32'd0;
         apb_reply_error     = 0;
@@ -585,12 +651,21 @@ class ple_bench;
             end
             if (port.presetn === 1'b1)
               @(negedge port.pclk);
+            if (apb_chain_pending && apb_reply_completed && port.presetn === 1'b1) begin
+              chained        = 1;
+              apb_chain_busy = 1;
+              apb_done_count++;
+              apb_chained_read();
+            end
           end
           port.psel    = 1'b0;
           port.penable = 1'b0;
           port.pwrite  = 1'b0;
         end
-        apb_done_count++;
+        if (!chained)
+          apb_done_count++;
+        apb_chain_pending = 0;
+        apb_chain_busy    = 0;
       end
     end
     end
@@ -599,6 +674,8 @@ class ple_bench;
   task apb_transfer(input logic [11:0] address, input bit write, input logic [31:0] data,
                               output logic [31:0] read_data, output bit error, output int waits,
                               output bit completed);
+    while (apb_chain_busy)
+      @(negedge port.pclk);
     if (apb_request_count != apb_done_count)
       fail("two APB requests at once");
     apb_request_address = address;
@@ -646,6 +723,26 @@ class ple_bench;
     bit completed;
     apb_transfer(address, 0, 32'd0, data, error, waits, completed);
     apb_judge(address, 0, error, waits, completed, expect_error);
+  endtask
+
+  // A write followed back to back by a read; the read is judged by apb_chain_judge
+  task apb_write_then_read(logic [11:0] address, logic [31:0] data, logic [11:0] read_address);
+    apb_chain_address   = read_address;
+    apb_chain_data      = 32'd0;
+    apb_chain_error     = 0;
+    apb_chain_waits     = 0;
+    apb_chain_completed = 0;
+    apb_chain_pending   = 1;
+    apb_write(address, data);
+  endtask
+
+  task apb_chain_judge(logic [31:0] expected, logic [31:0] mask, string what);
+    while (apb_chain_busy)
+      @(negedge port.pclk);
+    apb_judge(apb_chain_address, 0, apb_chain_error, apb_chain_waits, apb_chain_completed, 0);
+    if (apb_chain_completed && (apb_chain_data & mask) != (expected & mask))
+      fail($sformatf("register %03h %s reads %08h, expected %08h under mask %08h", apb_chain_address, what,
+                     apb_chain_data, expected, mask));
   endtask
 
   task apb_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF,
@@ -758,8 +855,9 @@ class ple_bench;
                      backbone ? "backbone" : "customer", way, index));
   endtask
 
-  // Compares one entry with the model; only the valid bit of an invalid entry counts
-  task entry_check(bit backbone, int way, int index);
+  // Compares one entry with the model; only the valid bit of an invalid entry
+  // counts unless whole is set
+  task entry_check(bit backbone, int way, int index, bit whole = 0);
     logic [63:0] word;
     logic [15:0] result;
     logic [63:0] expected;
@@ -774,7 +872,7 @@ class ple_bench;
     end
     if (backbone) begin
       expected = model.committed.backbone[way][index];
-      mask     = expected[49] ? 64'hFFFF_FFFF_FFFF_FFFF : 64'h01E2_FFFF_FFFF_FFFF;
+      mask     = (expected[49] || whole) ? 64'hFFFF_FFFF_FFFF_FFFF : 64'h01E2_FFFF_FFFF_FFFF;
       if (model.ages_unknown)
         mask[52:51] = 2'b00;
       if ((word & mask) != (expected & mask))
@@ -782,10 +880,10 @@ class ple_bench;
     end else begin
       expected        = model.committed.customer_key[way][index];
       expected_result = model.committed.customer_result[way][index];
-      mask            = expected[57] ? 64'hFFFF_FFFF_FFFF_FFFF : 64'h0200_0000_0000_0000;
+      mask            = (expected[57] || whole) ? 64'hFFFF_FFFF_FFFF_FFFF : 64'h0200_0000_0000_0000;
       if (model.ages_unknown)
         mask[60:59] = 2'b00;
-      if ((word & mask) != (expected & mask) || (expected[57] && result != expected_result))
+      if ((word & mask) != (expected & mask) || ((expected[57] || whole) && result != expected_result))
         fail($sformatf("customer way %0d index %0d reads %016h/%04h, model holds %016h/%04h", way, index,
                        word, result, expected, expected_result));
     end
@@ -810,7 +908,8 @@ class ple_bench;
   // Resets and power
   // ==========================================================================
 
-  bit powered = 0;
+  bit          powered          = 0;
+  logic [10:0] bist_tested_last = '0;
 
   task wait_status(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, int limit,
                              string what);
@@ -860,6 +959,7 @@ class ple_bench;
     model.flood_cleared();
     bench_ready = READY_NO;
     phase_known = 0;
+    bist_tested_last = '0;
     repeat (cycles)
       @(posedge port.clk);
     #2;
@@ -1238,6 +1338,8 @@ class ple_bench;
     logic [47:0] peer_q;
     logic [47:0] guarded;
     int          way;
+    int          crowded;
+    logic [47:0] crowded_mac [4];
 
     power_up();
     flood_write(20, 32'h0000_3FFF);
@@ -1362,6 +1464,8 @@ class ple_bench;
       push(encap(9, 20, same_index[k], known[9]),
            expect_fields(k < 4 ? ACTION_LOCAL : ACTION_FLOOD, k < 4 ? 8 : 0, k < 4 ? 1 : 0, 1, 0, 0));
     settle(100);
+    for (int w = 0; w < CUSTOMER_WAYS; w++)
+      entry_check(0, w, index);
 
     // R6: three peers on one backbone index, the older non-static way is evicted
     bidx = 0;
@@ -1383,6 +1487,10 @@ class ple_bench;
       e.bda       = peer_set[k];
       push(encap(2, 21, behind[k], known[2]), e);
     end
+    settle(100);
+    if (model.committed.backbone_way(peer_set[1], bidx) != 1)
+      fail("model: second peer is not in backbone way 1");
+    push(decap(12, 21, BROADCAST, behind[1], peer_set[1]), expect_fields(ACTION_FLOOD, 0, 0, 1, 0, 0));
     settle(100);
     generation = model.committed.backbone[0][bidx][55:53];
     push(decap(13, 21, BROADCAST, behind[2], peer_set[2]), expect_fields(ACTION_FLOOD, 0, 0, 0, 1, 0));
@@ -1458,10 +1566,26 @@ class ple_bench;
       way++;
     table_store(0, way, index, customer_key_word(guarded, 9'd22, 1'b1, 1'b1, 2'd0),
                 remote_result({1'b0, bidx[7:0]}, generation));
+
+    // One index full: ways 1 (static) and 2 belong to peer_p and go with the
+    // purge, way 0 is local and way 3 names the other way of the location
+    crowded = free_customer_index(index + 1);
+    crowded_mac[0] = customer_mac_at(22, crowded, customer_mac(8'h49, 0));
+    for (int k = 1; k < 4; k++)
+      crowded_mac[k] = customer_mac_at(22, crowded, crowded_mac[k - 1] + 48'd1);
+    table_store(0, 0, crowded, customer_key_word(crowded_mac[0], 9'd22, 1'b1, 1'b0, 2'd0), local_result(4'd6));
+    table_store(0, 1, crowded, customer_key_word(crowded_mac[1], 9'd22, 1'b1, 1'b1, 2'd2),
+                remote_result({1'b0, bidx[7:0]}, generation));
+    table_store(0, 2, crowded, customer_key_word(crowded_mac[2], 9'd22, 1'b1, 1'b0, 2'd1),
+                remote_result({1'b0, bidx[7:0]}, generation));
+    table_store(0, 3, crowded, customer_key_word(crowded_mac[3], 9'd22, 1'b1, 1'b0, 2'd0),
+                remote_result({1'b1, bidx[7:0]}, generation));
+
     e = expect_fields(ACTION_BACKBONE, 12, 1);
     e.check_bda = 1;
     e.bda       = peer_p;
     push(encap(3, 22, guarded, known[3]), e);
+    push(encap(3, 22, crowded_mac[2], known[3]), e);
     settle(100);
     word = model.committed.backbone[0][bidx];
     word[49] = 1'b0;
@@ -1478,6 +1602,12 @@ class ple_bench;
     settle(100);
     entry_check(1, 0, bidx);
     entry_check(0, way, index);
+    // A purge clears the valid bit and nothing else
+    for (int w = 0; w < CUSTOMER_WAYS; w++)
+      entry_check(0, w, crowded, 1);
+    if (model.committed.customer_key[1][crowded][57] || model.committed.customer_key[2][crowded][57] ||
+        !model.committed.customer_key[0][crowded][57] || !model.committed.customer_key[3][crowded][57])
+      fail("model: the purge did not clear exactly ways 1 and 2 of the full index");
 
     // A static source hits whatever its result and asks for nothing
     index = int'(customer_index(9'd20, customer_mac(8'h48, 1)));
@@ -1508,6 +1638,76 @@ class ple_bench;
   // Aging
   // --------------------------------------------------------------------------
 
+  // Two entries of age 3 at customer indices 5 and 6 leave at their next
+  // visit. Lookups of each every 8 cycles, with steps 32 cycles apart, must
+  // see index 5 go first and index 6 still there after it.
+  task aging_order();
+    logic [47:0] station [2];
+    logic [47:0] source;
+    int          kind [$];
+    int          gone [2];
+    bit          second_after_first;
+    int          seen;
+    longint      limit;
+    result_t     r;
+    bit          enabled;
+
+    station[0] = customer_mac_at(30, 5, customer_mac(8'h52, 0));
+    station[1] = customer_mac_at(30, 6, customer_mac(8'h52, 0));
+    source     = customer_mac(8'h53, 1);
+    table_store(0, 0, 5, customer_key_word(station[0], 9'd30, 1'b1, 1'b0, 2'd3), local_result(4'd1));
+    table_store(0, 0, 6, customer_key_word(station[1], 9'd30, 1'b1, 1'b0, 2'd3), local_result(4'd2));
+    write_age_interval(32);
+    write_ctrl(1, 0, 0);
+    drain();
+
+    result_log.delete();
+    log_results        = 1;
+    gone               = '{-1, -1};
+    second_after_first = 0;
+    seen               = 0;
+    limit              = edge_count + 512 * 32 + 2048;
+    enabled            = 0;
+    fork
+      begin
+        write_ctrl(1, 0, 1);
+        enabled = 1;
+      end
+    join_none
+    gap(0);
+    while (seen < kind.size() || source_queue.size() > 0 || flight.size() > 0 ||
+           ((gone[0] < 0 || gone[1] < 0) && edge_count < limit)) begin
+      if ((gone[0] < 0 || gone[1] < 0) && edge_count < limit && source_queue.size() < 4) begin
+        gap(4);
+        push(encap(3, 30, station[kind.size() % 2], source));
+        kind.push_back(kind.size() % 2);
+      end
+      while (seen < result_log.size()) begin
+        r = result_log[seen];
+        if (r.da_hit && gone[kind[seen]] >= 0)
+          fail($sformatf("aging order: the entry at index %0d was found again after it had left", 5 + kind[seen]));
+        if (r.da_hit && kind[seen] == 1 && gone[0] >= 0)
+          second_after_first = 1;
+        if (!r.da_hit && gone[kind[seen]] < 0) begin
+          gone[kind[seen]] = seen;
+          if (kind[seen] == 1 && !second_after_first)
+            fail("aging order: the entry at index 6 left before or with the entry at index 5");
+        end
+        seen++;
+      end
+      @(negedge port.clk);
+    end
+    log_results = 0;
+    wait (enabled);
+    if (gone[0] < 0 || gone[1] < 0)
+      fail("aging order: the entries of age 3 did not leave within one sweep");
+    else
+      note($sformatf("aging order: index 5 left after %0d lookups, index 6 after %0d", gone[0], gone[1]));
+    model.customer_aged_out(0, 5);
+    model.customer_aged_out(0, 6);
+    write_ctrl(1, 1, 0);
+  endtask
+
   task test_aging();
     logic [47:0] idle_local;
     logic [47:0] busy_local;
@@ -1537,6 +1737,8 @@ class ple_bench;
     busy_remote = customer_mac(8'h51, 4);
     guarded     = customer_mac(8'h51, 5);
     probe     = customer_mac(8'h51, 7);
+
+    aging_order();
 
     write_age_interval(16);
     sweep = 512 * 16;
@@ -2271,6 +2473,39 @@ class ple_bench;
     stop_traffic();
   endtask
 
+  // Two complementary words in each way, both valid, written and read back.
+  // The way number in the low MAC bits keeps the keys of one index apart.
+  task table_patterns();
+    logic [63:0] pattern [2];
+    logic [15:0] result_pattern [2];
+    int          index;
+    logic [63:0] word;
+
+    pattern[0]        = 64'hA5A5_A5A5_A5A5_A5A5;
+    pattern[1]        = 64'h5A5A_5A5A_5A5A_5A5A;
+    result_pattern[0] = 16'hA5A5;
+    result_pattern[1] = 16'h5A5A;
+    for (int p = 0; p < 2; p++) begin
+      index = free_customer_index(100 + 200 * p);
+      for (int w = 0; w < CUSTOMER_WAYS; w++) begin
+        word     = pattern[p] ^ 64'(w);
+        word[57] = 1'b1;
+        table_store(0, w, index, word, result_pattern[p]);
+      end
+      for (int w = 0; w < CUSTOMER_WAYS; w++)
+        entry_check(0, w, index);
+
+      index = free_backbone_index(50 + 100 * p);
+      for (int w = 0; w < BACKBONE_WAYS; w++) begin
+        word     = pattern[p] ^ 64'(w);
+        word[49] = 1'b1;
+        table_store(1, w, index, word);
+      end
+      for (int w = 0; w < BACKBONE_WAYS; w++)
+        entry_check(1, w, index);
+    end
+  endtask
+
   task test_apb();
     logic [31:0] value;
     logic [31:0] reset;
@@ -2407,6 +2642,9 @@ class ple_bench;
     entry_check(1, 0, 10);
     entry_check(1, 1, 0);
 
+    // Every stored bit of every way at 0 and at 1
+    table_patterns();
+
     // Table access while rst_n is low (E4)
     after_clk_edge();
     port.rst_n = 1'b0;
@@ -2477,17 +2715,24 @@ class ple_bench;
   task bist_run(logic [10:0] tested);
     longint start;
     logic [31:0] value;
-    apb_write(REG_BIST_CTRL, 32'd1);
+    // busy covers the start while it crosses to the clk side
+    apb_write_then_read(REG_BIST_CTRL, 32'd1, REG_BIST_STATUS);
     start = edge_count;
-    clk_cycles(24);
+    fork
+      apb_chain_judge(32'h1, 32'h3, "BIST_STATUS in the cycle after the start");
+      clk_cycles(24);
+    join
     ready_forbidden = 1;
     apb_expect(REG_CTRL, 32'h0, 32'h1, "lookup_enable cleared by BIST start");
     apb_expect(REG_STATUS, 32'h8, 32'h9, "STATUS during BIST");
     apb_expect(REG_BIST_STATUS, 32'h1, 32'h3, "BIST_STATUS during BIST");
+    apb_expect(REG_BIST_TESTED, {21'd0, bist_tested_last}, 32'h7FF, "BIST_TESTED of the previous run during BIST");
+    apb_expect(REG_BIST_FAIL, 32'h0, 32'h7FF, "BIST_FAIL of the previous run during BIST");
     wait_status(REG_BIST_STATUS, 32'h2, 32'h3, 3000, "BIST end");
     note($sformatf("BIST took about %0d cycles", edge_count - start));
     apb_expect(REG_BIST_FAIL, 32'h0, 32'h7FF, "BIST_FAIL");
     apb_expect(REG_BIST_TESTED, {21'd0, tested}, 32'h7FF, "BIST_TESTED");
+    bist_tested_last = tested;
     drain_in_flight();
     model.domain_cleared();
     model.flood_cleared();

@@ -614,7 +614,7 @@ package ple_model_pkg;
       generation = old_word[55:53];
       if (old_word[56] && old_word[47:0] != word[47:0])
         generation = generation + 3'd1;
-      backbone[way][index] = {7'd0, old_word[56], generation, word[52:0]};
+      backbone[way][index] = {word[63:57], old_word[56] | word[49], generation, word[52:0]};
       if (generation != old_word[55:53])
         purge({way[0], index[7:0]}, generation);
     endfunction
@@ -978,10 +978,14 @@ package ple_model_pkg;
     // Aging bounds of committed entries
     // ------------------------------------------------------------------------
 
+    // The model never counts ages up, so the age of a committed entry is the
+    // one that its last write gave it. An entry of age A leaves at its
+    // (4 - A)th visit.
     function void aging_update(longint edge_now);
       longint sweep;
       longint low_start;
       longint earliest;
+      longint visits;
       if (!aging_enable || next_aging_scan < 0 || edge_now < next_aging_scan)
         return;
       sweep    = longint'(age_interval) * 512;
@@ -989,34 +993,45 @@ package ple_model_pkg;
       for (int w = 0; w < CUSTOMER_WAYS; w++)
         for (int i = 0; i < CUSTOMER_INDICES; i++)
           if (committed.customer_key[w][i][57] && !committed.customer_key[w][i][58]) begin
+            visits    = 4 - longint'(committed.customer_key[w][i][60:59]);
             low_start = (customer_refresh_low[w][i] > aging_since) ? customer_refresh_low[w][i] : aging_since;
-            if (edge_now > customer_refresh_high[w][i] + 4 * sweep + AGING_SLACK &&
-                edge_now > aging_since + 4 * sweep + AGING_SLACK) begin
+            if (edge_now > customer_refresh_high[w][i] + visits * sweep + AGING_SLACK &&
+                edge_now > aging_since + visits * sweep + AGING_SLACK) begin
               committed.customer_key[w][i][57] = 1'b0;
               committed.aged++;
               customer_maybe_gone[w][i] = 0;
-            end else if (edge_now > low_start + 3 * sweep - AGING_SLACK) begin
+            end else if (edge_now > low_start + (visits - 1) * sweep - AGING_SLACK) begin
               customer_maybe_gone[w][i] = 1;
               earliest = edge_now + 64;
-            end else if (low_start + 3 * sweep - AGING_SLACK < earliest)
-              earliest = low_start + 3 * sweep - AGING_SLACK;
+            end else if (low_start + (visits - 1) * sweep - AGING_SLACK < earliest)
+              earliest = low_start + (visits - 1) * sweep - AGING_SLACK;
           end
       for (int w = 0; w < BACKBONE_WAYS; w++)
         for (int i = 0; i < BACKBONE_INDICES; i++)
           if (committed.backbone[w][i][49] && !committed.backbone[w][i][50]) begin
+            visits    = 4 - longint'(committed.backbone[w][i][52:51]);
             low_start = (backbone_refresh_low[w][i] > aging_since) ? backbone_refresh_low[w][i] : aging_since;
-            if (edge_now > backbone_refresh_high[w][i] + 4 * sweep + AGING_SLACK &&
-                edge_now > aging_since + 4 * sweep + AGING_SLACK) begin
+            if (edge_now > backbone_refresh_high[w][i] + visits * sweep + AGING_SLACK &&
+                edge_now > aging_since + visits * sweep + AGING_SLACK) begin
               committed.backbone[w][i][49] = 1'b0;
               committed.aged++;
               backbone_maybe_gone[w][i] = 0;
-            end else if (edge_now > low_start + 3 * sweep - AGING_SLACK) begin
+            end else if (edge_now > low_start + (visits - 1) * sweep - AGING_SLACK) begin
               backbone_maybe_gone[w][i] = 1;
               earliest = edge_now + 64;
-            end else if (low_start + 3 * sweep - AGING_SLACK < earliest)
-              earliest = low_start + 3 * sweep - AGING_SLACK;
+            end else if (low_start + (visits - 1) * sweep - AGING_SLACK < earliest)
+              earliest = low_start + (visits - 1) * sweep - AGING_SLACK;
           end
       next_aging_scan = earliest;
+    endfunction
+
+    // A customer entry that the bench saw leave by aging
+    function void customer_aged_out(int way, int index);
+      if (committed.customer_key[way][index][57]) begin
+        committed.customer_key[way][index][57] = 1'b0;
+        committed.aged++;
+      end
+      customer_maybe_gone[way][index] = 0;
     endfunction
 
     // ------------------------------------------------------------------------
