@@ -63,7 +63,11 @@ SYNTH_INPUTS  = $(RTL_FILES) flow/synth.tcl
 FLOOR_INPUTS  = $(BUILD)/1_synth.v $(SDC_DEPS) flow/common.tcl flow/floorplan.tcl
 PDN_INPUTS    = $(BUILD)/2_floorplan.odb flow/common.tcl flow/pdn.tcl
 PLACE_INPUTS  = $(BUILD)/3_pdn.odb $(SDC_DEPS) flow/common.tcl flow/place.tcl flow/scan_stitch.tcl
-GROUTE_INPUTS = $(BUILD)/4_place.odb $(SDC_DEPS) flow/common.tcl flow/groute.tcl
+CTS_INPUTS    = $(BUILD)/4_place.odb $(SDC_DEPS) flow/common.tcl flow/cts.tcl
+GROUTE_INPUTS = $(BUILD)/5_cts.odb $(SDC_DEPS) flow/common.tcl flow/groute.tcl
+ROUTE_INPUTS  = $(BUILD)/6_groute.odb $(BUILD)/6_groute.guide $(SDC_DEPS) flow/common.tcl flow/route.tcl
+ECO_INPUTS    = $(BUILD)/7_route.odb $(SDC_DEPS) flow/common.tcl flow/eco.tcl
+FINAL_INPUTS  = $(BUILD)/8_eco.odb $(SDC_DEPS) flow/common.tcl flow/final.tcl
 IMAGE_INPUTS  = $(BUILD)/4_place.odb flow/common.tcl flow/image.tcl
 
 .PHONY: FORCE
@@ -80,8 +84,16 @@ $(BUILD)/3_pdn.sha256: $(BUILD)/2_floorplan.odb FORCE
 	$(call stamp,Common|Floorplan|Power grid,$(PDN_INPUTS),$(OPENROAD_VERSION))
 $(BUILD)/4_place.sha256: $(BUILD)/3_pdn.odb FORCE
 	$(call stamp,Common|Scan|Floorplan|Placement,$(PLACE_INPUTS),$(OPENROAD_VERSION))
-$(BUILD)/5_groute.sha256: $(BUILD)/4_place.odb FORCE
-	$(call stamp,Common|Global route,$(GROUTE_INPUTS),$(OPENROAD_VERSION))
+$(BUILD)/5_cts.sha256: $(BUILD)/4_place.odb FORCE
+	$(call stamp,Common|Placement|Clock tree,$(CTS_INPUTS),$(OPENROAD_VERSION))
+$(BUILD)/6_groute.sha256: $(BUILD)/5_cts.odb FORCE
+	$(call stamp,Common|Placement|Clock tree|Global route,$(GROUTE_INPUTS),$(OPENROAD_VERSION))
+$(BUILD)/7_route.sha256: $(BUILD)/6_groute.odb FORCE
+	$(call stamp,Common|Clock tree|Global route|Detailed route,$(ROUTE_INPUTS),$(OPENROAD_VERSION))
+$(BUILD)/8_eco.sha256: $(BUILD)/7_route.odb FORCE
+	$(call stamp,Common|Placement|Global route|Detailed route|Routed repair,$(ECO_INPUTS),$(OPENROAD_VERSION))
+$(BUILD)/9_final.sha256: $(BUILD)/8_eco.odb FORCE
+	$(call stamp,Common|Detailed route,$(FINAL_INPUTS),$(OPENROAD_VERSION))
 $(BUILD)/place_image.sha256: $(BUILD)/4_place.odb FORCE
 	$(call stamp,Common,$(IMAGE_INPUTS),$(OPENROAD_VERSION))
 
@@ -98,19 +110,64 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.sha256
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sha256
 	@test -n "$(SDC_FILES)" || { echo "floorplan: no SDC files"; exit 1; }
 	$(OPENROAD_RUN) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || { tail -20 $(LOGS)/2_floorplan.log; exit 1; }
-	@grep -E "^(scan|floorplan|region|rows):" $(LOGS)/2_floorplan.log
+	@grep -a -E "^(scan|floorplan|region|rows):" $(LOGS)/2_floorplan.log
 
 $(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.sha256
 	$(OPENROAD_RUN) flow/pdn.tcl > $(LOGS)/3_pdn.log 2>&1 || { tail -20 $(LOGS)/3_pdn.log; exit 1; }
-	@grep -E "PSM-0040|^pdn:" $(LOGS)/3_pdn.log
+	@grep -a -E "PSM-0040|^pdn:" $(LOGS)/3_pdn.log
 
 $(BUILD)/4_place.odb: $(BUILD)/4_place.sha256
 	$(OPENROAD_RUN) flow/place.tcl > $(LOGS)/4_place.log 2>&1 || { tail -20 $(LOGS)/4_place.log; exit 1; }
-	@grep -E "^(region|check_setup|electrical|tns|wns|worst slack|Design area)" $(LOGS)/4_place.log
+	@grep -a -E "^(region|check_setup|electrical|tns|wns|worst slack|Design area)" $(LOGS)/4_place.log
 
-$(BUILD)/5_groute.odb: $(BUILD)/5_groute.sha256
-	$(OPENROAD_RUN) flow/groute.tcl > $(LOGS)/5_groute.log 2>&1 || { tail -20 $(LOGS)/5_groute.log; exit 1; }
-	@grep -E "^(groute|tns|wns)" $(LOGS)/5_groute.log
+$(BUILD)/5_cts.odb: $(BUILD)/5_cts.sha256
+	$(OPENROAD_RUN) flow/cts.tcl > $(LOGS)/5_cts.log 2>&1 || { tail -20 $(LOGS)/5_cts.log; exit 1; }
+	@grep -a -E "^(cts|region|tns|wns|worst slack)" $(LOGS)/5_cts.log
+
+# The guides are written with the database.
+$(BUILD)/6_groute.guide: $(BUILD)/6_groute.odb
+$(BUILD)/6_groute.odb: $(BUILD)/6_groute.sha256
+	$(OPENROAD_RUN) flow/groute.tcl > $(LOGS)/6_groute.log 2>&1 || { tail -20 $(LOGS)/6_groute.log; exit 1; }
+	@grep -a -E "^(groute|region|antenna|electrical|check_setup|tns|wns|worst slack|Design area)" $(LOGS)/6_groute.log
+
+$(BUILD)/7_route.odb: $(BUILD)/7_route.sha256
+	$(OPENROAD_RUN) flow/route.tcl > $(LOGS)/7_route.log 2>&1 || { tail -20 $(LOGS)/7_route.log; exit 1; }
+	@grep -a -E "^(fill|droute|antenna|region|check_setup|tns|wns|worst slack)" $(LOGS)/7_route.log
+
+$(BUILD)/8_eco.odb: $(BUILD)/8_eco.sha256
+	$(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/8_eco.log 2>&1 || { tail -20 $(LOGS)/8_eco.log; exit 1; }
+	@grep -a -E "^(eco|antenna|region|check_setup|tns|wns)" $(LOGS)/8_eco.log
+
+$(BUILD)/9_final.def $(BUILD)/9_final.v $(BUILD)/9_final.spef: $(BUILD)/9_final.odb
+$(BUILD)/9_final.odb: $(BUILD)/9_final.sha256
+	$(OPENROAD_RUN) flow/final.tcl > $(LOGS)/9_final.log 2>&1 || { tail -20 $(LOGS)/9_final.log; exit 1; }
+	@grep -a -E "^(region|electrical|check_setup|tns|wns|worst slack|Design area)" $(LOGS)/9_final.log
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# KLayout finds the LEF files relative to the DEF's folder, so the technology
+# file is generated for the build folder.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+MACROS       = 512x64 512x16 256x64 512x32
+MACRO_LEFS   = $(foreach m,$(MACROS),$(SRAM_DIR)/lef/RM_IHPSG13_1P_$(m)_c2_bm_bist.lef)
+MACRO_GDS    = $(foreach m,$(MACROS),$(SRAM_DIR)/gds/RM_IHPSG13_1P_$(m)_c2_bm_bist.gds)
+
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	    --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS) \
+	    --reference-dir $(abspath $(BUILD)) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(BUILD)/9_final.gds: $(BUILD)/9_final.def $(BUILD)/klayout.lyt
+	klayout -zz -rd design_name=brolga_ple -rd in_def=$(abspath $(BUILD))/9_final.def \
+	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(MACRO_GDS)" -rd seal_file="" \
+	    -rd out_file=$(abspath $@).tmp -rd tech_file=$(abspath $(BUILD))/klayout.lyt \
+	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/9_gds.log 2>&1 || { tail -20 $(LOGS)/9_gds.log; exit 1; }
+	@if grep -E "\[ERROR\]" $(LOGS)/9_gds.log; then exit 1; fi
+	mv -f $@.tmp $@
 
 $(BUILD)/place.png: $(BUILD)/place_image.sha256
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/image.tcl > $(LOGS)/place_image.log 2>&1 \
@@ -120,7 +177,7 @@ $(BUILD)/place.png: $(BUILD)/place_image.sha256
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: help synth floorplan pdn place groute image check-floorplan check-floorplan-bad ci-flow clean-flow
+.PHONY: help synth floorplan pdn place cts groute route eco final gds image check-floorplan check-floorplan-bad ci-flow clean-flow
 
 help:
 	@echo "Implementation flow (BUILD=$(BUILD), THREADS=$(THREADS))"
@@ -128,21 +185,33 @@ help:
 	@echo "  floorplan            scan flops, outline, macros, region, supplies: 2_floorplan.odb"
 	@echo "  pdn                  power grid and its checks: 3_pdn.odb"
 	@echo "  place                pins, placement, scan chains: 4_place.odb and 4_place.def"
-	@echo "  groute               global route and congestion: 5_groute.odb"
+	@echo "  cts                  clock trees, insertion delay, macro taps: 5_cts.odb"
+	@echo "  groute               repair with the tree, global route, antennas: 6_groute.odb"
+	@echo "  route                filler cells and detailed route: 7_route.odb"
+	@echo "  eco                  timing and antenna repair on the routed database: 8_eco.odb"
+	@echo "  final                final database, netlist, DEF and SPEF: 9_final.odb"
+	@echo "  gds                  GDS streamed from the final DEF: 9_final.gds"
 	@echo "  image                picture of the placed design: place.png"
 	@echo "  check-floorplan      floorplan and scan targets on 4_place.odb"
 	@echo "  check-floorplan-bad  the check on a database with a macro in R180 must fail"
 	@echo "  ci-flow              synth through placement and both checks, timed"
 	@echo "  clean-flow           remove $(BUILD)"
-	@echo "  function             signoff --only lock,design,bench"
+	@echo "  function             signoff --only lock,design,bench,mutants,coverage"
 	@echo "  early                signoff --early on the placed database"
 	@echo "  ci                   function, ci-flow and early (the test command)"
+	@echo "  signoff              every result to GDS and views, signoff run and the project checks"
+	@echo "  project-checks       the project's own checks on the final database"
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
-groute: $(BUILD)/5_groute.odb
+cts: $(BUILD)/5_cts.odb
+groute: $(BUILD)/6_groute.odb
+route: $(BUILD)/7_route.odb
+eco: $(BUILD)/8_eco.odb
+final: $(BUILD)/9_final.odb
+gds: $(BUILD)/9_final.gds
 image: $(BUILD)/place.png
 
 check-floorplan: $(BUILD)/4_place.odb
@@ -170,6 +239,131 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # ----------------------------------------------------------------------------
+# Project checks: four-state reset and clock window
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Four-state reset simulation and clock window
+# ----------------------------------------------------------------------------
+
+.PHONY: reset-four-state reset-four-state-bad clock-window clock-window-bad
+
+reset-four-state:
+	scripts/reset_four_state.sh
+
+# With rst_n unknown through its pulse the clk domain is never reset, so the
+# simulation must report an unknown control output.
+reset-four-state-bad:
+	@mkdir -p build/reset_four_state
+	@if scripts/reset_four_state.sh tests/cases/reset_four_state_rst_unknown.sv \
+	        > build/reset_four_state/bad.log 2>&1; then \
+	    echo "reset-four-state-bad: the check passed with rst_n unknown"; exit 1; \
+	else \
+	    grep "^reset_four_state: FAIL .*unknown control output" build/reset_four_state/bad.log \
+	        || { tail -5 build/reset_four_state/bad.log; echo "reset-four-state-bad: no unknown-output failure"; exit 1; }; \
+	    echo "reset-four-state-bad: failed as it must"; \
+	fi
+
+CLOCK_DB   ?= $(BUILD)/5_cts.odb
+CLOCK_SPEF ?=
+CLOCK_LOGS := build/clock_window
+CLOCK_RUN   = THREADS=4 $(OPENROAD) -no_init -exit -threads 4 scripts/check_clock_window.tcl
+
+clock-window: $(CLOCK_DB)
+	@mkdir -p $(CLOCK_LOGS)
+	CHECK_DB=$(CLOCK_DB) CHECK_SPEF="$(CLOCK_SPEF)" $(CLOCK_RUN) 2>&1 | tee $(CLOCK_LOGS)/clock_window.log
+	@grep -q "^clock_window: PASS$$" $(CLOCK_LOGS)/clock_window.log
+
+# The placed database has no clock tree, so every clock window check fails.
+clock-window-bad: $(BUILD)/4_place.odb
+	@mkdir -p $(CLOCK_LOGS)
+	@if CHECK_DB=$(BUILD)/4_place.odb $(CLOCK_RUN) > $(CLOCK_LOGS)/clock_window_bad.log 2>&1; then \
+	    echo "clock-window-bad: the check passed a database without a clock tree"; exit 1; \
+	else \
+	    grep "^clock_window: FAIL insertion window" $(CLOCK_LOGS)/clock_window_bad.log \
+	        || { tail -5 $(CLOCK_LOGS)/clock_window_bad.log; echo "clock-window-bad: no window failure"; exit 1; }; \
+	    echo "clock-window-bad: failed as it must"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Project checks: netlist simulations
+# ----------------------------------------------------------------------------
+
+NETLIST ?= $(BUILD)/9_final.v
+ODB     ?= $(BUILD)/9_final.odb
+SIM_ENV  = NETLIST=$(NETLIST) ODB=$(ODB) OPENROAD=$(OPENROAD)
+
+.PHONY: scan-shift scan-shift-bad power-sequence power-sequence-bad bist-gate bist-gate-bad
+
+scan-shift: $(NETLIST) $(ODB)
+	$(SIM_ENV) SIM_DIR=build/netlist_sims/scan_shift scripts/netlist_sim.sh scan_shift
+scan-shift-bad: $(NETLIST) $(ODB)
+	$(SIM_ENV) SIM_DIR=build/netlist_sims/scan_shift_bad scripts/netlist_sim_bad.sh scan_shift
+power-sequence: $(NETLIST) $(ODB)
+	$(SIM_ENV) SIM_DIR=build/netlist_sims/power_sequence scripts/netlist_sim.sh power_sequence
+power-sequence-bad: $(NETLIST) $(ODB)
+	$(SIM_ENV) SIM_DIR=build/netlist_sims/power_sequence_bad scripts/netlist_sim_bad.sh power_sequence
+bist-gate: $(NETLIST) $(ODB)
+	$(SIM_ENV) SIM_DIR=build/netlist_sims/bist_gate scripts/netlist_sim.sh bist_gate
+bist-gate-bad: $(NETLIST) $(ODB)
+	$(SIM_ENV) SIM_DIR=build/netlist_sims/bist_gate_bad scripts/netlist_sim_bad.sh bist_gate
+
+# ----------------------------------------------------------------------------
+# Hand-off views and cross-rail timing
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR     ?= build/views
+VIEWS_DB      ?= $(BUILD)/9_final.odb
+VIEWS_INPUTS  ?= $(VIEWS_DB) $(BUILD)/9_final.spef $(BUILD)/9_final.gds
+VIEWS_THREADS := 4
+CROSS_DIR     ?= build/cross_rail
+
+VIEWS_RUN = THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) \
+            $(OPENROAD) -no_init -exit -threads $(VIEWS_THREADS) flow/views.tcl
+CROSS_RUN = THREADS=$(VIEWS_THREADS) CROSS_DB=$(VIEWS_DB) CROSS_SPEF=$(VIEWS_DIR)/brolga_ple_slow.spef \
+            $(OPENROAD) -no_init -exit -threads $(VIEWS_THREADS) scripts/cross_rail_timing.tcl
+
+.PHONY: views cross-rail-timing cross-rail-timing-bad
+
+# One openroad session for each step, and for each mode and corner of the
+# timing models.
+views: $(VIEWS_INPUTS)
+	@mkdir -p $(VIEWS_DIR)/logs
+	@for step in abstract parasitics; do \
+	    VIEWS_STEP=$$step $(VIEWS_RUN) > $(VIEWS_DIR)/logs/$$step.log 2>&1 \
+	        || { tail -20 $(VIEWS_DIR)/logs/$$step.log; exit 1; }; \
+	done
+	@for mode in func_on func_off; do for corner in slow fast typ; do \
+	    VIEWS_STEP=model VIEWS_MODE=$$mode VIEWS_CORNER=$$corner $(VIEWS_RUN) \
+	        > $(VIEWS_DIR)/logs/model_$${mode}_$$corner.log 2>&1 \
+	        || { tail -20 $(VIEWS_DIR)/logs/model_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	@for step in check netlist; do \
+	    VIEWS_STEP=$$step $(VIEWS_RUN) > $(VIEWS_DIR)/logs/$$step.log 2>&1 \
+	        || { tail -20 $(VIEWS_DIR)/logs/$$step.log; exit 1; }; \
+	done
+	@grep -h "^views:" $(addprefix $(VIEWS_DIR)/logs/,abstract.log parasitics.log $(notdir $(wildcard $(VIEWS_DIR)/logs/model_*.log)) check.log netlist.log)
+	@cat $(VIEWS_DIR)/manifest.txt
+
+cross-rail-timing:
+	@mkdir -p $(CROSS_DIR)
+	@CROSS_DIR=$(CROSS_DIR) $(CROSS_RUN) > $(CROSS_DIR)/cross_rail.log 2>&1; status=$$?; \
+	grep -E "^(PASS|FAIL) cross_rail|^cross_rail: " $(CROSS_DIR)/cross_rail.log; exit $$status
+
+# With clk tightened to 4 ns every setup row of both pairings must fail.
+cross-rail-timing-bad:
+	@mkdir -p $(CROSS_DIR)/bad
+	@if CROSS_DIR=$(CROSS_DIR)/bad CROSS_SDC_EXTRA=tests/cases/cross_rail_fast_clock.sdc $(CROSS_RUN) \
+	        > $(CROSS_DIR)/bad/cross_rail.log 2>&1; then \
+	    echo "cross-rail-timing-bad: the check passed a 4 ns clock"; exit 1; \
+	else \
+	    grep -E "^cross_rail: (always_on_high|switched_high) .* setup .* FAIL$$" $(CROSS_DIR)/bad/cross_rail.log; \
+	    test $$(grep -cE "^cross_rail: (always_on_high|switched_high) .* setup .* FAIL$$" $(CROSS_DIR)/bad/cross_rail.log) -eq 4 \
+	        || { tail -5 $(CROSS_DIR)/bad/cross_rail.log; echo "cross-rail-timing-bad: not every setup row failed"; exit 1; }; \
+	    echo "cross-rail-timing-bad: failed as it must"; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Sign-off and continuous integration
 # ----------------------------------------------------------------------------
 
@@ -178,9 +372,40 @@ SIGNOFF_CONFIG := signoff/brolga_ple.toml
 .PHONY: function early ci
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/ci/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/ci/function
 
 early: $(BUILD)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.odb --out build/ci/early
 
 ci: function ci-flow early
+
+# Every result from the RTL to GDS and the views, then the sign-off run and
+# every project check on the final database. Each check runs whatever the
+# others give, and make fails if any of them fails.
+PROJECT_CHECKS = check-floorplan check-floorplan-bad reset-four-state reset-four-state-bad \
+                 clock-window clock-window-bad scan-shift scan-shift-bad \
+                 power-sequence power-sequence-bad bist-gate bist-gate-bad \
+                 cross-rail-timing cross-rail-timing-bad
+SIGNOFF_DIR    = build/signoff
+
+.PHONY: signoff project-checks
+
+signoff: $(BUILD)/9_final.gds views
+	@mkdir -p $(SIGNOFF_DIR)
+	signoff run $(SIGNOFF_CONFIG) > $(SIGNOFF_DIR)/signoff.log 2>&1; \
+	    echo "signoff: exit $$?" >> $(SIGNOFF_DIR)/signoff.log
+	@grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|^signoff: exit" $(SIGNOFF_DIR)/signoff.log
+	@$(MAKE) --no-print-directory project-checks
+	@grep -q "^SIGNOFF PASS" $(SIGNOFF_DIR)/signoff.log
+
+project-checks: $(BUILD)/9_final.odb
+	@mkdir -p $(SIGNOFF_DIR)
+	@for check in $(PROJECT_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check CLOCK_DB=$(BUILD)/9_final.odb CLOCK_SPEF=$(BUILD)/9_final.spef \
+	            > $(SIGNOFF_DIR)/$$check.log 2>&1; then \
+	        echo "PASS $$check"; \
+	    else \
+	        echo "FAIL $$check, see $(SIGNOFF_DIR)/$$check.log"; \
+	    fi; \
+	done | tee $(SIGNOFF_DIR)/project_checks.txt
+	@! grep -q "^FAIL" $(SIGNOFF_DIR)/project_checks.txt

@@ -323,7 +323,9 @@ skew at every corner, to match the classifier and forwarding pipeline.
 Registers on port paths lie within 0.3 ns of their mean arrival. Each macro's
 clock pin is placed 0.3 to 0.5 ns earlier than its input registers, which
 helps input hold (up to 1.22 ns on ``A_DIN`` and ``A_BM`` at the slow corner).
-Read registers are clocked no earlier than their macro (section 3.3).
+The BIST sequencer's registers drive all 11 macros, so for them only the lower
+bound applies. Read registers are clocked no earlier than their macro
+(section 3.3).
 
 7.2 Crossings
 -------------

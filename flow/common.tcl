@@ -12,16 +12,29 @@ set_thread_count $::env(THREADS)
 # Libraries
 # ----------------------------------------------------------------------------
 
+# Stages from the clock tree on repair hold, so they load the fast corner
+# beside the slow one.
 proc read_libraries {} {
     global tech_lef cell_lef macro_lefs cell_lib_slow macro_libs_slow
+    global cell_lib_fast macro_libs_fast
     read_lef $tech_lef
     read_lef $cell_lef
     foreach lef $macro_lefs {
         read_lef $lef
     }
-    read_liberty $cell_lib_slow
-    foreach lib $macro_libs_slow {
-        read_liberty $lib
+    if {[info exists ::multi_corner] && $::multi_corner} {
+        define_corners slow fast
+        read_liberty -corner slow $cell_lib_slow
+        read_liberty -corner fast $cell_lib_fast
+        foreach slow $macro_libs_slow fast $macro_libs_fast {
+            read_liberty -corner slow $slow
+            read_liberty -corner fast $fast
+        }
+    } else {
+        read_liberty $cell_lib_slow
+        foreach lib $macro_libs_slow {
+            read_liberty $lib
+        }
     }
 }
 
@@ -203,6 +216,24 @@ proc is_switched {inst} {
     return [expr {[string match $switched_pattern [$inst getName]] || [info exists joined($inst)]}]
 }
 
+# The tree builder's dummy loads drive nothing. They follow their driver
+# and are left out when a driver's loads are counted.
+proc is_dummy_load {inst} {
+    if {[[$inst getMaster] isBlock]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                return 0
+            }
+            return 1
+        }
+    }
+    return 0
+}
+
 # Cells that a tool added since the list was taken join u_pbb when a switched
 # cell drives them or when they drive switched cells only. Otherwise they stay
 # always-on, so the clamps remain the first always-on cells on every path out.
@@ -247,7 +278,7 @@ proc assign_new_cells {original} {
                 } elseif {[$iterm isOutputSignal]} {
                     incr loads [llength [$net getBTerms]]
                     foreach other [$net getITerms] {
-                        if {$other ne $iterm} {
+                        if {$other ne $iterm && ![is_dummy_load [$other getInst]]} {
                             incr loads
                             incr switched_loads [is_switched [$other getInst]]
                         }

@@ -13,6 +13,7 @@ set sram_dir               $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef               $platform_dir/lef/sg13g2_tech.lef
 set cell_lef               $platform_dir/lef/sg13g2_stdcell.lef
 set cell_lib_slow          $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib_fast          $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 set macro_masters          {
     RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -22,9 +23,11 @@ set macro_masters          {
 }
 set macro_lefs             {}
 set macro_libs_slow        {}
+set macro_libs_fast        {}
 foreach master $macro_masters {
     lappend macro_lefs      $sram_dir/lef/$master.lef
     lappend macro_libs_slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
+    lappend macro_libs_fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
 }
 
 # Kit cells that mapping and repair must never pick
@@ -88,6 +91,11 @@ set scan_sync_first        {*.stage1_q_reg}
 # data pin and output pin, and the data clamp net of the clamp unit.
 set scan_clamp_cell        {sg13g2_nor2b_1 A B_N Y}
 set scan_clamp_enable      {u_clamp.data_clamp}
+
+# Every scan output is ANDed with test mode: cell, test pin, data pin,
+# output pin.
+set scan_out_gate_cell     {sg13g2_and2_1 A B X}
+set scan_test_port         test_mode
 set scan_band              40.0
 
 # ----------------------------------------------------------------------------
@@ -177,13 +185,72 @@ set place_setup_margin     0.3
 set place_repair_tns       100
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds the tree as well.
+set cts_buffers            {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer        sg13g2_buf_16
+set cts_cluster_size       8
+set cts_cluster_diameter   80
+set cts_buffer_distance    200
+set cts_max_fanout         8
+set cts_wire_layer         Metal4
+set cts_clock_gate         u_pbb_clock_gate.u_cell
+
+# Insertion window 2.4 to 3.0 ns. The flops centre at 2.80 ns and each macro
+# is tapped 0.3 to 0.5 ns ahead of its own registers, never below 2.45 ns.
+set cts_flop_target        2.80
+set cts_chain_buffer       sg13g2_buf_2
+set cts_chain_stage_ns     0.10
+set cts_chain_rounds       4
+set cts_macro_clock_pins   {A_CLK A_BIST_CLK}
+set cts_shared_registers   {u_bist_ctrl.*}
+set cts_macro_floor        2.45
+set cts_macro_lead_min     0.3
+set cts_macro_lead_max     0.5
+set cts_tap_buffer         sg13g2_buf_8
+set cts_tap_stage_ns       0.15
+set cts_tap_ns_per_um      0.0004
+set cts_tap_rounds         3
+set cts_tap_tolerance      0.05
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 
 set route_min_layer        Metal2
 set route_max_layer        Metal5
+set route_clock_min_layer  Metal4
 set route_adjustment       {Metal2 0.5 Metal3 0.4 Metal4 0.1 Metal5 0.1}
 set route_iterations       50
+
+# Repair from the tree on, at the slow and fast corners
+set route_setup_margin     0.05
+set route_hold_margin      0.05
+set route_hold_buffer_percent 25
+set route_diode            sg13g2_antennanp
+set route_antenna_iterations 3
+set route_antenna_margin   10
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+set droute_min_layer       Metal1
+set droute_iterations      64
+set fill_prefix            FILLER_
+set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extract_rules          $platform_dir/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Routed repair
+# ----------------------------------------------------------------------------
+
+set eco_setup_margin       0.0
+set eco_hold_margin        0.02
+set eco_max_displacement   {100 40}
+set eco_antenna_rounds     3
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -1,20 +1,54 @@
 # ============================================================================
-# groute.tcl -- global route, congestion and timing estimate
+# groute.tcl -- timing repair with the tree, global route, antennas
 # ============================================================================
 
 source $::env(FLOW_COMMON)
 
-load_stage 4_place
+set multi_corner 1
+load_stage 5_cts
+set ::clock_tree_built 1
 read_constraints
 source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set original {}
+foreach inst [$block getInsts] {
+    lappend original [$inst getName]
+}
+
+proc legalize {original} {
+    assign_new_cells $original
+    pull_into_domain
+    set_placement_padding -global -left $::place_pad_detail -right $::place_pad_detail
+    if {[catch {detailed_placement -max_displacement $::place_max_displacement} message] == 1} {
+        save_stage 6_groute_failed
+        utl::error FLW 70 "detailed placement failed, database in 6_groute_failed.odb: $message"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Repair with the tree
+# ----------------------------------------------------------------------------
+
+# Port budgets now count from the tree's mean arrival, so setup and hold are
+# repaired at both corners before routing.
+set_wire_rc -clock -layer $cts_wire_layer
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns $place_repair_tns
+repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations \
+    -max_buffer_percent $route_hold_buffer_percent
+legalize $original
 
 # ----------------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------------
 
-# Metal2 and Metal3 keep spare capacity for the detailed router. At 0.65
-# and 0.5, with 100 um channels, the first run overflowed at the macro rows.
-set_routing_layers -signal $route_min_layer-$route_max_layer
+# Metal2 and Metal3 keep spare capacity for the detailed router. Clock nets
+# stay on Metal4 and Metal5, whose resistance the tree was built with.
+set_routing_layers -signal $route_min_layer-$route_max_layer \
+    -clock $route_clock_min_layer-$route_max_layer
 foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -23,32 +57,78 @@ foreach {layer adjustment} $route_adjustment {
 # Route
 # ----------------------------------------------------------------------------
 
-pin_access
-utl::teeStringBegin
-global_route -congestion_report_file $report_dir/5_groute_congestion.rpt \
-    -congestion_iterations $route_iterations -verbose -allow_congestion
-set route_log [utl::teeStringEnd]
-if {![regexp -line {^Total\s.*?(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $route_log -> over_h over_v over_total]} {
-    utl::error FLW 50 "global route summary not found in the router's output"
+proc route_and_count {label} {
+    utl::teeStringBegin
+    global_route -congestion_report_file $::report_dir/6_groute_congestion_$label.rpt \
+        -congestion_iterations $::route_iterations -verbose -allow_congestion
+    set route_log [utl::teeStringEnd]
+    if {![regexp -line {^Total\s.*?(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $route_log -> over_h over_v over_total]} {
+        utl::error FLW 71 "global route summary not found in the router's output"
+    }
+    puts "groute: $label, overflow horizontal $over_h, vertical $over_v, total $over_total"
+    return $over_total
 }
-puts "groute: overflow horizontal $over_h, vertical $over_v, total $over_total"
+
+pin_access
+route_and_count first
+
+# ----------------------------------------------------------------------------
+# Repair on routed parasitics
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns $place_repair_tns
+repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations \
+    -max_buffer_percent $route_hold_buffer_percent
+legalize $original
+global_route -end_incremental -congestion_report_file $report_dir/6_groute_congestion_repair.rpt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+repair_antennas $route_diode -iterations $route_antenna_iterations \
+    -ratio_margin $route_antenna_margin
+legalize $original
+set over_total [route_and_count final]
+
+# ----------------------------------------------------------------------------
+# Supplies and checks
+# ----------------------------------------------------------------------------
+
+connect_supplies
+check_supplies $report_dir/6_groute_supplies.txt
+check_region $report_dir/6_groute_region.txt
+check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
-# Clocks stay ideal, since the tree is not built yet.
 estimate_parasitics -global_routing
+check_constraints $report_dir/6_groute_check_setup.txt
+report_design_area
 report_tns
 report_wns
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-    > $report_dir/5_groute_setup.txt
+    > $report_dir/6_groute_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    > $report_dir/6_groute_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > $report_dir/6_groute_electrical.txt
+set channel [open $report_dir/6_groute_electrical.txt r]
+puts "electrical: [regexp -all {VIOLATED} [read $channel]] slew, capacitance and fanout violators"
+close $channel
 
-save_stage 5_groute
-write_guides $build_dir/5_groute.guide
+save_stage 6_groute
+write_guides $build_dir/6_groute.guide
 
 if {$over_total > 0} {
-    utl::error FLW 51 "global route left $over_total overflow, see 5_groute_congestion.rpt"
+    utl::error FLW 72 "global route left $over_total overflow, see 6_groute_congestion_final.rpt"
 }

@@ -209,6 +209,8 @@ if {$clamp_net eq "NULL"} {
     utl::error FLW 34 "clamp enable net $scan_clamp_enable not found"
 }
 set clamp_master [[ord::get_db] findMaster [lindex $scan_clamp_cell 0]]
+set scan_gate_master [[ord::get_db] findMaster [lindex $scan_out_gate_cell 0]]
+set test_mode_net [[$block findBTerm $scan_test_port] getNet]
 
 set report [open $report_dir/scan_chains.txt w]
 set order [open $report_dir/scan_chain_order.txt w]
@@ -231,22 +233,28 @@ foreach entry $chains {
         set previous [output_net [$inst findITerm Q] "[$inst getName]_scan_q"]
     }
     set out_net [free_output_port $out_bterm]
+    set pin_box [[lindex [$out_bterm getBPins] 0] getBBox]
 
-    # Switched chains leave u_pbb through a clamp like every other output,
-    # placed at the port and legalized outside the region.
+    # Switched chains leave u_pbb through a clamp like every other output.
     if {$domain eq "pbb"} {
         set clamp [odb::dbInst_create $block $clamp_master "u_clamp.scan_out_clamp_$index"]
+        set clamped [odb::dbNet_create $block "u_clamp.scan_out_clamped_$index"]
         [$clamp findITerm [lindex $scan_clamp_cell 1]] connect $clamp_net
         [$clamp findITerm [lindex $scan_clamp_cell 2]] connect $previous
-        [$clamp findITerm [lindex $scan_clamp_cell 3]] connect $out_net
-        set pin_box [[lindex [$out_bterm getBPins] 0] getBBox]
+        [$clamp findITerm [lindex $scan_clamp_cell 3]] connect $clamped
         $clamp setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
         $clamp setPlacementStatus PLACED
-    } else {
-        $out_bterm disconnect
-        odb::dbNet_destroy $out_net
-        $out_bterm connect $previous
+        set previous $clamped
     }
+
+    # Outside test mode the port reads 0, as in the RTL, and never shows
+    # the last flop of a chain, which may have no reset.
+    set gate [odb::dbInst_create $block $scan_gate_master "u_clamp.scan_out_gate_$index"]
+    [$gate findITerm [lindex $scan_out_gate_cell 1]] connect $test_mode_net
+    [$gate findITerm [lindex $scan_out_gate_cell 2]] connect $previous
+    [$gate findITerm [lindex $scan_out_gate_cell 3]] connect $out_net
+    $gate setLocation [$pin_box xMin] [[$block getCoreArea] yMin]
+    $gate setPlacementStatus PLACED
     puts $report [format "%-6d %-12s %-8s %7d  %s ... %s" $index $domain $clock [llength $chain] \
         [[lindex $chain 0] getName] [[lindex $chain end] getName]]
     incr index

@@ -332,7 +332,8 @@ proc scan_successors {net out_name} {
             if {[[$iterm getMTerm] getName] eq "SCD"} {
                 lappend found $inst
             } elseif {[string match sg13g2_buf_* $master] \
-                    || [string match u_clamp.scan_out_clamp_* [$inst getName]]} {
+                    || [string match u_clamp.scan_out_clamp_* [$inst getName]] \
+                    || [string match u_clamp.scan_out_gate_* [$inst getName]]} {
                 lappend queue [[$inst getFirstOutput] getNet]
             }
         }

@@ -5,13 +5,13 @@
 include = "signoff/brolga_ple.limits.toml"
 design  = "design.json"
 
-# Flat block of about 29,000 cells and 11 macros
+# Flat block of about 31,000 cells and 11 macros
 patience = 2
 
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
-gds   = "build/flow/6_final.gds"
+odb   = "build/flow/9_final.odb"
+gds   = "build/flow/9_final.gds"
 
 # ----------------------------------------------------------------------------
 # Timing modes
@@ -68,6 +68,51 @@ input_ns = [0.0, 8.0]
 name      = ["prdata*", "pready", "pslverr", "pwr_pbb_en"]
 modes     = ["shift"]
 output_ns = [0.0, 8.0]
+
+# ----------------------------------------------------------------------------
+# Power and IR drop
+# ----------------------------------------------------------------------------
+
+# The chip's TopMetal2 lands on five TopMetal1 taps per rail on the south
+# edge and five on the north edge, at the centres of the pins that
+# flow/pdn.tcl draws.
+[power]
+sources.VDD = [
+    ["TopMetal1", 44.50, 2.50],
+    ["TopMetal1", 808.77, 2.50],
+    ["TopMetal1", 1147.25, 2.50],
+    ["TopMetal1", 1980.93, 2.50],
+    ["TopMetal1", 2319.41, 2.50],
+    ["TopMetal1", 44.50, 1592.66],
+    ["TopMetal1", 808.77, 1592.66],
+    ["TopMetal1", 1147.25, 1592.66],
+    ["TopMetal1", 1980.93, 1592.66],
+    ["TopMetal1", 2319.41, 1592.66],
+]
+sources.VDD_PBB = [
+    ["TopMetal1", 547.28, 2.50],
+    ["TopMetal1", 1068.32, 2.50],
+    ["TopMetal1", 1292.08, 2.50],
+    ["TopMetal1", 1719.44, 2.50],
+    ["TopMetal1", 2240.48, 2.50],
+    ["TopMetal1", 547.28, 1592.66],
+    ["TopMetal1", 1068.32, 1592.66],
+    ["TopMetal1", 1292.08, 1592.66],
+    ["TopMetal1", 1719.44, 1592.66],
+    ["TopMetal1", 2240.48, 1592.66],
+]
+sources.VSS = [
+    ["TopMetal1", 113.34, 2.50],
+    ["TopMetal1", 285.79, 2.50],
+    ["TopMetal1", 989.39, 2.50],
+    ["TopMetal1", 1457.95, 2.50],
+    ["TopMetal1", 2161.55, 2.50],
+    ["TopMetal1", 113.34, 1592.66],
+    ["TopMetal1", 285.79, 1592.66],
+    ["TopMetal1", 989.39, 1592.66],
+    ["TopMetal1", 1457.95, 1592.66],
+    ["TopMetal1", 2161.55, 1592.66],
+]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -181,6 +226,11 @@ reason = "read data and status of the clk side, held while the acknowledge or do
 what   = "unread_input"
 names  = ["paddr[0]", "paddr[1]"]
 reason = "APB addresses are byte addresses of 32-bit registers, so bits 1:0 are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["penable"]
+reason = "the access phase is always the cycle after the setup phase, as the APB protocol defines, so the slave takes it from psel and its own state"
 
 # ----------------------------------------------------------------------------
 # Inserted logic

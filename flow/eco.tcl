@@ -1,0 +1,170 @@
+# ============================================================================
+# eco.tcl -- timing and antenna repair on the routed database
+# ============================================================================
+
+source $::env(FLOW_COMMON)
+
+set multi_corner 1
+load_stage 7_route
+set ::clock_tree_built 1
+read_constraints
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 X
+
+# Each net's pins and their places, so that only the nets that the repair
+# touched lose their wires
+proc net_signatures {} {
+    set signatures {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+proc legalize {original} {
+    assign_new_cells $original
+    pull_into_domain
+    set_placement_padding -global -left $::place_pad_detail -right $::place_pad_detail
+    if {[catch {detailed_placement -max_displacement $::eco_max_displacement} message] == 1} {
+        save_stage 8_eco_failed
+        utl::error FLW 90 "detailed placement failed, database in 8_eco_failed.odb: $message"
+    }
+}
+
+proc add_fillers {} {
+    global block fill_prefix fill_cells
+    filler_placement -prefix $fill_prefix $fill_cells
+    set region_box [lindex [[$block findRegion pbb_region] getBoundaries] 0]
+    set group [$block findGroup pbb_group]
+    foreach inst [$block getInsts] {
+        if {![string match $fill_prefix* [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x >= [$region_box xMin] && $y >= [$region_box yMin]} {
+            $inst rename "u_pbb.[$inst getName]"
+            $group addInst $inst
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Timing on extracted parasitics
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $extract_rules
+set setup_before [sta::worst_slack -max]
+set hold_before [sta::worst_slack -min]
+puts [format "eco: before, worst setup %.3f ns, worst hold %.3f ns" $setup_before $hold_before]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set repair_needed [expr {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin}]
+if {$repair_needed} {
+    set before [net_signatures]
+    set original {}
+    foreach inst [$block getInsts] {
+        lappend original [$inst getName]
+    }
+    remove_fillers
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+    repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+    legalize $original
+
+    # Nets whose pins were added, removed or moved are routed again.
+    set after [net_signatures]
+    set rerouted 0
+    dict for {name pins} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr rerouted
+        }
+    }
+    puts "eco: $rerouted nets to route again"
+    global_route -end_incremental
+    add_fillers
+    connect_supplies
+    detailed_route -bottom_routing_layer $droute_min_layer \
+        -top_routing_layer $route_max_layer \
+        -droute_end_iter $droute_iterations \
+        -output_drc $report_dir/8_eco_drc.rpt \
+        -verbose 1
+}
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+proc antenna_nets {report} {
+    utl::teeStringBegin
+    check_antennas -report_file $report
+    set text [utl::teeStringEnd]
+    if {![regexp {Found (\d+) net violations} $text -> count]} {
+        utl::error FLW 91 "antenna summary not found in the checker's output"
+    }
+    return $count
+}
+
+set antenna_round 0
+while {[antenna_nets $report_dir/8_eco_antenna.rpt] > 0 && $antenna_round < $eco_antenna_rounds} {
+    incr antenna_round
+    set original {}
+    foreach inst [$block getInsts] {
+        lappend original [$inst getName]
+    }
+    remove_fillers
+    repair_antennas $route_diode -iterations 1 -ratio_margin $route_antenna_margin
+    legalize $original
+    add_fillers
+    connect_supplies
+    detailed_route -bottom_routing_layer $droute_min_layer \
+        -top_routing_layer $route_max_layer \
+        -droute_end_iter $droute_iterations \
+        -output_drc $report_dir/8_eco_drc.rpt \
+        -verbose 1
+}
+set antenna_left [antenna_nets $report_dir/8_eco_antenna.rpt]
+puts "antenna: $antenna_left nets over the ratio after $antenna_round repair rounds"
+
+# ----------------------------------------------------------------------------
+# Checks and reports
+# ----------------------------------------------------------------------------
+
+connect_supplies
+check_supplies $report_dir/8_eco_supplies.txt
+check_region $report_dir/8_eco_region.txt
+check_placement -verbose
+
+extract_parasitics -ext_model_file $extract_rules
+check_constraints $report_dir/8_eco_check_setup.txt
+puts [format "eco: after, worst setup %.3f ns, worst hold %.3f ns" \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+report_tns
+report_wns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    > $report_dir/8_eco_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    > $report_dir/8_eco_hold.txt
+
+save_stage 8_eco

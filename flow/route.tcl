@@ -1,0 +1,90 @@
+# ============================================================================
+# route.tcl -- filler cells and detailed route
+# ============================================================================
+
+source $::env(FLOW_COMMON)
+
+set multi_corner 1
+load_stage 6_groute
+set ::clock_tree_built 1
+read_constraints
+source $platform_dir/setRC.tcl
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Filler cells
+# ----------------------------------------------------------------------------
+
+# Plain fillers only, since the kit's decap cells break M1.b beside some
+# cells. Those in the switched region join u_pbb and its supply.
+filler_placement -prefix $fill_prefix $fill_cells
+set region_box [lindex [[$block findRegion pbb_region] getBoundaries] 0]
+set group [$block findGroup pbb_group]
+set switched_fill 0
+foreach inst [$block getInsts] {
+    if {![string match $fill_prefix* [$inst getName]]} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x >= [$region_box xMin] && $y >= [$region_box yMin]} {
+        $inst rename "u_pbb.[$inst getName]"
+        $group addInst $inst
+        incr switched_fill
+    }
+}
+puts "fill: $switched_fill filler cells in the switched region"
+
+connect_supplies
+check_supplies $report_dir/7_route_supplies.txt
+check_region $report_dir/7_route_region.txt
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+read_guides $build_dir/6_groute.guide
+set_routing_layers -signal $route_min_layer-$route_max_layer \
+    -clock $route_clock_min_layer-$route_max_layer
+detailed_route -output_drc $report_dir/7_route_drc.rpt \
+    -bottom_routing_layer $droute_min_layer \
+    -top_routing_layer $route_max_layer \
+    -droute_end_iter $droute_iterations \
+    -save_guide_updates \
+    -verbose 1
+
+set channel [open $report_dir/7_route_drc.rpt r]
+set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+puts "droute: $markers violations left by the router"
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+utl::teeStringBegin
+check_antennas -report_file $report_dir/7_route_antenna.rpt
+set antenna_log [utl::teeStringEnd]
+if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
+    utl::error FLW 80 "antenna summary not found in the checker's output"
+}
+puts "antenna: $antenna_nets nets over the ratio"
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $extract_rules
+check_constraints $report_dir/7_route_check_setup.txt
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    > $report_dir/7_route_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+    > $report_dir/7_route_hold.txt
+
+save_stage 7_route
