@@ -64,9 +64,9 @@ FLOOR_INPUTS  = $(BUILD)/1_synth.v $(SDC_DEPS) flow/common.tcl flow/floorplan.tc
 PDN_INPUTS    = $(BUILD)/2_floorplan.odb flow/common.tcl flow/pdn.tcl
 PLACE_INPUTS  = $(BUILD)/3_pdn.odb $(SDC_DEPS) flow/common.tcl flow/place.tcl flow/scan_stitch.tcl
 CTS_INPUTS    = $(BUILD)/4_place.odb $(SDC_DEPS) flow/common.tcl flow/cts.tcl
-GROUTE_INPUTS = $(BUILD)/5_cts.odb $(SDC_DEPS) flow/common.tcl flow/groute.tcl
+GROUTE_INPUTS = $(BUILD)/5_cts.odb $(SDC_DEPS) flow/common.tcl flow/repair.tcl flow/groute.tcl
 ROUTE_INPUTS  = $(BUILD)/6_groute.odb $(BUILD)/6_groute.guide $(SDC_DEPS) flow/common.tcl flow/route.tcl
-ECO_INPUTS    = $(BUILD)/7_route.odb $(SDC_DEPS) flow/common.tcl flow/eco.tcl
+ECO_INPUTS    = $(BUILD)/7_route.odb $(SDC_DEPS) flow/common.tcl flow/repair.tcl flow/eco.tcl
 FINAL_INPUTS  = $(BUILD)/8_eco.odb $(SDC_DEPS) flow/common.tcl flow/final.tcl
 IMAGE_INPUTS  = $(BUILD)/4_place.odb flow/common.tcl flow/image.tcl
 

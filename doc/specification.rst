@@ -327,6 +327,18 @@ The BIST sequencer's registers drive all 11 macros, so for them only the lower
 bound applies. Read registers are clocked no earlier than their macro
 (section 3.3).
 
+The clk tree has three arms below one root buffer at the clk pin: the
+always-on flops of the west column, those of the south band, and the
+switched flops behind ``u_pbb_clock_gate``. The always-on flops form an L
+around the switched region, and a single tree over it would have its branch
+points inside the region, so each arm of the L gets its own tree. The clock
+gate is placed in the middle of the region's south edge, nearest the centre
+of the switched flops. The switched arm is the deepest, and a chain of
+buffers ahead of each always-on arm's root brings that arm to the same mean
+arrival. Each macro's ``A_CLK`` and ``A_BIST_CLK`` are driven by a tap buffer
+of their own, fed from the net of the macro's own arm whose arrival gives the
+lead over its registers.
+
 7.2 Crossings
 -------------
 
@@ -468,13 +480,16 @@ CTRL.lookup_enable again, and software must reload the flood list.
 10.1 Sizes
 ----------
 
-The standard cells are estimated at 0.70 mm2 after scan, clock tree and
+The standard cells were estimated at 0.70 mm2 after scan, clock tree and
 repair, including about 4,000 hold cells at the macro inputs, and the macros
 occupy 1.048 mm2. At 52% utilization (cells and macros over the core area) the
-core is 1.75 / 0.52 = 3.36 mm2, or 2,245 x 1,497 um at 1.5:1. A customer row is
-2,043 um wide without gaps (two 784.48 um key macros, two 236.80 um result
-macros), and with the 100 um always-on column and a 100 um vertical channel it
-needs 2,243 um. The outline is fixed from the measured cell area at RTL freeze.
+core would be 1.75 / 0.52 = 3.36 mm2, or 2,245 x 1,497 um at 1.5:1. A customer
+row is 2,043 um wide without gaps (two 784.48 um key macros, two 236.80 um
+result macros). With the 140 um always-on column, the 140 um vertical channel
+and the macro halos it needs 2,349 um, so the core width is set by the row
+and not by the utilization. The core is 2,349.12 x 1,572.48 um (aspect 1.494)
+and the die 2,369 x 1,595 um, which gives about 47% utilization after
+placement. The outline is fixed from the measured cell area at RTL freeze.
 
 10.2 Rows
 ---------
@@ -489,8 +504,9 @@ Row                    Contents                                            Heigh
 =====================  ==================================================  ============
 always-on south band   flood-list macro at the south-west corner (MX),     about 280
                        APB, counters, sequencer, BIST sequencer
+gap                    one empty row between the domains                   3.78
 backbone row           two 256x64 macros side by side, MX, pins up         119
-backbone channel       backbone read registers, compare, engine, queue     about 200
+backbone channel       backbone read registers, compare, engine, queue     about 375
 customer south row     way 0, channel, way 1; each a 512x64 beside a       191
                        512x16, MX, pins up
 customer channel       read registers, compare, way select, hashes, key    about 400
@@ -501,23 +517,35 @@ customer north row     way 2, channel, way 3; R0, pins down, at the        191
 
 Metal1 to Metal4 are blocked over the macros, Metal5 runs horizontally and
 TopMetal1 carries only supplies, so no signal crosses a macro row vertically.
-Each customer row is split between its two ways by a vertical channel at least
-100 um wide, which carries the peer index and peer location between the
-customer and backbone channels. The backbone hash and key come from the west
-column straight into the backbone channel.
+Each customer row is split between its two ways by a vertical channel 140 um
+wide, which carries the peer index and peer location between the customer and
+backbone channels. With 100 um, the first global route overflowed at the
+mouths of the macro rows. Soft blockages keep logic out of the vertical
+channels. The backbone hash and key come from the west column straight into
+the backbone channel. The rows are split at the region's west edge by a gap
+of two sites, so that no VDD rail meets a VDD_PBB rail.
 
 10.3 Power grid
 ---------------
 
-The grid uses Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
-straps. In the switched region the rails and Metal5 straps are VDD_PBB and VSS,
-and elsewhere VDD and VSS. TopMetal1 straps of all three nets cross the whole
-block and drop vias only into their own domain. Metal5 straps cross the
-macros' Metal4 supply pins. The power pins are TopMetal1 shapes, five taps per
-rail on the north edge and five on the south edge, where the chip's TopMetal2
-lands. They are the feed points for IR drop, whose limit is 2% of each rail at
-1.25 times the peak power, so 1.6% at the peak workload. Signals use Metal1 to
-Metal5, and nothing is drawn on TopMetal2.
+The grid uses Metal1 rails and vertical TopMetal1 straps over the rows, and
+Metal5 straps over the macros. In the switched region the rails are VDD_PBB
+and VSS, and elsewhere VDD and VSS. The rails join TopMetal1 directly, since a
+Metal5 strap over the rows would block the via stacks of the rails beneath it.
+Because the macros cut the rails into islands, each island gets a TopMetal1
+strap of each of its nets: the west column (VDD and VSS), every customer
+macro column (VSS, VDD_PBB and VDD) and the vertical channel (VSS and
+VDD_PBB). The straps cross the whole block and drop vias only into their own
+domain. The channel's VSS strap only joins islands and carries no tap. Metal5
+straps, 3 um wide at an 18 um pitch, cross each macro's Metal4 supply pins.
+
+The power pins are TopMetal1 shapes, five taps per rail on the north edge and
+five on the south edge, where the chip's TopMetal2 lands. They are the feed
+points for IR drop, whose limit is 2% of each rail at 1.25 times the peak
+power, so 1.6% at the peak workload. The strap sizes rest on a peak estimate
+of 72 mW on VDD_PBB and 8 mW on VDD (flow settings, power grid section), and
+the drop is judged by the sign-off run. Signals use Metal1 to Metal5, and
+nothing is drawn on TopMetal2.
 
 11 Test
 =======

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_COMMON)
+source [file join [file dirname [info script]] repair.tcl]
 
 set multi_corner 1
 load_stage 7_route
@@ -84,9 +85,17 @@ if {$repair_needed} {
     }
     remove_fillers
     global_route -start_incremental
+
+    # In the router's incremental mode each new buffer is legalized at once,
+    # before it has a domain. The region admits any cell meanwhile, and the
+    # domains are sorted out before the final legalization.
+    set region [$block findRegion pbb_region]
+    $region setRegionType INCLUSIVE
     repair_design
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
     repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
+    $region setRegionType EXCLUSIVE
+    claim_region_diodes $route_diode
     legalize $original
 
     # Nets whose pins were added, removed or moved are routed again.
@@ -134,7 +143,11 @@ while {[antenna_nets $report_dir/8_eco_antenna.rpt] > 0 && $antenna_round < $eco
         lappend original [$inst getName]
     }
     remove_fillers
+    set region [$block findRegion pbb_region]
+    $region setRegionType INCLUSIVE
     repair_antennas $route_diode -iterations 1 -ratio_margin $route_antenna_margin
+    $region setRegionType EXCLUSIVE
+    claim_region_diodes $route_diode
     legalize $original
     add_fillers
     connect_supplies

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_COMMON)
+source [file join [file dirname [info script]] repair.tcl]
 
 set multi_corner 1
 load_stage 5_cts
@@ -76,24 +77,30 @@ route_and_count first
 # Repair on routed parasitics
 # ----------------------------------------------------------------------------
 
+# The router's incremental mode legalizes each new buffer at once, and
+# always-on buffers that repair drops inside the switched region then fail
+# (DPL-0036). The repair runs on the routed estimate without it, and the
+# design is routed again once the domains are sorted out.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns $place_repair_tns
 repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations \
     -max_buffer_percent $route_hold_buffer_percent
 legalize $original
-global_route -end_incremental -congestion_report_file $report_dir/6_groute_congestion_repair.rpt
+route_and_count repaired
 
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 
+# Jumpers to a higher layer only. Diodes for the macro inputs would have to
+# sit in the macros' halos, where the repair's own legalization stopped
+# with DPL-0036 for 46 of them, so diodes are left to the routed repair.
+save_stage 6_groute_repaired
 repair_antennas $route_diode -iterations $route_antenna_iterations \
-    -ratio_margin $route_antenna_margin
-legalize $original
+    -ratio_margin $route_antenna_margin -jumper_only
 set over_total [route_and_count final]
 
 # ----------------------------------------------------------------------------
