@@ -66,7 +66,7 @@ PLACE_INPUTS  = $(BUILD)/3_pdn.odb $(SDC_DEPS) flow/common.tcl flow/place.tcl fl
 CTS_INPUTS    = $(BUILD)/4_place.odb $(SDC_DEPS) flow/common.tcl flow/cts.tcl
 GROUTE_INPUTS = $(BUILD)/5_cts.odb $(SDC_DEPS) flow/common.tcl flow/repair.tcl flow/groute.tcl
 ROUTE_INPUTS  = $(BUILD)/6_groute.odb $(BUILD)/6_groute.guide $(SDC_DEPS) flow/common.tcl flow/route.tcl
-ECO_INPUTS    = $(BUILD)/7_route.odb $(SDC_DEPS) flow/common.tcl flow/repair.tcl flow/eco.tcl
+ECO_INPUTS    = $(BUILD)/7_route.odb $(BUILD)/7_route.spef $(SDC_DEPS) flow/common.tcl flow/repair.tcl flow/eco.tcl
 FINAL_INPUTS  = $(BUILD)/8_eco.odb $(SDC_DEPS) flow/common.tcl flow/final.tcl
 IMAGE_INPUTS  = $(BUILD)/4_place.odb flow/common.tcl flow/image.tcl
 
@@ -134,6 +134,7 @@ $(BUILD)/7_route.odb: $(BUILD)/7_route.sha256
 	$(OPENROAD_RUN) flow/route.tcl > $(LOGS)/7_route.log 2>&1 || { tail -20 $(LOGS)/7_route.log; exit 1; }
 	@grep -a -E "^(fill|droute|antenna|region|check_setup|tns|wns|worst slack)" $(LOGS)/7_route.log
 
+$(BUILD)/7_route.spef: $(BUILD)/7_route.odb
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco.sha256
 	$(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/8_eco.log 2>&1 || { tail -20 $(LOGS)/8_eco.log; exit 1; }
 	@grep -a -E "^(eco|antenna|region|check_setup|tns|wns)" $(LOGS)/8_eco.log
@@ -160,24 +161,27 @@ $(BUILD)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
 	    --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(MACRO_LEFS) \
 	    --reference-dir $(abspath $(BUILD)) --map-files $(PLATFORM_DIR)/sg13g2.map
 
+# The SRAM GDS leaves its bit-cell kit cells empty by design.
+GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
 $(BUILD)/9_final.gds: $(BUILD)/9_final.def $(BUILD)/klayout.lyt
-	klayout -zz -rd design_name=brolga_ple -rd in_def=$(abspath $(BUILD))/9_final.def \
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=brolga_ple -rd in_def=$(abspath $(BUILD))/9_final.def \
 	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(MACRO_GDS)" -rd seal_file="" \
-	    -rd out_file=$(abspath $@).tmp -rd tech_file=$(abspath $(BUILD))/klayout.lyt \
+	    -rd out_file=$(abspath $(BUILD))/9_final.tmp.gds -rd tech_file=$(abspath $(BUILD))/klayout.lyt \
 	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/9_gds.log 2>&1 || { tail -20 $(LOGS)/9_gds.log; exit 1; }
 	@if grep -E "\[ERROR\]" $(LOGS)/9_gds.log; then exit 1; fi
-	mv -f $@.tmp $@
+	mv -f $(BUILD)/9_final.tmp.gds $@
 
 $(BUILD)/place.png: $(BUILD)/place_image.sha256
-	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/image.tcl > $(LOGS)/place_image.log 2>&1 \
+	IMAGE_STAGE=4_place IMAGE_NAME=place.png QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/image.tcl > $(LOGS)/place_image.log 2>&1 \
 	    || { tail -20 $(LOGS)/place_image.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: help synth floorplan pdn place cts groute route eco final gds image check-floorplan check-floorplan-bad ci-flow clean-flow
+.PHONY: help synth floorplan pdn place cts groute route eco final gds image final-image check-floorplan check-floorplan-bad ci-flow clean-flow
 
 help:
 	@echo "Implementation flow (BUILD=$(BUILD), THREADS=$(THREADS))"
@@ -192,6 +196,7 @@ help:
 	@echo "  final                final database, netlist, DEF and SPEF: 9_final.odb"
 	@echo "  gds                  GDS streamed from the final DEF: 9_final.gds"
 	@echo "  image                picture of the placed design: place.png"
+	@echo "  final-image          picture of the final design: final.png"
 	@echo "  check-floorplan      floorplan and scan targets on 4_place.odb"
 	@echo "  check-floorplan-bad  the check on a database with a macro in R180 must fail"
 	@echo "  ci-flow              synth through placement and both checks, timed"
@@ -213,6 +218,11 @@ eco: $(BUILD)/8_eco.odb
 final: $(BUILD)/9_final.odb
 gds: $(BUILD)/9_final.gds
 image: $(BUILD)/place.png
+final-image: $(BUILD)/final.png
+
+$(BUILD)/final.png: $(BUILD)/9_final.odb flow/image.tcl
+	IMAGE_STAGE=9_final IMAGE_NAME=final.png QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/image.tcl \
+	    > $(LOGS)/final_image.log 2>&1 || { tail -20 $(LOGS)/final_image.log; exit 1; }
 
 check-floorplan: $(BUILD)/4_place.odb
 	CHECK_DB=$(BUILD)/4_place.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
@@ -392,7 +402,7 @@ SIGNOFF_DIR    = build/signoff
 
 signoff: $(BUILD)/9_final.gds views
 	@mkdir -p $(SIGNOFF_DIR)
-	signoff run $(SIGNOFF_CONFIG) > $(SIGNOFF_DIR)/signoff.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) > $(SIGNOFF_DIR)/signoff.log 2>&1; \
 	    echo "signoff: exit $$?" >> $(SIGNOFF_DIR)/signoff.log
 	@grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF|^signoff: exit" $(SIGNOFF_DIR)/signoff.log
 	@$(MAKE) --no-print-directory project-checks

@@ -10,10 +10,36 @@ Brolga-PLE integration notes
 =======
 
 The block is handed over as GDS, LEF, Liberty for the func_on and func_off
-rail states at each corner, a netlist, SPEF, SDC for the four modes and UPF
-(constraints/brolga_ple.upf). The views other than the SDC and the UPF are
-built by make from the routed database and are not yet produced: the flow
-ends at global route at present.
+rail states at each corner, a netlist, SPEF, SDC for the four modes and UPF.
+``make views`` builds them from the final database into build/views, and the
+following table lists them.
+
+==============================  =================================================
+File                            Contents
+==============================  =================================================
+brolga_ple.gds                  the final layout, streamed from the final DEF
+brolga_ple.lef                  abstract with pins, TopMetal1 supply pins and
+                                obstructions on Metal1 to TopMetal1
+brolga_ple_MODE_CORNER.lib      timing models for func_on and func_off at the
+                                slow, fast and typical corners
+brolga_ple.v                    netlist without supply pins and without filler
+                                cells, for simulation and timing
+brolga_ple.pg.v                 netlist with VDD, VDD_PBB and VSS and every cell,
+                                for LVS
+brolga_ple_CORNER.spef          parasitics of the final layout
+MODE.sdc and the files they     the committed constraints, unchanged
+source
+brolga_ple.upf                  the supply domains
+==============================  =================================================
+
+The platform has one extraction rule set, at nominal RC. The slow and fast
+SPEF are therefore the nominal extraction with resistance and capacitance
+scaled by 1.17 and 1.11 (slow) and by 0.83 and 0.89 (fast). The timing
+models are written one mode and corner per session, from a copy of the SDC
+without ``set_driving_cell``, so that the model's arcs do not include the
+port driver. The SRAMs keep their own Liberty views in every model. The UPF
+has been read by no tool, since OpenROAD's ``read_upf`` does not accept UPF
+2.1.
 
 2 Supplies
 ==========

@@ -237,7 +237,6 @@ set route_antenna_margin   10
 # Detailed route
 # ----------------------------------------------------------------------------
 
-set droute_min_layer       Metal1
 set droute_iterations      64
 set fill_prefix            FILLER_
 set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -250,7 +249,16 @@ set extract_rules          $platform_dir/rcx_patterns.rules
 set eco_setup_margin       0.0
 set eco_hold_margin        0.02
 set eco_max_displacement   {100 40}
-set eco_antenna_rounds     3
+# Diode repair on the routed database legalizes each diode at once; beside
+# the macros that stopped with DPL-0036 and left 769 diodes that detailed
+# placement could not legalize (DPL-0017), so the rounds are off for now.
+set eco_antenna_rounds     0
+
+# On the routed database the resizer legalizes and reroutes after every
+# move, and a hold repair of 416 endpoints had not finished after 15
+# minutes, so timing repair here is off until the earlier stages leave
+# less to do.
+set eco_timing_repair      0
 
 # ----------------------------------------------------------------------------
 # Checks

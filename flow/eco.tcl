@@ -14,6 +14,11 @@ set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
+set_routing_layers -signal $route_min_layer-$route_max_layer \
+    -clock $route_clock_min_layer-$route_max_layer
+foreach {layer adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Each net's pins and their places, so that only the nets that the repair
 # touched lose their wires
@@ -67,7 +72,9 @@ proc add_fillers {} {
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $extract_rules
+# The routed stage's SPEF, since extraction here would drop the router's
+# patches from the database
+read_spef $build_dir/7_route.spef
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "eco: before, worst setup %.3f ns, worst hold %.3f ns" $setup_before $hold_before]
@@ -76,7 +83,10 @@ puts [format "eco: before, worst setup %.3f ns, worst hold %.3f ns" $setup_befor
 # Repair
 # ----------------------------------------------------------------------------
 
-set repair_needed [expr {$setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin}]
+set repair_needed [expr {$eco_timing_repair && ($setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin)}]
+if {!$eco_timing_repair} {
+    puts "eco: timing repair is switched off in the settings"
+}
 if {$repair_needed} {
     set before [net_signatures]
     set original {}
@@ -84,39 +94,43 @@ if {$repair_needed} {
         lappend original [$inst getName]
     }
     remove_fillers
-    global_route -start_incremental
 
-    # In the router's incremental mode each new buffer is legalized at once,
-    # before it has a domain. The region admits any cell meanwhile, and the
-    # domains are sorted out before the final legalization.
-    set region [$block findRegion pbb_region]
-    $region setRegionType INCLUSIVE
+    # The repair runs outside the router's incremental mode, whose own
+    # legalization of each new buffer stopped with DPL-0036 beside the
+    # macros. The nets it changed are then handed to the router by touching
+    # one pin of each, which marks them for the incremental route.
     repair_design
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
-    repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations
-    $region setRegionType EXCLUSIVE
+    repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations \
+        -max_buffer_percent $route_hold_buffer_percent
     claim_region_diodes $route_diode
     legalize $original
 
-    # Nets whose pins were added, removed or moved are routed again.
     set after [net_signatures]
-    set rerouted 0
+    set changed {}
     dict for {name pins} $after {
         if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-            set net [$block findNet $name]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            incr rerouted
+            lappend changed [$block findNet $name]
         }
+    }
+    global_route -start_incremental
+    set rerouted 0
+    foreach net $changed {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm ne ""} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        incr rerouted
     }
     puts "eco: $rerouted nets to route again"
     global_route -end_incremental
     add_fillers
     connect_supplies
-    detailed_route -bottom_routing_layer $droute_min_layer \
-        -top_routing_layer $route_max_layer \
-        -droute_end_iter $droute_iterations \
+    detailed_route -droute_end_iter $droute_iterations \
         -output_drc $report_dir/8_eco_drc.rpt \
         -verbose 1
 }
@@ -145,15 +159,27 @@ while {[antenna_nets $report_dir/8_eco_antenna.rpt] > 0 && $antenna_round < $eco
     remove_fillers
     set region [$block findRegion pbb_region]
     $region setRegionType INCLUSIVE
-    repair_antennas $route_diode -iterations 1 -ratio_margin $route_antenna_margin
+    set failed [catch {repair_antennas $route_diode -iterations 1 -ratio_margin $route_antenna_margin} message]
     $region setRegionType EXCLUSIVE
+
+    # A diode that the repair could not legalize is taken out again, and the
+    # rounds stop.
+    if {$failed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] eq $route_diode && ![$inst isPlaced]} {
+                odb::dbInst_destroy $inst
+                incr removed
+            }
+        }
+        puts "antenna: repair stopped ($message), $removed unplaced diodes removed"
+        set antenna_round $eco_antenna_rounds
+    }
     claim_region_diodes $route_diode
     legalize $original
     add_fillers
     connect_supplies
-    detailed_route -bottom_routing_layer $droute_min_layer \
-        -top_routing_layer $route_max_layer \
-        -droute_end_iter $droute_iterations \
+    detailed_route -droute_end_iter $droute_iterations \
         -output_drc $report_dir/8_eco_drc.rpt \
         -verbose 1
 }
@@ -169,7 +195,11 @@ check_supplies $report_dir/8_eco_supplies.txt
 check_region $report_dir/8_eco_region.txt
 check_placement -verbose
 
+save_stage 8_eco
+
 extract_parasitics -ext_model_file $extract_rules
+write_spef $build_dir/8_eco.spef
+read_spef $build_dir/8_eco.spef
 check_constraints $report_dir/8_eco_check_setup.txt
 puts [format "eco: after, worst setup %.3f ns, worst hold %.3f ns" \
     [sta::worst_slack -max] [sta::worst_slack -min]]
@@ -179,5 +209,3 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     > $report_dir/8_eco_setup.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
     > $report_dir/8_eco_hold.txt
-
-save_stage 8_eco

@@ -36,6 +36,10 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extract_rules
 write_spef $build_dir/9_final.spef
 
+# The timer uses extracted parasitics only once they are read back. Without
+# this, the reports below were made with no wire load at all.
+read_spef $build_dir/9_final.spef
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

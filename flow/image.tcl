@@ -1,8 +1,9 @@
 # ============================================================================
-# image.tcl -- picture of the placed design
+# image.tcl -- picture of a stage's database
 # ============================================================================
 
 source $::env(FLOW_COMMON)
 
-load_stage 4_place
-save_image -width 900 -display_option {{Layers/Metal1} false} $build_dir/place.png
+set stage $::env(IMAGE_STAGE)
+load_stage $stage
+save_image -width 900 -display_option {{Layers/Metal1} false} $build_dir/$::env(IMAGE_NAME)

@@ -48,8 +48,6 @@ read_guides $build_dir/6_groute.guide
 set_routing_layers -signal $route_min_layer-$route_max_layer \
     -clock $route_clock_min_layer-$route_max_layer
 detailed_route -output_drc $report_dir/7_route_drc.rpt \
-    -bottom_routing_layer $droute_min_layer \
-    -top_routing_layer $route_max_layer \
     -droute_end_iter $droute_iterations \
     -save_guide_updates \
     -verbose 1
@@ -75,8 +73,14 @@ puts "antenna: $antenna_nets nets over the ratio"
 # Reports
 # ----------------------------------------------------------------------------
 
+# Extraction drops the router's patches, so the database is written first.
+# The SPEF serves the routed repair as well.
+save_stage 7_route
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extract_rules
+write_spef $build_dir/7_route.spef
+read_spef $build_dir/7_route.spef
 check_constraints $report_dir/7_route_check_setup.txt
 report_tns
 report_wns
@@ -86,5 +90,3 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     > $report_dir/7_route_setup.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
     > $report_dir/7_route_hold.txt
-
-save_stage 7_route
