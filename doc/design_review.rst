@@ -171,7 +171,7 @@ where only margin or efficiency is lost.
      - Paths between the domains are also timed with the rails at opposite
        limits (switched cells at the 1.08 V library and always-on cells at
        the 1.35 V one, both slow at 125 C), and repaired to that result.
-     - cross-rail timing script (not built yet)
+     - ``make cross-rail-timing`` (scripts/cross_rail_timing.tcl)
    * - C5
      - A quick power-down and power-up accepts the old rail-good, and a dip of
        rail-good during the table clear goes unnoticed.
@@ -179,6 +179,21 @@ where only margin or efficiency is lost.
      - The sequencer waits for rail-good low before raising ``pwr_pbb_en``,
        and any loss of rail-good after the power-up wait is a fault.
      - bench power, quick power cycle and a dip during STARTING
+   * - D1
+     - After stitching, each ``scan_out`` carried the last flop of its chain
+       in functional mode. Chains that end on a register without reset (a
+       read register, held APB read data) showed X at the port after reset.
+     - medium
+     - Every ``scan_out`` is ANDed with ``test_mode`` at stitching, so the
+       port reads 0 outside test, as in the RTL.
+     - ``make power-sequence`` and ``make bist-gate`` (no X at any output)
+   * - D2
+     - The BIST sequencer's registers drive ``A_BIST_*`` on all 11 macros,
+       so no tree can place every macro 0.3 to 0.5 ns ahead of all of them.
+     - low
+     - For the shared BIST registers only the lower bound of the lead
+       applies (specification section 7.1).
+     - ``make clock-window``
 
 2 Noted without a change
 ========================
@@ -188,4 +203,6 @@ which is tighter than the 0.6 ns skew window, so the port registers are kept on
 a compact branch of the tree. A parallel March test may draw more macro power
 than the functional peak; the macros are tested in groups if the BIST run's
 power exceeds it. The taps are read as five per rail on each of the north and
-south edges.
+south edges. ``penable`` is not read: the slave takes the access phase as the
+cycle after the setup phase, as the APB protocol defines, and the sign-off
+configuration lists the port as unread with that reason.

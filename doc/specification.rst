@@ -29,6 +29,10 @@ A descriptor is accepted at most once every two cycles, because the destination
 macros. This gives 62.5 M descriptors per second, against 47.6 Mpps of 64-byte
 frames at 32 Gb/s (12 x 1 Gb/s plus 2 x 10 Gb/s at 84 bytes a frame).
 
+The RTL is frozen at commit db6de3d, which gave the switched domain its own
+copy of the slot phase. Changes from then on are made as ECOs on the frozen
+design.
+
 2 Units
 =======
 

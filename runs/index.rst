@@ -24,7 +24,19 @@ size-3      a96315a  synthesis                                                  
 place-1     a96315a  placement    -8.24       -13,137                              1,689,073, 46%
 place-2     a96315a  placement    -0.60       -10.3                                1,702,525, 46%
 place-3     d1f68ab  placement    -0.17       -1.96                                1,717,267, 46.5%
+place-4     db6de3d  placement    -0.37       -1.95                                1,736,991, 47%
+cts-7       f197834  clock tree   -0.64                     -2.77                  see clock_tree.rst
+groute-3    38dd2b4  global route -1.10       -112.33       -0.26   0              1,816,253, 49%
+route-1     38dd2b4  routed       -4.71       -1,326        -0.30   0        9,895  sign-off run 1
+route-2     2d45c0a  routed       -3.67       -3,918        -0.33   0        0      see signoff.rst
 ==========  =======  ===========  ==========  ============  ======  ========  ===  ==========================
+
+From place-4 on, the timing of routed stages is extracted (OpenRCX, the
+platform's rules) at both corners, and the clocks are propagated. Hold is
+the worst of the slow and fast corners. The DRC column of the routed runs
+counts the markers of the sign-off run's router check. place-4 is the
+placement that carried the switched domain's own copy of the slot phase
+(place-3's RTL gave -0.61 ns on the slot phase's fanout into u_pbb).
 
 place-1 and place-2 ran on the working tree before it was committed as
 d1f68ab; place-2 added setup repair after buffering, and place-3 also carried the
@@ -76,16 +88,36 @@ customer channel:
 4 Global route
 ==============
 
-Global route is not part of make ci and was not run on the committed flow.
-An earlier run of the flow (RTL before commit 9a52534) routed with no
-overflow and read -2.79 ns on the 8 ns bound of the held APB command into
-u_pbb. A later run ended with 111,022 overflow (64 horizontal, 93 vertical)
-and failed its own check (FLW-0051). Its cause was global placement keeping
-its own timing buffers, which know nothing of the switched region and landed
-on either side of it, so that moving them into their domain stretched the
-wires. A flow change that stops placement keeping those buffers
-(``-keep_resize_below_overflow 0``), a wider west column and way channel
-(140 um) and lower Metal2 and Metal3 adjustments then routed with no overflow
-and -3.00 ns WNS, on paths from the always-on south band into u_pbb (the
-switched reset and the APB table command). That change is not committed yet,
-so global route stays open.
+groute-1 and groute-2 stopped in the repair after the first global route.
+The router's incremental mode makes the resizer legalize every buffer at
+once, before the flow has given it a supply domain, and always-on buffers
+that it put inside the switched region could not be placed:
+
+    [INFO DPL-0035]  wire30316
+    [ERROR DPL-0036] Detailed placement failed.
+
+groute-3 repairs on the routed estimate outside the incremental mode,
+sorts the new cells into their domains, legalizes, and routes the whole
+design again. The antenna repair's diodes for the macro inputs failed the
+same way (46 diodes in the macros' halos), so only layer jumpers are used at
+this stage. The first global route read -3.97 ns, which the repair brought to
+about 0 ns before legalization. Legalization then moved 150 cells to their
+own side of the region edge and left -1.10 ns with 75 slew, capacitance and
+fanout violations, which were not repaired again.
+
+5 Routed runs
+=============
+
+route-1 was signed off once (runs/signoff.rst, first run). It carried two
+faults of the flow. The routed database was written after extraction, which
+drops the router's patches, so the router check found 9,890 Min_Area
+markers on Metal2 to Metal4. The stage reports read no parasitics after
+extraction and showed 0.97 ns of setup slack where the sign-off run read
+-4.71 ns. route-2 writes the database first and reads the SPEF back; its own
+report (-3.67 ns at the slow corner) now follows the sign-off figure.
+
+The routed repair stage (flow/eco.tcl) runs on route-2 with its timing and
+diode repairs switched off. On route-1, hold repair of 416 endpoints had not
+finished after 15 minutes, since the resizer legalizes and reroutes after
+every move on a routed database, and diode repair stopped with DPL-0036 and
+left 769 diodes that detailed placement could not legalize (DPL-0017).
