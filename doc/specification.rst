@@ -527,7 +527,9 @@ backbone channels. With 100 um, the first global route overflowed at the
 mouths of the macro rows. Soft blockages keep logic out of the vertical
 channels. The backbone hash and key come from the west column straight into
 the backbone channel. The rows are split at the region's west edge by a gap
-of two sites, so that no VDD rail meets a VDD_PBB rail.
+of six sites (2.88 um), so that no VDD rail meets a VDD_PBB rail and the
+NWells of the two domains keep the 1.8 um that the kit requires between
+different nets.
 
 10.3 Power grid
 ---------------

@@ -121,6 +121,11 @@ set fp_way_channel         140.0
 set fp_way_gap             10.0
 set fp_macro_halo          5.0
 
+# Sites left empty between the domains at the region's west edge. With two
+# (0.96 um) the NWells of the two sides stood 0.48 um apart, under NW.b's
+# 0.62 um, and NWells of different nets need 1.8 um (NW.b1).
+set fp_domain_gap          6
+
 # Macros by master and instance pattern
 set fp_flood_macro         {RM_IHPSG13_1P_512x32_c2_bm_bist u_flood.*u_macro}
 set fp_backbone_macro      {RM_IHPSG13_1P_256x64_c2_bm_bist u_pbb.u_btable.g_way*u_macro}

@@ -223,8 +223,9 @@ set key_ways [find_macros $fp_key_macro 4]
 set result_ways [find_macros $fp_result_macro 4]
 
 # The switched region starts one empty row above the south band, so that no
-# VDD rail or cell meets a VDD_PBB one. Its west edge gets a gap of two sites
-# for the same reason.
+# VDD rail or cell meets a VDD_PBB one. Its west edge gets a gap of
+# fp_domain_gap sites for the same reason, wide enough for the 1.8 um of
+# PWell that the kit's NW.b1 wants between NWells of different nets.
 set west_column [snap $fp_west_column $site_width]
 set gap_row [expr {round($fp_south_band / $row_height)}]
 set region_bottom [expr {($gap_row + 1) * $row_height}]
@@ -301,7 +302,7 @@ cut_rows -halo_width_x $fp_macro_halo -halo_width_y $fp_macro_halo
 # lies in one domain and pdngen gives it that domain's rail.
 set gap_y [um [expr {$core_y0 + $gap_row * $row_height}]]
 set edge_x [um $region_x0]
-set gap_x [um [expr {$region_x0 - 2 * $site_width}]]
+set gap_x [um [expr {$region_x0 - $fp_domain_gap * $site_width}]]
 set site_dbu [$site getWidth]
 set split 0
 foreach row [$block getRows] {

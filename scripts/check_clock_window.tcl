@@ -398,7 +398,7 @@ foreach macro [lsort [array names input_pins]] {
         lappend leads $lead
         set limit $high
         foreach pattern $shared_inputs {
-            if {[string match $pattern [get_full_name $pin]]} {
+            if {[string match $pattern $pin]} {
                 set limit 1e9
             }
         }

@@ -37,11 +37,15 @@ row names another run.
 | Standard-cell and macro area | | 0.769 mm2 cells (42,629, no fillers), 1.048 mm2 macros | final database |
 | Utilization, aspect | 52%, 1.5:1 | 49.2%, 1.494:1 (core 2,349 x 1,572 um, die 2,369 x 1,595 um) | final database |
 | Global-route overflow | none | 0 | runs/index.rst, groute-3 |
-| Router and DRC markers | none | router 0; kit deck: see runs/signoff.rst | sign-off run |
+| Router and DRC markers | none | router 0; kit deck 201 (NW.b, all on the switched region's west edge) | sign-off run; runs/signoff.rst section 4 |
 | LVS | clean | clean | sign-off run |
 | Setup, every mode and corner | no negative slack | -4.71 ns (slow, func_on) | sign-off run |
 | Hold | no negative slack | -0.30 ns (fast) | sign-off run |
-| clk insertion 2.4 to 3.0 ns, skew 0.6 ns | every flop and macro pin | 2.92 to 3.23 ns at the tree (estimate); see runs/signoff.rst for the final figures | runs/clock_tree.rst, make clock-window |
+| clk insertion 2.4 to 3.0 ns, skew 0.6 ns | every flop and macro pin | 2.579 to 4.023 ns, skew 1.444 ns (slow) and 0.873 ns (fast) | make clock-window on the final database |
+| Port registers | within 0.3 ns of their mean | 0.047 ns (slow), 0.100 ns (fast); sign-off's own port skew 0.618 ns against its 0.5 ns | make clock-window; sign-off run |
+| Power at the workload | | 82.0 mW (typical corner) | sign-off run |
+| Cross-rail timing | no negative slack | setup -4.253 ns, hold -0.293 ns into the switched domain | make cross-rail-timing |
+| Scan shift, power sequence, BIST, four-state reset | pass | pass | make project-checks |
 | Static IR drop | 1.6% at the workload | VDD 0.44%, VDD_PBB 1.30%, VSS 1.84% | sign-off run |
 | Antennas | none | 297 nets over the ratio | sign-off run |
 
@@ -62,8 +66,13 @@ short:
   and 5).
 - 297 antenna violations at the macro inputs: diode insertion stops for the
   same reason.
-- The clk tree: port registers 0.62 ns from their mean (limit 0.5 ns), and
-  the insertion above 3.0 ns.
+- The clk tree: on the final database the switched arm reads 3.28 to
+  4.02 ns, against 2.91 to 3.22 ns in the placement estimate that aligned
+  the arms, so the window, the skew and the macro lead fail, and
+  sign-off's port skew reads 0.618 ns against 0.5 ns.
+- DRC: 201 NW.b markers where the two domains' rows meet at the region's
+  west edge. The floorplan now leaves six sites there instead of two; that
+  change is committed but has not been run through the flow yet.
 - IR drop on VSS: 1.84% against 1.6%.
 - Project checks that fail are listed under their own keys in
   `signoff/pending` with their figures (runs/signoff.rst).
