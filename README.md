@@ -74,6 +74,10 @@ short:
   west edge. The floorplan now leaves six sites there instead of two; that
   change is committed but has not been run through the flow yet.
 - IR drop on VSS: 1.84% against 1.6%.
+- Placement at the current commit reads -0.72 ns (target -0.40 ns) on the
+  always-on copy of AGE_INTERVAL into the switched aging compare, since the
+  wider gap between the domains moved the placement (runs/index.rst,
+  place-5).
 - Project checks that fail are listed under their own keys in
   `signoff/pending` with their figures (runs/signoff.rst).
 - The UPF has been read by no tool: OpenROAD's `read_upf` does not accept
@@ -111,7 +115,8 @@ It runs `signoff run signoff/brolga_ple.toml --only
 lock,design,bench,mutants,coverage`, the flow from synthesis through
 placement with the floorplan check (and the same check seen to fail on a
 database with a macro in R180), and `signoff run --early` on the placed
-database. It took 10 minutes at 6 threads in a clean clone of f197834.
+database. It took 9.8 minutes at 8 threads in a clean clone of 5009303, whose
+placement read WNS -0.72 ns (runs/index.rst, place-5).
 
     make signoff
 
