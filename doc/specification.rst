@@ -337,9 +337,12 @@ switched flops behind ``u_pbb_clock_gate``. The always-on flops form an L
 around the switched region, and a single tree over it would have its branch
 points inside the region, so each arm of the L gets its own tree. The clock
 gate is placed in the middle of the region's south edge, nearest the centre
-of the switched flops. The switched arm is the deepest, and a chain of
-buffers ahead of each always-on arm's root brings that arm to the same mean
-arrival. Each macro's ``A_CLK`` and ``A_BIST_CLK`` are driven by a tap buffer
+of the switched flops, and a strong buffer beside it drives the switched
+arm's two roots. The switched flops lie in two bands, below and above the
+lowest row of customer macros, and each band has its own tree, since one
+tree over the whole region would have its branch points inside the macro
+rows. A chain of buffers ahead of each arm's root brings every arm to the
+same mean arrival. Each macro's ``A_CLK`` and ``A_BIST_CLK`` are driven by a tap buffer
 of their own, fed from the net of the macro's own arm whose arrival gives the
 lead over its registers.
 
@@ -542,8 +545,11 @@ Because the macros cut the rails into islands, each island gets a TopMetal1
 strap of each of its nets: the west column (VDD and VSS), every customer
 macro column (VSS, VDD_PBB and VDD) and the vertical channel (VSS and
 VDD_PBB). The straps cross the whole block and drop vias only into their own
-domain. The channel's VSS strap only joins islands and carries no tap. Metal5
-straps, 3 um wide at an 18 um pitch, cross each macro's Metal4 supply pins.
+domain. The channel's VSS strap only joins islands and carries no tap. VSS
+returns the current of both supplies, so where two tapped VSS straps over the
+region stand more than 500 um apart, an untapped VSS strap is added midway.
+Metal5 straps, 3 um wide at an 18 um pitch, cross each macro's Metal4 supply
+pins.
 
 The power pins are TopMetal1 shapes, five taps per rail on the north edge and
 five on the south edge, where the chip's TopMetal2 lands. They are the feed

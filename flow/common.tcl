@@ -235,9 +235,11 @@ proc is_dummy_load {inst} {
 }
 
 # Cells that a tool added since the list was taken join u_pbb when a switched
-# cell drives them or when they drive switched cells only. Otherwise they stay
-# always-on, so the clamps remain the first always-on cells on every path out.
-# Clamps added by the flow are always-on by definition.
+# cell drives them, so the clamps remain the first always-on cells on every
+# path out. A cell that drives switched cells only joins when the tool put
+# it inside the region. Moving one in from outside left always-on drivers on
+# wires of several hundred um that no later repair saw. Clamps added by the
+# flow are always-on by definition.
 proc assign_new_cells {original} {
     global joined
     array unset joined
@@ -252,6 +254,7 @@ proc assign_new_cells {original} {
             lappend fresh $inst
         }
     }
+    set box [lindex [[$block findRegion pbb_region] getBoundaries] 0]
     set changed 1
     while {$changed} {
         set changed 0
@@ -285,7 +288,12 @@ proc assign_new_cells {original} {
                     }
                 }
             }
-            if {$driven_by_switched || ($loads > 0 && $switched_loads == $loads)} {
+            set bbox [$inst getBBox]
+            set centre_x [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
+            set centre_y [expr {([$bbox yMin] + [$bbox yMax]) / 2}]
+            set inside [expr {$centre_x >= [$box xMin] && $centre_x < [$box xMax] \
+                && $centre_y >= [$box yMin] && $centre_y < [$box yMax]}]
+            if {$driven_by_switched || ($inside && $loads > 0 && $switched_loads == $loads)} {
                 set joined($inst) 1
                 set changed 1
             }

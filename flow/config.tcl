@@ -172,6 +172,7 @@ set pdn_rail_width         0.44
 set pdn_tm1_width          16.0
 set pdn_tm1_taps           5
 set pdn_tm1_pin_length     5.0
+set pdn_ground_gap_max     500.0
 set pdn_macro_m5_width     3.0
 set pdn_macro_m5_pitch     18.0
 
@@ -230,9 +231,10 @@ set route_clock_min_layer  Metal4
 set route_adjustment       {Metal2 0.5 Metal3 0.4 Metal4 0.1 Metal5 0.1}
 set route_iterations       50
 
-# Repair from the tree on, at the slow and fast corners
+# Repair from the tree on, at the slow and fast corners. Routed hold read
+# 0.07 ns worse than global route, so the hold margin covers that.
 set route_setup_margin     0.05
-set route_hold_margin      0.05
+set route_hold_margin      0.08
 set route_hold_buffer_percent 25
 set route_diode            sg13g2_antennanp
 set route_antenna_iterations 3

@@ -117,11 +117,73 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 $gate setLocation [expr {([$region_box xMin] + [$region_box xMax]) / 2}] \
     [expr {[$region_box yMin] - 3 * $row_height}]
 
+# The switched flops lie in two bands, below and above the lowest row of
+# customer macros. One tree over the whole region put its branch points
+# inside the macro rows, and legalization left 26 of its buffers 500 to
+# 1,200 um from their loads, in a cluster on the rows above the macros.
+# Each band gets its own tree, and a strong buffer beside the gate drives
+# both roots, since the gate cell itself has a single drive strength.
+proc split_switched_clock {gate} {
+    global block cts_root_buffer fp_key_macro
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set split_y ""
+    foreach inst [find_insts_by_pattern [lindex $fp_key_macro 1]] {
+        set box [$inst getBBox]
+        set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$split_y eq "" || $centre_y < $split_y} {
+            set split_y $centre_y
+        }
+    }
+    array set band {south {} north {}}
+    foreach iterm [$gate_net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        if {$y < $split_y} {
+            lappend band(south) $iterm
+        } else {
+            lappend band(north) $iterm
+        }
+    }
+
+    set trunk [odb::dbNet_create $block pbb_clk_trunk]
+    $trunk setSigType CLOCK
+    lassign [$gate getLocation] gate_x gate_y
+    new_buffer $cts_root_buffer pbb_clk_driver $gate_net $trunk $gate_x $gate_y
+
+    set nets {}
+    foreach side {south north} {
+        if {[llength $band($side)] == 0} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $band($side) {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $band($side)]
+        set net [odb::dbNet_create $block pbb_clk_$side]
+        $net setSigType CLOCK
+        new_buffer $cts_root_buffer u_pbb.pbb_clk_${side}_buffer $trunk $net \
+            [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        foreach iterm $band($side) {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend nets pbb_clk_$side
+        puts "cts: switched $side band, $count sinks"
+    }
+    return $nets
+}
+
 set tree_nets {}
 foreach port {clk pclk} {
     lappend tree_nets {*}[split_always_on_clock $port]
 }
-lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+lappend tree_nets {*}[split_switched_clock $gate]
 
 clock_tree_synthesis -clk_nets $tree_nets \
     -buf_list $cts_buffers -root_buf $cts_root_buffer \

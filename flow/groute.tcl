@@ -89,7 +89,23 @@ repair_timing -setup -setup_margin $route_setup_margin -repair_tns $place_repair
 repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations \
     -max_buffer_percent $route_hold_buffer_percent
 legalize $original
+pin_access
 route_and_count repaired
+
+# Legalization moved cells around the new buffers, so electrical faults and
+# the timing are repaired once more on the new routes. Pin access is taken
+# again after each legalization, since the estimate reads it and stopped on
+# a buffer that the repair had removed (DRT-0297).
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns $place_repair_tns
+repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations \
+    -max_buffer_percent $route_hold_buffer_percent
+legalize $original
+pin_access
+route_and_count second
 
 # ----------------------------------------------------------------------------
 # Antennas

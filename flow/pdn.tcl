@@ -70,6 +70,32 @@ foreach column $columns {
     }
 }
 
+# Ground returns the current of both supplies, so a ground gap wider than
+# the limit gets an untapped strap at its middle. Without one, the rows
+# above the first customer macro row between the west and second column
+# straps dropped 22 mV at the peak workload, against 5 mV a few rows higher.
+set ground_centers {}
+foreach strap $straps {
+    lassign $strap center net tap
+    if {$net eq $supply_ground && $tap} {
+        lappend ground_centers $center
+    }
+}
+set ground_centers [lsort -real $ground_centers]
+foreach left [lrange $ground_centers 0 end-1] right [lrange $ground_centers 1 end] {
+    if {$right - $left <= $pdn_ground_gap_max || $left < $region_x0} {
+        continue
+    }
+    set center [expr {round(($left + $right) / 2.0 / 0.01) * 0.01}]
+    foreach strap $straps {
+        if {abs([lindex $strap 0] - $center) < $pdn_tm1_width + 2 * 1.64} {
+            utl::error FLW 24 "ground strap at $center um would overlap the strap at [lindex $strap 0] um"
+        }
+    }
+    lappend straps [list $center $supply_ground 0]
+    puts [format "pdn: untapped ground strap at %.2f um, between %.2f and %.2f um" $center $left $right]
+}
+
 array set taps {}
 foreach strap $straps {
     lassign $strap center net tap

@@ -115,9 +115,11 @@ proc legalize {original} {
 legalize $original
 
 # The first pass leaves fanout buffers that drive macro pins beyond their
-# 0.6 ns slew limit. A second pass on legal positions meets it.
+# 0.6 ns slew limit, and legalization moves cells across the region edge.
+# A second pass on legal positions repairs both.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $place_setup_margin -repair_tns $place_repair_tns
 legalize $original
 optimize_mirroring
 check_placement -verbose
