@@ -38,6 +38,17 @@ proc read_libraries {} {
     }
 }
 
+# The platform's wire values put Metal5 at half the capacitance of Metal4.
+# Against this design's own extraction, nets over 50 fF carried 1.33 times
+# the global-route estimate (one in 40 signal nets sampled on the routed
+# database), and the repair at global route left paths that read 2.3 ns
+# worse once routed. Metal5 is therefore estimated at Metal4's value.
+proc read_wire_rc {} {
+    global platform_dir
+    source $platform_dir/setRC.tcl
+    set_layer_rc -layer Metal5 -capacitance 1.66454E-04
+}
+
 proc load_stage {name} {
     global build_dir
     read_libraries

@@ -202,23 +202,30 @@ set cts_cluster_diameter   80
 set cts_buffer_distance    200
 set cts_max_fanout         8
 set cts_wire_layer         Metal4
+set cts_trunk_step         450
 set cts_clock_gate         u_pbb_clock_gate.u_cell
 
-# Insertion window 2.4 to 3.0 ns. The flops centre at 2.80 ns and each macro
-# is tapped 0.3 to 0.5 ns ahead of its own registers, never below 2.45 ns.
-set cts_flop_target        2.80
+# Insertion window 2.4 to 3.0 ns. The tree is measured by late arrival,
+# which carries the 5% derate, so the window reads 2.52 to 3.15 ns here. The
+# flops centre at 2.90 ns and each macro is tapped 0.3 to 0.5 ns ahead of
+# its own registers, never below 2.55 ns.
+set cts_flop_target        2.90
 set cts_chain_buffer       sg13g2_buf_2
 set cts_chain_stage_ns     0.10
 set cts_chain_rounds       4
 set cts_macro_clock_pins   {A_CLK A_BIST_CLK}
 set cts_shared_registers   {u_bist_ctrl.*}
-set cts_macro_floor        2.45
+set cts_macro_floor        2.55
 set cts_macro_lead_min     0.3
 set cts_macro_lead_max     0.5
-set cts_tap_buffer         sg13g2_buf_8
-set cts_tap_stage_ns       0.15
+
+# A tap drives both clock pins of its macro over up to 500 um. With
+# sg13g2_buf_8 the pins saw 0.78 ns of slew at the slow corner, over the
+# macros' 0.595 ns limit (0.38 ns at the fast corner).
+set cts_tap_buffer         sg13g2_buf_16
+set cts_tap_stage_ns       0.05
 set cts_tap_ns_per_um      0.0004
-set cts_tap_rounds         3
+set cts_tap_rounds         5
 set cts_tap_tolerance      0.05
 
 # ----------------------------------------------------------------------------
@@ -261,11 +268,11 @@ set eco_max_displacement   {100 40}
 # placement could not legalize (DPL-0017), so the rounds are off for now.
 set eco_antenna_rounds     0
 
-# On the routed database the resizer legalizes and reroutes after every
-# move, and a hold repair of 416 endpoints had not finished after 15
-# minutes, so timing repair here is off until the earlier stages leave
-# less to do.
-set eco_timing_repair      0
+# Timing repair on the extracted routed database, outside the router's
+# incremental mode. On the routed estimate it took setup from -2.63 to
+# -0.65 ns by resizing and hold from -0.22 ns to the margin with 229
+# buffers, in about four minutes.
+set eco_timing_repair      1
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -6,7 +6,7 @@ source $::env(FLOW_COMMON)
 
 load_stage 4_place
 read_constraints
-source $platform_dir/setRC.tcl
+read_wire_rc
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
@@ -68,12 +68,15 @@ proc split_always_on_clock {port} {
     set port_net [[$block findBTerm $port] getNet]
     set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
     array set arm {west {} south {}}
+    set gate_pins {}
     foreach iterm [$port_net getITerms] {
         if {![$iterm isInputSignal]} {
             continue
         }
         lassign [[$iterm getInst] getLocation] x y
-        if {$y < [$region_box yMin]} {
+        if {[[$iterm getInst] getName] eq $::cts_clock_gate} {
+            lappend gate_pins $iterm
+        } elseif {$y < [$region_box yMin]} {
             lappend arm(south) $iterm
         } else {
             lappend arm(west) $iterm
@@ -82,6 +85,10 @@ proc split_always_on_clock {port} {
     set root_net [odb::dbNet_create $block ${port}_root]
     $root_net setSigType CLOCK
     new_buffer $cts_root_buffer ${port}_root_buffer $port_net $root_net [$pin_box xMax] [$pin_box yMin]
+    foreach iterm $gate_pins {
+        $iterm disconnect
+        $iterm connect $root_net
+    }
     set nets {}
     foreach side {west south} {
         if {[llength $arm($side)] == 0} {
@@ -184,6 +191,75 @@ foreach port {clk pclk} {
     lappend tree_nets {*}[split_always_on_clock $port]
 }
 lappend tree_nets {*}[split_switched_clock $gate]
+
+# A buffer that drives a millimetre of trunk takes most of its delay from
+# the wire's load, which hardly changes with the corner, while the delay
+# chains of the other arms scale with the cells. Aligned at the slow corner,
+# the south arm ran 0.49 ns behind the west arm at the fast corner. Every
+# trunk from a root to an arm, the clock gate or a band root therefore gets
+# repeaters, one every cts_trunk_step um along its first vertical and then
+# horizontal leg, which keeps the always-on trunks in the west column and
+# south band and the switched trunk in the vertical channel. The two band
+# roots share the gate's chain, so both get as many repeaters as the longer
+# one needs.
+proc add_repeaters {net_name balanced} {
+    global block dbu cts_root_buffer cts_trunk_step
+    set net [$block findNet $net_name]
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    lassign [[$driver getInst] getLocation] x0 y0
+    set most 0
+    foreach sink $sinks {
+        lassign [[$sink getInst] getLocation] x1 y1
+        set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
+        set most [expr {max($most, int($length / ($cts_trunk_step * $dbu)))}]
+    }
+    set added 0
+    foreach sink $sinks {
+        lassign [[$sink getInst] getLocation] x1 y1
+        set rise [expr {abs($y1 - $y0)}]
+        set length [expr {$rise + abs($x1 - $x0)}]
+        set count [expr {int($length / ($cts_trunk_step * $dbu))}]
+        if {$balanced} {
+            set count $most
+        }
+        if {$count == 0} {
+            continue
+        }
+        set name [[$sink getInst] getName]
+        set prefix [string map {u_pbb. {} . _} $name]
+        set driver_net $net
+        for {set stage 1} {$stage <= $count} {incr stage} {
+            set along [expr {$stage * $length / ($count + 1.0)}]
+            if {$along <= $rise} {
+                set x $x0
+                set y [expr {$y0 + ($y1 > $y0 ? $along : -$along)}]
+            } else {
+                set x [expr {$x0 + ($x1 > $x0 ? 1 : -1) * ($along - $rise)}]
+                set y $y1
+            }
+            set repeater_net [odb::dbNet_create $block ${prefix}_trunk_$stage]
+            $repeater_net setSigType CLOCK
+            new_buffer $cts_root_buffer ${prefix}_repeater_$stage $driver_net $repeater_net \
+                [expr {round($x)}] [expr {round($y)}]
+            set driver_net $repeater_net
+            incr added
+        }
+        $sink disconnect
+        $sink connect $driver_net
+    }
+    puts "cts: $net_name, $added repeaters"
+}
+foreach {trunk balanced} {clk_root 0 pclk_root 0 pbb_clk_trunk 1} {
+    add_repeaters $trunk $balanced
+}
 
 clock_tree_synthesis -clk_nets $tree_nets \
     -buf_list $cts_buffers -root_buf $cts_root_buffer \
@@ -341,10 +417,9 @@ proc arm_means {} {
 }
 
 # The pin ahead of which each arm's chain goes
-set south_regs_driver [net_driver [$block findNet clk_south_regs]]
 set arm_roots [dict create \
     west     [[$block findInst clk_west_buffer] findITerm A] \
-    south    [[$south_regs_driver getInst] findITerm A] \
+    south    [[$block findInst clk_south_buffer] findITerm A] \
     switched [$gate findITerm CLK]]
 
 # A first stage is measured alone, since it also moves the arm's root, and

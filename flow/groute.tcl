@@ -9,7 +9,7 @@ set multi_corner 1
 load_stage 5_cts
 set ::clock_tree_built 1
 read_constraints
-source $platform_dir/setRC.tcl
+read_wire_rc
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]

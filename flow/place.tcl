@@ -6,7 +6,7 @@ source $::env(FLOW_COMMON)
 
 load_stage 3_pdn
 read_constraints
-source $platform_dir/setRC.tcl
+read_wire_rc
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]

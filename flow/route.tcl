@@ -8,7 +8,7 @@ set multi_corner 1
 load_stage 6_groute
 set ::clock_tree_built 1
 read_constraints
-source $platform_dir/setRC.tcl
+read_wire_rc
 
 set block [ord::get_db_block]
 
