@@ -262,7 +262,6 @@ set extract_rules          $platform_dir/rcx_patterns.rules
 
 set eco_setup_margin       0.0
 set eco_hold_margin        0.02
-set eco_max_displacement   {100 40}
 # Diode repair on the routed database legalizes each diode at once; beside
 # the macros that stopped with DPL-0036 and left 769 diodes that detailed
 # placement could not legalize (DPL-0017), so the rounds are off for now.

@@ -20,8 +20,9 @@ foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Each net's pins and their places, so that only the nets that the repair
-# touched lose their wires
+# Each net's pins, their places and their cells' masters, so that only the
+# nets that the repair touched lose their wires. A resized cell keeps its
+# origin but not its pin shapes.
 proc net_signatures {} {
     set signatures {}
     foreach net [[ord::get_db_block] getNets] {
@@ -31,7 +32,7 @@ proc net_signatures {} {
         set pins {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]"
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]/[[$inst getMaster] getName]"
         }
         foreach bterm [$net getBTerms] {
             lappend pins [$bterm getName]
@@ -41,42 +42,13 @@ proc net_signatures {} {
     return $signatures
 }
 
-proc cell_masters {} {
-    set masters [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set masters [$inst getName] [[$inst getMaster] getName]
-    }
-    return $masters
-}
-
-# Cells that the repair left as they were are locked while the new and
-# resized ones are legalized, so that routed neighbours stay in place. Where
-# a new cell finds no free site within reach that way (DPL-0017 for a hold
-# buffer at a macro edge), the legalization runs again with every cell free
-# and the reach of the placement stage.
-proc legalize {original masters} {
+# Legalization as at global route, since holding the unchanged cells left
+# hold buffers at the macro edges without a free site (DPL-0017).
+proc legalize {original} {
     assign_new_cells $original
     pull_into_domain
-    set locked {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] \
-                && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
     set_placement_padding -global -left $::place_pad_detail -right $::place_pad_detail
-    set failed [catch {detailed_placement -max_displacement $::eco_max_displacement} message]
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    puts "eco: [llength $locked] cells held in place during legalization"
-    if {$failed} {
-        puts "eco: legalization with held cells failed ($message), every cell free"
-        set failed [catch {detailed_placement -max_displacement $::place_max_displacement} message]
-    }
-    if {$failed} {
+    if {[catch {detailed_placement -max_displacement $::place_max_displacement} message] == 1} {
         save_stage 8_eco_failed
         utl::error FLW 90 "detailed placement failed, database in 8_eco_failed.odb: $message"
     }
@@ -125,7 +97,6 @@ if {$repair_needed} {
         lappend original [$inst getName]
     }
     remove_fillers
-    set masters [cell_masters]
 
     # The repair runs outside the router's incremental mode, whose own
     # legalization of each new buffer stopped with DPL-0036 beside the
@@ -136,7 +107,7 @@ if {$repair_needed} {
     repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations \
         -max_buffer_percent $route_hold_buffer_percent
     claim_region_diodes $route_diode
-    legalize $original $masters
+    legalize $original
 
     set after [net_signatures]
     set changed {}
@@ -189,7 +160,6 @@ while {[antenna_nets $report_dir/8_eco_antenna.rpt] > 0 && $antenna_round < $eco
         lappend original [$inst getName]
     }
     remove_fillers
-    set masters [cell_masters]
     set region [$block findRegion pbb_region]
     $region setRegionType INCLUSIVE
     set failed [catch {repair_antennas $route_diode -iterations 1 -ratio_margin $route_antenna_margin} message]
@@ -209,7 +179,7 @@ while {[antenna_nets $report_dir/8_eco_antenna.rpt] > 0 && $antenna_round < $eco
         set antenna_round $eco_antenna_rounds
     }
     claim_region_diodes $route_diode
-    legalize $original $masters
+    legalize $original
     add_fillers
     connect_supplies
     detailed_route -droute_end_iter $droute_iterations \
