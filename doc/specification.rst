@@ -341,8 +341,13 @@ of the switched flops, and a strong buffer beside it drives the switched
 arm's two roots. The switched flops lie in two bands, below and above the
 lowest row of customer macros, and each band has its own tree, since one
 tree over the whole region would have its branch points inside the macro
-rows. A chain of buffers ahead of each arm's root brings every arm to the
-same mean arrival. Each macro's ``A_CLK`` and ``A_BIST_CLK`` are driven by a tap buffer
+rows. The clock gate has a trunk of its own from the root buffer, and every
+trunk from the root to an arm or the gate, and from the gate to a band root,
+carries a repeater every 450 um. A trunk driven by one buffer over a
+millimetre takes its delay from the wire's load, which hardly changes with
+the corner, while the trees and delay chains scale with the cells. The two
+band trunks get the same number of repeaters. A chain of buffers ahead of
+each arm's root brings every arm to the same mean arrival. Each macro's ``A_CLK`` and ``A_BIST_CLK`` are driven by a tap buffer
 of their own, fed from the net of the macro's own arm whose arrival gives the
 lead over its registers.
 

@@ -30,15 +30,21 @@ groute-3    38dd2b4  global route -1.10       -112.33       -0.26   0           
 route-1     38dd2b4  routed       -4.71       -1,326        -0.30   0        9,895  sign-off run 1
 route-2     2d45c0a  routed       -3.67       -3,918        -0.33   0        0      see signoff.rst
 place-5     5009303  placement    -0.72       -23.95                               47.0%
+place-6     fec2bbe  placement    +0.30       0                                    1,738,914, 47%
+groute-4    fec2bbe  global route -0.29       -10.44        -0.21   0              1,814,834, 49%
+route-3     fec2bbe  routed       -2.62       -1,412        -0.41   0        0     see full_pass.rst
 ==========  =======  ===========  ==========  ============  ======  ========  ===  ==========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
-between the domains at the region's west edge. Its worst path runs from the
+between the domains at the region's west edge. Its worst path ran from the
 always-on copy of AGE_INTERVAL into the switched aging counter's compare
-(u_apb.age_copy_q[1]_reg to u_pbb.u_arbiter.age_count[21]_reg), so the
-placement target of -0.40 ns is missed by 0.32 ns at that commit. A
-register for the interval inside u_pbb would take the wire off that path;
-the RTL is frozen, so that is an ECO.
+(u_apb.age_copy_q[1]_reg to u_pbb.u_arbiter.age_count[21]_reg), at -0.72 ns.
+The log showed that the setup repair had reached -0.21 ns and that the
+legalization after it, which sorts the new cells into their domains, lost
+the rest. place-6 repairs setup a second time on the legal positions and
+meets the target with +0.30 ns; the RTL is unchanged. place-6, groute-4 and
+route-3 come from run 3, the make signoff run of a clean clone of fec2bbe
+(runs/full_pass.rst).
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
 platform's rules) at both corners, and the clocks are propagated. Hold is
