@@ -15,25 +15,25 @@ placement estimate of the parasitics, 5% derates and the clock uncertainties.
 Area is the standard-cell area that OpenROAD reports as design area, macros
 included. Hold, overflow and DRC are given only where the run reached them.
 
-==========  =======  ===========  ==========  ============  ======  ========  ===  ==========================
-Run         Commit   Stage        WNS (ns)    TNS (ns)      Hold    Overflow  DRC  Area (um2), utilization
-==========  =======  ===========  ==========  ============  ======  ========  ===  ==========================
-size-1      c849fbf  synthesis                                                     see learn_depth.rst
-size-2      9a52534  synthesis                                                     see learn_depth.rst
-size-3      a96315a  synthesis                                                     see learn_depth.rst
-place-1     a96315a  placement    -8.24       -13,137                              1,689,073, 46%
-place-2     a96315a  placement    -0.60       -10.3                                1,702,525, 46%
-place-3     d1f68ab  placement    -0.17       -1.96                                1,717,267, 46.5%
-place-4     db6de3d  placement    -0.37       -1.95                                1,736,991, 47%
-cts-7       f197834  clock tree   -0.64                     -2.77                  see clock_tree.rst
-groute-3    38dd2b4  global route -1.10       -112.33       -0.26   0              1,816,253, 49%
-route-1     38dd2b4  routed       -4.71       -1,326        -0.30   0        9,895  sign-off run 1
-route-2     2d45c0a  routed       -3.67       -3,918        -0.33   0        0      see signoff.rst
-place-5     5009303  placement    -0.72       -23.95                               47.0%
-place-6     fec2bbe  placement    +0.30       0                                    1,738,914, 47%
-groute-4    fec2bbe  global route -0.29       -10.44        -0.21   0              1,814,834, 49%
-route-3     fec2bbe  routed       -2.62       -1,412        -0.41   0        0     see full_pass.rst
-==========  =======  ===========  ==========  ============  ======  ========  ===  ==========================
+========  =======  ============  ========  ========  =====  ========  =====  =======================
+Run       Commit   Stage         WNS (ns)  TNS (ns)  Hold   Overflow  DRC    Area (um2), utilization
+========  =======  ============  ========  ========  =====  ========  =====  =======================
+size-1    c849fbf  synthesis                                                 see learn_depth.rst
+size-2    9a52534  synthesis                                                 see learn_depth.rst
+size-3    a96315a  synthesis                                                 see learn_depth.rst
+place-1   a96315a  placement     -8.24     -13,137                           1,689,073, 46%
+place-2   a96315a  placement     -0.60     -10.3                             1,702,525, 46%
+place-3   d1f68ab  placement     -0.17     -1.96                             1,717,267, 46.5%
+place-4   db6de3d  placement     -0.37     -1.95                             1,736,991, 47%
+cts-7     f197834  clock tree    -0.64               -2.77                   see clock_tree.rst
+groute-3  38dd2b4  global route  -1.10     -112.33   -0.26  0                1,816,253, 49%
+route-1   38dd2b4  routed        -4.71     -1,326    -0.30  0         9,895  sign-off run 1
+route-2   2d45c0a  routed        -3.67     -3,918    -0.33  0         0      see signoff.rst
+place-5   5009303  placement     -0.72     -23.95                            47.0%
+place-6   fec2bbe  placement     +0.30     0                                 1,738,914, 47%
+groute-4  fec2bbe  global route  -0.29     -10.44    -0.21  0                1,814,834, 49%
+route-3   fec2bbe  routed        -2.62     -1,412    -0.41  0         0      see full_pass.rst
+========  =======  ============  ========  ========  =====  ========  =====  =======================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
 between the domains at the region's west edge. Its worst path ran from the
@@ -62,18 +62,19 @@ registered counter increments. place-3 is the clean-clone run of .ci/run
 ==================
 
 The worst setup slack from each macro's A_DOUT to its read register, read on
-the place-3 database with the same settings, is given in the following table.
-These figures rest on ideal clocks and estimated wires, and the clock tree
-must still clock each read register no earlier than its macro.
+the place-3 and place-6 databases with the same settings, is given in the
+following table. These figures rest on ideal clocks and estimated wires, and
+the clock tree must still clock each read register no earlier than its
+macro.
 
-======================  ==========
-Macro group             Slack (ns)
-======================  ==========
-customer key 512x64     0.686
-customer result 512x16  0.861
-backbone 256x64         1.885
-flood list 512x32       0.722
-======================  ==========
+======================  ==================  ==================
+Macro group             place-3 slack (ns)  place-6 slack (ns)
+======================  ==================  ==================
+customer key 512x64     0.686               0.664
+customer result 512x16  0.861               0.816
+backbone 256x64         1.885               1.596
+flood list 512x32       0.722               0.659
+======================  ==================  ==================
 
 3 Notes on place-1 to place-3
 =============================
