@@ -268,10 +268,11 @@ set eco_hold_margin        0.02
 set eco_antenna_rounds     0
 
 # Timing repair on the extracted routed database, outside the router's
-# incremental mode. On the routed estimate it took setup from -2.63 to
-# -0.65 ns by resizing and hold from -0.22 ns to the margin with 229
-# buffers, in about four minutes.
-set eco_timing_repair      1
+# incremental mode, took setup from -0.88 to -0.66 ns and hold from -0.16
+# to +0.02 ns, but the incremental route left the 191 nets of its new
+# buffers without wires, which only the views' read-back found (FLW-0109).
+# It stays off until the new nets are routed.
+set eco_timing_repair      0
 
 # ----------------------------------------------------------------------------
 # Checks
