@@ -267,12 +267,10 @@ set eco_hold_margin        0.02
 # placement could not legalize (DPL-0017), so the rounds are off for now.
 set eco_antenna_rounds     0
 
-# Timing repair on the extracted routed database, outside the router's
-# incremental mode, took setup from -0.88 to -0.66 ns and hold from -0.16
-# to +0.02 ns, but the incremental route left the 191 nets of its new
-# buffers without wires, which only the views' read-back found (FLW-0109).
-# It stays off until the new nets are routed.
-set eco_timing_repair      0
+# Timing repair on the extracted routed database. On run 4's routed
+# database it took setup from -0.88 to -0.63 ns and hold from -0.16 to
+# +0.01 ns, with every net routed.
+set eco_timing_repair      1
 
 # ----------------------------------------------------------------------------
 # Checks

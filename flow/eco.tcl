@@ -98,14 +98,20 @@ if {$repair_needed} {
     }
     remove_fillers
 
-    # The repair runs outside the router's incremental mode, whose own
-    # legalization of each new buffer stopped with DPL-0036 beside the
-    # macros. The nets it changed are then handed to the router by touching
-    # one pin of each, which marks them for the incremental route.
+    # The repair runs inside the router's incremental mode, so that the
+    # router knows the nets of the new buffers; started after the repair,
+    # it left 191 of them without wires. The resizer legalizes each new
+    # buffer at once, before it has a domain, so the region admits other
+    # cells meanwhile (DPL-0036 otherwise), and the domains are sorted out
+    # after.
+    global_route -start_incremental
+    set region [$block findRegion pbb_region]
+    $region setRegionType INCLUSIVE
     repair_design
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
     repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations \
         -max_buffer_percent $route_hold_buffer_percent
+    $region setRegionType EXCLUSIVE
     claim_region_diodes $route_diode
     legalize $original
 
@@ -116,7 +122,6 @@ if {$repair_needed} {
             lappend changed [$block findNet $name]
         }
     }
-    global_route -start_incremental
     set rerouted 0
     foreach net $changed {
         if {[$net getWire] ne "NULL"} {
