@@ -126,6 +126,7 @@ $(BUILD)/5_cts.odb: $(BUILD)/5_cts.sha256
 
 # The guides are written with the database.
 $(BUILD)/6_groute.guide: $(BUILD)/6_groute.odb
+	@test -f $@
 $(BUILD)/6_groute.odb: $(BUILD)/6_groute.sha256
 	$(OPENROAD_RUN) flow/groute.tcl > $(LOGS)/6_groute.log 2>&1 || { tail -20 $(LOGS)/6_groute.log; exit 1; }
 	@grep -a -E "^(groute|region|antenna|electrical|check_setup|tns|wns|worst slack|Design area)" $(LOGS)/6_groute.log
@@ -135,11 +136,15 @@ $(BUILD)/7_route.odb: $(BUILD)/7_route.sha256
 	@grep -a -E "^(fill|droute|antenna|region|check_setup|tns|wns|worst slack)" $(LOGS)/7_route.log
 
 $(BUILD)/7_route.spef: $(BUILD)/7_route.odb
+	@test -f $@
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco.sha256
 	$(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/8_eco.log 2>&1 || { tail -20 $(LOGS)/8_eco.log; exit 1; }
 	@grep -a -E "^(eco|antenna|region|check_setup|tns|wns)" $(LOGS)/8_eco.log
 
+# final.tcl writes these beside the database. A recipe of their own makes make
+# look at them again once the database is rebuilt, so that the GDS follows.
 $(BUILD)/9_final.def $(BUILD)/9_final.v $(BUILD)/9_final.spef: $(BUILD)/9_final.odb
+	@test -f $@
 $(BUILD)/9_final.odb: $(BUILD)/9_final.sha256
 	$(OPENROAD_RUN) flow/final.tcl > $(LOGS)/9_final.log 2>&1 || { tail -20 $(LOGS)/9_final.log; exit 1; }
 	@grep -a -E "^(region|electrical|check_setup|tns|wns|worst slack|Design area)" $(LOGS)/9_final.log
