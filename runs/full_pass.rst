@@ -12,10 +12,12 @@ Sign-off runs from clean checkouts
 Both runs were made with ``make signoff SIGNOFF_ARGS=--record THREADS=8`` in a
 fresh clone with an empty HOME, so that make rebuilt every stage from
 synthesis to GDS and the views before it ran ``signoff run`` and the project
-checks. Run 3 is the clone of fec2bbe. Run 4 is the clone of 28ff410; commit
-178673c, which changes only the routed repair (flow/eco.tcl and one unused
-setting), was pulled into that clone while its global route ran, so that
-make ran the routed-repair stage with it. Runs 1 and 2 are described in
+checks. Run 3 is the clone of fec2bbe, and it is the complete run from a
+clean checkout. Run 4 is the clone of 28ff410. Its first attempt ran the
+routed repair of 178673c (pulled into the clone during global route) and
+stopped in the views' read-back (section 4.1). make was then run again in
+the same clone at 8bfeaa9, which switches that repair off, so the stages
+from the routed repair on were rebuilt. Runs 1 and 2 are described in
 runs/signoff.rst. In a clone outside the working tree the lock check finds
 no reference copy and reports N/A.
 
@@ -134,7 +136,102 @@ first routed repair that held the unchanged cells in place stopped with
 DPL-0017 at a hold buffer beside a backbone macro, and a second one stopped
 in the router (DRT-0206) because resized cells were not rerouted.
 
-4 Run 4 (28ff410 with 178673c)
-==============================
+4 Run 4 (28ff410, then 8bfeaa9)
+================================
 
-Run 4 had not finished when this record was written.
+4.1 Flow
+--------
+
+The flow figures of run 4 are given in the following table.
+
+=============  ==========  ===========  ========  ========  ==================
+Stage          WNS (ns)    TNS (ns)     Hold      Overflow  Area, utilization
+=============  ==========  ===========  ========  ========  ==================
+placement      +0.30       0                                1,738,914 um2, 47%
+clock tree     -0.52                    -2.61               flops 2.74 to 2.97
+global route   -1.35       -270.1       -0.50     0         1,822,747 um2, 49%
+routed         -0.88       -176.5       -0.16     0         router clean
+=============  ==========  ===========  ========  ========  ==================
+
+With Metal5 estimated at Metal4's capacitance, global route now reads worse
+than the extracted result (-1.35 against -0.88 ns), where run 3 read -0.29
+against -2.62 ns. The routed TNS fell from -1,412 to -176.5 ns.
+
+The first attempt's routed repair took setup to -0.66 ns and hold to
++0.02 ns, but the views stopped on its SPEF:
+
+    [ERROR FLW-0109] brolga_ple_slow.spef leaves loaded drivers without
+    parasitics: hold30937/X hold30944/X ... u_pbb.wire30863/X
+
+The 191 nets of the new buffers had no wires: the router's incremental mode
+was started after the repair and did not route nets that existed before it
+started. With the repair switched off (8bfeaa9), make rebuilt the routed
+repair, final, view and sign-off stages. A fix (a4738a1) starts the
+incremental mode ahead of the repair and opens the switched region while the
+resizer legalizes its buffers. On run 4's routed database in a working copy
+it took setup from -0.88 to -0.63 ns (TNS -103.3) and hold from -0.16 to
++0.010 ns, with 1,416 nets routed again, the router clean and no net left
+without wires. That fix has not yet run through make signoff.
+
+The second make of run 4 did not stream the GDS again, because the DEF
+written beside the final database had no recipe of its own, so make never
+looked at it again (fixed in 2ef51e6). The sign-off LVS then compared the
+first attempt's GDS with the final database (section 4.2).
+
+4.2 Sign-off
+------------
+
+The verdict was ``SIGNOFF FAIL``, with the failing and open checks in the
+following table.
+
+==========  ========  =======================================================
+Check       Result    Figure or cause
+==========  ========  =======================================================
+slack       open      setup -1.51 ns (755 endpoints), recovery -0.29 ns (24
+                      endpoints), hold -0.085 ns and output hold -0.084 ns at
+                      the fast corner
+electrical  open      185 pins over the slew limit at the slow corner (worst
+                      4.69 ns), 93 over their load limit (worst 808 fF
+                      against 600 fF)
+antenna     open      279 nets, worst ratio 764 on Metal4 at a scan-out clamp
+clocks      stale     port skew passes at every corner; the pending row no
+                      longer fails
+lvs         fail      stale GDS: 4,592 cells and 17,483 Metal5 shapes differ
+                      from the database (section 4.1)
+==========  ========  =======================================================
+
+IR drop read VDD 0.42%, VDD_PBB 0.94% and VSS 0.51%. The worst paths are:
+
+    setup     u_pbb.u_cust_engine.operation[4]_reg/Q -> u_pbb.u_ctable.g_way[1].key_din_q[59]_reg/D  -1.51
+    recovery  u_power_seq.pbb_reset_n_q_reg/Q -> u_pbb.u_cust_engine.key_mask[3]_reg/RESET_B          -0.29
+    hold      u_desc_in.desc_q[88]_reg/Q -> u_pbb.stage1_sa[2]_reg/D                                  -0.085 (fast)
+
+The bench, gatesim on both netlists, equivalence, crossings, routing, grid,
+IR, power (80.0 mW) and the constraint checks passed, and so did port skew
+at every corner (0.733 ns in run 3). The GDS of the final database was then
+streamed again with the fixed Makefile in a copy of the clone, and
+``signoff run --only lvs,drc --out build/signoff_gds`` read it: LVS passed
+(13 of 13 items), and DRC passed (3 of 3 items, no marker;
+density not checked, the SRAMs are the kit's black boxes).
+
+4.3 Project checks
+------------------
+
+check-floorplan, reset-four-state, scan-shift (16 chains, longest 398 flops,
+rail on and off), power-sequence and bist-gate passed, and every bad-input
+variant failed as it must. clock-window failed at the slow corner only:
+insertion 2.330 to 3.200 ns, skew 0.870 ns, macro lead on inputs 0.011 to
+0.714 ns; the fast-corner skew (0.847 ns in run 3), the port registers and
+the read-register order now pass. cross-rail-timing failed only with the
+always-on cells at 1.35 V and the switched cells at 1.08 V, into the
+switched domain: setup -0.698 ns and hold -0.441 ns (run 3: -2.462 and
+-0.706 ns). The other seven rows pass.
+
+5 Still open
+============
+
+The routed repair of a4738a1 is on at HEAD and has been measured only in a
+working copy. Diodes are still not inserted. The extracted clock tree is
+deeper than the placement estimate that aligned the arms (up to 3.20 ns at
+the slow corner), and the macro taps are chosen on that estimate, so some
+macros lead their registers by less than 0.3 ns once extracted.

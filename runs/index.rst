@@ -15,25 +15,28 @@ placement estimate of the parasitics, 5% derates and the clock uncertainties.
 Area is the standard-cell area that OpenROAD reports as design area, macros
 included. Hold, overflow and DRC are given only where the run reached them.
 
-========  =======  ============  ========  ========  =====  ========  =====  =======================
-Run       Commit   Stage         WNS (ns)  TNS (ns)  Hold   Overflow  DRC    Area (um2), utilization
-========  =======  ============  ========  ========  =====  ========  =====  =======================
-size-1    c849fbf  synthesis                                                 see learn_depth.rst
-size-2    9a52534  synthesis                                                 see learn_depth.rst
-size-3    a96315a  synthesis                                                 see learn_depth.rst
-place-1   a96315a  placement     -8.24     -13,137                           1,689,073, 46%
-place-2   a96315a  placement     -0.60     -10.3                             1,702,525, 46%
-place-3   d1f68ab  placement     -0.17     -1.96                             1,717,267, 46.5%
-place-4   db6de3d  placement     -0.37     -1.95                             1,736,991, 47%
-cts-7     f197834  clock tree    -0.64               -2.77                   see clock_tree.rst
-groute-3  38dd2b4  global route  -1.10     -112.33   -0.26  0                1,816,253, 49%
-route-1   38dd2b4  routed        -4.71     -1,326    -0.30  0         9,895  sign-off run 1
-route-2   2d45c0a  routed        -3.67     -3,918    -0.33  0         0      see signoff.rst
-place-5   5009303  placement     -0.72     -23.95                            47.0%
-place-6   fec2bbe  placement     +0.30     0                                 1,738,914, 47%
-groute-4  fec2bbe  global route  -0.29     -10.44    -0.21  0                1,814,834, 49%
-route-3   fec2bbe  routed        -2.62     -1,412    -0.41  0         0      see full_pass.rst
-========  =======  ============  ========  ========  =====  ========  =====  =======================
+========  =======  =============  ========  ========  ======  ========  =====  ========================
+Run       Commit   Stage          WNS (ns)  TNS (ns)  Hold    Overflow  DRC    Area (um2), utilization
+========  =======  =============  ========  ========  ======  ========  =====  ========================
+size-1    c849fbf  synthesis                                                   see learn_depth.rst
+size-2    9a52534  synthesis                                                   see learn_depth.rst
+size-3    a96315a  synthesis                                                   see learn_depth.rst
+place-1   a96315a  placement      -8.24     -13,137                            1,689,073, 46%
+place-2   a96315a  placement      -0.60     -10.3                              1,702,525, 46%
+place-3   d1f68ab  placement      -0.17     -1.96                              1,717,267, 46.5%
+place-4   db6de3d  placement      -0.37     -1.95                              1,736,991, 47%
+cts-7     f197834  clock tree     -0.64               -2.77                    see clock_tree.rst
+groute-3  38dd2b4  global route   -1.10     -112.33   -0.26   0                1,816,253, 49%
+route-1   38dd2b4  routed         -4.71     -1,326    -0.30   0         9,895  sign-off run 1
+route-2   2d45c0a  routed         -3.67     -3,918    -0.33   0         0      see signoff.rst
+place-5   5009303  placement      -0.72     -23.95                             47.0%
+place-6   fec2bbe  placement      +0.30     0                                  1,738,914, 47%
+groute-4  fec2bbe  global route   -0.29     -10.44    -0.21   0                1,814,834, 49%
+route-3   fec2bbe  routed         -2.62     -1,412    -0.41   0         0      see full_pass.rst
+groute-5  28ff410  global route   -1.35     -270.1    -0.50   0                1,822,747, 49%
+route-4   28ff410  routed         -0.88     -176.5    -0.16   0         0      see full_pass.rst
+eco-1     a4738a1  routed repair  -0.63     -103.3    +0.010            0      working copy, on route-4
+========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
 between the domains at the region's west edge. Its worst path ran from the
@@ -43,8 +46,10 @@ The log showed that the setup repair had reached -0.21 ns and that the
 legalization after it, which sorts the new cells into their domains, lost
 the rest. place-6 repairs setup a second time on the legal positions and
 meets the target with +0.30 ns; the RTL is unchanged. place-6, groute-4 and
-route-3 come from run 3, the make signoff run of a clean clone of fec2bbe
-(runs/full_pass.rst).
+route-3 come from run 3, the make signoff run of a clean clone of fec2bbe,
+and groute-5 and route-4 from run 4, a clean clone of 28ff410, whose global
+route estimates Metal5 at Metal4's capacitance (runs/full_pass.rst). eco-1 is
+the routed repair of a4738a1 on route-4's database in a working copy.
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
 platform's rules) at both corners, and the clocks are propagated. Hold is

@@ -12,9 +12,10 @@ switched supply domain (VDD_PBB) that the board regulator can turn off.
 
 The block is **not signed off**. Only a `signoff` run that prints SIGNOFF
 PASS signs it off. The `make signoff` run from a clean checkout of fec2bbe
-(run 3, runs/full_pass.rst) ends SIGNOFF FAIL with 22 checks passed and the
-routed timing, electrical, antenna and port-skew checks open; every open
-item stands in `signoff/pending` with its figure.
+(run 3, runs/full_pass.rst) ended SIGNOFF FAIL with 22 checks passed. Run 4,
+from a clean clone of 28ff410 with the routed repair switched off (8bfeaa9),
+also ends SIGNOFF FAIL, with the routed timing, electrical and antenna
+checks open; every open item stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -24,8 +25,11 @@ change to the RTL from here on is made as an ECO.
 
 ## Status against the targets
 
-The figures come from run 3, the `make signoff` run of a clean clone of
-fec2bbe (runs/full_pass.rst), unless the row names another run.
+The figures come from run 4 (runs/full_pass.rst, section 4): the `make
+signoff` run of a clean clone of 28ff410, whose stages from the routed
+repair on were rebuilt at 8bfeaa9. Rows that name run 3 come from the clean
+clone of fec2bbe. HEAD adds the routed timing repair (see Open items), which
+has not yet run through `make signoff`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -37,23 +41,23 @@ fec2bbe (runs/full_pass.rst), unless the row names another run.
 | Coverage | 90% of lines and branches | passes | make ci (coverage) |
 | Logic cells at first synthesis | about 31,000 | 31,659 at LEARN_DEPTH 13 (6,152 flip-flops) | build/flow/reports/synth_cells.txt; runs/learn_depth.rst |
 | Placed timing, slow corner | WNS no worse than -0.40 ns | +0.30 ns, TNS 0 | runs/index.rst, place-6 |
-| Standard-cell and macro area | | 0.767 mm2 cells, 1.048 mm2 macros | sign-off run (`cell_area_um2`) |
+| Standard-cell and macro area | | 0.775 mm2 cells, 1.048 mm2 macros | sign-off run (`cell_area_um2`) |
 | Utilization, aspect | 52%, 1.5:1 | 49%, 1.494:1 (core 2,349 x 1,572 um, die 2,369 x 1,595 um) | final database |
-| Global-route overflow | none | 0 | runs/index.rst, groute-4 |
-| Router and DRC markers | none | 0 and 0 (kit deck; density not checked) | sign-off run |
-| LVS | clean | clean | sign-off run |
-| Setup, every mode and corner | no negative slack | -3.58 ns (slow, func_on); recovery -2.75 ns | sign-off run |
-| Hold | no negative slack | -0.35 ns (fast) | sign-off run |
-| clk insertion 2.4 to 3.0 ns, skew 0.6 ns | every flop and macro pin | 2.727 to 3.677 ns, skew 0.951 ns (slow) and 0.847 ns (fast) | make clock-window on the final database |
-| Port registers | within 0.3 ns of their mean | 0.320 ns (slow), 0.334 ns (fast); sign-off's port skew 0.733 ns against its 0.5 ns | make clock-window; sign-off run |
-| Power at the workload | | 79.9 mW (typical corner) | sign-off run |
-| Cross-rail timing | no negative slack | setup -2.462 ns, hold -0.706 ns into the switched domain | make cross-rail-timing |
-| Scan shift, power sequence, BIST, four-state reset | pass | pass | make project-checks |
-| Static IR drop | 1.6% at the workload | VDD 0.41%, VDD_PBB 0.97%, VSS 0.51% | sign-off run |
-| Antennas | none | 281 nets over the ratio | sign-off run |
+| Global-route overflow | none | 0 | runs/index.rst, groute-5 |
+| Router and DRC markers | none | router 0; kit deck 0 (density not checked) | run 3; run 4's GDS streamed again after 2ef51e6 (`signoff run --only lvs,drc`) |
+| LVS | clean | clean | run 3; run 4's GDS streamed again after 2ef51e6 (`signoff run --only lvs,drc`) |
+| Setup, every mode and corner | no negative slack | -1.51 ns (slow, func_on, 755 endpoints); recovery -0.29 ns | sign-off run |
+| Hold | no negative slack | -0.085 ns (fast, 66 endpoints); output hold -0.084 ns | sign-off run |
+| clk insertion 2.4 to 3.0 ns, skew 0.6 ns | every flop and macro pin | 2.330 to 3.200 ns, skew 0.870 ns at the slow corner; the fast corner passes | make clock-window on the final database |
+| Port registers | within 0.3 ns of their mean | within 0.3 ns (pass); sign-off's port skew passes at every corner | make clock-window; sign-off run |
+| Power at the workload | | 80.0 mW (typical corner) | sign-off run |
+| Cross-rail timing | no negative slack | setup -0.698 ns, hold -0.441 ns into the switched domain with the always-on cells at 1.35 V; the other rows pass | make cross-rail-timing |
+| Scan shift, power sequence, BIST, four-state reset | pass | pass, and each fails on its bad input | make project-checks |
+| Static IR drop | 1.6% at the workload | VDD 0.42%, VDD_PBB 0.94%, VSS 0.51% | sign-off run |
+| Antennas | none | 279 nets over the ratio | sign-off run |
 
-At 52% and 1.5:1, the measured cell and macro area (1.816 mm2) would give a
-core of 2,289 x 1,526 um. A customer row with its always-on column and way
+At 52% and 1.5:1, the measured cell and macro area (1.823 mm2) would give a
+core of 2,293 x 1,529 um. A customer row with its always-on column and way
 channel needs 2,349 um, so the outline stays set by the row width.
 
 ## Open items
@@ -61,19 +65,17 @@ channel needs 2,349 um, so the outline stays set by the row width.
 Everything that is not met stands in `signoff/pending` with its figure. In
 short:
 
-- Setup, recovery and hold after routing, and 658 slew and 231 capacitance
-  violations. Long nets carry a third more capacitance once extracted than
-  the global-route estimate, and run 3 had no repair on the routed
-  database. Both are addressed in the flow after fec2bbe (runs/full_pass.rst,
-  section 3).
-- 281 antenna violations, most at the macro inputs: diode insertion stops
-  in the resizer's own legalization at the macro halos (DPL-0036).
-- The clk tree: the extracted tree reads up to 3.68 ns against 2.92 ns in
-  the placement estimate, and the arms drift apart at the fast corner, so
-  the window, the skew and the macro lead fail, and sign-off's port skew
-  reads 0.733 ns against 0.5 ns.
-- Project checks that fail are listed under their own keys in
-  `signoff/pending` with their figures (clock window, cross-rail timing).
+- Setup (-1.51 ns), recovery and hold after routing, and 185 slew and 93
+  load violations. The routed timing repair (a4738a1) took run 4's routed
+  database from -0.88 to -0.63 ns of setup and from -0.16 to +0.010 ns of
+  hold in a working copy; it is on at HEAD but has not yet run through
+  `make signoff`.
+- 279 antenna violations, most at the macro inputs and the scan-out clamps:
+  diodes are not inserted yet.
+- The clk tree is deeper once extracted than in the placement estimate that
+  aligned its arms, and the macro clock pins miss their lead over some
+  registers, so the clock window check fails.
+- Cross-rail timing into the switched domain fails.
 - The UPF has been read by no tool: OpenROAD's `read_upf` does not accept
   UPF 2.1.
 
