@@ -111,7 +111,8 @@ It runs `signoff run signoff/brolga_ple.toml --only
 lock,design,bench,mutants,coverage`, the flow from synthesis through
 placement with the floorplan check (and the same check seen to fail on a
 database with a macro in R180), and `signoff run --early` on the placed
-database. It took 9.8 minutes at 8 threads in a clean clone of 5009303.
+database. It took 10 minutes 17 seconds at 8 threads in a clean clone of aa3c1b8,
+with an empty HOME and a 4-thread job beside it on the machine.
 
     make signoff
 
