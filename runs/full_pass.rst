@@ -231,7 +231,13 @@ switched domain: setup -0.698 ns and hold -0.441 ns (run 3: -2.462 and
 ============
 
 The routed repair of a4738a1 is on at HEAD and has been measured only in a
-working copy. Diodes are still not inserted. The extracted clock tree is
+working copy. Diodes are still not inserted. One diode round on run 4's
+routed database (working copy, after the timing repair) placed 538 diodes
+before repair_antennas stopped in its own legalization (DPL-0036), even with
+the region opened. The design then legalized and routed clean, but the
+antenna check stopped with DRT-0297 (ANTENNA_1 not found), since the diodes
+inside the region had been renamed into u_pbb after the router had read
+them. The extracted clock tree is
 deeper than the placement estimate that aligned the arms (up to 3.20 ns at
 the slow corner), and the macro taps are chosen on that estimate, so some
 macros lead their registers by less than 0.3 ns once extracted.
