@@ -3,6 +3,7 @@
   "files": [
     "rtl/ple_sync.sv",
     "rtl/ple_reset_sync.sv",
+    "rtl/ple_reset_stage.sv",
     "rtl/ple_clock_gate.sv",
     "rtl/ple_sram_512x64.sv",
     "rtl/ple_sram_512x16.sv",

@@ -93,7 +93,8 @@ where only margin or efficiency is lost.
      - high
      - In test mode the clamps follow ``pwr_pbb_good`` and ``pwr_pbb_en``
        holds; its register is left out of the chains.
-     - scan shift simulation with the rail on and off (not built yet)
+     - ``make scan-shift`` (all 16 chains on the final netlist, rail on and
+       off)
    * - E4
      - A table read with the rail off waited for a completion that came back
        clamped, so ``pready`` stayed low.
@@ -108,7 +109,9 @@ where only margin or efficiency is lost.
      - medium
      - BIST entry closes ``desc_ready``, drains, idles the engines and holds
        ``A_MEN`` and ``A_BIST_MEN`` low around the change.
-     - bench bist; BIST simulation on the final netlist (not built yet)
+     - bench bist; ``make bist-gate`` (BIST on the final netlist, quiet
+       edges at every ``A_BIST_EN`` change of the 11 macros) and
+       ``make bist-gate-quiet-bad``
    * - B1
      - No signal can cross a macro row vertically, and the rows left about
        52 um of gaps for 150 to 180 nets.
@@ -121,7 +124,8 @@ where only margin or efficiency is lost.
      - medium
      - A project script reads every flip-flop and macro clock pin against
        2.4 to 3.0 ns and 0.6 ns of skew.
-     - clock window script (not built yet)
+     - ``make clock-window`` (scripts/check_clock_window.tcl) on the final
+       database
    * - B3
      - The macros' input hold is 1.05 to 1.22 ns at the slow corner, so a
        register clocked before its macro needs up to 1.7 ns of delay cells.
@@ -194,6 +198,20 @@ where only margin or efficiency is lost.
      - For the shared BIST registers only the lower bound of the lead
        applies (specification section 7.1).
      - ``make clock-window``
+   * - F1
+     - With the reset stages the sequencer releases the switched reset one
+       edge before the clear start. A power-down request or ``presetn`` that
+       is first seen in that cycle sends the clk side to its reset step, so
+       the stages release the units at the next edge with no clear start and
+       the switched reset falls again one edge later. This contradicts
+       the first version of specification section 8.2, where the units left
+       reset only in the cycle of the clear start.
+     - low
+     - None in the RTL. In that cycle ``ready`` is 0, both clamps stay on
+       and no engine, queue or APB access can start, so no macro enable is
+       loaded and nothing reaches a port. Section 8.2 states the exception.
+     - bench power, power-down requested in STARTING (the one-cycle window
+       is not aimed at)
 
 2 Noted without a change
 ========================

@@ -29,9 +29,10 @@ A descriptor is accepted at most once every two cycles, because the destination
 macros. This gives 62.5 M descriptors per second, against 47.6 Mpps of 64-byte
 frames at 32 Gb/s (12 x 1 Gb/s plus 2 x 10 Gb/s at 84 bytes a frame).
 
-The RTL is frozen at commit db6de3d, which gave the switched domain its own
-copy of the slot phase. Changes from then on are made as ECOs on the frozen
-design.
+The RTL was frozen at commit db6de3d, which gave the switched domain its own
+copy of the slot phase. It was changed once after that, to remove the worst
+setup, crossing and recovery paths of the routed database (run record "RTL
+timing fixes"). Later changes are made as ECOs on the frozen design.
 
 2 Units
 =======
@@ -66,6 +67,7 @@ ple_sram_512x32   always-on   clk        flood list
 ple_clock_gate    always-on   clk        clock gate with test enable
 ple_sync          any         any        two-stage synchronizer
 ple_reset_sync    any         any        reset synchronizer, asynchronous assertion
+ple_reset_stage   switched    clk        reset stage of one unit of ``u_pbb``
 ================  ==========  =========  ======================================================
 
 Every cell of the switched domain is inside ``u_pbb``. The switched clock gate
@@ -416,8 +418,8 @@ Every signal from ``u_pbb`` into the always-on logic passes a clamp in
 the engine idle status. The data clamps are driven by the register
 ``u_power_seq.data_clamp_q`` and the status clamps (clear done, engine idle)
 by ``u_power_seq.status_clamp_q``, both asserted and released on a clk edge.
-The status clamps are released with the switched reset, so that the sequencer
-sees the clear finish while the data clamps are still on. In test mode every
+The status clamps are released when the units of ``u_pbb`` leave reset, so
+that the sequencer sees the clear finish while the data clamps are still on. In test mode every
 clamp follows ``pwr_pbb_good`` directly, on with the rail off and off with the
 rail on, and the ``pwr_pbb_en`` register holds its value and is left out of
 the scan chains, so scan shift moves neither the clamps nor the rail.
@@ -450,9 +452,17 @@ rail-good after the wait is a fault, so a dip during the table clear is never
 missed.
 
 The clk side carries out the steps. When the synchronized run level from the
-sequencer rises (in STARTING), it starts the switched clock, waits two cycles,
-releases the switched reset and the status clamps, starts the table clear,
-waits for clear done and releases the data clamps, then reports ready. When
+sequencer rises (in STARTING), it starts the switched clock and releases the
+switched reset one cycle later. Each unit of ``u_pbb`` takes that reset through
+a reset stage of its own (``ple_reset_stage``), which releases it one edge
+later, or follows it directly in test mode. At that edge the clk side releases
+the status clamps and starts the table clear, so the units leave reset in the
+cycle that carries the clear start. It then waits for clear done, releases the
+data clamps and reports ready. A power-down request or ``presetn``
+first seen in the cycle after the switched reset is released sends the clk
+side back to its reset step. The units then leave reset for one cycle with
+no clear start and are reset again, while ``ready`` is 0 and both clamps are
+on, so no access starts. When
 run falls, or ``presetn`` is seen low, it asserts the data and status clamps
 on one edge, asserts the switched reset at the next, stops the clock two cycles
 later and reports quiet. ``pwr_pbb_en`` can fall only while the clk side

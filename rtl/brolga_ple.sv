@@ -237,6 +237,7 @@ module brolga_ple #(
   ) u_pbb (
     .clk              (pbb_clk),
     .rst_n            (pbb_rst_n),
+    .test_mode        (test_mode),
     .slot_phase       (slot_phase),
     .lookup_valid     (lookup_valid),
     .lookup_direction (lookup_direction),

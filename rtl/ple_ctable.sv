@@ -77,7 +77,6 @@ module ple_ctable (
   logic [1:0]  stage_read_tag;
   logic [56:0] compare_key;
   logic [56:0] compare_key_next;
-  logic        engine_update;
 
   always_comb begin
     case (sample_tag)
@@ -101,8 +100,7 @@ module ple_ctable (
     end
   end
 
-  assign read_tag      = stage_read_tag;
-  assign engine_update = (stage_read_tag == TAG_ENGINE) && (update_mode != 2'd0);
+  assign read_tag = stage_read_tag;
 
   // ==========================================================================
   // Ways
@@ -133,6 +131,8 @@ module ple_ctable (
     logic        valid;
     logic        entry_static;
     logic [1:0]  age;
+    logic        update_q;
+    logic        purge_q;
 
     // Port registers
     // These drive the macro pins and have no asynchronous reset, so a reset
@@ -147,9 +147,34 @@ module ple_ctable (
       index_q      <= access_index;
     end
 
+    // Rewrite decision
+    // Each way decodes the aging or purge rewrite one edge early, from
+    // sample_tag, so that the engine's operation decode does not fan out to
+    // the write data of all four ways within the read register cycle. This
+    // is exact because update_mode holds while an engine read is in flight.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        update_q <= 1'b0;
+      end else begin
+        update_q <= (sample_tag == TAG_ENGINE) && (update_mode != 2'd0);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      purge_q <= (update_mode == UPDATE_PURGE);
+    end
+
+    // The copies must match the decision of the read register stage
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert (update_q == ((stage_read_tag == TAG_ENGINE) && (update_mode != 2'd0)));
+        assert (!update_q || (purge_q == (update_mode == UPDATE_PURGE)));
+      end
+    end
+
     // Write data registers
     always_ff @(posedge clk) begin
-      if (engine_update) begin
+      if (update_q) begin
         key_din_q <= key_updated;
       end else if (write_load) begin
         key_din_q    <= write_key_word;
@@ -222,7 +247,7 @@ module ple_ctable (
     // Aging and purge rewrite the word just read
     always_comb begin
       key_updated = key_read_q;
-      if (update_mode == UPDATE_PURGE) begin
+      if (purge_q) begin
         key_updated[57] = 1'b0;
       end else if (valid && !entry_static) begin
         if (age == 2'd3) begin

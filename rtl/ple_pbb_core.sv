@@ -7,6 +7,7 @@ module ple_pbb_core #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        slot_phase,
 
   input  logic        lookup_valid,
@@ -83,6 +84,71 @@ module ple_pbb_core #(
   localparam int WAIT_WIDTH  = $clog2(LEARN_DEPTH + 2);
 
   // ==========================================================================
+  // Reset stages
+  // ==========================================================================
+
+  // Each unit releases rst_n through a stage of its own, one edge after it
+  // rises, so the switched reset net drives only these flops and each stage
+  // is placed beside its unit. The sequencer releases rst_n one edge ahead
+  // of the clear start to allow for this.
+  logic core_rst_n;
+  logic ctable_rst_n;
+  logic btable_rst_n;
+  logic customer_engine_rst_n;
+  logic backbone_engine_rst_n;
+  logic customer_queue_rst_n;
+  logic backbone_queue_rst_n;
+
+  ple_reset_stage u_rst_core (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_n)
+  );
+
+  ple_reset_stage u_rst_ctable (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (ctable_rst_n)
+  );
+
+  ple_reset_stage u_rst_btable (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (btable_rst_n)
+  );
+
+  ple_reset_stage u_rst_cust_engine (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (customer_engine_rst_n)
+  );
+
+  ple_reset_stage u_rst_bb_engine (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (backbone_engine_rst_n)
+  );
+
+  ple_reset_stage u_rst_cust_queue (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (customer_queue_rst_n)
+  );
+
+  ple_reset_stage u_rst_bb_queue (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (backbone_queue_rst_n)
+  );
+
+  // ==========================================================================
   // Slot phase
   // ==========================================================================
 
@@ -154,8 +220,8 @@ module ple_pbb_core #(
   logic [8:0]  stage1_sa_index;
   logic [7:0]  stage1_bsa_index;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       stage1_valid     <= 1'b0;
       stage1_decap     <= 1'b0;
       stage1_port      <= '0;
@@ -187,8 +253,8 @@ module ple_pbb_core #(
   logic [8:0]  stage3_sa_index;
   logic [7:0]  stage3_bsa_index;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       stage3_valid     <= 1'b0;
       stage3_decap     <= 1'b0;
       stage3_port      <= '0;
@@ -298,7 +364,7 @@ module ple_pbb_core #(
 
   ple_ctable u_ctable (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (ctable_rst_n),
     .access_valid        (ct_access_valid),
     .access_write        (ct_access_write),
     .access_index        (ct_access_index),
@@ -392,7 +458,7 @@ module ple_pbb_core #(
 
   ple_btable u_btable (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (btable_rst_n),
     .access_valid     (bt_access_valid),
     .access_write     (bt_access_write),
     .access_index     (bt_access_index),
@@ -456,8 +522,8 @@ module ple_pbb_core #(
   logic        stage5_bb_static;
   logic [1:0]  stage5_bb_age;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       stage5_valid         <= 1'b0;
       stage5_decap         <= 1'b0;
       stage5_port          <= '0;
@@ -561,7 +627,7 @@ module ple_pbb_core #(
     .WAIT_WIDTH  (WAIT_WIDTH)
   ) u_cust_queue (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (customer_queue_rst_n),
     .flush        (~queue_enable),
     .request      (customer_learn_request),
     .request_key  ({stage5_service, stage5_sa}),
@@ -588,7 +654,7 @@ module ple_pbb_core #(
     .WAIT_WIDTH  (1)
   ) u_bb_queue (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (backbone_queue_rst_n),
     .flush        (~queue_enable),
     .request      (backbone_learn_request),
     .request_key  (stage5_bsa),
@@ -617,8 +683,8 @@ module ple_pbb_core #(
   logic stage6_learn_queued;
   logic stage6_learn_dropped;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       stage6_sa_hit        <= 1'b0;
       stage6_learn_queued  <= 1'b0;
       stage6_learn_dropped <= 1'b0;
@@ -645,8 +711,8 @@ module ple_pbb_core #(
   assign remote_hit = stage5_valid & stage5_da_hit & stage5_da_result[0];
   assign peer_found = remote_hit & ~stage5_decap & peer_valid;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       hit_local     <= 1'b0;
       hit_remote    <= 1'b0;
       hit_port      <= '0;
@@ -690,24 +756,56 @@ module ple_pbb_core #(
   logic backbone_apb_pending;
   logic apb_slot_request;
   logic apb_waiting;
+  logic apb_request;
 
-  assign apb_open             = tbl_req & ~tbl_ack & ~apb_active;
-  assign apb_bad_address      = tbl_table & (tbl_way[1] | tbl_index[8]);
+  // Command copy
+  // The command is taken at the first edge at which tbl_req is seen, and
+  // the access opens one cycle later. The registers in u_apb hold it from
+  // before their request crossed until tbl_req falls, so only these
+  // registers end the crossing and the engines never read u_apb directly.
+  logic        command_loaded;
+  logic [8:0]  command_index;
+  logic [1:0]  command_way;
+  logic        command_table;
+  logic        command_write;
+  logic [79:0] command_wdata;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      command_loaded <= 1'b0;
+    end else begin
+      command_loaded <= tbl_req;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tbl_req && !command_loaded) begin
+      command_index <= tbl_index;
+      command_way   <= tbl_way;
+      command_table <= tbl_table;
+      command_write <= tbl_write;
+      command_wdata <= tbl_wdata;
+    end
+  end
+
+  assign apb_request          = tbl_req & command_loaded;
+  assign apb_open             = apb_request & ~tbl_ack & ~apb_active;
+  assign apb_bad_address      = command_table & (command_way[1] | command_index[8]);
   assign apb_refuse           = apb_open & (apb_bad_address | ~engine_enable);
-  assign customer_apb_pending = apb_open & ~tbl_table & engine_enable;
-  assign backbone_apb_pending = apb_open & tbl_table & ~apb_bad_address & ~apb_purge_wait & engine_enable;
+  assign customer_apb_pending = apb_open & ~command_table & engine_enable;
+  assign backbone_apb_pending = apb_open & command_table & ~apb_bad_address & ~apb_purge_wait & engine_enable;
 
   // An access waits for a slot until it starts and then only while its engine
   // asks for one. The acknowledge follows the last slot by several cycles, and
   // counting that time as starvation closed a second slot pair.
-  assign apb_slot_request = tbl_table ? backbone_request : customer_request;
-  assign apb_waiting      = tbl_req & ~tbl_ack & engine_enable & (~apb_active | apb_slot_request);
+  assign apb_slot_request = command_table ? backbone_request : customer_request;
+  assign apb_waiting      = apb_request & ~tbl_ack & engine_enable & (~apb_active | apb_slot_request);
 
   // An access whose request falls before it is served (APB time-out) is
   // finished without an acknowledge, so a later request is never answered
   // with the data of an earlier one
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       apb_active     <= 1'b0;
       apb_orphan     <= 1'b0;
       apb_purge_wait <= 1'b0;
@@ -746,13 +844,13 @@ module ple_pbb_core #(
   end
 
   // Read data, taken from the read registers of the addressed way
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       tbl_rdata <= '0;
     end else if (customer_apb_capture) begin
-      tbl_rdata <= {ct_read_result_words[16*tbl_way +: 16], ct_read_key_words[64*tbl_way +: 64]};
+      tbl_rdata <= {ct_read_result_words[16*command_way +: 16], ct_read_key_words[64*command_way +: 64]};
     end else if (backbone_apb_capture) begin
-      tbl_rdata <= {16'd0, bt_read_words[64*tbl_way[0] +: 64]};
+      tbl_rdata <= {16'd0, bt_read_words[64*command_way[0] +: 64]};
     end
   end
 
@@ -794,8 +892,8 @@ module ple_pbb_core #(
 
   // A backbone learn that must change a generation while a purge runs is
   // put back and retried after the purge
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       learn_purge_wait <= 1'b0;
     end else if (backbone_learn_wait) begin
       learn_purge_wait <= 1'b1;
@@ -806,7 +904,7 @@ module ple_pbb_core #(
 
   ple_arbiter u_arbiter (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (core_rst_n),
     .slot_phase             (phase_q),
     .search_enable          (search_enable),
     .lookup_valid           (lookup_valid),
@@ -841,14 +939,14 @@ module ple_pbb_core #(
     .backbone_start_learn   (backbone_start_learn),
     .backbone_start_age     (backbone_start_age),
     .apb_waiting            (apb_waiting),
-    .apb_table              (tbl_table),
+    .apb_table              (command_table),
     .tbl_wait_limit         (tbl_wait_limit),
     .desc_hold              (desc_hold)
   );
 
   ple_table_engine #(.TABLE(0)) u_cust_engine (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (customer_engine_rst_n),
     .abort               (engine_abort),
     .clear_start         (clear_start),
     .clearing            (customer_clearing),
@@ -857,10 +955,10 @@ module ple_pbb_core #(
     .start_learn         (customer_start_learn),
     .start_age           (customer_start_age),
     .start_purge         (customer_start_purge),
-    .tbl_index           (tbl_index),
-    .tbl_way             (tbl_way),
-    .tbl_write           (tbl_write),
-    .tbl_wdata           (tbl_wdata),
+    .tbl_index           (command_index),
+    .tbl_way             (command_way),
+    .tbl_write           (command_write),
+    .tbl_wdata           (command_wdata),
     .apb_capture         (customer_apb_capture),
     .apb_done            (customer_apb_done),
     .apb_wait            (customer_apb_wait),
@@ -914,7 +1012,7 @@ module ple_pbb_core #(
 
   ple_table_engine #(.TABLE(1)) u_bb_engine (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (backbone_engine_rst_n),
     .abort               (engine_abort),
     .clear_start         (clear_start),
     .clearing            (backbone_clearing),
@@ -923,10 +1021,10 @@ module ple_pbb_core #(
     .start_learn         (backbone_start_learn),
     .start_age           (backbone_start_age),
     .start_purge         (1'b0),
-    .tbl_index           (tbl_index),
-    .tbl_way             (tbl_way),
-    .tbl_write           (tbl_write),
-    .tbl_wdata           (tbl_wdata),
+    .tbl_index           (command_index),
+    .tbl_way             (command_way),
+    .tbl_write           (command_write),
+    .tbl_wdata           (command_wdata),
     .apb_capture         (backbone_apb_capture),
     .apb_done            (backbone_apb_done),
     .apb_wait            (backbone_apb_wait),
@@ -988,8 +1086,8 @@ module ple_pbb_core #(
   logic duplicate_customer;
   logic duplicate_backbone;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       clear_pending <= 1'b0;
       clear_done    <= 1'b0;
       idle          <= 1'b1;
@@ -1005,8 +1103,8 @@ module ple_pbb_core #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       queue_full_drop_customer <= 1'b0;
       queue_full_drop_backbone <= 1'b0;
       duplicate_customer       <= 1'b0;

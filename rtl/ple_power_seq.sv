@@ -272,9 +272,11 @@ module ple_power_seq (
 
   assign stop = ~run_sync | ~apb_alive;
 
-  // Power-up: clock, two cycles, reset and status clamps off with the clear
-  // start, clear done, data clamps off. Power-down: clamps, reset at the next
-  // edge, clock off two cycles later.
+  // Power-up: clock, reset release one cycle later, status clamps off with
+  // the clear start one cycle after that, clear done, data clamps off.
+  // Power-down: clamps, reset at the next edge, clock off two cycles later.
+  // Every unit of u_pbb releases the reset through a stage of its own one
+  // edge late, so the units leave reset at the edge of the clear start.
   always_ff @(posedge clk or negedge clk_rst_n) begin
     if (!clk_rst_n) begin
       pbb_state_q    <= PBB_OFF;
@@ -303,13 +305,13 @@ module ple_power_seq (
             status_clamp_q <= 1'b1;
             pbb_state_q    <= PBB_RESET;
           end else if (step_count_q == 2'd1) begin
-            pbb_reset_n_q  <= 1'b1;
             status_clamp_q <= 1'b0;
             clear_start_q  <= 1'b1;
             step_count_q   <= '0;
             pbb_state_q    <= PBB_CLEAR;
           end else begin
-            step_count_q <= step_count_q + 2'd1;
+            pbb_reset_n_q <= 1'b1;
+            step_count_q  <= step_count_q + 2'd1;
           end
         end
         PBB_CLEAR: begin

@@ -2046,6 +2046,32 @@ class ple_bench;
     clk_cycles(16);
     bench_ready = READY_NO;
 
+    // Power-down in test mode, rail on
+    // The clamps follow rail-good and the switched reset follows rst_n, so
+    // the switched logic stays clocked and out of reset while the rest of
+    // the power-down runs. Lookups must still miss. pwr_pbb_en holds, so the
+    // sequencer stays in STOPPING until test mode ends.
+    power_up();
+    learn_pool();
+    port.test_mode = 1'b1;
+    push_traffic(300, 2, 40, 10);
+    clk_cycles(100);
+    model.domain_stopping();
+    bench_ready = READY_EITHER;
+    apb_write(REG_PWR_CTRL, 32'd0);
+    wait_status(REG_PWR_STATUS, 32'h25, 32'h67, 400, "STOPPING in test mode");
+    clk_cycles(16);
+    bench_ready = READY_NO;
+    clk_cycles(200);
+    stop_traffic();
+    if (port.pwr_pbb_en !== 1'b1 || port.pwr_pbb_good !== 1'b1)
+      fail("pwr_pbb_en did not hold in test mode");
+    apb_expect(REG_STATUS, 32'h0, 32'h2, "pbb_ready in test mode");
+    port.test_mode = 1'b0;
+    wait_status(REG_PWR_STATUS, 32'h00, 32'h67, 400, "off after test mode");
+    clk_cycles(16);
+    powered = 0;
+
     // Normal again
     power_up();
     learn_pool();

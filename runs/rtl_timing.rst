@@ -1,0 +1,183 @@
+.. ===========================================================================
+.. rtl_timing.rst -- RTL changes for the worst routed timing paths
+.. ===========================================================================
+
+=================
+RTL timing fixes
+=================
+
+1 Report
+========
+
+The sign-off run on the routed database of run 4 (slow corner, 1.08 V and
+125 C, mode func_on, clk 8 ns) left four groups of paths that no placement
+or repair step can close, because their logic depth or fanout is set by the
+RTL. They are given in the following table.
+
+=====  =========  ==========  =============================================================
+Path   Check      Slack (ns)  Worst path
+=====  =========  ==========  =============================================================
+1      setup      -1.51       ``u_pbb.u_cust_engine.operation[4]_reg`` to
+                              ``u_pbb.u_ctable.g_way[1].key_din_q[59]_reg``, 755 endpoints
+2      max delay  -1.06       ``u_apb.tbl_way_q[0]_reg`` (pclk) to ``u_pbb.tbl_rdata[3]_reg``
+3      max delay  -0.56       ``u_apb.tbl_table_q_reg`` to
+                              ``u_pbb.u_ctable.g_way[*].key_din_q``
+4      recovery   -0.29       ``u_power_seq.pbb_reset_n_q_reg`` to
+                              ``u_pbb.u_cust_engine.key_mask[3]_reg``, 24 endpoints
+=====  =========  ==========  =============================================================
+
+Path 1 has ten levels of logic from the engine's operation register through
+``update_mode`` to the load enable and the purge or aging select of the
+256 key write data flops of the four ways, which sit beside macros 784 um
+wide in two rows about 400 um apart. Paths 2 and 3 start at the held APB
+table command at the south edge and end at the read data mux and the write
+word in the customer channel, inside the 8 ns bound of the crossing. Path 4
+is the switched reset, one always-on register driving the asynchronous reset
+of several thousand flops under ``u_pbb``.
+
+2 Changes
+=========
+
+Path 1. Each customer way has its own register ``update_q`` and ``purge_q``,
+loaded from ``sample_tag`` and ``update_mode`` one edge before the read
+register cycle, and these drive that way's ``key_din_q`` load enable and
+purge select. ``operation`` now reaches eight flops, and the 256 flops are
+driven from registers inside their own way. The copy is exact only while
+``update_mode`` is the same in the cycle of ``sample_tag`` and the next
+cycle, which holds because the engine changes its operation only in its
+idle state and stays in READ_WAIT from the grant until the compare.
+
+Paths 2 and 3. ``u_pbb`` takes its own copy of the table command
+(``command_index``, ``command_way``, ``command_table``, ``command_write``,
+``command_wdata``) at the first clk edge at which ``tbl_req`` is 1, and the
+access opens one cycle later (``command_loaded``). The engines, the write
+word, the arbiter and the ``tbl_rdata`` mux use the copy, so the u_apb
+registers end only at the copy registers. A table access takes one more clk
+cycle. The interface datasheet gives no cycle count for a table access, and
+the bench's window for the starved access (2 to 2 + 24 cycles over twice
+TBL_WAIT_LIMIT) still holds. The crossing entries of the sign-off
+configuration name the u_apb registers, which keep their names.
+
+Path 4. Each unit of ``u_pbb`` (core and arbiter, customer and backbone
+table, both engines, both learn queues) takes the switched reset through a
+``ple_reset_stage`` of its own: asserted asynchronously, released one edge
+later, and bypassed in test mode as in ``ple_reset_sync``. The switched
+reset now drives seven flops. To keep the units' release at the edge of the
+clear start, ``ple_power_seq`` releases ``pbb_reset_n_q`` one edge earlier
+than before (one cycle after the clock starts, no longer two), so the
+sequence seen by the units is unchanged. The copy registers of path 2 and
+``purge_q`` have no reset, since they are read only when a loaded flag or
+``update_q`` qualifies them.
+
+3 Copy check
+============
+
+An immediate assertion in each way of ``ple_ctable`` requires ``update_q``
+to equal the decision from ``stage_read_tag`` and ``update_mode`` in every
+cycle out of reset, and ``purge_q`` to equal the purge mode whenever
+``update_q`` is 1. It sits in the RTL and not in the bench, because the
+design check refuses a bench that reaches inside the design (``fail
+bench/inside: 13 places where the bench reaches inside the design`` on a
+first attempt with hierarchical references). Synthesis reads the RTL with
+``--ignore-assertions``.
+
+With the copy loaded from ``port_tag`` instead of ``sample_tag`` (two edges
+early) the bench failed in three runs, and the RTL was then restored:
+
+    FAIL  bench        12 of 15 items passed, 18 s
+    [11156000] %Error: ple_ctable.sv:170: Assertion failed in brolga_ple_tb.dut.u_pbb.u_ctable.g_way[0]: 'assert' failed.
+
+The failing runs were test=workload, test=learning and test=aging.
+
+4 Results
+=========
+
+``signoff run --only lock,design,bench,mutants,coverage`` passed on the
+changed RTL with the figures of the following table.
+
+=========  ============================================================
+Check      Result
+=========  ============================================================
+lock       2 of 2 items passed
+design     14 of 14 items passed
+bench      15 of 15 items passed, 62.5 descriptors per us, latency 8
+coverage   lines 97.59% (1458 of 1494), branches 96.04% (606 of 631)
+mutants    27 of 30 caught, 17 of 20 in control logic
+=========  ============================================================
+
+Two survivors concern the test-mode input, which the bench holds at 0: its
+inversion at the switched clock gate, and its inversion at the bypass of a
+reset stage, which releases the units one edge early in a cycle without a
+clear start. The Icarus four-state reset simulation also passed (1656 clk
+cycles, control outputs known at every clock edge).
+
+Synthesis of the RTL before and after the change gave the figures in the
+following table.
+
+===========  ========  ========
+Figure       Before    After
+===========  ========  ========
+logic cells  31,659    30,623
+flip-flops   6,152     6,249
+buffers      4,219     4,288
+===========  ========  ========
+
+The 97 added flip-flops are the command copy, the way copies and the reset
+stages. The fall in logic cells is spread over the two-input gates (NOR2
+-1,153, A21OI -724, O21AI +931, NAND2 +542) and was not traced to one unit.
+The effect on placement, routed timing, recovery and the crossings check has
+not been measured yet. Gate simulation, equivalence and the crossings check
+were not run.
+
+5 Surviving mutants
+===================
+
+Survivor 16 inverts ``test_mode`` at the SCE pin of ``u_pbb_clock_gate``.
+With the bench's ``test_mode`` at 0 the switched clock then never stops, and
+the switched logic is in reset whenever the clock would be stopped, so no
+functional run can see it. The power test now ends with a power-down in test
+mode with the rail on. The clamps follow rail-good and the switched reset
+follows ``rst_n``, so the switched logic stays out of reset, and under
+traffic every lookup after the clk side has stopped must miss. With the
+mutant the switched clock stops and the hit registers keep the last hits.
+Run by hand on a copy of the RTL with SCE inverted, the power test failed:
+
+    [70128.0 ns] ERROR result differs from the model: descriptor tag 92 decap port 12 service 42 ...
+
+The same test left survivor 20 alive, and no port test is expected to catch
+it. It changes only the reset of the backbone learn queue, which then follows
+the switched reset directly in functional mode and leaves reset one edge
+before the other units, or one edge after them in test mode. In both cases
+``ready`` is 0 in that cycle, so the queue is flushed and ends in its reset
+state. The other survivors were read against the interface datasheet and no
+test was added:
+
+======  ==========================================================================
+Mutant  Reason
+======  ==========================================================================
+7       ``tbl_req`` into ``u_pbb`` falls during an access only when ``ready``
+        falls, and the abort then ends the access, so ``apb_orphan`` is never 1
+        while a request is up
+90      ``apb_alive`` is 0 for two clk cycles after every ``rst_n`` release and
+        clears ``table_ack_q`` on its own
+107     swaps the turn of learning and aging in the backbone table, whose order
+        the datasheet leaves free
+111     lets a table read that timed out fill TBL_DATA when it is carried out
+        later. The datasheet does not say whether it may, so no test can judge it
+======  ==========================================================================
+
+``signoff run --only lock,design,bench,mutants,coverage`` gave the figures of
+the following table before and after the test.
+
+=========  ================================  ================================
+Check      Before                            After
+=========  ================================  ================================
+bench      15 of 15 items passed             15 of 15 items passed
+coverage   lines 97.59%, branches 96.04%     lines 97.59%, branches 96.99%
+mutants    27 of 30 caught, 17 of 20 in      28 of 30 caught, 17 of 20 in
+           control logic                     control logic
+=========  ================================  ================================
+
+Mutant 16 was caught by test=power. The control draw was the same in both
+runs, except that mutant 108 (``u_bist_ctrl.table_clear_q`` never reset),
+proved equivalent before, was set aside by rule in the second run.
