@@ -43,10 +43,98 @@ proc read_libraries {} {
 # the global-route estimate (one in 40 signal nets sampled on the routed
 # database), and the repair at global route left paths that read 2.3 ns
 # worse once routed. Metal5 is therefore estimated at Metal4's value.
+# Capacitance is then scaled by corner, as sign-off's timing scales it.
 proc read_wire_rc {} {
-    global platform_dir
-    source $platform_dir/setRC.tcl
-    set_layer_rc -layer Metal5 -capacitance 1.66454E-04
+    global platform_dir rc_cap_scale
+    set channel [open $platform_dir/setRC.tcl r]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set commands {}
+    foreach line $lines {
+        if {[regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} {
+            set arguments [option_dict $arguments]
+            lappend commands [list $command $arguments]
+            if {[dict exists $arguments -layer] && [dict get $arguments -layer] eq "Metal4"} {
+                set metal4_cap [dict get $arguments -capacitance]
+            }
+        }
+    }
+    set multi [expr {[info exists ::multi_corner] && $::multi_corner}]
+    foreach {corner scale} $rc_cap_scale {
+        if {!$multi && $corner ne "slow"} {
+            continue
+        }
+        foreach item $commands {
+            lassign $item command arguments
+            if {[dict exists $arguments -layer] && [dict get $arguments -layer] eq "Metal5"} {
+                dict set arguments -capacitance $metal4_cap
+            }
+            if {[dict exists $arguments -capacitance]} {
+                dict set arguments -capacitance [expr {[dict get $arguments -capacitance] * $scale}]
+            }
+            if {$multi} {
+                dict set arguments -corner $corner
+            }
+            $command {*}[flag_list $arguments]
+        }
+    }
+}
+
+# setRC.tcl also gives flags without a value (set_wire_rc -signal). They
+# are kept as keys with an empty value.
+proc option_dict {words} {
+    set options {}
+    for {set i 0} {$i < [llength $words]} {incr i} {
+        set key [lindex $words $i]
+        set next [lindex $words [expr {$i + 1}]]
+        if {$next ne "" && ![string match -* $next]} {
+            dict set options $key $next
+            incr i
+        } else {
+            dict set options $key ""
+        }
+    }
+    return $options
+}
+
+proc flag_list {options} {
+    set words {}
+    dict for {key value} $options {
+        lappend words $key
+        if {$value ne ""} {
+            lappend words $value
+        }
+    }
+    return $words
+}
+
+# Extracted parasitics are read once a corner, from a copy whose C_UNIT
+# carries the corner's scale.
+proc read_extracted {spef} {
+    global rc_cap_scale
+    set multi [expr {[info exists ::multi_corner] && $::multi_corner}]
+    set channel [open $spef r]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)\s*$} $text line unit_value unit]} {
+        utl::error FLW 4 "$spef has no *C_UNIT line"
+    }
+    foreach {corner scale} $rc_cap_scale {
+        if {!$multi && $corner ne "slow"} {
+            continue
+        }
+        set copy [file rootname $spef].$corner.spef
+        set scaled "*C_UNIT [expr {$unit_value * $scale}] $unit"
+        set channel [open $copy w]
+        puts -nonewline $channel [string map [list $line $scaled] $text]
+        close $channel
+        if {$multi} {
+            read_spef -corner $corner $copy
+        } else {
+            read_spef $copy
+        }
+        puts "parasitics: [file tail $copy] read, capacitance x $scale"
+    }
 }
 
 proc load_stage {name} {

@@ -38,6 +38,11 @@ set dont_use_cells         {
     sg13g2_dfrbp_2
 }
 
+# Sign-off times the slow corner at maximum RC and the fast corner at
+# minimum RC, with the nominal extraction's capacitance scaled by these
+# factors. Estimates and extracted parasitics in the flow are scaled alike.
+set rc_cap_scale           {slow 1.12 fast 0.88}
+
 set switched_pattern       {u_pbb.*}
 set clamp_pattern          {u_clamp.*}
 set supply_always_on       VDD
@@ -103,7 +108,9 @@ set scan_band              40.0
 # ----------------------------------------------------------------------------
 
 set fp_site                CoreSite
-set fp_utilization         0.52
+# 52.5% keeps the die within the outline goal of 3.6 mm2 once the core is
+# rounded up to whole row pairs and sites.
+set fp_utilization         0.525
 set fp_aspect              1.5
 set fp_margin              {10.08 11.34}
 
@@ -116,7 +123,13 @@ set fp_cell_growth         1.22
 set fp_south_band          280.0
 set fp_customer_chan       400.0
 set fp_backbone_chan       200.0
-set fp_west_column         140.0
+
+# The west column holds the always-on port logic of the descriptor and
+# result ports, their clamps and buffers: 34,000 um2 of cells in run 4, or
+# 27 um of the column's 1,280 um height at full density. At 80 um the column
+# is a third full and still takes two 16 um TopMetal1 straps. With 140 um the
+# column alone set the core width 55 um above the 52% outline.
+set fp_west_column         80.0
 set fp_way_channel         140.0
 set fp_way_gap             10.0
 set fp_macro_halo          5.0
@@ -243,9 +256,18 @@ set route_iterations       50
 set route_setup_margin     0.05
 set route_hold_margin      0.08
 set route_hold_buffer_percent 25
+
+# Hold uncertainty of switched registers fed from always-on ones: clk's
+# 0.05 ns and the 0.58 ns by which hold into the switched domain read worse
+# with the always-on cells at 1.35 V than with both rails at 1.08 V (run 4,
+# make cross-rail-timing).
+set route_cross_rail_hold  0.65
+# Antennas. A macro input driven from over the reach gets a diode beside its
+# pin; 200 um of Metal2 on a 0.2 um2 SRAM input is the rule's ratio of 200.
 set route_diode            sg13g2_antennanp
-set route_antenna_iterations 3
-set route_antenna_margin   10
+set route_macro_diode_reach 100.0
+set route_antenna_iterations 5
+set route_antenna_margin   30
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -277,6 +299,6 @@ set eco_timing_repair      1
 # ----------------------------------------------------------------------------
 
 set check_utilization      {0.45 0.60}
-set check_aspect           {1.40 1.60}
+set check_aspect           {1.45 1.55}
 set check_pin_reach        50.0
 set check_chain_spread     0.15

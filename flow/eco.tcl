@@ -9,6 +9,7 @@ set multi_corner 1
 load_stage 7_route
 set ::clock_tree_built 1
 read_constraints
+add_cross_rail_hold_margin $route_cross_rail_hold
 read_wire_rc
 set_dont_use $dont_use_cells
 
@@ -77,7 +78,7 @@ proc add_fillers {} {
 
 # The routed stage's SPEF, since extraction here would drop the router's
 # patches from the database
-read_spef $build_dir/7_route.spef
+read_extracted $build_dir/7_route.spef
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "eco: before, worst setup %.3f ns, worst hold %.3f ns" $setup_before $hold_before]
@@ -207,7 +208,7 @@ save_stage 8_eco
 
 extract_parasitics -ext_model_file $extract_rules
 write_spef $build_dir/8_eco.spef
-read_spef $build_dir/8_eco.spef
+read_extracted $build_dir/8_eco.spef
 check_constraints $report_dir/8_eco_check_setup.txt
 puts [format "eco: after, worst setup %.3f ns, worst hold %.3f ns" \
     [sta::worst_slack -max] [sta::worst_slack -min]]

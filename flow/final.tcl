@@ -38,7 +38,7 @@ write_spef $build_dir/9_final.spef
 
 # The timer uses extracted parasitics only once they are read back. Without
 # this, the reports below were made with no wire load at all.
-read_spef $build_dir/9_final.spef
+read_extracted $build_dir/9_final.spef
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -9,6 +9,7 @@ set multi_corner 1
 load_stage 5_cts
 set ::clock_tree_built 1
 read_constraints
+add_cross_rail_hold_margin $route_cross_rail_hold
 read_wire_rc
 set_dont_use $dont_use_cells
 
@@ -111,12 +112,36 @@ route_and_count second
 # Antennas
 # ----------------------------------------------------------------------------
 
-# Jumpers to a higher layer only. Diodes for the macro inputs would have to
-# sit in the macros' halos, where the repair's own legalization stopped
-# with DPL-0036 for 46 of them, so diodes are left to the routed repair.
+# Far-driven macro inputs get their diodes beside the pins first. The
+# repair then adds jumpers and diodes elsewhere, with the region open, since
+# it legalizes each diode before the diode has a domain.
 save_stage 6_groute_repaired
-repair_antennas $route_diode -iterations $route_antenna_iterations \
-    -ratio_margin $route_antenna_margin -jumper_only
+set original {}
+foreach inst [$block getInsts] {
+    lappend original [$inst getName]
+}
+place_macro_diodes $route_diode $route_macro_diode_reach
+legalize $original
+pin_access
+route_and_count diodes
+# The repair legalizes its diodes on its own and stops with DPL-0036 where
+# one finds no site, so it runs one iteration a round, and each round ends
+# with a full legalization and a new route.
+set region [$block findRegion pbb_region]
+for {set round 1} {$round <= $route_antenna_iterations} {incr round} {
+    $region setRegionType INCLUSIVE
+    set failed [catch {repair_antennas $route_diode -iterations 1 -ratio_margin $route_antenna_margin} message]
+    $region setRegionType EXCLUSIVE
+    claim_region_diodes $route_diode
+    legalize $original
+    pin_access
+    if {!$failed} {
+        puts "antenna: round $round repaired every net of the estimate"
+        break
+    }
+    puts "antenna: round $round stopped, $message"
+    route_and_count antenna_$round
+}
 set over_total [route_and_count final]
 
 # ----------------------------------------------------------------------------

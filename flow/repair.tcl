@@ -22,3 +22,123 @@ proc claim_region_diodes {master_name} {
     }
     puts "region: $claimed antenna diodes joined u_pbb"
 }
+
+# A macro input whose driver lies farther than the reach gets a diode beside
+# its pin before routing. The repair's own diodes for these pins would sit in
+# the macro halo, where its legalization failed (DPL-0036). Each diode is
+# named into the macro's domain at once, so no name changes once the router
+# has read the design.
+proc place_macro_diodes {master_name reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $master_name]
+    set site [[lindex [$block getRows] 0] getSite]
+    set site_width [$site getWidth]
+    set row_height [$site getHeight]
+    set halo [expr {round($::fp_macro_halo * $dbu)}]
+    set core [$block getCoreArea]
+    set count 0
+    set switched_count 0
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} {
+            continue
+        }
+        set box [$macro getBBox]
+        set switched [string match $::switched_pattern [$macro getName]]
+        foreach iterm [$macro getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isInputSignal] || $net eq "NULL" || [$net isSpecial] \
+                    || [lsearch -exact $::cts_macro_clock_pins [[$iterm getMTerm] getName]] >= 0} {
+                continue
+            }
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver $other
+                }
+            }
+            if {$driver eq "" || [string match *tie* [[[$driver getInst] getMaster] getName]]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] ok pin_x pin_y
+            lassign [$driver getAvgXY] ok driver_x driver_y
+            if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) < $reach * $dbu} {
+                continue
+            }
+            if {$pin_y - [$box yMin] < [$box yMax] - $pin_y} {
+                set y [expr {[$box yMin] - $halo - $row_height}]
+                set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+            } else {
+                set y [expr {[$box yMax] + $halo}]
+                set y [expr {[$core yMin] + (($y - [$core yMin] + $row_height - 1) / $row_height) * $row_height}]
+            }
+            set x [expr {[$core xMin] + (($pin_x - [$core xMin]) / $site_width) * $site_width}]
+            set name [expr {$switched ? "u_pbb.macro_diode_$count" : "macro_diode_$count"}]
+            set diode [odb::dbInst_create $block $master $name]
+            [$diode findITerm A] connect $net
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+            incr count
+            incr switched_count $switched
+        }
+    }
+    puts "antenna: $count diodes beside macro inputs driven from over $reach um, $switched_count of them in u_pbb"
+}
+
+# Paths from always-on registers into the switched domain are also timed
+# with the always-on rail at its upper limit, where the launching clock
+# arrives early and the data is fast. Their switched endpoints get that
+# difference on top of clk's hold uncertainty during repair, so that hold is
+# repaired to the result of the pairing. The extra value is flow-only; the
+# sign-off constraints do not carry it.
+proc add_cross_rail_hold_margin {uncertainty} {
+    set registers {}
+    foreach cell [all_registers -cells] {
+        dict set registers [get_full_name $cell] 1
+    }
+    set block [ord::get_db_block]
+    set frontier {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $registers $name] && ![string match $::switched_pattern $name]} {
+            lappend frontier $inst
+        }
+    }
+    set visited {}
+    set endpoints {}
+    while {[llength $frontier] > 0} {
+        set next {}
+        foreach inst $frontier {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                foreach load [$net getITerms] {
+                    set sink [$load getInst]
+                    set sink_name [$sink getName]
+                    if {![$load isInputSignal] || [dict exists $visited $sink_name] || [[$sink getMaster] isBlock]} {
+                        continue
+                    }
+                    dict set visited $sink_name 1
+                    if {[dict exists $registers $sink_name]} {
+                        if {[string match $::switched_pattern $sink_name]} {
+                            lappend endpoints $sink_name
+                        }
+                    } else {
+                        lappend next $sink
+                    }
+                }
+            }
+        }
+        set frontier $next
+    }
+    set pins {}
+    foreach name $endpoints {
+        lappend pins {*}[get_pins -of_objects [get_cells $name] -filter "is_clock==1"]
+    }
+    if {[llength $pins] > 0} {
+        set_clock_uncertainty -hold $uncertainty $pins
+    }
+    puts "cross_rail: [llength $endpoints] switched registers fed from always-on ones, repaired for hold with [format %.2f $uncertainty] ns of uncertainty"
+}

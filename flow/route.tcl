@@ -80,7 +80,7 @@ save_stage 7_route
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $extract_rules
 write_spef $build_dir/7_route.spef
-read_spef $build_dir/7_route.spef
+read_extracted $build_dir/7_route.spef
 check_constraints $report_dir/7_route_check_setup.txt
 report_tns
 report_wns

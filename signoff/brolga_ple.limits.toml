@@ -116,3 +116,9 @@ min = 62.5
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# Outline at RTL freeze: 52% utilization of the measured cell and macro
+# area (1.823 mm2) in a 1.5:1 core, with the block's edge margins
+[[goal]]
+figure = "die_area_um2"
+max = 3600000

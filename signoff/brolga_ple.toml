@@ -73,45 +73,49 @@ output_ns = [0.0, 8.0]
 # Power and IR drop
 # ----------------------------------------------------------------------------
 
-# The chip's TopMetal2 lands on five TopMetal1 taps per rail on the south
-# edge and five on the north edge, at the centres of the pins that
-# flow/pdn.tcl draws.
+# Power and IR drop are judged in the workload run's peak phase: back-to-back
+# 64-byte frames, every source address new, aging on. The chip's TopMetal2
+# lands on five TopMetal1 taps per rail on the south edge and five on the
+# north edge, at the centres of the pins that flow/pdn.tcl draws (listed by
+# make power-sources-print, and held to the database by make power-sources).
 [power]
+from_ns = "peak_start_ns"
+to_ns   = "peak_end_ns"
 sources.VDD = [
-    ["TopMetal1", 44.50, 2.50],
-    ["TopMetal1", 808.77, 2.50],
-    ["TopMetal1", 1147.25, 2.50],
-    ["TopMetal1", 1980.93, 2.50],
-    ["TopMetal1", 2319.41, 2.50],
-    ["TopMetal1", 44.50, 1592.66],
-    ["TopMetal1", 808.77, 1592.66],
-    ["TopMetal1", 1147.25, 1592.66],
-    ["TopMetal1", 1980.93, 1592.66],
-    ["TopMetal1", 2319.41, 1592.66],
+    ["TopMetal1", 29.50, 2.50],
+    ["TopMetal1", 748.77, 2.50],
+    ["TopMetal1", 1087.25, 2.50],
+    ["TopMetal1", 1920.93, 2.50],
+    ["TopMetal1", 2259.41, 2.50],
+    ["TopMetal1", 29.50, 1547.30],
+    ["TopMetal1", 748.77, 1547.30],
+    ["TopMetal1", 1087.25, 1547.30],
+    ["TopMetal1", 1920.93, 1547.30],
+    ["TopMetal1", 2259.41, 1547.30],
 ]
 sources.VDD_PBB = [
-    ["TopMetal1", 547.28, 2.50],
-    ["TopMetal1", 1068.32, 2.50],
-    ["TopMetal1", 1292.08, 2.50],
-    ["TopMetal1", 1719.44, 2.50],
-    ["TopMetal1", 2240.48, 2.50],
-    ["TopMetal1", 547.28, 1592.66],
-    ["TopMetal1", 1068.32, 1592.66],
-    ["TopMetal1", 1292.08, 1592.66],
-    ["TopMetal1", 1719.44, 1592.66],
-    ["TopMetal1", 2240.48, 1592.66],
+    ["TopMetal1", 487.28, 2.50],
+    ["TopMetal1", 1008.32, 2.50],
+    ["TopMetal1", 1232.08, 2.50],
+    ["TopMetal1", 1659.44, 2.50],
+    ["TopMetal1", 2180.48, 2.50],
+    ["TopMetal1", 487.28, 1547.30],
+    ["TopMetal1", 1008.32, 1547.30],
+    ["TopMetal1", 1232.08, 1547.30],
+    ["TopMetal1", 1659.44, 1547.30],
+    ["TopMetal1", 2180.48, 1547.30],
 ]
 sources.VSS = [
-    ["TopMetal1", 113.34, 2.50],
-    ["TopMetal1", 285.79, 2.50],
-    ["TopMetal1", 989.39, 2.50],
-    ["TopMetal1", 1457.95, 2.50],
-    ["TopMetal1", 2161.55, 2.50],
-    ["TopMetal1", 113.34, 1592.66],
-    ["TopMetal1", 285.79, 1592.66],
-    ["TopMetal1", 989.39, 1592.66],
-    ["TopMetal1", 1457.95, 1592.66],
-    ["TopMetal1", 2161.55, 1592.66],
+    ["TopMetal1", 68.34, 2.50],
+    ["TopMetal1", 225.79, 2.50],
+    ["TopMetal1", 929.39, 2.50],
+    ["TopMetal1", 1397.95, 2.50],
+    ["TopMetal1", 2101.55, 2.50],
+    ["TopMetal1", 68.34, 1547.30],
+    ["TopMetal1", 225.79, 1547.30],
+    ["TopMetal1", 929.39, 1547.30],
+    ["TopMetal1", 1397.95, 1547.30],
+    ["TopMetal1", 2101.55, 1547.30],
 ]
 
 # ----------------------------------------------------------------------------

@@ -19,9 +19,13 @@ checks open; every open item stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
-The RTL is frozen at commit db6de3d (the switched domain's own copy of the
-slot phase). Later changes are to the bench, the flow and the documents. A
-change to the RTL from here on is made as an ECO.
+The RTL was frozen at commit db6de3d (the switched domain's own copy of the
+slot phase). During closure the RTL still changes where a timing report, a
+review or a failing test gives the reason, with the report lines recorded
+and the bench, mutants and coverage run again (runs/rtl_timing.rst: per-way
+copies of the table update, a switched copy of the held APB table command
+and reset stages per unit). Patches in `eco/` are only for ECO jobs after
+the release.
 
 ## Status against the targets
 
