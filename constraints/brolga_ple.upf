@@ -29,6 +29,13 @@ create_supply_set SS_PBB -function {power VDD_PBB} -function {ground VSS}
 # Power domains
 # ----------------------------------------------------------------------------
 
+# OpenROAD's read_upf refuses the scope, supply and power state commands,
+# the -supply and -include_scope options of the domains and the port lists
+# and supply sets of the clamps. The domains and clamps are therefore also
+# written in the subset that it reads, brolga_ple_openroad.upf. Both files
+# must give the same domains, elements, clamp values and isolation signals,
+# and make upf-check compares them before it checks the final database.
+
 create_power_domain PD_TOP -include_scope   -supply {primary SS_AON}
 create_power_domain PD_PBB -elements {u_pbb} -supply {primary SS_PBB}
 

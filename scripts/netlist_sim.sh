@@ -7,8 +7,8 @@
 #
 # NETLIST and ODB name the netlist and its database, SIM_DIR the run folder.
 # Bad-input runs set SIM_CELLS_EDIT (an OpenROAD script that edits the
-# switched cell list) or SIM_MODEL (a model file that replaces the kit's file
-# of the same name).
+# switched cell list), SIM_MODEL (a model file that replaces the kit's file
+# of the same name) or SIM_RULE (a copy of tb/netlist/ple_lookup_rule.svh).
 
 set -euo pipefail
 
@@ -76,13 +76,37 @@ for model in "${models[@]}"; do
 done
 
 # ----------------------------------------------------------------------------
+# Lookup rule against the reference model
+# ----------------------------------------------------------------------------
+
+# The reference model needs unpacked structs, which Icarus lacks, so the
+# benches use their own statement of the rule. Verilator runs both on random
+# tables first.
+rule_dir=$root/tb/netlist
+if [[ -n ${SIM_RULE:-} ]]; then
+    [[ $(basename "$SIM_RULE") == ple_lookup_rule.svh && -f $SIM_RULE ]] || fail "SIM_RULE '$SIM_RULE' unusable"
+    rule_dir=$(cd "$(dirname "$SIM_RULE")" && pwd)
+    echo "$bench: lookup rule replaced by $SIM_RULE"
+fi
+if [[ $bench != scan_shift ]]; then
+    command -v verilator > /dev/null || fail "verilator not found"
+    verilator --binary -j 1 -Wno-fatal -Wno-lint -Wno-style --top-module lookup_rule_tb -I"$rule_dir" \
+        --Mdir "$run_dir/lookup_rule" "$root/tb/ple_model_pkg.sv" "$root/tb/netlist/lookup_rule_tb.sv" \
+        > "$run_dir/lookup_rule_build.log" 2>&1 \
+        || { grep -E '%Error' "$run_dir/lookup_rule_build.log" | head -10; fail "lookup rule build"; }
+    "$run_dir/lookup_rule/Vlookup_rule_tb" > "$run_dir/lookup_rule.log" 2>&1 || true
+    grep -E '^(FAIL|lookup rule)' "$run_dir/lookup_rule.log" | head -12
+    grep -q '^lookup rule: PASS' "$run_dir/lookup_rule.log" || fail "lookup rule differs from the reference model"
+fi
+
+# ----------------------------------------------------------------------------
 # Switched cells and chains from the database
 # ----------------------------------------------------------------------------
 
-SIM_DB=$odb SIM_CELLS=$run_dir/pbb_cells.txt \
+SIM_DB=$odb SIM_CELLS=$run_dir/pbb_cells.txt SIM_MACROS=$run_dir/macros.txt \
     "$openroad" -no_init -exit -threads 1 "$root/scripts/pbb_cells.tcl" > "$run_dir/pbb_cells.log" 2>&1 \
     || { tail -5 "$run_dir/pbb_cells.log"; fail "switched cell list"; }
-grep -E '^(FAIL|switched cells)' "$run_dir/pbb_cells.log"
+grep -E '^(FAIL|switched cells|macros)' "$run_dir/pbb_cells.log"
 if [[ -n ${SIM_CELLS_EDIT:-} ]]; then
     SIM_DB=$odb SIM_CELLS=$run_dir/pbb_cells.txt \
         "$openroad" -no_init -exit -threads 1 "$SIM_CELLS_EDIT" > "$run_dir/cells_edit.log" 2>&1 \
@@ -90,7 +114,7 @@ if [[ -n ${SIM_CELLS_EDIT:-} ]]; then
     grep -E '^(FAIL|case)' "$run_dir/cells_edit.log" || true
 fi
 tclsh "$root/scripts/pbb_forces.tcl" "$run_dir/pbb_cells.txt" "$run_dir/pbb_rail.svh" \
-    || fail "rail forces"
+    "$run_dir/macros.txt" "$run_dir/macro_pins.svh" || fail "rail forces"
 
 plusargs=()
 if [[ $bench == scan_shift ]]; then
@@ -109,7 +133,7 @@ benches=("$root/tb/netlist/${bench}_tb.sv")
 if [[ $bench != scan_shift ]]; then
     benches=("$root/tb/netlist/ple_netlist_harness.sv" "${benches[@]}")
 fi
-iverilog -g2012 -DFUNCTIONAL -I "$run_dir" -s "${bench}_tb" -o "$run_dir/sim.vvp" \
+iverilog -g2012 -DFUNCTIONAL -I "$run_dir" -I "$rule_dir" -s "${bench}_tb" -o "$run_dir/sim.vvp" \
     "${models[@]}" "$netlist" "${benches[@]}" > "$run_dir/compile.log" 2>&1 \
     || { grep -v 'sorry: ifnone' "$run_dir/compile.log" | tail -20; fail "compile"; }
 

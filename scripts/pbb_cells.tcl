@@ -2,11 +2,12 @@
 # pbb_cells.tcl -- instances powered by VDD_PBB and their outputs
 # ============================================================================
 
-# SIM_DB=DATABASE SIM_CELLS=FILE openroad -exit scripts/pbb_cells.tcl
+# SIM_DB=DATABASE SIM_CELLS=FILE [SIM_MACROS=FILE] openroad -exit scripts/pbb_cells.tcl
 #
 # One line per instance whose power pin is on the switched supply:
 #   instance master output_pin ...
 # Fill, tap and decap cells have no output and are counted only.
+# SIM_MACROS gets one line per macro: instance master switched|always_on
 
 source $::env(FLOW_CONFIG)
 
@@ -35,6 +36,7 @@ if {$supply eq "NULL"} {
 }
 
 set file [open $::env(SIM_CELLS) w]
+set macros {}
 set listed 0
 set silent 0
 set pins 0
@@ -55,6 +57,10 @@ foreach inst [$block getInsts] {
             lappend unpowered [$inst getName]
         }
         continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+        set domain [expr {[lsearch -exact $power $supply] >= 0 ? "switched" : "always_on"}]
+        lappend macros "[$inst getName] [[$inst getMaster] getName] $domain"
     }
     if {[lsearch -exact $power $supply] < 0} {
         continue
@@ -78,4 +84,16 @@ if {[llength $unpowered] > 0} {
 if {$listed == 0} {
     puts "FAIL switched cells: no instance on $supply_switched"
     exit 1
+}
+
+# Macro list
+if {[info exists ::env(SIM_MACROS)] && $::env(SIM_MACROS) ne ""} {
+    set file [open $::env(SIM_MACROS) w]
+    puts $file [join [lsort $macros] "\n"]
+    close $file
+    puts "macros: [llength $macros] listed"
+    if {[llength $macros] == 0} {
+        puts "FAIL switched cells: no macro in the database"
+        exit 1
+    }
 }

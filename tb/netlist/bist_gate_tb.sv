@@ -30,8 +30,31 @@ module bist_gate_tb;
 
   // BIST is started during traffic. Descriptors accepted before the start
   // get their results, and desc_ready stays low until lookups are enabled.
+  function automatic string flag_names(logic [10:0] flags);
+    string names;
+    names = "";
+    for (int flag = 0; flag < 11; flag++)
+      if (flags[flag]) begin
+        if (names != "")
+          names = {names, ", "};
+        if (flag < 4)
+          names = {names, $sformatf("customer key way %0d", flag)};
+        else if (flag < 8)
+          names = {names, $sformatf("customer result way %0d", flag - 4)};
+        else if (flag < 10)
+          names = {names, $sformatf("backbone way %0d", flag - 8)};
+        else
+          names = {names, "flood list"};
+      end
+    return names;
+  endfunction
+
   task bist_run(logic [10:0] tested, string what);
-    longint start;
+    longint      start;
+    logic [31:0] fail_flags;
+    int          changes [16];
+    for (int macro = 0; macro < h.MACROS; macro++)
+      changes[macro] = h.macro_changes[macro];
     h.apb_write(h.REG_BIST_CTRL, 32'h1);
     start = h.edge_count;
     h.clk_cycles(24);
@@ -40,8 +63,16 @@ module bist_gate_tb;
     h.apb_expect(h.REG_STATUS, 32'h8, 32'h9, {what, ": STATUS during BIST"});
     h.wait_register(h.REG_BIST_STATUS, 32'h2, 32'h3, POLL_LIMIT, {what, ": BIST end"});
     h.note($sformatf("%s: BIST took %0d clk cycles", what, h.edge_count - start));
-    h.apb_expect(h.REG_BIST_FAIL, 32'h0, 32'h7FF, {what, ": BIST_FAIL"});
+    h.apb_read(h.REG_BIST_FAIL, fail_flags);
+    if (fail_flags[10:0] !== 11'd0)
+      h.fail($sformatf("%s: BIST_FAIL reads %03h (%s)", what, fail_flags[10:0], flag_names(fail_flags[10:0])));
     h.apb_expect(h.REG_BIST_TESTED, {21'd0, tested}, 32'h7FF, {what, ": BIST_TESTED"});
+
+    // Entry and exit, each seen at every macro of the run
+    for (int macro = 0; macro < h.MACROS; macro++)
+      if ((!h.macro_switched[macro] || tested != ALWAYS_ON) && h.macro_changes[macro] - changes[macro] != 2)
+        h.fail($sformatf("%s: A_BIST_EN of %s changed %0d times, expected twice", what, h.macro_name[macro],
+                         h.macro_changes[macro] - changes[macro]));
 
     // BIST leaves the flood list, and the tables if they took part, cleared
     h.traffic_on = 0;
@@ -95,6 +126,10 @@ module bist_gate_tb;
     h.clk_cycles(800);
     h.drain();
     h.clk_cycles(20);
+    if (h.MACROS != 11)
+      h.fail($sformatf("%0d macros in the database, expected 11", h.MACROS));
+    $display("bist_gate: A_MEN and A_BIST_MEN low for at least %0d edges before and %0d after every A_BIST_EN change",
+             h.quiet_before_least, h.quiet_after_least);
     h.summary("bist_gate", 800, 200);
     $finish;
   end

@@ -16,7 +16,9 @@ module ple_netlist_harness;
   localparam real RAIL_UP_NS   = 200.0;
   localparam real RAIL_GOOD_NS = 200.0;
   localparam real RAIL_DOWN_NS = 50.0;
-  localparam real RAIL_LOW_NS  = 50.0;
+
+  // Rail-good falls this long after the rail, longer in the quick power cycle
+  real rail_low_ns = 50.0;
 
   localparam logic [11:0] REG_CTRL        = 12'h004;
   localparam logic [11:0] REG_STATUS      = 12'h010;
@@ -103,6 +105,7 @@ module ple_netlist_harness;
   );
 
   `include "pbb_rail.svh"
+  `include "macro_pins.svh"
 
   // ==========================================================================
   // Reporting
@@ -148,7 +151,7 @@ module ple_netlist_harness;
       rail_force();
       rail_up = 0;
       rail_downs++;
-      #(RAIL_LOW_NS);
+      #(rail_low_ns);
       pwr_pbb_good = 1'b0;
     end
   end
@@ -207,6 +210,78 @@ module ple_netlist_harness;
         unknown_seen(7, $sformatf("%b", pwr_pbb_en));
     end
   end
+
+  // Outputs between the edges, 10 ps after every change
+  int unknown_between = 0;
+
+  always @(desc_ready, res_valid, res_data, scan_out, prdata, pready, pslverr, pwr_pbb_en) begin
+    bit [PORTS_CHECKED-1:0] unknown;
+    #0.01;
+    unknown = {$isunknown(pwr_pbb_en), $isunknown(pslverr), $isunknown(pready), $isunknown(prdata),
+               $isunknown(scan_out), $isunknown(res_data), $isunknown(res_valid), $isunknown(desc_ready)};
+    if (monitor_on && unknown != 0) begin
+      unknown_between++;
+      for (int port = 0; port < PORTS_CHECKED; port++)
+        if (unknown[port] && unknown_between <= 3)
+          fail($sformatf("unknown %s between edges", port_name[port]));
+      if (unknown_between > 3)
+        errors++;
+    end
+  end
+
+  // ==========================================================================
+  // Quiet edges at the macro pins
+  // ==========================================================================
+
+  // A_MEN and A_BIST_MEN must be low at the last edge before A_BIST_EN
+  // changes and at the first edge after. Switched macros count only while
+  // their rail is up.
+  logic macro_last_enable [MACROS];
+  bit   macro_seen        [MACROS];
+  int   macro_quiet_run   [MACROS];
+  int   macro_quiet_after [MACROS];
+  int   macro_changes     [MACROS];
+  int   quiet_before_least = 1 << 30;
+  int   quiet_after_least  = 1 << 30;
+
+  initial
+    for (int macro = 0; macro < MACROS; macro++)
+      macro_quiet_after[macro] = -1;
+
+  function void macro_edge(int macro, logic men, logic bist_men, logic bist_enable);
+    bit quiet;
+    if (!monitor_on || (macro_switched[macro] && !rail_up)) begin
+      macro_seen[macro] = 0;
+      return;
+    end
+    quiet = (men === 1'b0 && bist_men === 1'b0);
+    if (macro_seen[macro] && bist_enable !== macro_last_enable[macro]) begin
+      macro_changes[macro]++;
+      if ($isunknown(bist_enable))
+        fail($sformatf("%s: A_BIST_EN unknown", macro_name[macro]));
+      else if (macro_quiet_run[macro] == 0)
+        fail($sformatf("%s: A_MEN or A_BIST_MEN high at the edge before A_BIST_EN went to %b",
+                       macro_name[macro], bist_enable));
+      else if (!quiet)
+        fail($sformatf("%s: A_MEN %b A_BIST_MEN %b at the first edge with A_BIST_EN %b", macro_name[macro],
+                       men, bist_men, bist_enable));
+      if (macro_quiet_run[macro] < quiet_before_least)
+        quiet_before_least = macro_quiet_run[macro];
+      macro_quiet_after[macro] = 0;
+    end
+    if (macro_quiet_after[macro] >= 0) begin
+      if (quiet)
+        macro_quiet_after[macro]++;
+      else begin
+        if (macro_quiet_after[macro] < quiet_after_least)
+          quiet_after_least = macro_quiet_after[macro];
+        macro_quiet_after[macro] = -1;
+      end
+    end
+    macro_quiet_run[macro]   = quiet ? macro_quiet_run[macro] + 1 : 0;
+    macro_last_enable[macro] = bist_enable;
+    macro_seen[macro]        = 1;
+  endfunction
 
   // ==========================================================================
   // APB
@@ -327,13 +402,12 @@ module ple_netlist_harness;
 
   logic [31:0] flood [512];
 
+  `include "ple_lookup_rule.svh"
+
   bit          entry_valid   [ENTRIES];
   logic [47:0] entry_mac     [ENTRIES];
   int          entry_service [ENTRIES];
   int          entry_way     [ENTRIES];
-  bit          entry_remote  [ENTRIES];
-  int          entry_port    [ENTRIES];
-  int          entry_peer    [ENTRIES];
 
   bit          peer_valid  [2];
   logic [47:0] peer_mac    [2];
@@ -345,6 +419,7 @@ module ple_netlist_harness;
       entry_valid[entry] = 0;
     for (int peer = 0; peer < 2; peer++)
       peer_valid[peer] = 0;
+    rule_clear();
   endtask
 
   task forget_flood();
@@ -352,24 +427,10 @@ module ple_netlist_harness;
       flood[service] = 32'd0;
   endtask
 
-  function automatic int find_entry(int service, logic [47:0] mac);
-    for (int entry = 0; entry < ENTRIES; entry++)
-      if (entry_valid[entry] && entry_service[entry] == service && entry_mac[entry] == mac)
-        return entry;
-    return -1;
-  endfunction
-
   function automatic int free_entry();
     for (int entry = 0; entry < ENTRIES; entry++)
       if (!entry_valid[entry])
         return entry;
-    return -1;
-  endfunction
-
-  function automatic int find_peer(logic [47:0] mac);
-    for (int peer = 0; peer < 2; peer++)
-      if (peer_valid[peer] && peer_mac[peer] == mac)
-        return peer;
     return -1;
   endfunction
 
@@ -405,12 +466,14 @@ module ple_netlist_harness;
                      {high, low}, extra[15:0], word, result));
   endtask
 
-  // Peer in backbone way 'peer' at its hashed index. Its generation is 0,
-  // because the table was cleared and the location is written once.
+  // Peer in backbone way 'peer' at its hashed index
   task load_peer(int peer, logic [47:0] mac, bit uplink);
-    int index;
+    int          index;
+    logic [63:0] word;
     index = backbone_index(mac);
-    table_write(1, peer, index, {7'd0, 1'b0, 3'd0, 2'd0, 1'b0, 1'b1, uplink, mac}, 16'd0);
+    word  = {7'd0, 1'b0, 3'd0, 2'd0, 1'b0, 1'b1, uplink, mac};
+    table_write(1, peer, index, word, 16'd0);
+    rule_write_backbone(peer, index, word);
     peer_valid[peer]  = 1;
     peer_mac[peer]    = mac;
     peer_index[peer]  = index;
@@ -428,18 +491,28 @@ module ple_netlist_harness;
           && customer_index(entry_service[other], entry_mac[other]) == index)
         fail("bench loads two customer entries into one location");
     if (peer >= 0)
-      result = {3'd0, 3'd0, 1'(peer), 8'(peer_index[peer]), 1'b1};
+      result = {3'd0, rule_backbone[peer][peer_index[peer]][55:53], 1'(peer), 8'(peer_index[peer]), 1'b1};
     else
       result = {11'd0, 4'(port), 1'b0};
     table_write(0, way, index, customer_key_word(service, mac), result);
+    rule_write_customer(way, index, customer_key_word(service, mac), result);
     entry = free_entry();
     entry_valid[entry]   = 1;
     entry_mac[entry]     = mac;
     entry_service[entry] = service;
     entry_way[entry]     = way;
-    entry_remote[entry]  = (peer >= 0);
-    entry_port[entry]    = port;
-    entry_peer[entry]    = peer;
+  endtask
+
+  // Entry written by the learn engine
+  task learned_customer(logic [47:0] mac, int service, int port, bit decap, logic [47:0] bsa);
+    int entry;
+    if (rule_learn_customer(mac, 9'(service), 4'(port), decap, bsa) < 0)
+      fail($sformatf("the lookup rule refuses the learn of %012h", mac));
+    entry = free_entry();
+    entry_valid[entry]   = 1;
+    entry_mac[entry]     = mac;
+    entry_service[entry] = service;
+    entry_way[entry]     = -1;
   endtask
 
   task write_flood(int service, logic [31:0] bitmap);
@@ -452,68 +525,7 @@ module ple_netlist_harness;
   // ==========================================================================
 
   function automatic logic [79:0] expected_result(logic [189:0] d, bit ready);
-    bit          decap;
-    int          port;
-    int          service;
-    logic [23:0] isid;
-    logic [47:0] da;
-    logic [47:0] sa;
-    logic [47:0] bsa;
-    int          hit;
-    int          source;
-    int          peer;
-    logic [1:0]  action;
-    logic [3:0]  egress;
-    logic [13:0] bitmap;
-    logic [47:0] backbone_da;
-    bit          da_hit;
-    bit          sa_hit;
-    decap   = d[0];
-    port    = int'(d[4:1]);
-    service = int'(d[13:5]);
-    isid    = d[37:14];
-    da      = d[85:38];
-    sa      = d[133:86];
-    bsa     = d[181:134];
-    hit     = ready ? find_entry(service, da) : -1;
-    source  = ready ? find_entry(service, sa) : -1;
-    action      = ACTION_FLOOD;
-    egress      = 4'd0;
-    bitmap      = 14'd0;
-    backbone_da = 48'd0;
-    da_hit      = 0;
-    sa_hit      = 0;
-
-    if (hit >= 0 && !entry_remote[hit]) begin
-      da_hit = 1;
-      if (!decap && entry_port[hit] == port)
-        action = ACTION_FILTER;
-      else begin
-        action = ACTION_LOCAL;
-        egress = 4'(entry_port[hit]);
-      end
-    end else if (hit >= 0 && decap) begin
-      da_hit = 1;
-      action = ACTION_FILTER;
-    end else if (hit >= 0) begin
-      da_hit      = 1;
-      action      = ACTION_BACKBONE;
-      egress      = 4'(12 + peer_uplink[entry_peer[hit]]);
-      backbone_da = peer_mac[entry_peer[hit]];
-    end else if (decap) begin
-      bitmap = {2'b00, flood[service][11:0]};
-    end else begin
-      bitmap      = flood[service][13:0] & ~(14'd1 << port);
-      backbone_da = {24'h011E83, isid};
-    end
-
-    if (source >= 0 && !decap)
-      sa_hit = !entry_remote[source] && entry_port[source] == port;
-    if (source >= 0 && decap) begin
-      peer   = find_peer(bsa);
-      sa_hit = entry_remote[source] && peer >= 0 && entry_peer[source] == peer;
-    end
-    return {1'b0, 1'b0, sa_hit, da_hit, backbone_da, bitmap, egress, action, d[189:182]};
+    return rule_lookup(d, flood[d[13:5]], ready);
   endfunction
 
   // ==========================================================================
@@ -524,12 +536,24 @@ module ple_netlist_harness;
   int          ready_state = READY_NO;
   bit          learn_next  = 0;
   bit          ready_forbidden = 0;
+  bit          learn_flags_free = 0;
+
+  // A rail-good left over from the last power-up must never be taken
+  longint enable_fall_edge = 0;
+
+  always @(posedge pwr_pbb_en)
+    if (monitor_on && pwr_pbb_good !== 1'b0)
+      fail("pwr_pbb_en rose while pwr_pbb_good was still high");
+
+  always @(negedge pwr_pbb_en)
+    enable_fall_edge = edge_count;
 
   longint      flight_edge  [$];
   logic [79:0] flight_on    [$];
   logic [79:0] flight_off   [$];
   int          flight_state [$];
   logic [79:0] flight_flags [$];
+  bit          flight_free  [$];
 
   int results       = 0;
   int results_ready = 0;
@@ -551,6 +575,7 @@ module ple_netlist_harness;
       flight_off.push_back(expected_result(desc_data, 0));
       flight_state.push_back(ready_state);
       flight_flags.push_back(learn_next ? {2'b01, 78'd0} : 80'd0);
+      flight_free.push_back(learn_flags_free);
     end
 
     if (monitor_on && res_valid === 1'b1)
@@ -562,6 +587,7 @@ module ple_netlist_harness;
       void'(flight_off.pop_front());
       void'(flight_state.pop_front());
       void'(flight_flags.pop_front());
+      void'(flight_free.pop_front());
     end
   end
 
@@ -583,6 +609,8 @@ module ple_netlist_harness;
     state = flight_state.pop_front();
     flags = flight_flags.pop_front();
     on    = on | flags;
+    if (flight_free.pop_front())
+      on[79:78] = res_data[79:78];
     results++;
     if (due != edge_count)
       fail($sformatf("result at edge %0d, expected at edge %0d", edge_count, due));
@@ -718,6 +746,10 @@ module ple_netlist_harness;
     forget_tables();
     ready_state = READY_EITHER;
     apb_write(REG_PWR_CTRL, 32'd1);
+    power_up_wait(what);
+  endtask
+
+  task power_up_wait(string what);
     wait_register(REG_PWR_STATUS, 32'h74, 32'h77, 400, what);
     wait_register(REG_STATUS, 32'h2, 32'h2, 20, what);
     clk_cycles(16);
@@ -733,6 +765,36 @@ module ple_netlist_harness;
     ready_state = READY_NO;
   endtask
 
+  // presetn alone in mid-traffic. The clamps close within four clk cycles of
+  // its fall, so a descriptor accepted six edges later must see a miss.
+  // Until then the clk copy of CTRL may already be back at its reset value,
+  // with learning on, so the learn flags of those results are free.
+  task presetn_pulse(string what);
+    longint fall_edge;
+    ready_state      = READY_EITHER;
+    learn_flags_free = 1;
+    @(negedge pclk);
+    #(0.5 + random_below(19));
+    presetn   = 1'b0;
+    fall_edge = edge_count;
+    clk_cycles(6);
+    ready_state      = READY_NO;
+    learn_flags_free = 0;
+    repeat (5)
+      @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1'b1;
+    for (int cycle = 0; cycle < 400 && rail_up; cycle++)
+      @(posedge clk);
+    if (rail_up)
+      fail($sformatf("%s: rail still on 400 cycles after presetn", what));
+    else
+      note($sformatf("%s: pwr_pbb_en fell %0d clk edges after presetn", what, enable_fall_edge - fall_edge));
+    apb_expect(REG_PWR_STATUS, 32'h00, 32'h67, {what, ": PWR_STATUS after presetn"});
+    apb_expect(REG_PWR_CTRL, 32'h0, 32'h1, {what, ": PWR_CTRL after presetn"});
+    apb_expect(REG_CTRL, 32'h3, 32'h7, {what, ": CTRL after presetn"});
+  endtask
+
   function void summary(string bench, int minimum_results, int minimum_off);
     $display("%s: %0d results, %0d of them with the switched domain ready, %0d with it off or clamped",
              bench, results, results_ready, results_off);
@@ -745,6 +807,8 @@ module ple_netlist_harness;
         $display("%s: %0d samples of %s unknown", bench, unknown_count[port], port_name[port]);
     if (unknown_count[3] > 0)
       $display("%s: scan_out unknown on chains %b", bench, scan_out_unknown);
+    if (unknown_between > 0)
+      $display("%s: %0d changes of the outputs to an unknown value between edges", bench, unknown_between);
     if (results < minimum_results)
       fail($sformatf("only %0d results, at least %0d expected", results, minimum_results));
     if (results_off < minimum_off)

@@ -14,6 +14,8 @@ module power_sequence_tb;
   logic [47:0] old_mac     [16];
   int          old_service [16];
   int          old_count;
+  logic [47:0] old_base;
+  int          downs;
 
   // ==========================================================================
   // Steps
@@ -38,25 +40,48 @@ module power_sequence_tb;
     h.load_customer(1, 18, base + 48'h07, 6);
   endtask
 
-  // Learned through the learn queue by one descriptor with a new source
-  task learn_one(logic [47:0] mac, int service, int port);
-    int entry;
+  // Learned through the learn queue by one descriptor with a new source.
+  // A decapsulated one names a loaded peer and arrives on its uplink, so
+  // only the customer table learns.
+  task learn_one(logic [47:0] mac, int service, int port, int peer = -1);
+    bit          decap;
+    logic [47:0] bsa;
+    decap = (peer >= 0);
+    bsa   = decap ? h.peer_mac[peer] : 48'd0;
+    if (decap)
+      port = 12 + h.peer_uplink[peer];
     h.apb_write(h.REG_CTRL, 32'h3);
     h.clk_cycles(24);
     h.learn_next = 1;
-    h.send(h.make_desc(0, port, service, h.unknown_mac(), mac, 48'd0));
+    h.send(h.make_desc(decap, port, service, h.unknown_mac(), mac, bsa));
     h.learn_next = 0;
     h.clk_cycles(200);
     h.apb_write(h.REG_CTRL, 32'h1);
     h.clk_cycles(24);
-    entry = h.free_entry();
-    h.entry_valid[entry]   = 1;
-    h.entry_mac[entry]     = mac;
-    h.entry_service[entry] = service;
-    h.entry_way[entry]     = -1;
-    h.entry_remote[entry]  = 0;
-    h.entry_port[entry]    = port;
-    h.entry_peer[entry]    = -1;
+    h.learned_customer(mac, service, port, decap, bsa);
+  endtask
+
+  // The clear after power-up removed every entry
+  task expect_cleared(string what);
+    h.note({what, ": lookups of the entries from before"});
+    for (int entry = 0; entry < old_count; entry++)
+      h.send(h.make_desc(0, 2, old_service[entry], old_mac[entry], old_mac[entry], 48'd0));
+    h.drain();
+    h.table_expect(0, 1, h.customer_index(17, old_base + 48'h02), 64'd0, 16'd0, {what, ": entry after the clear"});
+    h.table_expect(1, 1, h.backbone_index(PEER_1), 64'd0, 16'd0, {what, ": peer after the clear"});
+  endtask
+
+  task reload(logic [47:0] base, string what);
+    h.note({what, ": reload, learning and lookups with the rail on"});
+    load_entries(base);
+    h.table_expect(0, 1, h.customer_index(17, base + 48'h02), h.customer_key_word(17, base + 48'h02), 16'h0012,
+                   {what, ": entry after loading"});
+    h.table_expect(1, 1, h.backbone_index(PEER_1), {16'h0103, PEER_1}, 16'h0, {what, ": peer after loading"});
+    learn_one(base + 48'h1001, 19, 7);
+    learn_one(base + 48'h1002, 16, 0, 1);
+    old_base = base;
+    h.traffic_on = 1;
+    h.clk_cycles(1200);
   endtask
 
   task remember_entries();
@@ -89,14 +114,7 @@ module power_sequence_tb;
     h.power_up("first power-up");
     h.apb_expect(h.REG_PWR_FAULT, 32'h0, 32'h7, "PWR_FAULT after the first power-up");
     h.drain();
-    load_entries(48'h0200_0000_1000);
-    h.table_expect(0, 1, h.customer_index(17, 48'h0200_0000_1002), h.customer_key_word(17, 48'h0200_0000_1002),
-                   16'h0012, "entry after loading");
-    h.table_expect(1, 1, h.backbone_index(PEER_1), {16'h0103, PEER_1}, 16'h0, "peer after loading");
-    learn_one(48'h0200_0000_2001, 19, 7);
-    h.note("lookups with the rail on");
-    h.traffic_on = 1;
-    h.clk_cycles(1500);
+    reload(48'h0200_0000_1000, "first power-up");
 
     // Power-down under traffic
     h.note("power-down");
@@ -117,27 +135,50 @@ module power_sequence_tb;
     h.apb_expect(h.REG_PWR_FAULT, 32'h0, 32'h7, "PWR_FAULT after the second power-up");
     h.clk_cycles(200);
     h.drain();
+    expect_cleared("second power-up");
+    reload(48'h0200_0000_3000, "second power-up");
 
-    // The clear after power-up removed every entry
-    h.note("lookups of the entries from before the power-down");
-    for (int entry = 0; entry < old_count; entry++)
-      h.send(h.make_desc(0, 2, old_service[entry], old_mac[entry], old_mac[entry], 48'd0));
+    // Power-down and power-up requested back to back while rail-good lags
+    // the rail by 4 us. The sequencer must wait in WAIT_LOW for rail-good low.
+    h.note("power-down and power-up at once, rail-good still high");
+    remember_entries();
+    h.rail_low_ns = 4000.0;
+    h.ready_state = h.READY_EITHER;
+    downs = h.rail_downs;
+    h.apb_write(h.REG_PWR_CTRL, 32'd0);
+    h.apb_write(h.REG_PWR_CTRL, 32'd1);
+    h.wait_register(h.REG_PWR_STATUS, 32'h11, 32'h37, 400, "WAIT_LOW with rail-good high");
+    h.note("quick power cycle: WAIT_LOW with pwr_pbb_good high and pwr_pbb_en low");
+    if (h.rail_downs != downs + 1)
+      h.fail("the rail did not go off in the quick power cycle");
+    h.forget_tables();
+    h.power_up_wait("quick power cycle");
+    h.rail_low_ns = 50.0;
+    h.apb_expect(h.REG_PWR_FAULT, 32'h0, 32'h7, "PWR_FAULT after the quick power cycle");
     h.drain();
-    h.table_expect(0, 1, h.customer_index(17, 48'h0200_0000_1002), 64'd0, 16'd0, "entry after the clear");
-    h.table_expect(1, 1, h.backbone_index(PEER_1), 64'd0, 16'd0, "peer after the clear");
+    expect_cleared("quick power cycle");
+    reload(48'h0200_0000_5000, "quick power cycle");
 
-    h.note("reload and lookups with the rail on");
-    load_entries(48'h0200_0000_3000);
-    h.traffic_on = 1;
-    h.clk_cycles(1500);
+    // presetn alone with the rail on and traffic running
+    h.note("presetn during traffic with the rail on");
+    remember_entries();
+    h.presetn_pulse("presetn");
+    h.clk_cycles(300);
+    h.apb_write(h.REG_CTRL, 32'h1);
+    h.clk_cycles(24);
+    h.power_up("power-up after presetn");
+    h.apb_expect(h.REG_PWR_FAULT, 32'h0, 32'h7, "PWR_FAULT after presetn and power-up");
+    h.drain();
+    expect_cleared("power-up after presetn");
+    reload(48'h0200_0000_7000, "power-up after presetn");
     h.drain();
     h.clk_cycles(20);
-    h.summary("power_sequence", 1000, 200);
+    h.summary("power_sequence", 2000, 400);
     $finish;
   end
 
   initial begin
-    #2_000_000;
+    #4_000_000;
     $display("power_sequence: FAIL, watchdog");
     $finish;
   end
