@@ -143,7 +143,7 @@ $(BUILD)/8_eco.odb: $(BUILD)/8_eco.sha256
 
 # final.tcl writes these beside the database. A recipe of their own makes make
 # look at them again once the database is rebuilt, so that the GDS follows.
-$(BUILD)/9_final.def $(BUILD)/9_final.v $(BUILD)/9_final.spef: $(BUILD)/9_final.odb
+$(BUILD)/9_final.def $(BUILD)/9_final.v $(BUILD)/9_final.spef $(BUILD)/9_final.slow.spef $(BUILD)/9_final.fast.spef: $(BUILD)/9_final.odb
 	@test -f $@
 $(BUILD)/9_final.odb: $(BUILD)/9_final.sha256
 	$(OPENROAD_RUN) flow/final.tcl > $(LOGS)/9_final.log 2>&1 || { tail -20 $(LOGS)/9_final.log; exit 1; }
@@ -301,6 +301,38 @@ clock-window-bad: $(BUILD)/4_place.odb
 	fi
 
 # ----------------------------------------------------------------------------
+# Project checks: supply taps as sign-off sources
+# ----------------------------------------------------------------------------
+
+SOURCES_DB  ?= $(BUILD)/9_final.odb
+SOURCES_DIR := build/power_sources
+SOURCES_RUN  = SOURCES_DB=$(SOURCES_DB) $(OPENROAD) -no_init -exit scripts/power_sources.tcl
+
+.PHONY: power-sources power-sources-print power-sources-bad
+
+# The [power] sources of the sign-off configuration are the tap pins that
+# flow/pdn.tcl draws; power-sources-print writes them for that file.
+power-sources: $(SOURCES_DB)
+	@mkdir -p $(SOURCES_DIR)
+	SOURCES_TOML=$(SIGNOFF_CONFIG) $(SOURCES_RUN) > $(SOURCES_DIR)/check.log 2>&1; status=$$?; \
+	grep -A40 "^power_sources:" $(SOURCES_DIR)/check.log; exit $$status
+power-sources-print: $(SOURCES_DB)
+	@$(SOURCES_RUN) 2>&1 | grep -E '^(sources\.|    \[|\])'
+
+# One tap moved by 10 nm must fail.
+power-sources-bad: $(SOURCES_DB)
+	@mkdir -p $(SOURCES_DIR)
+	@awk '!done && /^    \["TopMetal1", [0-9.]+, / { sub(/, [0-9.]+, /, sprintf(", %.2f, ", $$2 + 0.01)); done = 1 } 1' \
+	    $(SIGNOFF_CONFIG) > $(SOURCES_DIR)/moved_tap.toml
+	@if SOURCES_TOML=$(SOURCES_DIR)/moved_tap.toml $(SOURCES_RUN) > $(SOURCES_DIR)/bad.log 2>&1; then \
+	    echo "power-sources-bad: the check passed a moved tap"; exit 1; \
+	else \
+	    grep "^power_sources: FAIL, the" $(SOURCES_DIR)/bad.log \
+	        || { tail -5 $(SOURCES_DIR)/bad.log; echo "power-sources-bad: no mismatch failure"; exit 1; }; \
+	    echo "power-sources-bad: failed as it must"; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Project checks: netlist simulations
 # ----------------------------------------------------------------------------
 
@@ -315,13 +347,58 @@ scan-shift: $(NETLIST) $(ODB)
 scan-shift-bad: $(NETLIST) $(ODB)
 	$(SIM_ENV) SIM_DIR=build/netlist_sims/scan_shift_bad scripts/netlist_sim_bad.sh scan_shift
 power-sequence: $(NETLIST) $(ODB)
-	$(SIM_ENV) SIM_DIR=build/netlist_sims/power_sequence scripts/netlist_sim.sh power_sequence
+	$(SIM_ENV) SIM_DIR=$(or $(SIM_DIR),build/netlist_sims/power_sequence) scripts/netlist_sim.sh power_sequence
 power-sequence-bad: $(NETLIST) $(ODB)
-	$(SIM_ENV) SIM_DIR=build/netlist_sims/power_sequence_bad scripts/netlist_sim_bad.sh power_sequence
+	$(SIM_ENV) SIM_DIR=$(or $(SIM_DIR),build/netlist_sims/power_sequence_bad) scripts/netlist_sim_bad.sh power_sequence unclamped
+power-sequence-rule-bad: $(NETLIST) $(ODB)
+	$(SIM_ENV) SIM_DIR=$(or $(SIM_DIR),build/netlist_sims/power_sequence_rule_bad) scripts/netlist_sim_bad.sh power_sequence rule
 bist-gate: $(NETLIST) $(ODB)
-	$(SIM_ENV) SIM_DIR=build/netlist_sims/bist_gate scripts/netlist_sim.sh bist_gate
+	$(SIM_ENV) SIM_DIR=$(or $(SIM_DIR),build/netlist_sims/bist_gate) scripts/netlist_sim.sh bist_gate
 bist-gate-bad: $(NETLIST) $(ODB)
-	$(SIM_ENV) SIM_DIR=build/netlist_sims/bist_gate_bad scripts/netlist_sim_bad.sh bist_gate
+	for macro in 512x64 512x16 256x64 512x32; do \
+	    $(SIM_ENV) SIM_DIR=$(or $(SIM_DIR),build/netlist_sims/bist_gate_bad)/$$macro \
+	        scripts/netlist_sim_bad.sh bist_gate stuck_$$macro || exit 1; \
+	done
+bist-gate-quiet-bad: $(NETLIST) $(ODB)
+	$(SIM_ENV) SIM_DIR=$(or $(SIM_DIR),build/netlist_sims/bist_gate_quiet_bad) scripts/netlist_sim_bad.sh bist_gate men_high
+
+.PHONY: power-sequence-rule-bad bist-gate-quiet-bad
+
+# ----------------------------------------------------------------------------
+# Project checks: power intent
+# ----------------------------------------------------------------------------
+
+UPF_DB        ?= $(BUILD)/9_final.odb
+UPF_FILE      ?= constraints/brolga_ple.upf
+UPF_TOOL_FILE ?= constraints/brolga_ple_openroad.upf
+UPF_LOGS      ?= build/upf_check
+UPF_RUN        = $(OPENROAD) -no_init -exit -threads 2 scripts/upf_check.tcl
+
+.PHONY: upf-check upf-check-bad
+
+upf-check: $(UPF_DB)
+	@mkdir -p $(UPF_LOGS)
+	UPF_DB=$(UPF_DB) UPF_FILE=$(UPF_FILE) UPF_TOOL_FILE=$(UPF_TOOL_FILE) UPF_DIR=$(UPF_LOGS) $(UPF_RUN) 2>&1 \
+	    | tee $(UPF_LOGS)/upf_check.log
+	@grep -q "^upf_check: PASS$$" $(UPF_LOGS)/upf_check.log
+
+# With u_clamp moved into PD_PBB in both files the clamps are on the wrong
+# supply.
+upf-check-bad: $(UPF_DB)
+	@mkdir -p $(UPF_LOGS)/bad
+	@sed -f tests/cases/upf_clamps_switched.sed $(UPF_FILE) > $(UPF_LOGS)/bad/full.upf
+	@sed -f tests/cases/upf_clamps_switched.sed $(UPF_TOOL_FILE) > $(UPF_LOGS)/bad/openroad.upf
+	@! cmp -s $(UPF_FILE) $(UPF_LOGS)/bad/full.upf && ! cmp -s $(UPF_TOOL_FILE) $(UPF_LOGS)/bad/openroad.upf \
+	    || { echo "upf-check-bad: the edit matched no line"; exit 1; }
+	@if UPF_DB=$(UPF_DB) UPF_FILE=$(UPF_LOGS)/bad/full.upf UPF_TOOL_FILE=$(UPF_LOGS)/bad/openroad.upf \
+	        UPF_DIR=$(UPF_LOGS)/bad $(UPF_RUN) > $(UPF_LOGS)/bad/upf_check.log 2>&1; then \
+	    echo "upf-check-bad: the check passed the clamps in the switched domain"; exit 1; \
+	else \
+	    grep -E "^upf_check: (PD_PBB|FAIL supply of PD_PBB: u_clamp|FAIL,)" $(UPF_LOGS)/bad/upf_check.log | head -5; \
+	    grep -q "^upf_check: FAIL supply of PD_PBB: u_clamp\..* on VDD, expected VDD_PBB" $(UPF_LOGS)/bad/upf_check.log \
+	        || { tail -5 $(UPF_LOGS)/bad/upf_check.log; echo "upf-check-bad: no clamp supply failure"; exit 1; }; \
+	    echo "upf-check-bad: failed as it must"; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Hand-off views and cross-rail timing
@@ -329,36 +406,90 @@ bist-gate-bad: $(NETLIST) $(ODB)
 
 VIEWS_DIR     ?= build/views
 VIEWS_DB      ?= $(BUILD)/9_final.odb
-VIEWS_INPUTS  ?= $(VIEWS_DB) $(BUILD)/9_final.spef $(BUILD)/9_final.gds
+VIEWS_SPEF    ?= $(VIEWS_DB:.odb=.spef)
+VIEWS_GDS     ?= $(VIEWS_DB:.odb=.gds)
+VIEWS_INPUTS  ?= $(VIEWS_DB) $(VIEWS_SPEF) $(VIEWS_GDS)
+VIEWS_MODES   := func_on func_off
+VIEWS_CORNERS := slow fast typ
 VIEWS_THREADS := 4
 CROSS_DIR     ?= build/cross_rail
 
 VIEWS_RUN = THREADS=$(VIEWS_THREADS) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) \
+            VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_GDS=$(VIEWS_GDS) \
             $(OPENROAD) -no_init -exit -threads $(VIEWS_THREADS) flow/views.tcl
 CROSS_RUN = THREADS=$(VIEWS_THREADS) CROSS_DB=$(VIEWS_DB) CROSS_SPEF=$(VIEWS_DIR)/brolga_ple_slow.spef \
             $(OPENROAD) -no_init -exit -threads $(VIEWS_THREADS) scripts/cross_rail_timing.tcl
 
-.PHONY: views cross-rail-timing cross-rail-timing-bad
+.PHONY: views views-models views-models-bad cross-rail-timing cross-rail-timing-bad
 
 # One openroad session for each step, and for each mode and corner of the
-# timing models.
+# timing models. Each session's time goes to times.txt.
+views_step = start=$$(date +%s); \
+    VIEWS_STEP=$(1) $(2) $(VIEWS_RUN) > $(VIEWS_DIR)/logs/$(3).log 2>&1 \
+        || { tail -20 $(VIEWS_DIR)/logs/$(3).log; exit 1; }; \
+    echo "views: $(3) took $$(( $$(date +%s) - start )) s" >> $(VIEWS_DIR)/logs/times.txt
+
 views: $(VIEWS_INPUTS)
 	@mkdir -p $(VIEWS_DIR)/logs
+	@rm -f $(VIEWS_DIR)/logs/*.log $(VIEWS_DIR)/logs/times.txt
 	@for step in abstract parasitics; do \
-	    VIEWS_STEP=$$step $(VIEWS_RUN) > $(VIEWS_DIR)/logs/$$step.log 2>&1 \
-	        || { tail -20 $(VIEWS_DIR)/logs/$$step.log; exit 1; }; \
+	    $(call views_step,$$step,,$$step); \
 	done
-	@for mode in func_on func_off; do for corner in slow fast typ; do \
-	    VIEWS_STEP=model VIEWS_MODE=$$mode VIEWS_CORNER=$$corner $(VIEWS_RUN) \
-	        > $(VIEWS_DIR)/logs/model_$${mode}_$$corner.log 2>&1 \
-	        || { tail -20 $(VIEWS_DIR)/logs/model_$${mode}_$$corner.log; exit 1; }; \
+	@for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+	    $(call views_step,model,VIEWS_MODE=$$mode VIEWS_CORNER=$$corner,model_$${mode}_$$corner); \
 	done; done
-	@for step in check netlist; do \
-	    VIEWS_STEP=$$step $(VIEWS_RUN) > $(VIEWS_DIR)/logs/$$step.log 2>&1 \
-	        || { tail -20 $(VIEWS_DIR)/logs/$$step.log; exit 1; }; \
+	@for step in check netlist supplies; do \
+	    $(call views_step,$$step,,$$step); \
 	done
-	@grep -h "^views:" $(addprefix $(VIEWS_DIR)/logs/,abstract.log parasitics.log $(notdir $(wildcard $(VIEWS_DIR)/logs/model_*.log)) check.log netlist.log)
+	@for mode in func_on func_off shift bist; do \
+	    $(call views_step,sdc,VIEWS_MODE=$$mode,sdc_$$mode); \
+	done
+	@grep -h "^views:" $(VIEWS_DIR)/logs/abstract.log $(VIEWS_DIR)/logs/parasitics.log \
+	    $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/logs/model_$(mode)_$(corner).log)) \
+	    $(VIEWS_DIR)/logs/check.log $(VIEWS_DIR)/logs/netlist.log $(VIEWS_DIR)/logs/supplies.log $(VIEWS_DIR)/logs/sdc_*.log
+	@cat $(VIEWS_DIR)/logs/times.txt
 	@cat $(VIEWS_DIR)/manifest.txt
+
+# Every timing model against the block, in a session of its own. Every
+# model is compared before the target fails.
+views-models:
+	@mkdir -p $(VIEWS_DIR)/logs
+	@status=0; for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+	    log=$(VIEWS_DIR)/logs/compare_$${mode}_$$corner.log; \
+	    VIEWS_STEP=compare VIEWS_MODE=$$mode VIEWS_CORNER=$$corner $(VIEWS_RUN) > $$log 2>&1 || status=1; \
+	    grep -hE "^views: |ERROR" $$log || { tail -5 $$log; status=1; }; \
+	done; done; exit $$status
+
+# The slow func_on model with the setup of desc_valid cut to zero must fail
+# at that arc alone.
+VIEWS_MODELS_BAD := $(VIEWS_DIR)/checks/bad
+
+views-models-bad:
+	@mkdir -p $(VIEWS_MODELS_BAD)
+	@sed -f tests/cases/views_model_setup_zero.sed $(VIEWS_DIR)/brolga_ple_func_on_slow.lib \
+	    > $(VIEWS_MODELS_BAD)/brolga_ple_func_on_slow.lib
+	@! cmp -s $(VIEWS_DIR)/brolga_ple_func_on_slow.lib $(VIEWS_MODELS_BAD)/brolga_ple_func_on_slow.lib \
+	    || { echo "views-models-bad: the edit matched no line"; exit 1; }
+	@if VIEWS_STEP=compare VIEWS_MODE=func_on VIEWS_CORNER=slow \
+	        VIEWS_MODEL=$(VIEWS_MODELS_BAD)/brolga_ple_func_on_slow.lib $(VIEWS_RUN) \
+	        > $(VIEWS_MODELS_BAD)/compare.log 2>&1; then \
+	    echo "views-models-bad: the comparison passed a model without setup at desc_valid"; exit 1; \
+	else \
+	    grep -E "^views: .* over$$|FLW-0114" $(VIEWS_MODELS_BAD)/compare.log; \
+	    grep -qE "^views: func_on +slow +desc_valid +setup .* over$$" $(VIEWS_MODELS_BAD)/compare.log \
+	        && grep -q "FLW-0114.* on 1 arcs" $(VIEWS_MODELS_BAD)/compare.log \
+	        || { tail -5 $(VIEWS_MODELS_BAD)/compare.log; echo "views-models-bad: not the edited arc alone"; exit 1; }; \
+	    echo "views-models-bad: failed as it must"; \
+	fi
+
+# Pin and supply tap tables of the integration notes
+TABLES_DB ?= $(BUILD)/9_final.odb
+
+.PHONY: integration-tables
+
+integration-tables: $(TABLES_DB)
+	TABLES_DB=$(TABLES_DB) TABLES_OUT=doc/integration_tables.rst \
+	    $(OPENROAD) -no_init -exit scripts/integration_tables.tcl
 
 cross-rail-timing:
 	@mkdir -p $(CROSS_DIR)
@@ -400,7 +531,8 @@ ci: function ci-flow early
 PROJECT_CHECKS = check-floorplan check-floorplan-bad reset-four-state reset-four-state-bad \
                  clock-window clock-window-bad scan-shift scan-shift-bad \
                  power-sequence power-sequence-bad bist-gate bist-gate-bad \
-                 cross-rail-timing cross-rail-timing-bad
+                 cross-rail-timing cross-rail-timing-bad power-sources power-sources-bad \
+                 upf-check upf-check-bad views-models views-models-bad
 SIGNOFF_DIR    = build/signoff
 
 .PHONY: signoff project-checks
@@ -416,7 +548,8 @@ signoff: $(BUILD)/9_final.gds views
 project-checks: $(BUILD)/9_final.odb
 	@mkdir -p $(SIGNOFF_DIR)
 	@for check in $(PROJECT_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$check CLOCK_DB=$(BUILD)/9_final.odb CLOCK_SPEF=$(BUILD)/9_final.spef \
+	    if $(MAKE) --no-print-directory $$check CLOCK_DB=$(BUILD)/9_final.odb \
+	            CLOCK_SPEF="slow=$(BUILD)/9_final.slow.spef fast=$(BUILD)/9_final.fast.spef" \
 	            > $(SIGNOFF_DIR)/$$check.log 2>&1; then \
 	        echo "PASS $$check"; \
 	    else \

@@ -6,67 +6,239 @@
 Brolga-PLE integration notes
 ==============================
 
-1 Views
-=======
+1 Design
+========
 
-The block is handed over as GDS, LEF, Liberty for the func_on and func_off
-rail states at each corner, a netlist, SPEF, SDC for the four modes and UPF.
-``make views`` builds them from the final database into build/views, and the
-following table lists them.
+Brolga-PLE is a flat IHP SG13G2 block with about 31,000 cells and 11 SRAM
+macros. It runs at 125 MHz on ``clk`` and carries APB on its own 50 MHz
+``pclk``. The hash tables, searches, learning and aging sit in the switched
+domain VDD_PBB, and the ports, flood list, APB and sequencers are always on
+(VDD). The block is not signed off (section 10).
 
-==============================  =================================================
-File                            Contents
-==============================  =================================================
-brolga_ple.gds                  the final layout, streamed from the final DEF
-brolga_ple.lef                  abstract with pins, TopMetal1 supply pins and
-                                obstructions on Metal1 to TopMetal1
-brolga_ple_MODE_CORNER.lib      timing models for func_on and func_off at the
-                                slow, fast and typical corners
-brolga_ple.v                    netlist without supply pins and without filler
-                                cells, for simulation and timing
-brolga_ple.pg.v                 netlist with VDD, VDD_PBB and VSS and every cell,
-                                for LVS
-brolga_ple_CORNER.spef          parasitics of the final layout
-MODE.sdc and the files they     the committed constraints, unchanged
-source
-brolga_ple.upf                  the supply domains
-==============================  =================================================
+Every figure below comes from run 4, the make signoff run of a clean clone of
+28ff410 (runs/index.rst, route-4), and will be refreshed from the next run.
+The outline shrinks in that run, so the tables of sections 2 and 3 are
+generated from the final database by scripts/integration_tables.tcl and must
+be generated again, never edited.
 
-The platform has one extraction rule set, at nominal RC. The slow and fast
-SPEF are therefore the nominal extraction with resistance and capacitance
-scaled by 1.17 and 1.11 (slow) and by 0.83 and 0.89 (fast). The timing
-models are written one mode and corner per session, from a copy of the SDC
-without ``set_driving_cell``, so that the model's arcs do not include the
-port driver. The SRAMs keep their own Liberty views in every model. The UPF
-has been read by no tool, since OpenROAD's ``read_upf`` does not accept UPF
-2.1.
+2 Pins
+======
 
-2 Supplies
-==========
+Descriptor and result ports are on the west edge, and APB, power control and
+test ports on the south edge. Their functions are given in the interface
+datasheet (section 1).
+
+.. include:: integration_tables.rst
+   :start-after: .. pins
+   :end-before: .. taps
+
+3 Supplies and power sequence
+=============================
 
 The block has three supply nets: VDD (always on), VDD_PBB (switched by the
-board regulator) and VSS. Each has five TopMetal1 taps on the north edge and
-five on the south edge, where the chip's TopMetal2 must land. Nothing of the
-block is drawn on TopMetal2. The block contains no power switch. VDD_PBB may
-only be removed while ``pwr_pbb_en`` is 0, and ``pwr_pbb_good`` must fall
-while the rail is off and rise only once VDD_PBB is within its tolerance.
+board regulator) and VSS. Each is 1.08 to 1.32 V against VSS when on. The
+block contains no power switch, and nothing of it is drawn on TopMetal2. The
+chip's TopMetal2 must land on every one of the TopMetal1 taps that the
+following table lists.
 
-3 Clocks and resets
-===================
+.. include:: integration_tables.rst
+   :start-after: .. taps
 
-``clk`` (125 MHz) and ``pclk`` (50 MHz) are asynchronous. The ``clk`` tree
-inside the block is built for an insertion delay of 2.4 to 3.0 ns at the slow
-corner, to match the classifier and forwarding pipeline, so the chip's tree
-ends at the block's ``clk`` pin. ``rst_n`` must be held low for at least 4
-``clk`` cycles and ``presetn`` for at least 4 ``pclk`` cycles, with both clocks
-running.
+The static IR drop limit of 2% per rail (at 1.25 times the peak workload)
+counts from these taps, so the chip's own drop to them must be budgeted
+separately. Run 4 read 0.42% on VDD, 0.94% on VDD_PBB and 0.51% on VSS at
+the workload.
 
-4 Software
+The regulator is driven by ``pwr_pbb_en`` and reports ``pwr_pbb_good``. The
+power-up and power-down sequence, as the chip sees it, is given in the
+following table (specification, section 8.2).
+
+====  ==========================================================================
+Step  Power-up
+====  ==========================================================================
+1     Software writes PWR_CTRL.power_on = 1.
+2     The block waits for ``pwr_pbb_good`` to be low, then raises ``pwr_pbb_en``.
+3     The regulator raises VDD_PBB and then ``pwr_pbb_good``, within PWR_TIMEOUT
+      (reset value 50,000 ``pclk`` cycles, 1 ms).
+4     The block starts the switched clock, releases its reset, clears both
+      tables and releases the clamps. PWR_STATUS then shows ON with pbb_ready.
+====  ==========================================================================
+
+For power-down, software writes power_on = 0. The block clamps the switched
+outputs, resets and stops the switched domain, and lowers ``pwr_pbb_en``,
+after which the regulator may remove VDD_PBB. ``pwr_pbb_good`` must fall while
+the rail is off and rise only once VDD_PBB is within its tolerance. A fall of
+``pwr_pbb_good`` during STARTING or ON is a fault (rail_lost), and the block
+clamps within 4 ``pclk`` and 4 ``clk`` cycles.
+
+4 Clocks
+========
+
+``clk`` (125 MHz) and ``pclk`` (50 MHz) are asynchronous. In scan shift both
+carry a 20 MHz shift clock. The clk tree inside the block is built for an
+insertion delay of 2.4 to 3.0 ns at every flip-flop and macro clock pin at
+the slow corner, with at most 0.6 ns of skew, to match the classifier and
+forwarding pipeline. The chip's clock tree therefore ends at the block's
+``clk`` pin. The figures measured on the final database are given in the
+following table.
+
+=============================  ============  ===========================
+Figure                         Target        Run 4 (make clock-window)
+=============================  ============  ===========================
+clk insertion, slow corner     2.4 to 3.0    2.330 to 3.200 ns
+clk skew, slow corner          at most 0.6   0.870 ns
+fast corner                    as above      passes
+=============================  ============  ===========================
+
+These rest on the extracted SPEF with its capacitance scaled by 1.12, so they
+are estimates.
+
+5 Resets
+========
+
+Both resets are asserted asynchronously and released through a synchronizer
+in their own domain. The minimum lengths are given in the following table
+(specification, section 7.3). Both clocks must run during a reset.
+
+=========  ==========  ========================  ==============================================
+Reset      Domain      Minimum length            After release
+=========  ==========  ========================  ==============================================
+rst_n      clk         4 ``clk`` cycles          flood list cleared, ``desc_ready`` in the
+                                                 520th cycle
+presetn    pclk        4 ``pclk`` cycles         APB registers at reset values, switched
+                                                 domain powered down
+=========  ==========  ========================  ==============================================
+
+6 Scan
+======
+
+The block is fully scanned with 16 chains, each within one supply domain and
+one clock, so the always-on chains can be tested with VDD_PBB off. The scan
+ports and modes are given in the following table.
+
+============  ======  =============================================================
+Port          Width   Use
+============  ======  =============================================================
+test_mode     1       1 in every test mode; the internal resets follow ``rst_n``
+                      and ``presetn``, and the clamps follow ``pwr_pbb_good``
+scan_en       1       1 shifts the chains, 0 captures
+scan_in       16      chain inputs, bit N feeds chain N
+scan_out      16      chain outputs; switched chains pass a clamp
+============  ======  =============================================================
+
+In shift both clocks run at 20 MHz (SDC mode shift). The ``pwr_pbb_en``
+register is the only flip-flop outside the chains, so scan moves neither the
+clamps nor the rail. In functional operation ``test_mode`` and ``scan_en``
+must be tied to 0.
+
+7 BIST
+======
+
+Memory BIST runs March C- on all 11 macros through APB. The registers are
+given in the following table (interface datasheet, section 4).
+
+=======  ===========  ===========================================================
+Offset   Register     Use
+=======  ===========  ===========================================================
+0x0C0    BIST_CTRL    write 1 to bit 0 to start
+0x0C4    BIST_STATUS  bit 0 busy, bit 1 done
+0x0C8    BIST_FAIL    bits 10:0, one per macro, set for a failing tested macro
+0x0CC    BIST_TESTED  bits 10:0, the macros that the last run tested
+=======  ===========  ===========================================================
+
+The bit order is customer key ways 0 to 3, customer result ways 0 to 3,
+backbone ways 0 and 1, and the flood list (bit 10). The switched macros are
+tested only when the switched domain is ON for the whole run.
+
+8 Software
 ==========
 
 After ``rst_n`` the flood list is cleared, so software must load all 512
-entries before lookups flood where they should. After BIST the flood list and
-both tables are cleared, and CTRL.lookup_enable must be set again. Power-up
-is requested through PWR_CTRL and is complete when PWR_STATUS shows ON with
-pbb_ready. Any fault clears the request, and software must request power-up
-again after clearing PWR_FAULT.
+entries before lookups flood where they should. After ``presetn`` the
+switched domain is off. Power-up is requested through PWR_CTRL and is complete
+when PWR_STATUS shows ON with pbb_ready, after which both tables are empty and
+must be loaded with any static entries. A fault clears the request, so
+software must clear PWR_FAULT and request power-up again. After BIST the flood
+list and the tables are cleared, and software must reload the flood list and
+set CTRL.lookup_enable again.
+
+9 Views
+=======
+
+``make views`` builds the views from the final database into build/views,
+one openroad session a step, and reads each one back. The views and their
+checks are given in the following table.
+
+=============================  =========================================================
+View                           Read back by
+=============================  =========================================================
+brolga_ple.gds                 copied from the final GDS, which sign-off's DRC and LVS read
+brolga_ple.lef                 read with the technology LEF, pins equal to the netlist's
+                               ports, supply pins on TopMetal1, obstructions on Metal1 to
+                               TopMetal1 and none on TopMetal2
+brolga_ple_MODE_CORNER.lib     func_on and func_off at slow, typ and fast; each read with
+                               the LEF's pins and three supply pins, and timed against
+                               the block by ``make views-models`` (below)
+brolga_ple.v                   linked against the kit, every corner's SPEF read onto it,
+                               and each mode's SDC read onto it with check_setup clean
+brolga_ple.pg.v                linked against the kit, and every instance's supply pins
+                               compared with the database
+brolga_ple_CORNER.spef         slow, typ and fast, read onto brolga_ple.v with every
+                               loaded driver annotated
+MODE.sdc and its Tcl files     func_on, func_off, shift and bist, the committed files
+brolga_ple.upf                 read by the views script's own reader of its commands,
+                               domains compared with the supplies of brolga_ple.pg.v
+=============================  =========================================================
+
+The slow and fast SPEF are the nominal extraction with its capacitance scaled
+by 1.12 and 0.88, as sign-off's timing reads them. Every figure that rests on
+them, and on the SRAMs' own Liberty, is an estimate. The timing models are
+written from a copy of the SDC without ``set_driving_cell``, so that their
+arcs leave out the port driver.
+
+The block's derate (0.95 early, 1.05 late on cell and net delays) is carried
+by the models' setup and hold arcs but not by their delay arcs.
+write_timing_model takes no derate, and a chip's cell and net derate never
+reaches a setup or hold arc, so a plain model would hide the block's own
+variation on every path into it. The views script therefore raises each
+setup and hold arc by what the derates add to the block's own path at that
+port and data edge, measured by the timer with and without them. The
+clock-to-output and clock tree arcs stay plain, and the chip must apply its
+own derate to them. The six setup arcs of ``rst_n``, ``presetn`` and
+``pwr_pbb_good`` are left as written, because the SDC times these
+asynchronous inputs as a maximum delay that ignores clock latency. Their
+arcs carry no derate.
+
+``make views-models`` compares each model with the block's own timing at the
+same corner and mode, with the extracted SPEF, on four inputs and five
+outputs (setup and hold at ``desc_valid``, ``desc_data[0]``, ``paddr[2]`` and
+``pwdata[0]``, and clock to output at ``desc_ready``, ``res_valid``,
+``res_data[0]``, ``prdata[0]`` and ``pready``). Both are timed with zero
+outside delay, propagated clocks and the SDC's derates, the model as a cell
+in a wrapper. A difference over 0.05 ns fails. ``make views-models-bad``
+cuts the setup of ``desc_valid`` in the slow func_on model to zero and must
+fail at that arc alone. The result on run 4 is given in the following table
+(largest difference, model minus block, over both modes).
+
+======  ==============================  =====================  =====================
+Corner  Setup and hold, plain model     Setup and hold, now    Clock to output
+======  ==============================  =====================  =====================
+slow    -0.48 ns (``paddr[2]`` setup)   0.000 ns               +0.050 ns
+typ     -0.28 ns                        0.000 ns               +0.033 ns
+fast    -0.17 ns                        0.000 ns               +0.022 ns
+======  ==============================  =====================  =====================
+
+The clock-to-output arcs are pessimistic by 1% to 4%, and at the slow corner
+``prdata[0]`` lies at the 0.05 ns limit. The models are safe for the chip
+only when its timing applies a derate of at least the block's to their
+delay arcs and none to their setup and hold arcs.
+
+10 Open items
+=============
+
+The block is not signed off. Run 4 ended SIGNOFF FAIL with the routed setup
+(-1.51 ns at the slow corner), hold (-0.085 ns), slew and load, and antenna
+checks open, the clock window above missed, and the cross-rail timing into the
+switched domain failing. Each item stands in signoff/pending with its figure,
+and the README summarizes them. The views of a database that has not signed
+off are for floorplanning and early chip timing only.
