@@ -502,16 +502,24 @@ CTRL.lookup_enable again, and software must reload the flood list.
 10.1 Sizes
 ----------
 
-The standard cells were estimated at 0.70 mm2 after scan, clock tree and
-repair, including about 4,000 hold cells at the macro inputs, and the macros
-occupy 1.048 mm2. At 52% utilization (cells and macros over the core area) the
-core would be 1.75 / 0.52 = 3.36 mm2, or 2,245 x 1,497 um at 1.5:1. A customer
-row is 2,043 um wide without gaps (two 784.48 um key macros, two 236.80 um
-result macros). With the 140 um always-on column, the 140 um vertical channel
-and the macro halos it needs 2,349 um, so the core width is set by the row
-and not by the utilization. The core is 2,349.12 x 1,572.48 um (aspect 1.494)
-and the die 2,369 x 1,595 um, which gives about 47% utilization after
-placement. The outline is fixed from the measured cell area at RTL freeze.
+The cells and macros measured 1.823 mm2 at RTL freeze (0.775 mm2 of cells
+after routing and 1.048 mm2 of macros). The outline goal is a die of at most
+3.6 mm2, which is 52% utilization in a 1.5:1 core with the block's edge
+margins (10.08 um east and west, 11.34 um north and south). The floorplan
+script sizes the core from the synthesized cell area, grown by 1.22 for scan,
+the clock tree and repair, at 52.5% utilization and 1.5:1, and rounds it up
+to whole sites and row pairs. A customer row needs two ways of 1,031.28 um
+(a 784.48 um key macro, a 10 um gap, a 236.80 um result macro), the 140 um
+vertical channel and the always-on column with its halo, so the row sets a
+lower bound on the width as well.
+
+The always-on column holds the port logic of the descriptor and result ports,
+their clamps and buffers, which took 34,000 um2 in run 4, or 27 um of the
+column's height at full density. At 80 um the column is a third full and still
+takes its two TopMetal1 straps. The row then needs 2,288.5 um, and the core is
+2,289.12 x 1,527.12 um (aspect 1.499), the die 2,309.28 x 1,549.80 um
+(3.579 mm2). With the 140 um column of run 4 the row alone set the core at
+2,349 um and the die at 3.779 mm2.
 
 10.2 Rows
 ---------
@@ -527,8 +535,9 @@ Row                    Contents                                            Heigh
 always-on south band   flood-list macro at the south-west corner (MX),     about 280
                        APB, counters, sequencer, BIST sequencer
 gap                    one empty row between the domains                   3.78
-backbone row           two 256x64 macros side by side, MX, pins up         119
-backbone channel       backbone read registers, compare, engine, queue     about 375
+backbone row           two 256x64 macros, MX, pins up, split under the     119
+                       vertical channel
+backbone channel       backbone read registers, compare, engine, queue     about 330
 customer south row     way 0, channel, way 1; each a 512x64 beside a       191
                        512x16, MX, pins up
 customer channel       read registers, compare, way select, hashes, key    about 400
@@ -542,12 +551,22 @@ TopMetal1 carries only supplies, so no signal crosses a macro row vertically.
 Each customer row is split between its two ways by a vertical channel 140 um
 wide, which carries the peer index and peer location between the customer and
 backbone channels. With 100 um, the first global route overflowed at the
-mouths of the macro rows. Soft blockages keep logic out of the vertical
-channels. The backbone hash and key come from the west column straight into
-the backbone channel. The rows are split at the region's west edge by a gap
-of six sites (2.88 um), so that no VDD rail meets a VDD_PBB rail and the
-NWells of the two domains keep the 1.8 um that the kit requires between
-different nets.
+mouths of the macro rows. The backbone row is split under the same channel,
+with 247 um free at each end, so that the south band reaches the channels
+through three passages. With the backbone macros side by side from the west,
+only the always-on column and the east end were left, and the first global
+route read -5.8 ns of setup on detoured nets from the APB unit and the BIST
+sequencer. Soft blockages keep logic out of the vertical channels. The rows
+are split at the region's west edge by a gap of six sites (2.88 um), so that
+no VDD rail meets a VDD_PBB rail and the NWells of the two domains keep the
+1.8 um that the kit requires between different nets.
+
+The pins of the descriptor and result ports are on Metal3 along the west edge,
+facing the always-on column, and those of the APB, the power control, test and
+scan ports on Metal2 along the south edge. ``make check-floorplan`` holds the
+placed database to these rules and to the utilization, aspect (1.45 to 1.55),
+halos, macro orientation and scan targets, and fails on a database with one
+macro turned to R180 (``make check-floorplan-bad``).
 
 10.3 Power grid
 ---------------
@@ -558,8 +577,9 @@ and VSS, and elsewhere VDD and VSS. The rails join TopMetal1 directly, since a
 Metal5 strap over the rows would block the via stacks of the rails beneath it.
 Because the macros cut the rails into islands, each island gets a TopMetal1
 strap of each of its nets: the west column (VDD and VSS), every customer
-macro column (VSS, VDD_PBB and VDD) and the vertical channel (VSS and
-VDD_PBB). The straps cross the whole block and drop vias only into their own
+macro column (VSS, VDD_PBB and VDD), the vertical channel (VSS and
+VDD_PBB), and an untapped strap in any island of the backbone row that no
+strap of a switched net crosses. The straps cross the whole block and drop vias only into their own
 domain. The channel's VSS strap only joins islands and carries no tap. VSS
 returns the current of both supplies, so where two tapped VSS straps over the
 region stand more than 500 um apart, an untapped VSS strap is added midway.
@@ -568,10 +588,14 @@ pins.
 
 The power pins are TopMetal1 shapes, five taps per rail on the north edge and
 five on the south edge, where the chip's TopMetal2 lands. They are the feed
-points for IR drop, whose limit is 2% of each rail at 1.25 times the peak
+points for IR drop (the sign-off configuration's power sources, which
+``make power-sources`` holds to the database's pins), whose limit is 2% of each rail at 1.25 times the peak
 power, so 1.6% at the peak workload. The strap sizes rest on a peak estimate
 of 72 mW on VDD_PBB and 8 mW on VDD (flow settings, power grid section), and
-the drop is judged by the sign-off run. Signals use Metal1 to Metal5, and
+the drop is judged by the sign-off run at the power of the workload run's
+peak phase (back-to-back 64-byte frames, every source address new, aging on),
+the window between the bench's figures ``peak_start_ns`` and
+``peak_end_ns``. Signals use Metal1 to Metal5, and
 nothing is drawn on TopMetal2.
 
 11 Test

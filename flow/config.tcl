@@ -223,6 +223,11 @@ set cts_clock_gate         u_pbb_clock_gate.u_cell
 # flops centre at 2.90 ns and each macro is tapped 0.3 to 0.5 ns ahead of
 # its own registers, never below 2.55 ns.
 set cts_flop_target        2.90
+
+# Extracted minus estimated clock latency of each arm's flops at the slow
+# corner (ns), from run 4: the switched arm's long trunks came out deeper,
+# the always-on arms' buffer chains shallower
+set cts_arm_correction     {switched 0.175 south -0.156 west -0.135}
 set cts_chain_buffer       sg13g2_buf_2
 set cts_chain_stage_ns     0.10
 set cts_chain_rounds       4
@@ -284,9 +289,10 @@ set extract_rules          $platform_dir/rcx_patterns.rules
 
 set eco_setup_margin       0.0
 set eco_hold_margin        0.02
-# Diode repair on the routed database legalizes each diode at once; beside
-# the macros that stopped with DPL-0036 and left 769 diodes that detailed
-# placement could not legalize (DPL-0017), so the rounds are off for now.
+# Diode rounds on the routed database stay off. The router keeps the
+# repair's diodes by their first names, so a diode inside the region that is
+# renamed into u_pbb, or made again under that name, stops the next detailed
+# route (DRT-0297, run 4's routed database). The diodes go in at global route.
 set eco_antenna_rounds     0
 
 # Timing repair on the extracted routed database. On run 4's routed

@@ -424,16 +424,22 @@ set arm_roots [dict create \
 
 # A first stage is measured alone, since it also moves the arm's root, and
 # later rounds take the delay a stage from the one before.
-# An arm deeper than the target sets the target for the others.
+# Each arm is aimed at the target less the amount by which its extracted
+# latency exceeded the estimate. An arm deeper than that sets the target
+# for the others.
 set means [arm_means]
 set target $cts_flop_target
 dict for {side mean} $means {
-    set target [expr {max($target, $mean)}]
+    set target [expr {max($target, $mean + [dict get $cts_arm_correction $side])}]
 }
-puts [format "cts: arms aligned on %.3f ns" $target]
+set arm_target [dict create]
+dict for {side mean} $means {
+    dict set arm_target $side [expr {$target - [dict get $cts_arm_correction $side]}]
+    puts [format "cts: %s arm aimed at %.3f ns for %.3f ns once extracted" $side [dict get $arm_target $side] $target]
+}
 set growing {}
 dict for {side root} $arm_roots {
-    if {[dict get $means $side] < $target - $cts_chain_stage_ns} {
+    if {[dict get $means $side] < [dict get $arm_target $side] - $cts_chain_stage_ns} {
         lappend growing $side
     }
 }
@@ -453,7 +459,7 @@ for {set round 0} {$round < $cts_chain_rounds && [llength $growing] > 0} {incr r
     foreach side $growing {
         set gained [expr {[dict get $means $side] - [dict get $previous $side]}]
         set per_stage [expr {max($gained / [dict get $added $side], 0.02)}]
-        set more [expr {int(floor(($target - [dict get $means $side]) / $per_stage + 0.5))}]
+        set more [expr {int(floor(([dict get $arm_target $side] - [dict get $means $side]) / $per_stage + 0.5))}]
         puts [format "cts: %s arm, %.3f ns a stage, %d more stages" $side $per_stage $more]
         if {$more > 0} {
             dict set added $side $more

@@ -263,11 +263,18 @@ foreach way {0 1 2 3} {
     put_macro [lindex $result_ways $way] [expr {$x + $result_offset}] $y $orientation
 }
 
-# Backbone row side by side from the west, pins up into the backbone channel
-foreach way {0 1} {
-    set x [expr {$west_way_x + $way * [snap_up [expr {$backbone_width + $fp_way_gap}] $site_width]}]
-    put_macro [lindex $backbone_ways $way] $x $backbone_y MX
+# Backbone row, pins up into the backbone channel, split under the way
+# channel. No signal crosses a macro row, so the south band reaches the
+# channels through that gap and past both ends of the row. With the row
+# side by side from the west, the always-on column and the east pocket were
+# the only ways up, and the first global route read -5.8 ns on detours.
+set backbone_x0 [expr {$west_way_x + $way_width - $backbone_width}]
+set backbone_x1 $east_way_x
+if {$backbone_x0 < $west_way_x || $backbone_x1 + $backbone_width > $core_width} {
+    utl::error FLW 18 "backbone row does not fit beside the way channel"
 }
+put_macro [lindex $backbone_ways 0] [snap $backbone_x0 $site_width] $backbone_y MX
+put_macro [lindex $backbone_ways 1] $backbone_x1 $backbone_y MX
 puts [format "floorplan: way channel %.1f um, backbone channel %.1f um" $way_channel $backbone_channel]
 
 # ----------------------------------------------------------------------------
@@ -336,11 +343,11 @@ puts "rows: $split rows split at the region edge"
 
 # Soft blockages keep logic out of the vertical channels, which are for the
 # wires between the customer and backbone channels. Buffers may still go in.
-foreach y [list $south_row_y $north_row_y] {
+foreach {y height} [list $south_row_y $key_height $north_row_y $key_height $backbone_y $backbone_height] {
     set x0 [expr {$core_x0 + $west_way_x + $way_width + $fp_macro_halo}]
     set x1 [expr {$core_x0 + $east_way_x - $fp_macro_halo}]
     set blockage [odb::dbBlockage_create $block [um $x0] [um [expr {$core_y0 + $y}]] \
-        [um $x1] [um [expr {$core_y0 + $y + $key_height}]]]
+        [um $x1] [um [expr {$core_y0 + $y + $height}]]]
     $blockage setSoft
 }
 

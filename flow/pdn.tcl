@@ -96,6 +96,55 @@ foreach left [lrange $ground_centers 0 end-1] right [lrange $ground_centers 1 en
     puts [format "pdn: untapped ground strap at %.2f um, between %.2f and %.2f um" $center $left $right]
 }
 
+# The backbone row is split under the way channel, so its rows form islands
+# west of, between and east of its macros. An island that no strap of a
+# switched net crosses gets an untapped one in the middle of its widest
+# free span. pdngen dropped one placed 3.3 um from a ground strap.
+set backbone_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match [lindex $fp_backbone_macro 1] [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend backbone_boxes [list [to_um [$box xMin]] [to_um [$box xMax]]]
+    }
+}
+set edges [list $region_x0]
+foreach box [lsort -real -index 0 $backbone_boxes] {
+    lappend edges [expr {[lindex $box 0] - $fp_macro_halo}] [expr {[lindex $box 1] + $fp_macro_halo}]
+}
+lappend edges [to_um [$core xMax]]
+foreach {left right} $edges {
+    foreach net [list $supply_switched $supply_ground] {
+        set inside {}
+        foreach strap $straps {
+            set center [lindex $strap 0]
+            if {$center - $pdn_tm1_width / 2.0 > $left && $center + $pdn_tm1_width / 2.0 < $right} {
+                lappend inside $strap
+            }
+        }
+        if {[lsearch -index 1 $inside $net] >= 0} {
+            continue
+        }
+        set points [list $left]
+        foreach strap [lsort -real -index 0 $inside] {
+            lappend points [lindex $strap 0]
+        }
+        lappend points $right
+        set widest 0
+        foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+            if {$b - $a > $widest} {
+                set widest [expr {$b - $a}]
+                set center [expr {($a + $b) / 2.0}]
+            }
+        }
+        set center [expr {round($center / 0.01) * 0.01}]
+        if {$widest < 4 * $pdn_tm1_width} {
+            utl::error FLW 25 "backbone island $left to $right um has no room for a $net strap"
+        }
+        lappend straps [list $center $net 0]
+        puts [format "pdn: untapped %s strap at %.2f um, in the backbone island %.2f to %.2f um" $net $center $left $right]
+    }
+}
+
 array set taps {}
 foreach strap $straps {
     lassign $strap center net tap
