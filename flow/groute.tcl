@@ -123,26 +123,36 @@ foreach inst [$block getInsts] {
 place_macro_diodes $route_diode $route_macro_diode_reach
 legalize $original
 pin_access
-route_and_count diodes
+set over_total [route_and_count diodes]
 # The repair legalizes its diodes on its own and stops with DPL-0036 where
-# one finds no site, so it runs one iteration a round, and each round ends
-# with a full legalization and a new route.
+# one finds no site, so it runs one iteration a round. The router stays in
+# incremental mode while the round's diodes are legalized, so that only the
+# moved cells' nets are routed again and the jumpers stay. A full route
+# after each round dropped them, and the next round found 186 violations
+# where 76 had been left. Pin access is taken again after the renames, which
+# the router's incremental mode otherwise misses (DRT-0297).
 set region [$block findRegion pbb_region]
 for {set round 1} {$round <= $route_antenna_iterations} {incr round} {
     $region setRegionType INCLUSIVE
     set failed [catch {repair_antennas $route_diode -iterations 1 -ratio_margin $route_antenna_margin} message]
     $region setRegionType EXCLUSIVE
+    global_route -start_incremental
     claim_region_diodes $route_diode
     legalize $original
+    drop_stray_diodes $route_diode
     pin_access
+    utl::teeStringBegin
+    global_route -end_incremental
+    set route_log [utl::teeStringEnd]
+    if {[regexp -line {^Total\s.*?(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $route_log -> over_h over_v over_total]} {
+        puts "groute: antenna round $round, overflow horizontal $over_h, vertical $over_v, total $over_total"
+    }
     if {!$failed} {
         puts "antenna: round $round repaired every net of the estimate"
         break
     }
     puts "antenna: round $round stopped, $message"
-    route_and_count antenna_$round
 }
-set over_total [route_and_count final]
 
 # ----------------------------------------------------------------------------
 # Supplies and checks

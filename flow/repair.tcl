@@ -15,7 +15,13 @@ proc claim_region_diodes {master_name} {
         }
         lassign [$inst getLocation] x y
         if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-            $inst rename "u_pbb.[$inst getName]"
+            # Each repair call numbers its diodes from the start again
+            set name "u_pbb.[$inst getName]"
+            set suffix 0
+            while {[$block findInst $name] ne "NULL"} {
+                set name "u_pbb.[$inst getName]_[incr suffix]"
+            }
+            $inst rename $name
             $group addInst $inst
             incr claimed
         }
@@ -141,4 +147,29 @@ proc add_cross_rail_hold_margin {uncertainty} {
         set_clock_uncertainty -hold $uncertainty $pins
     }
     puts "cross_rail: [llength $endpoints] switched registers fed from always-on ones, repaired for hold with [format %.2f $uncertainty] ns of uncertainty"
+}
+
+# A diode that the repair could not legalize can end up on the other side of
+# the region edge after the full legalization. It is taken out, so that the
+# next round places a new one, and counted.
+proc drop_stray_diodes {master_name} {
+    set block [ord::get_db_block]
+    set box [lindex [[$block findRegion pbb_region] getBoundaries] 0]
+    set dropped 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} {
+            continue
+        }
+        set bbox [$inst getBBox]
+        set within [expr {[$bbox xMin] >= [$box xMin] && [$bbox xMax] <= [$box xMax] \
+            && [$bbox yMin] >= [$box yMin] && [$bbox yMax] <= [$box yMax]}]
+        set overlap [expr {[$bbox xMax] > [$box xMin] && [$bbox xMin] < [$box xMax] \
+            && [$bbox yMax] > [$box yMin] && [$bbox yMin] < [$box yMax]}]
+        set switched [string match $::switched_pattern [$inst getName]]
+        if {($switched && !$within) || (!$switched && $overlap)} {
+            odb::dbInst_destroy $inst
+            incr dropped
+        }
+    }
+    puts "antenna: $dropped diodes across the region edge taken out"
 }
