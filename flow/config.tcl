@@ -65,8 +65,9 @@ set synth_abc_script       {+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsiz
 
 # Mapped as separate modules and flattened last. This keeps the u_pbb prefix
 # on every switched cell and stops logic from merging across the domain edge
-# or into the clamps.
-set synth_keep_modules     {ple_pbb_core ple_clamp}
+# or into the clamps. The unit reset stages are alike, and run 6's synthesis
+# merged all seven into one flop that drove every unit.
+set synth_keep_modules     {ple_pbb_core ple_clamp ple_reset_stage}
 
 # The data clamp enable is where the switched scan chains get their clamp.
 set synth_keep_nets        {ple_clamp data_clamp}

@@ -27,7 +27,7 @@ hierarchy -check -top $design_top
 # read_slang names a module after its instance (ple_clamp$brolga_ple.u_clamp).
 foreach module $synth_keep_modules {
     set pattern "$module ${module}\$*"
-    select -assert-mod-count 1 {*}$pattern
+    select -assert-any {*}$pattern
     setattr -mod -set keep_hierarchy 1 {*}$pattern
 }
 
