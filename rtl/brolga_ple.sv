@@ -176,8 +176,8 @@ module brolga_ple #(
   logic        bist_ren;
   logic [8:0]  bist_addr;
   logic        bist_data;
-  logic        bist_check;
-  logic        bist_expect;
+  logic        bist_check_stage;
+  logic        bist_expect_stage;
   logic        bist_clear_fail;
 
   // ============================================================================
@@ -286,8 +286,8 @@ module brolga_ple #(
     .bist_ren         (bist_ren),
     .bist_addr        (bist_addr),
     .bist_data        (bist_data),
-    .bist_check       (bist_check),
-    .bist_expect      (bist_expect),
+    .bist_check_stage  (bist_check_stage),
+    .bist_expect_stage (bist_expect_stage),
     .bist_clear_fail  (bist_clear_fail),
     .bist_fail        (pbb_bist_fail)
   );
@@ -368,8 +368,8 @@ module brolga_ple #(
     .bist_ren        (bist_ren),
     .bist_addr       (bist_addr),
     .bist_data       (bist_data),
-    .bist_check      (bist_check),
-    .bist_expect     (bist_expect),
+    .bist_check_stage  (bist_check_stage),
+    .bist_expect_stage (bist_expect_stage),
     .bist_clear_fail (bist_clear_fail),
     .bist_fail       (flood_bist_fail)
   );
@@ -537,8 +537,8 @@ module brolga_ple #(
     .bist_ren            (bist_ren),
     .bist_addr           (bist_addr),
     .bist_data           (bist_data),
-    .bist_check          (bist_check),
-    .bist_expect         (bist_expect),
+    .bist_check_stage    (bist_check_stage),
+    .bist_expect_stage   (bist_expect_stage),
     .bist_clear_fail     (bist_clear_fail)
   );
 

@@ -35,8 +35,8 @@ module ple_bist_ctrl (
   output logic        bist_ren,
   output logic [8:0]  bist_addr,
   output logic        bist_data,
-  output logic        bist_check,
-  output logic        bist_expect,
+  output logic        bist_check_stage,
+  output logic        bist_expect_stage,
   output logic        bist_clear_fail
 );
 
@@ -238,8 +238,6 @@ module ple_bist_ctrl (
   logic read_value_q;
   logic check_stage_q;
   logic expect_stage_q;
-  logic check_q;
-  logic expect_q;
 
   // A_BIST_EN rises three cycles into BIST_ENTER and falls four cycles into
   // BIST_LEAVE, after the last read has reached its compare.
@@ -269,20 +267,17 @@ module ple_bist_ctrl (
   end
 
   // The read register takes the data one edge after the macro, and the
-  // compare one edge after that.
+  // compare one edge after that. Each compare keeps its own copy of the check
+  // and expected bit, loaded from these stage registers.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_value_q   <= 1'b0;
       check_stage_q  <= 1'b0;
       expect_stage_q <= 1'b0;
-      check_q        <= 1'b0;
-      expect_q       <= 1'b0;
     end else begin
       read_value_q   <= read_value;
       check_stage_q  <= bist_ren;
       expect_stage_q <= read_value_q;
-      check_q        <= check_stage_q;
-      expect_q       <= expect_stage_q;
     end
   end
 
@@ -291,8 +286,8 @@ module ple_bist_ctrl (
   assign fail                = fail_q;
   assign tested              = tested_q;
   assign bist_hold           = hold_q;
-  assign bist_check          = check_q;
-  assign bist_expect         = expect_q;
+  assign bist_check_stage    = check_stage_q;
+  assign bist_expect_stage   = expect_stage_q;
   assign bist_clear_fail     = clear_fail_q;
   assign table_clear_request = table_clear_q;
   assign flood_clear_request = flood_clear_q;

@@ -27,6 +27,10 @@ module ple_btable (
   output logic [2:0]   read_tag,
   output logic [127:0] read_words,
 
+  // APB table read, one edge after the read register
+  input  logic [1:0]   apb_read_way,
+  output logic [63:0]  apb_word,
+
   // Compare registered at the edge after the read register
   output logic [2:0]   found_tag,
   output logic [1:0]   found_mac_equal,
@@ -45,8 +49,8 @@ module ple_btable (
   input  logic         bist_ren,
   input  logic [8:0]   bist_addr,
   input  logic         bist_data,
-  input  logic         bist_check,
-  input  logic         bist_expect,
+  input  logic         bist_check_stage,
+  input  logic         bist_expect_stage,
   input  logic         bist_clear_fail,
   output logic [1:0]   bist_fail
 );
@@ -97,26 +101,24 @@ module ple_btable (
   // ==========================================================================
 
   // The 256-word macros take part in the lower half of the March only. The
-  // upper-half flags follow the read to its compare edge, so a read register
-  // that was not refreshed is never checked.
+  // upper-half flag follows the read to the edge before its compare, where
+  // it masks the check stage, so a read register that was not refreshed is
+  // never checked.
   logic bist_men_lower;
   logic bist_upper_sampled;
-  logic bist_upper_read;
-  logic bist_check_lower;
+  logic bist_check_stage_lower;
 
   assign bist_men_lower = bist_men & ~bist_addr[8];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_upper_sampled <= 1'b0;
-      bist_upper_read    <= 1'b0;
     end else begin
       bist_upper_sampled <= bist_addr[8];
-      bist_upper_read    <= bist_upper_sampled;
     end
   end
 
-  assign bist_check_lower = bist_check & ~bist_upper_read;
+  assign bist_check_stage_lower = bist_check_stage & ~bist_upper_sampled;
 
   // ==========================================================================
   // Ways
@@ -130,6 +132,7 @@ module ple_btable (
   logic [1:0] way_expire;
   logic [3:0] way_age;
   logic [5:0] way_generation;
+  logic [63:0] way_apb_word [2];
 
   for (genvar way = 0; way < 2; way++) begin : g_way
     logic        men_q;
@@ -143,6 +146,8 @@ module ple_btable (
     logic        valid;
     logic        entry_static;
     logic [1:0]  age;
+    logic        apb_select_q;
+    logic [63:0] apb_word_q;
 
     // Port registers
     // Macro inputs have no asynchronous reset. rst_n clears the enables
@@ -186,6 +191,21 @@ module ple_btable (
 
     assign read_words[64*way +: 64] = read_q;
 
+    // APB read word, zero unless the APB command reads this way
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        apb_select_q <= 1'b0;
+      end else begin
+        apb_select_q <= apb_read_way[way];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      apb_word_q <= apb_select_q ? read_q : '0;
+    end
+
+    assign way_apb_word[way] = apb_word_q;
+
     // Way compare
     assign valid        = read_q[49];
     assign entry_static = read_q[50];
@@ -214,15 +234,17 @@ module ple_btable (
 
     // BIST compare
     ple_bist_compare #(.WIDTH(64)) u_compare (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .data       (read_q),
-      .check      (bist_check_lower),
-      .expected   (bist_expect),
-      .clear_fail (bist_clear_fail),
-      .fail       (bist_fail[way])
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .data           (read_q),
+      .check_stage    (bist_check_stage_lower),
+      .expected_stage (bist_expect_stage),
+      .clear_fail     (bist_clear_fail),
+      .fail           (bist_fail[way])
     );
   end
+
+  assign apb_word = way_apb_word[0] | way_apb_word[1];
 
   // ==========================================================================
   // Compare registers

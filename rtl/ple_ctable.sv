@@ -29,8 +29,10 @@ module ple_ctable (
 
   // Read registers
   output logic [1:0]   read_tag,
-  output logic [255:0] read_key_words,
-  output logic [63:0]  read_result_words,
+
+  // APB table read, one edge after the read register
+  input  logic [3:0]   apb_read_way,
+  output logic [79:0]  apb_word,
 
   // Compare in the current cycle
   output logic         compare_hit,
@@ -55,8 +57,8 @@ module ple_ctable (
   input  logic         bist_ren,
   input  logic [8:0]   bist_addr,
   input  logic         bist_data,
-  input  logic         bist_check,
-  input  logic         bist_expect,
+  input  logic         bist_check_stage,
+  input  logic         bist_expect_stage,
   input  logic         bist_clear_fail,
   output logic [7:0]   bist_fail
 );
@@ -113,6 +115,7 @@ module ple_ctable (
   logic [3:0]  way_purge;
   logic [1:0]  way_age    [4];
   logic [15:0] way_result [4];
+  logic [79:0] way_apb_word [4];
 
   for (genvar way = 0; way < 4; way++) begin : g_way
     logic        key_men_q;
@@ -133,6 +136,8 @@ module ple_ctable (
     logic [1:0]  age;
     logic        update_q;
     logic        purge_q;
+    logic        apb_select_q;
+    logic [79:0] apb_word_q;
 
     // Port registers
     // These drive the macro pins and have no asynchronous reset, so a reset
@@ -224,8 +229,23 @@ module ple_ctable (
       result_read_q <= result_dout;
     end
 
-    assign read_key_words[64*way +: 64]    = key_read_q;
-    assign read_result_words[16*way +: 16] = result_read_q;
+    // APB read word
+    // The way takes its own read registers while the APB command reads it,
+    // and zero otherwise, so the core only ORs the ways into tbl_rdata. The
+    // select is a copy of the command decode registered beside the macros.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        apb_select_q <= 1'b0;
+      end else begin
+        apb_select_q <= apb_read_way[way];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      apb_word_q <= apb_select_q ? {result_read_q, key_read_q} : '0;
+    end
+
+    assign way_apb_word[way] = apb_word_q;
 
     // Way compare
     assign valid        = key_read_q[57];
@@ -260,23 +280,23 @@ module ple_ctable (
 
     // BIST compare
     ple_bist_compare #(.WIDTH(64)) u_key_compare (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .data       (key_read_q),
-      .check      (bist_check),
-      .expected   (bist_expect),
-      .clear_fail (bist_clear_fail),
-      .fail       (bist_fail[way])
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .data           (key_read_q),
+      .check_stage    (bist_check_stage),
+      .expected_stage (bist_expect_stage),
+      .clear_fail     (bist_clear_fail),
+      .fail           (bist_fail[way])
     );
 
     ple_bist_compare #(.WIDTH(16)) u_result_compare (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .data       (result_read_q),
-      .check      (bist_check),
-      .expected   (bist_expect),
-      .clear_fail (bist_clear_fail),
-      .fail       (bist_fail[4 + way])
+      .clk            (clk),
+      .rst_n          (rst_n),
+      .data           (result_read_q),
+      .check_stage    (bist_check_stage),
+      .expected_stage (bist_expect_stage),
+      .clear_fail     (bist_clear_fail),
+      .fail           (bist_fail[4 + way])
     );
   end
 
@@ -299,6 +319,8 @@ module ple_ctable (
   end
 
   assign compare_hit = |way_match;
+
+  assign apb_word = way_apb_word[0] | way_apb_word[1] | way_apb_word[2] | way_apb_word[3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

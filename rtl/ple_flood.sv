@@ -35,8 +35,8 @@ module ple_flood (
   input  logic        bist_ren,
   input  logic [8:0]  bist_addr,
   input  logic        bist_data,
-  input  logic        bist_check,
-  input  logic        bist_expect,
+  input  logic        bist_check_stage,
+  input  logic        bist_expect_stage,
   input  logic        bist_clear_fail,
   output logic        bist_fail
 );
@@ -241,13 +241,13 @@ module ple_flood (
   ple_bist_compare #(
     .WIDTH (32)
   ) u_bist_compare (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .data       (read_q),
-    .check      (bist_check),
-    .expected   (bist_expect),
-    .clear_fail (bist_clear_fail),
-    .fail       (bist_fail)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .data           (read_q),
+    .check_stage    (bist_check_stage),
+    .expected_stage (bist_expect_stage),
+    .clear_fail     (bist_clear_fail),
+    .fail           (bist_fail)
   );
 
 endmodule

@@ -63,8 +63,8 @@ module ple_pbb_core #(
   input  logic        bist_ren,
   input  logic [8:0]  bist_addr,
   input  logic        bist_data,
-  input  logic        bist_check,
-  input  logic        bist_expect,
+  input  logic        bist_check_stage,
+  input  logic        bist_expect_stage,
   input  logic        bist_clear_fail,
   output logic [9:0]  bist_fail
 );
@@ -347,8 +347,8 @@ module ple_pbb_core #(
   end
 
   logic [1:0]   ct_read_tag;
-  logic [255:0] ct_read_key_words;
-  logic [63:0]  ct_read_result_words;
+  logic [3:0]   ct_apb_read_way;
+  logic [79:0]  ct_apb_word;
   logic         ct_compare_hit;
   logic [15:0]  ct_compare_result;
   logic [1:0]   ct_found_tag;
@@ -381,8 +381,8 @@ module ple_pbb_core #(
     .purge_location      (purge_location),
     .purge_generation    (purge_generation),
     .read_tag            (ct_read_tag),
-    .read_key_words      (ct_read_key_words),
-    .read_result_words   (ct_read_result_words),
+    .apb_read_way        (ct_apb_read_way),
+    .apb_word            (ct_apb_word),
     .compare_hit         (ct_compare_hit),
     .compare_result      (ct_compare_result),
     .found_tag           (ct_found_tag),
@@ -401,8 +401,8 @@ module ple_pbb_core #(
     .bist_ren            (bist_ren),
     .bist_addr           (bist_addr),
     .bist_data           (bist_data),
-    .bist_check          (bist_check),
-    .bist_expect         (bist_expect),
+    .bist_check_stage    (bist_check_stage),
+    .bist_expect_stage   (bist_expect_stage),
     .bist_clear_fail     (bist_clear_fail),
     .bist_fail           (bist_fail[7:0])
   );
@@ -446,6 +446,8 @@ module ple_pbb_core #(
 
   logic [2:0]   bt_read_tag;
   logic [127:0] bt_read_words;
+  logic [1:0]   bt_apb_read_way;
+  logic [63:0]  bt_apb_word;
   logic [2:0]   bt_found_tag;
   logic [1:0]   bt_found_mac_equal;
   logic [1:0]   bt_found_valid;
@@ -472,6 +474,8 @@ module ple_pbb_core #(
     .resolve_key      (resolve_key),
     .read_tag         (bt_read_tag),
     .read_words       (bt_read_words),
+    .apb_read_way     (bt_apb_read_way),
+    .apb_word         (bt_apb_word),
     .found_tag        (bt_found_tag),
     .found_mac_equal  (bt_found_mac_equal),
     .found_valid      (bt_found_valid),
@@ -487,8 +491,8 @@ module ple_pbb_core #(
     .bist_ren         (bist_ren),
     .bist_addr        (bist_addr),
     .bist_data        (bist_data),
-    .bist_check       (bist_check),
-    .bist_expect      (bist_expect),
+    .bist_check_stage  (bist_check_stage),
+    .bist_expect_stage (bist_expect_stage),
     .bist_clear_fail  (bist_clear_fail),
     .bist_fail        (bist_fail[9:8])
   );
@@ -843,14 +847,31 @@ module ple_pbb_core #(
     end
   end
 
-  // Read data, taken from the read registers of the addressed way
+  // Read data
+  // Each way registers its own read registers beside its macros when the
+  // command reads it, at the capture edge, and tbl_rdata takes the OR of the
+  // ways one edge later. The acknowledge follows the capture by at least two
+  // edges (compare, then apb_done), so it still finds the data in place.
+  logic apb_read_select;
+  logic apb_capture_q;
+
+  assign apb_read_select = command_loaded & ~command_write;
+  assign ct_apb_read_way = {4{apb_read_select & ~command_table}} & (4'b0001 << command_way);
+  assign bt_apb_read_way = {2{apb_read_select & command_table}} & (2'b01 << command_way[0]);
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      apb_capture_q <= 1'b0;
+    end else begin
+      apb_capture_q <= customer_apb_capture | backbone_apb_capture;
+    end
+  end
+
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       tbl_rdata <= '0;
-    end else if (customer_apb_capture) begin
-      tbl_rdata <= {ct_read_result_words[16*command_way +: 16], ct_read_key_words[64*command_way +: 64]};
-    end else if (backbone_apb_capture) begin
-      tbl_rdata <= {16'd0, bt_read_words[64*command_way[0] +: 64]};
+    end else if (apb_capture_q) begin
+      tbl_rdata <= ct_apb_word | {16'd0, bt_apb_word};
     end
   end
 

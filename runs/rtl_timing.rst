@@ -181,3 +181,130 @@ mutants    27 of 30 caught, 17 of 20 in      28 of 30 caught, 17 of 20 in
 Mutant 16 was caught by test=power. The control draw was the same in both
 runs, except that mutant 108 (``u_bist_ctrl.table_clear_q`` never reset),
 proved equivalent before, was set aside by rule in the second run.
+
+6 RTL timing fixes, second set
+==============================
+
+6.1 Report
+----------
+
+Flow timing on the routed database of run 6 (slow corner, 1.08 V and 125 C,
+capacitance x1.12, mode func_on, clk 8 ns) left the two setup paths of the
+following table, whose depth is again set by the RTL.
+
+=====  ==========  ==============================================================
+Path   Slack (ns)  Worst path
+=====  ==========  ==============================================================
+1      -3.26       ``u_bist_ctrl.expect_q_reg`` to
+                   ``u_pbb.u_ctable.g_way[2].u_key_compare.fail_reg``
+2      -2.13       ``u_pbb.command_way[0]_reg`` to ``u_pbb.tbl_rdata[7]_reg``
+=====  ==========  ==============================================================
+
+On path 1 the expected bit leaves its register at 0.41 ns and reaches the key
+compare after wire and fanout buffers at 3.3 ns. The XOR and reduction of the
+64 read register bits follow in the same cycle, and their last gate
+(``nand4_1``) drives a 2.74 ns wire to ``fail_reg``, which it reaches at
+12.40 ns. The check enable and expected bit are single registers at the south
+edge, broadcast to all eleven compares beside the macros. Path 2 is the table
+read data mux, which picks one of the four customer ways (64 key and 16 result
+bits, each beside its own macro) or one of the backbone ways by the way and
+table of the command, in one cycle.
+
+6.2 Changes
+-----------
+
+Path 1. ``ple_bist_ctrl`` exports its stage registers ``check_stage_q`` and
+``expect_stage_q`` in place of ``check_q`` and ``expect_q``, and each
+``ple_bist_compare`` loads its own ``check_q`` and ``expected_q`` from them.
+The copies are the same registers, duplicated: they have the same D input
+and the same reset value (0), and the compare of the flood list has the same
+clock and reset as the sequencer. The compares under ``u_pbb`` use the
+switched clock and reset. There the copies differ from the sequencer's
+registers only while the switched domain is in reset and for the first edge
+after its release, and a BIST run over such a time reports the switched
+macros as not tested, because ``pbb_ready`` is then 0. The backbone table
+masks the upper half of the March on the check stage with
+``bist_upper_sampled`` (``bist_upper_read`` is gone), which gives the same
+check as before in every cycle. The fail flag sets at the same edge as before.
+The ports of ``ple_flood`` were renamed to match.
+
+Path 2. Each customer way and each backbone way has a registered select
+``apb_select_q``, loaded from the decode of the command copy (loaded, a read,
+its table and its way), and a word register ``apb_word_q`` beside its macros
+that takes the way's read registers when the select is 1 and zero otherwise.
+``tbl_rdata`` takes the OR of the six words one edge after the capture, on
+``apb_capture_q``. The select is exact at the capture, because the command
+copy holds from the first clk edge of ``tbl_req`` until it falls, and the
+capture comes at least three edges after the access opens. After an APB
+time-out the select is 0 and ``tbl_rdata`` takes zero, but such an access
+ends without an acknowledge, so no read sees it. The acknowledge
+comes from ``apb_done``, two edges after the capture, and was not changed, so
+``tbl_rdata`` is in place one edge before ``tbl_ack`` rises and a table access
+takes exactly as many cycles as before. The interface datasheet gives no cycle
+count for a table access, and the bench's starved accesses closed their slot
+pair after 42, 18 and 11 cycles, as before (windows 32 to 56, 8 to 32 and 0
+to 24 cycles).
+
+6.3 Copy check
+--------------
+
+A second bench build with a bound checker module (hierarchical references,
+not part of the project, because the design check refuses a bench that reaches
+inside the design) compared, in all eleven runs, every compare's copies with a
+model of the old ``check_q`` and ``expect_q`` at every clk edge out of reset,
+and ``tbl_rdata`` at every acknowledged read with the old single-cycle mux.
+It found no difference: 2,362,732 copy checks (28,160 of them with the check
+set, in test=bist) and 261 acknowledged reads. With the stages exported one
+edge early (``bist_ren`` and ``read_value_q``) the checker reported 45,076
+differences and the bench failed (``BIST_FAIL reads 000007ff``). With
+``tbl_rdata`` loaded on the capture itself, from word registers not yet
+loaded, the bench failed in test=apb (``customer way 2 index 77 reads
+0000000000000000/0000``).
+
+6.4 Results
+-----------
+
+``signoff run --only lock,design,bench,mutants,coverage`` passed on the
+changed RTL with the figures of the following table. The bench gained table
+reads of learned entries under traffic with gaps of one to three cycles
+between descriptors (test=apb).
+
+=========  ===============================  ===============================
+Check      Before                           After
+=========  ===============================  ===============================
+bench      15 of 15 items passed            15 of 15 items passed, 62.5
+                                            descriptors per us, latency 8
+coverage   lines 97.59%, branches 96.99%    lines 97.62% (1478 of 1514),
+                                            branches 97.04% (623 of 642)
+mutants    28 of 30 caught, 17 of 20 in     28 of 30 caught, 17 of 20 in
+           control logic                    control logic
+=========  ===============================  ===============================
+
+Survivor 3 is in the new code: ``apb_capture_q`` inverted as the load enable
+of ``tbl_rdata``. ``tbl_rdata`` then follows the addressed way's word register
+in every cycle but one, and ``u_apb`` takes it one edge after ``tbl_ack``
+rises, when it holds the read register of the cycle after the capture. That
+differs from the captured word only if the slot after the engine's read
+carries a read. In test=apb, test=learning and test=random (88 captures) that
+slot never did, and the table reads under gapped traffic did not change this,
+so the mutant still survives and no test catches it yet. Survivors 20, 90,
+107 and 111 are the ones of section 5. Survivor 7 of the earlier draw was not
+drawn this time.
+
+The Icarus four-state reset simulation passed on the changed RTL (1656 clk
+cycles, control outputs known at every clock edge). Synthesis gave the figures of the following table. The before column is
+the first synthesis of section 4, made before the synthesis script kept the
+unit reset stages apart, so part of the difference is not from this change.
+
+===========  ========  ========
+Figure       Before    After
+===========  ========  ========
+logic cells  30,623    30,573
+flip-flops   6,249     6,713
+buffers      4,288     4,262
+===========  ========  ========
+
+Path 1 adds 22 copy flip-flops and removes three (``check_q``, ``expect_q``
+and ``bist_upper_read``). Path 2 adds 448 word flip-flops, six selects and
+``apb_capture_q``. The placed and routed effect of both changes is not yet
+measured. Gate simulation, equivalence and the crossings check were not run.

@@ -2706,6 +2706,19 @@ class ple_bench;
     starved_access(0, 0);
     apb_write(REG_TBL_WAIT_LIMIT, 32'd16);
 
+    // Table reads of learned entries under traffic with gaps
+    for (int spacing = 1; spacing < 4; spacing++) begin
+      push_traffic(400, spacing, 40, 10);
+      clk_cycles(40);
+      for (int k = 0; k < 4; k++)
+        for (int w = 0; w < CUSTOMER_WAYS; w++)
+          entry_check(0, w, int'(customer_index(locals[k].service[8:0], locals[k].mac)));
+      for (int k = 0; k < 2; k++)
+        for (int w = 0; w < 2; w++)
+          entry_check(1, w, int'(backbone_index(peers[k].mac)));
+      stop_traffic();
+    end
+
     // The flood list uses the odd cycles and never closes desc_ready
     push_traffic(400, 0, 40, 10);
     clk_cycles(40);
