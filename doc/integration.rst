@@ -15,11 +15,11 @@ macros. It runs at 125 MHz on ``clk`` and carries APB on its own 50 MHz
 domain VDD_PBB, and the ports, flood list, APB and sequencers are always on
 (VDD). The block is not signed off (section 10).
 
-Every figure below comes from run 4, the make signoff run of a clean clone of
-28ff410 (runs/index.rst, route-4), and will be refreshed from the next run.
-The outline shrinks in that run, so the tables of sections 2 and 3 are
-generated from the final database by scripts/integration_tables.tcl and must
-be generated again, never edited.
+Every figure below comes from run 6, the make signoff run of a clean clone
+of 0a4f1d0 with the global route of 809ef7f (runs/closure.rst), unless it
+names run 4. The tables of sections 2 and 3 are generated from run 6's final
+database by scripts/integration_tables.tcl (make integration-tables) and are
+generated again, never edited.
 
 2 Pins
 ======
@@ -46,8 +46,8 @@ following table lists.
 
 The static IR drop limit of 2% per rail (at 1.25 times the peak workload)
 counts from these taps, so the chip's own drop to them must be budgeted
-separately. Run 4 read 0.42% on VDD, 0.94% on VDD_PBB and 0.51% on VSS at
-the workload.
+separately. Run 6 read 0.45% on VDD, 0.74% on VDD_PBB and 0.59% on VSS in
+the workload's peak phase, at 104.3 mW.
 
 The regulator is driven by ``pwr_pbb_en`` and reports ``pwr_pbb_good``. The
 power-up and power-down sequence, as the chip sees it, is given in the
@@ -83,10 +83,10 @@ forwarding pipeline. The chip's clock tree therefore ends at the block's
 following table.
 
 =============================  ============  ===========================
-Figure                         Target        Run 4 (make clock-window)
+Figure                         Target        Run 6 (make clock-window)
 =============================  ============  ===========================
-clk insertion, slow corner     2.4 to 3.0    2.330 to 3.200 ns
-clk skew, slow corner          at most 0.6   0.870 ns
+clk insertion, slow corner     2.4 to 3.0    2.009 to 3.022 ns
+clk skew, slow corner          at most 0.6   1.012 ns
 fast corner                    as above      passes
 =============================  ============  ===========================
 
@@ -187,7 +187,10 @@ brolga_ple_CORNER.spef         slow, typ and fast, read onto brolga_ple.v with e
                                loaded driver annotated
 MODE.sdc and its Tcl files     func_on, func_off, shift and bist, the committed files
 brolga_ple.upf                 read by the views script's own reader of its commands,
-                               domains compared with the supplies of brolga_ple.pg.v
+                               domains compared with the supplies of brolga_ple.pg.v;
+                               its subset constraints/brolga_ple_openroad.upf is read
+                               by OpenROAD's read_upf and checked against the final
+                               database by make upf-check
 =============================  =========================================================
 
 The slow and fast SPEF are the nominal extraction with its capacitance scaled
@@ -236,9 +239,11 @@ delay arcs and none to their setup and hold arcs.
 10 Open items
 =============
 
-The block is not signed off. Run 4 ended SIGNOFF FAIL with the routed setup
-(-1.51 ns at the slow corner), hold (-0.085 ns), slew and load, and antenna
-checks open, the clock window above missed, and the cross-rail timing into the
-switched domain failing. Each item stands in signoff/pending with its figure,
+The block is not signed off. Run 6 ended SIGNOFF OPEN with the routed setup
+(-2.38 ns at the slow corner, recovery -1.21 ns in shift), slew and load, and
+antenna checks open, the clock window above missed, the cross-rail timing
+failing (setup into and hold out of the switched domain), and four
+clock-to-output arcs of the slow timing models 0.050 to 0.056 ns longer than
+the block's own timing. Hold is met at every corner. Each item stands in signoff/pending with its figure,
 and the README summarizes them. The views of a database that has not signed
 off are for floorplanning and early chip timing only.

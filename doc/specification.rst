@@ -30,9 +30,10 @@ macros. This gives 62.5 M descriptors per second, against 47.6 Mpps of 64-byte
 frames at 32 Gb/s (12 x 1 Gb/s plus 2 x 10 Gb/s at 84 bytes a frame).
 
 The RTL was frozen at commit db6de3d, which gave the switched domain its own
-copy of the slot phase. It was changed once after that, to remove the worst
-setup, crossing and recovery paths of the routed database (run record "RTL
-timing fixes"). Later changes are made as ECOs on the frozen design.
+copy of the slot phase. It was changed twice after that, to remove the worst
+setup, crossing and recovery paths of the routed databases (run record "RTL
+timing fixes", sections 1 and 6). Later changes are made as ECOs on the frozen
+design.
 
 2 Units
 =======
@@ -508,17 +509,20 @@ after routing and 1.048 mm2 of macros). The outline goal is a die of at most
 margins (10.08 um east and west, 11.34 um north and south). The floorplan
 script sizes the core from the synthesized cell area, grown by 1.22 for scan,
 the clock tree and repair, at 52.5% utilization and 1.5:1, and rounds it up
-to whole sites and row pairs. A customer row needs two ways of 1,031.28 um
-(a 784.48 um key macro, a 10 um gap, a 236.80 um result macro), the 140 um
+to whole sites and row pairs. A customer row needs two ways of 1,031.68 um
+(a 784.48 um key macro, a 10.40 um gap on the site grid, a 236.80 um result
+macro), the 140 um
 vertical channel and the always-on column with its halo, so the row sets a
 lower bound on the width as well.
 
 The always-on column holds the port logic of the descriptor and result ports,
 their clamps and buffers, which took 34,000 um2 in run 4, or 27 um of the
-column's height at full density. At 80 um the column is a third full and still
-takes its two TopMetal1 straps. The row then needs 2,288.5 um, and the core is
+column's 1,280 um height at full density. At 80 um the column is a third full and still
+takes its two TopMetal1 straps. The row then needs 2,288.8 um, and the core is
 2,289.12 x 1,527.12 um (aspect 1.499), the die 2,309.28 x 1,549.80 um
-(3.579 mm2). With the 140 um column of run 4 the row alone set the core at
+(3.579 mm2). In run 6 the column's rows (76.8 x 1,243.6 um) held 19,791 um2
+of cells, 21%, and the rest of the port logic sat in the south band. With the
+140 um column of run 4 the row alone set the core at
 2,349 um and the die at 3.779 mm2.
 
 10.2 Rows

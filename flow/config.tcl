@@ -226,9 +226,11 @@ set cts_clock_gate         u_pbb_clock_gate.u_cell
 set cts_flop_target        2.90
 
 # Extracted minus estimated clock latency of each arm's flops at the slow
-# corner (ns), from run 4: the switched arm's long trunks came out deeper,
-# the always-on arms' buffer chains shallower
-set cts_arm_correction     {switched 0.175 south -0.156 west -0.135}
+# corner (ns), from run 6, whose estimate and extraction both carry the
+# capacitance scale. Run 4's values, taken without it (switched +0.175,
+# south -0.156, west -0.135), put run 6's switched flops 0.31 ns below the
+# always-on ones.
+set cts_arm_correction     {switched -0.055 south -0.145 west -0.08}
 set cts_chain_buffer       sg13g2_buf_2
 set cts_chain_stage_ns     0.10
 set cts_chain_rounds       4

@@ -36,6 +36,13 @@ route-3   fec2bbe  routed         -2.62     -1,412    -0.41   0         0      s
 groute-5  28ff410  global route   -1.35     -270.1    -0.50   0                1,822,747, 49%
 route-4   28ff410  routed         -0.88     -176.5    -0.16   0         0      see full_pass.rst
 eco-1     a4738a1  routed repair  -0.63     -103.3    +0.010            0      working copy, on route-4
+place-7   2de2fe2  placement      +0.21     0                                  1,738,572, 50%
+groute-6  2de2fe2  global route   -5.81               -0.99   31               first route, run stopped
+place-8   0a4f1d0  placement      +0.15     0                                  1,739,909, 50%
+cts-8     0a4f1d0  clock tree     -0.88     -128.8    -2.76                    flops 2.56 to 3.16 (estimate)
+groute-7  809ef7f  global route   -2.49     -968.0    +0.03   0                1,834,285, 52%
+route-5   809ef7f  routed         -3.26     -368.7    +0.06   0         0      61 antenna nets
+eco-2     809ef7f  routed repair  -2.38     -301.4    +0.06   0         0      1,838,792, 53%; 78 antenna nets
 ========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
@@ -50,6 +57,15 @@ route-3 come from run 3, the make signoff run of a clean clone of fec2bbe,
 and groute-5 and route-4 from run 4, a clean clone of 28ff410, whose global
 route estimates Metal5 at Metal4's capacitance (runs/full_pass.rst). eco-1 is
 the routed repair of a4738a1 on route-4's database in a working copy.
+
+From place-7 on, the flow reads capacitance scaled by 1.12 at the slow
+corner and 0.88 at the fast one, as sign-off does (runs/closure.rst, section
+1), so its figures are not comparable with the rows above. place-7 and
+groute-6 are run 5 (clean clone of 2de2fe2 with the RTL of bdbed2c), stopped
+after its first global route; place-8 to groute-7 and the rows below are
+run 6 (0a4f1d0, the backbone row split under the way channel), whose global
+route was resumed from its saved repaired database with the antenna rounds
+of 809ef7f (runs/closure.rst).
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
 platform's rules) at both corners, and the clocks are propagated. Hold is

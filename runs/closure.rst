@@ -1,0 +1,226 @@
+.. ===========================================================================
+.. closure.rst -- outline and closure runs 5 and 6
+.. ===========================================================================
+
+==========================
+Outline and closure runs
+==========================
+
+1 Flow against sign-off parasitics
+==================================
+
+On run 4's final database the flow's own timing read a worst setup slack of
+-0.88 ns where the sign-off run read -1.51 ns. The database, the SDC and the
+extraction rules were the same. The sign-off run's SPEF of the slow corner
+carries a scaled capacitance unit, and that of the fast corner the inverse
+(maximum and minimum RC), as its first lines show.
+
+.. code-block:: text
+
+   build/flow/9_final.spef                  *C_UNIT 1 PF
+   parasitics/slow_1p08V_125C.spef          *C_UNIT 1.12 PF
+   parasitics/fast_1p32V_m40C.spef          *C_UNIT 0.88 PF
+
+The worst path's slowest stage shows it (``u_pbb._45894_/Y``, sg13g2_nand2_2):
+
+=====================  ============  ==========  ==========
+SPEF read              Load (fF)     Slew (ns)   Delay (ns)
+=====================  ============  ==========  ==========
+flow, nominal          372           1.816       1.319
+sign-off, slow         416           2.028       1.466
+=====================  ============  ==========  ==========
+
+Every repair of runs 3 and 4 therefore worked on 12% too little capacitance
+at the slow corner. The flow now scales its wire estimates and its extracted
+SPEF by the same factors (``rc_cap_scale`` in flow/config.tcl; the stages
+read a copy of the SPEF per corner). Read so, run 4's final database gives
+-1.51 ns in the flow as well. The placed slack of the same RTL fell from
++0.30 ns (place-6) to -0.43 ns.
+
+2 Outline
+=========
+
+The locked outline goal is a die of at most 3.6 mm2 at an aspect between
+1.45 and 1.55. Run 4's die was 3.779 mm2, because the customer row with the
+140 um always-on column set the core width at 2,349 um. The column held
+34,000 um2 of cells in run 4, about 19% of its area. At 80 um and 52.5%
+utilization the core is 2,289.12 x 1,527.12 um and the die 2,309.28 x
+1,549.80 um, 3.579 mm2 (aspect 1.499). At 52% the core came out 2,292.96 x
+1,534.68 um and the die 3.602 mm2, just over the goal, since the core is
+rounded up to whole row pairs.
+
+3 Run 5, stopped at global route
+================================
+
+Run 5 (clean clone of 2de2fe2 with the RTL of bdbed2c) placed at +0.21 ns.
+Its first global route read -5.81 ns of setup with 31 overflow, all at the
+middle of the backbone channel (x 994 to 1015 um, y 490 to 756 um), on the
+read data and write data nets of the table command and the backbone queue:
+
+.. code-block:: text
+
+   Metal2  ...  0 /  1 /  9
+   Metal3  ...  1 /  0 /  2
+   Metal4  ...  0 /  1 / 16
+   Total   ...  2 /  2 / 31
+
+No signal crosses a macro row, and the backbone macros stood side by side
+from the west, so the south band reached the channels only through the
+80 um always-on column and the east end of the row. The run was stopped
+there. The backbone row is now split under the way channel, with 247 um
+free at each end, and soft blockages keep logic out of the gap. Run 4's
+first global route had read -10.32 ns and was repaired to -1.32 ns, so the
+slack alone did not decide it; the overflow at the channel's middle did.
+
+The split left islands of rows beside the backbone macros that no VDD_PBB
+strap crossed, and pdngen stopped:
+
+.. code-block:: text
+
+   [WARNING PDN-0178] Remaining channel (89.7600, 293.9200) - (336.9600, 431.1400) on Metal1 for nets: VDD_PBB
+   [ERROR PDN-0179] Unable to repair all channels.
+
+Such an island now gets an untapped strap of the missing net in its widest
+free span. A strap 3.3 um from the ground strap was dropped by pdngen
+without a message, and one at 54 um served.
+
+4 Other changes of run 6
+========================
+
+Clock arms. Run 4's extraction put the switched flops 0.175 ns later than
+the tree step's estimate and the always-on flops 0.12 to 0.16 ns earlier,
+so the clock window check failed with a skew of 0.870 ns. Each arm is now
+aimed at the target less that difference (``cts_arm_correction``).
+
+Cross-rail hold. Run 4's ``make cross-rail-timing`` read hold into the
+switched domain 0.58 ns worse with the always-on cells at 1.35 V than with
+both rails at 1.08 V (+0.136 to -0.441 ns). The 63 switched registers fed
+from always-on ones are repaired for hold with 0.65 ns of clock uncertainty
+in the flow's repair steps only.
+
+Antennas. A diode is placed beside each macro input driven from over 100 um
+before the antenna repair, named into the macro's domain at once; run 6
+placed 397. The repair then runs one iteration a round with the region
+open, since its own legalization stops with DPL-0036 where a diode finds
+no site, and each round ends with a full legalization.
+
+Run 6's global route first ran the antenna rounds with a full route after
+each. That route dropped the repair's jumpers, so each round found the
+violations again (272, 186, 154 and 133 before the jumpers), and the stage
+then stopped in its region check: 34 claimed diodes lay outside the region.
+The stage was resumed from its saved repaired database
+(6_groute_repaired.odb) with the rounds of 809ef7f, in which the router
+stays in incremental mode through each round's legalization and diodes
+that the legalization put across the region edge are taken out:
+
+.. code-block:: text
+
+   [INFO GRT-0012] Found 283 antenna violations.
+   [INFO GRT-0302] Inserted 156 jumpers for 137 nets.
+   [INFO GRT-0012] Found 154 antenna violations.
+   antenna: 14 diodes across the region edge taken out
+   antenna: round 1 stopped, DPL-0036
+   [INFO GRT-0012] Found 17 antenna violations.
+   [INFO GRT-0302] Inserted 2 jumpers for 2 nets.
+   [INFO GRT-0012] Found 15 antenna violations.
+   antenna: round 2 repaired every net of the estimate
+
+5 Run 6
+=======
+
+5.1 Flow
+--------
+
+Run 6 is a clean clone of 0a4f1d0 (the RTL of bdbed2c), built with
+``make gds THREADS=8`` and then ``make signoff``; its global route was
+resumed as above, with the global-route stage of 809ef7f. The flow figures
+are given in the following table (slow corner, func_on, 5% derates,
+capacitance scaled by 1.12; estimates up to global route, extracted after).
+
+=============  ==========  ===========  ========  ========  ==================
+Stage          WNS (ns)    TNS (ns)     Hold      Overflow  Area, utilization
+=============  ==========  ===========  ========  ========  ==================
+placement      +0.15       0                                1,739,909 um2, 50%
+clock tree     -0.88       -128.8       -2.76               flops 2.57 to 3.16
+global route   -2.49       -968.0       +0.03     0         1,834,285 um2, 52%
+routed         -3.26       -368.7       +0.06     0         router clean
+routed repair  -2.38       -301.4       +0.06     0         1,838,792 um2, 53%
+=============  ==========  ===========  ========  ========  ==================
+
+The router's antenna check counted 61 nets after routing and 78 after the
+routed repair (279 in run 4). The global route left 95 slew, capacitance
+and fanout violators and the final database 49.
+
+The worst routed paths, from the flow's report of the routed stage:
+
+.. code-block:: text
+
+   u_bist_ctrl.expect_q_reg -> u_pbb.u_ctable.g_way[2].u_key_compare.fail_reg   -3.26
+   u_pbb.command_way[0]_reg -> u_pbb.tbl_rdata[7]_reg                            -2.13
+   u_pbb.stage5_decap_reg   -> u_pbb.stage6_sa_hit_reg                           -1.75
+   u_pbb.stage5_service[5]_reg -> u_pbb.stage6_learn_dropped_reg                 -1.24
+   u_pbb.u_rst_bb_queue.release_q_reg -> u_pbb.stage5_sa[3]_reg (recovery)       -0.78
+
+The first is the BIST compare: one expected-bit register at the south edge
+feeds eleven compares, and each reduces its read register in the same cycle
+over a macro 784 um wide. The second is the table read data mux over the
+ways. The recovery path shows that synthesis merged the seven alike reset
+stages into one flop that drove every unit (one ``release_q_reg`` in the
+netlist); 681d61d keeps them apart.
+
+The routed repair of run 6 worked without parasitics: after the router's
+incremental mode started, the timer warned ``[WARNING EST-0027] no
+estimated parasitics. Using wire load models.`` Its electrical repair put in
+74 buffers sized on wire-load models, and its setup repair resized 744 cells
+and inserted no buffer, since every buffering move failed (1,001 RSZ-0075
+warnings). Its own estimate read -0.88 ns, the extraction after it -2.38 ns.
+Two of its buffers are the sign-off run's worst electrical pins and sit on
+its worst setup path (``u_pbb.fanout33252``, sg13g2_buf_1 driving 487 fF,
+and ``u_pbb.wire33249``); neither is in the routed database.
+
+5.2 Sign-off
+------------
+
+``make signoff`` in the clone (views, then ``signoff run --record -j 10``,
+then the project checks) ended SIGNOFF OPEN: 25 checks passed, and setup
+slack, slew and load, and antennas are open, each in signoff/pending.
+
+=========================  ====================================  ====================================
+Figure                     Run 4                                 Run 6
+=========================  ====================================  ====================================
+die area                   3.779 mm2                             3.579 mm2 (goal at most 3.6, met)
+setup, slow                -1.51 ns, 755 endpoints               -2.38 ns, 545 endpoints
+recovery                   -0.29 ns, 24 endpoints                -1.21 ns in shift (rst_n direct)
+hold, fast                 -0.085 ns                             +0.083 ns, met at every corner
+slew, load (slow)          185, 93                               21, 28
+antenna nets               279                                   78
+IR drop                    0.42 / 0.94 / 0.51 % (whole run)      0.45 / 0.74 / 0.59 % (peak phase)
+power                      80.0 mW (whole run)                   104.3 mW (peak phase)
+DRC, LVS                   clean (GDS streamed again)            clean
+=========================  ====================================  ====================================
+
+The IR drop is given for VDD, VDD_PBB and VSS. The power and IR figures of
+run 6 are windowed on the workload run's peak phase (39.8 to 75.2 us); the
+capacity phase was not windowed for comparison.
+
+Project checks: floorplan, four-state reset, scan shift, power sequence,
+BIST and each bad variant pass. ``make clock-window`` fails: the slow-corner
+insertion is 2.009 to 3.022 ns with a skew of 1.012 ns, the switched flops
+at 2.648 ns mean against 2.957 ns for the always-on ones, and the macro pins
+at 2.0 to 2.5 ns. Run 4's arm corrections were taken without the
+capacitance scale; run 6's own are now in flow/config.tcl (switched -0.055,
+south -0.145, west -0.08 ns). ``make cross-rail-timing`` now passes hold
+into the switched domain (+0.134 ns) and fails setup there (-0.892 ns, from
+the routed setup miss) and hold out of it with the switched cells at 1.35 V
+(-0.325 ns). ``make views-models`` fails on 4 clock-to-output arcs of the
+slow models, 0.050 to 0.056 ns over the 0.05 ns tolerance, and so its bad
+input cannot fail on the edited arc alone.
+
+A ``make final-image THREADS=4`` in the clone while the project checks ran
+restarted the flow stages, since the thread count is part of every stage's
+stamp, and the project checks' own make then rebuilt them too. Both were
+stopped before the global route wrote anything; the final database, its SPEF
+and GDS and the views were not touched. The UPF, power-source and
+timing-model checks were then run by hand on the final database with the
+Makefile's targets and their database variables. The picture was made with
+flow/image.tcl directly.

@@ -11,11 +11,12 @@ switched supply domain (VDD_PBB) that the board regulator can turn off.
 ![Routed layout](runs/final.png)
 
 The block is **not signed off**. Only a `signoff` run that prints SIGNOFF
-PASS signs it off. The `make signoff` run from a clean checkout of fec2bbe
-(run 3, runs/full_pass.rst) ended SIGNOFF FAIL with 22 checks passed. Run 4,
-from a clean clone of 28ff410 with the routed repair switched off (8bfeaa9),
-also ends SIGNOFF FAIL, with the routed timing, electrical and antenna
-checks open; every open item stands in `signoff/pending` with its figure.
+PASS signs it off. Run 6, the `make signoff` run of a clean clone of 0a4f1d0
+with the global route of 809ef7f (runs/closure.rst), ended SIGNOFF OPEN with
+25 checks passed and setup slack, slew and load, and antennas open, each in
+`signoff/pending` with its figure. HEAD carries two RTL timing fixes and a
+synthesis fix for the worst routed paths of run 6 (0087cc5, 681d61d) that
+have not yet been through the flow.
 
 ## RTL freeze
 
@@ -29,59 +30,67 @@ the release.
 
 ## Status against the targets
 
-The figures come from run 4 (runs/full_pass.rst, section 4): the `make
-signoff` run of a clean clone of 28ff410, whose stages from the routed
-repair on were rebuilt at 8bfeaa9. Rows that name run 3 come from the clean
-clone of fec2bbe. HEAD adds the routed timing repair (see Open items), which
-has not yet run through `make signoff`.
+The figures come from run 6 (runs/closure.rst, section 5), the `make
+signoff` run of a clean clone of 0a4f1d0 whose global route was resumed with
+the stage of 809ef7f, unless a row names another run. Its RTL is that of
+bdbed2c; HEAD's later RTL (0087cc5) has passed the bench, mutants and
+coverage only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Descriptor rate, offered every cycle | 62.5 M/s | 62.5 per us | bench `+test=workload` (`bench_descriptors_per_us`) |
 | Peak phase at 47.6 Mpps | every descriptor accepted | accepted, 47.63 Mpps | bench `+test=workload` |
 | Latency | at most 10 cycles | 8 cycles | bench `+test=workload` (`bench_latency_cycles`) |
-| Bench runs, RTL and netlists | all pass | 11 of 11 on the RTL, on the synthesized and on the final netlist | sign-off run, bench and gatesim |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | make ci (mutants) |
-| Coverage | 90% of lines and branches | passes | make ci (coverage) |
-| Logic cells at first synthesis | about 31,000 | 31,659 at LEARN_DEPTH 13 (6,152 flip-flops) | build/flow/reports/synth_cells.txt; runs/learn_depth.rst |
-| Placed timing, slow corner | WNS no worse than -0.40 ns | +0.30 ns, TNS 0 | runs/index.rst, place-6 |
-| Standard-cell and macro area | | 0.775 mm2 cells, 1.048 mm2 macros | sign-off run (`cell_area_um2`) |
-| Utilization, aspect | 52%, 1.5:1 | 49%, 1.494:1 (core 2,349 x 1,572 um, die 2,369 x 1,595 um) | final database |
-| Global-route overflow | none | 0 | runs/index.rst, groute-5 |
-| Router and DRC markers | none | router 0; kit deck 0 (density not checked) | run 3; run 4's GDS streamed again after 2ef51e6 (`signoff run --only lvs,drc`) |
-| LVS | clean | clean | run 3; run 4's GDS streamed again after 2ef51e6 (`signoff run --only lvs,drc`) |
-| Setup, every mode and corner | no negative slack | -1.51 ns (slow, func_on, 755 endpoints); recovery -0.29 ns | sign-off run |
-| Hold | no negative slack | -0.085 ns (fast, 66 endpoints); output hold -0.084 ns | sign-off run |
-| clk insertion 2.4 to 3.0 ns, skew 0.6 ns | every flop and macro pin | 2.330 to 3.200 ns, skew 0.870 ns at the slow corner; the fast corner passes | make clock-window on the final database |
-| Port registers | within 0.3 ns of their mean | within 0.3 ns (pass); sign-off's port skew passes at every corner | make clock-window; sign-off run |
-| Power at the workload | | 80.0 mW (typical corner) | sign-off run |
-| Cross-rail timing | no negative slack | setup -0.698 ns, hold -0.441 ns into the switched domain with the always-on cells at 1.35 V; the other rows pass | make cross-rail-timing |
-| Scan shift, power sequence, BIST, four-state reset | pass | pass, and each fails on its bad input | make project-checks |
-| Static IR drop | 1.6% at the workload | VDD 0.42%, VDD_PBB 0.94%, VSS 0.51% | sign-off run |
-| Antennas | none | 279 nets over the ratio | sign-off run |
-
-At 52% and 1.5:1, the measured cell and macro area (1.823 mm2) would give a
-core of 2,293 x 1,529 um. A customer row with its always-on column and way
-channel needs 2,349 um, so the outline stays set by the row width.
+| Bench runs, RTL and netlists | all pass | 15 of 15 on the RTL; 22 of 22 gate-level items | run 6 (bench, gatesim) |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | run 6; 0087cc5 the same (runs/rtl_timing.rst) |
+| Coverage | 90% of lines and branches | 97.6% lines, 97.0% branches | run 6 |
+| Logic cells at first synthesis | about 31,000 | 30,623 (6,249 flip-flops); 30,573 and 6,713 at 0087cc5 | run 6; runs/rtl_timing.rst |
+| Instances in the final database | | 43,152 placed cells without fill | run 6 (`placed_cells`) |
+| Die area | at most 3.6 mm2 | 3.579 mm2 (die 2,309.28 x 1,549.80 um) | run 6 (`die_area_um2`, goal met) |
+| Utilization, aspect | 52%, 1.45 to 1.55 | 52.6% final, 1.499 (core 2,289.12 x 1,527.12 um) | run 6 |
+| Placed timing, slow corner | WNS at least 0 | +0.15 ns, TNS 0 (capacitance x 1.12) | runs/index.rst, place-8 |
+| Global-route overflow | none | 0 | runs/index.rst, groute-7 |
+| Router and DRC markers | none | router 0, kit deck 0 | run 6 (routing, drc) |
+| LVS | clean | clean, 13 of 13 | run 6 |
+| Setup, every mode and corner | no negative slack | -2.38 ns (slow; func_on, func_off, bist; 545 endpoints); recovery -1.21 ns and output setup -0.42 ns in shift | run 6 |
+| Hold | no negative slack | met at every mode and corner (fast +0.083 ns) | run 6 |
+| Slew and load | within Liberty's and the SDC's limits | 21 slew and 28 load pins over at the slow corner | run 6 |
+| clk insertion 2.4 to 3.0 ns, skew 0.6 ns | every flop and macro pin | 2.009 to 3.022 ns, skew 1.012 ns at the slow corner; the fast corner passes | make clock-window, run 6 |
+| Port registers | within 0.3 ns of their mean | 0.145 ns slow, 0.075 ns fast; sign-off's port skew passes | make clock-window, run 6 |
+| Power in the peak phase | | 104.3 mW (typical corner, 39.8 to 75.2 us of the workload run) | run 6 (`power_mw`) |
+| Static IR drop | 1.6% in the peak phase | VDD 0.45%, VDD_PBB 0.74%, VSS 0.59% | run 6 |
+| Cross-rail timing | no negative slack | hold into the switched domain now met (+0.134 ns, -0.441 in run 4); setup -0.892 ns into the switched domain with the always-on cells at 1.35 V, and hold -0.325 ns out of it with the switched cells at 1.35 V | make cross-rail-timing, run 6 |
+| Scan shift, power sequence, BIST, four-state reset, UPF, power sources, floorplan | pass | pass, and each fails on its bad input | make project-checks, run 6 (UPF and power sources run by hand on its database) |
+| Timing models against the block | within 0.05 ns | func_on and func_off slow: 4 clock-to-output arcs 0.050 to 0.056 ns over; the other four models agree | make views-models on run 6's views |
+| Antennas | none | 78 nets over the ratio (279 in run 4) | run 6 |
 
 ## Open items
 
 Everything that is not met stands in `signoff/pending` with its figure. In
 short:
 
-- Setup (-1.51 ns), recovery and hold after routing, and 185 slew and 93
-  load violations. The routed timing repair (a4738a1) took run 4's routed
-  database from -0.88 to -0.63 ns of setup and from -0.16 to +0.010 ns of
-  hold in a working copy; it is on at HEAD but has not yet run through
-  `make signoff`.
-- 279 antenna violations, most at the macro inputs and the scan-out clamps:
-  diodes are not inserted yet.
-- The clk tree is deeper once extracted than in the placement estimate that
-  aligned its arms, and the macro clock pins miss their lead over some
-  registers, so the clock window check fails.
-- Cross-rail timing into the switched domain fails.
-- The UPF has been read by no tool: OpenROAD's `read_upf` does not accept
-  UPF 2.1.
+- Setup -2.38 ns after routing. The routed repair ran without parasitics in
+  the router's incremental mode (EST-0027) and its buffers, sized on
+  wire-load models, sit on the worst path; the two worst routed paths before
+  it are addressed by the RTL of 0087cc5, not yet through the flow.
+- Recovery -1.21 ns in shift, where the switched registers take `rst_n`
+  directly; the unit reset stages had been merged into one flop by
+  synthesis (kept apart since 681d61d).
+- 21 slew and 28 load violations, from the same routed repair.
+- 78 antenna nets. The diodes now go in at global route; the routed diode
+  rounds stop on renamed diodes (DRT-0297).
+- The clock window: the arms were aimed with run 4's extraction error, which
+  was measured without the capacitance scale, so the switched flops came
+  out 0.31 ns below the always-on ones, and the macro taps 2.0 to 2.5 ns.
+  The corrections are now run 6's.
+- Cross-rail timing: setup into the switched domain (-0.892 ns, the routed
+  setup miss) and hold out of it with the switched cells at 1.35 V
+  (-0.325 ns); hold into it now passes.
+- The slow timing models give four clock-to-output arcs 0.050 to 0.056 ns
+  longer than the block's own timing, over the 0.05 ns tolerance.
+- The capacity phase's power has not been compared with the peak phase's.
+- Release 1.0 has not been made: the block is not signed off, and HEAD's
+  RTL has not been through the flow.
 
 ## Layout of the repository
 
@@ -91,7 +100,7 @@ short:
 | `tb/` | reference model (`ple_model_pkg.sv`), self-checking testbench, four-state reset bench, netlist benches (`tb/netlist/`) |
 | `constraints/` | SDC for the modes func_on, func_off, shift and bist, and the UPF |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the views script and the flow settings |
-| `scripts/` | the project's own checks: floorplan and scan targets, clock window, four-state reset, scan shift, power sequence, BIST, cross-rail timing |
+| `scripts/` | the project's own checks: floorplan and scan targets, clock window, four-state reset, scan shift, power sequence, BIST, cross-rail timing, UPF against the database, power sources against the taps, tables of the integration notes |
 | `tests/cases/` | inputs that the project writes for its checks, the bad inputs among them |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface datasheet, review table, integration notes |
@@ -115,8 +124,8 @@ It runs `signoff run signoff/brolga_ple.toml --only
 lock,design,bench,mutants,coverage`, the flow from synthesis through
 placement with the floorplan check (and the same check seen to fail on a
 database with a macro in R180), and `signoff run --early` on the placed
-database. It took 10 minutes 17 seconds at 8 threads in a clean clone of aa3c1b8,
-with an empty HOME and a 4-thread job beside it on the machine.
+database. It took 13 minutes 39 seconds at 8 threads in a clean clone of
+0087cc5, with an empty HOME, at lowered priority beside a sign-off run.
 
     make signoff
 
