@@ -87,7 +87,7 @@
   "flow": {
     "config": "flow/config.tcl",
     "sdc": [
-      "constraints/func_on.sdc"
+      "constraints/flow.sdc"
     ]
   },
   "goal": {
