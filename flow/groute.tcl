@@ -41,6 +41,7 @@ repair_design
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns $place_repair_tns
 repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations \
     -max_buffer_percent $route_hold_buffer_percent
+remove_buffer_chains
 legalize $original
 
 # ----------------------------------------------------------------------------
@@ -89,6 +90,7 @@ repair_design
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns $place_repair_tns
 repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations \
     -max_buffer_percent $route_hold_buffer_percent
+remove_buffer_chains
 legalize $original
 pin_access
 route_and_count repaired

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source $::env(FLOW_COMMON)
+source [file join [file dirname [info script]] repair.tcl]
 
 load_stage 3_pdn
 read_constraints
@@ -120,6 +121,11 @@ legalize $original
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $place_setup_margin -repair_tns $place_repair_tns
+if {[remove_buffer_chains] > 0} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $place_setup_margin -repair_tns $place_repair_tns \
+        -sequence unbuffer,sizeup,swap,clone
+}
 legalize $original
 optimize_mirroring
 check_placement -verbose

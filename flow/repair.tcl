@@ -1,5 +1,5 @@
 # ============================================================================
-# repair.tcl -- domain handling for repairs after global route
+# repair.tcl -- domain handling and clean-up around repairs
 # ============================================================================
 
 # Antenna diodes protect the gate beside them and need no supply of their
@@ -172,4 +172,45 @@ proc drop_stray_diodes {master_name} {
         }
     }
     puts "antenna: $dropped diodes across the region edge taken out"
+}
+
+# repair_timing can string buffers in series on a side path, each driving
+# the next: run 7's placement had 35 in a row within 10 um, 3.5 ns on a path
+# into u_cust_engine.state (worst slack -1.04 ns, -0.27 ns without them).
+# Chained repair buffers are taken out, and the caller repairs the paths
+# again without buffering.
+proc remove_buffer_chains {} {
+    set chained {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![repair_buffer $inst]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set loads {}
+            foreach load [[$iterm getNet] getITerms] {
+                if {$load ne $iterm} {
+                    lappend loads [$load getInst]
+                }
+            }
+            if {[llength $loads] == 1 && [repair_buffer [lindex $loads 0]]} {
+                lappend chained [$inst getName] [[lindex $loads 0] getName]
+            }
+        }
+    }
+    set chained [lsort -unique $chained]
+    puts "repair: [llength $chained] chained repair buffers removed"
+
+    # remove_buffers without names strips every buffer, the clock tree too
+    if {[llength $chained] > 0} {
+        remove_buffers {*}$chained
+    }
+    return [llength $chained]
+}
+
+proc repair_buffer {inst} {
+    return [expr {[string match *rebuffer* [$inst getName]] \
+        && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
 }
