@@ -265,10 +265,11 @@ set route_setup_margin     0.05
 set route_hold_margin      0.08
 set route_hold_buffer_percent 25
 
-# Hold uncertainty of switched registers fed from always-on ones: clk's
-# 0.05 ns and the 0.58 ns by which hold into the switched domain read worse
-# with the always-on cells at 1.35 V than with both rails at 1.08 V (run 4,
-# make cross-rail-timing).
+# Hold uncertainty of registers fed from the other domain: clk's 0.05 ns
+# and the difference by which hold across the domains read worse with the
+# launching domain's cells at 1.35 V than with both rails at 1.08 V (make
+# cross-rail-timing: 0.58 ns into the switched domain in run 4, 0.59 ns out
+# of it in run 6).
 set route_cross_rail_hold  0.65
 # Antennas. A macro input driven from over the reach gets a diode beside its
 # pin; 200 um of Metal2 on a 0.2 um2 SRAM input is the rule's ratio of 200.

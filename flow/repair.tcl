@@ -91,22 +91,39 @@ proc place_macro_diodes {master_name reach} {
     puts "antenna: $count diodes beside macro inputs driven from over $reach um, $switched_count of them in u_pbb"
 }
 
-# Paths from always-on registers into the switched domain are also timed
-# with the always-on rail at its upper limit, where the launching clock
-# arrives early and the data is fast. Their switched endpoints get that
-# difference on top of clk's hold uncertainty during repair, so that hold is
-# repaired to the result of the pairing. The extra value is flow-only; the
-# sign-off constraints do not carry it.
+# Paths between the domains are also timed with one rail at its upper limit
+# while the other stays at the slow corner's 1.08 V. With the launching
+# domain fast, its clock arrives early and its data is fast, so hold into
+# the other domain loses that difference (run 6: -0.325 ns out of the
+# switched domain). The endpoints of both crossings get it on top of clk's
+# hold uncertainty during repair, so that hold is repaired to the result of
+# the pairings. The extra value is flow-only; the sign-off constraints do
+# not carry it.
 proc add_cross_rail_hold_margin {uncertainty} {
     set registers {}
     foreach cell [all_registers -cells] {
         dict set registers [get_full_name $cell] 1
     }
+    set pins {}
+    foreach {from_switched label} {0 "switched registers fed from always-on ones" \
+                                   1 "always-on registers fed from switched ones"} {
+        set endpoints [cross_rail_endpoints $registers $from_switched]
+        foreach name $endpoints {
+            lappend pins {*}[get_pins -of_objects [get_cells $name] -filter "is_clock==1"]
+        }
+        puts "cross_rail: [llength $endpoints] $label, repaired for hold with [format %.2f $uncertainty] ns of uncertainty"
+    }
+    if {[llength $pins] > 0} {
+        set_clock_uncertainty -hold $uncertainty $pins
+    }
+}
+
+proc cross_rail_endpoints {registers from_switched} {
     set block [ord::get_db_block]
     set frontier {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $registers $name] && ![string match $::switched_pattern $name]} {
+        if {[dict exists $registers $name] && [string match $::switched_pattern $name] == $from_switched} {
             lappend frontier $inst
         }
     }
@@ -128,7 +145,7 @@ proc add_cross_rail_hold_margin {uncertainty} {
                     }
                     dict set visited $sink_name 1
                     if {[dict exists $registers $sink_name]} {
-                        if {[string match $::switched_pattern $sink_name]} {
+                        if {[string match $::switched_pattern $sink_name] != $from_switched} {
                             lappend endpoints $sink_name
                         }
                     } else {
@@ -139,14 +156,7 @@ proc add_cross_rail_hold_margin {uncertainty} {
         }
         set frontier $next
     }
-    set pins {}
-    foreach name $endpoints {
-        lappend pins {*}[get_pins -of_objects [get_cells $name] -filter "is_clock==1"]
-    }
-    if {[llength $pins] > 0} {
-        set_clock_uncertainty -hold $uncertainty $pins
-    }
-    puts "cross_rail: [llength $endpoints] switched registers fed from always-on ones, repaired for hold with [format %.2f $uncertainty] ns of uncertainty"
+    return $endpoints
 }
 
 # A diode that the repair could not legalize can end up on the other side of
