@@ -857,16 +857,18 @@ class ple_bench;
 
   // Compares one entry with the model; only the valid bit of an invalid entry
   // counts unless whole is set
-  task entry_check(bit backbone, int way, int index, bit whole = 0);
+  task entry_check(bit backbone, int way, int index, bit whole = 0, string what = "");
+    string       prefix;
     logic [63:0] word;
     logic [15:0] result;
     logic [63:0] expected;
     logic [15:0] expected_result;
     logic [63:0] mask;
     bit          error;
+    prefix = (what == "") ? "" : {what, ": "};
     table_read(backbone, way, index, word, result, error);
     if (error) begin
-      fail($sformatf("table read of %s way %0d index %0d ended with pslverr",
+      fail($sformatf("%stable read of %s way %0d index %0d ended with pslverr", prefix,
                      backbone ? "backbone" : "customer", way, index));
       return;
     end
@@ -876,7 +878,8 @@ class ple_bench;
       if (model.ages_unknown)
         mask[52:51] = 2'b00;
       if ((word & mask) != (expected & mask))
-        fail($sformatf("backbone way %0d index %0d reads %016h, model holds %016h", way, index, word, expected));
+        fail($sformatf("%sbackbone way %0d index %0d reads %016h, model holds %016h", prefix, way, index,
+                       word, expected));
     end else begin
       expected        = model.committed.customer_key[way][index];
       expected_result = model.committed.customer_result[way][index];
@@ -884,8 +887,8 @@ class ple_bench;
       if (model.ages_unknown)
         mask[60:59] = 2'b00;
       if ((word & mask) != (expected & mask) || ((expected[57] || whole) && result != expected_result))
-        fail($sformatf("customer way %0d index %0d reads %016h/%04h, model holds %016h/%04h", way, index,
-                       word, result, expected, expected_result));
+        fail($sformatf("%scustomer way %0d index %0d reads %016h/%04h, model holds %016h/%04h", prefix, way,
+                       index, word, result, expected, expected_result));
     end
   endtask
 
@@ -2532,6 +2535,71 @@ class ple_bench;
     end
   endtask
 
+  // The APB word of a way is taken from its read registers one edge after the
+  // engine's read, and every read of the macro loads them again. The reads
+  // here are placed so that the slot after them can carry a search of
+  // another index, where a word taken one edge late differs from the entry.
+  task reads_beside_lookups();
+    logic [63:0] word;
+    int          index;
+    longint      pairs;
+
+    // Backbone entries on an index of no peer
+    index = free_backbone_index(180);
+    for (int w = 0; w < BACKBONE_WAYS; w++) begin
+      word        = backbone_word(peer_mac(16'h6000 + w), w[0], 1'b1, 1'b0, 2'd0, 3'd0, 1'b0);
+      word[63:57] = 7'h2A ^ 7'(w);
+      table_store(1, w, index, word);
+    end
+
+    // Decapsulations back to back take every even backbone slot, so the
+    // engine reads in an odd slot and a search follows each read. The offers
+    // start now and not after the last offer of the cancelled traffic.
+    source_clock = edge_count;
+    push_traffic(300, 0, 100, 10);
+    clk_cycles(40);
+    window_start   = edge_count;
+    window_accepts = 0;
+    window_closed  = 0;
+    window_on      = 1;
+    for (int round = 0; round < 3; round++)
+      for (int w = 0; w < BACKBONE_WAYS; w++)
+        entry_check(1, w, index, 1, "backbone read beside searches");
+    window_on = 0;
+    pairs     = (edge_count - window_start) / 2;
+    if (window_closed != 0 || window_accepts < pairs - 1)
+      fail($sformatf("backbone reads beside searches: %0d descriptors accepted in %0d slot pairs, %0d pairs closed",
+                     window_accepts, pairs, window_closed));
+    stop_traffic();
+
+    // Customer entries on an index of no station
+    index = free_customer_index(300);
+    for (int w = 0; w < CUSTOMER_WAYS; w++)
+      table_store(0, w, index, customer_key_word(customer_mac(8'h64, w + 1), 9'd61, 1'b1, 1'b0, 2'(w)),
+                  local_result(4'(w + 3)));
+
+    // With a descriptor every four cycles a read that starts in the odd free
+    // slot is followed by a destination search. The start follows the pclk
+    // phase, so random pclk gaps spread the reads over the four cycles.
+    source_clock = edge_count;
+    push_traffic(400, 4, 40, 10);
+    clk_cycles(40);
+    window_start   = edge_count;
+    window_accepts = 0;
+    window_on      = 1;
+    for (int round = 0; round < 4; round++)
+      for (int w = 0; w < CUSTOMER_WAYS; w++) begin
+        pclk_cycles(random_range(0, 7));
+        entry_check(0, w, index, 1, "customer read beside searches");
+      end
+    window_on = 0;
+    pairs     = (edge_count - window_start) / 2;
+    if (window_accepts < pairs / 2 - 1)
+      fail($sformatf("customer reads beside searches: %0d descriptors accepted in %0d slot pairs, not one in two",
+                     window_accepts, pairs));
+    stop_traffic();
+  endtask
+
   task test_apb();
     logic [31:0] value;
     logic [31:0] reset;
@@ -2718,6 +2786,9 @@ class ple_bench;
           entry_check(1, w, int'(backbone_index(peers[k].mac)));
       stop_traffic();
     end
+
+    // Table reads in the slot before a search
+    reads_beside_lookups();
 
     // The flood list uses the odd cycles and never closes desc_ready
     push_traffic(400, 0, 40, 10);
