@@ -103,22 +103,31 @@ proc constraint_files {} {
 # longest and shortest clock to output at an output. The committed port
 # budgets hang on a register's clock pin, which a model has not got, so
 # they are replaced on the compared ports in both sessions.
-proc measure_ports {} {
+proc measure_ports {{spef ""}} {
     set_clock_uncertainty 0.0 [all_clocks]
-    set values {}
     foreach {port clock direction} $::compare_ports {
         set pin [get_ports $port]
-        set period [get_property [get_clocks $clock] period]
         if {$direction eq "input"} {
             unset_input_delay $pin
             set_input_delay 0.0 -clock $clock $pin
-            set option -from
         } else {
             unset_output_delay $pin
             set_output_delay 0.0 -clock $clock $pin
             set_load 0.010 $pin
-            set option -to
         }
+    }
+
+    # A port load set after read_spef keeps the reduced parasitics of the
+    # load before it, so they are read again.
+    if {$spef ne ""} {
+        read_spef $spef
+    }
+
+    set values {}
+    foreach {port clock direction} $::compare_ports {
+        set pin [get_ports $port]
+        set period [get_property [get_clocks $clock] period]
+        set option [expr {$direction eq "input" ? "-from" : "-to"}]
         foreach delay {max min} {
             set ends [find_timing_paths $option $pin -path_delay $delay -group_path_count 1]
             if {[llength $ends] == 0} {
@@ -337,6 +346,12 @@ if {$step eq "model"} {
     set ::env(FLOW_SDC) $model_sdc_dir/$mode.sdc
     read_constraints
 
+    # write_timing_model takes an output's arrival at the SDC's load and
+    # takes off the driver's delay at the block's own net capacitance
+    # alone, so every table would carry the SDC load on top of the chip's.
+    # The outputs are left unloaded while the model is written.
+    set_load 0.0 [all_outputs]
+
     # The SDC's set_load after read_spef is timed wrongly until the
     # parasitics are read again.
     read_spef [spef_file $corner]
@@ -373,7 +388,7 @@ if {$step eq "model"} {
     file mkdir $compare_dir
     set channel [open $compare_dir/$library.block w]
     puts $channel [list clocks [lmap clock {clk pclk} {list $clock [get_property [get_clocks $clock] period]}]]
-    puts $channel [list values [measure_ports]]
+    puts $channel [list values [measure_ports [spef_file $corner]]]
     close $channel
 
     # Derate of the check arcs
