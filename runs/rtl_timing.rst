@@ -308,3 +308,42 @@ Path 1 adds 22 copy flip-flops and removes three (``check_q``, ``expect_q``
 and ``bist_upper_read``). Path 2 adds 448 word flip-flops, six selects and
 ``apb_capture_q``. The placed and routed effect of both changes is not yet
 measured. Gate simulation, equivalence and the crossings check were not run.
+
+7 Test for survivor 3
+=====================
+
+Survivor 3 of section 6.4 needed a read in the slot after the engine's APB
+read. A probe of the bench (kept out of the repository) counted 0 of 79 APB
+reads in test=apb with such a slot. test=apb now reads entries at a free
+backbone index (180) while decapsulation searches run back to back, which
+puts a search of another index after every engine read, and entries at a
+free customer index (300) while one descriptor arrives every four cycles,
+which does so for about a third of the reads. Every word is compared with
+the model, and each part fails the bench if the traffic pattern that it
+needs is not there (seen once: a copy without the traffic restart printed
+``129 descriptors accepted in 149 slot pairs, 0 pairs closed``).
+
+On a copy of the RTL with the mutant's edit (``else if (!apb_capture_q)``)
+test=apb failed with 12 errors, the first
+``backbone read beside searches: backbone way 0 index 180 reads
+0102001b21000101, model holds 5502001b21006000``. The real RTL passed.
+``signoff run --only lock,design,bench,mutants,coverage`` then gave the
+following figures. The RTL did not change.
+
+=========  ===============================  ===============================
+Check      Before                           After
+=========  ===============================  ===============================
+bench      15 of 15 items passed            15 of 15 items passed
+coverage   lines 97.62%, branches 97.04%    lines 97.62%, branches 97.04%
+mutants    28 of 30 caught, 17 of 20 in     29 of 30 caught, 17 of 20 in
+           control logic                    control logic
+=========  ===============================  ===============================
+
+Mutant 3 is caught by test=apb. Survivors 20, 90, 107 and 111 are those of
+section 5. The customer part catches the mutant only when the engine's read
+starts in the odd free slot, so it depends on timing, and the backbone part
+carries the check. A weakness of the bench was found on the way:
+``stop_traffic`` leaves the source's clock at the last offer of the cancelled
+traffic, so traffic that a test starts after it can begin hundreds of cycles
+late. The new reads set the clock before their traffic; the other tests that
+restart traffic were not changed.
