@@ -67,7 +67,8 @@ CTS_INPUTS    = $(BUILD)/4_place.odb $(SDC_DEPS) flow/common.tcl flow/cts.tcl
 GROUTE_INPUTS = $(BUILD)/5_cts.odb $(SDC_DEPS) flow/common.tcl flow/repair.tcl flow/groute.tcl
 ROUTE_INPUTS  = $(BUILD)/6_groute.odb $(BUILD)/6_groute.guide $(SDC_DEPS) flow/common.tcl flow/route.tcl
 ECO_INPUTS    = $(BUILD)/7_route.odb $(BUILD)/7_route.spef $(SDC_DEPS) flow/common.tcl flow/repair.tcl flow/eco.tcl
-FINAL_INPUTS  = $(BUILD)/8_eco.odb $(SDC_DEPS) flow/common.tcl flow/final.tcl
+ANTENNA_INPUTS = $(BUILD)/8_eco.odb flow/common.tcl flow/antenna.tcl
+FINAL_INPUTS  = $(BUILD)/8_antenna.odb $(SDC_DEPS) flow/common.tcl flow/final.tcl
 IMAGE_INPUTS  = $(BUILD)/4_place.odb flow/common.tcl flow/image.tcl
 
 .PHONY: FORCE
@@ -92,7 +93,9 @@ $(BUILD)/7_route.sha256: $(BUILD)/6_groute.odb FORCE
 	$(call stamp,Common|Clock tree|Global route|Detailed route,$(ROUTE_INPUTS),$(OPENROAD_VERSION))
 $(BUILD)/8_eco.sha256: $(BUILD)/7_route.odb FORCE
 	$(call stamp,Common|Placement|Global route|Detailed route|Routed repair,$(ECO_INPUTS),$(OPENROAD_VERSION))
-$(BUILD)/9_final.sha256: $(BUILD)/8_eco.odb FORCE
+$(BUILD)/8_antenna.sha256: $(BUILD)/8_eco.odb FORCE
+	$(call stamp,Common|Placement|Global route|Detailed route|Routed antennas,$(ANTENNA_INPUTS),$(OPENROAD_VERSION))
+$(BUILD)/9_final.sha256: $(BUILD)/8_antenna.odb FORCE
 	$(call stamp,Common|Detailed route,$(FINAL_INPUTS),$(OPENROAD_VERSION))
 $(BUILD)/place_image.sha256: $(BUILD)/4_place.odb FORCE
 	$(call stamp,Common,$(IMAGE_INPUTS),$(OPENROAD_VERSION))
@@ -140,6 +143,17 @@ $(BUILD)/7_route.spef: $(BUILD)/7_route.odb
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco.sha256
 	$(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/8_eco.log 2>&1 || { tail -20 $(LOGS)/8_eco.log; exit 1; }
 	@grep -a -E "^(eco|antenna|region|check_setup|tns|wns)" $(LOGS)/8_eco.log
+# Diode rounds, one openroad session each, while antenna.tcl asks for more
+$(BUILD)/8_antenna.odb: $(BUILD)/8_antenna.sha256
+	@rm -f $(BUILD)/8_antenna.odb $(BUILD)/8_antenna.next $(LOGS)/8_antenna_*.log
+	@round=1; while :; do \
+	    log=$(LOGS)/8_antenna_$$round.log; \
+	    echo "antenna: round $$round, $$log"; \
+	    ANTENNA_ROUND=$$round $(OPENROAD_RUN) flow/antenna.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    grep -a -E "^(antenna|droute|region)" $$log; \
+	    [ "$$(cat $(BUILD)/8_antenna.next)" = 1 ] || break; \
+	    round=$$((round + 1)); \
+	done
 
 # final.tcl writes these beside the database. A recipe of their own makes make
 # look at them again once the database is rebuilt, so that the GDS follows.
@@ -186,7 +200,7 @@ $(BUILD)/place.png: $(BUILD)/place_image.sha256
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: help synth floorplan pdn place cts groute route eco final gds image final-image check-floorplan check-floorplan-bad ci-flow clean-flow
+.PHONY: help synth floorplan pdn place cts groute route eco antenna final gds image final-image check-floorplan check-floorplan-bad ci-flow clean-flow
 
 help:
 	@echo "Implementation flow (BUILD=$(BUILD), THREADS=$(THREADS))"
@@ -198,6 +212,7 @@ help:
 	@echo "  groute               repair with the tree, global route, antennas: 6_groute.odb"
 	@echo "  route                filler cells and detailed route: 7_route.odb"
 	@echo "  eco                  timing and antenna repair on the routed database: 8_eco.odb"
+	@echo "  antenna              diode rounds on the routed database: 8_antenna.odb"
 	@echo "  final                final database, netlist, DEF and SPEF: 9_final.odb"
 	@echo "  gds                  GDS streamed from the final DEF: 9_final.gds"
 	@echo "  image                picture of the placed design: place.png"
@@ -220,6 +235,7 @@ cts: $(BUILD)/5_cts.odb
 groute: $(BUILD)/6_groute.odb
 route: $(BUILD)/7_route.odb
 eco: $(BUILD)/8_eco.odb
+antenna: $(BUILD)/8_antenna.odb
 final: $(BUILD)/9_final.odb
 gds: $(BUILD)/9_final.gds
 image: $(BUILD)/place.png

@@ -293,11 +293,19 @@ set extract_rules          $platform_dir/rcx_patterns.rules
 
 set eco_setup_margin       0.0
 set eco_hold_margin        0.02
-# Diode rounds on the routed database stay off. The router keeps the
-# repair's diodes by their first names, so a diode inside the region that is
+# The repair's diode rounds on the routed database stay off. The router
+# keeps its diodes by their first names, so a diode inside the region that is
 # renamed into u_pbb, or made again under that name, stops the next detailed
-# route (DRT-0297, run 4's routed database). The diodes go in at global route.
+# route (DRT-0297, run 4's routed database). Routed diodes go in at the
+# antenna stage.
 set eco_antenna_rounds     0
+
+# ----------------------------------------------------------------------------
+# Routed antennas
+# ----------------------------------------------------------------------------
+
+# One round on run 6's routed database took 78 nets to 13.
+set antenna_rounds         3
 
 # Timing repair on the extracted routed database. On run 4's routed
 # database it took setup from -0.88 to -0.63 ns and hold from -0.16 to

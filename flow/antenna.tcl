@@ -1,0 +1,142 @@
+# ============================================================================
+# antenna.tcl -- diode rounds on the routed database
+# ============================================================================
+
+source $::env(FLOW_COMMON)
+
+# One round a session, since a second detailed route in one session looked
+# up the fillers that the first round had removed and made again (DRT-0297).
+set round $::env(ANTENNA_ROUND)
+load_stage [expr {$round == 1 ? "8_eco" : "8_antenna"}]
+
+set block [ord::get_db_block]
+set_routing_layers -signal $route_min_layer-$route_max_layer \
+    -clock $route_clock_min_layer-$route_max_layer
+foreach {layer adjustment} $route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc antenna_nets {report} {
+    utl::teeStringBegin
+    check_antennas -report_file $report
+    set text [utl::teeStringEnd]
+    if {![regexp {Found (\d+) net violations} $text -> count]} {
+        utl::error FLW 93 "antenna summary not found in the checker's output"
+    }
+    return $count
+}
+
+proc add_fillers {} {
+    global block fill_prefix fill_cells
+    filler_placement -prefix $fill_prefix $fill_cells
+    set region_box [lindex [[$block findRegion pbb_region] getBoundaries] 0]
+    set group [$block findGroup pbb_group]
+    foreach inst [$block getInsts] {
+        if {![string match $fill_prefix* [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x >= [$region_box xMin] && $y >= [$region_box yMin]} {
+            $inst rename "u_pbb.[$inst getName]"
+            $group addInst $inst
+        }
+    }
+}
+
+# repair_antennas on the routed database crashed in its diode placement
+# (signal 11 in RepairAntennas::setDiodeLoc), and its diodes, renamed into
+# u_pbb afterwards, stopped the router (DRT-0297). Each gate that the
+# checker reports gets a diode of its own instead, named into the gate's
+# domain when it is made and placed on the gate for the legalizer to move
+# aside.
+proc place_antenna_diodes {report master_name round} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set group [$block findGroup pbb_group]
+    set pins {}
+    set net ""
+    set pin ""
+    set channel [open $report r]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^Net:\s+(\S+)} $line -> net]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+            continue
+        } elseif {[string match *VIOLATED* $line]} {
+            if {$pin eq ""} {
+                utl::error FLW 94 "antenna report: a violation of $net without a pin"
+            }
+            dict set pins $pin $net
+        }
+    }
+    close $channel
+
+    set names {}
+    dict for {pin net_name} $pins {
+        set slash [string last / $pin]
+        set gate [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set net [$block findNet $net_name]
+        if {$gate eq "NULL" || $net eq "NULL"} {
+            utl::error FLW 95 "antenna report names $pin on $net_name, which the database lacks"
+        }
+        set switched [string match $::switched_pattern [$gate getName]]
+        set name [expr {$switched ? "u_pbb." : ""}]antenna_diode_${round}_[llength $names]
+        set diode [odb::dbInst_create $block $master $name]
+        [$diode findITerm A] connect $net
+        $diode setLocation {*}[$gate getLocation]
+        $diode setPlacementStatus PLACED
+        if {$switched} {
+            $group addInst $diode
+        }
+        lappend names $name
+    }
+    puts "antenna: round $round, [llength $names] diodes beside [dict size $pins] reported gates"
+    return $names
+}
+
+# ----------------------------------------------------------------------------
+# Rounds
+# ----------------------------------------------------------------------------
+
+set report $report_dir/8_antenna_round_$round.rpt
+set left [antenna_nets $report]
+puts "antenna: $left nets over the ratio before round $round"
+if {$left > 0} {
+    remove_fillers
+    global_route -start_incremental
+    place_antenna_diodes $report $route_diode $round
+    set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
+    if {[catch {detailed_placement -max_displacement $place_max_displacement} message] == 1} {
+        save_stage 8_antenna_failed
+        utl::error FLW 96 "detailed placement failed, database in 8_antenna_failed.odb: $message"
+    }
+    global_route -end_incremental
+    add_fillers
+    connect_supplies
+    detailed_route -droute_end_iter $droute_iterations \
+        -output_drc $report_dir/8_antenna_drc.rpt \
+        -verbose 1
+
+    set channel [open $report_dir/8_antenna_drc.rpt r]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    puts "droute: $markers violations left by the router"
+    set left [antenna_nets $report_dir/8_antenna.rpt]
+}
+puts "antenna: $left nets over the ratio after round $round"
+
+# The Makefile runs another round while this file holds 1
+set channel [open $build_dir/8_antenna.next w]
+puts $channel [expr {$left > 0 && $round < $antenna_rounds}]
+close $channel
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+connect_supplies
+check_supplies $report_dir/8_antenna_supplies.txt
+check_region $report_dir/8_antenna_region.txt
+check_placement -verbose
+
+save_stage 8_antenna
