@@ -224,3 +224,97 @@ and GDS and the views were not touched. The UPF, power-source and
 timing-model checks were then run by hand on the final database with the
 Makefile's targets and their database variables. The picture was made with
 flow/image.tcl directly.
+
+6 Changes for run 7
+===================
+
+6.1 Test-mode paths in the flow
+-------------------------------
+
+Both of run 6's shift-mode misses run through a bypass that test_mode
+selects: ``rst_n`` through the unit reset stages to the switched registers
+(recovery -1.21 ns) and ``pwr_pbb_good`` through the clamp bypass to
+``scan_out`` (-0.42 ns). The flow read func_on.sdc, which holds test_mode
+at 0, so the repair never saw them. constraints/flow.sdc leaves test_mode
+free and bounds it like the asynchronous inputs; scan_en stays at 0, since
+left free it reached the scan enable of 6,700 registers without a delay.
+Read on run 6's final database it showed both paths (-1.21 and -0.42 ns)
+and the clamp enable tree that feeds them, and check_setup was clean.
+
+6.2 Chained repair buffers
+--------------------------
+
+Run 7's first placement read -1.04 ns on a path into
+``u_pbb.u_cust_engine.state[3]`` that passed 35 buffers in series, each
+driving only the next, all within 10 um. repair_timing had built the chain
+on a side path. flow/repair.tcl's ``remove_buffer_chains`` takes out repair
+buffers that drive only another one (71 at that placement); placement then
+repairs the paths by sizing alone, and global route removes chains before
+each of its first two re-routes. On run 7's placement the removal gave
+-0.27 ns and the sizing repair -0.07 ns.
+
+6.3 Cross-rail hold in both directions
+--------------------------------------
+
+The flow-only hold uncertainty of 0.65 ns now covers the always-on
+registers fed from switched ones (57 on run 6's database) as well as the
+switched registers fed from always-on ones (63), since run 6 read hold
+-0.325 ns out of the switched domain with the switched cells at 1.35 V
+against +0.269 ns with both rails at 1.08 V.
+
+6.4 Routed antennas
+-------------------
+
+repair_antennas on a routed database crashed in its diode placement
+(``Signal 11`` in ``RepairAntennas::setDiodeLoc``, run 6's 8_eco.odb), with
+the fillers removed in the same session or in an earlier one, and with the
+router's incremental mode started or not. The antenna stage
+(flow/antenna.tcl, ``8_antenna.odb``) puts its own diode on each gate that
+check_antennas reports, named into the gate's domain when it is made, so
+that no name changes after the router has read the design. It legalizes,
+routes incrementally and checks again, one openroad session a round: a
+second detailed route in one session stopped with ``[ERROR DRT-0297] inst
+FILLER_75_166 not found in db``, a filler of the round before. On run 6's
+routed database the rounds gave the following counts, with no router
+marker after either.
+
+=======  ======================  ===================
+Round    Nets over the ratio     Diodes
+=======  ======================  ===================
+before   78
+1        8                       82
+2        2                       8
+=======  ======================  ===================
+
+6.5 Routed repair with parasitics, not adopted
+----------------------------------------------
+
+Three ways of giving the routed repair parasitics for its new nets were
+tried on run 6's routed database. None is in the flow, which keeps run 6's
+routed repair.
+
+==========================================  =========================================
+Trial                                       Result
+==========================================  =========================================
+``estimate_parasitics -global_routing``     ``[ERROR RSZ-0074] Failed to build tree
+after the router's incremental start        from global routes ... found route to 2
+                                            pins, expected 3``
+extracted SPEF with the placement estimate  repair read -3.263 to -0.254 ns; the
+for changed nets, the router's incremental  router then left 198 nets without wires
+mode started after the repair               and the extraction read -2.941 ns
+sizing only (``-sequence                    ``[ERROR RSZ-0074]`` in repair_timing
+unbuffer,sizeup,swap``), no repair_design
+==========================================  =========================================
+
+6.6 Timing models
+-----------------
+
+write_timing_model takes an output's arrival at the SDC's load and
+subtracts the driver's delay at the block's own net capacitance only, so
+every output table carried the SDC load on top of the chip's load (0.044 to
+0.136 ns in the slow func_on model). The models are now written with the
+outputs unloaded, and the block is measured after its port loads are set,
+since a set_load after read_spef keeps the old load until the parasitics
+are read again (run 6 timed res_data at 25 fF). On a copy of run 6's views
+``make views-models`` passes all six models with 0.001 ns at most, and
+``make views-models-bad`` fails at the edited desc_valid arc alone.
