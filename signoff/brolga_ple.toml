@@ -73,14 +73,16 @@ output_ns = [0.0, 8.0]
 # Power and IR drop
 # ----------------------------------------------------------------------------
 
-# Power and IR drop are judged in the workload run's peak phase: back-to-back
-# 64-byte frames, every source address new, aging on. The chip's TopMetal2
+# Power and IR drop are judged in the workload run's capacity phase, a
+# descriptor offered in every slot with every address learned, which drew
+# 120.1 mW on run 6's database against 104.3 mW in the peak phase (47.6 Mpps
+# of 64-byte frames, every source new, aging on). The chip's TopMetal2
 # lands on five TopMetal1 taps per rail on the south edge and five on the
 # north edge, at the centres of the pins that flow/pdn.tcl draws (listed by
 # make power-sources-print, and held to the database by make power-sources).
 [power]
-from_ns = "peak_start_ns"
-to_ns   = "peak_end_ns"
+from_ns = "capacity_start_ns"
+to_ns   = "capacity_end_ns"
 sources.VDD = [
     ["TopMetal1", 29.50, 2.50],
     ["TopMetal1", 748.77, 2.50],

@@ -1832,6 +1832,8 @@ class ple_bench;
     longint count;
     longint base;
     real    rate;
+    real    capacity_start_ns;
+    real    capacity_end_ns;
     real    peak_start_ns;
     real    peak_end_ns;
     int     slot;
@@ -1852,6 +1854,7 @@ class ple_bench;
     // Capacity: offered in every cycle, every address learned
     count = 1000;
     push_traffic(int'(count), 0, 40, 0);
+    capacity_start_ns = $realtime;
     accepted_before = accepted_total;
     strict_offer = 1;
     while (accepted_total == accepted_before)
@@ -1868,6 +1871,9 @@ class ple_bench;
     if (rate < 62.5)
       fail($sformatf("capacity phase accepted %0.3f descriptors per us", rate));
     drain();
+    capacity_end_ns = $realtime;
+    $display("FIGURE capacity_start_ns %0.1f", capacity_start_ns);
+    $display("FIGURE capacity_end_ns %0.1f", capacity_end_ns);
 
     // Peak: 16 descriptors in every 21 slot pairs (47.62 Mpps), every source new
     gap(0);
