@@ -46,8 +46,10 @@ following table lists.
 
 The static IR drop limit of 2% per rail (at 1.25 times the peak workload)
 counts from these taps, so the chip's own drop to them must be budgeted
-separately. Run 6 read 0.45% on VDD, 0.74% on VDD_PBB and 0.59% on VSS in
-the workload's peak phase, at 104.3 mW.
+separately. On run 6's database the workload's capacity phase read 0.47%
+on VDD, 0.80% on VDD_PBB and 0.64% on VSS at 120.1 mW, and its peak phase
+0.45%, 0.74% and 0.59% at 104.3 mW (sign-off's power and ir checks, typical
+corner).
 
 The regulator is driven by ``pwr_pbb_en`` and reports ``pwr_pbb_good``. The
 power-up and power-down sequence, as the chip sees it, is given in the

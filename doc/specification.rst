@@ -597,9 +597,11 @@ points for IR drop (the sign-off configuration's power sources, which
 power, so 1.6% at the peak workload. The strap sizes rest on a peak estimate
 of 72 mW on VDD_PBB and 8 mW on VDD (flow settings, power grid section), and
 the drop is judged by the sign-off run at the power of the workload run's
-peak phase (back-to-back 64-byte frames, every source address new, aging on),
-the window between the bench's figures ``peak_start_ns`` and
-``peak_end_ns``. Signals use Metal1 to Metal5, and
+capacity phase (a descriptor offered in every slot, every address learned),
+the window between the bench's figures ``capacity_start_ns`` and
+``capacity_end_ns``. That phase drew 120.1 mW on run 6's database, more than
+the peak phase's 104.3 mW (47.6 Mpps of 64-byte frames, every source address
+new, aging on), mainly in the SRAMs. Signals use Metal1 to Metal5, and
 nothing is drawn on TopMetal2.
 
 11 Test
