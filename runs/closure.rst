@@ -318,3 +318,47 @@ since a set_load after read_spef keeps the old load until the parasitics
 are read again (run 6 timed res_data at 25 fF). On a copy of run 6's views
 ``make views-models`` passes all six models with 0.001 ns at most, and
 ``make views-models-bad`` fails at the edited desc_valid arc alone.
+
+7 Run 7
+=======
+
+Run 7 is a clean clone of 3916348, pulled forward before each stage that
+the later commits changed (flow SDC 1c3f0f2, buffer chains 94c7724,
+cross-rail margin a126981, antenna stage 529724a), so that every stage was
+built from the content of the commit that it names in the following table.
+It runs ``make gds THREADS=8`` with the RTL of 0087cc5 and the unit reset
+stages kept apart (681d61d). The figures are the flow's own (slow corner,
+func_on constraints with test_mode free, capacitance scaled by 1.12).
+
+=====================  =======  ==========  ==========  =========  ===========================
+Stage                  Commit   WNS (ns)    TNS (ns)    Overflow   Notes
+=====================  =======  ==========  ==========  =========  ===========================
+placement, first       1c3f0f2  -1.04       -3.36                  35 chained buffers on the
+                                                                   worst path, stopped
+placement              a126981  -0.07       -0.10                  1,768,083 um2, 50%; 0
+                                                                   electrical violators
+clock tree             a126981  -1.90       -29.53                 flops 2.79 to 3.08 ns,
+                                                                   macros 2.46 to 2.64 ns
+global route, first    a126981  -6.64                   501        hold -0.99 ns
+global route, repaired a126981  -1.45                   480        hold +0.05 ns
+global route, second   a126981                          496
+=====================  =======  ==========  ==========  =========  ===========================
+
+The shift-mode bypass of the reset stages, which failed sign-off by
+-1.21 ns in run 6, read +0.20 ns on run 7's tree with the placement
+estimate, and the clock tree left the worst func_on path at -0.30 ns with
+that estimate (``u_pbb.u_cust_engine.state[4]`` to
+``u_pbb.u_arbiter.pairs_waited[7]``). After the global route's first repair
+the slack was -1.45 ns, against -2.32 ns at the same point of run 6.
+
+Every overflow of the first global route lies over the first way row (y
+756 to 951 um, the four macros of customer ways 0 and 1), on the vertical
+layers, where the macros leave no capacity (``capacity:0 usage:1``). 45
+nets cross the row over the macros instead of through the 151 um way
+channel or past its west end: 54 gcells are held by ``u_pbb.command_wdata``
+bits, 37 by ``lookup_service`` bits and 27 by each of a dozen buffered
+nets. Run 6's global route, with the same floorplan, had no overflow. Each
+global route now took 14 minutes with 50 congestion iterations, and the
+antenna repair's reroutes at global route took over an hour. The cause was
+not found in this run; the channel's own load of cells and the vertical
+demand of the new per-way word registers were not measured.

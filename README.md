@@ -12,11 +12,11 @@ switched supply domain (VDD_PBB) that the board regulator can turn off.
 
 The block is **not signed off**. Only a `signoff` run that prints SIGNOFF
 PASS signs it off. Run 6, the `make signoff` run of a clean clone of 0a4f1d0
-with the global route of 809ef7f (runs/closure.rst), ended SIGNOFF OPEN with
-25 checks passed and setup slack, slew and load, and antennas open, each in
-`signoff/pending` with its figure. HEAD carries two RTL timing fixes and a
-synthesis fix for the worst routed paths of run 6 (0087cc5, 681d61d) that
-have not yet been through the flow.
+with the global route of 809ef7f (runs/closure.rst, section 5), is the last
+complete sign-off run: SIGNOFF OPEN with 25 checks passed and setup slack,
+slew and load, and antennas open, each in `signoff/pending` with its figure.
+Run 7, a clean clone of HEAD's RTL and flow (runs/closure.rst, sections 6
+and 7), had not finished its flow when these figures were written.
 
 ## RTL freeze
 
@@ -34,7 +34,7 @@ The figures come from run 6 (runs/closure.rst, section 5), the `make
 signoff` run of a clean clone of 0a4f1d0 whose global route was resumed with
 the stage of 809ef7f, unless a row names another run. Its RTL is that of
 bdbed2c; HEAD's later RTL (0087cc5) has passed the bench, mutants and
-coverage only.
+coverage, and is in run 7.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -42,7 +42,7 @@ coverage only.
 | Peak phase at 47.6 Mpps | every descriptor accepted | accepted, 47.63 Mpps | bench `+test=workload` |
 | Latency | at most 10 cycles | 8 cycles | bench `+test=workload` (`bench_latency_cycles`) |
 | Bench runs, RTL and netlists | all pass | 15 of 15 on the RTL; 22 of 22 gate-level items | run 6 (bench, gatesim) |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | run 6; 0087cc5 the same (runs/rtl_timing.rst) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only ...,mutants` at 1526566 (runs/rtl_timing.rst, section 7); run 6 28 of 30 |
 | Coverage | 90% of lines and branches | 97.6% lines, 97.0% branches | run 6 |
 | Logic cells at first synthesis | about 31,000 | 30,623 (6,249 flip-flops); 30,573 and 6,713 at 0087cc5 | run 6; runs/rtl_timing.rst |
 | Instances in the final database | | 43,152 placed cells without fill | run 6 (`placed_cells`) |
@@ -57,40 +57,42 @@ coverage only.
 | Slew and load | within Liberty's and the SDC's limits | 21 slew and 28 load pins over at the slow corner | run 6 |
 | clk insertion 2.4 to 3.0 ns, skew 0.6 ns | every flop and macro pin | 2.009 to 3.022 ns, skew 1.012 ns at the slow corner; the fast corner passes | make clock-window, run 6 |
 | Port registers | within 0.3 ns of their mean | 0.145 ns slow, 0.075 ns fast; sign-off's port skew passes | make clock-window, run 6 |
-| Power in the peak phase | | 104.3 mW (typical corner, 39.8 to 75.2 us of the workload run) | run 6 (`power_mw`) |
-| Static IR drop | 1.6% in the peak phase | VDD 0.45%, VDD_PBB 0.74%, VSS 0.59% | run 6 |
+| Power of the workload | | capacity phase 120.1 mW (23.7 to 39.8 us), peak phase 104.3 mW (39.8 to 75.2 us), typical corner | `signoff --only power,ir` on a copy of run 6's database at 8d50e7f; the sign-off window is now the capacity phase |
+| Static IR drop | 1.6% at the workload's highest power | capacity phase: VDD 0.47%, VDD_PBB 0.80%, VSS 0.64%; peak phase: 0.45%, 0.74%, 0.59% | the same runs |
 | Cross-rail timing | no negative slack | hold into the switched domain now met (+0.134 ns, -0.441 in run 4); setup -0.892 ns into the switched domain with the always-on cells at 1.35 V, and hold -0.325 ns out of it with the switched cells at 1.35 V | make cross-rail-timing, run 6 |
 | Scan shift, power sequence, BIST, four-state reset, UPF, power sources, floorplan | pass | pass, and each fails on its bad input | make project-checks, run 6 (UPF and power sources run by hand on its database) |
-| Timing models against the block | within 0.05 ns | func_on and func_off slow: 4 clock-to-output arcs 0.050 to 0.056 ns over; the other four models agree | make views-models on run 6's views |
-| Antennas | none | 78 nets over the ratio (279 in run 4) | run 6 |
+| Timing models against the block | within 0.05 ns | all six models within 0.001 ns, and the bad input fails at its arc alone | make views and views-models at 1d1c7d1 on a copy of run 6's database; run 6's own views failed by up to 0.006 ns |
+| Antennas | none | 78 nets over the ratio (279 in run 4); the antenna stage took run 6's routed database to 2 | run 6; runs/closure.rst, section 6.4 |
 
 ## Open items
 
 Everything that is not met stands in `signoff/pending` with its figure. In
 short:
 
-- Setup -2.38 ns after routing. The routed repair ran without parasitics in
-  the router's incremental mode (EST-0027) and its buffers, sized on
-  wire-load models, sit on the worst path; the two worst routed paths before
-  it are addressed by the RTL of 0087cc5, not yet through the flow.
-- Recovery -1.21 ns in shift, where the switched registers take `rst_n`
-  directly; the unit reset stages had been merged into one flop by
-  synthesis (kept apart since 681d61d).
-- 21 slew and 28 load violations, from the same routed repair.
-- 78 antenna nets. The diodes now go in at global route; the routed diode
-  rounds stop on renamed diodes (DRT-0297).
-- The clock window: the arms were aimed with run 4's extraction error, which
-  was measured without the capacitance scale, so the switched flops came
-  out 0.31 ns below the always-on ones, and the macro taps 2.0 to 2.5 ns.
-  The corrections are now run 6's.
-- Cross-rail timing: setup into the switched domain (-0.892 ns, the routed
-  setup miss) and hold out of it with the switched cells at 1.35 V
-  (-0.325 ns); hold into it now passes.
-- The slow timing models give four clock-to-output arcs 0.050 to 0.056 ns
-  longer than the block's own timing, over the 0.05 ns tolerance.
-- The capacity phase's power has not been compared with the peak phase's.
-- Release 1.0 has not been made: the block is not signed off, and HEAD's
-  RTL has not been through the flow.
+- Setup -2.38 ns after routing in run 6. The routed repair runs without
+  parasitics for its new nets in the router's incremental mode (EST-0027);
+  three ways of giving it parasitics failed (runs/closure.rst, section 6.5).
+  The two worst routed paths of run 6 are addressed by the RTL of 0087cc5,
+  and the flow now takes out chained repair buffers.
+- Recovery -1.21 ns and output setup -0.42 ns in shift in run 6: both run
+  through bypasses that test_mode selects, which the flow now repairs
+  (constraints/flow.sdc leaves test_mode free). The flow's SDC therefore
+  differs from sign-off's main mode, which `signoff` notes.
+- 21 slew and 28 load violations in run 6, from the same routed repair.
+- 78 antenna nets in run 6. The antenna stage (flow/antenna.tcl) puts a
+  diode on each reported gate, one openroad session a round, and took run
+  6's routed database to 2 nets; it has not been through a whole run.
+- The clock window (run 6: 2.009 to 3.022 ns, skew 1.012 ns at the slow
+  corner). The arm corrections are now run 6's own.
+- Cross-rail timing in run 6: setup into the switched domain (-0.892 ns,
+  the routed setup miss) and hold out of it with the switched cells at
+  1.35 V (-0.325 ns). The flow-only hold margin now covers both directions.
+- Run 7's global route overflowed over the first way row (about 500 gcells,
+  y 756 to 951 um), which run 6's did not (runs/closure.rst, section 7).
+- Bench weakness: `stop_traffic` leaves the traffic source's clock at the
+  cancelled traffic's last offer, so traffic started after it can begin
+  late; only the table reads of test=apb set it again.
+- Release 1.0 has not been made: the block is not signed off.
 
 ## Layout of the repository
 
@@ -124,8 +126,8 @@ It runs `signoff run signoff/brolga_ple.toml --only
 lock,design,bench,mutants,coverage`, the flow from synthesis through
 placement with the floorplan check (and the same check seen to fail on a
 database with a macro in R180), and `signoff run --early` on the placed
-database. It took 13 minutes 39 seconds at 8 threads in a clean clone of
-0087cc5, with an empty HOME, at lowered priority beside a sign-off run.
+database. It took 13 minutes 49 seconds at 8 threads in a clean clone of
+529724a, with an empty HOME, at lowered priority beside a flow run.
 
     make signoff
 
