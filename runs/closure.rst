@@ -359,6 +359,16 @@ channel or past its west end: 54 gcells are held by ``u_pbb.command_wdata``
 bits, 37 by ``lookup_service`` bits and 27 by each of a dozen buffered
 nets. Run 6's global route, with the same floorplan, had no overflow. Each
 global route now took 14 minutes with 50 congestion iterations, and the
-antenna repair's reroutes at global route took over an hour. The cause was
-not found in this run; the channel's own load of cells and the vertical
-demand of the new per-way word registers were not measured.
+antenna repair's reroutes at global route took over an hour.
+
+The nets with pins both south and north of that row were counted on the
+repaired global-route databases of both runs (6_groute_repaired.odb): 400 in
+run 6 and 529 in run 7. The new per-way APB word registers of 0087cc5
+(``u_pbb.u_ctable.g_way[2..3].apb_word_q``) sit beside the north ways'
+macros, and their 160 outputs cross the row to the OR that loads
+``tbl_rdata`` in the south, where run 6 carried only the ORed
+``pbb_tbl_rdata`` (16 crossing nets, 5 now). The cells in the way channel
+were about the same (2,980 and 3,038, 50,000 and 52,000 um2 of its
+141,000 um2). Combining the two north ways' words before they cross, or
+placing the OR beside them, would take about 80 nets off the row; neither
+was tried in this run.
