@@ -116,6 +116,7 @@ module ple_ctable (
   logic [1:0]  way_age    [4];
   logic [15:0] way_result [4];
   logic [79:0] way_apb_word [4];
+  logic [79:0] row_apb_word_q [2];
 
   for (genvar way = 0; way < 4; way++) begin : g_way
     logic        key_men_q;
@@ -137,7 +138,6 @@ module ple_ctable (
     logic        update_q;
     logic        purge_q;
     logic        apb_select_q;
-    logic [79:0] apb_word_q;
 
     // Port registers
     // These drive the macro pins and have no asynchronous reset, so a reset
@@ -241,11 +241,7 @@ module ple_ctable (
       end
     end
 
-    always_ff @(posedge clk) begin
-      apb_word_q <= apb_select_q ? {result_read_q, key_read_q} : '0;
-    end
-
-    assign way_apb_word[way] = apb_word_q;
+    assign way_apb_word[way] = apb_select_q ? {result_read_q, key_read_q} : '0;
 
     // Way compare
     assign valid        = key_read_q[57];
@@ -320,7 +316,15 @@ module ple_ctable (
 
   assign compare_hit = |way_match;
 
-  assign apb_word = way_apb_word[0] | way_apb_word[1] | way_apb_word[2] | way_apb_word[3];
+  // APB word
+  // One register set for each macro row (ways 0 and 1, ways 2 and 3), so
+  // that the far row sends one word across the near row instead of two.
+  always_ff @(posedge clk) begin
+    row_apb_word_q[0] <= way_apb_word[0] | way_apb_word[1];
+    row_apb_word_q[1] <= way_apb_word[2] | way_apb_word[3];
+  end
+
+  assign apb_word = row_apb_word_q[0] | row_apb_word_q[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

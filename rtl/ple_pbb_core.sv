@@ -848,9 +848,9 @@ module ple_pbb_core #(
   end
 
   // Read data
-  // Each way registers its own read registers beside its macros when the
-  // command reads it, at the capture edge, and tbl_rdata takes the OR of the
-  // ways one edge later. The acknowledge follows the capture by at least two
+  // Each macro row registers the read registers of the way that the command
+  // reads, at the capture edge, and tbl_rdata takes the OR of the rows one
+  // edge later. The acknowledge follows the capture by at least two
   // edges (compare, then apb_done), so it still finds the data in place.
   logic apb_read_select;
   logic apb_capture_q;
