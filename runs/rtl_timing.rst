@@ -347,3 +347,38 @@ carries the check. A weakness of the bench was found on the way:
 traffic, so traffic that a test starts after it can begin hundreds of cycles
 late. The new reads set the clock before their traffic; the other tests that
 restart traffic were not changed.
+
+8 APB word registers per macro row
+==================================
+
+Run 7's first global route overflowed in 501 gcells, all over the first
+row of customer ways (runs/closure.rst, section 7). 529 nets crossed that
+row against 400 in run 6, and the word registers of section 6 for ways 2
+and 3, beside the north row, sent 160 outputs across it to the OR that
+loads ``tbl_rdata``. Each macro row now ORs the selected read words of its
+two ways into one register set (``row_apb_word_q``), and ``apb_word`` is the
+OR of the two rows. The value loaded into ``tbl_rdata`` is the same function
+of the same read registers at the same edge, so the far row sends one 80-bit
+word across the near row instead of two.
+
+``signoff run --only lock,design,bench,mutants,coverage`` and the Icarus
+four-state reset simulation were run on the changed RTL (3dbe227).
+
+===========  ===============================  ===============================
+Check        Before (1526566)                 After (3dbe227)
+===========  ===============================  ===============================
+bench        15 of 15 items passed            15 of 15 items passed
+coverage     lines 97.62%, branches 97.04%    lines 97.63% (1480 of 1516),
+                                              branches 97.04% (623 of 642)
+mutants      29 of 30 caught, 17 of 20 in     29 of 30 caught, 17 of 20 in
+             control logic                    control logic
+reset        pass, 1656 clk cycles            pass, 1656 clk cycles
+logic cells  30,573                           31,633
+flip-flops   6,713                            6,553
+===========  ===============================  ===============================
+
+The survivors are 20, 90, 107 and 111 of section 5. Synthesis gave 160
+flip-flops fewer and 1,060 logic cells more; ABC's mapping changed across
+the design (2-input NOR +952, NAND2 -574, A21OI +699), not only at the word
+registers. The placed and routed effect is recorded in runs/closure.rst.
+Gate simulation, equivalence and the crossings check were not run.
