@@ -372,3 +372,26 @@ were about the same (2,980 and 3,038, 50,000 and 52,000 um2 of its
 141,000 um2). Combining the two north ways' words before they cross, or
 placing the OR beside them, would take about 80 nets off the row; neither
 was tried in this run.
+
+Run 7 was stopped in its global route's antenna repair, which had been
+rerouting 808 nets in the congested row for over an hour, once run 8 had
+shown the cause. Its databases up to 6_groute_repaired.odb were kept.
+
+8 Run 8
+=======
+
+Run 8 is a clean clone of 3dbe227, which gives each macro row of the
+customer table one APB word register set (runs/rtl_timing.rst, section 8),
+built with ``make groute THREADS=8`` and then ``make gds THREADS=8``.
+
+=====================  ==========  ==========  =========  ================================
+Stage                  WNS (ns)    TNS (ns)    Overflow   Notes
+=====================  ==========  ==========  =========  ================================
+placement              -0.04       -0.04                  1,770,977 um2, 50%; 3
+                                                          electrical violators
+clock tree             -2.24       -37.54                 flops 2.76 to 3.15 ns, macros
+                                                          2.55 to 2.66 ns (estimate)
+global route, first    -7.67                   1          hold -0.83 ns
+=====================  ==========  ==========  =========  ================================
+
+The first global route had one overflowing gcell where run 7's had 501.
