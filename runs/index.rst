@@ -43,6 +43,13 @@ cts-8     0a4f1d0  clock tree     -0.88     -128.8    -2.76                    f
 groute-7  809ef7f  global route   -2.49     -968.0    +0.03   0                1,834,285, 52%
 route-5   809ef7f  routed         -3.26     -368.7    +0.06   0         0      61 antenna nets
 eco-2     809ef7f  routed repair  -2.38     -301.4    +0.06   0         0      1,838,792, 53%; 78 antenna nets
+place-9   1c3f0f2  placement      -1.04     -3.36                              35 chained buffers, stopped
+place-10  a126981  placement      -0.07     -0.10                              1,768,083, 50%
+cts-9     a126981  clock tree     -1.90     -29.53    -2.68                    flops 2.79 to 3.08 (estimate)
+groute-8  a126981  global route   -1.45               +0.05   480              after first repair, run stopped
+place-11  3dbe227  placement      -0.04     -0.04                              1,770,977, 50%
+cts-10    3dbe227  clock tree     -2.24     -37.54    -2.77                    flops 2.76 to 3.15 (estimate)
+groute-9  3dbe227  global route   -7.67               -0.83   1                first route, before repair
 ========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
@@ -65,7 +72,11 @@ groute-6 are run 5 (clean clone of 2de2fe2 with the RTL of bdbed2c), stopped
 after its first global route; place-8 to groute-7 and the rows below are
 run 6 (0a4f1d0, the backbone row split under the way channel), whose global
 route was resumed from its saved repaired database with the antenna rounds
-of 809ef7f (runs/closure.rst).
+of 809ef7f (runs/closure.rst). place-9 to groute-8 are run 7 (the RTL of
+0087cc5, test_mode free in the flow's SDC, chained repair buffers taken
+out), stopped in its global route's antenna repair with the first way row
+overflowing; place-11 to groute-9 are run 8 (3dbe227, one APB word register
+set per macro row), runs/closure.rst sections 7 and 8.
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
 platform's rules) at both corners, and the clocks are propagated. Hold is
