@@ -15,26 +15,30 @@ PASS signs it off. Run 6, the `make signoff` run of a clean clone of 0a4f1d0
 with the global route of 809ef7f (runs/closure.rst, section 5), is the last
 complete sign-off run: SIGNOFF OPEN with 25 checks passed and setup slack,
 slew and load, and antennas open, each in `signoff/pending` with its figure.
-Run 7, a clean clone of HEAD's RTL and flow (runs/closure.rst, sections 6
-and 7), had not finished its flow when these figures were written.
+Run 7 (HEAD's flow with the RTL of 0087cc5) overflowed over the first way
+row at global route and was stopped; run 8, a clean clone of 3dbe227 with
+one APB word register set per macro row, routed globally with one
+overflowing gcell and had not finished its flow when these figures were
+written (runs/closure.rst, sections 6 to 8).
 
 ## RTL freeze
 
 The RTL was frozen at commit db6de3d (the switched domain's own copy of the
 slot phase). During closure the RTL still changes where a timing report, a
-review or a failing test gives the reason, with the report lines recorded
-and the bench, mutants and coverage run again (runs/rtl_timing.rst: per-way
-copies of the table update, a switched copy of the held APB table command
-and reset stages per unit). Patches in `eco/` are only for ECO jobs after
-the release.
+review, a congestion report or a failing test gives the reason, with the
+report lines recorded and the bench, mutants and coverage run again
+(runs/rtl_timing.rst: per-way copies of the table update, a switched copy
+of the held APB table command, reset stages per unit, BIST compare copies,
+and one APB word register set per macro row).
+Patches in `eco/` are only for ECO jobs after the release.
 
 ## Status against the targets
 
 The figures come from run 6 (runs/closure.rst, section 5), the `make
 signoff` run of a clean clone of 0a4f1d0 whose global route was resumed with
 the stage of 809ef7f, unless a row names another run. Its RTL is that of
-bdbed2c; HEAD's later RTL (0087cc5) has passed the bench, mutants and
-coverage, and is in run 7.
+bdbed2c; HEAD's later RTL (3dbe227) has passed the bench, mutants,
+coverage and the four-state reset simulation, and is in run 8.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,12 +48,12 @@ coverage, and is in run 7.
 | Bench runs, RTL and netlists | all pass | 15 of 15 on the RTL; 22 of 22 gate-level items | run 6 (bench, gatesim) |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only ...,mutants` at 1526566 (runs/rtl_timing.rst, section 7); run 6 28 of 30 |
 | Coverage | 90% of lines and branches | 97.6% lines, 97.0% branches | run 6 |
-| Logic cells at first synthesis | about 31,000 | 30,623 (6,249 flip-flops); 30,573 and 6,713 at 0087cc5 | run 6; runs/rtl_timing.rst |
+| Logic cells at first synthesis | about 31,000 | 30,623 (6,249 flip-flops); 31,633 and 6,553 at 3dbe227 | run 6; run 8 (runs/rtl_timing.rst, section 8) |
 | Instances in the final database | | 43,152 placed cells without fill | run 6 (`placed_cells`) |
 | Die area | at most 3.6 mm2 | 3.579 mm2 (die 2,309.28 x 1,549.80 um) | run 6 (`die_area_um2`, goal met) |
 | Utilization, aspect | 52%, 1.45 to 1.55 | 52.6% final, 1.499 (core 2,289.12 x 1,527.12 um) | run 6 |
 | Placed timing, slow corner | WNS at least 0 | +0.15 ns, TNS 0 (capacitance x 1.12) | runs/index.rst, place-8 |
-| Global-route overflow | none | 0 | runs/index.rst, groute-7 |
+| Global-route overflow | none | 0 in run 6; 1 gcell at run 8's first route (501 in run 7) | runs/index.rst, groute-7 and groute-9 |
 | Router and DRC markers | none | router 0, kit deck 0 | run 6 (routing, drc) |
 | LVS | clean | clean, 13 of 13 | run 6 |
 | Setup, every mode and corner | no negative slack | -2.38 ns (slow; func_on, func_off, bist; 545 endpoints); recovery -1.21 ns and output setup -0.42 ns in shift | run 6 |
@@ -87,8 +91,10 @@ short:
 - Cross-rail timing in run 6: setup into the switched domain (-0.892 ns,
   the routed setup miss) and hold out of it with the switched cells at
   1.35 V (-0.325 ns). The flow-only hold margin now covers both directions.
-- Run 7's global route overflowed over the first way row (about 500 gcells,
-  y 756 to 951 um), which run 6's did not (runs/closure.rst, section 7).
+- Run 7's global route overflowed over the first way row (501 gcells), as
+  the north ways' word registers sent 160 nets across it. With one register
+  set per macro row (3dbe227) run 8's first global route had one
+  overflowing gcell; its repair, routing and sign-off had not finished.
 - Bench weakness: `stop_traffic` leaves the traffic source's clock at the
   cancelled traffic's last offer, so traffic started after it can begin
   late; only the table reads of test=apb set it again.
