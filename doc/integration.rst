@@ -233,10 +233,15 @@ typ     -0.28 ns                        0.000 ns               +0.033 ns
 fast    -0.17 ns                        0.000 ns               +0.022 ns
 ======  ==============================  =====================  =====================
 
-The clock-to-output arcs are pessimistic by 1% to 4%, and at the slow corner
-``prdata[0]`` lies at the 0.05 ns limit. The models are safe for the chip
-only when its timing applies a derate of at least the block's to their
-delay arcs and none to their setup and hold arcs.
+The clock-to-output arcs of those models were too long by the delay that
+the SDC's output load adds to each driver, because write_timing_model takes
+an output's arrival at that load and subtracts the driver's delay at the
+block's own net capacitance only. The models are now written with the
+outputs unloaded, and the block is measured after its port loads are set.
+On a copy of run 6's database every arc of all six models then agreed with
+the block within 0.001 ns. The models are safe for the chip only when its
+timing applies a derate of at least the block's to their delay arcs and
+none to their setup and hold arcs.
 
 10 Open items
 =============
@@ -245,7 +250,8 @@ The block is not signed off. Run 6 ended SIGNOFF OPEN with the routed setup
 (-2.38 ns at the slow corner, recovery -1.21 ns in shift), slew and load, and
 antenna checks open, the clock window above missed, the cross-rail timing
 failing (setup into and hold out of the switched domain), and four
-clock-to-output arcs of the slow timing models 0.050 to 0.056 ns longer than
-the block's own timing. Hold is met at every corner. Each item stands in signoff/pending with its figure,
+clock-to-output arcs of its slow timing models 0.050 to 0.056 ns longer than
+the block's own timing, since corrected in the views script. Hold is met
+at every corner. Each item stands in signoff/pending with its figure,
 and the README summarizes them. The views of a database that has not signed
 off are for floorplanning and early chip timing only.
