@@ -51,7 +51,9 @@ where only margin or efficiency is lost.
      - medium
      - Learning and aging use free slots only; only a starved APB table
        access holds ``desc_ready`` low. The workload run has a capacity phase
-       that alone prints the figure and a peak phase for power.
+       that prints the figure and a peak phase; power and IR drop are judged
+       on the capacity phase, which drew more on run 6's database (120.1
+       against 104.3 mW).
      - bench workload, FIGURE descriptors_per_us
    * - R4
      - The flood list was written through the switched table engine, so it
@@ -174,7 +176,8 @@ where only margin or efficiency is lost.
      - medium
      - Paths between the domains are also timed with the rails at opposite
        limits (switched cells at the 1.08 V library and always-on cells at
-       the 1.35 V one, both slow at 125 C), and repaired to that result.
+       the 1.35 V one, both slow at 125 C), and repaired to that result
+       with a flow-only hold margin on the registers of both crossings.
      - ``make cross-rail-timing`` (scripts/cross_rail_timing.tcl)
    * - C5
      - A quick power-down and power-up accepts the old rail-good, and a dip of
