@@ -132,8 +132,8 @@ It runs `signoff run signoff/brolga_ple.toml --only
 lock,design,bench,mutants,coverage`, the flow from synthesis through
 placement with the floorplan check (and the same check seen to fail on a
 database with a macro in R180), and `signoff run --early` on the placed
-database. It took 13 minutes 49 seconds at 8 threads in a clean clone of
-529724a, with an empty HOME, at lowered priority beside a flow run.
+database. It took 12 minutes 20 seconds at 8 threads in a clean clone of
+0f942db, with an empty HOME, at lowered priority beside a flow run.
 
     make signoff
 
