@@ -394,4 +394,20 @@ clock tree             -2.24       -37.54                 flops 2.76 to 3.15 ns,
 global route, first    -7.67                   1          hold -0.83 ns
 =====================  ==========  ==========  =========  ================================
 
-The first global route had one overflowing gcell where run 7's had 501.
+The first global route had one overflowing gcell where run 7's had 501,
+and took 6 minutes 20 seconds against 14 minutes. The repair on its
+estimate then stopped after 2,500 iterations at -2.69 ns with 5,459
+failing endpoints, almost all into the customer queue's entries:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 5526 endpoints with setup violations.
+        0* | ... |   -4.546 |  -416.9 |  -7915.9 |   5526 | u_pbb.u_cust_queue.entry_data[532]_reg/D
+     final | ... |   -2.694 |  -350.8 |  -4957.5 |   5459 | u_pbb.u_cust_queue.entry_data[548]_reg/D
+
+Run 7's repair at the same point reached -0.53 ns from -3.32 ns on the same
+class of endpoints (``entry_data[906]``). The queue's write data goes to
+every entry, so a path to it fans out over the whole queue; why the repair
+gave up earlier in run 8 was not read from the paths before this record was
+written. The run was still in its global route when the work was landed,
+and its stage databases are kept in the build cache.

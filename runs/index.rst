@@ -50,6 +50,7 @@ groute-8  a126981  global route   -1.45               +0.05   480              a
 place-11  3dbe227  placement      -0.04     -0.04                              1,770,977, 50%
 cts-10    3dbe227  clock tree     -2.24     -37.54    -2.77                    flops 2.76 to 3.15 (estimate)
 groute-9  3dbe227  global route   -7.67               -0.83   1                first route, before repair
+groute-10 3dbe227  global route   -2.69     -350.8                           first repair stopped at 2,500 iterations
 ========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
