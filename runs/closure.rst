@@ -293,18 +293,15 @@ Three ways of giving the routed repair parasitics for its new nets were
 tried on run 6's routed database. None is in the flow, which keeps run 6's
 routed repair.
 
-==========================================  =========================================
-Trial                                       Result
-==========================================  =========================================
-``estimate_parasitics -global_routing``     ``[ERROR RSZ-0074] Failed to build tree
-after the router's incremental start        from global routes ... found route to 2
-                                            pins, expected 3``
-extracted SPEF with the placement estimate  repair read -3.263 to -0.254 ns; the
-for changed nets, the router's incremental  router then left 198 nets without wires
-mode started after the repair               and the extraction read -2.941 ns
-sizing only (``-sequence                    ``[ERROR RSZ-0074]`` in repair_timing
-unbuffer,sizeup,swap``), no repair_design
-==========================================  =========================================
+- ``estimate_parasitics -global_routing`` after the router's incremental
+  start: ``[ERROR RSZ-0074] Failed to build tree from global routes ...
+  found route to 2 pins, expected 3``.
+- The extracted SPEF, with the placement estimate for changed nets
+  (``est::set_parasitics_src placement``) and the router's incremental mode
+  started after the repair: the repair read -3.263 to -0.254 ns, the router
+  then left 198 nets without wires, and the extraction read -2.941 ns.
+- Sizing only (``-sequence unbuffer,sizeup,swap``) without repair_design:
+  ``[ERROR RSZ-0074]`` in repair_timing.
 
 6.6 Timing models
 -----------------
@@ -330,19 +327,19 @@ It runs ``make gds THREADS=8`` with the RTL of 0087cc5 and the unit reset
 stages kept apart (681d61d). The figures are the flow's own (slow corner,
 func_on constraints with test_mode free, capacitance scaled by 1.12).
 
-=====================  =======  ==========  ==========  =========  ===========================
-Stage                  Commit   WNS (ns)    TNS (ns)    Overflow   Notes
-=====================  =======  ==========  ==========  =========  ===========================
-placement, first       1c3f0f2  -1.04       -3.36                  35 chained buffers on the
-                                                                   worst path, stopped
-placement              a126981  -0.07       -0.10                  1,768,083 um2, 50%; 0
-                                                                   electrical violators
-clock tree             a126981  -1.90       -29.53                 flops 2.79 to 3.08 ns,
-                                                                   macros 2.46 to 2.64 ns
-global route, first    a126981  -6.64                   501        hold -0.99 ns
-global route, repaired a126981  -1.45                   480        hold +0.05 ns
-global route, second   a126981                          496
-=====================  =======  ==========  ==========  =========  ===========================
+======================  =======  ==========  ==========  =========  ===========================
+Stage                   Commit   WNS (ns)    TNS (ns)    Overflow   Notes
+======================  =======  ==========  ==========  =========  ===========================
+placement, first        1c3f0f2  -1.04       -3.36                  35 chained buffers on the
+                                                                    worst path, stopped
+placement               a126981  -0.07       -0.10                  1,768,083 um2, 50%; 0
+                                                                    electrical violators
+clock tree              a126981  -1.90       -29.53                 flops 2.79 to 3.08 ns,
+                                                                    macros 2.46 to 2.64 ns
+global route, first     a126981  -6.64                   501        hold -0.99 ns
+global route, repaired  a126981  -1.45                   480        hold +0.05 ns
+global route, second    a126981                          496
+======================  =======  ==========  ==========  =========  ===========================
 
 The shift-mode bypass of the reset stages, which failed sign-off by
 -1.21 ns in run 6, read +0.20 ns on run 7's tree with the placement
@@ -384,15 +381,15 @@ Run 8 is a clean clone of 3dbe227, which gives each macro row of the
 customer table one APB word register set (runs/rtl_timing.rst, section 8),
 built with ``make groute THREADS=8`` and then ``make gds THREADS=8``.
 
-=====================  ==========  ==========  =========  ================================
-Stage                  WNS (ns)    TNS (ns)    Overflow   Notes
-=====================  ==========  ==========  =========  ================================
-placement              -0.04       -0.04                  1,770,977 um2, 50%; 3
-                                                          electrical violators
-clock tree             -2.24       -37.54                 flops 2.76 to 3.15 ns, macros
-                                                          2.55 to 2.66 ns (estimate)
-global route, first    -7.67                   1          hold -0.83 ns
-=====================  ==========  ==========  =========  ================================
+======================  ==========  ==========  =========  ================================
+Stage                   WNS (ns)    TNS (ns)    Overflow   Notes
+======================  ==========  ==========  =========  ================================
+placement               -0.04       -0.04                  1,770,977 um2, 50%; 3
+                                                           electrical violators
+clock tree              -2.24       -37.54                 flops 2.76 to 3.15 ns, macros
+                                                           2.55 to 2.66 ns (estimate)
+global route, first     -7.67                   1          hold -0.83 ns
+======================  ==========  ==========  =========  ================================
 
 The first global route had one overflowing gcell where run 7's had 501,
 and took 6 minutes 20 seconds against 14 minutes. The repair on its

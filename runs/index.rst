@@ -15,43 +15,43 @@ placement estimate of the parasitics, 5% derates and the clock uncertainties.
 Area is the standard-cell area that OpenROAD reports as design area, macros
 included. Hold, overflow and DRC are given only where the run reached them.
 
-========  =======  =============  ========  ========  ======  ========  =====  ========================
-Run       Commit   Stage          WNS (ns)  TNS (ns)  Hold    Overflow  DRC    Area (um2), utilization
-========  =======  =============  ========  ========  ======  ========  =====  ========================
-size-1    c849fbf  synthesis                                                   see learn_depth.rst
-size-2    9a52534  synthesis                                                   see learn_depth.rst
-size-3    a96315a  synthesis                                                   see learn_depth.rst
-place-1   a96315a  placement      -8.24     -13,137                            1,689,073, 46%
-place-2   a96315a  placement      -0.60     -10.3                              1,702,525, 46%
-place-3   d1f68ab  placement      -0.17     -1.96                              1,717,267, 46.5%
-place-4   db6de3d  placement      -0.37     -1.95                              1,736,991, 47%
-cts-7     f197834  clock tree     -0.64               -2.77                    see clock_tree.rst
-groute-3  38dd2b4  global route   -1.10     -112.33   -0.26   0                1,816,253, 49%
-route-1   38dd2b4  routed         -4.71     -1,326    -0.30   0         9,895  sign-off run 1
-route-2   2d45c0a  routed         -3.67     -3,918    -0.33   0         0      see signoff.rst
-place-5   5009303  placement      -0.72     -23.95                             47.0%
-place-6   fec2bbe  placement      +0.30     0                                  1,738,914, 47%
-groute-4  fec2bbe  global route   -0.29     -10.44    -0.21   0                1,814,834, 49%
-route-3   fec2bbe  routed         -2.62     -1,412    -0.41   0         0      see full_pass.rst
-groute-5  28ff410  global route   -1.35     -270.1    -0.50   0                1,822,747, 49%
-route-4   28ff410  routed         -0.88     -176.5    -0.16   0         0      see full_pass.rst
-eco-1     a4738a1  routed repair  -0.63     -103.3    +0.010            0      working copy, on route-4
-place-7   2de2fe2  placement      +0.21     0                                  1,738,572, 50%
-groute-6  2de2fe2  global route   -5.81               -0.99   31               first route, run stopped
-place-8   0a4f1d0  placement      +0.15     0                                  1,739,909, 50%
-cts-8     0a4f1d0  clock tree     -0.88     -128.8    -2.76                    flops 2.56 to 3.16 (estimate)
-groute-7  809ef7f  global route   -2.49     -968.0    +0.03   0                1,834,285, 52%
-route-5   809ef7f  routed         -3.26     -368.7    +0.06   0         0      61 antenna nets
-eco-2     809ef7f  routed repair  -2.38     -301.4    +0.06   0         0      1,838,792, 53%; 78 antenna nets
-place-9   1c3f0f2  placement      -1.04     -3.36                              35 chained buffers, stopped
-place-10  a126981  placement      -0.07     -0.10                              1,768,083, 50%
-cts-9     a126981  clock tree     -1.90     -29.53    -2.68                    flops 2.79 to 3.08 (estimate)
-groute-8  a126981  global route   -1.45               +0.05   480              after first repair, run stopped
-place-11  3dbe227  placement      -0.04     -0.04                              1,770,977, 50%
-cts-10    3dbe227  clock tree     -2.24     -37.54    -2.77                    flops 2.76 to 3.15 (estimate)
-groute-9  3dbe227  global route   -7.67               -0.83   1                first route, before repair
-groute-10 3dbe227  global route   -2.69     -350.8                           first repair stopped at 2,500 iterations
-========  =======  =============  ========  ========  ======  ========  =====  ========================
+=========  =======  =============  ========  ========  ======  ========  =====  ========================
+Run        Commit   Stage          WNS (ns)  TNS (ns)  Hold    Overflow  DRC    Area (um2), utilization
+=========  =======  =============  ========  ========  ======  ========  =====  ========================
+size-1     c849fbf  synthesis                                                   see learn_depth.rst
+size-2     9a52534  synthesis                                                   see learn_depth.rst
+size-3     a96315a  synthesis                                                   see learn_depth.rst
+place-1    a96315a  placement      -8.24     -13,137                            1,689,073, 46%
+place-2    a96315a  placement      -0.60     -10.3                              1,702,525, 46%
+place-3    d1f68ab  placement      -0.17     -1.96                              1,717,267, 46.5%
+place-4    db6de3d  placement      -0.37     -1.95                              1,736,991, 47%
+cts-7      f197834  clock tree     -0.64               -2.77                    see clock_tree.rst
+groute-3   38dd2b4  global route   -1.10     -112.33   -0.26   0                1,816,253, 49%
+route-1    38dd2b4  routed         -4.71     -1,326    -0.30   0         9,895  sign-off run 1
+route-2    2d45c0a  routed         -3.67     -3,918    -0.33   0         0      see signoff.rst
+place-5    5009303  placement      -0.72     -23.95                             47.0%
+place-6    fec2bbe  placement      +0.30     0                                  1,738,914, 47%
+groute-4   fec2bbe  global route   -0.29     -10.44    -0.21   0                1,814,834, 49%
+route-3    fec2bbe  routed         -2.62     -1,412    -0.41   0         0      see full_pass.rst
+groute-5   28ff410  global route   -1.35     -270.1    -0.50   0                1,822,747, 49%
+route-4    28ff410  routed         -0.88     -176.5    -0.16   0         0      see full_pass.rst
+eco-1      a4738a1  routed repair  -0.63     -103.3    +0.010            0      working copy, on route-4
+place-7    2de2fe2  placement      +0.21     0                                  1,738,572, 50%
+groute-6   2de2fe2  global route   -5.81               -0.99   31               first route, run stopped
+place-8    0a4f1d0  placement      +0.15     0                                  1,739,909, 50%
+cts-8      0a4f1d0  clock tree     -0.88     -128.8    -2.76                    flops 2.56 to 3.16 (estimate)
+groute-7   809ef7f  global route   -2.49     -968.0    +0.03   0                1,834,285, 52%
+route-5    809ef7f  routed         -3.26     -368.7    +0.06   0         0      61 antenna nets
+eco-2      809ef7f  routed repair  -2.38     -301.4    +0.06   0         0      1,838,792, 53%; 78 antenna nets
+place-9    1c3f0f2  placement      -1.04     -3.36                              35 chained buffers, stopped
+place-10   a126981  placement      -0.07     -0.10                              1,768,083, 50%
+cts-9      a126981  clock tree     -1.90     -29.53    -2.68                    flops 2.79 to 3.08 (estimate)
+groute-8   a126981  global route   -1.45               +0.05   480              after first repair, run stopped
+place-11   3dbe227  placement      -0.04     -0.04                              1,770,977, 50%
+cts-10     3dbe227  clock tree     -2.24     -37.54    -2.77                    flops 2.76 to 3.15 (estimate)
+groute-9   3dbe227  global route   -7.67               -0.83   1                first route, before repair
+groute-10  3dbe227  global route   -2.69     -350.8                             first repair stopped at 2,500 iterations
+=========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
 between the domains at the region's west edge. Its worst path ran from the
