@@ -61,7 +61,7 @@ coverage and the four-state reset simulation, and is in run 8.
 | Slew and load | within Liberty's and the SDC's limits | 21 slew and 28 load pins over at the slow corner | run 6 |
 | clk insertion 2.4 to 3.0 ns, skew 0.6 ns | every flop and macro pin | 2.009 to 3.022 ns, skew 1.012 ns at the slow corner; the fast corner passes | make clock-window, run 6 |
 | Port registers | within 0.3 ns of their mean | 0.145 ns slow, 0.075 ns fast; sign-off's port skew passes | make clock-window, run 6 |
-| Power of the workload | | capacity phase 120.1 mW (23.7 to 39.8 us), peak phase 104.3 mW (39.8 to 75.2 us), typical corner | `signoff --only power,ir` on a copy of run 6's database at 8d50e7f; the sign-off window is now the capacity phase |
+| Power of the workload | | capacity phase 120.1 mW (23.7 to 39.8 us), peak phase 104.3 mW (39.8 to 75.2 us), typical corner | `signoff --only power,ir` on a copy of run 6's database (a clone of 8d50e7f with the bench figures of 37abae2); the sign-off window is now the capacity phase |
 | Static IR drop | 1.6% at the workload's highest power | capacity phase: VDD 0.47%, VDD_PBB 0.80%, VSS 0.64%; peak phase: 0.45%, 0.74%, 0.59% | the same runs |
 | Cross-rail timing | no negative slack | hold into the switched domain now met (+0.134 ns, -0.441 in run 4); setup -0.892 ns into the switched domain with the always-on cells at 1.35 V, and hold -0.325 ns out of it with the switched cells at 1.35 V | make cross-rail-timing, run 6 |
 | Scan shift, power sequence, BIST, four-state reset, UPF, power sources, floorplan | pass | pass, and each fails on its bad input | make project-checks, run 6 (UPF and power sources run by hand on its database) |
