@@ -403,8 +403,12 @@ failing endpoints, almost all into the customer queue's entries:
      final | ... |   -2.694 |  -350.8 |  -4957.5 |   5459 | u_pbb.u_cust_queue.entry_data[548]_reg/D
 
 Run 7's repair at the same point reached -0.53 ns from -3.32 ns on the same
-class of endpoints (``entry_data[906]``). The queue's write data goes to
-every entry, so a path to it fans out over the whole queue; why the repair
-gave up earlier in run 8 was not read from the paths before this record was
-written. The run was still in its global route when the work was landed,
+class of endpoints (``entry_data[906]``). Read on run 8's tree with the placement estimate, the path to
+``entry_data[548]`` (-0.17 ns there) starts at the always-on
+``u_power_seq.ready_q_reg`` and passes 14 logic levels to one NAND2
+(``u_pbb._43947_``, 0.10 pF) whose output, through a five-level buffer tree,
+is the load select of the queue entries' data multiplexers. A control
+signal derived from the rail's ready status thus reaches every entry bit in
+the same cycle. Why the repair gave up earlier in run 8 than in run 7 was
+not read from its paths. The run was still in its global route when the work was landed,
 and its stage databases are kept in the build cache.
