@@ -14,6 +14,7 @@ module ple_learn_queue #(
   input  logic                   rst_n,
   input  logic                   flush,
 
+  input  logic                   offer,
   input  logic                   request,
   input  logic [KEY_WIDTH-1:0]   request_key,
   input  logic [DATA_WIDTH-1:0]  request_data,
@@ -63,13 +64,16 @@ module ple_learn_queue #(
   assign head_data  = entry_data[read_pointer];
 
   // Entry storage
-  // The free entry at the write pointer takes every request, duplicate or
-  // not, because only the valid bit and the pointer follow the duplicate
-  // check and the flush. This keeps the wide comparison and the flush out of
-  // the storage enables.
+  // The free entry at the write pointer takes every offer, a superset of the
+  // requests (a request is only raised in a cycle with an offer), because
+  // only the valid bit and the pointer follow the request, the duplicate
+  // check and the flush. An entry that is not valid is never read, so its
+  // contents are free. This keeps the table result, the wide comparison,
+  // the rail status and the flush out of the storage enables, which load
+  // every entry bit.
   logic store;
 
-  assign store = request & ~full;
+  assign store = offer & ~full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

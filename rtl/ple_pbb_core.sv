@@ -587,7 +587,12 @@ module ple_pbb_core #(
 
   assign backbone_current = stage5_bb_hit & (stage5_bb_static | ((stage5_bb_uplink == stage5_port[0]) & (stage5_bb_age == 2'd0)));
 
-  assign learn_now              = ~phase_q & stage5_valid & learn_enable & queue_enable;
+  // A learn may be requested in this slot; the queues' storage enables use
+  // this alone (see ple_learn_queue)
+  logic learn_offer;
+
+  assign learn_offer            = ~phase_q & stage5_valid;
+  assign learn_now              = learn_offer & learn_enable & queue_enable;
   assign customer_learn_request = learn_now & ~sa_current;
   assign backbone_learn_request = learn_now & stage5_decap & ~backbone_current;
 
@@ -633,6 +638,7 @@ module ple_pbb_core #(
     .clk          (clk),
     .rst_n        (customer_queue_rst_n),
     .flush        (~queue_enable),
+    .offer        (learn_offer),
     .request      (customer_learn_request),
     .request_key  ({stage5_service, stage5_sa}),
     .request_data ({stage5_bsa_index, stage5_bsa, stage5_port, stage5_decap, stage5_sa_index}),
@@ -660,6 +666,7 @@ module ple_pbb_core #(
     .clk          (clk),
     .rst_n        (backbone_queue_rst_n),
     .flush        (~queue_enable),
+    .offer        (learn_offer),
     .request      (backbone_learn_request),
     .request_key  (stage5_bsa),
     .request_data ({stage5_port[0], stage5_bsa_index}),
