@@ -382,3 +382,55 @@ flip-flops fewer and 1,060 logic cells more; ABC's mapping changed across
 the design (2-input NOR +952, NAND2 -574, A21OI +699), not only at the word
 registers. The placed and routed effect is recorded in runs/closure.rst.
 Gate simulation, equivalence and the crossings check were not run.
+
+9 Learn-queue storage enables
+=============================
+
+Run 8's first setup repair at global route stopped at -2.69 ns with 5,459
+failing endpoints, almost all into ``u_pbb.u_cust_queue.entry_data``
+(runs/closure.rst, section 8). Read on run 8's clock-tree database with the
+placement estimate, the path to ``entry_data[548]`` started at the always-on
+``u_power_seq.ready_q_reg``, passed ``queue_enable``, the customer table's
+result (``sa_current``) and the learn request, and reached the storage
+enable (``store = request & ~full``) that, through a five-level buffer tree,
+selects the load of every entry bit:
+
+.. code-block:: text
+
+     1    0.10    0.51    0.52    7.79 v u_pbb._43947_/Y (sg13g2_nand2_2)
+     2    0.22    0.08    0.37    8.16 v u_pbb.fanout24231/X (sg13g2_buf_16)
+     ...
+     8    0.05    0.15    0.28   10.00 v u_pbb.fanout24186/X (sg13g2_buf_2)
+     1    0.00    0.10    0.10   10.21 v u_pbb._43977_/Y (sg13g2_o21ai_1)
+                  0.10    0.00   10.21 v u_pbb.u_cust_queue.entry_data[548]_reg/D
+
+The entry at the write pointer is free unless the queue is full, and an
+entry that is not valid is never read, so it may take every learn offer.
+Each learn queue now has an ``offer`` input (``learn_offer = ~phase_q &
+stage5_valid``, which every learn request implies) and stores on ``offer &
+~full``; the valid bit, the pointers and the count still follow the request,
+the duplicate check and the flush (640910c). The storage enable thus
+depends on two pipeline registers and the queue's own count only.
+
+``signoff run --only lock,design,bench,mutants,coverage`` and the Icarus
+four-state reset simulation (``make reset-four-state``) were run on the
+changed RTL (640910c).
+
+===========  ===============================  ===============================
+Check        Before (3dbe227)                 After (640910c)
+===========  ===============================  ===============================
+bench        15 of 15 items passed            15 of 15 items passed
+coverage     lines 97.63%, branches 97.04%    lines 97.63% (1480 of 1516),
+                                              branches 97.04% (623 of 642)
+mutants      29 of 30 caught, 17 of 20 in     29 of 30 caught, 17 of 20 in
+             control logic                    control logic
+reset        pass, 1656 clk cycles            pass, 1656 clk cycles
+logic cells  31,633                           31,000
+flip-flops   6,553                            6,553
+===========  ===============================  ===============================
+
+The survivors are 20, 90, 107 and 111 of section 5. The free entry is now
+written on every learn offer whether or not a learn is requested, which
+adds switching in the queue storage; its share of the power is read in the
+sign-off run. Gate simulation, equivalence and the crossings check were not
+run here; they run in ``make signoff``.
