@@ -11,7 +11,7 @@ load_stage [expr {$round == 1 ? "8_eco" : "8_antenna"}]
 
 set block [ord::get_db_block]
 set_routing_layers -signal $route_min_layer-$route_max_layer \
-    -clock $route_clock_min_layer-$route_max_layer
+    -clock $route_clock_min_layer-$route_clock_max_layer
 foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }

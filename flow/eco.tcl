@@ -16,7 +16,7 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 set_routing_layers -signal $route_min_layer-$route_max_layer \
-    -clock $route_clock_min_layer-$route_max_layer
+    -clock $route_clock_min_layer-$route_clock_max_layer
 foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }

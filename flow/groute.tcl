@@ -51,7 +51,7 @@ legalize $original
 # Metal2 and Metal3 keep spare capacity for the detailed router. Clock nets
 # stay on Metal4 and Metal5, whose resistance the tree was built with.
 set_routing_layers -signal $route_min_layer-$route_max_layer \
-    -clock $route_clock_min_layer-$route_max_layer
+    -clock $route_clock_min_layer-$route_clock_max_layer
 foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -46,7 +46,7 @@ check_placement -verbose
 
 read_guides $build_dir/6_groute.guide
 set_routing_layers -signal $route_min_layer-$route_max_layer \
-    -clock $route_clock_min_layer-$route_max_layer
+    -clock $route_clock_min_layer-$route_clock_max_layer
 detailed_route -output_drc $report_dir/7_route_drc.rpt \
     -droute_end_iter $droute_iterations \
     -save_guide_updates \
