@@ -34,12 +34,18 @@ proc legalize {original} {
 # ----------------------------------------------------------------------------
 
 # Port budgets now count from the tree's mean arrival, so setup and hold are
-# repaired at both corners before routing.
+# repaired at both corners before routing. Hold repair here may not cost
+# setup: the cross-rail hold margin applies to every hold path into its
+# registers, and with setup violations allowed the repair put three delay
+# cells (2.1 ns) on the worst setup path into the customer queue's wait
+# counters and two (1.3 ns) on the switched reset, read at -3.02 ns and
+# -2.86 ns on run 9's first global route (runs/closure.rst, section 9). The
+# routed repair (eco.tcl) still allows them, so that hold is met at the end.
 set_wire_rc -clock -layer $cts_wire_layer
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns $place_repair_tns
-repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations \
+repair_timing -hold -hold_margin $route_hold_margin \
     -max_buffer_percent $route_hold_buffer_percent
 remove_buffer_chains
 legalize $original
@@ -88,7 +94,7 @@ report_worst_slack -max
 report_worst_slack -min
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns $place_repair_tns
-repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations \
+repair_timing -hold -hold_margin $route_hold_margin \
     -max_buffer_percent $route_hold_buffer_percent
 remove_buffer_chains
 legalize $original
@@ -104,7 +110,7 @@ report_worst_slack -max
 report_worst_slack -min
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns $place_repair_tns
-repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations \
+repair_timing -hold -hold_margin $route_hold_margin \
     -max_buffer_percent $route_hold_buffer_percent
 legalize $original
 pin_access
