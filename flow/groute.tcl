@@ -96,7 +96,9 @@ repair_design
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns $place_repair_tns
 repair_timing -hold -hold_margin $route_hold_margin \
     -max_buffer_percent $route_hold_buffer_percent
-remove_buffer_chains
+# No remove_buffer_chains here: removing a buffer that the repair inserted
+# after the route destroys a net that the router does not know, and run 9
+# stopped there (segmentation fault in GlobalRouter::removeNet).
 legalize $original
 pin_access
 route_and_count repaired
