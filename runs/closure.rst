@@ -412,3 +412,102 @@ signal derived from the rail's ready status thus reaches every entry bit in
 the same cycle. Why the repair gave up earlier in run 8 than in run 7 was
 not read from its paths. The run was still in its global route when the work was landed,
 and its stage databases are kept in the build cache.
+
+9 Run 9 and the signal layers
+=============================
+
+Run 9 is a clean clone of 640910c (learn-queue storage enables,
+runs/rtl_timing.rst section 9), built with ``make gds THREADS=8``.
+
+======================  ==========  ==========  =========  ================================
+Stage                   WNS (ns)    TNS (ns)    Overflow   Notes
+======================  ==========  ==========  =========  ================================
+synthesis                                                  31,000 logic cells, 6,553
+                                                           flip-flops
+placement               -0.94       -47.59                 u_pbb.u_cust_queue.g_wait
+                                                           .entry_wait[47]
+clock tree              -2.36       -91.51                 flops 2.89 to 3.16 ns, macros
+                                                           2.51 to 2.67 ns (estimate)
+global route, first     -8.14                   69         hold -1.43 ns
+global route, repaired  -1.65       -129.1                 after the first setup repair,
+                                                           1,197 endpoints
+======================  ==========  ==========  =========  ================================
+
+The learn queues' storage enables left the failing endpoints: the first
+setup repair at global route started at -8.27 ns with 3,647 violating
+endpoints and ended at -1.65 ns with 1,197 (run 8: -4.55 ns, 5,526, ended
+at -2.69 ns with 5,459 after 2,500 iterations). The run then stopped with a
+segmentation fault in ``remove_buffer_chains`` after that repair:
+
+.. code-block:: text
+
+   2# grt::GlobalRouter::removeNet(odb::dbNet*)
+   3# odb::dbNet::destroy(odb::dbNet*)
+   4# odb::dbNet::mergeNet(odb::dbNet*)
+   5# rsz::UnbufferMove::removeBuffer(sta::Instance*)
+
+Removing a buffer that the repair had inserted after the route destroys a
+net that the router does not know. The flow no longer removes buffer chains
+after the global route (b9c3491); the removal before it stays.
+
+9.1 Nets across the macro rows
+------------------------------
+
+The placement estimate and the first global route differ by 5 to 7 ns in
+runs 5, 8 and 9 (runs/index.rst). Run 9's clock-tree database was routed
+again in a separate session with the stage's own script up to the first
+route (4 threads), and its worst paths were read with loads:
+
+.. code-block:: text
+
+   Fanout  Cap   Slew  Delay   Time
+     2    0.58  5.46   3.35  15.42 v u_pbb._41654_/Y (sg13g2_nand2_1)
+     6    0.63  3.92   2.91  10.07 ^ u_pbb.fanout24888/X (sg13g2_buf_1)
+     4    1.07  0.42   0.48   6.48 ^ u_pbb.wire27021/X (sg13g2_buf_8)
+
+``u_pbb._41654_`` drives two pins 238 um north of it (y 744.7 to 982.8 um
+at x 1,742 um), across the south customer row (y 759.8 to 951.1 um), and
+its route carried 0.58 pF, the load of about 3 mm of wire. The macros block
+Metal1 to Metal4 (their LEF obstructions) and Metal5 runs horizontally
+(the kit's technology LEF), so with signals on Metal2 to Metal5 a net
+crosses a row only in the 95 um west column, the 149 um channel at x 1,127
+to 1,275 um or the 10 um gaps between key and result macros. The overflow
+of the first route lay at exactly those mouths (y 914 to 957 um at x 0 to
+115 um and 1,123 to 1,300 um). The placement estimate ignores the macros,
+so neither placement nor its repair saw the detours.
+
+TopMetal1 runs vertically and carries only the supply straps (16 um wide,
+five a net), so most of its tracks over the rows are free. The same session
+with signals up to TopMetal1 gave:
+
+======================  ===================  ===================
+First global route      Metal2 to Metal5     Metal2 to TopMetal1
+======================  ===================  ===================
+setup WNS (ns)          -8.14                -3.02
+hold WNS (ns)           -1.43                -0.04
+overflow (gcells)       69                   0
+wirelength (um)         5,850,835            5,416,272
+TopMetal1 usage                              6.94% of its capacity
+router run time         6 min 42 s           57 s
+======================  ===================  ===================
+
+Signals now route up to TopMetal1 and clock nets stay on Metal4 and Metal5,
+whose resistance the tree was built with (97fdcfb). The flow's estimate
+takes TopMetal1's resistance and capacitance from the technology LEF, since
+the platform's RC table has no TopMetal1 row, and does not scale it by the
+corner's capacitance factor; sign-off extracts it with the kit's rules.
+
+9.2 Hold repair against setup
+-----------------------------
+
+With TopMetal1 the worst first-route path (-3.02 ns, into
+``u_pbb.u_cust_queue.g_wait.entry_wait[38]``) passed three delay cells
+(``hold31201`` to ``hold31203``, 0.75, 0.80 and 0.74 ns) that the hold
+repair before the route had put on it, and the worst recovery path
+(-2.86 ns, ``u_power_seq.pbb_reset_n_q`` to the customer table's
+``compare_key`` registers) two (``hold30883``, ``hold30884``, 1.31 ns).
+Both end at registers fed from the other domain, whose every hold path
+carries the cross-rail margin of 0.65 ns as clock uncertainty, and the
+repair ran with setup violations allowed. The hold repairs of the global
+route now keep setup (55269c7); the routed repair still allows setup
+violations, so that hold is met at the end.
