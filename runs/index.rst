@@ -51,6 +51,11 @@ place-11   3dbe227  placement      -0.04     -0.04                              
 cts-10     3dbe227  clock tree     -2.24     -37.54    -2.77                    flops 2.76 to 3.15 (estimate)
 groute-9   3dbe227  global route   -7.67               -0.83   1                first route, before repair
 groute-10  3dbe227  global route   -2.69     -350.8                             first repair stopped at 2,500 iterations
+place-12   640910c  placement      -0.94     -47.59                             31,000 cells at synthesis
+cts-11     640910c  clock tree     -2.36     -91.51    -2.80                    flops 2.89 to 3.16 (estimate)
+groute-11  640910c  global route   -8.14               -1.43   69               first route, Metal2 to Metal5
+groute-12  640910c  global route   -1.65     -129.1                             first repair; then crashed
+groute-13  97fdcfb  global route   -3.02               -0.04   0                first route up to TopMetal1, trial
 =========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
@@ -77,7 +82,11 @@ of 809ef7f (runs/closure.rst). place-9 to groute-8 are run 7 (the RTL of
 0087cc5, test_mode free in the flow's SDC, chained repair buffers taken
 out), stopped in its global route's antenna repair with the first way row
 overflowing; place-11 to groute-9 are run 8 (3dbe227, one APB word register
-set per macro row), runs/closure.rst sections 7 and 8.
+set per macro row), runs/closure.rst sections 7 and 8. place-12 to groute-12
+are run 9 (640910c, learn-queue storage enables), which stopped with a
+segmentation fault after its first global-route repair; groute-13 routed run
+9's clock-tree database again with signals up to TopMetal1, in a separate
+session at 4 threads (runs/closure.rst, section 9).
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
 platform's rules) at both corners, and the clocks are propagated. Hold is
