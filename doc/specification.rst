@@ -550,15 +550,9 @@ customer north row     way 2, channel, way 3; R0, pins down, at the        191
                        north edge
 =====================  ==================================================  ============
 
-Metal1 to Metal4 are blocked over the macros and Metal5 runs horizontally,
-so below TopMetal1 no signal crosses a macro row vertically. Signals
-therefore route up to TopMetal1, whose tracks between the supply straps cross
-the rows; clock nets stay on Metal4 and Metal5, and TopMetal2 is left to the
-chip. With signals up to Metal5, the first global route of run 9 read
--8.14 ns with 69 overflowing gcells at the mouths of the channels, and a net
-with 240 um between its pins across the south customer row carried 0.58 pF
-through a channel; with TopMetal1 the same database read -3.02 ns without
-overflow (runs/closure.rst, section 9). Each customer row is split between its two ways by a vertical channel 140 um
+Metal1 to Metal4 are blocked over the macros, Metal5 runs horizontally and
+TopMetal1 carries only supplies, so no signal crosses a macro row vertically.
+Each customer row is split between its two ways by a vertical channel 140 um
 wide, which carries the peer index and peer location between the customer and
 backbone channels. With 100 um, the first global route overflowed at the
 mouths of the macro rows. The backbone row is split under the same channel,

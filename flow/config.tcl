@@ -253,20 +253,17 @@ set cts_tap_tolerance      0.05
 # Global route
 # ----------------------------------------------------------------------------
 
-# Metal1 to Metal4 are blocked over the macros and Metal5 runs horizontally,
-# so with signals up to Metal5 every net crossing a macro row detoured through
-# the channels: run 9's first global route (Metal2 to Metal5) read -8.14 ns
-# with 69 overflowing gcells at the channel mouths, and a net of 240 um between
-# its pins across the south customer row carried 0.58 pF. TopMetal1 runs
-# vertically between the supply straps; with signals up to it the same
-# database read -3.02 ns and no overflow (runs/closure.rst, section 9).
-# Clock nets stay on Metal4 and Metal5, whose resistance the tree was built
-# with. TopMetal2 stays free for the chip.
+# Signals route on Metal2 to Metal5, as the specification requires (signals
+# on Metal1 to Metal5, the grid on Metal5 and TopMetal1). Over the macros
+# Metal1 to Metal4 are blocked and Metal5 runs horizontally, so a net that
+# crosses a macro row goes through the channels (runs/closure.rst, section
+# 9.1). Clock nets stay on Metal4 and Metal5, whose resistance the tree was
+# built with.
 set route_min_layer        Metal2
-set route_max_layer        TopMetal1
+set route_max_layer        Metal5
 set route_clock_min_layer  Metal4
 set route_clock_max_layer  Metal5
-set route_adjustment       {Metal2 0.5 Metal3 0.4 Metal4 0.1 Metal5 0.1 TopMetal1 0.1}
+set route_adjustment       {Metal2 0.5 Metal3 0.4 Metal4 0.1 Metal5 0.1}
 set route_iterations       50
 
 # Repair from the tree on, at the slow and fast corners. Routed hold read
