@@ -413,8 +413,8 @@ the same cycle. Why the repair gave up earlier in run 8 than in run 7 was
 not read from its paths. The run was still in its global route when the work was landed,
 and its stage databases are kept in the build cache.
 
-9 Run 9 and the signal layers
-=============================
+9 Runs 9 and 10 and the signal layers
+=====================================
 
 Run 9 is a clean clone of 640910c (learn-queue storage enables,
 runs/rtl_timing.rst section 9), built with ``make gds THREADS=8``.
@@ -491,11 +491,36 @@ TopMetal1 usage                              6.94% of its capacity
 router run time         6 min 42 s           57 s
 ======================  ===================  ===================
 
-Signals now route up to TopMetal1 and clock nets stay on Metal4 and Metal5,
-whose resistance the tree was built with (97fdcfb). The flow's estimate
-takes TopMetal1's resistance and capacitance from the technology LEF, since
-the platform's RC table has no TopMetal1 row, and does not scale it by the
-corner's capacitance factor; sign-off extracts it with the kit's rules.
+The flow took signals up to TopMetal1 in 97fdcfb, and run 10 (run 9's
+stages up to the clock tree, whose input hashes are the same, with the
+global route of b9c3491) reached its detailed route with it:
+
+======================  ==========  ==========  =========  ================================
+Run 10, global route    WNS (ns)    TNS (ns)    Overflow   Notes
+======================  ==========  ==========  =========  ================================
+first route             -4.43                   0          hold -0.21 ns
+after the first repair  -1.01       -72.4                  138 endpoints
+repaired route          -1.58                   0          hold +0.08 ns
+after the second        -1.02       -67.6                  247 endpoints
+repair
+after the antenna       -2.71                   0          76 electrical violators; worst
+rounds                                                     path through u_pbb._36394_
+                                                           (sg13g2_nor4_1, slew 5.96 ns)
+======================  ==========  ==========  =========  ================================
+
+This is against the specification, which puts signals on Metal1 to Metal5
+and the grid on Metal5 and TopMetal1 (the locked limits' ``top_layer`` is
+Metal5), so run 10 was stopped in its detailed route and the flow went back
+to Metal2 to Metal5 (cb0b726). The trial stays on record as the measure of
+what the detours cost. A crossing within Metal5 needs the channels, so the
+remedies left are on the placement side (keeping each unit's cells on one
+side of a row, or repairing on a global-route estimate before the clock
+tree) or in the RTL, where the customer queue's wait value depends on the
+backbone queue's duplicate check in the same cycle.
+
+The timing after run 10's antenna rounds fell by 1.7 ns, and no repair runs
+between those rounds and the detailed route; the routed repair (eco.tcl)
+is the next to see it. This was not changed in this session.
 
 9.2 Hold repair against setup
 -----------------------------

@@ -56,6 +56,7 @@ cts-11     640910c  clock tree     -2.36     -91.51    -2.80                    
 groute-11  640910c  global route   -8.14               -1.43   69               first route, Metal2 to Metal5
 groute-12  640910c  global route   -1.65     -129.1                             first repair; then crashed
 groute-13  97fdcfb  global route   -3.02               -0.04   0                first route up to TopMetal1, trial
+groute-14  b9c3491  global route   -2.71               +0.08   0                run 10, up to TopMetal1, stopped
 =========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
@@ -86,7 +87,9 @@ set per macro row), runs/closure.rst sections 7 and 8. place-12 to groute-12
 are run 9 (640910c, learn-queue storage enables), which stopped with a
 segmentation fault after its first global-route repair; groute-13 routed run
 9's clock-tree database again with signals up to TopMetal1, in a separate
-session at 4 threads (runs/closure.rst, section 9).
+session at 4 threads, and groute-14 is run 10, which routed signals up to
+TopMetal1 against the specification's Metal5 and was stopped
+(runs/closure.rst, section 9).
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
 platform's rules) at both corners, and the clocks are propagated. Hold is
