@@ -17,6 +17,7 @@ module ple_learn_queue #(
   input  logic                   offer,
   input  logic                   request,
   input  logic [KEY_WIDTH-1:0]   request_key,
+  input  logic [KEY_WIDTH-1:0]   next_key,
   input  logic [DATA_WIDTH-1:0]  request_data,
   input  logic [WAIT_WIDTH-1:0]  request_wait,
   output logic                   duplicate,
@@ -47,11 +48,26 @@ module ple_learn_queue #(
   logic                     do_pop;
 
   // Duplicate and full checks
-  always_comb begin
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      entry_match[entry] = entry_valid[entry] & (entry_key[entry] == request_key);
+  // The stored keys are compared one cycle ahead, with next_key, which is
+  // the request key of the next cycle whenever that cycle has an offer. The
+  // cycle before an offer never stores (offers are never in consecutive
+  // cycles and a store needs one), so the stored keys are the same in both
+  // cycles. The valid bits are taken in the cycle of the request, so entries
+  // popped or flushed in between do not count. The duplicate check then
+  // starts at registers instead of at the wide comparison.
+  logic [DEPTH-1:0] key_match_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      key_match_q <= '0;
+    end else begin
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        key_match_q[entry] <= (entry_key[entry] == next_key);
+      end
     end
   end
+
+  assign entry_match = entry_valid & key_match_q;
 
   assign duplicate  = |entry_match;
   assign full       = (count == COUNT_WIDTH'(DEPTH));

@@ -588,7 +588,9 @@ module ple_pbb_core #(
   assign backbone_current = stage5_bb_hit & (stage5_bb_static | ((stage5_bb_uplink == stage5_port[0]) & (stage5_bb_age == 2'd0)));
 
   // A learn may be requested in this slot; the queues' storage enables use
-  // this alone (see ple_learn_queue)
+  // this alone (see ple_learn_queue). The stage 5 registers load from stage 3
+  // at the end of the cycle before each offer, so stage 3's keys are the
+  // queues' next request keys.
   logic learn_offer;
 
   assign learn_offer            = ~phase_q & stage5_valid;
@@ -641,6 +643,7 @@ module ple_pbb_core #(
     .offer        (learn_offer),
     .request      (customer_learn_request),
     .request_key  ({stage5_service, stage5_sa}),
+    .next_key     ({stage3_service, stage3_sa}),
     .request_data ({stage5_bsa_index, stage5_bsa, stage5_port, stage5_decap, stage5_sa_index}),
     .request_wait (customer_wait),
     .duplicate    (customer_duplicate),
@@ -669,6 +672,7 @@ module ple_pbb_core #(
     .offer        (learn_offer),
     .request      (backbone_learn_request),
     .request_key  (stage5_bsa),
+    .next_key     (stage3_bsa),
     .request_data ({stage5_port[0], stage5_bsa_index}),
     .request_wait (1'b0),
     .duplicate    (backbone_duplicate),

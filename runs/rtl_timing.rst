@@ -434,3 +434,57 @@ written on every learn offer whether or not a learn is requested, which
 adds switching in the queue storage; its share of the power is read in the
 sign-off run. Gate simulation, equivalence and the crossings check were not
 run here; they run in ``make signoff``.
+
+10 Learn-queue duplicate check one cycle ahead
+==============================================
+
+After the storage enables of section 9, the worst setup path of runs 9, 10
+and 12 at global route ended at the customer queue's wait counters
+(``u_pbb.u_cust_queue.g_wait.entry_wait``). On run 9's placed database
+(-0.94 ns with the placement estimate) it started at ``stage5_bsa``, passed
+the backbone queue's 48-bit duplicate comparison over its eight entries
+(``sg13g2_nand4_1`` at x 1,269 um, its load at x 646 um, 2.44 ns), the
+queue's acceptance and the outstanding count, and reached the wait value
+written into the free entry:
+
+.. code-block:: text
+
+   1.05    1.58 ^ u_pbb._29031_/Y (sg13g2_a22oi_1)
+   2.44    4.02 v u_pbb._29035_/Y (sg13g2_nand4_1)
+   0.56    4.58 ^ u_pbb._29058_/Y (sg13g2_nor4_2)
+   1.11    5.68 v u_pbb._29078_/Y (sg13g2_nand3_1)
+   ...
+   0.11    8.32 v u_pbb.u_cust_queue.g_wait.entry_wait[47]_reg/D
+          -0.93   slack (VIOLATED)
+
+The stage 5 registers load from stage 3 at the end of the cycle before
+each learn offer, and no entry is stored in that cycle (a store needs an
+offer, and offers are never in consecutive cycles). Each learn queue now
+compares its stored keys with the next request key (stage 3's) one cycle
+ahead into a register per entry, and the duplicate check is that register
+ANDed with the entry's valid bit in the cycle of the request, so entries
+popped or flushed in between do not count. The function is unchanged and
+the duplicate check starts at registers.
+
+``signoff run --only lock,design,bench,mutants,coverage`` and ``make
+reset-four-state`` were run on the changed RTL, and synthesis alone with
+``make synth BUILD=build/synth_match``. As a probe, the comparison was
+pointed at the current request key instead of the next one (a key one slot
+stale): the bench failed in 11 of 11 runs (``result differs from the
+model``), so it sees a wrong duplicate decision.
+
+===========  ===============================  ===============================
+Check        Before (640910c)                 After
+===========  ===============================  ===============================
+bench        15 of 15 items passed            15 of 15 items passed
+coverage     lines 97.63%, branches 97.04%    lines 97.63% (1483 of 1519),
+                                              branches 97.05% (625 of 644)
+mutants      29 of 30 caught, 17 of 20 in     29 of 30 caught, 17 of 20 in
+             control logic                    control logic
+reset        pass, 1656 clk cycles            pass, 1656 clk cycles
+logic cells  31,000                           29,283
+flip-flops   6,553                            6,579
+===========  ===============================  ===============================
+
+This RTL has not been through the flow. Gate simulation, equivalence and
+the crossings check were not run; they run in ``make signoff``.
