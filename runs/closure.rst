@@ -536,3 +536,64 @@ carries the cross-rail margin of 0.65 ns as clock uncertainty, and the
 repair ran with setup violations allowed. The hold repairs of the global
 route now keep setup (55269c7); the routed repair still allows setup
 violations, so that hold is met at the end.
+
+10 Runs 12 and 13
+=================
+
+Run 12 takes run 9's stages up to the clock tree (the same input hashes)
+and runs the global route of cb0b726: signals on Metal2 to Metal5, hold
+repair before and after the route without setup violations allowed
+(55269c7), and no buffer-chain removal after the route (b9c3491). Run 13
+is a clean clone of 3e15e49, whose learn queues compare their keys one
+cycle ahead (runs/rtl_timing.rst, section 10), built with ``make gds
+THREADS=8``. Both ran side by side at 8 threads each.
+
+======================  =========  ==========  ==========  =========  ==============================
+Stage                   Run        WNS (ns)    TNS (ns)    Overflow   Notes
+======================  =========  ==========  ==========  =========  ==============================
+placement               13         -0.39       -0.59                  1,748,796 um2, 50%
+clock tree              13         -2.31       -33.77                 flops 2.87 to 3.11 ns, macros
+                                                                      2.46 to 2.68 ns (estimate)
+global route, first     12         -8.26                   70         hold -0.32 ns (run 9: -1.43)
+global route, first     13         -4.60                   303        hold -0.59 ns
+first repair            12         -2.82       -135.7                 457 endpoints, from -6.08
+                                                                      after repair_design
+global route, repaired  12         -5.01                   65         hold +0.07 ns
+second repair           12         -2.74       -183.8                 489 endpoints
+global route, second    12                                 47
+global route, diodes    12                                 61         378 macro-input diodes
+first repair            13         -1.45       -62.7                  1,630 endpoints, from -3.74
+global route, repaired  13         -2.86                   295        hold -0.03 ns
+======================  =========  ==========  ==========  =========  ==============================
+
+Neither run converged: run 12's overflow went 70, 65, 47 and 61 over its
+routes and run 13's 303 and 295, and the stage stops on any overflow left
+(FLW 72). Both were stopped in their global route (run 12 in its antenna
+rounds, run 13 in its second repair) when the work was landed; their
+databases up to the clock tree and run 12's ``6_groute_repaired.odb`` are
+kept in the build cache.
+
+The duplicate check one cycle ahead took the wait counters off the top of
+the placed paths (run 13's worst placed path runs from
+``u_pbb.u_cust_engine.state[4]`` to ``u_pbb.u_arbiter.pairs_waited[6]``)
+and halved the first route's setup miss, but that route overflowed in 303
+gcells, again at the mouths of the channels across the south customer row
+(x 0 to 200 um and 1,100 to 1,300 um, y 700 to 950 um) and over the east
+way's macros (x 1,500 um). The nets named most often in the congestion
+report are ``u_pbb.command_wdata`` (355 gcells), ``lookup_service`` (69),
+``desc_data`` (53) and ``u_pbb.ct_compare_result`` (35): the table
+command's write data and the lookup keys on their way north to the
+customer channel, and the table's compare result on its way south.
+
+Every customer macro's pins face the customer channel, and the APB unit,
+the descriptor ports' west column and the backbone channel lie south of the
+south row, so these nets must cross that row, and below TopMetal1 they can
+do so only in the 95 um west column, the 149 um channel and the 10 um gaps
+between key and result macros. In runs 9, 12 and 13 the repairs on the
+global-route estimate left -1.45 to -2.82 ns after their first round and
+the overflow stayed; the next step is on the floorplan (more or wider
+passages across the south row, or the crossing logic kept on one side of
+it), judged at the first global route. Widening the gaps between key and
+result macros was weighed and not tried: at the present outline each 30 um
+taken there comes out of the 149 um channel, whose minimum the floorplan
+holds at 140 um.

@@ -57,6 +57,12 @@ groute-11  640910c  global route   -8.14               -1.43   69               
 groute-12  640910c  global route   -1.65     -129.1                             first repair; then crashed
 groute-13  97fdcfb  global route   -3.02               -0.04   0                first route up to TopMetal1, trial
 groute-14  b9c3491  global route   -2.71               +0.08   0                run 10, up to TopMetal1, stopped
+groute-15  cb0b726  global route   -8.26               -0.32   70               run 12, first route
+groute-16  cb0b726  global route   -2.74     -183.8    +0.09   61               run 12, second repair; stopped
+place-13   3e15e49  placement      -0.39     -0.59                              1,748,796, 50%; 29,283 cells
+cts-12     3e15e49  clock tree     -2.31     -33.77    -2.70                    flops 2.87 to 3.11 (estimate)
+groute-17  3e15e49  global route   -4.60               -0.59   303              run 13, first route
+groute-18  3e15e49  global route   -2.86               -0.03   295              run 13, repaired route; stopped
 =========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
@@ -89,7 +95,10 @@ segmentation fault after its first global-route repair; groute-13 routed run
 9's clock-tree database again with signals up to TopMetal1, in a separate
 session at 4 threads, and groute-14 is run 10, which routed signals up to
 TopMetal1 against the specification's Metal5 and was stopped
-(runs/closure.rst, section 9).
+(runs/closure.rst, section 9). groute-15 and groute-16 are run 12 (run 9's
+stages up to the clock tree with the global route of cb0b726), and
+place-13 to groute-18 run 13, a clean clone of 3e15e49; both were stopped
+in their global route with overflow left (runs/closure.rst, section 10).
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
 platform's rules) at both corners, and the clocks are propagated. Hold is

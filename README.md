@@ -15,11 +15,11 @@ PASS signs it off. Run 6, the `make signoff` run of a clean clone of 0a4f1d0
 with the global route of 809ef7f (runs/closure.rst, section 5), is the last
 complete sign-off run: SIGNOFF OPEN with 25 checks passed and setup slack,
 slew and load, and antennas open, each in `signoff/pending` with its figure.
-Run 7 (HEAD's flow with the RTL of 0087cc5) overflowed over the first way
-row at global route and was stopped; run 8, a clean clone of 3dbe227 with
-one APB word register set per macro row, routed globally with one
-overflowing gcell and had not finished its flow when these figures were
-written (runs/closure.rst, sections 6 to 8).
+The later runs 7 to 13 were stopped or had not finished at global route or
+detailed route (runs/closure.rst, sections 6 to 10; runs/index.rst). HEAD's
+RTL (3e15e49) has passed the bench, mutants, coverage and the four-state
+reset simulation and has been placed and routed globally (run 13), but has
+not been through `make signoff`.
 
 ## RTL freeze
 
@@ -29,7 +29,8 @@ review, a congestion report or a failing test gives the reason, with the
 report lines recorded and the bench, mutants and coverage run again
 (runs/rtl_timing.rst: per-way copies of the table update, a switched copy
 of the held APB table command, reset stages per unit, BIST compare copies,
-and one APB word register set per macro row).
+one APB word register set per macro row, learn-queue storage enables on
+the learn offer, and the learn queues' duplicate check one cycle ahead).
 Patches in `eco/` are only for ECO jobs after the release.
 
 ## Status against the targets
@@ -37,8 +38,9 @@ Patches in `eco/` are only for ECO jobs after the release.
 The figures come from run 6 (runs/closure.rst, section 5), the `make
 signoff` run of a clean clone of 0a4f1d0 whose global route was resumed with
 the stage of 809ef7f, unless a row names another run. Its RTL is that of
-bdbed2c; HEAD's later RTL (3dbe227) has passed the bench, mutants,
-coverage and the four-state reset simulation, and is in run 8.
+bdbed2c; HEAD's later RTL (3e15e49) has passed the bench, mutants,
+coverage and the four-state reset simulation (runs/rtl_timing.rst, section
+10), and is in run 13.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,14 +48,14 @@ coverage and the four-state reset simulation, and is in run 8.
 | Peak phase at 47.6 Mpps | every descriptor accepted | accepted, 47.63 Mpps | bench `+test=workload` |
 | Latency | at most 10 cycles | 8 cycles | bench `+test=workload` (`bench_latency_cycles`) |
 | Bench runs, RTL and netlists | all pass | 15 of 15 on the RTL; 22 of 22 gate-level items | run 6 (bench, gatesim) |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only ...,mutants` at 1526566 (runs/rtl_timing.rst, section 7); run 6 28 of 30 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only ...,mutants` at 3e15e49 (runs/rtl_timing.rst, section 10); run 6 28 of 30 |
 | Coverage | 90% of lines and branches | 97.6% lines, 97.0% branches | run 6 |
-| Logic cells at first synthesis | about 31,000 | 30,623 (6,249 flip-flops); 31,633 and 6,553 at 3dbe227 | run 6; run 8 (runs/rtl_timing.rst, section 8) |
+| Logic cells at first synthesis | about 31,000 | 30,623 (6,249 flip-flops) in run 6; 31,000 (6,553) at 640910c; 29,283 (6,579) at 3e15e49 | run 6; runs 9 and 13 (runs/rtl_timing.rst, sections 9 and 10) |
 | Instances in the final database | | 43,152 placed cells without fill | run 6 (`placed_cells`) |
 | Die area | at most 3.6 mm2 | 3.579 mm2 (die 2,309.28 x 1,549.80 um) | run 6 (`die_area_um2`, goal met) |
 | Utilization, aspect | 52%, 1.45 to 1.55 | 52.6% final, 1.499 (core 2,289.12 x 1,527.12 um) | run 6 |
-| Placed timing, slow corner | WNS at least 0 | +0.15 ns, TNS 0 (capacitance x 1.12) | runs/index.rst, place-8 |
-| Global-route overflow | none | 0 in run 6; 1 gcell at run 8's first route (501 in run 7) | runs/index.rst, groute-7 and groute-9 |
+| Placed timing, slow corner | WNS at least 0 | +0.15 ns, TNS 0 (capacitance x 1.12) in run 6; -0.39 ns, TNS -0.59 at HEAD's RTL | runs/index.rst, place-8 and place-13 |
+| Global-route overflow | none | 0 in run 6; 61 gcells in run 12 and 295 in run 13 when they were stopped | runs/index.rst, groute-7, groute-16 and groute-18 |
 | Router and DRC markers | none | router 0, kit deck 0 | run 6 (routing, drc) |
 | LVS | clean | clean, 13 of 13 | run 6 |
 | Setup, every mode and corner | no negative slack | -2.38 ns (slow; func_on, func_off, bist; 545 endpoints); recovery -1.21 ns and output setup -0.42 ns in shift | run 6 |
@@ -91,10 +93,24 @@ short:
 - Cross-rail timing in run 6: setup into the switched domain (-0.892 ns,
   the routed setup miss) and hold out of it with the switched cells at
   1.35 V (-0.325 ns). The flow-only hold margin now covers both directions.
-- Run 7's global route overflowed over the first way row (501 gcells), as
-  the north ways' word registers sent 160 nets across it. With one register
-  set per macro row (3dbe227) run 8's first global route had one
-  overflowing gcell; its repair, routing and sign-off had not finished.
+- Nets across the south customer row. Every customer macro's pins face
+  the customer channel, and the APB unit, the descriptor ports and the
+  backbone channel lie south of the south row, so the table command's data,
+  the lookup keys and the compare results cross it. Below TopMetal1 they
+  can do so only through the 95 um west column, the 149 um channel and the
+  10 um gaps between macros, and the placement estimate does not see the
+  detour: runs 9, 12 and 13 read -8.14, -8.26 and -4.60 ns at their first
+  global route against -0.94 and -0.39 ns placed, and overflowed at those
+  passages (runs/closure.rst, sections 9 and 10). Signals up to TopMetal1
+  removed the overflow and most of the miss (run 10), but the specification
+  keeps signals on Metal1 to Metal5, so the flow went back. The next step is
+  the floorplan: more or wider passages across the south row, or the
+  crossing logic kept on one side of it.
+- No run since run 6 has reached `make signoff`: run 9 stopped with a
+  segmentation fault after its first global-route repair (the buffer-chain
+  removal after the route, now taken out), run 10 was stopped for its signal
+  layers, and runs 12 and 13 were stopped in their global route with overflow
+  left (61 and 295 gcells), as neither converged.
 - Bench weakness: `stop_traffic` leaves the traffic source's clock at the
   cancelled traffic's last offer, so traffic started after it can begin
   late; only the table reads of test=apb set it again.
@@ -132,8 +148,8 @@ It runs `signoff run signoff/brolga_ple.toml --only
 lock,design,bench,mutants,coverage`, the flow from synthesis through
 placement with the floorplan check (and the same check seen to fail on a
 database with a macro in R180), and `signoff run --early` on the placed
-database. It took 12 minutes 20 seconds at 8 threads in a clean clone of
-0f942db, with an empty HOME, at lowered priority beside a flow run.
+database. It took 8 minutes 21 seconds at 8 threads in a clean clone of
+3e15e49, with an empty HOME, at lowered priority beside two flow runs.
 
     make signoff
 
