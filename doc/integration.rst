@@ -254,4 +254,9 @@ clock-to-output arcs of its slow timing models 0.050 to 0.056 ns longer than
 the block's own timing, since corrected in the views script. Hold is met
 at every corner. Each item stands in signoff/pending with its figure,
 and the README summarizes them. The views of a database that has not signed
-off are for floorplanning and early chip timing only.
+off are for floorplanning and early chip timing only. The RTL has changed
+since run 6 (learn-queue storage enables and duplicate check, 640910c and
+3e15e49) without changing a port, a clock or the power intent, and no later
+run has reached the views; the nets that cross the south customer row
+detour through its channels at global route (runs/closure.rst, sections 9
+and 10), so the floorplan may still change inside the outline.
