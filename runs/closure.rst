@@ -597,3 +597,34 @@ it), judged at the first global route. Widening the gaps between key and
 result macros was weighed and not tried: at the present outline each 30 um
 taken there comes out of the 149 um channel, whose minimum the floorplan
 holds at 140 um.
+
+10.1 Descriptor pins beside the customer channel, not adopted
+-------------------------------------------------------------
+
+The descriptor ports' pins lay on the west edge from y 214 to 1,192 um in
+run 13, partly south of the south customer row (y 760 to 951 um), and
+``lookup_service``, ``lookup_da`` and ``desc_data`` were among the nets
+named most often at the west passage. As a trial, a clone of 3e15e49 with
+run 13's stages up to the power grid constrained the ``desc_*`` pins to the
+west edge beside the customer channel (y 944 to 1,346 um) and the other west
+pins below it, in place.tcl only (not committed), and was run to its first
+global route at 8 threads:
+
+======================  ===================  ===================
+Figure                  Run 13               Trial
+======================  ===================  ===================
+placed WNS (ns)         -0.39 (TNS -0.59)    +0.21 (TNS 0)
+clock tree WNS (ns)     -2.31                -2.23
+first route WNS (ns)    -4.60                -5.59
+first route overflow    303                  3,197
+======================  ===================  ===================
+
+The overflow moved onto the vertical layers over the south row's macros at
+every x (y 800 um), and the nets named most often were
+``u_pbb.command_wdata`` (815 gcells), ``desc_data`` (565), ``lookup_bsa``
+(204) and ``pbb_tbl_rdata`` (136): the backbone lookup key and the
+descriptor data now crossed the row southwards to the backbone channel. The
+descriptor logic serves both channels, so moving its pins north only moved
+the crossing. The trial was stopped after its first route, and the pins
+stay where placement puts them.
+

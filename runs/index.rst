@@ -63,6 +63,8 @@ place-13   3e15e49  placement      -0.39     -0.59                              
 cts-12     3e15e49  clock tree     -2.31     -33.77    -2.70                    flops 2.87 to 3.11 (estimate)
 groute-17  3e15e49  global route   -4.60               -0.59   303              run 13, first route
 groute-18  3e15e49  global route   -2.86               -0.03   295              run 13, repaired route; stopped
+place-14   3e15e49  placement      +0.21     0                                  trial, descriptor pins north
+groute-19  3e15e49  global route   -5.59               -0.19   3,197            trial, first route; stopped
 =========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
@@ -99,6 +101,8 @@ TopMetal1 against the specification's Metal5 and was stopped
 stages up to the clock tree with the global route of cb0b726), and
 place-13 to groute-18 run 13, a clean clone of 3e15e49; both were stopped
 in their global route with overflow left (runs/closure.rst, section 10).
+place-14 and groute-19 are a trial on 3e15e49 with the descriptor pins
+beside the customer channel, in a working copy (section 10.1).
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
 platform's rules) at both corners, and the clocks are propagated. Hold is
