@@ -511,7 +511,9 @@ rounds                                                     path through u_pbb._3
 This is against the specification, which puts signals on Metal1 to Metal5
 and the grid on Metal5 and TopMetal1 (the locked limits' ``top_layer`` is
 Metal5), so run 10 was stopped in its detailed route and the flow went back
-to Metal2 to Metal5 (cb0b726). The trial stays on record as the measure of
+to Metal2 to Metal5 (cb0b726). Run 11, a clean clone of 663f6c7 with the
+same layers, was started beside it and stopped in its global route with
+it; it decided nothing. The trial stays on record as the measure of
 what the detours cost. A crossing within Metal5 needs the channels, so the
 remedies left are on the placement side (keeping each unit's cells on one
 side of a row, or repairing on a global-route estimate before the clock

@@ -100,16 +100,18 @@ short:
   can do so only through the 95 um west column, the 149 um channel and the
   10 um gaps between macros, and the placement estimate does not see the
   detour: runs 9, 12 and 13 read -8.14, -8.26 and -4.60 ns at their first
-  global route against -0.94 and -0.39 ns placed, and overflowed at those
-  passages (runs/closure.rst, sections 9 and 10). Signals up to TopMetal1
-  removed the overflow and most of the miss (run 10), but the specification
-  keeps signals on Metal1 to Metal5, so the flow went back. The next step is
+  global route against -0.94 ns (runs 9 and 12) and -0.39 ns (run 13)
+  placed, and overflowed at those passages (runs/closure.rst, sections 9
+  and 10). Signals up to TopMetal1 removed the overflow and most of the
+  miss (run 10), but the specification keeps signals on Metal1 to Metal5,
+  so the flow went back. Moving the descriptor pins beside the customer
+  channel only moved the crossing (trial, section 10.1). The next step is
   the floorplan: more or wider passages across the south row, or the
   crossing logic kept on one side of it.
 - No run since run 6 has reached `make signoff`: run 9 stopped with a
   segmentation fault after its first global-route repair (the buffer-chain
-  removal after the route, now taken out), run 10 was stopped for its signal
-  layers, and runs 12 and 13 were stopped in their global route with overflow
+  removal after the route, now taken out), runs 10 and 11 were stopped for
+  their signal layers, and runs 12 and 13 were stopped in their global route with overflow
   left (61 and 295 gcells), as neither converged.
 - Bench weakness: `stop_traffic` leaves the traffic source's clock at the
   cancelled traffic's last offer, so traffic started after it can begin
