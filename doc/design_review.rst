@@ -11,7 +11,8 @@ Brolga-PLE design review
 
 The plan was reviewed against the requirements before design work, by
 reviewers who had no part in it, and again after the specification was
-written. Each finding gives a failing case that can be shown. The findings, the
+written. The change of the south customer row (specification section 10.2)
+was reviewed in the same way (G1 and G2). Each finding gives a failing case that can be shown. The findings, the
 change that each one caused and the test or run that covers it are listed in
 the following table. Severity is high where a frame can be misdelivered or the
 block can hang, medium where a target or an operating mode is lost, and low
@@ -215,6 +216,44 @@ where only margin or efficiency is lost.
        loaded and nothing reaches a port. Section 8.2 states the exception.
      - bench power, power-down requested in STARTING (the one-cycle window
        is not aimed at)
+   * - G1
+     - The first version of the south row's change moved its result macros
+       straight down into the backbone channel, MX with their pins up. A net
+       from the backbone channel to the customer channel then still passes
+       the result macros' level, which is open only at x 879.5 to 889.9,
+       1,126.7 to 1,267.7 and 2,052.2 to 2,062.6 um and in the always-on
+       column, 247 um in all as before. The new passages were reachable from
+       the south only through those gaps.
+     - medium
+     - The result macros stand under the east ends of their key macros,
+       R0 with their pins down, so that 720 um of the row are open through
+       both levels (specification section 10.2).
+     - first global route of the floorplan (runs/closure.rst, section 11)
+   * - G2
+     - In the same first version the soft blockages of the passages began
+       at the result macros' pin edge, so their read registers could not sit
+       beside the pins, about 124 to 242 um away instead.
+     - low
+     - The result macros' pins face the strip above the backbone row, which
+       has no blockage.
+     - ``make check-floorplan`` (logic within 50 um of every pin edge)
+   * - G3
+     - The floorplan's lower bound on the core height counts the backbone
+       channel at 200 um and not the result macros, the 100 um clearance
+       and the row gap above it, so the real floor is 1,489.3 um and not
+       1,391.5 um. A core between the two passes the first check (FLW 13)
+       and stops on the clearance check (FLW 19).
+     - low
+     - None. The core is 1,527.1 um high, and FLW 19 stops a lower one.
+     - floorplan log
+   * - G4
+     - The midway VSS straps at 577.6 and 1,750.2 um are counted from the
+       tapped VSS straps only and stand 124 um from the result macros'
+       own VSS straps, so each blocks about 33 Metal2 and 33 Metal4 tracks
+       that the gap rule would not need.
+     - low
+     - None. The straps stay, since IR drop was judged with them.
+     - sign-off IR drop
 
 2 Noted without a change
 ========================

@@ -342,7 +342,7 @@ points inside the region, so each arm of the L gets its own tree. The clock
 gate is placed in the middle of the region's south edge, nearest the centre
 of the switched flops, and a strong buffer beside it drives the switched
 arm's two roots. The switched flops lie in two bands, below and above the
-lowest row of customer macros, and each band has its own tree, since one
+south row's key macros, and each band has its own tree, since one
 tree over the whole region would have its branch points inside the macro
 rows. The clock gate has a trunk of its own from the root buffer, and every
 trunk from the root to an arm or the gate, and from the gate to a band root,
@@ -541,9 +541,13 @@ always-on south band   flood-list macro at the south-west corner (MX),     about
 gap                    one empty row between the domains                   3.78
 backbone row           two 256x64 macros, MX, pins up, split under the     119
                        vertical channel
-backbone channel       backbone read registers, compare, engine, queue     about 330
-customer south row     way 0, channel, way 1; each a 512x64 beside a       191
-                       512x16, MX, pins up
+backbone channel       backbone read registers, compare, engine, queue     about 140
+backbone channel,      the 512x16 result macros of ways 0 and 1 under the  191
+upper part             outer ends of their key macros (way 0 west, way 1
+                       east), R0, pins down; the backbone channel's logic
+                       between them
+customer south row     the 512x64 key macros of ways 0 and 1, MX, pins     191
+                       up; a passage east of each
 customer channel       read registers, compare, way select, hashes, key    about 400
                        pipeline, engine, queue
 customer north row     way 2, channel, way 3; R0, pins down, at the        191
@@ -552,15 +556,44 @@ customer north row     way 2, channel, way 3; R0, pins down, at the        191
 
 Metal1 to Metal4 are blocked over the macros, Metal5 runs horizontally and
 TopMetal1 carries only supplies, so no signal crosses a macro row vertically.
-Each customer row is split between its two ways by a vertical channel 140 um
-wide, which carries the peer index and peer location between the customer and
+The north customer row is split between its two ways by a vertical channel
+140 um wide, and the south row's passage beside way 0 contains the same
+channel. It carries the peer index and peer location between the customer and
 backbone channels. With 100 um, the first global route overflowed at the
 mouths of the macro rows. The backbone row is split under the same channel,
 with 247 um free at each end, so that the south band reaches the channels
 through three passages. With the backbone macros side by side from the west,
 only the always-on column and the east end were left, and the first global
 route read -5.8 ns of setup on detoured nets from the APB unit and the BIST
-sequencer. Soft blockages keep logic out of the vertical channels. The rows
+sequencer.
+
+The customer channel reaches the APB unit, the descriptor ports and the
+backbone channel only across the south row. In run 13's placement 500 nets
+had pins on both sides of that row, most of them between x 800 and 1,600 um:
+the table command's write data, the APB word registers of the customer
+rows, the lookup keys and the compare results. With both ways' key and
+result macros in the row, the only passages were the 85 um always-on
+column, the 141 um channel and two 10 um gaps, and the first global route
+overflowed at their mouths (runs 9, 12 and 13) and read 4 to 8 ns below the
+placed timing. The south row's two result macros therefore stand under the
+outer ends of their key macros, way 0's at the west end and way 1's at the
+east end, turned to R0 with their pins down, and the row keeps only the key
+macros. Their former places become passages that are
+open from the backbone channel to the customer channel: 388 um between way
+0's key macro and way 1's, the channel included, and 247 um at the east end.
+With the always-on column, 720 um of the row's 2,290 um are open. The
+result macros' pins face the backbone channel, way 1's across a strip of
+138 um above the backbone row and way 0's above the row's west end, and
+their read data goes to the way select through the always-on column and
+the east passage, a path of a full cycle. At the outer ends the result
+macros stand where the fewest of the backbone channel's nets run east and
+west: in run 15's placement 271 nets crossed x 214 um within the channel
+and 148 crossed x 1,934 um, against 520 at x 760 um. Under the inner ends of
+the key macros they cut that flow, and the first global route detoured
+nets across the die (runs/closure.rst, section 11).
+
+Soft blockages keep logic out of the vertical channels and the south row's
+passages. The rows
 are split at the region's west edge by a gap of six sites (2.88 um), so that
 no VDD rail meets a VDD_PBB rail and the NWells of the two domains keep the
 1.8 um that the kit requires between different nets.
@@ -581,7 +614,9 @@ and VSS, and elsewhere VDD and VSS. The rails join TopMetal1 directly, since a
 Metal5 strap over the rows would block the via stacks of the rails beneath it.
 Because the macros cut the rails into islands, each island gets a TopMetal1
 strap of each of its nets: the west column (VDD and VSS), every customer
-macro column (VSS, VDD_PBB and VDD), the vertical channel (VSS and
+macro column of the north row (VSS, VDD_PBB and VDD; the south row's key
+macros share their spans), an untapped VSS and VDD_PBB strap over each of
+the result macros of ways 0 and 1, the vertical channel (VSS and
 VDD_PBB), and an untapped strap in any island of the backbone row that no
 strap of a switched net crosses. The straps cross the whole block and drop vias only into their own
 domain. The channel's VSS strap only joins islands and carries no tap. VSS

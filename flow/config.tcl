@@ -133,6 +133,9 @@ set fp_backbone_chan       200.0
 set fp_west_column         80.0
 set fp_way_channel         140.0
 set fp_way_gap             10.0
+# Room between the backbone row and the result macros above it, whose pins
+# face each other
+set fp_result_clearance    100.0
 set fp_macro_halo          5.0
 
 # Sites left empty between the domains at the region's west edge. With two

@@ -250,17 +250,36 @@ if {$backbone_channel < $fp_backbone_chan} {
     utl::error FLW 17 "backbone channel [format %.1f $backbone_channel] um is below $fp_backbone_chan um"
 }
 
+# The result macros of the south row stand under the outer ends of their key
+# macros, pins down into the backbone channel, so that the row keeps only
+# the two key macros. The result macros' former places become passages,
+# open from the backbone channel to the customer channel: 388 um beside the
+# way channel and 247 um at the east end, against the 141 um channel and
+# two 10 um gaps with the result macros in the row. Nothing crosses a macro
+# row vertically below TopMetal1, and 500 nets of run 13's placement had
+# pins on both sides of the south row, most of them at x 800 to 1,600 um.
+# At the outer ends of the backbone channel the result macros stand where
+# the fewest of its nets run east and west. Under the inner ends of the key
+# macros they cut that flow, and the first global route detoured nets
+# across the die.
+set south_result_y [snap [expr {$south_row_y - $result_height}] $row_height]
+set south_result_offset [snap [expr {$key_width - $result_width}] $site_width]
 foreach way {0 1 2 3} {
     set x [expr {($way % 2) == 0 ? $west_way_x : $east_way_x}]
-    if {$way < 2} {
-        set y $south_row_y
-        set orientation MX
+    if {$way == 0} {
+        put_macro [lindex $key_ways $way] $x $south_row_y MX
+        put_macro [lindex $result_ways $way] $x $south_result_y R0
+    } elseif {$way == 1} {
+        put_macro [lindex $key_ways $way] $x $south_row_y MX
+        put_macro [lindex $result_ways $way] [expr {$x + $south_result_offset}] $south_result_y R0
     } else {
-        set y $north_row_y
-        set orientation R0
+        put_macro [lindex $key_ways $way] $x $north_row_y R0
+        put_macro [lindex $result_ways $way] [expr {$x + $result_offset}] $north_row_y R0
     }
-    put_macro [lindex $key_ways $way] $x $y $orientation
-    put_macro [lindex $result_ways $way] [expr {$x + $result_offset}] $y $orientation
+}
+set result_clearance [expr {$south_result_y - ($backbone_y + $backbone_height)}]
+if {$result_clearance < $fp_result_clearance} {
+    utl::error FLW 19 "result macros stand [format %.1f $result_clearance] um above the backbone row, below $fp_result_clearance um"
 }
 
 # Backbone row, pins up into the backbone channel, split under the way
@@ -343,11 +362,17 @@ puts "rows: $split rows split at the region edge"
 
 # Soft blockages keep logic out of the vertical channels, which are for the
 # wires between the customer and backbone channels. Buffers may still go in.
-foreach {y height} [list $south_row_y $key_height $north_row_y $key_height $backbone_y $backbone_height] {
-    set x0 [expr {$core_x0 + $west_way_x + $way_width + $fp_macro_halo}]
-    set x1 [expr {$core_x0 + $east_way_x - $fp_macro_halo}]
-    set blockage [odb::dbBlockage_create $block [um $x0] [um [expr {$core_y0 + $y}]] \
-        [um $x1] [um [expr {$core_y0 + $y + $height}]]]
+# In the south row they cover both passages.
+set channel_x0 [expr {$west_way_x + $way_width + $fp_macro_halo}]
+set channel_x1 [expr {$east_way_x - $fp_macro_halo}]
+set passages [list \
+    [expr {$west_way_x + $key_width + $fp_macro_halo}] $channel_x1 $south_row_y $key_height \
+    [expr {$east_way_x + $key_width + $fp_macro_halo}] $core_width $south_row_y $key_height \
+    $channel_x0 $channel_x1 $north_row_y $key_height \
+    $channel_x0 $channel_x1 $backbone_y $backbone_height]
+foreach {x0 x1 y height} $passages {
+    set blockage [odb::dbBlockage_create $block [um [expr {$core_x0 + $x0}]] [um [expr {$core_y0 + $y}]] \
+        [um [expr {$core_x0 + $x1}]] [um [expr {$core_y0 + $y + $height}]]]
     $blockage setSoft
 }
 

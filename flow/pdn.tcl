@@ -25,38 +25,56 @@ set region_x0 [to_um [$region_box xMin]]
 # island gets a TopMetal1 strap of each of its nets: the west column VDD and
 # VSS, every customer macro column VSS, VDD_PBB and VDD, and the vertical
 # channel VSS and VDD_PBB. The same columns also cross the backbone row, the
-# south band and the flood macro.
-set south_row {}
+# south band and the flood macro. The north row's four macros set the
+# columns, and the south row's key macros share their spans. The south
+# row's result macros stand under the key macros' outer ends, so each gets
+# untapped VSS and VDD_PBB straps for its own grid.
+set customer_macros {}
+set south_results {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[[$inst getMaster] isBlock] && ([string match [lindex $fp_key_macro 1] $name] \
-            || [string match [lindex $fp_result_macro 1] $name])} {
-        set box [$inst getBBox]
-        lappend south_row [list [to_um [$box xMin]] [to_um [$box xMax]] [to_um [$box yMin]]]
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set macro [list [to_um [$box xMin]] [to_um [$box xMax]] [to_um [$box yMin]]]
+    if {[string match [lindex $fp_key_macro 1] $name] || [string match [lindex $fp_result_macro 1] $name]} {
+        lappend customer_macros $macro
+    }
+    if {[string match [lindex $fp_result_macro 1] $name]} {
+        lappend south_results $macro
     }
 }
-set lowest [lindex [lsort -real -index 2 $south_row] 0 2]
+set highest [lindex [lsort -real -decreasing -index 2 $customer_macros] 0 2]
+set all_nets [list $supply_ground $supply_switched $supply_always_on]
 set columns {}
-foreach macro [lsort -real -index 0 $south_row] {
+foreach macro [lsort -real -index 0 $customer_macros] {
     lassign $macro x0 x1 y0
-    if {$y0 == $lowest} {
-        lappend columns [list $x0 $x1 [list $supply_ground $supply_switched $supply_always_on] 1]
+    if {$y0 == $highest} {
+        lappend columns [list $x0 $x1 $all_nets $all_nets]
     }
 }
 if {[llength $columns] != 4} {
-    utl::error FLW 21 "expected 4 customer macros in the south row, found [llength $columns]"
+    utl::error FLW 21 "expected 4 customer macros in the north row, found [llength $columns]"
+}
+foreach macro $south_results {
+    lassign $macro x0 x1 y0
+    if {$y0 != $highest} {
+        lappend columns [list $x0 $x1 [list $supply_ground $supply_switched] {}]
+    }
 }
 
 # The channel strap of VSS only joins islands, so it carries no tap.
 set channel_x0 [lindex $columns 1 1]
 set channel_x1 [lindex $columns 2 0]
-lappend columns [list $channel_x0 $channel_x1 [list $supply_ground $supply_switched] 0]
+lappend columns [list $channel_x0 $channel_x1 [list $supply_ground $supply_switched] [list $supply_switched]]
 set west_x1 [expr {$region_x0 - 2.0}]
-lappend columns [list [to_um [$core xMin]] $west_x1 [list $supply_always_on $supply_ground] 1]
+set west_nets [list $supply_always_on $supply_ground]
+lappend columns [list [to_um [$core xMin]] $west_x1 $west_nets $west_nets]
 
 set straps {}
 foreach column $columns {
-    lassign $column x0 x1 nets tapped
+    lassign $column x0 x1 nets tapped_nets
     set count [llength $nets]
     set step [expr {($x1 - $x0) / $count}]
     if {$step < $pdn_tm1_width + 2 * 1.64} {
@@ -64,7 +82,7 @@ foreach column $columns {
     }
     for {set i 0} {$i < $count} {incr i} {
         set net [lindex $nets $i]
-        set tap [expr {$tapped || $net ne $supply_ground}]
+        set tap [expr {[lsearch -exact $tapped_nets $net] >= 0}]
         set center [expr {$x0 + $step * ($i + 0.5)}]
         lappend straps [list [expr {round($center / 0.01) * 0.01}] $net $tap]
     }
