@@ -285,7 +285,11 @@ set route_cross_rail_hold  0.65
 # pin; 200 um of Metal2 on a 0.2 um2 SRAM input is the rule's ratio of 200.
 set route_diode            sg13g2_antennanp
 set route_macro_diode_reach 100.0
-set route_antenna_iterations 5
+# No repair rounds on the global routes. In run 16 the incremental route
+# after the first round stopped the stage (GRT-0183, heap underflow on
+# pbb_tbl_rdata[19]), and in run 10 the rounds cost 1.7 ns of setup with no
+# repair after them. The antenna stage repairs on the detailed routes.
+set route_antenna_iterations 0
 set route_antenna_margin   30
 
 # ----------------------------------------------------------------------------
