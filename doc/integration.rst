@@ -15,10 +15,9 @@ macros. It runs at 125 MHz on ``clk`` and carries APB on its own 50 MHz
 domain VDD_PBB, and the ports, flood list, APB and sequencers are always on
 (VDD). The block is not signed off (section 10).
 
-Every figure below comes from run 6, the make signoff run of a clean clone
-of 0a4f1d0 with the global route of 809ef7f (runs/closure.rst), unless it
-names run 4. The tables of sections 2 and 3 are generated from run 6's final
-database by scripts/integration_tables.tcl (make integration-tables) and are
+Every figure below comes from run 16, the make signoff run of a clone of
+47faa1a (runs/closure.rst, section 11), unless it names another run. The
+tables of sections 2 and 3 are generated from run 16's final database by scripts/integration_tables.tcl (make integration-tables) and are
 generated again, never edited.
 
 2 Pins
@@ -46,10 +45,11 @@ following table lists.
 
 The static IR drop limit of 2% per rail (at 1.25 times the peak workload)
 counts from these taps, so the chip's own drop to them must be budgeted
-separately. On run 6's database the workload's capacity phase read 0.47%
-on VDD, 0.80% on VDD_PBB and 0.64% on VSS at 120.1 mW, and its peak phase
-0.45%, 0.74% and 0.59% at 104.3 mW (sign-off's power and ir checks, typical
-corner).
+separately. On run 16's database the workload's capacity phase read 0.65%
+on VDD, 0.80% on VDD_PBB and 0.78% on VSS at 124.7 mW (sign-off's power
+and ir checks, typical corner). On run 6's database the peak phase read
+0.45%, 0.74% and 0.59% at 104.3 mW, against 0.47%, 0.80% and 0.64% at
+120.1 mW in its capacity phase.
 
 The regulator is driven by ``pwr_pbb_en`` and reports ``pwr_pbb_good``. The
 power-up and power-down sequence, as the chip sees it, is given in the
@@ -85,11 +85,11 @@ forwarding pipeline. The chip's clock tree therefore ends at the block's
 following table.
 
 =============================  ============  ===========================
-Figure                         Target        Run 6 (make clock-window)
+Figure                         Target        Run 16 (make clock-window)
 =============================  ============  ===========================
-clk insertion, slow corner     2.4 to 3.0    2.009 to 3.022 ns
-clk skew, slow corner          at most 0.6   1.012 ns
-fast corner                    as above      passes
+clk insertion, slow corner     2.4 to 3.0    2.184 to 2.967 ns
+clk skew, slow corner          at most 0.6   0.782 ns
+fast corner                    as above      passes (skew 0.354 ns)
 =============================  ============  ===========================
 
 These rest on the extracted SPEF with its capacitance scaled by 1.12, so they
@@ -239,24 +239,23 @@ an output's arrival at that load and subtracts the driver's delay at the
 block's own net capacitance only. The models are now written with the
 outputs unloaded, and the block is measured after its port loads are set.
 On a copy of run 6's database every arc of all six models then agreed with
-the block within 0.001 ns. The models are safe for the chip only when its
+the block within 0.001 ns, and run 16's own views passed make views-models
+(0.05 ns). The models are safe for the chip only when its
 timing applies a derate of at least the block's to their delay arcs and
 none to their setup and hold arcs.
 
 10 Open items
 =============
 
-The block is not signed off. Run 6 ended SIGNOFF OPEN with the routed setup
-(-2.38 ns at the slow corner, recovery -1.21 ns in shift), slew and load, and
-antenna checks open, the clock window above missed, the cross-rail timing
-failing (setup into and hold out of the switched domain), and four
-clock-to-output arcs of its slow timing models 0.050 to 0.056 ns longer than
-the block's own timing, since corrected in the views script. Hold is met
-at every corner. Each item stands in signoff/pending with its figure,
-and the README summarizes them. The views of a database that has not signed
-off are for floorplanning and early chip timing only. The RTL has changed
-since run 6 (learn-queue storage enables and duplicate check, 640910c and
-3e15e49) without changing a port, a clock or the power intent, and no later
-run has reached the views; the nets that cross the south customer row
-detour through its channels at global route (runs/closure.rst, sections 9
-and 10), so the floorplan may still change inside the outline.
+The block is not signed off. Run 16 ended SIGNOFF FAIL with setup at the
+slow corner (-0.343 ns on 6 endpoints), 11 slew and 12 load pins and 2
+antenna nets open, 136 NW.b1 markers of the kit's DRC deck between the
+south row's result and key macros, the clock window above missed (the
+result macros' clock pins come early), and the cross-rail hold failing by
+up to 0.170 ns. Hold is met at every corner, the shift mode passes, and the
+six timing models agree with the block. Each item stands in signoff/pending
+with its figure, and the README summarizes them. The views of a database
+that has not signed off are for floorplanning and early chip timing only.
+HEAD's floorplan puts the south row's result macros one row lower than in
+run 16 (3.78 um), which can move the pins and the tables of sections 2 and
+3 slightly; it has not been routed.

@@ -577,13 +577,15 @@ column, the 141 um channel and two 10 um gaps, and the first global route
 overflowed at their mouths (runs 9, 12 and 13) and read 4 to 8 ns below the
 placed timing. The south row's two result macros therefore stand under the
 outer ends of their key macros, way 0's at the west end and way 1's at the
-east end, turned to R0 with their pins down, and the row keeps only the key
-macros. Their former places become passages that are
+east end, turned to R0 with their pins down, 5.22 um below the key macros,
+and the row keeps only the key macros. The gap keeps the NWells of the two
+macros the kit's 1.8 um apart (NW.b1); at 1.44 um run 16's DRC run found
+136 markers along the two abutments. Their former places become passages that are
 open from the backbone channel to the customer channel: 388 um between way
 0's key macro and way 1's, the channel included, and 247 um at the east end.
 With the always-on column, 720 um of the row's 2,290 um are open. The
 result macros' pins face the backbone channel, way 1's across a strip of
-138 um above the backbone row and way 0's above the row's west end, and
+134 um above the backbone row and way 0's above the row's west end, and
 their read data goes to the way select through the always-on column and
 the east passage, a path of a full cycle. At the outer ends the result
 macros stand where the fewest of the backbone channel's nets run east and

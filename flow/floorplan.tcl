@@ -262,7 +262,10 @@ if {$backbone_channel < $fp_backbone_chan} {
 # the fewest of its nets run east and west. Under the inner ends of the key
 # macros they cut that flow, and the first global route detoured nets
 # across the die.
-set south_result_y [snap [expr {$south_row_y - $result_height}] $row_height]
+# A halo between the result and key macros keeps their NWells the kit's
+# 1.8 um apart (NW.b1). Level with the key macros, 1.44 um apart, run 16's
+# sign-off found 136 markers along both abutments.
+set south_result_y [snap [expr {$south_row_y - $fp_macro_halo - $result_height}] $row_height]
 set south_result_offset [snap [expr {$key_width - $result_width}] $site_width]
 foreach way {0 1 2 3} {
     set x [expr {($way % 2) == 0 ? $west_way_x : $east_way_x}]

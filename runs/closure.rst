@@ -630,3 +630,179 @@ descriptor logic serves both channels, so moving its pins north only moved
 the crossing. The trial was stopped after its first route, and the pins
 stay where placement puts them.
 
+11 Result macros out of the south row
+=====================================
+
+In run 13's placement 500 nets had pins on both sides of the south customer
+row (a count over the placed database of every signal net with a pin below
+y 752 um and one above y 944 um), most of them at x 800 to 1,600 um, and the
+row left only 247 um open for them. The row's two result macros were
+therefore taken out of it and put into the backbone channel beneath, so
+that their places became passages. Three placements of them were tried
+from run 13's synthesis (the same input hashes), each in a clone of main
+with the floorplan change applied in the working copy, at 8 threads. Run 16
+is a clone of 3b85424, which committed the third.
+
+===========  =====================================  =========  ==========  ===============================
+Run          Result macros of ways 0 and 1          Placed     Clock tree  First global route
+===========  =====================================  =========  ==========  ===============================
+14a          straight down, MX, passages blocked    -0.51      -2.26       stopped before its end
+14b          straight down, MX, passages open       0.00       -2.22       stopped before its end
+15a          under the key macros' inner (east)     0.00       -1.99       -24.52 ns, 64 gcells
+             ends, R0, passages blocked
+15b          the same, passages open                0.00       -2.40       -22.52 ns, 126 gcells
+16           under the key macros' outer ends, R0,  0.00       -2.22       -3.42 ns, 0 gcells
+             passages blocked
+===========  =====================================  =========  ==========  ===============================
+
+Run 14 kept the macros' x and moved them down by their height. The review
+of the change (doc/design_review.rst, G1) showed that a net from the
+backbone channel to the customer channel then still passes the result
+macros' level, which is open at the same 247 um as before, so both runs
+were stopped in their first global route.
+
+Run 15 put the result macros under the east ends of their key macros,
+which opens 720 um of the row through both levels. The first route's
+overflow fell from 303 gcells (run 13) to 64, but the worst path read
+-24.52 ns. Its nets were short in placement and long in the route: a net
+of ``u_pbb.u_bb_queue``'s key compare from x 626 to x 1,248 um at y 660 um
+ran on either side of result macro 0 (x 642.7 to 879.5 um, y 559.4 to
+750.8 um), and its guides spanned x 194 to 2,138 um and y 151 to 1,202 um.
+
+.. code-block:: text
+
+   Fanout  Cap   Slew   Delay   Time
+     1    1.11  15.11   9.26   20.11 v u_pbb._32138_/Y (sg13g2_nand3_1)
+     1    0.65  11.62   9.08   34.98 v u_pbb._32162_/Y (sg13g2_nand4_1)
+   -29.37 slack, endpoint u_pbb.u_bb_queue.key_match_q[1]_reg (first route
+   of run 15a's clock-tree database without the stage's repair)
+
+The overflow had moved to the 138 um strip between backbone macro 0 and
+result macro 0 (horizontal, x 806 to 936 um, y 424 to 561 um), where the
+backbone read words, the table command's data and the backbone queue's keys
+run east and west. A count over run 15a's placement of the nets with pins on
+both sides of a vertical line within the backbone channel gave 520 at
+x 760 um (under result macro 0), 271 at x 214 um and 148 at x 1,934 um.
+Repair brought run 15a to -4.00 ns with 3,849 failing endpoints after
+repair_design, and its setup repair had not passed its first iteration after
+25 minutes, so it was stopped. With the passages open (15b) the overflow
+doubled.
+
+Run 16 puts result macro 0 under the west end of key macro 0 and result
+macro 1 under the east end of key macro 1, where the fewest nets run east
+and west (149 and 127 in run 16's placement), and keeps the passages
+blocked.
+
+Run 16's global route converged:
+
+======================  ==========  =========  ========  ====================================
+Run 16, global route    WNS (ns)    Overflow   Hold      Notes
+======================  ==========  =========  ========  ====================================
+first route             -3.42       0          -0.40     run 13: -4.60 ns, 303 gcells
+first repair                                             1,047 endpoints, 76 buffers
+repaired route          -0.54       0          -0.06
+second repair           +0.05                  +0.08     estimate, 52 endpoints repaired
+macro-input diodes                  0                    366 diodes
+======================  ==========  =========  ========  ====================================
+
+The stage then stopped in its first antenna round. The repair stopped on a
+diode that it could not legalize (DPL-0036), as in earlier runs, and the
+incremental route after it failed:
+
+.. code-block:: text
+
+   [ERROR GRT-0183] Net pbb_tbl_rdata\[19\]: heap underflow during 3D maze routing.
+   Error: groute.tcl, 165 GRT-0183
+
+The rounds on the global routes are now off (47faa1a): run 10's rounds had
+also cost 1.7 ns of setup with no repair after them (section 9.1), and the
+antenna stage repairs on the detailed routes, which sign-off reads. The
+macro-input diodes stay. Run 16's global route was run again from its
+clock-tree database with that change.
+
+11.1 Run 16 to the final database
+---------------------------------
+
+Run 16's global route was run again from its clock-tree database (the same
+input hashes) with the rounds off, and ``make gds THREADS=8`` went on to the
+final database. The figures of the stages are given in the following table
+(slow corner, func_on with the flow's SDC; from the route on, extracted
+parasitics).
+
+======================  ==========  ==========  ========  ==============================
+Run 16                  WNS (ns)    TNS (ns)    Hold      Notes
+======================  ==========  ==========  ========  ==============================
+global route, end       -0.07       -0.29       +0.08     overflow 0, 71 electrical
+                                                          violators (estimate)
+detailed route          -0.59       -4.56       +0.01     0 router violations, 297
+                                                          antenna nets
+routed repair           -0.19       -0.28       +0.03     299 nets routed again
+antenna stage                                             301 nets, then 28, 4 and 2 after
+                                                          three rounds of 330, 24 and 4
+                                                          diodes
+final                   -0.34       -1.13       +0.02     36 electrical violators;
+                                                          1,838,275 um2, 53%
+======================  ==========  ==========  ========  ==============================
+
+Against run 13, the same RTL with the result macros in the south row, the
+first global route went from -4.60 ns with 303 overflowing gcells to
+-3.42 ns with none, and the stage ended with a routed estimate of -0.07 ns
+where run 13 was stopped at -2.86 ns with 295. The antenna diodes cost
+0.15 ns after the routed repair. The worst final path runs from
+``u_apb.age_copy_q[1]`` (the clk-side copy of AGE_INTERVAL) into
+``u_pbb.u_arbiter.customer_age_due``, and carries a hold cell of the routed
+repair (``u_pbb.hold28401``, 0.20 ns):
+
+.. code-block:: text
+
+   0.20    9.06 v u_pbb.hold28401/X (sg13g2_buf_2)
+   1.10   10.16 ^ u_pbb._43339_/Y (sg13g2_a21oi_2)
+  -0.34   slack (VIOLATED)
+
+The 36 electrical violators of the final report are 13 fanouts of 9 to 12
+against the limit of 8, most of them on nets that the antenna stage's
+diodes joined, 11 slews (seven of 3.8 ns at the inputs of fanout buffers,
+four of 0.64 ns on macro BIST inputs against their limit of 0.60 ns) and 12
+loads up to 0.02 pF over, among them backbone macro outputs. The antenna
+stage has no repair after its diodes.
+
+11.2 Run 16's sign-off
+----------------------
+
+``make signoff THREADS=8`` on run 16's final database (views, the sign-off
+run and the project checks) ended SIGNOFF FAIL with 24 checks passed:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1920 s
+         fail rule/NW.b1: 136 of '5.1.NW.b1 : Min. PWell width between NWell
+         regions (different net) is 1.8 um' at (2051.77, 751.50) ...
+   OPEN  slack        78 of 81 items passed
+         fail setup/func_on/slow_1p08V_125C: -0.34316 ns (at least 0),
+         u_apb.age_copy_q[1]_reg/Q to u_pbb.u_arbiter.customer_age_due_reg/D;
+         6 of 14371 endpoints miss, by 1.125 ns in all
+   SIGNOFF FAIL brolga_ple (not signed off): 24 passed; failed: drc, record;
+   open: antenna, slack, electrical
+
+Against run 6, the last complete sign-off run, setup went from -2.38 ns on
+545 endpoints to -0.343 ns on 6, the shift mode's recovery and output setup
+misses (-1.21 and -0.42 ns) are gone (shift +0.690 ns), hold stays met
+(fast corner +0.015 ns), and the slew and load pins went from 21 and 28 to
+11 and 12. Power in the capacity phase is 124.7 mW against 120.1 mW, and
+the IR drop 0.80% at most (VDD_PBB).
+
+The NW.b1 markers lie along the two abutments of the south row's result
+macros (tops at 750.78 um) with their key macros (bottoms at 752.22 um), at
+x 95 to 332 um and 1,815 to 2,052 um. The deck reads the two macros' NWells
+as different nets, 1.44 um apart against 1.8 um. HEAD puts the result
+macros one row lower, with the macro halo between them (tops at 747.00 um,
+a gap of 5.22 um); in a working copy with run 13's synthesis that
+floorplan placed with WNS 0 and passed check-floorplan, but it has not been
+routed. The record check failed because runs/signoff.csv still held run
+6's figures.
+
+A trial ran the routed repair stage (flow/eco.tcl) once more on run 16's
+final database, outside the flow (its routed database and SPEF copied in as
+the stage's inputs, 6 threads). It read -0.10 ns on the flow's SDC before,
+routed 96 nets again and left -2.86 ns and a TNS of -770.7 ns after, with 6
+antenna nets. It is not used, and the cause was not looked into.

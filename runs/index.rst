@@ -65,6 +65,21 @@ groute-17  3e15e49  global route   -4.60               -0.59   303              
 groute-18  3e15e49  global route   -2.86               -0.03   295              run 13, repaired route; stopped
 place-14   3e15e49  placement      +0.21     0                                  trial, descriptor pins north
 groute-19  3e15e49  global route   -5.59               -0.19   3,197            trial, first route; stopped
+place-15   30bea7f  placement      -0.51     -0.51                              run 14a, working copy; stopped
+place-16   30bea7f  placement      0.00      0                                  run 15a, working copy
+cts-13     30bea7f  clock tree     -1.99                                        run 15a
+groute-20  30bea7f  global route   -24.52              -0.52   64               run 15a, first route; stopped
+groute-21  30bea7f  global route   -22.52              -0.42   126              run 15b, first route; stopped
+place-17   3b85424  placement      0.00      0                                  run 16; 1,749,884, 50%
+cts-14     3b85424  clock tree     -2.22     -30.87    -2.65                    run 16, flops 2.72 to 3.07 (estimate)
+groute-22  3b85424  global route   -3.42               -0.40   0                run 16, first route
+groute-23  3b85424  global route   -0.54               -0.06   0                run 16, repaired route; stage stopped
+                                                                                in its antenna round (GRT-0183)
+groute-24  47faa1a  global route   -0.07     -0.29     +0.08   0                run 16, stage end; 71 electrical violators
+route-6    47faa1a  routed         -0.59     -4.56     +0.01   0         0      run 16; 297 antenna nets
+eco-3      47faa1a  routed repair  -0.19     -0.28     +0.03             0      run 16
+final-1    47faa1a  final          -0.343    -1.125    +0.015  0         136    run 16 sign-off; 1,838,275, 53%;
+                                                                                2 antenna nets; DRC: NW.b1
 =========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
@@ -103,6 +118,13 @@ place-13 to groute-18 run 13, a clean clone of 3e15e49; both were stopped
 in their global route with overflow left (runs/closure.rst, section 10).
 place-14 and groute-19 are a trial on 3e15e49 with the descriptor pins
 beside the customer channel, in a working copy (section 10.1).
+place-15 to groute-21 are runs 14 and 15, placements of the south row's
+result macros in the backbone channel, in working copies of 30bea7f, and
+place-17 to groute-23 are run 16, a clone of 3b85424 (runs/closure.rst,
+section 11), and groute-24 to final-1 the same run from its clock-tree
+database on in a clone of 47faa1a (sections 11.1 and 11.2). final-1 gives
+the sign-off run's figures (TNS as the sum of the failing endpoints'
+slack, hold at the fast corner, the kit deck's markers).
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
 platform's rules) at both corners, and the clocks are propagated. Hold is

@@ -1,4 +1,6 @@
 name,figure,value
+brolga_ple,bench_capacity_end_ns,39792
+brolga_ple,bench_capacity_start_ns,23728
 brolga_ple,bench_descriptors_per_us,62.5
 brolga_ple,bench_latency_cycles,8
 brolga_ple,bench_peak_end_ns,75184
@@ -6,13 +8,13 @@ brolga_ple,bench_peak_start_ns,39792
 brolga_ple,cell_area_um2,791064
 brolga_ple,core_area_um2,3.49576e+06
 brolga_ple,die_area_um2,3.57892e+06
-brolga_ple,excepted_endpoints,23282
+brolga_ple,excepted_endpoints,23472
 brolga_ple,exceptions,17
-brolga_ple,hold_slack_ns,0.08266
+brolga_ple,hold_slack_ns,0.015254
 brolga_ple,max_delays_ns,8
 brolga_ple,period_ns,8
-brolga_ple,power_mw,104.309
-brolga_ple,setup_slack_ns,-2.37544
-brolga_ple,synth_cells,37088
-brolga_ple,timed_endpoints,75602
-brolga_ple,wire_length_um,4.39043e+06
+brolga_ple,power_mw,124.714
+brolga_ple,setup_slack_ns,-0.343156
+brolga_ple,synth_cells,35200
+brolga_ple,timed_endpoints,78397
+brolga_ple,wire_length_um,4.21037e+06

@@ -453,6 +453,12 @@ foreach net [$block getNets] {
         if {$inst_domain($load) eq $inst_domain($driver)} {
             continue
         }
+
+        # An antenna diode beside a clamp input reads nothing, so it needs
+        # no clamp of its own.
+        if {[[$load getMaster] getName] eq $route_diode} {
+            continue
+        }
         incr crossings
         if {![string match $clamp_pattern [$load getName]]} {
             lappend clamp_faults "net [$net getName] from $inst_domain($driver) reaches [$load getName] without a clamp"
