@@ -258,4 +258,4 @@ with its figure, and the README summarizes them. The views of a database
 that has not signed off are for floorplanning and early chip timing only.
 HEAD's floorplan puts the south row's result macros one row lower than in
 run 16 (3.78 um), which can move the pins and the tables of sections 2 and
-3 slightly; it has not been routed.
+3 slightly; run 17 routed it, and its views were not written.

@@ -806,3 +806,39 @@ final database, outside the flow (its routed database and SPEF copied in as
 the stage's inputs, 6 threads). It read -0.10 ns on the flow's SDC before,
 routed 96 nets again and left -2.86 ns and a TNS of -770.7 ns after, with 6
 antenna nets. It is not used, and the cause was not looked into.
+
+11.3 Run 17
+-----------
+
+Run 17 is a clone of cc68e83, whose floorplan puts the south row's result
+macros one row lower (5.22 um below their key macros), built with ``make gds
+THREADS=8`` from run 13's synthesis (the same input hashes). It was started
+to see that floorplan through the flow; its sign-off (the kit's DRC deck
+for NW.b1 among the rest) was not run before the work was landed.
+
+======================  ==========  ==========  ========  ==============================
+Run 17                  WNS (ns)    TNS (ns)    Hold      Notes
+======================  ==========  ==========  ========  ==============================
+placement               0.00        0                     check-floorplan passes in CI
+clock tree              -1.95       -26.39      -2.80     before hold repair
+first global route      -4.08                   -0.08     overflow 0
+repaired route          -1.11                   +0.02     overflow 0
+global route, end       -0.54       -0.66       +0.07     overflow 0, 53 electrical
+                                                          violators (estimate)
+detailed route          -0.92       -5.98       +0.02     0 router violations, 309
+                                                          antenna nets
+routed repair           -0.27                   -0.088    475 nets routed again
+antenna stage                                             318 nets, then 16, 2 and 1 after
+                                                          three rounds
+final                   -0.33       -1.07       +0.03     45 electrical violators;
+                                                          1,837,894 um2, 53%
+======================  ==========  ==========  ========  ==============================
+
+The global route again had no overflow at any step. Its end came out
+0.47 ns below run 16's on a placement that differs only by the result
+macros' row, which is within the spread of the repairs seen so far; the
+first route read -4.08 ns against run 16's -3.42 ns. The routed repair left
+hold at -0.088 ns on the flow's estimate, where run 16's left +0.03 ns, and
+the final report read +0.03 ns after the antenna stage. The run reached its
+final database and GDS; the views, the sign-off run and the project checks
+were not run on it, so the NW.b1 fix has not been seen by the kit's deck.

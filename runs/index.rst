@@ -80,6 +80,14 @@ route-6    47faa1a  routed         -0.59     -4.56     +0.01   0         0      
 eco-3      47faa1a  routed repair  -0.19     -0.28     +0.03             0      run 16
 final-1    47faa1a  final          -0.343    -1.125    +0.015  0         136    run 16 sign-off; 1,838,275, 53%;
                                                                                 2 antenna nets; DRC: NW.b1
+place-18   cc68e83  placement      0.00      0                                  run 17
+cts-15     cc68e83  clock tree     -1.95     -26.39    -2.80                    run 17
+groute-25  cc68e83  global route   -4.08               -0.08   0                run 17, first route
+groute-26  cc68e83  global route   -0.54     -0.66     +0.07   0                run 17, stage end
+route-7    cc68e83  routed         -0.92     -5.98     +0.02   0         0      run 17; 309 antenna nets
+eco-4      cc68e83  routed repair  -0.27               -0.088            0      run 17
+final-2    cc68e83  final          -0.33     -1.07     +0.03   0         0      run 17, flow report; 1,837,894, 53%;
+                                                                                1 antenna net; not signed off
 =========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
@@ -125,6 +133,8 @@ section 11), and groute-24 to final-1 the same run from its clock-tree
 database on in a clone of 47faa1a (sections 11.1 and 11.2). final-1 gives
 the sign-off run's figures (TNS as the sum of the failing endpoints'
 slack, hold at the fast corner, the kit deck's markers).
+place-18 to final-2 are run 17, a clone of cc68e83 with the result
+macros one row lower, which was not signed off (section 11.3).
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
 platform's rules) at both corners, and the clocks are propagated. Hold is

@@ -17,10 +17,15 @@ FAIL with 24 checks passed. Open are setup at the slow corner (-0.343 ns on
 6 of 14,371 endpoints), 11 slew and 12 load pins, 2 antenna nets and the
 project's clock window and cross-rail checks; the kit's DRC deck failed on
 136 NW.b1 markers where the south row's result macros met their key macros
-1.44 um apart. HEAD's floorplan leaves a 5.22 um gap there (one row more),
-which has been placed (check-floorplan passes) but not routed or signed off.
+1.44 um apart. HEAD's floorplan leaves a 5.22 um gap there (one row more).
+Run 17, a clone of HEAD's floorplan commit cc68e83, took it to the final
+database (setup -0.33 ns and hold +0.03 ns on the flow's report, router 0,
+1 antenna net, 45 electrical violators), but its sign-off was not run, so
+the kit's deck has not seen the fix (runs/closure.rst, section 11.3).
 Run 16's synthesis was taken over from run 13, a clean clone of 3e15e49 with
-the same RTL and synthesis inputs (the same input hashes).
+the same RTL and synthesis inputs, and its stages from the floorplan to the
+clock tree ran at 3b85424, whose inputs to them are those of 47faa1a (the
+same input hashes).
 
 ## RTL freeze
 
@@ -75,9 +80,8 @@ short:
 
 - DRC: 136 NW.b1 markers in run 16 along the two abutments of the south
   row's result macros (tops at 750.78 um) with their key macros (bottoms at
-  752.22 um). HEAD moves the result macros one row lower (a 5.22 um gap),
-  placed with WNS 0 and check-floorplan passing in a working copy, not yet
-  routed or signed off.
+  752.22 um). HEAD moves the result macros one row lower (a 5.22 um gap);
+  run 17 took that floorplan to the final database, without a sign-off run.
 - Setup -0.343 ns at the slow corner in run 16 on 6 endpoints: the clk-side
   copy of AGE_INTERVAL (`u_apb.age_copy_q`) into the arbiter's age flags,
   through a 0.20 ns hold cell of the routed repair, and two paths of the
