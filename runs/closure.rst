@@ -840,5 +840,9 @@ macros' row, which is within the spread of the repairs seen so far; the
 first route read -4.08 ns against run 16's -3.42 ns. The routed repair left
 hold at -0.088 ns on the flow's estimate, where run 16's left +0.03 ns, and
 the final report read +0.03 ns after the antenna stage. The run reached its
-final database and GDS; the views, the sign-off run and the project checks
-were not run on it, so the NW.b1 fix has not been seen by the kit's deck.
+final database and GDS; the views, the whole sign-off run and the project
+checks were not run on it. The sign-off's drc check was started alone on
+run 17 (``signoff run ... --only drc``). Its wells deck (the kit's NWell
+rules, NW.b1 among them) completed with no marker in ``wells.lyrdb``, where
+run 16's held the 136 NW.b1 markers, but the check as a whole had not
+finished when the work was landed, so it stands as not run.

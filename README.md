@@ -20,8 +20,9 @@ project's clock window and cross-rail checks; the kit's DRC deck failed on
 1.44 um apart. HEAD's floorplan leaves a 5.22 um gap there (one row more).
 Run 17, a clone of HEAD's floorplan commit cc68e83, took it to the final
 database (setup -0.33 ns and hold +0.03 ns on the flow's report, router 0,
-1 antenna net, 45 electrical violators), but its sign-off was not run, so
-the kit's deck has not seen the fix (runs/closure.rst, section 11.3).
+1 antenna net, 45 electrical violators). Its sign-off was not run; the drc
+check, started alone, finished the kit's NWell deck with no marker but not
+the whole check (runs/closure.rst, section 11.3).
 Run 16's synthesis was taken over from run 13, a clean clone of 3e15e49 with
 the same RTL and synthesis inputs, and its stages from the floorplan to the
 clock tree ran at 3b85424, whose inputs to them are those of 47faa1a (the
