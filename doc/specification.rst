@@ -277,7 +277,8 @@ For each valid non-static way it invalidates the entry if its age is 3 (counted
 in CNT_AGED), and otherwise increments the age. Only the valid bit and age
 change, so MAC, generation and used bits are kept. At most one step of each
 table is due at a time, and an interval that ends while a step is still due
-adds none. A step takes 6 to 7 cycles, so with an AGE_INTERVAL below 7 a
+adds none. A new AGE_INTERVAL takes effect one cycle after its copy reaches
+the clk side. A step takes 6 to 7 cycles, so with an AGE_INTERVAL below 7 a
 sweep takes longer than 512 intervals. One sweep takes 512 intervals in both
 tables, so an entry that is
 not refreshed is removed between three and four sweeps after its last refresh.

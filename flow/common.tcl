@@ -171,6 +171,17 @@ proc read_constraints {} {
     }
 }
 
+# repair_design skips nets under case analysis, and scan_en reaches every
+# scan flop. Its functional constant is lifted while buffering, or its tree
+# keeps the buffers of the first pass however far legalization moves them
+# (run 16: 7 pins at 3.88 ns behind one sg13g2_buf_1, against 2.51 ns).
+proc repair_electrical {args} {
+    set scan_enable [get_ports $::scan_enable_port]
+    unset_case_analysis $scan_enable
+    repair_design {*}$args
+    set_case_analysis 0 $scan_enable
+}
+
 # check_setup prints one warning a class. Any of them fails.
 proc check_constraints {report} {
     utl::teeStringBegin

@@ -275,12 +275,20 @@ set route_setup_margin     0.05
 set route_hold_margin      0.08
 set route_hold_buffer_percent 25
 
+# Electrical repair on the global routes keeps a margin, since the routed
+# loads came out above the estimate (run 16: 87.7 fF on a macro output
+# against its 64 fF limit, flop outputs up to 321 fF against 300).
+set route_slew_margin      20
+set route_cap_margin       20
+
 # Hold uncertainty of registers fed from the other domain: clk's 0.05 ns
 # and the difference by which hold across the domains read worse with the
 # launching domain's cells at 1.35 V than with both rails at 1.08 V (make
 # cross-rail-timing: 0.58 ns into the switched domain in run 4, 0.59 ns out
-# of it in run 6).
-set route_cross_rail_hold  0.65
+# of it in run 6). Run 16's tree has eleven delay stages in the always-on
+# south arm, which speed up with its rail, and left -0.170 ns into the
+# switched domain and -0.051 ns out of it with 0.65 ns.
+set route_cross_rail_hold  0.90
 # Antennas. A macro input driven from over the reach gets a diode beside its
 # pin; 200 um of Metal2 on a 0.2 um2 SRAM input is the rule's ratio of 200.
 set route_diode            sg13g2_antennanp
@@ -305,7 +313,9 @@ set extract_rules          $platform_dir/rcx_patterns.rules
 # Routed repair
 # ----------------------------------------------------------------------------
 
-set eco_setup_margin       0.0
+# The antenna stage after this one cost run 16 0.15 ns of setup (-0.19 to
+# -0.34 ns) and run 17 0.06 ns, so the repair aims above zero.
+set eco_setup_margin       0.15
 set eco_hold_margin        0.02
 # The repair's diode rounds on the routed database stay off. The router
 # keeps its diodes by their first names, so a diode inside the region that is

@@ -108,7 +108,7 @@ if {$repair_needed} {
     global_route -start_incremental
     set region [$block findRegion pbb_region]
     $region setRegionType INCLUSIVE
-    repair_design
+    repair_electrical
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
     repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations \
         -max_buffer_percent $route_hold_buffer_percent

@@ -43,7 +43,7 @@ proc legalize {original} {
 # routed repair (eco.tcl) still allows them, so that hold is met at the end.
 set_wire_rc -clock -layer $cts_wire_layer
 estimate_parasitics -placement
-repair_design
+repair_electrical -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns $place_repair_tns
 repair_timing -hold -hold_margin $route_hold_margin \
     -max_buffer_percent $route_hold_buffer_percent
@@ -92,7 +92,7 @@ route_and_count first
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-repair_design
+repair_electrical -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns $place_repair_tns
 repair_timing -hold -hold_margin $route_hold_margin \
     -max_buffer_percent $route_hold_buffer_percent
@@ -110,7 +110,7 @@ route_and_count repaired
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-repair_design
+repair_electrical -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns $place_repair_tns
 repair_timing -hold -hold_margin $route_hold_margin \
     -max_buffer_percent $route_hold_buffer_percent

@@ -93,13 +93,8 @@ source $::env(FLOW_SCAN)
 # Buffering and legalization
 # ----------------------------------------------------------------------------
 
-# repair_design skips nets under case analysis, and scan_en now reaches
-# every scan flop, so its functional constant is lifted while buffering.
-set scan_enable [get_ports $scan_enable_port]
-unset_case_analysis $scan_enable
 estimate_parasitics -placement
-repair_design
-set_case_analysis 0 $scan_enable
+repair_electrical
 repair_timing -setup -setup_margin $place_setup_margin -repair_tns $place_repair_tns
 
 # Buffers added here join no supply domain by themselves. One that a switched
@@ -119,7 +114,7 @@ legalize $original
 # 0.6 ns slew limit, and legalization moves cells across the region edge.
 # A second pass on legal positions repairs both.
 estimate_parasitics -placement
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $place_setup_margin -repair_tns $place_repair_tns
 if {[remove_buffer_chains] > 0} {
     estimate_parasitics -placement

@@ -85,8 +85,18 @@ module ple_arbiter (
   logic        customer_age_due;
   logic        backbone_age_due;
 
-  assign interval_last = (age_interval == 24'd0) ? 24'd0 : age_interval - 24'd1;
-  assign interval_end  = (age_count == interval_last);
+  // The interval copy lives in the always-on domain. Its last count is
+  // registered here, so that only this register and not the whole compare
+  // hangs on the crossing path. A new interval takes effect a cycle later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      interval_last <= '1;
+    end else begin
+      interval_last <= (age_interval == 24'd0) ? 24'd0 : age_interval - 24'd1;
+    end
+  end
+
+  assign interval_end = (age_count == interval_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
