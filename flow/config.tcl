@@ -328,8 +328,9 @@ set eco_antenna_rounds     0
 # Routed antennas
 # ----------------------------------------------------------------------------
 
-# One round on run 6's routed database took 78 nets to 13.
-set antenna_rounds         3
+# Each round's reroute makes a few new violators: run 16 went from 301 nets
+# to 28, 4 and 2, run 17 from 318 to 16, 2 and 1 in three rounds.
+set antenna_rounds         5
 
 # Timing repair on the extracted routed database. On run 4's routed
 # database it took setup from -0.88 to -0.63 ns and hold from -0.16 to
