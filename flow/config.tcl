@@ -72,6 +72,15 @@ set synth_keep_modules     {ple_pbb_core ple_clamp ple_reset_stage}
 # The data clamp enable is where the switched scan chains get their clamp.
 set synth_keep_nets        {ple_clamp data_clamp}
 
+# Port registers that every way loads alike stay one set a way. Merged, one
+# set drove the address and write data of all eight customer macros from
+# one place, and its clock arrival could lead none of the four result
+# macros by 0.3 to 0.5 ns (run 16: 28 shared registers spread over 0.19 ns).
+set synth_keep_registers   {
+    ple_ctable {index_q ren_q result_din_q}
+    ple_btable {index_q ren_q}
+}
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -223,9 +232,8 @@ set cts_trunk_step         450
 set cts_clock_gate         u_pbb_clock_gate.u_cell
 
 # Insertion window 2.4 to 3.0 ns. The tree is measured by late arrival,
-# which carries the 5% derate, so the window reads 2.52 to 3.15 ns here. The
-# flops centre at 2.90 ns and each macro is tapped 0.3 to 0.5 ns ahead of
-# its own registers, never below 2.55 ns.
+# which carries the 5% derate, so the window reads 2.52 to 3.15 ns here.
+# The flops centre at 2.90 ns.
 set cts_flop_target        2.90
 
 # Extracted minus estimated clock latency of each arm's flops at the slow
@@ -237,9 +245,14 @@ set cts_arm_correction     {switched -0.055 south -0.145 west -0.08}
 set cts_chain_buffer       sg13g2_buf_2
 set cts_chain_stage_ns     0.10
 set cts_chain_rounds       4
+
+# Macro taps are measured by the mean of early and late arrival, so these
+# figures are the specification's own. Each macro leads its input
+# registers by 0.3 to 0.5 ns and stays 10 ps inside the window's lower
+# edge.
 set cts_macro_clock_pins   {A_CLK A_BIST_CLK}
 set cts_shared_registers   {u_bist_ctrl.*}
-set cts_macro_floor        2.55
+set cts_macro_floor        2.41
 set cts_macro_lead_min     0.3
 set cts_macro_lead_max     0.5
 
@@ -247,10 +260,29 @@ set cts_macro_lead_max     0.5
 # sg13g2_buf_8 the pins saw 0.78 ns of slew at the slow corner, over the
 # macros' 0.595 ns limit (0.38 ns at the fast corner).
 set cts_tap_buffer         sg13g2_buf_16
-set cts_tap_stage_ns       0.05
-set cts_tap_ns_per_um      0.0004
-set cts_tap_rounds         5
-set cts_tap_tolerance      0.05
+
+# Tap delay on the estimate: the tap buffer, the chain stages ahead of it
+# (the first, which drives the tap, and each further one), and the wire,
+# which grows with the square of the distance (ns per mm squared). Fitted
+# to the eleven taps of run 16 from 180 to 1,070 um. A net farther than
+# the reach is taken only when no nearer one comes within the penalty of the
+# target, since the wire's correction below is least certain on long taps.
+set cts_tap_stage_ns       0.115
+set cts_tap_chain_ns       {0.15 0.10}
+set cts_tap_wire_ns        0.18
+set cts_tap_chain_max      3
+set cts_tap_reach          600
+set cts_tap_reach_penalty  1.0
+
+# Extracted over estimated delay of the tap wires in run 16 at the slow
+# corner, 0.35 ns against 0.69 ns summed over its eleven taps. The
+# placement estimate gives a tap net the signal wire's values (0.194 fF/um
+# and 2.07 ohm/um, one lumped resistance), while the routed wire has about
+# 0.6 ohm/um on Metal3 to Metal5.
+set cts_tap_wire_scale     0.5
+set cts_tap_rounds         3
+set cts_tap_trials         4
+set cts_tap_tolerance      0.02
 
 # ----------------------------------------------------------------------------
 # Global route

@@ -312,10 +312,6 @@ proc sink_count {net} {
     return [expr {[llength [$net getITerms]] - 1}]
 }
 
-proc arrival {inst_name pin} {
-    return [get_property [get_pins $inst_name/$pin] arrival_max_rise]
-}
-
 proc clock_spread {label pins} {
     set values {}
     foreach pin $pins {
@@ -478,11 +474,22 @@ lassign [clock_spread "clk flops, shifted" $clk_pins] tree_min tree_mean tree_ma
 # Macro taps
 # ----------------------------------------------------------------------------
 
+# Taps are judged by the mean of early and late arrival, as the insertion
+# check reads them, so the derate cancels and the window and the leads
+# apply as written.
+proc clock_time {pin} {
+    return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+
+proc pin_times {pins} {
+    return [lsort -real [lmap pin $pins {clock_time $pin}]]
+}
+
 # Registers that drive a macro's inputs or take its read data, traced
 # through the logic between them. The BIST sequencer's registers serve
-# every macro and are left out.
+# every macro, so they bound its lead from below only.
 proc macro_registers {inst} {
-    array set registers {}
+    array set found {}
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         if {[$iterm getNet] eq "NULL" || [lsearch $::cts_macro_clock_pins $pin] >= 0} {
@@ -490,143 +497,272 @@ proc macro_registers {inst} {
         }
         set macro_pin [get_pins [$inst getName]/$pin]
         if {[$iterm isInputSignal]} {
+            set kind input
             set cells [get_fanin -to $macro_pin -startpoints_only -only_cells -flat]
         } elseif {[$iterm isOutputSignal]} {
+            set kind read
             set cells [get_fanout -from $macro_pin -endpoints_only -only_cells -flat]
         } else {
             continue
         }
         foreach cell $cells {
             set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock==1"]
-            if {[llength $clock_pin] == 1 && [info exists ::clk_pin_set([get_full_name $clock_pin])]
-                    && ![string match $::cts_shared_registers [get_full_name $clock_pin]]} {
-                set registers([get_full_name $clock_pin]) $clock_pin
+            if {[llength $clock_pin] != 1 || ![info exists ::clk_pin_set([get_full_name $clock_pin])]} {
+                continue
             }
+            set group $kind
+            if {$kind eq "input" && [string match $::cts_shared_registers [get_full_name $clock_pin]]} {
+                set group shared
+            }
+            set found($group,[get_full_name $clock_pin]) $clock_pin
         }
     }
-    return [lmap {name pin} [array get registers] {set pin}]
-}
-
-proc pin_arrivals {pins} {
-    set arrivals {}
-    foreach pin $pins {
-        lappend arrivals [get_property $pin arrival_max_rise]
+    set registers {input {} shared {} read {}}
+    foreach key [array names found] {
+        dict lappend registers [lindex [split $key ,] 0] $found($key)
     }
-    return [lsort -real $arrivals]
-}
-
-# Each macro gets its own buffer, fed from the net of its own tree whose
-# arrival puts the pin the wanted lead ahead of its registers. The buffer
-# sits at that net's driver and carries the long wire to the macro itself,
-# since a long branch on a tree net slowed the whole subtree below it. A
-# second and third round correct each tap by what was measured.
-proc macro_target {inst} {
-    global cts_macro_floor cts_macro_lead_min cts_macro_lead_max
-    set registers [macro_registers $inst]
-    if {[llength $registers] == 0} {
+    if {[llength [dict get $registers input]] == 0 || [llength [dict get $registers read]] == 0} {
         utl::error FLW 62 "[$inst getName]: no input or read registers found"
     }
-    set arrivals [pin_arrivals $registers]
-    set early [lindex $arrivals 0]
-    set late [lindex $arrivals end]
-    set target [expr {max($cts_macro_floor, ($early - $cts_macro_lead_min + $late - $cts_macro_lead_max) / 2.0)}]
-    return [list $target $early $late [llength $registers]]
+    return $registers
 }
 
-proc choose_tap {inst net_name aim} {
-    global block dbu cts_max_fanout cts_tap_stage_ns cts_tap_ns_per_um
+# Clock window of a macro: late enough for its latest input register and
+# the insertion floor, early enough to lead every input register and never
+# to follow a read register
+proc macro_window {registers} {
+    global cts_macro_floor cts_macro_lead_min cts_macro_lead_max
+    set inputs [pin_times [dict get $registers input]]
+    set reads [pin_times [dict get $registers read]]
+    set earliest [lindex $inputs 0]
+    foreach time [pin_times [dict get $registers shared]] {
+        set earliest [expr {min($earliest, $time)}]
+    }
+    set low [expr {max($cts_macro_floor, [lindex $inputs end] - $cts_macro_lead_max)}]
+    set high [expr {min($earliest - $cts_macro_lead_min, [lindex $reads 0])}]
+    return [list $low $high [expr {($low + $high) / 2.0}] [lindex $inputs 0] [lindex $inputs end]]
+}
+
+# The routed tap wire is faster than its estimate, so a measured arrival
+# is taken with only cts_tap_wire_scale of the wire's estimated delay.
+proc tap_arrival {inst} {
+    global block cts_tap_wire_scale
+    set name [$inst getName]
+    set tap [$block findInst "[string map {.u_macro {}} $name].clock_tap"]
+    set pin_time [clock_time [get_pins $name/A_CLK]]
+    set wire [expr {$pin_time - [clock_time [get_pins [$tap getName]/X]]}]
+    return [list [expr {$pin_time - (1.0 - $cts_tap_wire_scale) * $wire}] $pin_time $wire]
+}
+
+# Arrival that a tap fed from a net through a chain of stages is expected
+# to give, before the macro's own measured offset
+proc tap_estimate {net_time stages distance} {
+    global cts_tap_chain_ns cts_tap_stage_ns cts_tap_wire_ns cts_tap_wire_scale
+    lassign $cts_tap_chain_ns first next
+    set chain [expr {$stages == 0 ? 0.0 : $first + ($stages - 1) * $next}]
+    set wire [expr {$cts_tap_wire_ns * ($distance / 1000.0) ** 2}]
+    return [expr {$net_time + $chain + $cts_tap_stage_ns + $cts_tap_wire_scale * $wire}]
+}
+
+# Every net of the macro's own tree with every chain length. The buffers of
+# the taps are no candidates.
+proc tap_choices {inst net_name current} {
+    global block dbu cts_max_fanout cts_tap_chain_max
     set pin_box [[$inst findITerm A_CLK] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set current [[$inst findITerm A_CLK] getNet]
-    set best ""
-    set best_cost 1e9
-    set best_estimate 0.0
+    set choices {}
     foreach net [buffered_nets [$block findNet $net_name]] {
-        if {[sink_count $net] >= $cts_max_fanout || [string match *_clock [$net getName]]} {
-            continue
-        }
         set driver [net_driver $net]
-        if {$driver eq "NULL"} {
+        if {$driver eq "NULL" || [string match *.clock_* [[$driver getInst] getName]]} {
             continue
         }
-        set net_arrival [arrival [[$driver getInst] getName] [[$driver getMTerm] getName]]
+        if {[sink_count $net] >= $cts_max_fanout && [$net getName] ne $current} {
+            continue
+        }
+        set net_time [clock_time [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
         lassign [[$driver getInst] getLocation] x y
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        set estimate [expr {$net_arrival + $cts_tap_stage_ns + $distance * $cts_tap_ns_per_um}]
-        set cost [expr {abs($estimate - $aim)}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
-            set best $net
-            set best_estimate $estimate
+        for {set stages 0} {$stages <= $cts_tap_chain_max} {incr stages} {
+            lappend choices [list [$net getName] $stages [tap_estimate $net_time $stages $distance] $distance]
         }
     }
-    if {$best eq ""} {
-        utl::error FLW 63 "[$inst getName]: no clock net to tap"
-    }
-    return [list $best $best_estimate]
+    return $choices
 }
 
-proc connect_tap {inst net} {
-    global block cts_tap_buffer cts_macro_clock_pins
+# The tap buffer and its chain sit at the driver of the chosen net and
+# carry the long wire to the macro, since a long branch on a tree net
+# slowed the whole subtree below it.
+proc connect_tap {inst net_name stages} {
+    global block cts_tap_buffer cts_chain_buffer cts_macro_clock_pins tap_chain tap_serial
     set name [$inst getName]
-    set tap_name "[string map {.u_macro {}} $name].clock_tap"
-    set tap [$block findInst $tap_name]
+    set base [string map {.u_macro {}} $name]
+    set tap [$block findInst $base.clock_tap]
     if {$tap eq "NULL"} {
-        set tap [odb::dbInst_create $block [[ord::get_db] findMaster $cts_tap_buffer] $tap_name]
+        set tap [odb::dbInst_create $block [[ord::get_db] findMaster $cts_tap_buffer] $base.clock_tap]
         set tap_net [odb::dbNet_create $block "${name}_clock"]
         $tap_net setSigType CLOCK
         [$tap findITerm X] connect $tap_net
         foreach pin $cts_macro_clock_pins {
             [$inst findITerm $pin] connect $tap_net
         }
+        set tap_chain($name) {}
     } else {
         [$tap findITerm A] disconnect
     }
-    [$tap findITerm A] connect $net
+
+    foreach old $tap_chain($name) {
+        set buffer [$block findInst $old]
+        set old_net [[$buffer findITerm X] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $old_net
+    }
+    set tap_chain($name) {}
+
+    set net [$block findNet $net_name]
     lassign [[[net_driver $net] getInst] getLocation] x y
+    set driver_net $net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set buffer_name $base.clock_delay_[incr tap_serial]
+        set chain_net [odb::dbNet_create $block ${buffer_name}_net]
+        $chain_net setSigType CLOCK
+        new_buffer $cts_chain_buffer $buffer_name $driver_net $chain_net $x $y
+        lappend tap_chain($name) $buffer_name
+        set driver_net $chain_net
+    }
+    [$tap findITerm A] connect $driver_net
     $tap setLocation $x $y
     $tap setPlacementStatus PLACED
 }
 
+set tap_serial 0
+array set tap_registers {}
+foreach {inst net_name} $macro_clock_nets {
+    set tap_registers([$inst getName]) [macro_registers $inst]
+}
+
+# Each round first tries the few most promising choices of every macro
+# still off its target on the placed estimate, then connects the best one
+# measured and ends with a legalized measurement. A macro's offset from the
+# estimate is carried to its untried choices, and a choice once measured is
+# judged by its measurement. The best measured choice is kept at the end.
 set tap_report [open $report_dir/5_cts_macro_taps.txt w]
-puts $tap_report [format "%-5s %-44s %9s %7s %7s %7s %7s %7s  %s" \
-    round macro registers early late target aim arrival net]
-array set aim {}
-for {set round 1} {$round <= $cts_tap_rounds} {incr round} {
-    set changed 0
-    foreach {inst net_name} $macro_clock_nets {
-        set name [$inst getName]
-        lassign [macro_target $inst] target early late count
-        if {$round == 1} {
-            set aim($name) $target
-            set arrival_now ""
-        } else {
-            set arrival_now [arrival $name A_CLK]
-            set error [expr {$arrival_now - $target}]
-            if {abs($error) <= $cts_tap_tolerance} {
-                puts $tap_report [format "%-5d %-44s %9d %7.3f %7.3f %7.3f %7.3f %7.3f  %s" \
-                    $round $name $count $early $late $target $aim($name) $arrival_now kept]
-                continue
-            }
-            set aim($name) [expr {$aim($name) - $error}]
+puts $tap_report [format "%-5s %-44s %5s %6s %6s %6s %6s %6s %6s %6s  %-7s %s" \
+    round macro regs low high target expect pin wire tapped state net]
+array set choice {}
+array set offset {}
+array set measured {}
+set pending {}
+foreach {inst net_name} $macro_clock_nets {
+    set offset([$inst getName]) 0.0
+    set measured([$inst getName]) {}
+    lappend pending $inst $net_name
+}
+
+proc ranked_choices {inst net_name target} {
+    global choice offset measured cts_tap_reach cts_tap_reach_penalty
+    set name [$inst getName]
+    set current [expr {[info exists choice($name)] ? [lindex $choice($name) 0] : ""}]
+    set ranked {}
+    foreach candidate [tap_choices $inst $net_name $current] {
+        lassign $candidate candidate_net stages estimate distance
+        set key [list $candidate_net $stages]
+        if {[dict exists $measured($name) $key]} {
+            continue
         }
-        lassign [choose_tap $inst $net_name $aim($name)] net estimate
-        connect_tap $inst $net
-        incr changed
-        puts $tap_report [format "%-5d %-44s %9d %7.3f %7.3f %7.3f %7.3f %7s  %s" \
-            $round $name $count $early $late $target $aim($name) $arrival_now [$net getName]]
+        set cost [expr {abs($estimate + $offset($name) - $target)}]
+        if {$distance > $cts_tap_reach} {
+            set cost [expr {$cost + $cts_tap_reach_penalty}]
+        }
+        lappend ranked [list $cost $candidate_net $stages $estimate]
     }
+    return [lsort -real -index 0 $ranked]
+}
+
+proc best_measured {name target} {
+    global measured
+    set best ""
+    set best_cost 1e9
+    dict for {key time} $measured($name) {
+        if {abs($time - $target) < $best_cost} {
+            set best_cost [expr {abs($time - $target)}]
+            set best $key
+        }
+    }
+    return $best
+}
+
+for {set round 1} {$round <= $cts_tap_rounds + 1 && [llength $pending] > 0} {incr round} {
+    set final [expr {$round > $cts_tap_rounds}]
+
+    # Trials on the placed estimate
+    if {!$final} {
+        array unset trial
+        foreach {inst net_name} $pending {
+            set name [$inst getName]
+            lassign [macro_window $tap_registers($name)] low high target
+            set trial($name) [lrange [ranked_choices $inst $net_name $target] 0 [expr {$cts_tap_trials - 1}]]
+        }
+        for {set index 0} {$index < $cts_tap_trials} {incr index} {
+            set tried {}
+            foreach {inst net_name} $pending {
+                set candidate [lindex $trial([$inst getName]) $index]
+                if {$candidate ne ""} {
+                    connect_tap $inst [lindex $candidate 1] [lindex $candidate 2]
+                    lappend tried $inst $candidate
+                }
+            }
+            if {[llength $tried] == 0} {
+                break
+            }
+            estimate_parasitics -placement
+            foreach {inst candidate} $tried {
+                set name [$inst getName]
+                lassign $candidate cost candidate_net stages estimate
+                set time [lindex [tap_arrival $inst] 0]
+                dict set measured($name) [list $candidate_net $stages] $time
+                set offset($name) [expr {$time - $estimate}]
+            }
+        }
+    }
+
+    array unset state
+    foreach {inst net_name} $macro_clock_nets {
+        set state([$inst getName]) kept
+    }
+    foreach {inst net_name} $pending {
+        set name [$inst getName]
+        lassign [macro_window $tap_registers($name)] low high target
+        set best [best_measured $name $target]
+        if {[info exists choice($name)] && $best eq [lrange $choice($name) 0 1]} {
+            set state($name) kept
+        } else {
+            set state($name) [expr {$final ? "best" : "moved"}]
+        }
+        lassign $best best_net stages
+        connect_tap $inst $best_net $stages
+        set choice($name) [list $best_net $stages [dict get $measured($name) $best]]
+    }
+
     legalize $original
     estimate_parasitics -placement
-    if {$changed == 0} {
-        break
+    set pending {}
+    foreach {inst net_name} $macro_clock_nets {
+        set name [$inst getName]
+        lassign $choice($name) tapped_net stages expect
+        lassign [macro_window $tap_registers($name)] low high target
+        lassign [tap_arrival $inst] time pin_time wire
+        dict set measured($name) [list $tapped_net $stages] $time
+        set inside [expr {$time >= $low && $time <= $high && abs($time - $target) <= $cts_tap_tolerance}]
+        if {!$inside && !$final} {
+            lappend pending $inst $net_name
+        }
+        puts $tap_report [format "%-5d %-44s %5d %6.3f %6.3f %6.3f %6.3f %6.3f %6.3f %6.3f  %-7s %s+%d" \
+            $round $name [llength [dict get $tap_registers($name) input]] $low $high $target \
+            $expect $pin_time $wire $time $state($name) $tapped_net $stages]
     }
 }
 close $tap_report
-
-legalize $original
-estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Supplies and checks
@@ -653,11 +789,10 @@ set tap_report [open $report_dir/5_cts_macro_taps.txt a]
 puts $tap_report ""
 foreach {inst net_name} $macro_clock_nets {
     set name [$inst getName]
-    set macro_arrival [arrival $name A_CLK]
-    set arrivals [pin_arrivals [macro_registers $inst]]
-    set leads [list [expr {[lindex $arrivals 0] - $macro_arrival}] [expr {[lindex $arrivals end] - $macro_arrival}]]
-    puts $tap_report [format "%-44s arrival %.3f, lead over its registers %.3f to %.3f ns" \
-        $name $macro_arrival [lindex $leads 0] [lindex $leads end]]
+    lassign [macro_window $tap_registers($name)] low high target early late
+    lassign [tap_arrival $inst] time pin_time wire
+    puts $tap_report [format "%-44s window %.3f to %.3f, arrival %.3f (%.3f as placed), lead %.3f to %.3f ns" \
+        $name $low $high $time $pin_time [expr {$early - $time}] [expr {$late - $time}]]
 }
 close $tap_report
 puts [exec cat $report_dir/5_cts_macro_taps.txt]

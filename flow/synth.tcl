@@ -39,6 +39,16 @@ foreach {module wire} $synth_keep_nets {
     setattr -set keep 1 {*}$pattern
 }
 
+# Kept registers need their cells before the first merge
+yosys proc
+foreach {module wires} $synth_keep_registers {
+    foreach wire $wires {
+        set pattern "${module}\$*/w:g_way*.$wire %ci1 ${module}\$*/t:\$dff %i"
+        select -assert-min 2 {*}$pattern
+        setattr -set keep 1 {*}$pattern
+    }
+}
+
 synth -top $design_top -flatten -extra-map $adder_map -run :fine
 synth -top $design_top -extra-map $adder_map -run fine:check
 chformal -remove
