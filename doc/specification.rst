@@ -351,9 +351,16 @@ carries a repeater every 450 um. A trunk driven by one buffer over a
 millimetre takes its delay from the wire's load, which hardly changes with
 the corner, while the trees and delay chains scale with the cells. The two
 band trunks get the same number of repeaters. A chain of buffers ahead of
-each arm's root brings every arm to the same mean arrival. Each macro's ``A_CLK`` and ``A_BIST_CLK`` are driven by a tap buffer
-of their own, fed from the net of the macro's own arm whose arrival gives the
-lead over its registers.
+each arm's root brings every arm to the same mean arrival. Each macro's
+``A_CLK`` and ``A_BIST_CLK`` are driven by a tap buffer of their own, fed
+from a net of the macro's own arm through up to three sg13g2_buf_2 stages.
+A macro's window starts at 2.41 ns and at 0.5 ns before its latest input
+register, and ends 0.3 ns before its earliest input register and at its
+earliest read register. Each choice is measured on the placed tree, and the
+tap wire counts at half its estimated delay, as the extraction of run 16
+gave. The customer ways load alike address, read enable and result write
+data registers, which synthesis keeps apart for each way, so that each
+macro's input registers sit beside it.
 
 7.2 Crossings
 -------------
