@@ -349,6 +349,14 @@ set extract_rules          $platform_dir/rcx_patterns.rules
 # -0.34 ns) and run 17 0.06 ns, so the repair aims above zero.
 set eco_setup_margin       0.15
 set eco_hold_margin        0.02
+
+# Buffers beside the drivers of long wires in slow stages of failing paths,
+# ahead of the resizer. A buffer behind the tree's own sg13g2_buf_16 made
+# its stage slower (run 18's routed database, -0.71 to -1.18 ns).
+set eco_wire_reach         150.0
+set eco_wire_stage         0.6
+set eco_wire_buffer        sg13g2_buf_8
+set eco_wire_paths         1000
 # The repair's diode rounds on the routed database stay off. The router
 # keeps its diodes by their first names, so a diode inside the region that is
 # renamed into u_pbb, or made again under that name, stops the next detailed

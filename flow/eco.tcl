@@ -72,6 +72,64 @@ proc add_fillers {} {
     }
 }
 
+# A net that the resizer changes on the routed database loses its
+# parasitics (EST-0027) and then reads as a wire of no length, so the
+# resizer leaves long wires on failing paths as they are (run 18: a
+# sg13g2_nand4_1 over 285 um took 1.60 ns while the repair read +0.16 ns).
+# Each slow stage on a failing path of the extracted timing whose farthest
+# load lies beyond the reach gets a buffer beside its driver first.
+proc buffer_long_wires {} {
+    global block eco_setup_margin eco_wire_reach eco_wire_stage eco_wire_buffer eco_wire_paths
+    set dbu [$block getDbUnitsPerMicron]
+    set buffered {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count $eco_wire_paths \
+                          -endpoint_path_count 1 -slack_max $eco_setup_margin] {
+        set points [get_property $path_end points]
+        for {set index 1} {$index < [llength $points] - 1} {incr index} {
+            set pin [get_property [lindex $points $index] pin]
+            if {[get_property $pin direction] ne "output"} {
+                continue
+            }
+            set stage [expr {[get_property [lindex $points [expr {$index + 1}]] arrival] \
+                             - [get_property [lindex $points [expr {$index - 1}]] arrival]}]
+            if {$stage <= $eco_wire_stage} {
+                continue
+            }
+            set pin_name [get_full_name $pin]
+            set split [string last / $pin_name]
+            set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set driver [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+            set net [$driver getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [dict exists $buffered [$net getName]]} {
+                continue
+            }
+            lassign [$driver getAvgXY] ok driver_x driver_y
+            set reach 0.0
+            foreach load [$net getITerms] {
+                if {$load ne $driver} {
+                    lassign [$load getAvgXY] ok x y
+                    set reach [expr {max($reach, (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu))}]
+                }
+            }
+            if {$reach <= $eco_wire_reach} {
+                continue
+            }
+            set name "eco_wire_[dict size $buffered]"
+            if {[string match $::switched_pattern [$inst getName]]} {
+                set name "u_pbb.$name"
+            }
+            insert_buffer -buffer_cell $eco_wire_buffer -net [get_nets [$net getName]] \
+                -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
+                -buffer_name $name -net_name "${name}_net"
+            dict set buffered [$net getName] $reach
+        }
+    }
+    puts "eco: [dict size $buffered] wires beyond $eco_wire_reach um in stages over $eco_wire_stage ns on failing paths buffered at their drivers"
+}
+
 # ----------------------------------------------------------------------------
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
@@ -108,6 +166,7 @@ if {$repair_needed} {
     global_route -start_incremental
     set region [$block findRegion pbb_region]
     $region setRegionType INCLUSIVE
+    buffer_long_wires
     repair_electrical
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
     repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations \
