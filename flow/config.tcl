@@ -313,14 +313,12 @@ set route_hold_buffer_percent 25
 set route_slew_margin      20
 set route_cap_margin       20
 
-# Hold uncertainty of registers fed from the other domain: clk's 0.05 ns
-# and the difference by which hold across the domains read worse with the
-# launching domain's cells at 1.35 V than with both rails at 1.08 V (make
-# cross-rail-timing: 0.58 ns into the switched domain in run 4, 0.59 ns out
-# of it in run 6). Run 16's tree has eleven delay stages in the always-on
-# south arm, which speed up with its rail, and left -0.170 ns into the
-# switched domain and -0.051 ns out of it with 0.65 ns.
-set route_cross_rail_hold  0.90
+# Minimum delay between the domains' registers: the difference by which
+# hold across the domains read worse with the launching domain's cells at
+# 1.35 V than with both rails at 1.08 V (make cross-rail-timing: 0.58 ns
+# into the switched domain in run 4, 0.59 ns out of it in run 6 and in
+# both directions in run 18), and 0.1 ns to spare.
+set route_cross_rail_hold  0.70
 # Antennas. A macro input driven from over the reach gets a diode beside its
 # pin; 200 um of Metal2 on a 0.2 um2 SRAM input is the rule's ratio of 200.
 set route_diode            sg13g2_antennanp

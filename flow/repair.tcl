@@ -95,34 +95,50 @@ proc place_macro_diodes {master_name reach} {
 # while the other stays at the slow corner's 1.08 V. With the launching
 # domain fast, its clock arrives early and its data is fast, so hold into
 # the other domain loses that difference (run 6: -0.325 ns out of the
-# switched domain). The endpoints of both crossings get it on top of clk's
-# hold uncertainty during repair, so that hold is repaired to the result of
-# the pairings. The extra value is flow-only; the sign-off constraints do
-# not carry it.
-proc add_cross_rail_hold_margin {uncertainty} {
+# switched domain). Paths from one domain's registers to the other's get a
+# minimum delay of that difference during repair, which the hold check
+# adds to the capture clock, so that hold is repaired to the result of the
+# pairings. A clock uncertainty on the endpoints' clock pins, used up to
+# run 19, changed no slack with propagated clocks. The exception is
+# flow-only; the sign-off constraints do not carry it.
+proc add_cross_rail_hold_margin {margin} {
     set registers {}
     foreach cell [all_registers -cells] {
         dict set registers [get_full_name $cell] 1
     }
-    set pins {}
     foreach {from_switched label} {0 "switched registers fed from always-on ones" \
                                    1 "always-on registers fed from switched ones"} {
         set endpoints [cross_rail_endpoints $registers $from_switched]
-        foreach name $endpoints {
-            lappend pins {*}[get_pins -of_objects [get_cells $name] -filter "is_clock==1"]
+        set launch {}
+        foreach name [dict keys $registers] {
+            if {[string match $::switched_pattern $name] == $from_switched} {
+                lappend launch $name
+            }
         }
-        puts "cross_rail: [llength $endpoints] $label, repaired for hold with [format %.2f $uncertainty] ns of uncertainty"
+        set pins {}
+        foreach name $endpoints {
+            lappend pins {*}[get_pins -of_objects [get_cells $name] -filter "direction==input"]
+        }
+        if {[llength $pins] > 0} {
+            set_min_delay $margin -from [get_cells $launch] -to $pins
+        }
+        puts "cross_rail: [llength $endpoints] $label, repaired for hold with a minimum delay of [format %.2f $margin] ns"
     }
-    if {[llength $pins] > 0} {
-        set_clock_uncertainty -hold $uncertainty $pins
-    }
+}
+
+# The database escapes the brackets of bus registers (key_din_q\[3\]_reg),
+# the timer does not. Compared by the database's names, no bus register was
+# taken for a register, and the crossings into and out of them went without
+# the margin up to run 19.
+proc sta_name {name} {
+    return [string map {\\[ [ \\] ]} $name]
 }
 
 proc cross_rail_endpoints {registers from_switched} {
     set block [ord::get_db_block]
     set frontier {}
     foreach inst [$block getInsts] {
-        set name [$inst getName]
+        set name [sta_name [$inst getName]]
         if {[dict exists $registers $name] && [string match $::switched_pattern $name] == $from_switched} {
             lappend frontier $inst
         }
@@ -139,7 +155,7 @@ proc cross_rail_endpoints {registers from_switched} {
                 }
                 foreach load [$net getITerms] {
                     set sink [$load getInst]
-                    set sink_name [$sink getName]
+                    set sink_name [sta_name [$sink getName]]
                     if {![$load isInputSignal] || [dict exists $visited $sink_name] || [[$sink getMaster] isBlock]} {
                         continue
                     }
