@@ -248,11 +248,11 @@ set cts_chain_rounds       4
 
 # Macro taps are measured by the mean of early and late arrival, so these
 # figures are the specification's own. Each macro leads its input
-# registers by 0.3 to 0.5 ns and stays 10 ps inside the window's lower
-# edge.
+# registers by 0.3 to 0.5 ns and stays 30 ps inside the window's lower
+# edge, since run 19's floor of 2.41 ns came out at 2.396 ns extracted.
 set cts_macro_clock_pins   {A_CLK A_BIST_CLK}
 set cts_shared_registers   {u_bist_ctrl.*}
-set cts_macro_floor        2.41
+set cts_macro_floor        2.43
 set cts_macro_lead_min     0.3
 set cts_macro_lead_max     0.5
 
@@ -265,14 +265,15 @@ set cts_tap_buffer         sg13g2_buf_16
 # (the first, which drives the tap, and each further one), and the wire,
 # which grows with the square of the distance (ns per mm squared). Fitted
 # to the eleven taps of run 16 from 180 to 1,070 um. A net farther than
-# the reach is taken only when no nearer one comes within the penalty of the
-# target, since the wire's correction below is least certain on long taps.
+# the reach is taken only when it comes over the penalty closer to the
+# target. With a penalty of 1 ns run 19 kept way 3's result macro 0.135 ns
+# late (a lead of 0.22 ns extracted) rather than tap beyond the reach.
 set cts_tap_stage_ns       0.115
 set cts_tap_chain_ns       {0.15 0.10}
 set cts_tap_wire_ns        0.18
 set cts_tap_chain_max      3
 set cts_tap_reach          600
-set cts_tap_reach_penalty  1.0
+set cts_tap_reach_penalty  0.1
 
 # Extracted over estimated delay of the tap wires in run 16 at the slow
 # corner, 0.35 ns against 0.69 ns summed over its eleven taps. The
