@@ -516,7 +516,7 @@ after routing and 1.048 mm2 of macros). The outline goal is a die of at most
 3.6 mm2, which is 52% utilization in a 1.5:1 core with the block's edge
 margins (10.08 um east and west, 11.34 um north and south). The floorplan
 script sizes the core from the synthesized cell area, grown by 1.22 for scan,
-the clock tree and repair, at 52.5% utilization and 1.5:1, and rounds it up
+the clock tree and repair, at 53% utilization and 1.5:1, and rounds it up
 to whole sites and row pairs. A customer row needs two ways of 1,031.68 um
 (a 784.48 um key macro, a 10.40 um gap on the site grid, a 236.80 um result
 macro), the 140 um

@@ -118,9 +118,10 @@ set scan_band              40.0
 # ----------------------------------------------------------------------------
 
 set fp_site                CoreSite
-# 52.5% keeps the die within the outline goal of 3.6 mm2 once the core is
-# rounded up to whole row pairs and sites.
-set fp_utilization         0.525
+# 53% keeps the die within the outline goal of 3.6 mm2 once the core is
+# rounded up to whole row pairs and sites. With the customer ways' port
+# registers kept apart, 52.5% gave a die of 3.606 mm2 (run 19).
+set fp_utilization         0.53
 set fp_aspect              1.5
 set fp_margin              {10.08 11.34}
 
