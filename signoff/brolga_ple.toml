@@ -87,37 +87,37 @@ sources.VDD = [
     ["TopMetal1", 29.50, 2.50],
     ["TopMetal1", 748.77, 2.50],
     ["TopMetal1", 1087.25, 2.50],
-    ["TopMetal1", 1921.41, 2.50],
-    ["TopMetal1", 2259.89, 2.50],
+    ["TopMetal1", 1920.93, 2.50],
+    ["TopMetal1", 2259.41, 2.50],
     ["TopMetal1", 29.50, 1547.30],
     ["TopMetal1", 748.77, 1547.30],
     ["TopMetal1", 1087.25, 1547.30],
-    ["TopMetal1", 1921.41, 1547.30],
-    ["TopMetal1", 2259.89, 1547.30],
+    ["TopMetal1", 1920.93, 1547.30],
+    ["TopMetal1", 2259.41, 1547.30],
 ]
 sources.VDD_PBB = [
     ["TopMetal1", 487.28, 2.50],
     ["TopMetal1", 1008.32, 2.50],
-    ["TopMetal1", 1232.44, 2.50],
-    ["TopMetal1", 1659.92, 2.50],
-    ["TopMetal1", 2180.96, 2.50],
+    ["TopMetal1", 1232.08, 2.50],
+    ["TopMetal1", 1659.44, 2.50],
+    ["TopMetal1", 2180.48, 2.50],
     ["TopMetal1", 487.28, 1547.30],
     ["TopMetal1", 1008.32, 1547.30],
-    ["TopMetal1", 1232.44, 1547.30],
-    ["TopMetal1", 1659.92, 1547.30],
-    ["TopMetal1", 2180.96, 1547.30],
+    ["TopMetal1", 1232.08, 1547.30],
+    ["TopMetal1", 1659.44, 1547.30],
+    ["TopMetal1", 2180.48, 1547.30],
 ]
 sources.VSS = [
     ["TopMetal1", 68.34, 2.50],
     ["TopMetal1", 225.79, 2.50],
     ["TopMetal1", 929.39, 2.50],
-    ["TopMetal1", 1398.43, 2.50],
-    ["TopMetal1", 2102.03, 2.50],
+    ["TopMetal1", 1397.95, 2.50],
+    ["TopMetal1", 2101.55, 2.50],
     ["TopMetal1", 68.34, 1547.30],
     ["TopMetal1", 225.79, 1547.30],
     ["TopMetal1", 929.39, 1547.30],
-    ["TopMetal1", 1398.43, 1547.30],
-    ["TopMetal1", 2102.03, 1547.30],
+    ["TopMetal1", 1397.95, 1547.30],
+    ["TopMetal1", 2101.55, 1547.30],
 ]
 
 # ----------------------------------------------------------------------------
