@@ -19,6 +19,18 @@ foreach inst [$block getInsts] {
     lappend original [$inst getName]
 }
 
+# The tree's non-default rules are taken off its nets. Run 20's first setup
+# repair stopped when it undid a move on such a net (ODB-0445, no
+# undo_updateField support for dbTechNonDefaultRule).
+set ndr_nets 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr ndr_nets
+    }
+}
+puts "groute: non-default rules taken off $ndr_nets clock nets"
+
 proc legalize {original} {
     assign_new_cells $original
     pull_into_domain
