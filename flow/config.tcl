@@ -350,6 +350,11 @@ set extract_rules          $platform_dir/rcx_patterns.rules
 set eco_setup_margin       0.15
 set eco_hold_margin        0.02
 
+# The antenna stage's diodes and routes come after this repair, and took
+# run 19b's u_bist_ctrl.bist_addr[3] output to 304.7 fF against 300.
+set eco_slew_margin        10
+set eco_cap_margin         10
+
 # Buffers beside the drivers of long wires in slow stages of failing paths,
 # ahead of the resizer. A buffer behind the tree's own sg13g2_buf_16 made
 # its stage slower (run 18's routed database, -0.71 to -1.18 ns).

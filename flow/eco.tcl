@@ -167,7 +167,7 @@ if {$repair_needed} {
     set region [$block findRegion pbb_region]
     $region setRegionType INCLUSIVE
     buffer_long_wires
-    repair_electrical
+    repair_electrical -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
     repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations \
         -max_buffer_percent $route_hold_buffer_percent
