@@ -488,3 +488,39 @@ flip-flops   6,553                            6,579
 
 This RTL has not been through the flow. Gate simulation, equivalence and
 the crossings check were not run; they run in ``make signoff``.
+
+11 Aging interval's last count registered
+=========================================
+
+The three worst setup paths of runs 16 and 17 ran from the always-on copy
+of AGE_INTERVAL into the arbiter's age flags:
+
+.. code-block:: text
+
+   Startpoint: u_apb.age_copy_q[1]_reg
+   Endpoint: u_pbb.u_arbiter.customer_age_due_reg
+   -0.3432   slack (VIOLATED)      (run 16, sign-off, func_on, slow)
+
+The arbiter decremented the interval and compared it with its 24-bit count
+in the same cycle, so the crossing path carried the decrement, the compare
+and the flag logic. The last count of the interval (``interval_last``) is
+now a register of the arbiter, reset to all ones, and a new interval takes
+effect one cycle after its copy reaches the clk side (specification,
+section 5.5). ``signoff run --only lock,design,bench,mutants,coverage`` was
+run on the changed RTL (270fff9).
+
+===========  ===============================  ===============================
+Check        Before (3e15e49)                 After (270fff9)
+===========  ===============================  ===============================
+bench        15 of 15 items passed            15 of 15 items passed
+coverage     lines 97.63%, branches 97.05%    lines 97.64% (1487 of 1523),
+                                              branches 96.90% (626 of 646)
+mutants      29 of 30 caught, 17 of 20 in     29 of 30 caught, 17 of 20 in
+             control logic                    control logic
+===========  ===============================  ===============================
+
+The new branch for an interval of 0 is not covered: the APB copy turns 0
+into 1, so the arbiter never sees 0, and the bench never writes 0 to
+AGE_INTERVAL (the copy's own branch, ``rtl/ple_apb.sv`` line 754, was
+already uncovered). Run 18 took this RTL through the flow; its worst path
+moved elsewhere (runs/closure.rst, section 12.1).
