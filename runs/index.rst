@@ -88,6 +88,24 @@ route-7    cc68e83  routed         -0.92     -5.98     +0.02   0         0      
 eco-4      cc68e83  routed repair  -0.27               -0.088            0      run 17
 final-2    cc68e83  final          -0.33     -1.07     +0.03   0         0      run 17, flow report; 1,837,894, 53%;
                                                                                 1 antenna net; not signed off
+final-3    cc68e83  final          -0.335    -1.07     +0.053  0         0      run 17 sign-off; 1 antenna net
+place-19   0784f87  placement      -0.09     -0.22                              run 18; 1,751,136, 50%
+cts-16     0784f87  clock tree     -2.06     -32.86    -2.74                    run 18
+groute-27  0784f87  global route   -0.21     -1.15     +0.01   0                run 18, stage end
+route-8    0784f87  routed         -0.71     -76.04    +0.02   0         0      run 18; 288 antenna nets
+eco-5      0784f87  routed repair  -0.507              +0.023            0      run 18
+final-4    0784f87  final          -0.680    -0.99     +0.020  0         0      run 18 sign-off; 1,850,498, 53%;
+                                                                                0 antenna nets, 3 load pins
+place-20   2f4b278  placement      -0.29     -0.47                              run 19; 1,758,570, 50%
+cts-17     2f4b278  clock tree     -2.15     -30.36    -2.67                    run 19, measured macro taps
+groute-28  2f4b278  global route   -0.24     -1.48     +0.08   0                run 19, stage end
+route-9    2f4b278  routed         -0.77     -5.26     +0.03   0         0      run 19
+eco-6      2f4b278  routed repair  -0.677              +0.027            0      run 19
+final-5    2f4b278  final          -0.74     -2.19     +0.05   0                run 19, flow report; die 3.606 mm2
+eco-7      c75c861  routed repair  +0.119              -0.084            0      run 19b, on route-9; long-wire
+                                                                                buffers
+final-6    c75c861  final          +0.060    0         +0.054  0         0      run 19b sign-off; 1,860,842, 53%;
+                                                                                1 antenna net, 1 load pin
 =========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
@@ -134,7 +152,11 @@ database on in a clone of 47faa1a (sections 11.1 and 11.2). final-1 gives
 the sign-off run's figures (TNS as the sum of the failing endpoints'
 slack, hold at the fast corner, the kit deck's markers).
 place-18 to final-2 are run 17, a clone of cc68e83 with the result
-macros one row lower, which was not signed off (section 11.3).
+macros one row lower, and final-3 its sign-off (section 11.4). place-19 to
+final-4 are run 18, a clean clone of 0784f87, place-20 to final-5 run 19,
+a clean clone of 2f4b278, whose sign-off was stopped, and eco-7 and final-6
+run 19b, a clone of c75c861 that took run 19's routed database through the
+new routed repair (runs/closure.rst, section 12).
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
 platform's rules) at both corners, and the clocks are propagated. Hold is
