@@ -9,7 +9,6 @@ set multi_corner 1
 load_stage 7_route
 set ::clock_tree_built 1
 read_constraints
-add_cross_rail_hold_margin $route_cross_rail_hold
 read_wire_rc
 set_dont_use $dont_use_cells
 
@@ -133,6 +132,12 @@ proc buffer_long_wires {} {
 # ----------------------------------------------------------------------------
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
+
+# The cross-rail hold margin stays at global route, whose hold repair may
+# not cost setup. Here, with setup violations allowed, it put 1.36 ns of
+# delay cells on run 20's worst path (u_power_seq.ready_q into the
+# customer key registers, -0.675 ns after the repair); without it the same
+# repair read +0.123 ns.
 
 # The routed stage's SPEF, since extraction here would drop the router's
 # patches from the database
