@@ -106,6 +106,17 @@ eco-7      c75c861  routed repair  +0.119              -0.084            0      
                                                                                 buffers
 final-6    c75c861  final          +0.060    0         +0.054  0         0      run 19b sign-off; 1,860,842, 53%;
                                                                                 1 antenna net, 1 load pin
+place-21   dd9b829  placement      0.00      0                                  run 20; 1,758,084, 50%
+cts-18     dd9b829  clock tree     -2.12     -28.44    -2.74                    run 20
+groute-29  9fcd9b1  global route   -0.03     -0.03     -0.13   0                run 20, stage end (cross-rail
+                                                                                margin included in hold)
+route-10   9fcd9b1  routed         -0.69     -3.87     +0.04   0         0      run 20; 349 antenna nets
+eco-8      f8ed52d  routed repair  -0.675              +0.041            0      run 20
+final-7    f8ed52d  final          -0.778    -83.42    +0.042  0         0      run 20 sign-off; 1,864,676, 53%;
+                                                                                0 antenna nets
+eco-9      a99ed43  routed repair  +0.123              +0.041            0      run 20b, on route-10
+final-8    a99ed43  final          +0.11     0         +0.03   0                run 20b, flow report; 0 antenna
+                                                                                nets, 4 electrical pins
 =========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
@@ -156,7 +167,11 @@ macros one row lower, and final-3 its sign-off (section 11.4). place-19 to
 final-4 are run 18, a clean clone of 0784f87, place-20 to final-5 run 19,
 a clean clone of 2f4b278, whose sign-off was stopped, and eco-7 and final-6
 run 19b, a clone of c75c861 that took run 19's routed database through the
-new routed repair (runs/closure.rst, section 12).
+new routed repair (runs/closure.rst, section 12). place-21 to final-7 are
+run 20, a clean clone of dd9b829 pulled to 9fcd9b1 before its global route
+and to f8ed52d before its routed repair, and eco-9 and final-8 run 20b, a
+clone of a99ed43 that took run 20's routed database to the final database
+without a sign-off run (section 12.5).
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
 platform's rules) at both corners, and the clocks are propagated. Hold is

@@ -11,22 +11,17 @@ switched supply domain (VDD_PBB) that the board regulator can turn off.
 ![Routed layout](runs/final.png)
 
 The block is **not signed off**. Only a `signoff` run that prints SIGNOFF
-PASS signs it off. Run 16, the `make signoff` run of a clone of 47faa1a
-(runs/closure.rst, section 11), is the last complete sign-off run: SIGNOFF
-FAIL with 24 checks passed. Open are setup at the slow corner (-0.343 ns on
-6 of 14,371 endpoints), 11 slew and 12 load pins, 2 antenna nets and the
-project's clock window and cross-rail checks; the kit's DRC deck failed on
-136 NW.b1 markers where the south row's result macros met their key macros
-1.44 um apart. HEAD's floorplan leaves a 5.22 um gap there (one row more).
-Run 17, a clone of HEAD's floorplan commit cc68e83, took it to the final
-database (setup -0.33 ns and hold +0.03 ns on the flow's report, router 0,
-1 antenna net, 45 electrical violators). Its sign-off was not run; the drc
-check, started alone, finished the kit's NWell deck with no marker but not
-the whole check (runs/closure.rst, section 11.3).
-Run 16's synthesis was taken over from run 13, a clean clone of 3e15e49 with
-the same RTL and synthesis inputs, and its stages from the floorplan to the
-clock tree ran at 3b85424, whose inputs to them are those of 47faa1a (the
-same input hashes).
+PASS signs it off. Run 20, the `make signoff` run of a clone pulled to f8ed52d
+(runs/closure.rst, section 12.5), is the last complete sign-off run of the
+flow: SIGNOFF OPEN, 27 checks passed, with setup and the electrical limits
+open; DRC, LVS, antennas, IR drop, the die-area goal and the record pass.
+Setup, which run 19b met (+0.060 ns in its sign-off),
+read -0.778 ns there, because the routed repair's hold fixes for the new
+cross-rail margin put delay cells on setup paths; HEAD (a99ed43) leaves that
+margin to global route, and run 20b, which took run 20's routed database
+through HEAD's routed repair, read +0.123 ns after it. Run 20's clock tree
+also came out later than run 19's once its non-default rules were taken off
+at global route, the workaround for ODB-0445 that HEAD still carries.
 
 ## RTL freeze
 
@@ -37,78 +32,73 @@ report lines recorded and the bench, mutants and coverage run again
 (runs/rtl_timing.rst: per-way copies of the table update, a switched copy
 of the held APB table command, reset stages per unit, BIST compare copies,
 one APB word register set per macro row, learn-queue storage enables on
-the learn offer, and the learn queues' duplicate check one cycle ahead).
-Patches in `eco/` are only for ECO jobs after the release.
+the learn offer, the learn queues' duplicate check one cycle ahead, and the
+aging interval's last count registered in the arbiter). Patches in `eco/`
+are only for ECO jobs after the release.
 
 ## Status against the targets
 
-The figures come from run 16 (runs/closure.rst, section 11), the `make
-signoff` run of a clone of 47faa1a at 8 threads, unless a row names another
-run. Its RTL is HEAD's (3e15e49, runs/rtl_timing.rst, section 10).
+The figures come from run 20 (runs/closure.rst, section 12.5), the `make
+signoff` run at 8 threads of a clone of dd9b829 pulled to f8ed52d before
+its global route, unless a row names another run. Run 19b is a clone of
+c75c861 that took run 19's routed database through the routed repair with
+the long-wire buffers, and was signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Descriptor rate, offered every cycle | 62.5 M/s | 62.5 per us | run 16 (`bench_descriptors_per_us`) |
-| Peak phase at 47.6 Mpps | every descriptor accepted | accepted | run 16 (bench `+test=workload`) |
-| Latency | at most 10 cycles | 8 cycles | run 16 (`bench_latency_cycles`) |
-| Bench runs, RTL and netlists | all pass | 15 of 15 on the RTL; 22 of 22 gate-level items | run 16 (bench, gatesim) |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | run 16 |
-| Coverage | 90% of lines and branches | 97.6% lines, 97.0% branches | run 16 |
-| Logic cells at first synthesis | about 31,000 | 29,283 (6,579 flip-flops) | run 16 (`logic_cells`, `registers`; 35,200 with buffers) |
-| Instances in the final database | | 41,756 placed cells without fill | run 16 (`placed_cells`) |
-| Die area | at most 3.6 mm2 | 3.580 mm2 (die 2,309.76 x 1,549.80 um) | run 16 (`die_area_um2`, goal met) |
-| Utilization, aspect | 52%, 1.45 to 1.55 | 52.6% final, 1.499 (core 2,289.60 x 1,527.12 um) | run 16 |
-| Placed timing, slow corner | WNS at least 0 | 0.00 ns, TNS 0 | runs/index.rst, place-17 |
-| Global-route overflow | none | 0 from the first route on | runs/index.rst, groute-22 and groute-23 |
-| Router and DRC markers | none | router 0; kit deck 136 NW.b1 markers between the south row's result and key macros | run 16 (routing, drc) |
-| LVS | clean | clean, 13 of 13 | run 16 |
-| Setup, every mode and corner | no negative slack | -0.343 ns at the slow corner in func_on, func_off and bist (6 of 14,371 endpoints, 1.125 ns in all); shift +0.690 ns | run 16 |
-| Hold | no negative slack | met at every mode and corner (fast +0.015 ns) | run 16 |
-| Slew and load | within Liberty's and the SDC's limits | 11 slew and 12 load pins over at the slow corner | run 16 |
-| clk insertion 2.4 to 3.0 ns, skew 0.6 ns | every flop and macro pin | 2.184 to 2.967 ns, skew 0.782 ns at the slow corner (the early pins are result macros); the fast corner passes (skew 0.354 ns) | make clock-window, run 16 |
-| Macro lead on inputs | 0.3 to 0.5 ns | 0.239 to 0.750 ns | make clock-window, run 16 |
-| Power of the workload | | 124.7 mW in the capacity phase (23.7 to 39.8 us), typical corner | run 16 (`power_mw`) |
-| Static IR drop | 1.6% at the workload's highest power | VDD 0.65%, VDD_PBB 0.80%, VSS 0.78% | run 16 (ir) |
-| Cross-rail timing | no negative slack | setup passes with either rail at 1.35 V (+0.583 and +1.837 ns); hold -0.170 ns into the switched domain with the always-on cells at 1.35 V and -0.051 ns out of it with the switched cells at 1.35 V | make cross-rail-timing, run 16 |
-| Scan shift, power sequence, BIST, four-state reset, UPF, power sources, floorplan | pass | scan shift, power sequence, BIST, four-state reset and floorplan pass, and each fails on its bad input; UPF and power sources failed in run 16 and pass on its database with the fixes of HEAD (below) | make project-checks, run 16 |
-| Timing models against the block | within 0.05 ns | pass, and the bad input fails | make views-models, run 16 |
-| Antennas | none | 2 nets over the ratio; the antenna stage took the routed database from 301 nets to 28, 4 and 2 | run 16 |
+| Descriptor rate, offered every cycle | 62.5 M/s | 62.5 per us | run 20 (`bench_descriptors_per_us`) |
+| Peak phase at 47.6 Mpps | every descriptor accepted | accepted | run 20 (bench `+test=workload`) |
+| Latency | at most 10 cycles | 8 cycles | run 20 (`bench_latency_cycles`) |
+| Bench runs, RTL and netlists | all pass | 15 of 15 on the RTL; 22 of 22 gate-level items | run 20 (bench, gatesim) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | run 20 |
+| Coverage | 90% of lines and branches | 97.6% lines, 96.9% branches | run 20 |
+| Logic cells at first synthesis | about 31,000 | 29,301 (6,690 flip-flops) | run 19's synthesis, taken over by run 20 (35,239 with buffers) |
+| Die area | at most 3.6 mm2 | 3.579 mm2 (die 2,309.28 x 1,549.80 um) | run 20 (`die_area_um2`) |
+| Utilization, aspect | 52%, 1.45 to 1.55 | 53% final, 1.499 (core 2,289.12 x 1,527.12 um) | run 20 |
+| Placed timing, slow corner | WNS at least 0 | 0.00 ns, TNS 0 | runs/index.rst, place-21 |
+| Global-route overflow | none | 0 at every step | run 20 |
+| Router and DRC markers | none | router 0; the kit's decks pass with no marker | run 20 (routing, drc) |
+| LVS | clean | clean, 13 of 13 | run 20 |
+| Setup, every mode and corner | no negative slack | -0.778 ns at the slow corner in func_on, func_off and bist (317 of 14,593 endpoints); run 19b: met in every mode (+0.060 ns); run 20b: +0.123 ns after the routed repair (flow's report) | run 20, run 19b, run 20b |
+| Hold | no negative slack | met in every mode and corner (worst +0.042 ns) | run 20 |
+| Slew and load | within Liberty's and the SDC's limits | slow corner: 1 slew pin (a macro's A_BIST_EN, 1.118 ns against 1.0) and 3 load pins (worst 327.2 fF against 300); run 19b: 1 load pin (304.7 fF) | run 20, run 19b |
+| clk insertion 2.4 to 3.0 ns, skew 0.6 ns | every flop and macro pin | run 20: 2.522 to 3.511 ns, skew 0.989 ns at the slow corner; run 19: 2.396 to 2.970 ns, skew 0.574 ns | make clock-window, runs 20 and 19 |
+| Macro lead on inputs | 0.3 to 0.5 ns | run 20: -0.192 to 0.770 ns; run 19: 0.220 to 0.461 ns | make clock-window, runs 20 and 19 |
+| Power of the workload | | 126.1 mW in the capacity phase (23.7 to 39.8 us), typical corner | run 20 (`power_mw`) |
+| Static IR drop | 1.6% at the workload's highest power | passes at the ten taps of each rail | run 20 (ir) |
+| Cross-rail timing | no negative slack | setup passes with either rail at 1.35 V (+0.084 and +1.248 ns); hold out of the switched domain passes (+1.287 ns), hold into it -0.231 ns with the always-on cells at 1.35 V, on the BIST controller's paths into a result macro | make cross-rail-timing, run 20 |
+| Scan shift, power sequence, BIST, four-state reset, UPF, power sources, floorplan | pass | all pass, and each fails on its bad input | make project-checks, run 20 |
+| Timing models against the block | within 0.05 ns | pass, and the bad input fails | make views-models, run 20 |
+| Antennas | none | none (the antenna stage left 0 nets after its fourth round) | run 20 |
 
 ## Open items
 
 Everything that is not met stands in `signoff/pending` with its figure. In
 short:
 
-- DRC: 136 NW.b1 markers in run 16 along the two abutments of the south
-  row's result macros (tops at 750.78 um) with their key macros (bottoms at
-  752.22 um). HEAD moves the result macros one row lower (a 5.22 um gap);
-  run 17 took that floorplan to the final database, without a sign-off run.
-- Setup -0.343 ns at the slow corner in run 16 on 6 endpoints: the clk-side
-  copy of AGE_INTERVAL (`u_apb.age_copy_q`) into the arbiter's age flags,
-  through a 0.20 ns hold cell of the routed repair, and two paths of the
-  stage-3 service and stage-5 decapsulation flags.
-- 11 slew and 12 load pins over in run 16, most of them added by the
-  antenna stage's diodes after the routed repair, which repairs nothing
-  after them. A trial of the routed repair on run 16's final database took
-  setup from -0.10 to -2.86 ns on the flow's estimate and is not used
-  (runs/closure.rst, section 11.2).
-- 2 antenna nets after the antenna stage's three rounds (301, 28, 4, 2).
-- The clock window (run 16: 2.184 to 2.967 ns, skew 0.782 ns at the slow
-  corner): every flop lies in the window, and the result macros' clock pins
-  come 0.2 ns early; macro lead 0.239 to 0.750 ns against 0.3 to 0.5 ns.
-- Cross-rail timing in run 16: hold -0.170 ns into the switched domain with
-  the always-on cells at 1.35 V and -0.051 ns out of it with the switched
-  cells at 1.35 V; setup passes in both.
-- Two project checks failed in run 16 on inputs that HEAD corrects, and both
-  pass on run 16's database with HEAD's files (run by hand): the UPF check
-  took the antenna stage's 28 diodes beside clamp inputs for unclamped
-  loads (a diode reads nothing, and the check now skips it), and the
-  sign-off configuration's power sources were still run 6's taps, 0.48 um
-  west of six of run 16's, as the core came out one site wider (IR drop was
-  judged at those points, on the same 16 um straps).
+- Setup: -0.778 ns in run 20 on 317 endpoints, from the always-on
+  `u_power_seq.ready_q` into the customer key registers through 1.36 ns of
+  delay cells that the routed repair inserted for the cross-rail hold
+  margin. HEAD keeps that margin out of the routed repair; on run 20's
+  routed database the repair then read +0.123 ns (run 20b). Run 19b, with
+  the old margin, met setup in every mode at sign-off.
+- The clock window: run 19 (measured macro taps, the ways' port registers
+  kept apart) came within 4 ps of the window's floor and within the skew
+  limit, with one macro (way 3's result) leading by 0.22 ns. Run 20's tree
+  came out up to 0.54 ns later (skew 0.989 ns): its nets lost their
+  non-default rules at global route, the workaround that HEAD carries for
+  ODB-0445 in the first setup repair, and that repair put a buffer on the
+  switched trunk (`u_pbb.rebuffer30143`). The kit-guided fix, a tree built
+  with `-apply_ndr none`, has not been run.
+- Cross-rail hold into the switched domain (-0.231 ns in run 20): the
+  margin covers registers only, and the three worst paths end on a result
+  macro's BIST inputs.
+- Slew and load: one macro BIST enable and three flop outputs over their
+  limits in run 20.
 - Bench weakness: `stop_traffic` leaves the traffic source's clock at the
   cancelled traffic's last offer, so traffic started after it can begin
-  late; only the table reads of test=apb set it again.
+  late; only the table reads of test=apb set it again. The bench never
+  writes 0 to AGE_INTERVAL (runs/rtl_timing.rst, section 11).
 - Release 1.0 has not been made: the block is not signed off.
 
 ## Layout of the repository
@@ -143,8 +133,8 @@ It runs `signoff run signoff/brolga_ple.toml --only
 lock,design,bench,mutants,coverage`, the flow from synthesis through
 placement with the floorplan check (and the same check seen to fail on a
 database with a macro in R180), and `signoff run --early` on the placed
-database. It took 9 minutes 10 seconds at 8 threads in a clean clone of
-3b85424, with an empty HOME, at lowered priority beside a flow run.
+database. It took 9 minutes 57 seconds at 8 threads in a clean clone of
+9fcd9b1, with an empty HOME, at lowered priority beside two flow runs.
 
     make signoff
 
