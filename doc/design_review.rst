@@ -178,8 +178,11 @@ where only margin or efficiency is lost.
      - Paths between the domains are also timed with the rails at opposite
        limits (switched cells at the 1.08 V library and always-on cells at
        the 1.35 V one, both slow at 125 C), and repaired to that result
-       with a flow-only hold margin on the registers of both crossings.
-     - ``make cross-rail-timing`` (scripts/cross_rail_timing.tcl)
+       with a flow-only minimum delay between the registers of both
+       crossings at global route.
+     - ``make cross-rail-timing`` (scripts/cross_rail_timing.tcl); fails
+       in run 20 (-0.231 ns into the switched domain, on BIST inputs of a
+       macro, which the margin does not cover)
    * - C5
      - A quick power-down and power-up accepts the old rail-good, and a dip of
        rail-good during the table clear goes unnoticed.
