@@ -17,7 +17,7 @@ flow: SIGNOFF OPEN, 27 checks passed, with setup and the electrical limits
 open; DRC, LVS, antennas, IR drop, the die-area goal and the record pass.
 Setup, which run 19b met (+0.060 ns in its sign-off),
 read -0.778 ns there, because the routed repair's hold fixes for the new
-cross-rail margin put delay cells on setup paths; HEAD (a99ed43) leaves that
+cross-rail margin put delay cells on setup paths; a99ed43 (in HEAD) leaves that
 margin to global route, and run 20b, which took run 20's routed database
 through HEAD's routed repair, read +0.123 ns after it. Run 20's clock tree
 also came out later than run 19's once its non-default rules were taken off
