@@ -182,6 +182,21 @@ proc repair_electrical {args} {
     set_case_analysis 0 $scan_enable
 }
 
+# The tree's nets are held during the repairs after the tree. Run 20's
+# global-route repair put two buffers on the switched domain's clock trunk
+# (u_pbb.rebuffer30140 and 30143 on pbb_clk_trunk), and its clock window
+# came out at 2.522 to 3.511 ns against run 19's 2.396 to 2.970.
+proc hold_clock_nets {hold} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] eq "CLOCK"} {
+            $net setDoNotTouch $hold
+            incr count
+        }
+    }
+    puts "clock nets: [expr {$hold ? {held} : {released}}], $count nets"
+}
+
 # check_setup prints one warning a class. Any of them fails.
 proc check_constraints {report} {
     utl::teeStringBegin

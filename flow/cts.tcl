@@ -261,12 +261,17 @@ foreach {trunk balanced} {clk_root 0 pclk_root 0 pbb_clk_trunk 1} {
     add_repeaters $trunk $balanced
 }
 
+# No non-default rules on the tree: with them, run 20's first setup repair at
+# global route stopped when it undid a move on a tree net (ODB-0445, no
+# undo_updateField support for dbTechNonDefaultRule). The nets were then
+# stripped of their rules at global route, up to run 20.
 clock_tree_synthesis -clk_nets $tree_nets \
     -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_enable \
     -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance \
+    -apply_ndr none \
     -repair_clock_nets
 
 # ----------------------------------------------------------------------------

@@ -129,6 +129,69 @@ proc buffer_long_wires {} {
     puts "eco: [dict size $buffered] wires beyond $eco_wire_reach um in stages over $eco_wire_stage ns on failing paths buffered at their drivers"
 }
 
+# Pins over their slew or load limit on the extracted parasitics, by the
+# nets that hold them. The resizer judged these nets on its own estimate and
+# left them (run 20: u_apb.tbl_data0_q[27]_reg/Q at 327 fF and two BIST
+# address registers at 322 and 332 fF against 300 both before and after its
+# repair, a result macro's A_BIST_EN at 1.015 ns against 1.0), so each such
+# net gets a buffer beside its driver, which then sees one input pin.
+proc electrical_violator_nets {} {
+    global block
+    utl::teeStringBegin
+    report_check_types -max_slew -max_capacitance -violators -digits 3
+    set text [utl::teeStringEnd]
+    set nets {}
+    foreach line [split $text "\n"] {
+        if {![string match "*(VIOLATED)*" $line]} {
+            continue
+        }
+        set pin_name [lindex $line 0]
+        set split [string last / $pin_name]
+        if {$split < 0} {
+            utl::error FLW 92 "electrical violator line not read: $line"
+        }
+        set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} {
+            utl::error FLW 93 "electrical violator $pin_name not found in the database"
+        }
+        set iterm [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+        set net [$iterm getNet]
+        if {$net ne "NULL"} {
+            dict set nets [$net getName] $net
+        }
+    }
+    return [dict values $nets]
+}
+
+proc buffer_electrical_violators {nets} {
+    global block eco_wire_buffer
+    set dbu [$block getDbUnitsPerMicron]
+    set buffered 0
+    set skipped {}
+    foreach net $nets {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL" || [$net getSigType] ne "SIGNAL" || [[[$driver getInst] getMaster] isBlock]} {
+            lappend skipped [$net getName]
+            continue
+        }
+        lassign [$driver getAvgXY] ok driver_x driver_y
+        set name "eco_load_$buffered"
+        if {[string match $::switched_pattern [[$driver getInst] getName]]} {
+            set name "u_pbb.$name"
+        }
+        insert_buffer -buffer_cell $eco_wire_buffer -net [get_nets [sta_name [$net getName]]] \
+            -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
+            -buffer_name $name -net_name "${name}_net"
+        incr buffered
+    }
+    puts "eco: $buffered nets over a slew or load limit buffered at their drivers; not buffered (port, macro or clock driven): [llength $skipped] [lrange $skipped 0 9]"
+}
+
 # ----------------------------------------------------------------------------
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
@@ -145,12 +208,15 @@ read_extracted $build_dir/7_route.spef
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "eco: before, worst setup %.3f ns, worst hold %.3f ns" $setup_before $hold_before]
+set electrical_before [electrical_violator_nets]
+puts "eco: before, [llength $electrical_before] nets over a slew or load limit"
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-set repair_needed [expr {$eco_timing_repair && ($setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin)}]
+set repair_needed [expr {$eco_timing_repair && ($setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin
+                                               || [llength $electrical_before] > 0)}]
 if {!$eco_timing_repair} {
     puts "eco: timing repair is switched off in the settings"
 }
@@ -171,11 +237,14 @@ if {$repair_needed} {
     global_route -start_incremental
     set region [$block findRegion pbb_region]
     $region setRegionType INCLUSIVE
+    hold_clock_nets 1
+    buffer_electrical_violators $electrical_before
     buffer_long_wires
     repair_electrical -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
     repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
     repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations \
         -max_buffer_percent $route_hold_buffer_percent
+    hold_clock_nets 0
     $region setRegionType EXCLUSIVE
     claim_region_diodes $route_diode
     legalize $original

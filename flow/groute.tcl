@@ -19,17 +19,9 @@ foreach inst [$block getInsts] {
     lappend original [$inst getName]
 }
 
-# The tree's non-default rules are taken off its nets. Run 20's first setup
-# repair stopped when it undid a move on such a net (ODB-0445, no
-# undo_updateField support for dbTechNonDefaultRule).
-set ndr_nets 0
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        incr ndr_nets
-    }
-}
-puts "groute: non-default rules taken off $ndr_nets clock nets"
+# The tree carries no non-default rules (cts.tcl, -apply_ndr none), and its
+# nets are held until the antenna repair.
+hold_clock_nets 1
 
 proc legalize {original} {
     assign_new_cells $original
@@ -137,6 +129,7 @@ route_and_count second
 # Far-driven macro inputs get their diodes beside the pins first. The
 # repair then adds jumpers and diodes elsewhere, with the region open, since
 # it legalizes each diode before the diode has a domain.
+hold_clock_nets 0
 save_stage 6_groute_repaired
 set original {}
 foreach inst [$block getInsts] {

@@ -108,7 +108,7 @@ proc add_cross_rail_hold_margin {margin} {
     }
     foreach {from_switched label} {0 "switched registers fed from always-on ones" \
                                    1 "always-on registers fed from switched ones"} {
-        set endpoints [cross_rail_endpoints $registers $from_switched]
+        lassign [cross_rail_endpoints $registers $from_switched] endpoints macro_pins
         set launch {}
         foreach name [dict keys $registers] {
             if {[string match $::switched_pattern $name] == $from_switched} {
@@ -119,10 +119,13 @@ proc add_cross_rail_hold_margin {margin} {
         foreach name $endpoints {
             lappend pins {*}[get_pins -of_objects [get_cells $name] -filter "direction==input"]
         }
+        foreach name $macro_pins {
+            lappend pins [get_pins $name]
+        }
         if {[llength $pins] > 0} {
             set_min_delay $margin -from [get_cells $launch] -to $pins
         }
-        puts "cross_rail: [llength $endpoints] $label, repaired for hold with a minimum delay of [format %.2f $margin] ns"
+        puts "cross_rail: [llength $endpoints] $label and [llength $macro_pins] macro inputs, repaired for hold with a minimum delay of [format %.2f $margin] ns"
     }
 }
 
@@ -145,6 +148,7 @@ proc cross_rail_endpoints {registers from_switched} {
     }
     set visited {}
     set endpoints {}
+    set macro_pins {}
     while {[llength $frontier] > 0} {
         set next {}
         foreach inst $frontier {
@@ -156,7 +160,19 @@ proc cross_rail_endpoints {registers from_switched} {
                 foreach load [$net getITerms] {
                     set sink [$load getInst]
                     set sink_name [sta_name [$sink getName]]
-                    if {![$load isInputSignal] || [dict exists $visited $sink_name] || [[$sink getMaster] isBlock]} {
+                    if {![$load isInputSignal]} {
+                        continue
+                    }
+                    # A macro's inputs are endpoints in the macro's domain
+                    # (run 20: hold -0.231 ns from u_bist_ctrl into a result
+                    # macro's BIST inputs, outside the margin).
+                    if {[[$sink getMaster] isBlock]} {
+                        if {[string match $::switched_pattern $sink_name] != $from_switched} {
+                            dict set macro_pins "$sink_name/[[$load getMTerm] getName]" 1
+                        }
+                        continue
+                    }
+                    if {[dict exists $visited $sink_name]} {
                         continue
                     }
                     dict set visited $sink_name 1
@@ -172,7 +188,7 @@ proc cross_rail_endpoints {registers from_switched} {
         }
         set frontier $next
     }
-    return $endpoints
+    return [list $endpoints [dict keys $macro_pins]]
 }
 
 # A diode that the repair could not legalize can end up on the other side of
