@@ -119,13 +119,23 @@ proc add_cross_rail_hold_margin {margin} {
         foreach name $endpoints {
             lappend pins {*}[get_pins -of_objects [get_cells $name] -filter "direction==input"]
         }
+        # Only macro inputs with a timing check (an arc of no sense from the
+        # clock) are endpoints; A_BIST_EN has none (STA-1551 otherwise).
+        set checked 0
         foreach name $macro_pins {
-            lappend pins [get_pins $name]
+            set pin [get_pins $name]
+            foreach edge [get_timing_edges -to $pin] {
+                if {[get_property $edge sense] eq "unknown"} {
+                    lappend pins $pin
+                    incr checked
+                    break
+                }
+            }
         }
         if {[llength $pins] > 0} {
             set_min_delay $margin -from [get_cells $launch] -to $pins
         }
-        puts "cross_rail: [llength $endpoints] $label and [llength $macro_pins] macro inputs, repaired for hold with a minimum delay of [format %.2f $margin] ns"
+        puts "cross_rail: [llength $endpoints] $label and $checked macro inputs, repaired for hold with a minimum delay of [format %.2f $margin] ns"
     }
 }
 
