@@ -20,6 +20,13 @@ foreach {layer adjustment} $route_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# The timer's names back to the database's, which escape the brackets.
+# Without it, no instance of a bus register or of the ways' hierarchy was
+# found for a timer's pin name, and buffer_long_wires passed them by.
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} [sta_name $name]]
+}
+
 # Each net's pins, their places and their cells' masters, so that only the
 # nets that the repair touched lose their wires. A resized cell keeps its
 # origin but not its pin shapes.
@@ -96,7 +103,7 @@ proc buffer_long_wires {} {
             }
             set pin_name [get_full_name $pin]
             set split [string last / $pin_name]
-            set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+            set inst [$block findInst [db_name [string range $pin_name 0 [expr {$split - 1}]]]]
             if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
                 continue
             }
@@ -150,7 +157,7 @@ proc electrical_violator_nets {} {
         if {$split < 0} {
             utl::error FLW 92 "electrical violator line not read: $line"
         }
-        set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+        set inst [$block findInst [db_name [string range $pin_name 0 [expr {$split - 1}]]]]
         if {$inst eq "NULL"} {
             utl::error FLW 93 "electrical violator $pin_name not found in the database"
         }
