@@ -147,6 +147,14 @@ proc sta_name {name} {
     return [string map {\\[ [ \\] ]} $name]
 }
 
+# The reset stages' (ple_reset_stage) logic is the test-mode bypass from
+# their reset input to their output, which no functional mode uses, so the
+# trace does not pass it. Through it, the margin reached every switched
+# register's reset pin, and run 21's first global route put a 0.64 ns delay
+# cell (hold28755) on u_power_seq.pbb_reset_n_q ahead of every switched
+# reset; its recovery check read -0.78 ns.
+set ::reset_stage_pattern {u_pbb.u_rst_*}
+
 proc cross_rail_endpoints {registers from_switched} {
     set block [ord::get_db_block]
     set frontier {}
@@ -159,6 +167,7 @@ proc cross_rail_endpoints {registers from_switched} {
     set visited {}
     set endpoints {}
     set macro_pins {}
+    set bypasses {}
     while {[llength $frontier] > 0} {
         set next {}
         foreach inst $frontier {
@@ -190,6 +199,8 @@ proc cross_rail_endpoints {registers from_switched} {
                         if {[string match $::switched_pattern $sink_name] != $from_switched} {
                             lappend endpoints $sink_name
                         }
+                    } elseif {[string match $::reset_stage_pattern $sink_name]} {
+                        dict set bypasses $sink_name 1
                     } else {
                         lappend next $sink
                     }
@@ -198,6 +209,7 @@ proc cross_rail_endpoints {registers from_switched} {
         }
         set frontier $next
     }
+    puts "cross_rail: [dict size $bypasses] cells of the reset stages' bypass not passed"
     return [list $endpoints [dict keys $macro_pins]]
 }
 
