@@ -68,7 +68,8 @@ GROUTE_INPUTS = $(BUILD)/5_cts.odb $(SDC_DEPS) flow/common.tcl flow/repair.tcl f
 ROUTE_INPUTS  = $(BUILD)/6_groute.odb $(BUILD)/6_groute.guide $(SDC_DEPS) flow/common.tcl flow/route.tcl
 ECO_INPUTS    = $(BUILD)/7_route.odb $(BUILD)/7_route.spef $(SDC_DEPS) flow/common.tcl flow/repair.tcl flow/eco.tcl
 ANTENNA_INPUTS = $(BUILD)/8_eco.odb flow/common.tcl flow/antenna.tcl
-FINAL_INPUTS  = $(BUILD)/8_antenna.odb $(SDC_DEPS) flow/common.tcl flow/final.tcl
+FIX_INPUTS    = $(BUILD)/8_antenna.odb $(BUILD)/8_antenna.spef $(SDC_DEPS) flow/common.tcl flow/repair.tcl flow/eco.tcl
+FINAL_INPUTS  = $(BUILD)/8_fix.odb $(SDC_DEPS) flow/common.tcl flow/final.tcl
 IMAGE_INPUTS  = $(BUILD)/4_place.odb flow/common.tcl flow/image.tcl
 
 .PHONY: FORCE
@@ -95,7 +96,9 @@ $(BUILD)/8_eco.sha256: $(BUILD)/7_route.odb FORCE
 	$(call stamp,Common|Placement|Global route|Detailed route|Routed repair,$(ECO_INPUTS),$(OPENROAD_VERSION))
 $(BUILD)/8_antenna.sha256: $(BUILD)/8_eco.odb FORCE
 	$(call stamp,Common|Placement|Global route|Detailed route|Routed antennas,$(ANTENNA_INPUTS),$(OPENROAD_VERSION))
-$(BUILD)/9_final.sha256: $(BUILD)/8_antenna.odb FORCE
+$(BUILD)/8_fix.sha256: $(BUILD)/8_antenna.odb $(BUILD)/8_antenna.spef FORCE
+	$(call stamp,Common|Placement|Global route|Detailed route|Routed repair,$(FIX_INPUTS),$(OPENROAD_VERSION))
+$(BUILD)/9_final.sha256: $(BUILD)/8_fix.odb FORCE
 	$(call stamp,Common|Detailed route,$(FINAL_INPUTS),$(OPENROAD_VERSION))
 $(BUILD)/place_image.sha256: $(BUILD)/4_place.odb FORCE
 	$(call stamp,Common,$(IMAGE_INPUTS),$(OPENROAD_VERSION))
@@ -155,6 +158,17 @@ $(BUILD)/8_antenna.odb: $(BUILD)/8_antenna.sha256
 	    round=$$((round + 1)); \
 	done
 
+# The last repair reads the diode rounds' database extracted in a session of
+# its own, since extraction drops the router's patches from the database in
+# memory.
+$(BUILD)/8_antenna.spef: $(BUILD)/8_antenna.odb flow/common.tcl flow/extract.tcl
+	EXTRACT_STAGE=8_antenna $(OPENROAD_RUN) flow/extract.tcl > $(LOGS)/8_antenna_extract.log 2>&1 \
+	    || { tail -20 $(LOGS)/8_antenna_extract.log; exit 1; }
+$(BUILD)/8_fix.odb: $(BUILD)/8_fix.sha256
+	ECO_SOURCE=8_antenna ECO_STAGE=8_fix $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/8_fix.log 2>&1 \
+	    || { tail -20 $(LOGS)/8_fix.log; exit 1; }
+	@grep -a -E "^(eco|antenna|region|check_setup|tns|wns)" $(LOGS)/8_fix.log
+
 # final.tcl writes these beside the database. A recipe of their own makes make
 # look at them again once the database is rebuilt, so that the GDS follows.
 $(BUILD)/9_final.def $(BUILD)/9_final.v $(BUILD)/9_final.spef $(BUILD)/9_final.slow.spef $(BUILD)/9_final.fast.spef: $(BUILD)/9_final.odb
@@ -200,7 +214,7 @@ $(BUILD)/place.png: $(BUILD)/place_image.sha256
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: help synth floorplan pdn place cts groute route eco antenna final gds image final-image check-floorplan check-floorplan-bad ci-flow clean-flow
+.PHONY: help synth floorplan pdn place cts groute route eco antenna fix final gds image final-image check-floorplan check-floorplan-bad ci-flow clean-flow
 
 help:
 	@echo "Implementation flow (BUILD=$(BUILD), THREADS=$(THREADS))"
@@ -213,6 +227,7 @@ help:
 	@echo "  route                filler cells and detailed route: 7_route.odb"
 	@echo "  eco                  timing and antenna repair on the routed database: 8_eco.odb"
 	@echo "  antenna              diode rounds on the routed database: 8_antenna.odb"
+	@echo "  fix                  last timing, electrical and antenna repair after the diode rounds: 8_fix.odb"
 	@echo "  final                final database, netlist, DEF and SPEF: 9_final.odb"
 	@echo "  gds                  GDS streamed from the final DEF: 9_final.gds"
 	@echo "  image                picture of the placed design: place.png"
@@ -236,6 +251,7 @@ groute: $(BUILD)/6_groute.odb
 route: $(BUILD)/7_route.odb
 eco: $(BUILD)/8_eco.odb
 antenna: $(BUILD)/8_antenna.odb
+fix: $(BUILD)/8_fix.odb
 final: $(BUILD)/9_final.odb
 gds: $(BUILD)/9_final.gds
 image: $(BUILD)/place.png

@@ -368,6 +368,9 @@ set eco_wire_paths         1000
 # route (DRT-0297, run 4's routed database). Routed diodes go in at the
 # antenna stage.
 set eco_antenna_rounds     0
+# The last repair, after the diode rounds (8_fix), makes no diodes either;
+# it routes the nets over their ratio afresh with the nets that it changes.
+set fix_antenna_rounds     0
 
 # ----------------------------------------------------------------------------
 # Routed antennas

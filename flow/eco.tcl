@@ -5,8 +5,17 @@
 source $::env(FLOW_COMMON)
 source [file join [file dirname [info script]] repair.tcl]
 
+# The stage runs twice: on the routed database (8_eco), and for the last
+# violations on the database after the diode rounds (8_fix, ECO_SOURCE and
+# ECO_STAGE set). Run 21's diode rounds took setup from +0.072 ns after the
+# routed repair to -0.083 ns at sign-off, and left one buffer at a fanout
+# of 10 and one net over its antenna ratio.
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "7_route"}]
+set eco_stage  [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "8_eco"}]
+set eco_rounds [expr {$eco_stage eq "8_eco" ? $eco_antenna_rounds : $fix_antenna_rounds}]
+
 set multi_corner 1
-load_stage 7_route
+load_stage $eco_source
 set ::clock_tree_built 1
 read_constraints
 read_wire_rc
@@ -56,8 +65,8 @@ proc legalize {original} {
     pull_into_domain
     set_placement_padding -global -left $::place_pad_detail -right $::place_pad_detail
     if {[catch {detailed_placement -max_displacement $::place_max_displacement} message] == 1} {
-        save_stage 8_eco_failed
-        utl::error FLW 90 "detailed placement failed, database in 8_eco_failed.odb: $message"
+        save_stage ${::eco_stage}_failed
+        utl::error FLW 90 "detailed placement failed, database in ${::eco_stage}_failed.odb: $message"
     }
 }
 
@@ -211,19 +220,52 @@ proc buffer_electrical_violators {nets} {
 
 # The routed stage's SPEF, since extraction here would drop the router's
 # patches from the database
-read_extracted $build_dir/7_route.spef
+read_extracted $build_dir/$eco_source.spef
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "eco: before, worst setup %.3f ns, worst hold %.3f ns" $setup_before $hold_before]
 set electrical_before [electrical_violator_nets]
 puts "eco: before, [llength $electrical_before] nets over a slew or load limit"
 
+# Nets over their antenna ratio on the source database lose their wires
+# with the nets that the repair changes, so that the router takes them
+# afresh beside their diodes (run 21: net21544 kept a Metal2 ratio of
+# 259.5 against 200 through five diode rounds).
+proc antenna_net_names {report} {
+    utl::teeStringBegin
+    check_antennas -report_file $report
+    set text [utl::teeStringEnd]
+    if {![regexp {Found (\d+) net violations} $text -> count]} {
+        utl::error FLW 97 "antenna summary not found in the checker's output"
+    }
+    set names {}
+    set channel [open $report r]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+            lappend names $name
+        }
+    }
+    close $channel
+    set names [lsort -unique $names]
+    if {[llength $names] != $count} {
+        utl::error FLW 98 "antenna report names [llength $names] nets, the checker counted $count"
+    }
+    return $names
+}
+# On the routed database the diode rounds follow, so only the last repair
+# does this.
+set antenna_before {}
+if {$eco_stage ne "8_eco"} {
+    set antenna_before [antenna_net_names $report_dir/${eco_stage}_antenna_before.rpt]
+    puts "eco: before, [llength $antenna_before] nets over their antenna ratio"
+}
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
 set repair_needed [expr {$eco_timing_repair && ($setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin
-                                               || [llength $electrical_before] > 0)}]
+                                               || [llength $electrical_before] > 0 || [llength $antenna_before] > 0)}]
 if {!$eco_timing_repair} {
     puts "eco: timing repair is switched off in the settings"
 }
@@ -263,6 +305,12 @@ if {$repair_needed} {
             lappend changed [$block findNet $name]
         }
     }
+    foreach name $antenna_before {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [lsearch -exact $changed $net] < 0} {
+            lappend changed $net
+        }
+    }
     set rerouted 0
     foreach net $changed {
         if {[$net getWire] ne "NULL"} {
@@ -280,7 +328,7 @@ if {$repair_needed} {
     add_fillers
     connect_supplies
     detailed_route -droute_end_iter $droute_iterations \
-        -output_drc $report_dir/8_eco_drc.rpt \
+        -output_drc $report_dir/${eco_stage}_drc.rpt \
         -verbose 1
 }
 
@@ -299,7 +347,7 @@ proc antenna_nets {report} {
 }
 
 set antenna_round 0
-while {[antenna_nets $report_dir/8_eco_antenna.rpt] > 0 && $antenna_round < $eco_antenna_rounds} {
+while {[antenna_nets $report_dir/${eco_stage}_antenna.rpt] > 0 && $antenna_round < $eco_rounds} {
     incr antenna_round
     set original {}
     foreach inst [$block getInsts] {
@@ -322,17 +370,17 @@ while {[antenna_nets $report_dir/8_eco_antenna.rpt] > 0 && $antenna_round < $eco
             }
         }
         puts "antenna: repair stopped ($message), $removed unplaced diodes removed"
-        set antenna_round $eco_antenna_rounds
+        set antenna_round $eco_rounds
     }
     claim_region_diodes $route_diode
     legalize $original
     add_fillers
     connect_supplies
     detailed_route -droute_end_iter $droute_iterations \
-        -output_drc $report_dir/8_eco_drc.rpt \
+        -output_drc $report_dir/${eco_stage}_drc.rpt \
         -verbose 1
 }
-set antenna_left [antenna_nets $report_dir/8_eco_antenna.rpt]
+set antenna_left [antenna_nets $report_dir/${eco_stage}_antenna.rpt]
 puts "antenna: $antenna_left nets over the ratio after $antenna_round repair rounds"
 
 # ----------------------------------------------------------------------------
@@ -340,21 +388,21 @@ puts "antenna: $antenna_left nets over the ratio after $antenna_round repair rou
 # ----------------------------------------------------------------------------
 
 connect_supplies
-check_supplies $report_dir/8_eco_supplies.txt
-check_region $report_dir/8_eco_region.txt
+check_supplies $report_dir/${eco_stage}_supplies.txt
+check_region $report_dir/${eco_stage}_region.txt
 check_placement -verbose
 
-save_stage 8_eco
+save_stage $eco_stage
 
 extract_parasitics -ext_model_file $extract_rules
-write_spef $build_dir/8_eco.spef
-read_extracted $build_dir/8_eco.spef
-check_constraints $report_dir/8_eco_check_setup.txt
+write_spef $build_dir/$eco_stage.spef
+read_extracted $build_dir/$eco_stage.spef
+check_constraints $report_dir/${eco_stage}_check_setup.txt
 puts [format "eco: after, worst setup %.3f ns, worst hold %.3f ns" \
     [sta::worst_slack -max] [sta::worst_slack -min]]
 report_tns
 report_wns
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-    > $report_dir/8_eco_setup.txt
+    > $report_dir/${eco_stage}_setup.txt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
-    > $report_dir/8_eco_hold.txt
+    > $report_dir/${eco_stage}_hold.txt
