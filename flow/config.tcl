@@ -368,9 +368,11 @@ set eco_wire_paths         1000
 # route (DRT-0297, run 4's routed database). Routed diodes go in at the
 # antenna stage.
 set eco_antenna_rounds     0
-# The last repair, after the diode rounds (8_fix), makes no diodes either;
-# it routes the nets over their ratio afresh with the nets that it changes.
-set fix_antenna_rounds     0
+# The last repair, after the diode rounds (8_fix), routes the nets over
+# their ratio afresh with the nets that it changes, and then inserts jumpers
+# (no diodes) on those still over it.
+set fix_antenna_rounds     2
+set eco_fanout_buffer      sg13g2_buf_4
 
 # ----------------------------------------------------------------------------
 # Routed antennas

@@ -208,6 +208,61 @@ proc buffer_electrical_violators {nets} {
     puts "eco: $buffered nets over a slew or load limit buffered at their drivers; not buffered (port, macro or clock driven): [llength $skipped] [lrange $skipped 0 9]"
 }
 
+# Drivers over the fanout limit, the antenna diodes counted (run 21:
+# u_pbb.fanout25068 with eight gates and two diodes against 8). The
+# farthest gates that bring the count down to the limit, and one more, move
+# behind a buffer at their centre.
+proc split_fanout_violators {} {
+    global block eco_fanout_buffer route_diode
+    utl::teeStringBegin
+    report_check_types -max_fanout -violators
+    set text [utl::teeStringEnd]
+    set dbu [$block getDbUnitsPerMicron]
+    set split 0
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*(\S+)\s+(\d+)\s+(\d+)\s+(-\d+)\s+\(VIOLATED\)} $line -> pin_name limit fanout slack]} {
+            continue
+        }
+        set cut [string last / $pin_name]
+        set inst [$block findInst [db_name [string range $pin_name 0 [expr {$cut - 1}]]]]
+        if {$inst eq "NULL"} {
+            utl::error FLW 99 "fanout violator $pin_name not found in the database"
+        }
+        set driver [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]
+        set net [$driver getNet]
+        lassign [$driver getAvgXY] ok driver_x driver_y
+        set loads {}
+        foreach load [$net getITerms] {
+            if {$load eq $driver || ![$load isInputSignal]
+                || [[[$load getInst] getMaster] getName] eq $route_diode} {
+                continue
+            }
+            lassign [$load getAvgXY] ok x y
+            lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $load $x $y]
+        }
+        set count [expr {$fanout - $limit + 1}]
+        set moved [lrange [lsort -real -decreasing -index 0 $loads] 0 [expr {$count - 1}]]
+        set pins {}
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach entry $moved {
+            lassign $entry distance load x y
+            lappend pins [get_pins [sta_name "[[$load getInst] getName]/[[$load getMTerm] getName]"]]
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set name "eco_fanout_$split"
+        if {[string match $::switched_pattern [$inst getName]]} {
+            set name "u_pbb.$name"
+        }
+        insert_buffer -buffer_cell $eco_fanout_buffer -load_pins $pins \
+            -location [list [expr {$sum_x / [llength $moved] / $dbu}] [expr {$sum_y / [llength $moved] / $dbu}]] \
+            -buffer_name $name -net_name "${name}_net"
+        incr split
+    }
+    puts "eco: $split drivers over the fanout limit split"
+}
+
 # ----------------------------------------------------------------------------
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
@@ -287,12 +342,27 @@ if {$repair_needed} {
     set region [$block findRegion pbb_region]
     $region setRegionType INCLUSIVE
     hold_clock_nets 1
-    buffer_electrical_violators $electrical_before
-    buffer_long_wires
-    repair_electrical -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
-    repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations \
-        -max_buffer_percent $route_hold_buffer_percent
+    if {$eco_stage eq "8_eco"} {
+        buffer_electrical_violators $electrical_before
+        buffer_long_wires
+        repair_electrical -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+        repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations \
+            -max_buffer_percent $route_hold_buffer_percent
+    } else {
+        # The last repair makes no new nets but the fanout splits: a net
+        # that the resizer makes reads as a wire of no length (EST-0027),
+        # and the first trial of this stage, with the full repair, put a
+        # sg13g2_buf_1 (fanout30405) on a long wire at 1.32 ns (-1.39 ns).
+        buffer_electrical_violators $electrical_before
+        split_fanout_violators
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp \
+            -skip_buffering -skip_gate_cloning -skip_buffer_removal
+        if {[sta::worst_slack -min] < $eco_hold_margin} {
+            repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations \
+                -max_buffer_percent $route_hold_buffer_percent
+        }
+    }
     hold_clock_nets 0
     $region setRegionType EXCLUSIVE
     claim_region_diodes $route_diode
@@ -356,7 +426,10 @@ while {[antenna_nets $report_dir/${eco_stage}_antenna.rpt] > 0 && $antenna_round
     remove_fillers
     set region [$block findRegion pbb_region]
     $region setRegionType INCLUSIVE
-    set failed [catch {repair_antennas $route_diode -iterations 1 -ratio_margin $route_antenna_margin} message]
+    # The last repair breaks the wires by jumpers: five diodes beside the
+    # gate left run 21's net21544 over its ratio.
+    set antenna_mode [expr {$eco_stage eq "8_eco" ? {} : {-jumper_only}}]
+    set failed [catch {repair_antennas $route_diode -iterations 1 -ratio_margin $route_antenna_margin {*}$antenna_mode} message]
     $region setRegionType EXCLUSIVE
 
     # A diode that the repair could not legalize is taken out again, and the
