@@ -149,10 +149,11 @@ proc sta_name {name} {
 
 # The reset stages' (ple_reset_stage) logic is the test-mode bypass from
 # their reset input to their output, which no functional mode uses, so the
-# trace does not pass it. Through it, the margin reached every switched
-# register's reset pin, and run 21's first global route put a 0.64 ns delay
-# cell (hold28755) on u_power_seq.pbb_reset_n_q ahead of every switched
-# reset; its recovery check read -0.78 ns.
+# trace does not pass it. Through it, the trace took in 3,028 switched
+# registers that it reaches by no other way (4,176 against 1,148), and run 21's
+# first global route ended at -0.78 ns (TNS -1.08 ns) on a recovery path
+# from u_power_seq.pbb_reset_n_q through that bypass; with the trace
+# stopped there, the same stage ended at -0.04 ns.
 set ::reset_stage_pattern {u_pbb.u_rst_*}
 
 proc cross_rail_endpoints {registers from_switched} {
