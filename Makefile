@@ -69,7 +69,8 @@ ROUTE_INPUTS  = $(BUILD)/6_groute.odb $(BUILD)/6_groute.guide $(SDC_DEPS) flow/c
 ECO_INPUTS    = $(BUILD)/7_route.odb $(BUILD)/7_route.spef $(SDC_DEPS) flow/common.tcl flow/repair.tcl flow/eco.tcl
 ANTENNA_INPUTS = $(BUILD)/8_eco.odb flow/common.tcl flow/antenna.tcl
 FIX_INPUTS    = $(BUILD)/8_antenna.odb $(BUILD)/8_antenna.spef $(SDC_DEPS) flow/common.tcl flow/repair.tcl flow/eco.tcl
-FINAL_INPUTS  = $(BUILD)/8_fix.odb $(SDC_DEPS) flow/common.tcl flow/final.tcl
+FIX_ANTENNA_INPUTS = $(BUILD)/8_fix.odb flow/common.tcl flow/antenna.tcl
+FINAL_INPUTS  = $(BUILD)/8_fix_antenna.odb $(SDC_DEPS) flow/common.tcl flow/final.tcl
 IMAGE_INPUTS  = $(BUILD)/4_place.odb flow/common.tcl flow/image.tcl
 
 .PHONY: FORCE
@@ -98,7 +99,9 @@ $(BUILD)/8_antenna.sha256: $(BUILD)/8_eco.odb FORCE
 	$(call stamp,Common|Placement|Global route|Detailed route|Routed antennas,$(ANTENNA_INPUTS),$(OPENROAD_VERSION))
 $(BUILD)/8_fix.sha256: $(BUILD)/8_antenna.odb $(BUILD)/8_antenna.spef FORCE
 	$(call stamp,Common|Placement|Global route|Detailed route|Routed repair,$(FIX_INPUTS),$(OPENROAD_VERSION))
-$(BUILD)/9_final.sha256: $(BUILD)/8_fix.odb FORCE
+$(BUILD)/8_fix_antenna.sha256: $(BUILD)/8_fix.odb FORCE
+	$(call stamp,Common|Placement|Global route|Detailed route|Routed antennas,$(FIX_ANTENNA_INPUTS),$(OPENROAD_VERSION))
+$(BUILD)/9_final.sha256: $(BUILD)/8_fix_antenna.odb FORCE
 	$(call stamp,Common|Detailed route,$(FINAL_INPUTS),$(OPENROAD_VERSION))
 $(BUILD)/place_image.sha256: $(BUILD)/4_place.odb FORCE
 	$(call stamp,Common,$(IMAGE_INPUTS),$(OPENROAD_VERSION))
@@ -147,16 +150,22 @@ $(BUILD)/8_eco.odb: $(BUILD)/8_eco.sha256
 	$(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/8_eco.log 2>&1 || { tail -20 $(LOGS)/8_eco.log; exit 1; }
 	@grep -a -E "^(eco|antenna|region|check_setup|tns|wns)" $(LOGS)/8_eco.log
 # Diode rounds, one openroad session each, while antenna.tcl asks for more
-$(BUILD)/8_antenna.odb: $(BUILD)/8_antenna.sha256
-	@rm -f $(BUILD)/8_antenna.odb $(BUILD)/8_antenna.next $(LOGS)/8_antenna_*.log
+define antenna_rounds
+	@rm -f $(BUILD)/$(2).odb $(BUILD)/$(2).next $(LOGS)/$(2)_[0-9]*.log
 	@round=1; while :; do \
-	    log=$(LOGS)/8_antenna_$$round.log; \
+	    log=$(LOGS)/$(2)_$$round.log; \
 	    echo "antenna: round $$round, $$log"; \
-	    ANTENNA_ROUND=$$round $(OPENROAD_RUN) flow/antenna.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    ANTENNA_ROUND=$$round ANTENNA_SOURCE=$(1) ANTENNA_STAGE=$(2) $(OPENROAD_RUN) flow/antenna.tcl > $$log 2>&1 \
+	        || { tail -20 $$log; exit 1; }; \
 	    grep -a -E "^(antenna|droute|region)" $$log; \
-	    [ "$$(cat $(BUILD)/8_antenna.next)" = 1 ] || break; \
+	    [ "$$(cat $(BUILD)/$(2).next)" = 1 ] || break; \
 	    round=$$((round + 1)); \
 	done
+endef
+$(BUILD)/8_antenna.odb: $(BUILD)/8_antenna.sha256
+	$(call antenna_rounds,8_eco,8_antenna)
+$(BUILD)/8_fix_antenna.odb: $(BUILD)/8_fix_antenna.sha256
+	$(call antenna_rounds,8_fix,8_fix_antenna)
 
 # The last repair reads the diode rounds' database extracted in a session of
 # its own, since extraction drops the router's patches from the database in
@@ -227,7 +236,7 @@ help:
 	@echo "  route                filler cells and detailed route: 7_route.odb"
 	@echo "  eco                  timing and antenna repair on the routed database: 8_eco.odb"
 	@echo "  antenna              diode rounds on the routed database: 8_antenna.odb"
-	@echo "  fix                  last timing, electrical and antenna repair after the diode rounds: 8_fix.odb"
+	@echo "  fix                  last timing and fanout repair after the diode rounds, and diode rounds again: 8_fix_antenna.odb"
 	@echo "  final                final database, netlist, DEF and SPEF: 9_final.odb"
 	@echo "  gds                  GDS streamed from the final DEF: 9_final.gds"
 	@echo "  image                picture of the placed design: place.png"
@@ -251,7 +260,7 @@ groute: $(BUILD)/6_groute.odb
 route: $(BUILD)/7_route.odb
 eco: $(BUILD)/8_eco.odb
 antenna: $(BUILD)/8_antenna.odb
-fix: $(BUILD)/8_fix.odb
+fix: $(BUILD)/8_fix_antenna.odb
 final: $(BUILD)/9_final.odb
 gds: $(BUILD)/9_final.gds
 image: $(BUILD)/place.png

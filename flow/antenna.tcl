@@ -6,8 +6,13 @@ source $::env(FLOW_COMMON)
 
 # One round a session, since a second detailed route in one session looked
 # up the fillers that the first round had removed and made again (DRT-0297).
+# The rounds run after the routed repair (8_eco into 8_antenna) and again
+# after the last repair (8_fix into 8_fix_antenna, ANTENNA_SOURCE and
+# ANTENNA_STAGE set), whose rerouted nets can break the rule again.
 set round $::env(ANTENNA_ROUND)
-load_stage [expr {$round == 1 ? "8_eco" : "8_antenna"}]
+set antenna_source [expr {[info exists ::env(ANTENNA_SOURCE)] ? $::env(ANTENNA_SOURCE) : "8_eco"}]
+set antenna_stage  [expr {[info exists ::env(ANTENNA_STAGE)] ? $::env(ANTENNA_STAGE) : "8_antenna"}]
+load_stage [expr {$round == 1 ? $antenna_source : $antenna_stage}]
 
 set block [ord::get_db_block]
 set_routing_layers -signal $route_min_layer-$route_max_layer \
@@ -98,7 +103,7 @@ proc place_antenna_diodes {report master_name round} {
 # Rounds
 # ----------------------------------------------------------------------------
 
-set report $report_dir/8_antenna_round_$round.rpt
+set report $report_dir/${antenna_stage}_round_$round.rpt
 set left [antenna_nets $report]
 puts "antenna: $left nets over the ratio before round $round"
 if {$left > 0} {
@@ -107,26 +112,26 @@ if {$left > 0} {
     place_antenna_diodes $report $route_diode $round
     set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
     if {[catch {detailed_placement -max_displacement $place_max_displacement} message] == 1} {
-        save_stage 8_antenna_failed
-        utl::error FLW 96 "detailed placement failed, database in 8_antenna_failed.odb: $message"
+        save_stage ${antenna_stage}_failed
+        utl::error FLW 96 "detailed placement failed, database in ${antenna_stage}_failed.odb: $message"
     }
     global_route -end_incremental
     add_fillers
     connect_supplies
     detailed_route -droute_end_iter $droute_iterations \
-        -output_drc $report_dir/8_antenna_drc.rpt \
+        -output_drc $report_dir/${antenna_stage}_drc.rpt \
         -verbose 1
 
-    set channel [open $report_dir/8_antenna_drc.rpt r]
+    set channel [open $report_dir/${antenna_stage}_drc.rpt r]
     set markers [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
     puts "droute: $markers violations left by the router"
-    set left [antenna_nets $report_dir/8_antenna.rpt]
+    set left [antenna_nets $report_dir/${antenna_stage}.rpt]
 }
 puts "antenna: $left nets over the ratio after round $round"
 
 # The Makefile runs another round while this file holds 1
-set channel [open $build_dir/8_antenna.next w]
+set channel [open $build_dir/${antenna_stage}.next w]
 puts $channel [expr {$left > 0 && $round < $antenna_rounds}]
 close $channel
 
@@ -135,8 +140,8 @@ close $channel
 # ----------------------------------------------------------------------------
 
 connect_supplies
-check_supplies $report_dir/8_antenna_supplies.txt
-check_region $report_dir/8_antenna_region.txt
+check_supplies $report_dir/${antenna_stage}_supplies.txt
+check_region $report_dir/${antenna_stage}_region.txt
 check_placement -verbose
 
-save_stage 8_antenna
+save_stage $antenna_stage

@@ -369,9 +369,11 @@ set eco_wire_paths         1000
 # antenna stage.
 set eco_antenna_rounds     0
 # The last repair, after the diode rounds (8_fix), routes the nets over
-# their ratio afresh with the nets that it changes, and then inserts jumpers
-# (no diodes) on those still over it.
-set fix_antenna_rounds     2
+# their ratio afresh with the nets that it changes; the diode rounds then
+# run once more (8_fix_antenna). Its first trial with jumper rounds in the
+# same session stopped in the second detailed route (DRT-0297, a filler of
+# the first).
+set fix_antenna_rounds     0
 set eco_fanout_buffer      sg13g2_buf_4
 
 # ----------------------------------------------------------------------------

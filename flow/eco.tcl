@@ -426,10 +426,7 @@ while {[antenna_nets $report_dir/${eco_stage}_antenna.rpt] > 0 && $antenna_round
     remove_fillers
     set region [$block findRegion pbb_region]
     $region setRegionType INCLUSIVE
-    # The last repair breaks the wires by jumpers: five diodes beside the
-    # gate left run 21's net21544 over its ratio.
-    set antenna_mode [expr {$eco_stage eq "8_eco" ? {} : {-jumper_only}}]
-    set failed [catch {repair_antennas $route_diode -iterations 1 -ratio_margin $route_antenna_margin {*}$antenna_mode} message]
+    set failed [catch {repair_antennas $route_diode -iterations 1 -ratio_margin $route_antenna_margin} message]
     $region setRegionType EXCLUSIVE
 
     # A diode that the repair could not legalize is taken out again, and the
