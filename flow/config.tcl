@@ -217,6 +217,9 @@ set place_max_displacement {600 400}
 set place_setup_margin     0.3
 set place_repair_tns       100
 
+# Each digital port's own buffer (place.tcl)
+set place_port_buffer      sg13g2_buf_2
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

@@ -90,6 +90,21 @@ unset_dont_touch $clamp_enable
 source $::env(FLOW_SCAN)
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every digital port meets a buffer of its own first: sign-off's electrical
+# check (port_buffers) found 181 ports that met logic directly in runs 19b
+# and 21 (158 in run 20), among them the clamped scan outputs. buffer_ports
+# passes inputs under case analysis by, so scan_en's is lifted meanwhile.
+# The buffers join a domain as the repair's do (assign_new_cells): one that
+# drives switched cells only, inside the region, becomes part of u_pbb.
+set scan_enable [get_ports $scan_enable_port]
+unset_case_analysis $scan_enable
+buffer_ports -inputs -outputs -buffer_cell $place_port_buffer
+set_case_analysis 0 $scan_enable
+
+# ----------------------------------------------------------------------------
 # Buffering and legalization
 # ----------------------------------------------------------------------------
 
