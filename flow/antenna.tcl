@@ -85,8 +85,14 @@ proc place_antenna_diodes {report master_name round} {
             utl::error FLW 95 "antenna report names $pin on $net_name, which the database lacks"
         }
         set switched [string match $::switched_pattern [$gate getName]]
-        set name [expr {$switched ? "u_pbb." : ""}]antenna_diode_${round}_[llength $names]
+        # The rounds after the last repair name their diodes apart, since
+        # the first rounds' names are taken (odb::dbInst_create gave NULL).
+        set stage_prefix [expr {$::antenna_stage eq "8_antenna" ? "" : "fix_"}]
+        set name [expr {$switched ? "u_pbb." : ""}]${stage_prefix}antenna_diode_${round}_[llength $names]
         set diode [odb::dbInst_create $block $master $name]
+        if {$diode eq "NULL"} {
+            utl::error FLW 97 "antenna diode $name could not be made (name taken)"
+        }
         [$diode findITerm A] connect $net
         $diode setLocation {*}[$gate getLocation]
         $diode setPlacementStatus PLACED
