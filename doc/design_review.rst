@@ -178,11 +178,12 @@ where only margin or efficiency is lost.
      - Paths between the domains are also timed with the rails at opposite
        limits (switched cells at the 1.08 V library and always-on cells at
        the 1.35 V one, both slow at 125 C), and repaired to that result
-       with a flow-only minimum delay between the registers of both
-       crossings at global route.
-     - ``make cross-rail-timing`` (scripts/cross_rail_timing.tcl); fails
-       in run 20 (-0.231 ns into the switched domain, on BIST inputs of a
-       macro, which the margin does not cover)
+       with a flow-only minimum delay at global route from the registers of
+       one domain to the registers and macro inputs of the other.
+     - ``make cross-rail-timing`` (scripts/cross_rail_timing.tcl); passes
+       in run 21 (hold +0.390 ns into the switched domain, +1.153 ns out of
+       it), with its bad input failing; run 20 failed (-0.231 ns on a
+       macro's BIST inputs, outside the margin then)
    * - C5
      - A quick power-down and power-up accepts the old rail-good, and a dip of
        rail-good during the table clear goes unnoticed.

@@ -15,10 +15,10 @@ macros. It runs at 125 MHz on ``clk`` and carries APB on its own 50 MHz
 domain VDD_PBB, and the ports, flood list, APB and sequencers are always on
 (VDD). The block is not signed off (section 10).
 
-Every figure below comes from run 16, the make signoff run of a clone of
-47faa1a (runs/closure.rst, section 11), unless it names another run. The
-tables of sections 2 and 3 are generated from run 16's final database by scripts/integration_tables.tcl (make integration-tables) and are
-generated again, never edited.
+Every figure below names its run. The tables of sections 2 and 3 are
+generated from run 21's final database (the make signoff run of a clone of
+38fc909, runs/closure.rst, section 12.6) by scripts/integration_tables.tcl
+(make integration-tables) and are generated again, never edited.
 
 2 Pins
 ======
@@ -45,9 +45,10 @@ following table lists.
 
 The static IR drop limit of 2% per rail (at 1.25 times the peak workload)
 counts from these taps, so the chip's own drop to them must be budgeted
-separately. On run 16's database the workload's capacity phase read 0.65%
-on VDD, 0.80% on VDD_PBB and 0.78% on VSS at 124.7 mW (sign-off's power
-and ir checks, typical corner). On run 6's database the peak phase read
+separately. On run 21's database the workload's capacity phase read 0.63%
+on VDD, 0.84% on VDD_PBB and 0.70% on VSS at 126.2 mW (sign-off's power
+and ir checks, typical corner; run 16 read 0.65%, 0.80% and 0.78% at
+124.7 mW). On run 6's database the peak phase read
 0.45%, 0.74% and 0.59% at 104.3 mW, against 0.47%, 0.80% and 0.64% at
 120.1 mW in its capacity phase.
 
@@ -85,11 +86,12 @@ forwarding pipeline. The chip's clock tree therefore ends at the block's
 following table.
 
 =============================  ============  ===========================
-Figure                         Target        Run 16 (make clock-window)
+Figure                         Target        Run 21 (make clock-window)
 =============================  ============  ===========================
-clk insertion, slow corner     2.4 to 3.0    2.184 to 2.967 ns
-clk skew, slow corner          at most 0.6   0.782 ns
-fast corner                    as above      passes (skew 0.354 ns)
+clk insertion, slow corner     2.4 to 3.0    2.416 to 3.001 ns
+clk skew, slow corner          at most 0.6   0.585 ns
+macro lead on inputs           0.3 to 0.5    0.237 to 0.541 ns
+fast corner                    as above      passes (skew 0.324 ns)
 =============================  ============  ===========================
 
 These rest on the extracted SPEF with its capacitance scaled by 1.12, so they
@@ -247,15 +249,15 @@ none to their setup and hold arcs.
 10 Open items
 =============
 
-The block is not signed off. Run 16 ended SIGNOFF FAIL with setup at the
-slow corner (-0.343 ns on 6 endpoints), 11 slew and 12 load pins and 2
-antenna nets open, 136 NW.b1 markers of the kit's DRC deck between the
-south row's result and key macros, the clock window above missed (the
-result macros' clock pins come early), and the cross-rail hold failing by
-up to 0.170 ns. Hold is met at every corner, the shift mode passes, and the
-six timing models agree with the block. Each item stands in signoff/pending
-with its figure, and the README summarizes them. The views of a database
-that has not signed off are for floorplanning and early chip timing only.
-HEAD's floorplan puts the south row's result macros one row lower than in
-run 16 (3.78 um), which can move the pins and the tables of sections 2 and
-3 slightly; run 17 routed it, and its views were not written.
+The block is not signed off. Run 21 ended SIGNOFF FAIL with setup at the
+slow corner (-0.083 ns on 2 endpoints), one antenna net, and 181 ports
+that meet logic with no buffer between (sign-off's port_buffers item, which
+runs 19b and 20 failed too) open; slew, load and fanout, hold, DRC and LVS
+pass, the clock window misses its top by 1 ps and the macro leads fall
+outside 0.3 to 0.5 ns (0.237 to 0.541 ns), and cross-rail timing passes.
+Each item stands in signoff/pending with its figure, and the README
+summarizes them. The views of a database that has not signed off are for
+floorplanning and early chip timing only. HEAD buffers every port at
+placement, which adds a buffer behind each input pin and ahead of each
+output pin; the pin positions of section 2 come from run 21 and can move
+with it.

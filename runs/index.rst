@@ -117,6 +117,20 @@ final-7    f8ed52d  final          -0.778    -83.42    +0.042  0         0      
 eco-9      a99ed43  routed repair  +0.123              +0.041            0      run 20b, on route-10
 final-8    a99ed43  final          +0.11     0         +0.03   0                run 20b, flow report; 0 antenna
                                                                                 nets, 4 electrical pins
+place-22   38fc909  placement      0.00      0                                  run 21; 1,758,084, 50%
+cts-19     38fc909  clock tree     -2.12     -28.44    -2.74                    run 21, tree without non-default
+                                                                                rules
+groute-30  7c8a6d5  global route   -0.78     -1.08     +0.08   0                run 21's first try, stage end
+                                                                                (margin through the reset bypass)
+groute-31  38fc909  global route   -0.04     -0.04     +0.08   0                run 21, stage end; 1,856,725, 53%
+route-11   38fc909  routed         -0.73     -5.31     +0.03   0         0      run 21; 356 antenna nets
+eco-10     38fc909  routed repair  +0.072              +0.026            0      run 21
+final-9    38fc909  final          -0.083    -0.16     +0.024  0         0      run 21 sign-off; 1,862,190, 53%;
+                                                                                1 antenna net, 181 unbuffered
+                                                                                ports
+fix-1      e20fd34  last repair    +0.161              +0.024                   run 21e, on final-9's diode
+                                                                                rounds; 2 antenna nets before
+                                                                                its own diode rounds
 =========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
@@ -171,7 +185,11 @@ new routed repair (runs/closure.rst, section 12). place-21 to final-7 are
 run 20, a clean clone of dd9b829 pulled to 9fcd9b1 before its global route
 and to f8ed52d before its routed repair, and eco-9 and final-8 run 20b, a
 clone of a99ed43 that took run 20's routed database to the final database
-without a sign-off run (section 12.5).
+without a sign-off run (section 12.5). place-22 to final-9 are run 21, a clone of 38fc909 (its
+synthesis from 8156a6d, whose synthesis inputs are the same), and groute-30
+its first try at 7c8a6d5; fix-1 is run 21e, e20fd34's last repair on run 21's
+database after its diode rounds, outside a full run (sections 12.6 and
+12.7).
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
 platform's rules) at both corners, and the clocks are propagated. Hold is

@@ -10,18 +10,20 @@ switched supply domain (VDD_PBB) that the board regulator can turn off.
 
 ![Routed layout](runs/final.png)
 
+The picture is run 21's final database, drawn by flow/image.tcl.
+
 The block is **not signed off**. Only a `signoff` run that prints SIGNOFF
-PASS signs it off. Run 20, the `make signoff` run of a clone pulled to f8ed52d
-(runs/closure.rst, section 12.5), is the last complete sign-off run of the
-flow: SIGNOFF OPEN, 27 checks passed, with setup and the electrical limits
-open; DRC, LVS, antennas, IR drop, the die-area goal and the record pass.
-Setup, which run 19b met (+0.060 ns in its sign-off),
-read -0.778 ns there, because the routed repair's hold fixes for the new
-cross-rail margin put delay cells on setup paths; a99ed43 (in HEAD) leaves that
-margin to global route, and run 20b, which took run 20's routed database
-through HEAD's routed repair, read +0.123 ns after it. Run 20's clock tree
-also came out later than run 19's once its non-default rules were taken off
-at global route, the workaround for ODB-0445 that HEAD still carries.
+PASS signs it off. Run 21, the `make signoff` run of a clone of 38fc909
+(runs/closure.rst, section 12.6), is the last complete sign-off run of the
+flow: SIGNOFF FAIL, 26 checks passed; open are setup (-0.083 ns on two
+endpoints, after the diode rounds), one antenna net and the electrical
+check's port buffers (181 ports meet logic directly, as in runs 19b and 20,
+whose pending rows named only slew and load). Slew, load and fanout, hold,
+DRC, LVS, IR drop, the die-area goal and the record pass, and cross-rail
+timing passes for the first time. HEAD adds a last repair after the diode
+rounds, which read +0.161 ns on run 21's database (run 21e, section 12.7,
+not signed off), and buffers every port at placement; run 22, the first
+run with both, has not been signed off.
 
 ## RTL freeze
 
@@ -38,63 +40,59 @@ are only for ECO jobs after the release.
 
 ## Status against the targets
 
-The figures come from run 20 (runs/closure.rst, section 12.5), the `make
-signoff` run at 8 threads of a clone of dd9b829 pulled to f8ed52d before
-its global route, unless a row names another run. Run 19b is a clone of
-c75c861 that took run 19's routed database through the routed repair with
-the long-wire buffers, and was signed off.
+The figures come from run 21 (runs/closure.rst, section 12.6), the `make
+signoff` run at 8 threads of a clone of 38fc909, unless a row names another
+run. Run 21e took run 21's database after its diode rounds through the last
+repair of e20fd34 (section 12.7) and was not signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Descriptor rate, offered every cycle | 62.5 M/s | 62.5 per us | run 20 (`bench_descriptors_per_us`) |
-| Peak phase at 47.6 Mpps | every descriptor accepted | accepted | run 20 (bench `+test=workload`) |
-| Latency | at most 10 cycles | 8 cycles | run 20 (`bench_latency_cycles`) |
-| Bench runs, RTL and netlists | all pass | 15 of 15 on the RTL; 22 of 22 gate-level items | run 20 (bench, gatesim) |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | run 20 |
-| Coverage | 90% of lines and branches | 97.6% lines, 96.9% branches | run 20 |
-| Logic cells at first synthesis | about 31,000 | 29,301 (6,690 flip-flops) | run 19's synthesis, taken over by run 20 (35,239 with buffers) |
-| Die area | at most 3.6 mm2 | 3.579 mm2 (die 2,309.28 x 1,549.80 um) | run 20 (`die_area_um2`) |
-| Utilization, aspect | 52%, 1.45 to 1.55 | 53% final, 1.499 (core 2,289.12 x 1,527.12 um) | run 20 |
-| Placed timing, slow corner | WNS at least 0 | 0.00 ns, TNS 0 | runs/index.rst, place-21 |
-| Global-route overflow | none | 0 at every step | run 20 |
-| Router and DRC markers | none | router 0; the kit's decks pass with no marker | run 20 (routing, drc) |
-| LVS | clean | clean, 13 of 13 | run 20 |
-| Setup, every mode and corner | no negative slack | -0.778 ns at the slow corner in func_on, func_off and bist (317 of 14,593 endpoints); run 19b: met in every mode (+0.060 ns); run 20b: +0.123 ns after the routed repair (flow's report) | run 20, run 19b, run 20b |
-| Hold | no negative slack | met in every mode and corner (worst +0.042 ns) | run 20 |
-| Slew and load | within Liberty's and the SDC's limits | slow corner: 1 slew pin (a macro's A_BIST_EN, 1.118 ns against 1.0) and 3 load pins (worst 327.2 fF against 300); run 19b: 1 load pin (304.7 fF) | run 20, run 19b |
-| clk insertion 2.4 to 3.0 ns, skew 0.6 ns | every flop and macro pin | run 20: 2.522 to 3.511 ns, skew 0.989 ns at the slow corner; run 19: 2.396 to 2.970 ns, skew 0.574 ns | make clock-window, runs 20 and 19 |
-| Macro lead on inputs | 0.3 to 0.5 ns | run 20: -0.192 to 0.770 ns; run 19: 0.220 to 0.461 ns | make clock-window, runs 20 and 19 |
-| Power of the workload | | 126.1 mW in the capacity phase (23.7 to 39.8 us), typical corner | run 20 (`power_mw`) |
-| Static IR drop | 1.6% at the workload's highest power | passes at the ten taps of each rail | run 20 (ir) |
-| Cross-rail timing | no negative slack | setup passes with either rail at 1.35 V (+0.084 and +1.248 ns); hold out of the switched domain passes (+1.287 ns), hold into it -0.231 ns with the always-on cells at 1.35 V, on the BIST controller's paths into a result macro | make cross-rail-timing, run 20 |
-| Scan shift, power sequence, BIST, four-state reset, UPF, power sources, floorplan | pass | all pass, and each fails on its bad input | make project-checks, run 20 |
-| Timing models against the block | within 0.05 ns | pass, and the bad input fails | make views-models, run 20 |
-| Antennas | none | none (the antenna stage left 0 nets after its fourth round) | run 20 |
+| Descriptor rate, offered every cycle | 62.5 M/s | 62.5 per us | run 21 (`bench_descriptors_per_us`) |
+| Peak phase at 47.6 Mpps | every descriptor accepted | accepted | run 21 (bench `+test=workload`) |
+| Latency | at most 10 cycles | 8 cycles | run 21 (`bench_latency_cycles`) |
+| Bench runs, RTL and netlists | all pass | 15 of 15 on the RTL; 22 of 22 gate-level items | run 21 (bench, gatesim) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | run 21 |
+| Coverage | 90% of lines and branches | 97.6% lines, 96.9% branches | run 21 |
+| Logic cells at first synthesis | about 31,000 | 29,301 (6,690 flip-flops) | run 21 (35,239 with buffers) |
+| Die area | at most 3.6 mm2 | 3.579 mm2 (die 2,309.28 x 1,549.80 um) | run 21 (`die_area_um2`) |
+| Utilization, aspect | 52%, 1.45 to 1.55 | 53% final, 1.499 (core 2,289.12 x 1,527.12 um) | run 21 |
+| Placed timing, slow corner | WNS at least 0 | 0.00 ns, TNS 0 | runs/index.rst, place-22 (run 21) |
+| Global-route overflow | none | 0 at every step | run 21 |
+| Router and DRC markers | none | router 0; the kit's decks pass with no marker | run 21 (routing, drc) |
+| LVS | clean | clean, 13 of 13 | run 21 |
+| Setup, every mode and corner | no negative slack | -0.083 ns at the slow corner in func_on, func_off and bist (2 of 14,593 endpoints); run 21e: +0.161 ns after the last repair (flow's report, not signed off); run 19b: met (+0.060 ns) | run 21, run 21e, run 19b |
+| Hold | no negative slack | met in every mode and corner (worst +0.024 ns) | run 21 |
+| Slew, load and fanout | within Liberty's and the SDC's limits | met in every mode and corner | run 21 |
+| Port buffers | every digital port meets a buffer or pad | 181 ports meet logic directly; placement buffers every port since fe0ab52 (run 22, not signed off) | run 21 (electrical) |
+| clk insertion 2.4 to 3.0 ns, skew 0.6 ns | every flop and macro pin | 2.416 to 3.001 ns, skew 0.585 ns at the slow corner (0.324 ns fast) | make clock-window, run 21 |
+| Macro lead on inputs | 0.3 to 0.5 ns | 0.237 to 0.541 ns | make clock-window, run 21 |
+| Power of the workload | | 126.2 mW in the capacity phase (23.7 to 39.8 us), typical corner | run 21 (`power_mw`) |
+| Static IR drop | 1.6% at the workload's highest power | passes at the ten taps of each rail | run 21 (ir) |
+| Cross-rail timing | no negative slack | passes: hold into the switched domain +0.390 ns with the always-on cells at 1.35 V, out of it +1.153 ns with the switched cells there; setup +1.024 and +1.303 ns | make cross-rail-timing, run 21 |
+| Scan shift, power sequence, BIST, four-state reset, UPF, power sources, floorplan | pass | all pass, and each fails on its bad input | make project-checks, run 21 |
+| Timing models against the block | within 0.05 ns | pass, and the bad input fails | make views-models, run 21 |
+| Antennas | none | 1 net (Metal2, ratio 259.5 against 200) after five diode rounds | run 21 |
 
 ## Open items
 
 Everything that is not met stands in `signoff/pending` with its figure. In
 short:
 
-- Setup: -0.778 ns in run 20 on 317 endpoints, from the always-on
-  `u_power_seq.ready_q` into the customer key registers through 1.36 ns of
-  delay cells that the routed repair inserted for the cross-rail hold
-  margin. HEAD keeps that margin out of the routed repair; on run 20's
-  routed database the repair then read +0.123 ns (run 20b). Run 19b, with
-  the old margin, met setup in every mode at sign-off.
-- The clock window: run 19 (measured macro taps, the ways' port registers
-  kept apart) came within 4 ps of the window's floor and within the skew
-  limit, with one macro (way 3's result) leading by 0.22 ns. Run 20's tree
-  came out up to 0.54 ns later (skew 0.989 ns): its nets lost their
-  non-default rules at global route, the workaround that HEAD carries for
-  ODB-0445 in the first setup repair, and that repair put a buffer on the
-  switched trunk (`u_pbb.rebuffer30143`). The kit-guided fix, a tree built
-  with `-apply_ndr none`, has not been run.
-- Cross-rail hold into the switched domain (-0.231 ns in run 20): the
-  margin covers registers only, and the three worst paths end on a result
-  macro's BIST inputs.
-- Slew and load: one macro BIST enable and three flop outputs over their
-  limits in run 20.
+- Setup: -0.083 ns in run 21 on two endpoints, after the diode rounds had
+  taken 0.15 ns from the routed repair's +0.072 ns. The last repair after
+  the diode rounds (HEAD) read +0.161 ns on run 21's database (run 21e);
+  no run with it has been signed off.
+- Antennas: one net of run 21 stayed over its ratio through five diode
+  rounds; the last repair routes such nets afresh, and the diode rounds run
+  again after it.
+- Port buffers: 181 ports meet logic with no buffer between (runs 19b, 20
+  and 21). Placement buffers every port since fe0ab52; run 22, the first run
+  with it, is not signed off.
+- The clock window: run 21 came within 1 ps of the window's top (3.001 ns)
+  and met the skew limit (0.585 ns), but the leads of way 0's and way 2's key
+  macros over the BIST controller's registers are 0.237 ns (0.3 to 0.5),
+  and one lead is 0.541 ns. The always-on arms came out 0.13 ns earlier than
+  the switched one; their correction from run 6 falls short.
 - Bench weakness: `stop_traffic` leaves the traffic source's clock at the
   cancelled traffic's last offer, so traffic started after it can begin
   late; only the table reads of test=apb set it again. The bench never
