@@ -131,6 +131,9 @@ final-9    38fc909  final          -0.083    -0.16     +0.024  0         0      
 fix-1      e20fd34  last repair    +0.161              +0.024                   run 21e, on final-9's diode
                                                                                 rounds; 2 antenna nets before
                                                                                 its own diode rounds
+final-10   e6dc29e  final          +0.161    0         +0.024  0         0      run 21e sign-off (by hand);
+                                                                                0 antenna nets, 181 unbuffered
+                                                                                ports
 =========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
@@ -187,9 +190,9 @@ and to f8ed52d before its routed repair, and eco-9 and final-8 run 20b, a
 clone of a99ed43 that took run 20's routed database to the final database
 without a sign-off run (section 12.5). place-22 to final-9 are run 21, a clone of 38fc909 (its
 synthesis from 8156a6d, whose synthesis inputs are the same), and groute-30
-its first try at 7c8a6d5; fix-1 is run 21e, e20fd34's last repair on run 21's
-database after its diode rounds, outside a full run (sections 12.6 and
-12.7).
+its first try at 7c8a6d5; fix-1 and final-10 are run 21e, e20fd34's last
+repair on run 21's database after its diode rounds and e6dc29e's diode
+rounds after it, outside a full run (sections 12.6 and 12.7).
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
 platform's rules) at both corners, and the clocks are propagated. Hold is

@@ -15,15 +15,19 @@ The picture is run 21's final database, drawn by flow/image.tcl.
 The block is **not signed off**. Only a `signoff` run that prints SIGNOFF
 PASS signs it off. Run 21, the `make signoff` run of a clone of 38fc909
 (runs/closure.rst, section 12.6), is the last complete sign-off run of the
-flow: SIGNOFF FAIL, 26 checks passed; open are setup (-0.083 ns on two
+flow: SIGNOFF FAIL, 26 checks passed; open were setup (-0.083 ns on two
 endpoints, after the diode rounds), one antenna net and the electrical
 check's port buffers (181 ports meet logic directly, as in runs 19b and 20,
-whose pending rows named only slew and load). Slew, load and fanout, hold,
-DRC, LVS, IR drop, the die-area goal and the record pass, and cross-rail
-timing passes for the first time. HEAD adds a last repair after the diode
-rounds, which read +0.161 ns on run 21's database (run 21e, section 12.7,
-not signed off), and buffers every port at placement; run 22, the first
-run with both, has not been signed off.
+whose pending rows named only slew and load). Run 21e took run 21's
+database after its diode rounds through HEAD's last repair and diode rounds
+(section 12.7; the stages after the repair and the sign-off run were
+started by hand, outside make): its sign-off run ended SIGNOFF OPEN with
+28 checks passed, setup (+0.161 ns), hold, antennas, DRC and LVS among
+them, and only the port buffers open. HEAD also buffers every port at
+placement; run 22, the first run with it, has not
+been signed off. Cross-rail timing passes in runs 21 and 21e; the clock
+window misses its top by 1 ps, and the macro leads fall outside their
+window.
 
 ## RTL freeze
 
@@ -42,8 +46,9 @@ are only for ECO jobs after the release.
 
 The figures come from run 21 (runs/closure.rst, section 12.6), the `make
 signoff` run at 8 threads of a clone of 38fc909, unless a row names another
-run. Run 21e took run 21's database after its diode rounds through the last
-repair of e20fd34 (section 12.7) and was not signed off.
+run. Run 21e is run 21's database after its diode rounds taken through the
+last repair of e20fd34 and the diode rounds of e6dc29e, with the final
+stage, GDS and sign-off run by hand (section 12.7).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -60,39 +65,34 @@ repair of e20fd34 (section 12.7) and was not signed off.
 | Global-route overflow | none | 0 at every step | run 21 |
 | Router and DRC markers | none | router 0; the kit's decks pass with no marker | run 21 (routing, drc) |
 | LVS | clean | clean, 13 of 13 | run 21 |
-| Setup, every mode and corner | no negative slack | -0.083 ns at the slow corner in func_on, func_off and bist (2 of 14,593 endpoints); run 21e: +0.161 ns after the last repair (flow's report, not signed off); run 19b: met (+0.060 ns) | run 21, run 21e, run 19b |
-| Hold | no negative slack | met in every mode and corner (worst +0.024 ns) | run 21 |
-| Slew, load and fanout | within Liberty's and the SDC's limits | met in every mode and corner | run 21 |
-| Port buffers | every digital port meets a buffer or pad | 181 ports meet logic directly; placement buffers every port since fe0ab52 (run 22, not signed off) | run 21 (electrical) |
+| Setup, every mode and corner | no negative slack | run 21e: met in every mode and corner (worst +0.161 ns); run 21: -0.083 ns at the slow corner in func_on, func_off and bist (2 of 14,593 endpoints) | run 21e, run 21 |
+| Hold | no negative slack | met in every mode and corner (worst +0.024 ns in runs 21 and 21e) | run 21, run 21e |
+| Slew, load and fanout | within Liberty's and the SDC's limits | met in every mode and corner | run 21, run 21e |
+| Port buffers | every digital port meets a buffer or pad | 181 ports meet logic directly in runs 21 and 21e; placement buffers every port since fe0ab52 (run 22, not signed off) | run 21, run 21e (electrical) |
 | clk insertion 2.4 to 3.0 ns, skew 0.6 ns | every flop and macro pin | 2.416 to 3.001 ns, skew 0.585 ns at the slow corner (0.324 ns fast) | make clock-window, run 21 |
 | Macro lead on inputs | 0.3 to 0.5 ns | 0.237 to 0.541 ns | make clock-window, run 21 |
 | Power of the workload | | 126.2 mW in the capacity phase (23.7 to 39.8 us), typical corner | run 21 (`power_mw`) |
 | Static IR drop | 1.6% at the workload's highest power | passes at the ten taps of each rail | run 21 (ir) |
-| Cross-rail timing | no negative slack | passes: hold into the switched domain +0.390 ns with the always-on cells at 1.35 V, out of it +1.153 ns with the switched cells there; setup +1.024 and +1.303 ns | make cross-rail-timing, run 21 |
+| Cross-rail timing | no negative slack | passes: hold into the switched domain +0.390 ns with the always-on cells at 1.35 V, out of it +1.153 ns with the switched cells there; setup +1.024 and +1.303 ns (run 21e: +0.385, +1.158, +1.127, +1.509 ns) | make cross-rail-timing, run 21; run 21e by hand |
 | Scan shift, power sequence, BIST, four-state reset, UPF, power sources, floorplan | pass | all pass, and each fails on its bad input | make project-checks, run 21 |
 | Timing models against the block | within 0.05 ns | pass, and the bad input fails | make views-models, run 21 |
-| Antennas | none | 1 net (Metal2, ratio 259.5 against 200) after five diode rounds | run 21 |
+| Antennas | none | run 21e: none (two diode rounds after the last repair); run 21: 1 net (Metal2, ratio 259.5 against 200) after five diode rounds | run 21e, run 21 |
 
 ## Open items
 
 Everything that is not met stands in `signoff/pending` with its figure. In
 short:
 
-- Setup: -0.083 ns in run 21 on two endpoints, after the diode rounds had
-  taken 0.15 ns from the routed repair's +0.072 ns. The last repair after
-  the diode rounds (HEAD) read +0.161 ns on run 21's database (run 21e);
-  no run with it has been signed off.
-- Antennas: one net of run 21 stayed over its ratio through five diode
-  rounds; the last repair routes such nets afresh, and the diode rounds run
-  again after it.
-- Port buffers: 181 ports meet logic with no buffer between (runs 19b, 20
-  and 21). Placement buffers every port since fe0ab52; run 22, the first run
-  with it, is not signed off.
+- Port buffers: 181 ports meet logic with no buffer between (runs 19b, 20,
+  21 and 21e). Placement buffers every port since fe0ab52; run 22, the first
+  run with it, is not signed off.
 - The clock window: run 21 came within 1 ps of the window's top (3.001 ns)
   and met the skew limit (0.585 ns), but the leads of way 0's and way 2's key
   macros over the BIST controller's registers are 0.237 ns (0.3 to 0.5),
   and one lead is 0.541 ns. The always-on arms came out 0.13 ns earlier than
   the switched one; their correction from run 6 falls short.
+- Setup and antennas were met only in run 21e, whose last stages ran outside
+  make; no complete `make signoff` run has met them since run 19b's setup.
 - Bench weakness: `stop_traffic` leaves the traffic source's clock at the
   cancelled traffic's last offer, so traffic started after it can begin
   late; only the table reads of test=apb set it again. The bench never
