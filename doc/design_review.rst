@@ -181,8 +181,8 @@ where only margin or efficiency is lost.
        with a flow-only minimum delay at global route from the registers of
        one domain to the registers and macro inputs of the other.
      - ``make cross-rail-timing`` (scripts/cross_rail_timing.tcl); passes
-       in run 21 (hold +0.390 ns into the switched domain, +1.153 ns out of
-       it), with its bad input failing; run 20 failed (-0.231 ns on a
+       in run 22 (hold +0.341 ns into the switched domain, +1.201 ns out of
+       it) and run 21, with its bad input failing; run 20 failed (-0.231 ns on a
        macro's BIST inputs, outside the margin then)
    * - C5
      - A quick power-down and power-up accepts the old rail-good, and a dip of

@@ -13,7 +13,7 @@ Brolga-PLE is a flat IHP SG13G2 block with about 31,000 cells and 11 SRAM
 macros. It runs at 125 MHz on ``clk`` and carries APB on its own 50 MHz
 ``pclk``. The hash tables, searches, learning and aging sit in the switched
 domain VDD_PBB, and the ports, flood list, APB and sequencers are always on
-(VDD). The block is not signed off (section 10).
+(VDD). Run 22's database signs off, but the block is not released (section 10).
 
 Every figure below names its run. The tables of sections 2 and 3 are
 generated from run 21's final database (the make signoff run of a clone of
@@ -86,12 +86,12 @@ forwarding pipeline. The chip's clock tree therefore ends at the block's
 following table.
 
 =============================  ============  ===========================
-Figure                         Target        Run 21 (make clock-window)
+Figure                         Target        Run 22 (make clock-window)
 =============================  ============  ===========================
-clk insertion, slow corner     2.4 to 3.0    2.416 to 3.001 ns
-clk skew, slow corner          at most 0.6   0.585 ns
-macro lead on inputs           0.3 to 0.5    0.237 to 0.541 ns
-fast corner                    as above      passes (skew 0.324 ns)
+clk insertion, slow corner     2.4 to 3.0    2.423 to 3.038 ns
+clk skew, slow corner          at most 0.6   0.615 ns
+macro lead on inputs           0.3 to 0.5    0.215 to 0.578 ns
+fast corner                    as above      passes (skew 0.333 ns)
 =============================  ============  ===========================
 
 These rest on the extracted SPEF with its capacitance scaled by 1.12, so they
@@ -249,15 +249,12 @@ none to their setup and hold arcs.
 10 Open items
 =============
 
-The block is not signed off. Run 21 ended SIGNOFF FAIL with setup at the
-slow corner (-0.083 ns on 2 endpoints), one antenna net, and 181 ports
-that meet logic with no buffer between (sign-off's port_buffers item, which
-runs 19b and 20 failed too) open; slew, load and fanout, hold, DRC and LVS
-pass, the clock window misses its top by 1 ps and the macro leads fall
-outside 0.3 to 0.5 ns (0.237 to 0.541 ns), and cross-rail timing passes.
-Each item stands in signoff/pending with its figure, and the README
-summarizes them. The views of a database that has not signed off are for
-floorplanning and early chip timing only. HEAD buffers every port at
-placement, which adds a buffer behind each input pin and ahead of each
-output pin; the pin positions of section 2 come from run 21 and can move
-with it.
+Run 22 (the make signoff run of a clone of fe0ab52 pulled to e6dc29e,
+runs/closure.rst, section 12.8) ended SIGNOFF PASS with 29 checks passed. The block is still
+not released: the project's clock-window check fails (insertion 2.423 to
+3.038 ns against 2.4 to 3.0, skew 0.615 ns against 0.6, macro leads 0.215
+to 0.578 ns against 0.3 to 0.5), and the release run from a clean checkout
+has not been made. Every other project check passes. The item stands in
+signoff/pending with its figure, and the README summarizes it. Run 22's
+port buffers left the pin positions of section 2 as run 21 had them (the
+generated tables are the same).

@@ -134,6 +134,15 @@ fix-1      e20fd34  last repair    +0.161              +0.024                   
 final-10   e6dc29e  final          +0.161    0         +0.024  0         0      run 21e sign-off (by hand);
                                                                                 0 antenna nets, 181 unbuffered
                                                                                 ports
+place-23   fe0ab52  placement      0.00      0                                  run 22, port buffers;
+                                                                                1,761,516, 50%
+cts-20     fe0ab52  clock tree     -2.22     -35.00    -2.65                    run 22
+groute-32  fe0ab52  global route   -0.10     -0.50     +0.08   0                run 22, stage end; 1,858,509, 53%
+route-12   fe0ab52  routed         -0.80     -6.72     +0.01   0         0      run 22; 284 antenna nets
+eco-11     fe0ab52  routed repair  +0.007              +0.037            0      run 22
+fix-2      e6dc29e  last repair    +0.117              +0.034                   run 22
+final-11   e6dc29e  final          +0.117    0         +0.055  0         0      run 22 sign-off; 1,863,471, 53%;
+                                                                                0 antenna nets
 =========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
@@ -192,7 +201,9 @@ without a sign-off run (section 12.5). place-22 to final-9 are run 21, a clone o
 synthesis from 8156a6d, whose synthesis inputs are the same), and groute-30
 its first try at 7c8a6d5; fix-1 and final-10 are run 21e, e20fd34's last
 repair on run 21's database after its diode rounds and e6dc29e's diode
-rounds after it, outside a full run (sections 12.6 and 12.7).
+rounds after it, outside a full run (sections 12.6 and 12.7). place-23 to
+final-11 are run 22, a clone of fe0ab52 pulled to e6dc29e before its diode
+rounds, with run 21's synthesis to power grid taken over (section 12.8).
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
 platform's rules) at both corners, and the clocks are propagated. Hold is

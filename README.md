@@ -10,24 +10,18 @@ switched supply domain (VDD_PBB) that the board regulator can turn off.
 
 ![Routed layout](runs/final.png)
 
-The picture is run 21's final database, drawn by flow/image.tcl.
+The picture is run 22's final database, drawn by flow/image.tcl.
 
-The block is **not signed off**. Only a `signoff` run that prints SIGNOFF
-PASS signs it off. Run 21, the `make signoff` run of a clone of 38fc909
-(runs/closure.rst, section 12.6), is the last complete sign-off run of the
-flow: SIGNOFF FAIL, 26 checks passed; open were setup (-0.083 ns on two
-endpoints, after the diode rounds), one antenna net and the electrical
-check's port buffers (181 ports meet logic directly, as in runs 19b and 20,
-whose pending rows named only slew and load). Run 21e took run 21's
-database after its diode rounds through HEAD's last repair and diode rounds
-(section 12.7; the stages after the repair and the sign-off run were
-started by hand, outside make): its sign-off run ended SIGNOFF OPEN with
-28 checks passed, setup (+0.161 ns), hold, antennas, DRC and LVS among
-them, and only the port buffers open. HEAD also buffers every port at
-placement; run 22, the first run with it, has not
-been signed off. Cross-rail timing passes in runs 21 and 21e; the clock
-window misses its top by 1 ps, and the macro leads fall outside their
-window.
+Run 22's final database is **signed off**: run 22, the `make signoff` run
+of a clone of fe0ab52 pulled to e6dc29e (runs/closure.rst, section 12.8),
+printed SIGNOFF PASS with 29 checks passed. Setup, hold, slew, load,
+fanout, the port buffers, antennas, DRC, LVS, IR drop, the die-area goal
+and the record pass in every mode and corner. Closure is not complete: of
+the project's own checks, all pass with their bad inputs failing except
+the clock window (insertion 2.423 to 3.038 ns against 2.4 to 3.0, skew
+0.615 ns against 0.6, macro leads 0.215 to 0.578 ns against 0.3 to 0.5),
+and release 1.0 has not been made. Runs 21 (38fc909) and 21e, which led to
+run 22, are recorded in sections 12.6 and 12.7.
 
 ## RTL freeze
 
@@ -44,60 +38,56 @@ are only for ECO jobs after the release.
 
 ## Status against the targets
 
-The figures come from run 21 (runs/closure.rst, section 12.6), the `make
-signoff` run at 8 threads of a clone of 38fc909, unless a row names another
-run. Run 21e is run 21's database after its diode rounds taken through the
-last repair of e20fd34 and the diode rounds of e6dc29e, with the final
-stage, GDS and sign-off run by hand (section 12.7).
+The figures come from run 22 (runs/closure.rst, section 12.8), the `make
+signoff` run at 8 threads of a clone of fe0ab52 pulled to e6dc29e before its
+diode rounds, unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Descriptor rate, offered every cycle | 62.5 M/s | 62.5 per us | run 21 (`bench_descriptors_per_us`) |
-| Peak phase at 47.6 Mpps | every descriptor accepted | accepted | run 21 (bench `+test=workload`) |
-| Latency | at most 10 cycles | 8 cycles | run 21 (`bench_latency_cycles`) |
-| Bench runs, RTL and netlists | all pass | 15 of 15 on the RTL; 22 of 22 gate-level items | run 21 (bench, gatesim) |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | run 21 |
-| Coverage | 90% of lines and branches | 97.6% lines, 96.9% branches | run 21 |
-| Logic cells at first synthesis | about 31,000 | 29,301 (6,690 flip-flops) | run 21 (35,239 with buffers) |
-| Die area | at most 3.6 mm2 | 3.579 mm2 (die 2,309.28 x 1,549.80 um) | run 21 (`die_area_um2`) |
-| Utilization, aspect | 52%, 1.45 to 1.55 | 53% final, 1.499 (core 2,289.12 x 1,527.12 um) | run 21 |
-| Placed timing, slow corner | WNS at least 0 | 0.00 ns, TNS 0 | runs/index.rst, place-22 (run 21) |
-| Global-route overflow | none | 0 at every step | run 21 |
-| Router and DRC markers | none | router 0; the kit's decks pass with no marker | run 21 (routing, drc) |
-| LVS | clean | clean, 13 of 13 | run 21 |
-| Setup, every mode and corner | no negative slack | run 21e: met in every mode and corner (worst +0.161 ns); run 21: -0.083 ns at the slow corner in func_on, func_off and bist (2 of 14,593 endpoints) | run 21e, run 21 |
-| Hold | no negative slack | met in every mode and corner (worst +0.024 ns in runs 21 and 21e) | run 21, run 21e |
-| Slew, load and fanout | within Liberty's and the SDC's limits | met in every mode and corner | run 21, run 21e |
-| Port buffers | every digital port meets a buffer or pad | 181 ports meet logic directly in runs 21 and 21e; placement buffers every port since fe0ab52 (run 22, not signed off) | run 21, run 21e (electrical) |
-| clk insertion 2.4 to 3.0 ns, skew 0.6 ns | every flop and macro pin | 2.416 to 3.001 ns, skew 0.585 ns at the slow corner (0.324 ns fast) | make clock-window, run 21 |
-| Macro lead on inputs | 0.3 to 0.5 ns | 0.237 to 0.541 ns | make clock-window, run 21 |
-| Power of the workload | | 126.2 mW in the capacity phase (23.7 to 39.8 us), typical corner | run 21 (`power_mw`) |
-| Static IR drop | 1.6% at the workload's highest power | passes at the ten taps of each rail | run 21 (ir) |
-| Cross-rail timing | no negative slack | passes: hold into the switched domain +0.390 ns with the always-on cells at 1.35 V, out of it +1.153 ns with the switched cells there; setup +1.024 and +1.303 ns (run 21e: +0.385, +1.158, +1.127, +1.509 ns) | make cross-rail-timing, run 21; run 21e by hand |
-| Scan shift, power sequence, BIST, four-state reset, UPF, power sources, floorplan | pass | all pass, and each fails on its bad input | make project-checks, run 21 |
-| Timing models against the block | within 0.05 ns | pass, and the bad input fails | make views-models, run 21 |
-| Antennas | none | run 21e: none (two diode rounds after the last repair); run 21: 1 net (Metal2, ratio 259.5 against 200) after five diode rounds | run 21e, run 21 |
+| Descriptor rate, offered every cycle | 62.5 M/s | 62.5 per us | run 22 (`bench_descriptors_per_us`) |
+| Peak phase at 47.6 Mpps | every descriptor accepted | accepted | run 22 (bench `+test=workload`) |
+| Latency | at most 10 cycles | 8 cycles | run 22 (`bench_latency_cycles`) |
+| Bench runs, RTL and netlists | all pass | 15 of 15 on the RTL; 22 of 22 gate-level items | run 22 (bench, gatesim) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | run 22 |
+| Coverage | 90% of lines and branches | 97.6% lines, 96.9% branches | run 22 |
+| Logic cells at first synthesis | about 31,000 | 29,301 (6,690 flip-flops) | run 21's synthesis, taken over by run 22 (35,239 with buffers) |
+| Die area | at most 3.6 mm2 | 3.579 mm2 (die 2,309.28 x 1,549.80 um) | run 22 (`die_area_um2`) |
+| Utilization, aspect | 52%, 1.45 to 1.55 | 53% final, 1.499 (core 2,289.12 x 1,527.12 um) | run 22 |
+| Placed timing, slow corner | WNS at least 0 | 0.00 ns, TNS 0 | runs/index.rst, place-23 (run 22) |
+| Global-route overflow | none | 0 at every step | run 22 |
+| Router and DRC markers | none | router 0; the kit's decks pass with no marker | run 22 (routing, drc) |
+| LVS | clean | clean, 13 of 13 | run 22 |
+| Setup, every mode and corner | no negative slack | met in every mode and corner (worst +0.117 ns) | run 22 |
+| Hold | no negative slack | met in every mode and corner (worst +0.055 ns) | run 22 |
+| Slew, load and fanout | within Liberty's and the SDC's limits | met in every mode and corner | run 22 |
+| Port buffers | every digital port meets a buffer or pad | every port has its own buffer (256 inputs, 133 outputs) | run 22 (electrical) |
+| clk insertion 2.4 to 3.0 ns, skew 0.6 ns | every flop and macro pin | 2.423 to 3.038 ns, skew 0.615 ns at the slow corner (0.333 ns fast); run 21: 2.416 to 3.001 ns, 0.585 ns | make clock-window, run 22, run 21 |
+| Macro lead on inputs | 0.3 to 0.5 ns | 0.215 to 0.578 ns; run 21: 0.237 to 0.541 ns | make clock-window, run 22, run 21 |
+| Power of the workload | | 126.3 mW in the capacity phase (23.7 to 39.8 us), typical corner | run 22 (`power_mw`) |
+| Static IR drop | 1.6% at the workload's highest power | passes at the ten taps of each rail | run 22 (ir) |
+| Cross-rail timing | no negative slack | passes: hold into the switched domain +0.341 ns with the always-on cells at 1.35 V, out of it +1.201 ns with the switched cells there; setup +1.081 ns and more | make cross-rail-timing, run 22 |
+| Scan shift, power sequence, BIST, four-state reset, UPF, power sources, floorplan | pass | all pass, and each fails on its bad input | make project-checks, run 22 |
+| Timing models against the block | within 0.05 ns | pass, and the bad input fails | make views-models, run 22 |
+| Antennas | none | none (no net over its ratio after the first diode rounds, none after the last repair) | run 22 |
 
 ## Open items
 
 Everything that is not met stands in `signoff/pending` with its figure. In
 short:
 
-- Port buffers: 181 ports meet logic with no buffer between (runs 19b, 20,
-  21 and 21e). Placement buffers every port since fe0ab52; run 22, the first
-  run with it, is not signed off.
-- The clock window: run 21 came within 1 ps of the window's top (3.001 ns)
-  and met the skew limit (0.585 ns), but the leads of way 0's and way 2's key
-  macros over the BIST controller's registers are 0.237 ns (0.3 to 0.5),
-  and one lead is 0.541 ns. The always-on arms came out 0.13 ns earlier than
-  the switched one; their correction from run 6 falls short.
-- Setup and antennas were met only in run 21e, whose last stages ran outside
-  make; no complete `make signoff` run has met them since run 19b's setup.
+- The clock window (project check): run 22 read 2.423 to 3.038 ns at the
+  slow corner, skew 0.615 ns and macro leads 0.215 to 0.578 ns (run 21:
+  2.416 to 3.001 ns, 0.585 ns, 0.237 to 0.541 ns). The always-on arms come
+  out 0.13 to 0.16 ns earlier than the switched one, since their correction
+  from run 6 falls short, and the shortest leads are key macros against the
+  BIST controller's registers, which feed every macro from the always-on
+  arm.
 - Bench weakness: `stop_traffic` leaves the traffic source's clock at the
   cancelled traffic's last offer, so traffic started after it can begin
   late; only the table reads of test=apb set it again. The bench never
   writes 0 to AGE_INTERVAL (runs/rtl_timing.rst, section 11).
-- Release 1.0 has not been made: the block is not signed off.
+- Release 1.0 has not been made: the clock window fails, and the release
+  run from a clean checkout of the release commit has not been made.
 
 ## Layout of the repository
 
