@@ -51,6 +51,7 @@ diode rounds, unless a row names another run.
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | run 22 |
 | Coverage | 90% of lines and branches | 97.6% lines, 96.9% branches | run 22 |
 | Logic cells at first synthesis | about 31,000 | 29,301 (6,690 flip-flops) | run 21's synthesis, taken over by run 22 (35,239 with buffers) |
+| Instances in the final database | about 31,000 | 42,274 standard cells (logic, repair buffers, clock tree, port buffers) and 11 macros; 173,355 with 130,408 filler cells and 662 antenna diodes | run 22 (final database, counted by master) |
 | Die area | at most 3.6 mm2 | 3.579 mm2 (die 2,309.28 x 1,549.80 um) | run 22 (`die_area_um2`) |
 | Utilization, aspect | 52%, 1.45 to 1.55 | 53% final, 1.499 (core 2,289.12 x 1,527.12 um) | run 22 |
 | Placed timing, slow corner | WNS at least 0 | 0.00 ns, TNS 0 | runs/index.rst, place-23 (run 22) |
