@@ -66,7 +66,7 @@ diode rounds, unless a row names another run.
 | Macro lead on inputs | 0.3 to 0.5 ns | 0.215 to 0.578 ns; run 21: 0.237 to 0.541 ns | make clock-window, run 22, run 21 |
 | Power of the workload | | 126.3 mW in the capacity phase (23.7 to 39.8 us), typical corner | run 22 (`power_mw`) |
 | Static IR drop | 1.6% at the workload's highest power | passes at the ten taps of each rail | run 22 (ir) |
-| Cross-rail timing | no negative slack | passes: hold into the switched domain +0.341 ns with the always-on cells at 1.35 V, out of it +1.201 ns with the switched cells there; setup +1.081 ns and more | make cross-rail-timing, run 22 |
+| Cross-rail timing | no negative slack | passes: hold into the switched domain +0.341 ns with the always-on cells at 1.35 V, out of it +1.201 ns with the switched cells there; setup at least +1.081 ns in both pairings | make cross-rail-timing, run 22 |
 | Scan shift, power sequence, BIST, four-state reset, UPF, power sources, floorplan | pass | all pass, and each fails on its bad input | make project-checks, run 22 |
 | Timing models against the block | within 0.05 ns | pass, and the bad input fails | make views-models, run 22 |
 | Antennas | none | none (no net over its ratio after the first diode rounds, none after the last repair) | run 22 |
