@@ -235,30 +235,39 @@ set cts_wire_layer         Metal4
 set cts_trunk_step         450
 set cts_clock_gate         u_pbb_clock_gate.u_cell
 
-# Insertion window 2.4 to 3.0 ns. The tree is measured by late arrival,
-# which carries the 5% derate, so the window reads 2.52 to 3.15 ns here.
-# The flops centre at 2.90 ns.
-set cts_flop_target        2.90
+# Insertion window 2.4 to 3.0 ns. The tree is measured as the clock window
+# check reads it, by the mean of early and late arrival, so the derate
+# cancels. The flops centre at 2.86 ns once extracted: run 22's arms spread
+# 0.16 ns below and 0.07 ns above their means, and each macro's input
+# registers must lie 0.3 to 0.5 ns after the macro, which stays above 2.4.
+set cts_flop_target        2.86
 
-# Extracted minus estimated clock latency of each arm's flops at the slow
-# corner (ns), from run 6, whose estimate and extraction both carry the
-# capacitance scale. Run 4's values, taken without it (switched +0.175,
-# south -0.156, west -0.135), put run 6's switched flops 0.31 ns below the
-# always-on ones.
-set cts_arm_correction     {switched -0.055 south -0.145 west -0.08}
+# Extracted minus estimated mean clock arrival of each arm's flops at the
+# slow corner (ns), from run 22 (placed estimate of 5_cts against the
+# extraction of 9_final): switched 2.865 to 2.965, south 2.873 to 2.796,
+# west 2.882 to 2.867. The earlier values (-0.055, -0.145, -0.08, from run
+# 6, on late arrival) put run 22's always-on flops 0.16 ns below the
+# switched ones. The same figures predict the macro taps and their
+# registers once extracted.
+set cts_arm_correction     {switched 0.100 south -0.077 west -0.015}
 set cts_chain_buffer       sg13g2_buf_2
 set cts_chain_stage_ns     0.10
 set cts_chain_rounds       4
 
 # Macro taps are measured by the mean of early and late arrival, so these
 # figures are the specification's own. Each macro leads its input
-# registers by 0.3 to 0.5 ns and stays 30 ps inside the window's lower
-# edge, since run 19's floor of 2.41 ns came out at 2.396 ns extracted.
+# registers by 0.3 to 0.5 ns and stays 50 ps inside the window's lower
+# edge: run 19's floor of 2.41 ns came out at 2.396 ns extracted, and the
+# corrections above predict run 22's taps within 0.06 ns.
 set cts_macro_clock_pins   {A_CLK A_BIST_CLK}
 set cts_shared_registers   {u_bist_ctrl.*}
-set cts_macro_floor        2.43
+set cts_macro_floor        2.45
 set cts_macro_lead_min     0.3
 set cts_macro_lead_max     0.5
+
+# An input register more than this ahead of the median of its macro's
+# input registers, predicted once extracted, gets its own delay chain (ns)
+set cts_register_early     0.08
 
 # A tap drives both clock pins of its macro over up to 500 um. With
 # sg13g2_buf_8 the pins saw 0.78 ns of slew at the slow corner, over the
@@ -279,12 +288,15 @@ set cts_tap_chain_max      3
 set cts_tap_reach          600
 set cts_tap_reach_penalty  0.1
 
-# Extracted over estimated delay of the tap wires in run 16 at the slow
-# corner, 0.35 ns against 0.69 ns summed over its eleven taps. The
-# placement estimate gives a tap net the signal wire's values (0.194 fF/um
-# and 2.07 ohm/um, one lumped resistance), while the routed wire has about
-# 0.6 ohm/um on Metal3 to Metal5.
-set cts_tap_wire_scale     0.5
+# Extracted over estimated delay of the tap wires. Run 22's eleven taps,
+# against their placed estimate, came out at their arm's correction less
+# 0.7 of the estimated wire delay (way 3's result macro: 0.502 ns of wire
+# estimated, 0.337 ns earlier once extracted; the taps with under 0.03 ns
+# of wire 0.06 to 0.07 ns later). Run 16 had given 0.5. The placement
+# estimate gives a tap net the signal wire's values (0.194 fF/um and 2.07
+# ohm/um, one lumped resistance), while the routed wire has about 0.6
+# ohm/um on Metal3 to Metal5.
+set cts_tap_wire_scale     0.3
 set cts_tap_rounds         3
 set cts_tap_trials         4
 set cts_tap_tolerance      0.02

@@ -317,10 +317,17 @@ proc sink_count {net} {
     return [expr {[llength [$net getITerms]] - 1}]
 }
 
+# Clock arrival as the clock window check reads it: the mean of early and
+# late arrival, so that the constraints' symmetric derate cancels and the
+# window and the leads apply as written.
+proc clock_time {pin} {
+    return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+
 proc clock_spread {label pins} {
     set values {}
     foreach pin $pins {
-        lappend values [get_property $pin arrival_max_rise]
+        lappend values [clock_time $pin]
     }
     set values [lsort -real $values]
     set sum 0.0
@@ -479,15 +486,46 @@ lassign [clock_spread "clk flops, shifted" $clk_pins] tree_min tree_mean tree_ma
 # Macro taps
 # ----------------------------------------------------------------------------
 
-# Taps are judged by the mean of early and late arrival, as the insertion
-# check reads them, so the derate cancels and the window and the leads
-# apply as written.
-proc clock_time {pin} {
-    return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+# Taps and registers are judged on their predicted extracted arrival: the
+# placed estimate plus the correction of the arm whose tree clocks them.
+array set register_arm {}
+foreach {side pins} [arm_pins $clk_pins] {
+    foreach pin $pins {
+        set register_arm([get_full_name $pin]) $side
+    }
+}
+
+proc predicted_time {pin} {
+    set side $::register_arm([get_full_name $pin])
+    return [expr {[clock_time $pin] + [dict get $::cts_arm_correction $side]}]
 }
 
 proc pin_times {pins} {
-    return [lsort -real [lmap pin $pins {clock_time $pin}]]
+    return [lsort -real [lmap pin $pins {predicted_time $pin}]]
+}
+
+# The arm of every tree net: the nets below each arm's root buffer or the
+# clock gate, and the arm's own delay chain ahead of it
+array set net_arm {}
+foreach {side root} [list \
+        west     [[[$block findInst clk_west_buffer] findITerm X] getNet] \
+        south    [[[$block findInst clk_south_buffer] findITerm X] getNet] \
+        switched [[$gate findITerm GCLK] getNet]] {
+    foreach net [buffered_nets $root] {
+        set net_arm([$net getName]) $side
+    }
+}
+foreach net [$block getNets] {
+    if {[regexp {^clk_(west|south|switched)_delay_[0-9]+_net$} [$net getName] -> side]} {
+        set net_arm([$net getName]) $side
+    }
+}
+
+proc net_correction {net_name} {
+    if {![info exists ::net_arm($net_name)]} {
+        return 0.0
+    }
+    return [dict get $::cts_arm_correction $::net_arm($net_name)]
 }
 
 # Registers that drive a macro's inputs or take its read data, traced
@@ -549,14 +587,16 @@ proc macro_window {registers} {
 }
 
 # The routed tap wire is faster than its estimate, so a measured arrival
-# is taken with only cts_tap_wire_scale of the wire's estimated delay.
+# is taken with only cts_tap_wire_scale of the wire's estimated delay, and
+# with the correction of the arm whose net feeds the tap.
 proc tap_arrival {inst} {
-    global block cts_tap_wire_scale
+    global block cts_tap_wire_scale tap_source
     set name [$inst getName]
     set tap [$block findInst "[string map {.u_macro {}} $name].clock_tap"]
     set pin_time [clock_time [get_pins $name/A_CLK]]
     set wire [expr {$pin_time - [clock_time [get_pins [$tap getName]/X]]}]
-    return [list [expr {$pin_time - (1.0 - $cts_tap_wire_scale) * $wire}] $pin_time $wire]
+    set time [expr {$pin_time - (1.0 - $cts_tap_wire_scale) * $wire + [net_correction $tap_source($name)]}]
+    return [list $time $pin_time $wire]
 }
 
 # Arrival that a tap fed from a net through a chain of stages is expected
@@ -579,13 +619,15 @@ proc tap_choices {inst net_name current} {
     set choices {}
     foreach net [buffered_nets [$block findNet $net_name]] {
         set driver [net_driver $net]
-        if {$driver eq "NULL" || [string match *.clock_* [[$driver getInst] getName]]} {
+        if {$driver eq "NULL" || [string match *.clock_* [[$driver getInst] getName]]
+                || [string match clk_register_* [[$driver getInst] getName]]} {
             continue
         }
         if {[sink_count $net] >= $cts_max_fanout && [$net getName] ne $current} {
             continue
         }
-        set net_time [clock_time [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+        set net_time [expr {[clock_time [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]] \
+            + [net_correction [$net getName]]}]
         lassign [[$driver getInst] getLocation] x y
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
         for {set stages 0} {$stages <= $cts_tap_chain_max} {incr stages} {
@@ -599,8 +641,9 @@ proc tap_choices {inst net_name current} {
 # carry the long wire to the macro, since a long branch on a tree net
 # slowed the whole subtree below it.
 proc connect_tap {inst net_name stages} {
-    global block cts_tap_buffer cts_chain_buffer cts_macro_clock_pins tap_chain tap_serial
+    global block cts_tap_buffer cts_chain_buffer cts_macro_clock_pins tap_chain tap_serial tap_source
     set name [$inst getName]
+    set tap_source($name) $net_name
     set base [string map {.u_macro {}} $name]
     set tap [$block findInst $base.clock_tap]
     if {$tap eq "NULL"} {
@@ -644,6 +687,41 @@ set tap_serial 0
 array set tap_registers {}
 foreach {inst net_name} $macro_clock_nets {
     set tap_registers([$inst getName]) [macro_registers $inst]
+}
+
+# An input register that the tree clocks well ahead of its macro's other
+# input registers narrows the macro's window below the 0.2 ns that the
+# leads allow (run 22: way 3's key_din_q[59], a sink of a branch net, 0.13
+# ns ahead of the other 75 once extracted). Such a register gets a chain
+# of its own ahead of its clock pin, about as long as it falls short of
+# the median of the macro's input registers.
+array set register_delay {}
+foreach {inst net_name} $macro_clock_nets {
+    set pins [dict get $tap_registers([$inst getName]) input]
+    set times [pin_times $pins]
+    set median [lindex $times [expr {[llength $times] / 2}]]
+    foreach pin $pins {
+        set short [expr {$median - [predicted_time $pin]}]
+        if {$short <= $cts_register_early} {
+            continue
+        }
+        set stages [expr {max(1, int(floor($short / $cts_chain_stage_ns + 0.5)))}]
+        set key [get_full_name $pin]
+        if {![info exists register_delay($key)] || $stages > [lindex $register_delay($key) 1]} {
+            set register_delay($key) [list $pin $stages $short [$inst getName]]
+        }
+    }
+}
+set serial 0
+foreach key [lsort [array names register_delay]] {
+    lassign $register_delay($key) pin stages short macro
+    insert_chain [sta::sta_to_db_pin $pin] $stages clk_register_[incr serial]
+    puts [format "cts: %s %.3f ns ahead of the median of %s, %d stages" $key $short $macro $stages]
+}
+puts "cts: $serial early input registers delayed"
+if {$serial > 0} {
+    legalize $original
+    estimate_parasitics -placement
 }
 
 # Each round first tries the few most promising choices of every macro
@@ -783,6 +861,11 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 
 lassign [clock_spread "clk flops" $clk_pins] flop_min flop_mean flop_max
+foreach {side pins} [arm_pins $clk_pins] {
+    set times [pin_times $pins]
+    puts [format "cts: clk %-8s arm, predicted once extracted: min %.3f, max %.3f ns" \
+        $side [lindex $times 0] [lindex $times end]]
+}
 set macro_pins {}
 foreach {inst net_name} $macro_clock_nets {
     lappend macro_pins [get_pins [$inst getName]/A_CLK]

@@ -321,6 +321,49 @@ foreach {label pins} $groups {
 }
 puts ""
 
+# Each macro at the slow corner: its clock, its own input registers, the
+# shared registers among its inputs and its read registers (a table only;
+# the checks below judge the same figures)
+proc is_shared {pin} {
+    foreach pattern $::shared_inputs {
+        if {[string match $pattern $pin]} {
+            return 1
+        }
+    }
+    return 0
+}
+puts "macros at the slow corner (ns): clock, own input registers, shared input registers, read registers"
+puts [format "%-44s %6s   %5s %6s %6s   %5s %6s %6s   %5s %6s" \
+    macro clock inputs min max shared min max reads min]
+foreach macro [lsort $macro_names] {
+    set own {}
+    set shared {}
+    foreach pin $input_pins($macro) {
+        if {[is_shared $pin]} {
+            lappend shared $pin
+        } else {
+            lappend own $pin
+        }
+    }
+    set line [format "%-44s %6.3f" $macro [at $macro/A_CLK slow]]
+    foreach pins [list $own $shared $read_pins($macro)] last [list 0 0 1] {
+        if {[llength $pins] == 0} {
+            append line [format "   %5d %6s" 0 -]
+            if {!$last} {
+                append line [format " %6s" -]
+            }
+            continue
+        }
+        lassign [spread $pins slow] min mean max
+        append line [format "   %5d %6.3f" [llength $pins] $min]
+        if {!$last} {
+            append line [format " %6.3f" $max]
+        }
+    }
+    puts $line
+}
+puts ""
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
