@@ -86,13 +86,17 @@ forwarding pipeline. The chip's clock tree therefore ends at the block's
 following table.
 
 =============================  ============  ===========================
-Figure                         Target        Run 22 (make clock-window)
+Figure                         Target        Run 24 (make clock-window)
 =============================  ============  ===========================
-clk insertion, slow corner     2.4 to 3.0    2.423 to 3.038 ns
-clk skew, slow corner          at most 0.6   0.615 ns
-macro lead on inputs           0.3 to 0.5    0.215 to 0.578 ns
-fast corner                    as above      passes (skew 0.333 ns)
+clk insertion, slow corner     2.4 to 3.0    2.438 to 2.971 ns
+clk skew, slow corner          at most 0.6   0.533 ns
+macro lead on inputs           0.3 to 0.5    0.330 to 0.496 ns
+fast corner                    as above      passes (skew 0.271 ns)
 =============================  ============  ===========================
+
+The macros' clock pins read 2.438 to 2.548 ns, the switched flip-flops
+2.733 to 2.962 ns and the always-on ones 2.816 to 2.971 ns (slow corner,
+mean of early and late arrival).
 
 These rest on the extracted SPEF with its capacitance scaled by 1.12, so they
 are estimates.

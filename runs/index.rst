@@ -143,6 +143,24 @@ eco-11     fe0ab52  routed repair  +0.007              +0.037            0      
 fix-2      e6dc29e  last repair    +0.117              +0.034                   run 22
 final-11   e6dc29e  final          +0.117    0         +0.055  0         0      run 22 sign-off; 1,863,471, 53%;
                                                                                 0 antenna nets
+cts-21     b1bac90  clock tree     -2.32     -41.31    -2.68                    runs 23 and 24, aimed at extracted
+                                                                                arrival; flops 2.71 to 3.00
+                                                                                (predicted once extracted)
+groute-33  b1bac90  global route   -0.01     -0.05     +0.08   0                runs 23 and 24, stage end;
+                                                                                1,858,197, 53%
+route-13   b1bac90  routed         -0.54     -3.76     +0.01   0         0      run 23; 279 antenna nets;
+                                                                                clock window passes
+eco-12     b1bac90  routed repair  +0.039              +0.048            0      run 23
+fix-3      b1bac90  last repair    +0.171              +0.046                   run 23
+final-12   b1bac90  final          +0.17     0         +0.05   0                run 23, flow report; 1,862,604,
+                                                                                53%; clock window passes
+place-24   b1bac90  placement      0.00      0                                  run 24, clean checkout;
+                                                                                1,761,516, 50%
+route-14   b1bac90  routed         -0.54     -3.61     +0.01   0         0      run 24; 281 antenna nets
+eco-13     b1bac90  routed repair  +0.041              +0.048            0      run 24
+fix-4      b1bac90  last repair    +0.178              +0.048                   run 24
+final-13   b1bac90  final          +0.18     0         +0.05   0                run 24, flow report; 1,862,677,
+                                                                                53%; clock window passes
 =========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
@@ -204,6 +222,12 @@ repair on run 21's database after its diode rounds and e6dc29e's diode
 rounds after it, outside a full run (sections 12.6 and 12.7). place-23 to
 final-11 are run 22, a clone of fe0ab52 pulled to e6dc29e before its diode
 rounds, with run 21's synthesis to power grid taken over (section 12.8).
+cts-21 to final-12 are run 23, a clone of b1bac90 with run 22's synthesis
+to placement taken over, whose sign-off run was stopped once run 24 had
+reached its own (section 12.9); place-24 to final-13 are run 24, ``make
+signoff`` in a clean checkout of b1bac90 (section 12.10). Run 24's tree and
+global route gave the same figures as run 23's; its detailed route
+differed from there on.
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
 platform's rules) at both corners, and the clocks are propagated. Hold is
