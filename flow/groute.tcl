@@ -10,6 +10,42 @@ load_stage 5_cts
 set ::clock_tree_built 1
 read_constraints
 add_cross_rail_hold_margin $route_cross_rail_hold
+
+# Input ports that feed registers of the switched domain cross the rails as
+# well: their buffers are always-on cells, and their budget counts from the
+# clock pin of the register nearest the mean arrival, which may be an
+# always-on one. Run 24's cross-rail check read hold -0.022 ns from
+# scan_in[9] into u_pbb.stage5_bsa[8]_reg with the always-on cells at
+# 1.35 V, where the budget took u_counters.count_q[2]_reg's clock; run 23,
+# the same tree, read +0.44 ns, where it took a switched register's clock.
+# Those paths get the same minimum delay as the registers' crossings. Of
+# the input ports, the scan inputs of the switched chains are the only data
+# inputs that reach switched registers directly; rst_n and test_mode, which
+# do as well, are a reset and a static mode input without a port budget.
+proc add_port_cross_rail_hold_margin {margin} {
+    set ports {}
+    set pins {}
+    foreach port [get_ports scan_in*] {
+        set crossing 0
+        foreach endpoint [get_fanout -from $port -endpoints_only -flat] {
+            if {[get_property $endpoint is_port]} {
+                continue
+            }
+            if {[string match $::switched_pattern [get_full_name [get_cells -of_objects $endpoint]]]} {
+                lappend pins $endpoint
+                set crossing 1
+            }
+        }
+        if {$crossing} {
+            lappend ports $port
+        }
+    }
+    if {[llength $pins] > 0} {
+        set_min_delay $margin -from $ports -to $pins
+    }
+    puts "cross_rail: [llength $ports] input ports into [llength [lsort -unique $pins]] switched register inputs, repaired for hold with a minimum delay of [format %.2f $margin] ns"
+}
+add_port_cross_rail_hold_margin $route_cross_rail_hold
 read_wire_rc
 set_dont_use $dont_use_cells
 
