@@ -179,11 +179,16 @@ where only margin or efficiency is lost.
        limits (switched cells at the 1.08 V library and always-on cells at
        the 1.35 V one, both slow at 125 C), and repaired to that result
        with a flow-only minimum delay at global route from the registers of
-       one domain to the registers and macro inputs of the other.
+       one domain to the registers and macro inputs of the other, and
+       from the scan inputs to the switched chains' first registers
+       (5a721cc).
      - ``make cross-rail-timing`` (scripts/cross_rail_timing.tcl); passes
-       in run 22 (hold +0.341 ns into the switched domain, +1.201 ns out of
-       it) and run 21, with its bad input failing; run 20 failed (-0.231 ns on a
-       macro's BIST inputs, outside the margin then)
+       in run 23 (hold +0.437 ns into the switched domain, +0.484 ns out of
+       it), run 22 (+0.341 ns, +1.201 ns) and run 21, with its bad input
+       failing; run 24 failed (-0.022 ns from ``scan_in[9]``, whose budget
+       counted from an always-on register's clock, outside the margin then)
+       and run 20 failed (-0.231 ns on a macro's BIST inputs, outside the
+       margin then).
    * - C5
      - A quick power-down and power-up accepts the old rail-good, and a dip of
        rail-good during the table clear goes unnoticed.

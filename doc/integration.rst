@@ -13,11 +13,12 @@ Brolga-PLE is a flat IHP SG13G2 block with about 31,000 cells and 11 SRAM
 macros. It runs at 125 MHz on ``clk`` and carries APB on its own 50 MHz
 ``pclk``. The hash tables, searches, learning and aging sit in the switched
 domain VDD_PBB, and the ports, flood list, APB and sequencers are always on
-(VDD). Run 22's database signs off, but the block is not released (section 10).
+(VDD). The block is not released (section 10).
 
 Every figure below names its run. The tables of sections 2 and 3 are
-generated from run 21's final database (the make signoff run of a clone of
-38fc909, runs/closure.rst, section 12.6) by scripts/integration_tables.tcl
+generated from run 24's final database (the make signoff run of a clean
+checkout of b1bac90, runs/closure.rst, section 12.10; runs 21 and 22 gave
+the same tables) by scripts/integration_tables.tcl
 (make integration-tables) and are generated again, never edited.
 
 2 Pins
@@ -45,10 +46,10 @@ following table lists.
 
 The static IR drop limit of 2% per rail (at 1.25 times the peak workload)
 counts from these taps, so the chip's own drop to them must be budgeted
-separately. On run 21's database the workload's capacity phase read 0.63%
+separately. On run 24's database the workload's capacity phase read 0.63%
 on VDD, 0.84% on VDD_PBB and 0.70% on VSS at 126.2 mW (sign-off's power
-and ir checks, typical corner; run 16 read 0.65%, 0.80% and 0.78% at
-124.7 mW). On run 6's database the peak phase read
+and ir checks, typical corner; run 21 read the same, and run 16 0.65%,
+0.80% and 0.78% at 124.7 mW). On run 6's database the peak phase read
 0.45%, 0.74% and 0.59% at 104.3 mW, against 0.47%, 0.80% and 0.64% at
 120.1 mW in its capacity phase.
 
@@ -253,12 +254,11 @@ none to their setup and hold arcs.
 10 Open items
 =============
 
-Run 22 (the make signoff run of a clone of fe0ab52 pulled to e6dc29e,
-runs/closure.rst, section 12.8) ended SIGNOFF PASS with 29 checks passed. The block is still
-not released: the project's clock-window check fails (insertion 2.423 to
-3.038 ns against 2.4 to 3.0, skew 0.615 ns against 0.6, macro leads 0.215
-to 0.578 ns against 0.3 to 0.5), and the release run from a clean checkout
-has not been made. Every other project check passes. The item stands in
-signoff/pending with its figure, and the README summarizes it. Run 22's
-port buffers left the pin positions of section 2 as run 21 had them (the
-generated tables are the same).
+Run 24 (the make signoff run of a clean checkout of b1bac90,
+runs/closure.rst, section 12.10) passed every sign-off check but the
+record, a count that its clock tree moved and that 97cfe18 renews, and
+every project check but cross-rail timing (hold -0.022 ns from
+``scan_in[9]`` into a switched chain's first register with the always-on
+cells at 1.35 V). 5a721cc adds the scan inputs to the flow's cross-rail
+hold margin. No full run of it has ended yet, and the release run has not been made. The clock figures of section 4 and the
+tables of sections 2 and 3 are run 24's.

@@ -159,8 +159,10 @@ place-24   b1bac90  placement      0.00      0                                  
 route-14   b1bac90  routed         -0.54     -3.61     +0.01   0         0      run 24; 281 antenna nets
 eco-13     b1bac90  routed repair  +0.041              +0.048            0      run 24
 fix-4      b1bac90  last repair    +0.178              +0.048                   run 24
-final-13   b1bac90  final          +0.18     0         +0.05   0                run 24, flow report; 1,862,677,
-                                                                                53%; clock window passes
+final-13   b1bac90  final          +0.178    0         +0.048  0         0      run 24 sign-off: record fails
+                                                                                (excepted endpoints); 1,862,677,
+                                                                                53%; clock window passes,
+                                                                                cross-rail hold -0.022
 =========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites

@@ -10,18 +10,20 @@ switched supply domain (VDD_PBB) that the board regulator can turn off.
 
 ![Routed layout](runs/final.png)
 
-The picture is run 22's final database, drawn by flow/image.tcl.
+The picture is run 24's final database, drawn by flow/image.tcl.
 
-Run 22's final database is **signed off**: run 22, the `make signoff` run
-of a clone of fe0ab52 pulled to e6dc29e (runs/closure.rst, section 12.8),
-printed SIGNOFF PASS with 29 checks passed. Setup, hold, slew, load,
-fanout, the port buffers, antennas, DRC, LVS, IR drop, the die-area goal
-and the record pass in every mode and corner. Closure is not complete: of
-the project's own checks, all pass with their bad inputs failing except
-the clock window (insertion 2.423 to 3.038 ns against 2.4 to 3.0, skew
-0.615 ns against 0.6, macro leads 0.215 to 0.578 ns against 0.3 to 0.5),
-and release 1.0 has not been made. Runs 21 (38fc909) and 21e, which led to
-run 22, are recorded in sections 12.6 and 12.7.
+The block is **not released**, and no run of the present flow has printed
+SIGNOFF PASS. Run 24, `make signoff` at 8 threads in a clean checkout of
+b1bac90 (runs/closure.rst, section 12.10), passed 29 sign-off checks and
+failed one, the record (the count of excepted endpoints, 23,580, against
+run 22's recorded 23,576; b1bac90's clock tree moved it, and 97cfe18
+renews the record). Of the project checks, the clock window passed for the
+first time (insertion 2.438 to 2.971 ns, skew 0.533 ns, macro leads 0.330
+to 0.496 ns), and cross-rail timing failed on one path: hold -0.022 ns from
+`scan_in[9]` into a switched chain's first register with the always-on
+cells at 1.35 V. 5a721cc adds the scan inputs to the flow's cross-rail hold
+margin. No full run of 5a721cc has ended yet. Run 22 (e6dc29e) was the last to print SIGNOFF PASS,
+with the clock window failing.
 
 ## RTL freeze
 
@@ -38,57 +40,59 @@ are only for ECO jobs after the release.
 
 ## Status against the targets
 
-The figures come from run 22 (runs/closure.rst, section 12.8), the `make
-signoff` run at 8 threads of a clone of fe0ab52 pulled to e6dc29e before its
-diode rounds, unless a row names another run.
+The figures come from run 24 (runs/closure.rst, section 12.10), `make
+signoff` at 8 threads in a clean checkout of b1bac90, unless a row names
+another run. Run 24's sign-off failed only its record, which 97cfe18
+renews.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Descriptor rate, offered every cycle | 62.5 M/s | 62.5 per us | run 22 (`bench_descriptors_per_us`) |
-| Peak phase at 47.6 Mpps | every descriptor accepted | accepted | run 22 (bench `+test=workload`) |
-| Latency | at most 10 cycles | 8 cycles | run 22 (`bench_latency_cycles`) |
-| Bench runs, RTL and netlists | all pass | 15 of 15 on the RTL; 22 of 22 gate-level items | run 22 (bench, gatesim) |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | run 22 |
-| Coverage | 90% of lines and branches | 97.6% lines, 96.9% branches | run 22 |
-| Logic cells at first synthesis | about 31,000 | 29,301 (6,690 flip-flops) | run 21's synthesis, taken over by run 22 (35,239 with buffers) |
-| Instances in the final database | about 31,000 | 42,274 standard cells (logic, repair buffers, clock tree, port buffers) and 11 macros; 173,355 with 130,408 filler cells and 662 antenna diodes | run 22 (final database, counted by master) |
-| Die area | at most 3.6 mm2 | 3.579 mm2 (die 2,309.28 x 1,549.80 um) | run 22 (`die_area_um2`) |
-| Utilization, aspect | 52%, 1.45 to 1.55 | 53% final, 1.499 (core 2,289.12 x 1,527.12 um) | run 22 |
-| Placed timing, slow corner | WNS at least 0 | 0.00 ns, TNS 0 | runs/index.rst, place-23 (run 22) |
-| Global-route overflow | none | 0 at every step | run 22 |
-| Router and DRC markers | none | router 0; the kit's decks pass with no marker | run 22 (routing, drc) |
-| LVS | clean | clean, 13 of 13 | run 22 |
-| Setup, every mode and corner | no negative slack | met in every mode and corner (worst +0.117 ns) | run 22 |
-| Hold | no negative slack | met in every mode and corner (worst +0.055 ns) | run 22 |
-| Slew, load and fanout | within Liberty's and the SDC's limits | met in every mode and corner | run 22 |
-| Port buffers | every digital port meets a buffer or pad | every port has its own buffer (256 inputs, 133 outputs) | run 22 (electrical) |
-| clk insertion 2.4 to 3.0 ns, skew 0.6 ns | every flop and macro pin | 2.423 to 3.038 ns, skew 0.615 ns at the slow corner (0.333 ns fast); run 21: 2.416 to 3.001 ns, 0.585 ns | make clock-window, run 22, run 21 |
-| Macro lead on inputs | 0.3 to 0.5 ns | 0.215 to 0.578 ns; run 21: 0.237 to 0.541 ns | make clock-window, run 22, run 21 |
-| Power of the workload | | 126.3 mW in the capacity phase (23.7 to 39.8 us), typical corner | run 22 (`power_mw`) |
-| Static IR drop | 1.6% at the workload's highest power | passes at the ten taps of each rail | run 22 (ir) |
-| Cross-rail timing | no negative slack | passes: hold into the switched domain +0.341 ns with the always-on cells at 1.35 V, out of it +1.201 ns with the switched cells there; setup at least +1.081 ns in both pairings | make cross-rail-timing, run 22 |
-| Scan shift, power sequence, BIST, four-state reset, UPF, power sources, floorplan | pass | all pass, and each fails on its bad input | make project-checks, run 22 |
-| Timing models against the block | within 0.05 ns | pass, and the bad input fails | make views-models, run 22 |
-| Antennas | none | none (no net over its ratio after the first diode rounds, none after the last repair) | run 22 |
+| Descriptor rate, offered every cycle | 62.5 M/s | 62.5 per us | run 24 (`bench_descriptors_per_us`) |
+| Peak phase at 47.6 Mpps | every descriptor accepted | accepted | run 24 (bench `+test=workload`) |
+| Latency | at most 10 cycles | 8 cycles | run 24 (`bench_latency_cycles`) |
+| Bench runs, RTL and netlists | all pass | 15 of 15 on the RTL; 22 of 22 gate-level items | run 24 (bench, gatesim) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | run 24 (mutants) |
+| Coverage | 90% of lines and branches | 97.6% lines, 96.9% branches | run 24 (coverage) |
+| Logic cells at first synthesis | about 31,000 | 29,301 (6,690 flip-flops) | run 24's synthesis (35,239 with buffers) |
+| Instances in the final database | about 31,000 | 42,243 standard cells (logic, repair buffers, clock tree, port buffers) and 11 macros; 173,404 with 130,500 filler cells and 650 antenna diodes | run 24 (final database, counted by master) |
+| Die area | at most 3.6 mm2 | 3.579 mm2 (die 2,309.28 x 1,549.80 um) | run 24 (`die_area_um2`) |
+| Utilization, aspect | 52%, 1.45 to 1.55 | 53% final, 1.499 (core 2,289.12 x 1,527.12 um) | run 24 |
+| Placed timing, slow corner | WNS at least 0 | 0.00 ns, TNS 0 | runs/index.rst, place-24 (run 24) |
+| Global-route overflow | none | 0 at every step | run 24 |
+| Router and DRC markers | none | router 0; the kit's decks pass with no marker | run 24 (routing, drc) |
+| LVS | clean | clean, 13 of 13 | run 24 |
+| Setup, every mode and corner | no negative slack | met in every mode and corner (worst +0.178 ns) | run 24 |
+| Hold | no negative slack | met in every mode and corner (worst +0.048 ns) | run 24 |
+| Slew, load and fanout | within Liberty's and the SDC's limits | met in every mode and corner | run 24 |
+| Port buffers | every digital port meets a buffer or pad | every port has its own buffer (256 inputs, 133 outputs) | run 24 (electrical) |
+| clk insertion 2.4 to 3.0 ns, skew 0.6 ns | every flop and macro pin | 2.438 to 2.971 ns, skew 0.533 ns at the slow corner (0.271 ns fast) | make clock-window, run 24 |
+| Macro lead on inputs | 0.3 to 0.5 ns | 0.330 to 0.496 ns (over their own input registers 0.330 to 0.453 ns) | make clock-window, run 24 |
+| Power of the workload | | 126.2 mW in the capacity phase (23.7 to 39.8 us), typical corner | run 24 (`power_mw`) |
+| Static IR drop | 1.6% at the workload's highest power | VDD 0.63%, VDD_PBB 0.84%, VSS 0.70% at the ten taps of each rail | run 24 (ir) |
+| Cross-rail timing | no negative slack | fails: hold -0.022 ns from `scan_in[9]` into `u_pbb.stage5_bsa[8]_reg` with the always-on cells at 1.35 V; every other pairing and direction passes (setup at least +1.026 ns, hold out of the switched domain +0.934 ns); run 23: passes (+0.437 ns and +0.484 ns) | make cross-rail-timing, runs 24 and 23 |
+| Scan shift, power sequence, BIST, four-state reset, UPF, power sources, floorplan, clock window | pass | all pass, and each fails on its bad input | make project-checks, run 24 |
+| Timing models against the block | within 0.05 ns | pass, and the bad input fails | make views-models, run 24 |
+| Antennas | none | none (no net over its ratio after four diode rounds, none after the last repair) | run 24 |
 
 ## Open items
 
-Everything that is not met stands in `signoff/pending` with its figure. In
-short:
+`signoff/pending` lists no open item, since run 24's sign-off failed only
+on the record that 97cfe18 renews. Still open:
 
-- The clock window (project check): run 22 read 2.423 to 3.038 ns at the
-  slow corner, skew 0.615 ns and macro leads 0.215 to 0.578 ns (run 21:
-  2.416 to 3.001 ns, 0.585 ns, 0.237 to 0.541 ns). The always-on arms come
-  out 0.13 to 0.16 ns earlier than the switched one, since their correction
-  from run 6 falls short, and the shortest leads are key macros against the
-  BIST controller's registers, which feed every macro from the always-on
-  arm.
+- Cross-rail timing (project check, review case C4): run 24 failed by
+  0.022 ns on `scan_in[9]`, whose port budget counts from the clock pin of
+  the register nearest the mean clock arrival; with both arms now centred
+  at 2.89 ns, that register was an always-on one in run 24 and a switched
+  one in run 23, where the same path read +0.44 ns. 5a721cc gives the scan
+  inputs of the switched chains the flow's cross-rail hold margin of 0.70
+  ns; no full run of it has ended yet.
+- Release 1.0 has not been made: it needs a `make signoff` from a clean
+  checkout of the release commit that passes, and `signoff run
+  signoff/brolga_ple.toml --release` on its build.
 - Bench weakness: `stop_traffic` leaves the traffic source's clock at the
   cancelled traffic's last offer, so traffic started after it can begin
   late; only the table reads of test=apb set it again. The bench never
   writes 0 to AGE_INTERVAL (runs/rtl_timing.rst, section 11).
-- Release 1.0 has not been made: the clock window fails, and the release
-  run from a clean checkout of the release commit has not been made.
 
 ## Layout of the repository
 
@@ -122,17 +126,19 @@ It runs `signoff run signoff/brolga_ple.toml --only
 lock,design,bench,mutants,coverage`, the flow from synthesis through
 placement with the floorplan check (and the same check seen to fail on a
 database with a macro in R180), and `signoff run --early` on the placed
-database. It took 9 minutes 57 seconds at 8 threads in a clean clone of
-9fcd9b1, with an empty HOME, at lowered priority beside two flow runs.
+database. It took 9 minutes 46 seconds at 8 threads in a clean clone of
+5a721cc, with an empty HOME, at lowered priority beside a flow run.
 
     make signoff
 
 rebuilds every result from the committed files to GDS and the hand-off
 views, runs the whole sign-off and then every project check with its bad
-input (`make project-checks`), and fails unless all of them pass. In run 16
-at 8 threads the stages from the floorplan to the clock tree took 13
-minutes, the global route 11, the detailed route 27, the routed repair 6,
-the antenna stage's three rounds 17, the views 14, the sign-off run 28 and
-the project checks 16 (synthesis, taken over from run 13, is not counted).
+input (`make project-checks`), and fails unless all of them pass. Run 24,
+at 8 threads in a clean checkout and beside another flow run for its
+first 100 minutes, took 2 hours 24 minutes: synthesis to placement 5
+minutes, the clock tree 8, the global route 13, the detailed route 21, the
+routed repair 9, the antenna rounds 22, the last repair with its diode
+round and the final stage 7, the views 11, the sign-off run 31 and the
+project checks 17.
 `make help` lists the stages; a stage is redone only when the content of
 its inputs changes.
