@@ -188,7 +188,8 @@ where only margin or efficiency is lost.
        failing; run 24 failed (-0.022 ns from ``scan_in[9]``, whose budget
        counted from an always-on register's clock, outside the margin then)
        and run 20 failed (-0.231 ns on a macro's BIST inputs, outside the
-       margin then).
+       margin then); run 25 (5a721cc) passes (+0.792 ns into the switched
+       domain, +1.182 ns out of it).
    * - C5
      - A quick power-down and power-up accepts the old rail-good, and a dip of
        rail-good during the table clear goes unnoticed.

@@ -260,5 +260,8 @@ record, a count that its clock tree moved and that 97cfe18 renews, and
 every project check but cross-rail timing (hold -0.022 ns from
 ``scan_in[9]`` into a switched chain's first register with the always-on
 cells at 1.35 V). 5a721cc adds the scan inputs to the flow's cross-rail
-hold margin. No full run of it has ended yet, and the release run has not been made. The clock figures of section 4 and the
+hold margin. Run 25, the make signoff run of a clean checkout of 5a721cc
+(section 12.11), passed cross-rail timing (+0.792 ns) and the clock
+window, but left one antenna net at a macro's BIST address input, so it
+cannot sign off, and the release has not been made. The clock figures of section 4 and the
 tables of sections 2 and 3 are run 24's.

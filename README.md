@@ -22,8 +22,13 @@ first time (insertion 2.438 to 2.971 ns, skew 0.533 ns, macro leads 0.330
 to 0.496 ns), and cross-rail timing failed on one path: hold -0.022 ns from
 `scan_in[9]` into a switched chain's first register with the always-on
 cells at 1.35 V. 5a721cc adds the scan inputs to the flow's cross-rail hold
-margin. No full run of 5a721cc has ended yet. Run 22 (e6dc29e) was the last to print SIGNOFF PASS,
-with the clock window failing.
+margin. Run 25, `make signoff` in a clean checkout of 5a721cc
+(runs/closure.rst, section 12.11), passed cross-rail timing (+0.792 ns) and the clock window
+(2.419 to 2.995 ns), but left one antenna net (Metal3 ratio 376.8 against
+200 at a macro's BIST address input) after its diode rounds, so it cannot
+sign off; its full sign-off run had not ended when this was written.
+Run 22 (e6dc29e) was the last to print SIGNOFF PASS, with the clock
+window failing.
 
 ## RTL freeze
 
@@ -76,8 +81,8 @@ renews.
 
 ## Open items
 
-`signoff/pending` lists no open item, since run 24's sign-off failed only
-on the record that 97cfe18 renews. Still open:
+`signoff/pending` lists the antenna net of run 25 (run 24's sign-off
+failed only on the record, which 97cfe18 renews). Open:
 
 - Cross-rail timing (project check, review case C4): run 24 failed by
   0.022 ns on `scan_in[9]`, whose port budget counts from the clock pin of
@@ -85,7 +90,18 @@ on the record that 97cfe18 renews. Still open:
   at 2.89 ns, that register was an always-on one in run 24 and a switched
   one in run 23, where the same path read +0.44 ns. 5a721cc gives the scan
   inputs of the switched chains the flow's cross-rail hold margin of 0.70
-  ns; no full run of it has ended yet.
+  ns, and run 25 passes (hold +0.792 ns into the switched domain with the
+  always-on cells at 1.35 V, the budget again on an always-on register's
+  clock).
+- Antenna (sign-off): run 25 left net26586, into
+  `u_pbb.u_btable.g_way[1].u_way.u_macro/A_BIST_ADDR[7]`, at a Metal3
+  ratio of 376.8 against 200 after five diode rounds and five more after
+  the last repair; runs 22 to 24 ended with no antenna net.
+- Clock window margins: run 25's always-on flops reached 2.995 ns and a
+  macro 2.419 ns (window 2.4 to 3.0); the same tree read 2.438 to 2.971 ns
+  in run 24, so the routed clock wires move the arrivals by about 0.02 ns
+  from run to run and the target of 2.86 ns leaves too little room at the
+  top.
 - Release 1.0 has not been made: it needs a `make signoff` from a clean
   checkout of the release commit that passes, and `signoff run
   signoff/brolga_ple.toml --release` on its build.
