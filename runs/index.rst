@@ -168,10 +168,9 @@ groute-34  5a721cc  global route   -0.08     -0.27     +0.09   0                
 route-15   5a721cc  routed         -0.70     -5.11     +0.03   0         0      run 25; 264 antenna nets
 eco-14     5a721cc  routed repair  +0.092              +0.033            0      run 25
 fix-5      5a721cc  last repair    +0.164              +0.034                   run 25
-final-14   5a721cc  final          +0.164    0         +0.034  0                run 25, sign-off items antenna
-                                                                                (fails, 1 net), slack and
-                                                                                electrical; clock window and
-                                                                                cross-rail pass
+final-14   5a721cc  final          +0.164    0         +0.034  0         0      run 25 sign-off: antenna (1 net)
+                                                                                and record fail; clock window
+                                                                                and cross-rail pass
 =========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
@@ -240,8 +239,7 @@ signoff`` in a clean checkout of b1bac90 (section 12.10). Run 24's tree and
 global route gave the same figures as run 23's; its detailed route
 differed from there on. groute-34 to final-14 are run 25, ``make
 signoff`` in a clean checkout of 5a721cc with run 24's synthesis, placement
-and tree figures, whose full sign-off run had not ended when it was
-recorded (section 12.11).
+and tree figures (section 12.11).
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
 platform's rules) at both corners, and the clocks are propagated. Hold is

@@ -25,8 +25,9 @@ cells at 1.35 V. 5a721cc adds the scan inputs to the flow's cross-rail hold
 margin. Run 25, `make signoff` in a clean checkout of 5a721cc
 (runs/closure.rst, section 12.11), passed cross-rail timing (+0.792 ns) and the clock window
 (2.419 to 2.995 ns), but left one antenna net (Metal3 ratio 376.8 against
-200 at a macro's BIST address input) after its diode rounds, so it cannot
-sign off; its full sign-off run had not ended when this was written.
+200 at a macro's BIST address input) after its diode rounds, and its
+sign-off printed SIGNOFF FAIL with 28 checks passed: antenna, and the
+record's count of excepted endpoints (23,582 against 23,580).
 Run 22 (e6dc29e) was the last to print SIGNOFF PASS, with the clock
 window failing.
 
@@ -81,8 +82,8 @@ renews.
 
 ## Open items
 
-`signoff/pending` lists the antenna net of run 25 (run 24's sign-off
-failed only on the record, which 97cfe18 renews). Open:
+`signoff/pending` lists run 25's antenna net and record figure (run 24's
+sign-off failed only on the record, which 97cfe18 renews). Open:
 
 - Cross-rail timing (project check, review case C4): run 24 failed by
   0.022 ns on `scan_in[9]`, whose port budget counts from the clock pin of
@@ -97,6 +98,9 @@ failed only on the record, which 97cfe18 renews). Open:
   `u_pbb.u_btable.g_way[1].u_way.u_macro/A_BIST_ADDR[7]`, at a Metal3
   ratio of 376.8 against 200 after five diode rounds and five more after
   the last repair; runs 22 to 24 ended with no antenna net.
+- Record (sign-off): run 25's count of excepted endpoints, 23,582,
+  against 23,580 recorded from run 24; the file is renewed once a run
+  signs off.
 - Clock window margins: run 25's always-on flops reached 2.995 ns and a
   macro 2.419 ns (window 2.4 to 3.0); the same tree read 2.438 to 2.971 ns
   in run 24, so the routed clock wires move the arrivals by about 0.02 ns
