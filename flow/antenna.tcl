@@ -94,7 +94,15 @@ proc place_antenna_diodes {report master_name round} {
             utl::error FLW 97 "antenna diode $name could not be made (name taken)"
         }
         [$diode findITerm A] connect $net
-        $diode setLocation {*}[$gate getLocation]
+        if {[[$gate getMaster] isBlock]} {
+            set iterm [$gate findITerm [string range $pin [expr {$slash + 1}] end]]
+            if {$iterm eq "NULL"} {
+                utl::error FLW 128 "antenna report names $pin, whose macro has no such pin"
+            }
+            $diode setLocation {*}[macro_pin_diode_location $gate $iterm $master]
+        } else {
+            $diode setLocation {*}[$gate getLocation]
+        }
         $diode setPlacementStatus PLACED
         if {$switched} {
             $group addInst $diode
@@ -103,6 +111,33 @@ proc place_antenna_diodes {report master_name round} {
     }
     puts "antenna: round $round, [llength $names] diodes beside [dict size $pins] reported gates"
     return $names
+}
+
+# A macro's location is its lower left corner, so a diode placed there for
+# one of its input pins ended up far from that pin (run 25: nine diodes
+# about 400 um from A_BIST_ADDR[7] of way 1's result macro, each joined to
+# the net through Metal4, so the Metal3 run at the pin stayed at ratio
+# 377 against 200 through ten rounds). Its diode goes outside the halo on
+# the pin's edge, at the pin, for the router to join at the pin's level.
+proc macro_pin_diode_location {macro iterm master} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set halo [expr {round($::fp_macro_halo * $dbu)}]
+    set box [$macro getBBox]
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    set edges [list \
+        [list [expr {$pin_y - [$box yMin]}] bottom] \
+        [list [expr {[$box yMax] - $pin_y}] top] \
+        [list [expr {$pin_x - [$box xMin]}] left] \
+        [list [expr {[$box xMax] - $pin_x}] right]]
+    set edge [lindex [lsort -integer -index 0 $edges] 0 1]
+    switch $edge {
+        bottom { return [list $pin_x [expr {[$box yMin] - $halo - $row_height}]] }
+        top    { return [list $pin_x [expr {[$box yMax] + $halo}]] }
+        left   { return [list [expr {[$box xMin] - $halo - [$master getWidth]}] $pin_y] }
+        right  { return [list [expr {[$box xMax] + $halo}] $pin_y] }
+    }
 }
 
 # ----------------------------------------------------------------------------
