@@ -113,6 +113,13 @@ proc place_antenna_diodes {report master_name round} {
     return $names
 }
 
+proc antenna_report_nets {report} {
+    set channel [open $report r]
+    set nets [regexp -all -inline -line {^Net:\s+(\S+)} [read $channel]]
+    close $channel
+    return [lmap {line net} $nets {set net}]
+}
+
 # A macro's location is its lower left corner, so a diode placed there for
 # one of its input pins ended up far from that pin (run 25: nine diodes
 # about 400 um from A_BIST_ADDR[7] of way 1's result macro, each joined to
@@ -151,6 +158,28 @@ if {$left > 0} {
     remove_fillers
     global_route -start_incremental
     place_antenna_diodes $report $route_diode $round
+
+    # The router joins a new diode to the nearest part of the net's route,
+    # and left alone the piece at the gate kept its ratio (run 26: net21836
+    # at 279.92 on Metal2 through five rounds, with eight diodes beside the
+    # gate). A net over the ratio after a round with its diode loses its
+    # wires, so it is routed whole with its diodes.
+    if {$round > 1} {
+        set again [lsort -unique [antenna_report_nets $report]]
+        set before [antenna_report_nets $report_dir/${antenna_stage}_round_[expr {$round - 1}].rpt]
+        set stripped 0
+        foreach net_name $again {
+            if {[lsearch -exact $before $net_name] < 0} {
+                continue
+            }
+            set wire [[$block findNet $net_name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr stripped
+            }
+        }
+        puts "antenna: round $round, wires of $stripped nets over the ratio again removed"
+    }
     set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
     if {[catch {detailed_placement -max_displacement $place_max_displacement} message] == 1} {
         save_stage ${antenna_stage}_failed
