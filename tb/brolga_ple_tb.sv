@@ -1711,6 +1711,88 @@ class ple_bench;
     write_ctrl(1, 1, 0);
   endtask
 
+  // AGE_INTERVAL 0 reads back as 0 and is used as 1, so each step follows
+  // the last as soon as it ends. Two entries of age 3, half a sweep apart,
+  // leave at their next visits 256 steps apart, wherever the pointer stands.
+  task aging_interval_zero();
+    int          index [2];
+    logic [47:0] station [2];
+    int          previous;
+    int          steps;
+    int          aged_before;
+    logic [31:0] aged;
+    range_t      period;
+    longint      window;
+    longint      limit;
+    longint      poll_start;
+    longint      poll_end;
+    longint      last_start;
+    longint      left_after [2];
+    longint      left_by [2];
+    longint      span_low;
+    longint      span_high;
+
+    index    = '{128, 384};
+    steps    = index[1] - index[0];
+    previous = model.age_interval;
+    write_age_interval(0);
+    apb_expect(REG_AGE_INTERVAL, 32'h0, 32'hFF_FFFF, "written as 0");
+
+    for (int k = 0; k < 2; k++) begin
+      station[k] = customer_mac_at(30, index[k], customer_mac(8'h54, 0));
+      table_store(0, 0, index[k], customer_key_word(station[k], 9'd30, 1'b1, 1'b0, 2'd3),
+                  local_result(4'(k + 1)));
+    end
+
+    // Departures between one counter snapshot and the next
+    apb_write(REG_CNT_SNAPSHOT, 32'd1);
+    apb_read(REG_CNT_AGED, aged);
+    aged_before = int'(aged);
+    period      = model.step_period(0);
+    window      = 2 * CUSTOMER_INDICES * period.high + 1024;
+    last_start  = edge_count;
+    left_by     = '{-1, -1};
+    write_ctrl(1, 1, 1);
+    limit = edge_count + window;
+    while (left_by[1] < 0 && edge_count < limit) begin
+      poll_start = edge_count;
+      apb_write(REG_CNT_SNAPSHOT, 32'd1);
+      poll_end = edge_count;
+      apb_read(REG_CNT_AGED, aged);
+      for (int k = 0; k < 2; k++)
+        if (left_by[k] < 0 && int'(aged) - aged_before > k) begin
+          left_after[k] = last_start;
+          left_by[k]    = poll_end;
+        end
+      last_start = poll_start;
+    end
+    write_ctrl(1, 1, 0);
+
+    // Time between the departures against the model's steps
+    if (left_by[1] < 0)
+      fail($sformatf("AGE_INTERVAL 0: CNT_AGED rose by %0d, not 2, within %0d cycles of aging with entries of age 3 at customer indices %0d and %0d",
+                     int'(aged) - aged_before, window, index[0], index[1]));
+    else begin
+      span_low  = left_after[1] - left_by[0];
+      span_high = left_by[1] - left_after[0];
+      note($sformatf("AGE_INTERVAL 0: %0d steps took %0d to %0d cycles, the model gives %0d to %0d", steps,
+                     span_low, span_high, steps * period.low, steps * period.high));
+      if (span_high < steps * period.low || span_low > steps * period.high)
+        fail($sformatf("AGE_INTERVAL 0: %0d steps took %0d to %0d cycles, but the model's steps of %0d to %0d cycles give %0d to %0d",
+                       steps, span_low, span_high, period.low, period.high, steps * period.low,
+                       steps * period.high));
+
+      // Both entries now miss
+      for (int k = 0; k < 2; k++)
+        model.customer_aged_out(0, index[k]);
+      gap(0);
+      for (int k = 0; k < 2; k++)
+        push(encap(3, 30, station[k], customer_mac(8'h53, 1)), expect_fields(ACTION_FLOOD, 0, 0));
+      drain();
+    end
+    write_age_interval(previous);
+  endtask
+
   task test_aging();
     logic [47:0] idle_local;
     logic [47:0] busy_local;
@@ -1742,6 +1824,7 @@ class ple_bench;
     probe     = customer_mac(8'h51, 7);
 
     aging_order();
+    aging_interval_zero();
 
     write_age_interval(16);
     sweep = 512 * 16;
@@ -1925,9 +2008,12 @@ class ple_bench;
     join_none
   endtask
 
+  // The source clock is brought back to now, or the next traffic would wait
+  // for the last offer of the traffic cancelled here.
   task stop_traffic();
     source_queue.delete();
     drain();
+    source_clock = edge_count;
   endtask
 
   task test_power();
@@ -2559,9 +2645,7 @@ class ple_bench;
     end
 
     // Decapsulations back to back take every even backbone slot, so the
-    // engine reads in an odd slot and a search follows each read. The offers
-    // start now and not after the last offer of the cancelled traffic.
-    source_clock = edge_count;
+    // engine reads in an odd slot and a search follows each read.
     push_traffic(300, 0, 100, 10);
     clk_cycles(40);
     window_start   = edge_count;
@@ -2587,7 +2671,6 @@ class ple_bench;
     // With a descriptor every four cycles a read that starts in the odd free
     // slot is followed by a destination search. The start follows the pclk
     // phase, so random pclk gaps spread the reads over the four cycles.
-    source_clock = edge_count;
     push_traffic(400, 4, 40, 10);
     clk_cycles(40);
     window_start   = edge_count;

@@ -33,6 +33,8 @@ package ple_model_pkg;
   localparam int SLOTS_PER_REQUEST = 16;
   localparam int PURGE_SLOTS       = 8192;
   localparam int AGING_SLACK       = 256;
+  localparam int AGING_STEP_MIN    = 6;
+  localparam int AGING_STEP_MAX    = 7;
 
   // ==========================================================================
   // Register map
@@ -978,49 +980,74 @@ package ple_model_pkg;
     // Aging bounds of committed entries
     // ------------------------------------------------------------------------
 
+    // Cycles from one step of a table to its next. The backbone table steps
+    // at twice the interval. A step is due at most once at a time, so an
+    // interval shorter than a step is paced by the step.
+    function range_t step_period(bit backbone);
+      longint interval;
+      range_t period;
+      interval    = backbone ? 2 * longint'(age_interval) : longint'(age_interval);
+      period.low  = (interval > AGING_STEP_MIN) ? interval : AGING_STEP_MIN;
+      period.high = (interval > AGING_STEP_MAX) ? interval : AGING_STEP_MAX;
+      return period;
+    endfunction
+
     // The model never counts ages up, so the age of a committed entry is the
     // one that its last write gave it. An entry of age A leaves at its
     // (4 - A)th visit.
     function void aging_update(longint edge_now);
-      longint sweep;
+      range_t period;
+      longint sweep_short;
+      longint sweep_long;
       longint low_start;
       longint earliest;
       longint visits;
       if (!aging_enable || next_aging_scan < 0 || edge_now < next_aging_scan)
         return;
-      sweep    = longint'(age_interval) * 512;
-      earliest = edge_now + sweep;
+
+      // Customer table
+      period      = step_period(0);
+      sweep_short = period.low * CUSTOMER_INDICES;
+      sweep_long  = period.high * CUSTOMER_INDICES;
+      earliest    = edge_now + sweep_short;
       for (int w = 0; w < CUSTOMER_WAYS; w++)
         for (int i = 0; i < CUSTOMER_INDICES; i++)
           if (committed.customer_key[w][i][57] && !committed.customer_key[w][i][58]) begin
             visits    = 4 - longint'(committed.customer_key[w][i][60:59]);
             low_start = (customer_refresh_low[w][i] > aging_since) ? customer_refresh_low[w][i] : aging_since;
-            if (edge_now > customer_refresh_high[w][i] + visits * sweep + AGING_SLACK &&
-                edge_now > aging_since + visits * sweep + AGING_SLACK) begin
+            if (edge_now > customer_refresh_high[w][i] + visits * sweep_long + AGING_SLACK &&
+                edge_now > aging_since + visits * sweep_long + AGING_SLACK) begin
               committed.customer_key[w][i][57] = 1'b0;
               committed.aged++;
               customer_maybe_gone[w][i] = 0;
-            end else if (edge_now > low_start + (visits - 1) * sweep - AGING_SLACK) begin
+            end else if (edge_now > low_start + (visits - 1) * sweep_short - AGING_SLACK) begin
               customer_maybe_gone[w][i] = 1;
               earliest = edge_now + 64;
-            end else if (low_start + (visits - 1) * sweep - AGING_SLACK < earliest)
-              earliest = low_start + (visits - 1) * sweep - AGING_SLACK;
+            end else if (low_start + (visits - 1) * sweep_short - AGING_SLACK < earliest)
+              earliest = low_start + (visits - 1) * sweep_short - AGING_SLACK;
           end
+
+      // Backbone table
+      period      = step_period(1);
+      sweep_short = period.low * BACKBONE_INDICES;
+      sweep_long  = period.high * BACKBONE_INDICES;
+      if (edge_now + sweep_short < earliest)
+        earliest = edge_now + sweep_short;
       for (int w = 0; w < BACKBONE_WAYS; w++)
         for (int i = 0; i < BACKBONE_INDICES; i++)
           if (committed.backbone[w][i][49] && !committed.backbone[w][i][50]) begin
             visits    = 4 - longint'(committed.backbone[w][i][52:51]);
             low_start = (backbone_refresh_low[w][i] > aging_since) ? backbone_refresh_low[w][i] : aging_since;
-            if (edge_now > backbone_refresh_high[w][i] + visits * sweep + AGING_SLACK &&
-                edge_now > aging_since + visits * sweep + AGING_SLACK) begin
+            if (edge_now > backbone_refresh_high[w][i] + visits * sweep_long + AGING_SLACK &&
+                edge_now > aging_since + visits * sweep_long + AGING_SLACK) begin
               committed.backbone[w][i][49] = 1'b0;
               committed.aged++;
               backbone_maybe_gone[w][i] = 0;
-            end else if (edge_now > low_start + (visits - 1) * sweep - AGING_SLACK) begin
+            end else if (edge_now > low_start + (visits - 1) * sweep_short - AGING_SLACK) begin
               backbone_maybe_gone[w][i] = 1;
               earliest = edge_now + 64;
-            end else if (low_start + (visits - 1) * sweep - AGING_SLACK < earliest)
-              earliest = low_start + (visits - 1) * sweep - AGING_SLACK;
+            end else if (low_start + (visits - 1) * sweep_short - AGING_SLACK < earliest)
+              earliest = low_start + (visits - 1) * sweep_short - AGING_SLACK;
           end
       next_aging_scan = earliest;
     endfunction
