@@ -524,3 +524,52 @@ into 1, so the arbiter never sees 0, and the bench never writes 0 to
 AGE_INTERVAL (the copy's own branch, ``rtl/ple_apb.sv`` line 754, was
 already uncovered). Run 18 took this RTL through the flow; its worst path
 moved elsewhere (runs/closure.rst, section 12.1).
+
+12 Bench: an interval of 0, and traffic after a stop
+=====================================================
+
+Two weaknesses of the bench were closed in 672fe50, with no RTL change.
+
+``stop_traffic`` emptied the source queue and drained, but left the source
+clock at the last cancelled offer, up to several hundred cycles ahead, so
+the next traffic waited for it. A probe print in a copy of the bench read,
+before and after the change:
+
+.. code-block:: text
+
+   stop_traffic ended at edge 1392 with the source clock at 1960; first push at edge 1392 asks for edge 1960, offered for edge 1960 (568 cycles after the push)
+   stop_traffic ended at edge 1392 with the source clock at 1392; first push at edge 1392 asks for edge 1392, offered for edge 1394 (2 cycles after the push)
+
+test=apb's check that lookups are refused while disabled had offered its 10
+descriptors only after lookups were enabled again, so it checked nothing
+before the change. Every first offer after a stop now comes 1 to 2 cycles
+after its push.
+
+test=aging now writes 0 to AGE_INTERVAL, reads 0 back, and times two
+entries of age 3 half a sweep apart (customer indices 128 and 384) against
+the model, whose step period is now the interval or the step's own 6 to 7
+cycles, whichever is longer. On the RTL the run printed ``256 steps took
+1478 to 1563 cycles, the model gives 1536 to 1792``. Each new check was
+seen to fail on a changed copy of the RTL:
+
+=============================  ==================================================
+Bad input                      Bench output
+=============================  ==================================================
+0 reads back as 1              ``register 008 written as 0 reads 00000001``
+0 used as 2**24                ``CNT_AGED rose by 0, not 2, within 8192 cycles``
+0 used as 8                    ``256 steps took 2001 to 2086 cycles, but the
+                               model's steps of 6 to 7 cycles give 1536 to 1792``
+=============================  ==================================================
+
+``signoff run --only lock,design,bench,mutants,coverage`` on the changed
+bench: bench 15 of 15, mutants 29 of 30 (17 of 20 in control logic, the
+same four survivors), lines 97.64% (1487 of 1523), branches 97.06% (627 of
+646; the APB copy's branch for 0 is now covered). The workload figures
+(descriptor rate, capacity and peak windows, latency) are those of
+``runs/signoff.csv``. Still open: an interval of 1 to 7 cannot be told from
+0, since a step takes 6 to 7 cycles; aging at such an interval under
+traffic is not run; the arbiter's own branch for 0 is unreachable and
+stays uncovered. ``signoff run --only lock,design,bench,gatesim`` with this
+bench on run 26's build (a clone of 672fe50, where the lock was not
+compared) passed the bench 15 of 15 and the gate-level runs 22 of 22. It
+has not run inside a full ``make signoff``.
