@@ -189,7 +189,9 @@ where only margin or efficiency is lost.
        counted from an always-on register's clock, outside the margin then)
        and run 20 failed (-0.231 ns on a macro's BIST inputs, outside the
        margin then); run 25 (5a721cc) passes (+0.792 ns into the switched
-       domain, +1.182 ns out of it).
+       domain, +1.182 ns out of it), and run 26 (67d7846, release 1.0)
+       passes (hold +0.833 ns into the switched domain, +1.180 ns out of
+       it, setup at least +0.601 ns).
    * - C5
      - A quick power-down and power-up accepts the old rail-good, and a dip of
        rail-good during the table clear goes unnoticed.

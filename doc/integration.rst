@@ -13,12 +13,12 @@ Brolga-PLE is a flat IHP SG13G2 block with about 31,000 cells and 11 SRAM
 macros. It runs at 125 MHz on ``clk`` and carries APB on its own 50 MHz
 ``pclk``. The hash tables, searches, learning and aging sit in the switched
 domain VDD_PBB, and the ports, flood list, APB and sequencers are always on
-(VDD). The block is not released (section 10).
+(VDD). Release 1.0 is commit 67d7846 (section 10).
 
 Every figure below names its run. The tables of sections 2 and 3 are
-generated from run 24's final database (the make signoff run of a clean
-checkout of b1bac90, runs/closure.rst, section 12.10; runs 21 and 22 gave
-the same tables) by scripts/integration_tables.tcl
+generated from run 26's final database (the make signoff run of a clean
+checkout of 67d7846, the release, runs/closure.rst, section 12.13; runs 21,
+22 and 24 gave the same tables) by scripts/integration_tables.tcl
 (make integration-tables) and are generated again, never edited.
 
 2 Pins
@@ -46,9 +46,9 @@ following table lists.
 
 The static IR drop limit of 2% per rail (at 1.25 times the peak workload)
 counts from these taps, so the chip's own drop to them must be budgeted
-separately. On run 24's database the workload's capacity phase read 0.63%
+separately. On run 26's database the workload's capacity phase read 0.63%
 on VDD, 0.84% on VDD_PBB and 0.70% on VSS at 126.2 mW (sign-off's power
-and ir checks, typical corner; run 21 read the same, and run 16 0.65%,
+and ir checks, typical corner; runs 21 and 24 read the same, and run 16 0.65%,
 0.80% and 0.78% at 124.7 mW). On run 6's database the peak phase read
 0.45%, 0.74% and 0.59% at 104.3 mW, against 0.47%, 0.80% and 0.64% at
 120.1 mW in its capacity phase.
@@ -87,17 +87,19 @@ forwarding pipeline. The chip's clock tree therefore ends at the block's
 following table.
 
 =============================  ============  ===========================
-Figure                         Target        Run 24 (make clock-window)
+Figure                         Target        Run 26 (make clock-window)
 =============================  ============  ===========================
-clk insertion, slow corner     2.4 to 3.0    2.438 to 2.971 ns
-clk skew, slow corner          at most 0.6   0.533 ns
-macro lead on inputs           0.3 to 0.5    0.330 to 0.496 ns
-fast corner                    as above      passes (skew 0.271 ns)
+clk insertion, slow corner     2.4 to 3.0    2.420 to 2.995 ns
+clk skew, slow corner          at most 0.6   0.575 ns
+macro lead on inputs           0.3 to 0.5    0.332 to 0.550 ns
+fast corner                    as above      passes (skew 0.295 ns)
 =============================  ============  ===========================
 
-The macros' clock pins read 2.438 to 2.548 ns, the switched flip-flops
-2.733 to 2.962 ns and the always-on ones 2.816 to 2.971 ns (slow corner,
-mean of early and late arrival).
+The macros' clock pins read 2.420 to 2.564 ns, the switched flip-flops
+2.711 to 2.936 ns and the always-on ones 2.814 to 2.995 ns (slow corner,
+mean of early and late arrival). The lead's upper bound applies to each
+macro's own input registers (at most 0.464 ns), not to the BIST
+controller's registers, which drive every macro and read 0.550 ns.
 
 These rest on the extracted SPEF with its capacitance scaled by 1.12, so they
 are estimates.
@@ -246,22 +248,20 @@ an output's arrival at that load and subtracts the driver's delay at the
 block's own net capacitance only. The models are now written with the
 outputs unloaded, and the block is measured after its port loads are set.
 On a copy of run 6's database every arc of all six models then agreed with
-the block within 0.001 ns, and run 16's own views passed make views-models
-(0.05 ns). The models are safe for the chip only when its
+the block within 0.001 ns, and the views of runs 16 and 26 passed make
+views-models (0.05 ns). The models are safe for the chip only when its
 timing applies a derate of at least the block's to their delay arcs and
 none to their setup and hold arcs.
 
 10 Open items
 =============
 
-Run 24 (the make signoff run of a clean checkout of b1bac90,
-runs/closure.rst, section 12.10) passed every sign-off check but the
-record, a count that its clock tree moved and that 97cfe18 renews, and
-every project check but cross-rail timing (hold -0.022 ns from
-``scan_in[9]`` into a switched chain's first register with the always-on
-cells at 1.35 V). 5a721cc adds the scan inputs to the flow's cross-rail
-hold margin. Run 25, the make signoff run of a clean checkout of 5a721cc
-(section 12.11), passed cross-rail timing (+0.792 ns) and the clock
-window, but left one antenna net at a macro's BIST address input, so it
-cannot sign off, and the release has not been made. The clock figures of section 4 and the
-tables of sections 2 and 3 are run 24's.
+Run 26, the make signoff run of a clean checkout of 67d7846
+(runs/closure.rst, section 12.13), printed SIGNOFF PASS and passed every
+project check, and ``signoff run --release`` on its build printed SIGNOFF
+PASS, so 67d7846 is release 1.0. The views handed over are that run's. The
+margins that remain are the clock window's (5 ps at its upper edge, 20 ps
+at its lower edge and 25 ps of skew, slow corner), hold at the fast corner
+(+0.035 ns) and the slowest slew (13 ps inside its limit). Figures that
+rest on the scaled SPEF or on an SRAM's abstract are estimates, as marked
+above.

@@ -171,6 +171,13 @@ fix-5      5a721cc  last repair    +0.164              +0.034                   
 final-14   5a721cc  final          +0.164    0         +0.034  0         0      run 25 sign-off: antenna (1 net)
                                                                                 and record fail; clock window
                                                                                 and cross-rail pass
+route-16   67d7846  routed         -0.70     -5.11     +0.03   0         0      run 26, clean checkout; as
+                                                                                route-15, 264 antenna nets
+eco-15     67d7846  routed repair  +0.092              +0.033            0      run 26
+fix-6      67d7846  last repair    +0.156              +0.035                   run 26
+final-15   67d7846  final          +0.155    0         +0.035  0         0      run 26 sign-off: SIGNOFF PASS,
+                                                                                and with --release; 1,864,523,
+                                                                                53%; every project check passes
 =========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
@@ -239,7 +246,9 @@ signoff`` in a clean checkout of b1bac90 (section 12.10). Run 24's tree and
 global route gave the same figures as run 23's; its detailed route
 differed from there on. groute-34 to final-14 are run 25, ``make
 signoff`` in a clean checkout of 5a721cc with run 24's synthesis, placement
-and tree figures (section 12.11).
+and tree figures (section 12.11). route-16 to final-15 are run 26, ``make signoff`` in a
+clean checkout of 67d7846, which repeated run 25's figures up to the routed
+repair and is release 1.0 (section 12.13).
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
 platform's rules) at both corners, and the clocks are propagated. Hold is

@@ -10,26 +10,15 @@ switched supply domain (VDD_PBB) that the board regulator can turn off.
 
 ![Routed layout](runs/final.png)
 
-The picture is run 24's final database, drawn by flow/image.tcl.
+The picture is run 26's final database, drawn by flow/image.tcl.
 
-The block is **not released**, and no run of the present flow has printed
-SIGNOFF PASS. Run 24, `make signoff` at 8 threads in a clean checkout of
-b1bac90 (runs/closure.rst, section 12.10), passed 29 sign-off checks and
-failed one, the record (the count of excepted endpoints, 23,580, against
-run 22's recorded 23,576; b1bac90's clock tree moved it, and 97cfe18
-renews the record). Of the project checks, the clock window passed for the
-first time (insertion 2.438 to 2.971 ns, skew 0.533 ns, macro leads 0.330
-to 0.496 ns), and cross-rail timing failed on one path: hold -0.022 ns from
-`scan_in[9]` into a switched chain's first register with the always-on
-cells at 1.35 V. 5a721cc adds the scan inputs to the flow's cross-rail hold
-margin. Run 25, `make signoff` in a clean checkout of 5a721cc
-(runs/closure.rst, section 12.11), passed cross-rail timing (+0.792 ns) and the clock window
-(2.419 to 2.995 ns), but left one antenna net (Metal3 ratio 376.8 against
-200 at a macro's BIST address input) after its diode rounds, and its
-sign-off printed SIGNOFF FAIL with 28 checks passed: antenna, and the
-record's count of excepted endpoints (23,582 against 23,580).
-Run 22 (e6dc29e) was the last to print SIGNOFF PASS, with the clock
-window failing.
+Release 1.0 is commit 67d7846 (tag `release-1.0`). `make signoff` at 8
+threads in a clean checkout of it (run 26, runs/closure.rst, section 12.13)
+printed SIGNOFF PASS with 30 checks passed, every project check passed
+with its bad input failing, and `signoff run signoff/brolga_ple.toml
+--release` on the same build printed SIGNOFF PASS. Later commits change
+the antenna rounds (2afa173, section 12.14), the testbench (672fe50,
+runs/rtl_timing.rst, section 12) and the documents.
 
 ## RTL freeze
 
@@ -44,75 +33,85 @@ the learn offer, the learn queues' duplicate check one cycle ahead, and the
 aging interval's last count registered in the arbiter). Patches in `eco/`
 are only for ECO jobs after the release.
 
+## Release 1.0
+
+The release commit is 67d7846. Its run, run 26, was `make signoff
+THREADS=8` in a clean checkout, from synthesis to the project checks in 3
+hours 28 minutes (exit 0), followed by `signoff run
+signoff/brolga_ple.toml --release --out build/release` on its build (20
+minutes).
+
+| Run | Verdict |
+|---|---|
+| `make signoff` (sign-off run) | SIGNOFF PASS brolga_ple: 30 passed; not applicable: frozen, rebuilt, levels, faults |
+| `make signoff` (project checks) | all 20 targets pass: floorplan, four-state reset, clock window, scan shift, power sequence, BIST, cross-rail timing, power sources, UPF and timing models, and for each the target that sees it fail on its bad input |
+| `signoff run --release` | SIGNOFF PASS brolga_ple: 30 passed; not applicable: frozen, rebuilt, levels, faults |
+
+`signoff/pending` holds no row. The four checks that are not applicable
+have nothing to judge here: no view is frozen or rebuilt, no macro is a
+hardened level of the project's own, and no fault is listed.
+
 ## Status against the targets
 
-The figures come from run 24 (runs/closure.rst, section 12.10), `make
-signoff` at 8 threads in a clean checkout of b1bac90, unless a row names
-another run. Run 24's sign-off failed only its record, which 97cfe18
-renews.
+The figures come from run 26 (runs/closure.rst, section 12.13), the
+release run of 67d7846, unless a row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Descriptor rate, offered every cycle | 62.5 M/s | 62.5 per us | run 24 (`bench_descriptors_per_us`) |
-| Peak phase at 47.6 Mpps | every descriptor accepted | accepted | run 24 (bench `+test=workload`) |
-| Latency | at most 10 cycles | 8 cycles | run 24 (`bench_latency_cycles`) |
-| Bench runs, RTL and netlists | all pass | 15 of 15 on the RTL; 22 of 22 gate-level items | run 24 (bench, gatesim) |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | run 24 (mutants) |
-| Coverage | 90% of lines and branches | 97.6% lines, 96.9% branches | run 24 (coverage) |
-| Logic cells at first synthesis | about 31,000 | 29,301 (6,690 flip-flops) | run 24's synthesis (35,239 with buffers) |
-| Instances in the final database | about 31,000 | 42,243 standard cells (logic, repair buffers, clock tree, port buffers) and 11 macros; 173,404 with 130,500 filler cells and 650 antenna diodes | run 24 (final database, counted by master) |
-| Die area | at most 3.6 mm2 | 3.579 mm2 (die 2,309.28 x 1,549.80 um) | run 24 (`die_area_um2`) |
-| Utilization, aspect | 52%, 1.45 to 1.55 | 53% final, 1.499 (core 2,289.12 x 1,527.12 um) | run 24 |
-| Placed timing, slow corner | WNS at least 0 | 0.00 ns, TNS 0 | runs/index.rst, place-24 (run 24) |
-| Global-route overflow | none | 0 at every step | run 24 |
-| Router and DRC markers | none | router 0; the kit's decks pass with no marker | run 24 (routing, drc) |
-| LVS | clean | clean, 13 of 13 | run 24 |
-| Setup, every mode and corner | no negative slack | met in every mode and corner (worst +0.178 ns) | run 24 |
-| Hold | no negative slack | met in every mode and corner (worst +0.048 ns) | run 24 |
-| Slew, load and fanout | within Liberty's and the SDC's limits | met in every mode and corner | run 24 |
-| Port buffers | every digital port meets a buffer or pad | every port has its own buffer (256 inputs, 133 outputs) | run 24 (electrical) |
-| clk insertion 2.4 to 3.0 ns, skew 0.6 ns | every flop and macro pin | 2.438 to 2.971 ns, skew 0.533 ns at the slow corner (0.271 ns fast) | make clock-window, run 24 |
-| Macro lead on inputs | 0.3 to 0.5 ns | 0.330 to 0.496 ns (over their own input registers 0.330 to 0.453 ns) | make clock-window, run 24 |
-| Power of the workload | | 126.2 mW in the capacity phase (23.7 to 39.8 us), typical corner | run 24 (`power_mw`) |
-| Static IR drop | 1.6% at the workload's highest power | VDD 0.63%, VDD_PBB 0.84%, VSS 0.70% at the ten taps of each rail | run 24 (ir) |
-| Cross-rail timing | no negative slack | fails: hold -0.022 ns from `scan_in[9]` into `u_pbb.stage5_bsa[8]_reg` with the always-on cells at 1.35 V; every other pairing and direction passes (setup at least +1.026 ns, hold out of the switched domain +0.934 ns); run 23: passes (+0.437 ns and +0.484 ns) | make cross-rail-timing, runs 24 and 23 |
-| Scan shift, power sequence, BIST, four-state reset, UPF, power sources, floorplan, clock window | pass | all pass, and each fails on its bad input | make project-checks, run 24 |
-| Timing models against the block | within 0.05 ns | pass, and the bad input fails | make views-models, run 24 |
-| Antennas | none | none (no net over its ratio after four diode rounds, none after the last repair) | run 24 |
+| Descriptor rate, offered every cycle | 62.5 M/s | 62.5 per us | run 26 (`bench_descriptors_per_us`) |
+| Peak phase at 47.6 Mpps | every descriptor accepted | accepted | run 26 (bench `+test=workload`) |
+| Latency | at most 10 cycles | 8 cycles | run 26 (`bench_latency_cycles`) |
+| Bench runs, RTL and netlists | all pass | 15 of 15 on the RTL; 22 of 22 gate-level items | run 26 (bench, gatesim) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | run 26 (mutants) |
+| Coverage | 90% of lines and branches | 97.6% lines, 96.9% branches | run 26 (coverage) |
+| Logic cells at first synthesis | about 31,000 | 29,301 (6,690 flip-flops) | run 26's synthesis (35,239 with buffers) |
+| Instances in the final database | about 31,000 | 42,321 standard cells (logic, repair buffers, clock tree, port buffers) and 11 macros; 173,301 with 130,337 filler cells and 632 antenna diodes | run 26 (final database, counted by master) |
+| Die area | at most 3.6 mm2 | 3.579 mm2 (die 2,309.28 x 1,549.80 um) | run 26 (`die_area_um2`) |
+| Utilization, aspect | 52%, 1.45 to 1.55 | 53% final, 1.499 (core 2,289.12 x 1,527.12 um) | run 26 |
+| Placed timing, slow corner | WNS at least 0 | 0.00 ns, TNS 0 | runs/index.rst, place-24 (run 24; runs 25 and 26 gave the same placement) |
+| Global-route overflow | none | 0 at every step | run 26 |
+| Router and DRC markers | none | router 0; the kit's decks pass with no marker | run 26 (routing, drc) |
+| LVS | clean | clean, 13 of 13 | run 26 |
+| Setup, every mode and corner | no negative slack | met in every mode and corner (worst +0.155 ns, slow corner) | run 26 |
+| Hold | no negative slack | met in every mode and corner (worst +0.035 ns, fast corner) | run 26 |
+| Slew, load and fanout | within Liberty's and the SDC's limits | met in every mode and corner (slowest slew 2.494 ns against 2.507 ns) | run 26 |
+| Port buffers | every digital port meets a buffer or pad | every port has its own buffer (256 inputs, 133 outputs) | run 26 (electrical) |
+| clk insertion 2.4 to 3.0 ns, skew 0.6 ns | every flop and macro pin | 2.420 to 2.995 ns, skew 0.575 ns at the slow corner (0.295 ns fast) | make clock-window, run 26 |
+| Macro lead on inputs | 0.3 to 0.5 ns | 0.332 to 0.550 ns (the upper figure is over the BIST controller's registers, which every macro shares and which have no upper bound) | make clock-window, run 26 |
+| Power of the workload | | 126.2 mW in the capacity phase (23.7 to 39.8 us), typical corner | run 26 (`power_mw`) |
+| Static IR drop | 1.6% at the workload's highest power | VDD 0.63%, VDD_PBB 0.84%, VSS 0.70% at the ten taps of each rail | run 26 (ir) |
+| Cross-rail timing | no negative slack | passes in both pairings and directions (worst: setup +0.601 ns into the switched domain with it at 1.35 V, hold +0.833 ns into it with the always-on cells at 1.35 V) | make cross-rail-timing, run 26 |
+| Scan shift, power sequence, BIST, four-state reset, UPF, power sources, floorplan, clock window | pass | all pass, and each fails on its bad input | make project-checks, run 26 |
+| Timing models against the block | within 0.05 ns | pass, and the bad input fails | make views-models, run 26 |
+| Antennas | none | none (269 nets before the diode rounds; 0 after five rounds, the last repair and four more) | run 26 |
 
 ## Open items
 
-`signoff/pending` lists run 25's antenna net and record figure (run 24's
-sign-off failed only on the record, which 97cfe18 renews). Open:
+Nothing of the sign-off is open. These margins and weaknesses stand:
 
-- Cross-rail timing (project check, review case C4): run 24 failed by
-  0.022 ns on `scan_in[9]`, whose port budget counts from the clock pin of
-  the register nearest the mean clock arrival; with both arms now centred
-  at 2.89 ns, that register was an always-on one in run 24 and a switched
-  one in run 23, where the same path read +0.44 ns. 5a721cc gives the scan
-  inputs of the switched chains the flow's cross-rail hold margin of 0.70
-  ns, and run 25 passes (hold +0.792 ns into the switched domain with the
-  always-on cells at 1.35 V, the budget again on an always-on register's
-  clock).
-- Antenna (sign-off): run 25 left net26586, into
-  `u_pbb.u_btable.g_way[1].u_way.u_macro/A_BIST_ADDR[7]`, at a Metal3
-  ratio of 376.8 against 200 after five diode rounds and five more after
-  the last repair; runs 22 to 24 ended with no antenna net.
-- Record (sign-off): run 25's count of excepted endpoints, 23,582,
-  against 23,580 recorded from run 24; the file is renewed once a run
-  signs off.
-- Clock window margins: run 25's always-on flops reached 2.995 ns and a
-  macro 2.419 ns (window 2.4 to 3.0); the same tree read 2.438 to 2.971 ns
-  in run 24, so the routed clock wires move the arrivals by about 0.02 ns
-  from run to run and the target of 2.86 ns leaves too little room at the
-  top.
-- Release 1.0 has not been made: it needs a `make signoff` from a clean
-  checkout of the release commit that passes, and `signoff run
-  signoff/brolga_ple.toml --release` on its build.
-- Bench weakness: `stop_traffic` leaves the traffic source's clock at the
-  cancelled traffic's last offer, so traffic started after it can begin
-  late; only the table reads of test=apb set it again. The bench never
-  writes 0 to AGE_INTERVAL (runs/rtl_timing.rst, section 11).
+- Clock window margins: run 26's always-on flip-flops reached 2.995 ns
+  (the south arm, whose BIST controller, APB and counter registers are
+  the latest) and a macro 2.420 ns, against 2.4 to 3.0 ns, with skew
+  0.575 against 0.6 ns. The tree's target of 2.86 ns leaves 5 ps at the
+  top; runs 23 and 24 read 2.971 to 2.972 ns there.
+- Antenna rounds: a net whose diode is joined to it above the violating
+  layer keeps its ratio from round to round (run 26: net21836 over eight
+  rounds). 2afa173, after the release, takes the wires off such a net so
+  that it is routed whole with its diodes. Its only run, run 27 (run 26's
+  twin pulled to 2afa173 before its diode rounds, runs/closure.rst,
+  section 12.14), needed six rounds against run 26's nine, but a net with
+  five gates moved its violation from gate to gate over four rounds. Run
+  27's sign-off failed only the record's count of excepted endpoints
+  (23,580 against 23,582), which moved with the routed repairs, and
+  `runs/signoff.csv` is renewed from run 27 for the flow after the
+  release.
+- Margins of the release: hold +0.035 ns at the fast corner, setup +0.155
+  ns, slowest slew 13 ps inside its limit.
+- Bench: an AGE_INTERVAL of 1 to 7 cannot be told from 0, since an aging
+  step takes 6 to 7 cycles, and aging at such an interval under traffic is
+  not run (runs/rtl_timing.rst, section 12). The bench of 672fe50 has run
+  on the RTL (bench, mutants, coverage) and on run 26's netlists (gatesim
+  22 of 22), not inside a full `make signoff`.
 
 ## Layout of the repository
 
@@ -146,19 +145,19 @@ It runs `signoff run signoff/brolga_ple.toml --only
 lock,design,bench,mutants,coverage`, the flow from synthesis through
 placement with the floorplan check (and the same check seen to fail on a
 database with a macro in R180), and `signoff run --early` on the placed
-database. It took 9 minutes 46 seconds at 8 threads in a clean clone of
-5a721cc, with an empty HOME, at lowered priority beside a flow run.
+database. It took 10 minutes 24 seconds at 8 threads in a clean clone of
+67d7846, with an empty HOME, at lowered priority beside two flow runs.
 
     make signoff
 
 rebuilds every result from the committed files to GDS and the hand-off
 views, runs the whole sign-off and then every project check with its bad
-input (`make project-checks`), and fails unless all of them pass. Run 24,
-at 8 threads in a clean checkout and beside another flow run for its
-first 100 minutes, took 2 hours 24 minutes: synthesis to placement 5
-minutes, the clock tree 8, the global route 13, the detailed route 21, the
-routed repair 9, the antenna rounds 22, the last repair with its diode
-round and the final stage 7, the views 11, the sign-off run 31 and the
-project checks 17.
+input (`make project-checks`), and fails unless all of them pass. Run 26,
+at 8 threads in a clean checkout with a second run of the same commit
+beside it throughout, took 3 hours 28 minutes: synthesis to placement 6
+minutes, the clock tree 9, the global route 16, the detailed route 25, the
+routed repair 11, the antenna rounds 35, the last repair 7 and its diode
+rounds 21, the final stage and GDS 1, the views 12, the sign-off run 41
+and the project checks 24 (beside the release run).
 `make help` lists the stages; a stage is redone only when the content of
 its inputs changes.
