@@ -104,7 +104,9 @@ Nothing of the sign-off is open. These margins and weaknesses stand:
   27's sign-off failed only the record's count of excepted endpoints
   (23,580 against 23,582), which moved with the routed repairs, and
   `runs/signoff.csv` is renewed from run 27 for the flow after the
-  release.
+  release. Its project checks all passed, but the cross-rail setup margin
+  into the switched domain with its cells at 1.35 V read +0.104 ns
+  against run 26's +0.601 ns.
 - Margins of the release: hold +0.035 ns at the fast corner, setup +0.155
   ns, slowest slew 13 ps inside its limit.
 - Bench: an AGE_INTERVAL of 1 to 7 cannot be told from 0, since an aging
@@ -145,8 +147,8 @@ It runs `signoff run signoff/brolga_ple.toml --only
 lock,design,bench,mutants,coverage`, the flow from synthesis through
 placement with the floorplan check (and the same check seen to fail on a
 database with a macro in R180), and `signoff run --early` on the placed
-database. It took 10 minutes 24 seconds at 8 threads in a clean clone of
-67d7846, with an empty HOME, at lowered priority beside two flow runs.
+database. It took 12 minutes 19 seconds at 8 threads in a clean clone of
+9918d4d, with an empty HOME, at lowered priority beside a flow run.
 
     make signoff
 
