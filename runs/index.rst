@@ -178,6 +178,9 @@ fix-6      67d7846  last repair    +0.156              +0.035                   
 final-15   67d7846  final          +0.155    0         +0.035  0         0      run 26 sign-off: SIGNOFF PASS,
                                                                                 and with --release; 1,864,523,
                                                                                 53%; every project check passes
+final-16   2afa173  final          +0.148    0         +0.035  0         0      run 27 sign-off: record fails
+                                                                                (excepted endpoints); every
+                                                                                project check passes
 =========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
@@ -248,7 +251,8 @@ differed from there on. groute-34 to final-14 are run 25, ``make
 signoff`` in a clean checkout of 5a721cc with run 24's synthesis, placement
 and tree figures (section 12.11). route-16 to final-15 are run 26, ``make signoff`` in a
 clean checkout of 67d7846, which repeated run 25's figures up to the routed
-repair and is release 1.0 (section 12.13).
+repair and is release 1.0 (section 12.13). final-16 is run 27, run 26's twin
+pulled to 2afa173 before its diode rounds (section 12.14).
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
 platform's rules) at both corners, and the clocks are propagated. Hold is
