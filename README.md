@@ -90,9 +90,9 @@ release run of 67d7846, unless a row names another run.
 Nothing of the sign-off is open. These margins and weaknesses stand:
 
 - Clock window margins: run 26's always-on flip-flops reached 2.995 ns
-  (the south arm, whose BIST controller, APB and counter registers are
-  the latest) and a macro 2.420 ns, against 2.4 to 3.0 ns, with skew
-  0.575 against 0.6 ns. The tree's target of 2.86 ns leaves 5 ps at the
+  and a macro 2.420 ns, against 2.4 to 3.0 ns, with skew 0.575 against
+  0.6 ns. A query of run 25's database, which has the same tree, puts the
+  south arm's BIST controller, APB and counter registers latest. The tree's target of 2.86 ns leaves 5 ps at the
   top; runs 23 and 24 read 2.971 to 2.972 ns there.
 - Antenna rounds: a net whose diode is joined to it above the violating
   layer keeps its ratio from round to round (run 26: net21836 over eight
