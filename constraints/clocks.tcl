@@ -48,3 +48,12 @@ set_timing_derate -late  1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 set_load 0.025 [get_ports {res_valid res_data*}]
+
+# ----------------------------------------------------------------------------
+# Slew limit
+# ----------------------------------------------------------------------------
+
+# One eighth of the clk period in every mode, so that no long net is left at
+# the Liberty default of 2.507 ns. Set on the design, it covers the clock
+# nets too, whose tree is built far inside it.
+set_max_transition 1.0 [current_design]
