@@ -127,7 +127,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.sha256
 
 $(BUILD)/4_place.odb: $(BUILD)/4_place.sha256
 	$(OPENROAD_RUN) flow/place.tcl > $(LOGS)/4_place.log 2>&1 || { tail -20 $(LOGS)/4_place.log; exit 1; }
-	@grep -a -E "^(region|check_setup|electrical|tns|wns|worst slack|Design area)" $(LOGS)/4_place.log
+	@grep -a -E "^(region|spares|check_setup|electrical|tns|wns|worst slack|Design area)" $(LOGS)/4_place.log
 
 $(BUILD)/5_cts.odb: $(BUILD)/5_cts.sha256
 	$(OPENROAD_RUN) flow/cts.tcl > $(LOGS)/5_cts.log 2>&1 || { tail -20 $(LOGS)/5_cts.log; exit 1; }
@@ -223,7 +223,7 @@ $(BUILD)/place.png: $(BUILD)/place_image.sha256
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: help synth floorplan pdn place cts groute route eco antenna fix final gds image final-image check-floorplan check-floorplan-bad ci-flow clean-flow
+.PHONY: help synth floorplan pdn place cts groute route eco antenna fix final gds image final-image check-floorplan check-floorplan-bad check-floorplan-spares-bad ci-flow clean-flow
 
 help:
 	@echo "Implementation flow (BUILD=$(BUILD), THREADS=$(THREADS))"
@@ -233,7 +233,7 @@ help:
 	@echo "  place                pins, placement, scan chains: 4_place.odb and 4_place.def"
 	@echo "  cts                  clock trees, insertion delay, macro taps: 5_cts.odb"
 	@echo "  groute               repair with the tree, global route, antennas: 6_groute.odb"
-	@echo "  route                filler cells and detailed route: 7_route.odb"
+	@echo "  route                decap and filler cells, detailed route: 7_route.odb"
 	@echo "  eco                  timing and antenna repair on the routed database: 8_eco.odb"
 	@echo "  antenna              diode rounds on the routed database: 8_antenna.odb"
 	@echo "  fix                  last timing and fanout repair after the diode rounds, and diode rounds again: 8_fix_antenna.odb"
@@ -243,13 +243,15 @@ help:
 	@echo "  final-image          picture of the final design: final.png"
 	@echo "  check-floorplan      floorplan and scan targets on 4_place.odb"
 	@echo "  check-floorplan-bad  the check on a database with a macro in R180 must fail"
-	@echo "  ci-flow              synth through placement and both checks, timed"
+	@echo "  check-floorplan-spares-bad  the check without the west column's spares must fail"
+	@echo "  ci-flow              synth through placement and the floorplan checks, timed"
 	@echo "  clean-flow           remove $(BUILD)"
 	@echo "  function             signoff --only lock,design,bench,mutants,coverage"
 	@echo "  early                signoff --early on the placed database"
 	@echo "  ci                   function, ci-flow and early (the test command)"
 	@echo "  signoff              every result to GDS and views, signoff run and the project checks"
 	@echo "  project-checks       the project's own checks on the final database"
+	@echo "  decap-report         decap count, area and capacitance per supply (DECAP_DB)"
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -285,9 +287,26 @@ check-floorplan-bad: $(BUILD)/4_place.odb
 	    echo "check-floorplan-bad: failed as it must"; \
 	fi
 
+# The check must fail on a placed database without the west column's spare
+# groups and with one switched spare unfixed and moved below the region.
+check-floorplan-spares-bad: $(BUILD)/4_place.odb
+	@mkdir -p $(BUILD)/tests
+	CASE_IN=$(BUILD)/4_place.odb CASE_OUT=$(BUILD)/tests/spares_moved.odb $(OPENROAD_RUN) tests/cases/spares_moved.tcl \
+	    > $(LOGS)/spares_moved.log 2>&1 || { tail -20 $(LOGS)/spares_moved.log; exit 1; }
+	@if CHECK_DB=$(BUILD)/tests/spares_moved.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_spares_bad.log 2>&1; then \
+	    echo "check-floorplan-spares-bad: the check passed with spares removed and moved"; exit 1; \
+	else \
+	    grep "^FAIL spares" $(LOGS)/check_floorplan_spares_bad.log; \
+	    for text in "no spare group in the west part" "is PLACED, not FIRM" "from the nearest spare group"; do \
+	        grep -q "^FAIL spares: .*$$text" $(LOGS)/check_floorplan_spares_bad.log \
+	            || { echo "check-floorplan-spares-bad: no failure '$$text'"; exit 1; }; \
+	    done; \
+	    echo "check-floorplan-spares-bad: failed as it must"; \
+	fi
+
 ci-flow:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad && status=0 || status=$$?; \
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad check-floorplan-spares-bad && status=0 || status=$$?; \
 	echo "ci-flow: $$(( $$(date +%s) - start )) s at THREADS=$(THREADS), exit $$status"; \
 	exit $$status
 
@@ -415,7 +434,7 @@ UPF_TOOL_FILE ?= constraints/brolga_ple_openroad.upf
 UPF_LOGS      ?= build/upf_check
 UPF_RUN        = $(OPENROAD) -no_init -exit -threads 2 scripts/upf_check.tcl
 
-.PHONY: upf-check upf-check-bad
+.PHONY: upf-check upf-check-bad upf-check-spares-bad
 
 upf-check: $(UPF_DB)
 	@mkdir -p $(UPF_LOGS)
@@ -439,6 +458,52 @@ upf-check-bad: $(UPF_DB)
 	    grep -q "^upf_check: FAIL supply of PD_PBB: u_clamp\..* on VDD, expected VDD_PBB" $(UPF_LOGS)/bad/upf_check.log \
 	        || { tail -5 $(UPF_LOGS)/bad/upf_check.log; echo "upf-check-bad: no clamp supply failure"; exit 1; }; \
 	    echo "upf-check-bad: failed as it must"; \
+	fi
+
+# With one switched spare powered from VDD the spare cells must fail.
+upf-check-spares-bad: $(UPF_DB)
+	@mkdir -p $(UPF_LOGS)/spares_bad
+	CASE_IN=$(UPF_DB) CASE_OUT=$(UPF_LOGS)/spares_bad/spare_on_vdd.odb $(OPENROAD) -no_init -exit \
+	    tests/cases/spare_always_on_supply.tcl > $(UPF_LOGS)/spares_bad/case.log 2>&1 \
+	    || { tail -20 $(UPF_LOGS)/spares_bad/case.log; exit 1; }
+	@if UPF_DB=$(UPF_LOGS)/spares_bad/spare_on_vdd.odb UPF_FILE=$(UPF_FILE) UPF_TOOL_FILE=$(UPF_TOOL_FILE) \
+	        UPF_DIR=$(UPF_LOGS)/spares_bad $(UPF_RUN) > $(UPF_LOGS)/spares_bad/upf_check.log 2>&1; then \
+	    echo "upf-check-spares-bad: the check passed a switched spare on VDD"; exit 1; \
+	else \
+	    grep -E "^upf_check: (spares|FAIL spares)" $(UPF_LOGS)/spares_bad/upf_check.log | head -5; \
+	    grep -q "^upf_check: FAIL spares: u_pbb\.spare_.* on VDD, expected VDD_PBB" $(UPF_LOGS)/spares_bad/upf_check.log \
+	        || { tail -5 $(UPF_LOGS)/spares_bad/upf_check.log; echo "upf-check-spares-bad: no spare supply failure"; exit 1; }; \
+	    echo "upf-check-spares-bad: failed as it must"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Decoupling cells
+# ----------------------------------------------------------------------------
+
+DECAP_DB   ?= $(BUILD)/9_final.odb
+DECAP_DIR  := build/decap
+DECAP_RUN   = DECAP_CAPACITANCE=$(DECAP_DIR)/capacitance.txt $(OPENROAD) -no_init -exit scripts/decap_report.tcl
+
+.PHONY: decap-capacitance decap-report decap-report-bad
+
+decap-capacitance:
+	DECAP_DIR=$(DECAP_DIR) scripts/decap_capacitance.sh
+
+decap-report: decap-capacitance $(DECAP_DB)
+	DECAP_DB=$(DECAP_DB) $(DECAP_RUN) 2>&1 | tee $(DECAP_DIR)/report.log
+	@grep -q "^decap_report: PASS$$" $(DECAP_DIR)/report.log
+
+# With every sg13g2_decap_4 turned into sg13g2_fill_4 the gaps of four
+# sites hold fillers only.
+decap-report-bad: decap-capacitance $(DECAP_DB)
+	CASE_IN=$(DECAP_DB) CASE_OUT=$(DECAP_DIR)/decap_to_filler.odb $(OPENROAD_RUN) tests/cases/decap_to_filler.tcl \
+	    > $(DECAP_DIR)/decap_to_filler.log 2>&1 || { tail -20 $(DECAP_DIR)/decap_to_filler.log; exit 1; }
+	@if DECAP_DB=$(DECAP_DIR)/decap_to_filler.odb $(DECAP_RUN) > $(DECAP_DIR)/report_bad.log 2>&1; then \
+	    echo "decap-report-bad: the report passed fillers in place of decaps"; exit 1; \
+	else \
+	    grep "^decap_report: FAIL .* hold fillers only" $(DECAP_DIR)/report_bad.log \
+	        || { tail -5 $(DECAP_DIR)/report_bad.log; echo "decap-report-bad: no gap failure"; exit 1; }; \
+	    echo "decap-report-bad: failed as it must"; \
 	fi
 
 # ----------------------------------------------------------------------------
@@ -569,11 +634,12 @@ ci: function ci-flow early
 # Every result from the RTL to GDS and the views, then the sign-off run and
 # every project check on the final database. Each check runs whatever the
 # others give, and make fails if any of them fails.
-PROJECT_CHECKS = check-floorplan check-floorplan-bad reset-four-state reset-four-state-bad \
+PROJECT_CHECKS = check-floorplan check-floorplan-bad check-floorplan-spares-bad reset-four-state reset-four-state-bad \
                  clock-window clock-window-bad scan-shift scan-shift-bad \
                  power-sequence power-sequence-bad bist-gate bist-gate-bad \
                  cross-rail-timing cross-rail-timing-bad power-sources power-sources-bad \
-                 upf-check upf-check-bad views-models views-models-bad
+                 upf-check upf-check-bad upf-check-spares-bad views-models views-models-bad \
+                 decap-report decap-report-bad
 SIGNOFF_DIR    = build/signoff
 
 .PHONY: signoff project-checks

@@ -692,7 +692,13 @@ prdata, pready, pslverr, pwr_pbb_en      pclk               8.0
 =======================================  =====  ==========  ===========
 
 The setup uncertainty is 0.24 ns on ``clk`` and 0.6 ns on ``pclk``, and the
-hold uncertainty 0.05 ns. Every crossing between ``clk`` and ``pclk``, and the
+hold uncertainty 0.05 ns. Every net's transition is limited to 1.0 ns in every
+mode, one eighth of the clk period, in place of the Liberty default of
+2.507 ns: release 1.0's slowest data net reached 2.494 ns, a net that the
+repair never buffered. The limit is set on the design, so it covers the clock
+nets as well, whose tree is built to the tighter target of section 7.1.
+Placement, the repair after the tree and the routed repair fix it at both
+corners. Every crossing between ``clk`` and ``pclk``, and the
 asynchronous inputs ``pwr_pbb_good``, ``rst_n`` and ``presetn``, is bounded by
 a maximum delay of 8 ns without a hold check.
 

@@ -31,23 +31,6 @@ proc antenna_nets {report} {
     return $count
 }
 
-proc add_fillers {} {
-    global block fill_prefix fill_cells
-    filler_placement -prefix $fill_prefix $fill_cells
-    set region_box [lindex [[$block findRegion pbb_region] getBoundaries] 0]
-    set group [$block findGroup pbb_group]
-    foreach inst [$block getInsts] {
-        if {![string match $fill_prefix* [$inst getName]]} {
-            continue
-        }
-        lassign [$inst getLocation] x y
-        if {$x >= [$region_box xMin] && $y >= [$region_box yMin]} {
-            $inst rename "u_pbb.[$inst getName]"
-            $group addInst $inst
-        }
-    }
-}
-
 # repair_antennas on the routed database crashed in its diode placement
 # (signal 11 in RepairAntennas::setDiodeLoc), and its diodes, renamed into
 # u_pbb afterwards, stopped the router (DRT-0297). Each gate that the

@@ -202,7 +202,7 @@ proc check_constraints {report} {
     utl::teeStringBegin
     check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock \
         -loops -generated_clocks
-    set text [utl::teeStringEnd]
+    set text [drop_tied_clocks [utl::teeStringEnd]]
     set channel [open $report w]
     puts $channel $text
     close $channel
@@ -210,6 +210,47 @@ proc check_constraints {report} {
         utl::error FLW 3 "check_setup is not clean, see $report"
     }
     puts "check_setup: clean"
+}
+
+# The spare flops' clock pins are tied off, and check_setup lists them as
+# unclocked registers although a tie cell holds them. Such pins are taken
+# out of that warning, and the warning goes when none is left.
+proc drop_tied_clocks {text} {
+    set ties [list [lindex $::synth_tie_low 0] [lindex $::synth_tie_high 0]]
+    set kept {}
+    set unclocked {}
+    set listing 0
+    foreach line [concat [split $text "\n"] [list ""]] {
+        if {[regexp {^Warning: There (is|are) [0-9]+ unclocked register/latch pins?\.$} $line]} {
+            set listing 1
+            continue
+        }
+        if {$listing && [regexp {^\s+(\S+)/(\S+?)\s*$} $line -> inst_name pin_name]} {
+            set tied 0
+            set inst [[ord::get_db_block] findInst $inst_name]
+            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin_name]}]
+            set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+            if {$net ne "NULL"} {
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] in $ties} {
+                        set tied 1
+                    }
+                }
+            }
+            if {!$tied} {
+                lappend unclocked "  $inst_name/$pin_name"
+            }
+            continue
+        }
+        if {$listing && [llength $unclocked] > 0} {
+            set count [llength $unclocked]
+            lappend kept [expr {$count == 1 ? "Warning: There is 1 unclocked register/latch pin." \
+                : "Warning: There are $count unclocked register/latch pins."}] {*}$unclocked
+        }
+        set listing 0
+        lappend kept $line
+    }
+    return [join [lrange $kept 0 end-1] "\n"]
 }
 
 # ----------------------------------------------------------------------------
@@ -319,6 +360,52 @@ proc check_supplies {report} {
     puts [exec cat $report]
     if {[llength $faults] > 0} {
         utl::error FLW 4 "[llength $faults] supply pins unconnected or on the wrong net, see $report"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Filler and decap cells
+# ----------------------------------------------------------------------------
+
+# Decaps and fillers go in one pass. The decaps are renamed to their own
+# prefix, and the cells in the switched region join u_pbb and its supply.
+proc add_fillers {} {
+    global fill_prefix fill_cells decap_prefix decap_cells supply_always_on supply_switched
+    set block [ord::get_db_block]
+    filler_placement -prefix $fill_prefix [concat $decap_cells $fill_cells]
+
+    set region_box [lindex [[$block findRegion pbb_region] getBoundaries] 0]
+    set group [$block findGroup pbb_group]
+    foreach kind {decap filler} {
+        foreach supply [list $supply_always_on $supply_switched] {
+            set count($kind,$supply) 0
+        }
+    }
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![string match $fill_prefix* $name]} {
+            continue
+        }
+        set kind filler
+        if {[lsearch -exact $decap_cells [[$inst getMaster] getName]] >= 0} {
+            set kind decap
+            set name $decap_prefix[string range $name [string length $fill_prefix] end]
+        }
+        set supply $supply_always_on
+        lassign [$inst getLocation] x y
+        if {$x >= [$region_box xMin] && $y >= [$region_box yMin]} {
+            set name u_pbb.$name
+            set supply $supply_switched
+            $group addInst $inst
+        }
+        if {$name ne [$inst getName] && ![$inst rename $name]} {
+            utl::error FLW 130 "fill cell [$inst getName] could not be renamed to $name"
+        }
+        incr count($kind,$supply)
+    }
+    foreach supply [list $supply_always_on $supply_switched] {
+        puts [format "fill: %-8s %6d decap cells, %6d filler cells" $supply \
+            $count(decap,$supply) $count(filler,$supply)]
     }
 }
 

@@ -220,6 +220,38 @@ set place_repair_tns       100
 # Each digital port's own buffer (place.tcl)
 set place_port_buffer      sg13g2_buf_2
 
+# Spare cell groups for a metal-only ECO, by master and count. The XOR
+# serves the hash and compare logic, which two NANDs cannot rebuild.
+set spare_cells            {
+    sg13g2_inv_1     2
+    sg13g2_nand2_1   2
+    sg13g2_nor2_1    2
+    sg13g2_a21oi_1   1
+    sg13g2_xor2_1    1
+    sg13g2_mux2_1    1
+    sg13g2_buf_2     1
+    sg13g2_dfrbp_1   1
+}
+
+# Inputs tied high. Every other input is tied low, so that each gate works
+# as an inverter or buffer of any one input that an ECO takes over. RESET_B
+# is tied low too, which holds the spare flop in reset with a known output
+# through every power-up of its domain.
+set spare_tie_high         {
+    sg13g2_nand2_1   {A B}
+    sg13g2_a21oi_1   {A1 A2}
+}
+set spare_tie_fanout       8
+
+set spare_pattern          {spare_* u_pbb.spare_*}
+set spare_group_rows       2
+
+# Logic lies within the reach of a group of its own domain. A grid of
+# 210 um leaves at most 145 um in open rows, and the rows beside macros and
+# blockages get groups of their own.
+set spare_pitch            210.0
+set spare_reach            150.0
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -235,33 +267,52 @@ set cts_wire_layer         Metal4
 set cts_trunk_step         450
 set cts_clock_gate         u_pbb_clock_gate.u_cell
 
-# Insertion window 2.4 to 3.0 ns. The tree is measured as the clock window
-# check reads it, by the mean of early and late arrival, so the derate
-# cancels. The flops centre at 2.86 ns once extracted: run 22's arms spread
-# 0.16 ns below and 0.07 ns above their means, and each macro's input
-# registers must lie 0.3 to 0.5 ns after the macro, which stays above 2.4.
-set cts_flop_target        2.86
+# Wire delay of a tree buffer's own net, on the estimate, beyond which the
+# buffer is moved to the centre of its loads (ns). The builder's tree had
+# one such net (0.054 ns), and the next longest read 0.033 ns.
+set cts_branch_wire_ns     0.045
+
+# Insertion window 2.4 to 3.0 ns, built to 2.45 to 2.95 ns once extracted.
+# The tree is measured as the clock window check reads it, by the mean of
+# early and late arrival, so the derate cancels. The latest flop of each
+# arm and band is aimed at 2.92 ns. Routing moved the same tree's extracted
+# arrivals by up to 0.025 ns between runs 23, 24 and 26, and the trim below
+# leaves about 0.01 ns. Aimed by its mean at 2.86 ns, the south arm ended
+# at 2.995 ns in run 26.
+set cts_flop_ceiling       2.92
 
 # Extracted minus estimated mean clock arrival of each arm's flops at the
 # slow corner (ns), from run 22 (placed estimate of 5_cts against the
 # extraction of 9_final): switched 2.865 to 2.965, south 2.873 to 2.796,
 # west 2.882 to 2.867. The earlier values (-0.055, -0.145, -0.08, from run
 # 6, on late arrival) put run 22's always-on flops 0.16 ns below the
-# switched ones. The same figures predict the macro taps and their
+# switched ones. The same figures predict the macros' input and read
 # registers once extracted.
 set cts_arm_correction     {switched 0.100 south -0.077 west -0.015}
 set cts_chain_buffer       sg13g2_buf_2
 set cts_chain_stage_ns     0.10
 set cts_chain_rounds       4
 
+# A chain stage of sg13g2_buf_4 runs 0.024 to 0.027 ns slower than one of
+# sg13g2_buf_2 (its larger input and intrinsic delay), which trims a chain
+# finer than a whole stage.
+set cts_trim_buffer        sg13g2_buf_4
+set cts_chain_trim_ns      0.025
+
+# The last stage drives a root buffer. There sg13g2_buf_4 gains nothing,
+# while sg13g2_buf_8 drives it faster than sg13g2_buf_2, net of its larger
+# input (0.029 ns in the south band's chain).
+set cts_fast_buffer        sg13g2_buf_8
+
 # Macro taps are measured by the mean of early and late arrival, so these
 # figures are the specification's own. Each macro leads its input
-# registers by 0.3 to 0.5 ns and stays 50 ps inside the window's lower
-# edge: run 19's floor of 2.41 ns came out at 2.396 ns extracted, and the
-# corrections above predict run 22's taps within 0.06 ns.
+# registers by 0.3 to 0.5 ns. The floor lies 20 ps above the 2.45 ns built
+# edge, for the routing's 0.02 ns from run to run. The tap corrections
+# below fit the three runs' mean within 0.027 ns. A floor of 2.45 ns gave
+# 2.419 ns in run 26, with the flops' corrections on the taps.
 set cts_macro_clock_pins   {A_CLK A_BIST_CLK}
 set cts_shared_registers   {u_bist_ctrl.*}
-set cts_macro_floor        2.45
+set cts_macro_floor        2.47
 set cts_macro_lead_min     0.3
 set cts_macro_lead_max     0.5
 
@@ -297,6 +348,15 @@ set cts_tap_reach_penalty  0.1
 # ohm/um, one lumped resistance), while the routed wire has about 0.6
 # ohm/um on Metal3 to Metal5.
 set cts_tap_wire_scale     0.3
+
+# Extracted minus estimated tap arrival, less the wire term above, by the
+# arm that feeds the tap (ns). A tap shares only the part of its arm above
+# the net it is fed from, so it differs from the flops' correction. Mean of
+# runs 23, 24 and 26, which routed the same tree: the ten switched taps
+# 0.061 to 0.106 (mean 0.088), the flood list's tap on the south arm's root
+# net -0.031, against the flops' 0.100 and -0.077. No tap has been fed from
+# the west arm, which keeps its flops' figure.
+set cts_tap_correction     {switched 0.088 south -0.031 west -0.015}
 set cts_tap_rounds         3
 set cts_tap_trials         4
 set cts_tap_tolerance      0.02
@@ -352,8 +412,15 @@ set route_antenna_margin   30
 # ----------------------------------------------------------------------------
 
 set droute_iterations      64
+
+# Decaps take every gap of four sites or more. The fill pass picks the
+# widest master first, so sg13g2_fill_8 and sg13g2_fill_4 stay out, since
+# they would take the gaps ahead of the decaps. Beside any kit cell the
+# decaps keep the 0.18 um of Metal1 space that M1.b asks for.
+set decap_prefix           DECAP_
+set decap_cells            {sg13g2_decap_8 sg13g2_decap_4}
 set fill_prefix            FILLER_
-set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set fill_cells             {sg13g2_fill_2 sg13g2_fill_1}
 set extract_rules          $platform_dir/rcx_patterns.rules
 
 # ----------------------------------------------------------------------------

@@ -200,8 +200,8 @@ lappend tree_nets {*}[split_switched_clock $gate]
 # repeaters, one every cts_trunk_step um along its first vertical and then
 # horizontal leg, which keeps the always-on trunks in the west column and
 # south band and the switched trunk in the vertical channel. The two band
-# roots share the gate's chain, so both get as many repeaters as the longer
-# one needs.
+# roots get as many repeaters as the longer trunk needs, so that both
+# bands scale alike with the corner.
 proc add_repeaters {net_name balanced} {
     global block dbu cts_root_buffer cts_trunk_step
     set net [$block findNet $net_name]
@@ -359,6 +359,47 @@ legalize $original
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Branches
+# The builder left clkbuf_5_1__f_clk_south 120 to 290 um west of the four
+# leaf buffers that it drives, and their 32 counter flops ran 0.045 ns
+# after the rest of the south arm (run 26). A tree buffer whose own net
+# shows more wire delay than cts_branch_wire_ns is moved to the centre of
+# its loads. The longer wire ahead of it delays its siblings by about 0.02
+# ns.
+set moved 0
+foreach inst [$block getInsts] {
+    set output [$inst findITerm X]
+    if {![string match *clkbuf_* [$inst getName]] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+    }
+    set driven [clock_time [get_pins [$inst getName]/X]]
+    set wire 0.0
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[$output getNet] getITerms] {
+        if {![$iterm isInputSignal] || [is_dummy_load [$iterm getInst]]} {
+            continue
+        }
+        set load [$iterm getInst]
+        set arrival [clock_time [get_pins [$load getName]/[[$iterm getMTerm] getName]]]
+        set wire [expr {max($wire, $arrival - $driven)}]
+        lassign [$load getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {$wire > $cts_branch_wire_ns && $count > 0} {
+        $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        puts [format "cts: %s, %.3f ns of wire, moved to the centre of its %d loads" [$inst getName] $wire $count]
+        incr moved
+    }
+}
+if {$moved > 0} {
+    legalize $original
+    estimate_parasitics -placement
+}
+
 set clk_pins [all_registers -clock clk -edge_triggered -clock_pins]
 foreach pin $clk_pins {
     set clk_pin_set([get_full_name $pin]) 1
@@ -391,12 +432,16 @@ save_stage 5_cts_tree
 # Insertion delay
 # ----------------------------------------------------------------------------
 
-# The three arms come out of the builder 1.0, 1.6 and 2.4 ns deep, and no
-# arm reaches the window by itself. A chain of buffers ahead of each arm's
-# root shifts that arm as a whole, so that every arm centres on the target.
-# The first stage of each chain is measured, and the rest follow from it.
+# The arms come out of the builder 1.0 (west), 1.6 (south) and 2.4 ns
+# (switched) deep, and none reaches the window by itself. A chain of
+# buffers ahead of each root shifts its flops as a whole, until the latest
+# of them, predicted once extracted, lies at cts_flop_ceiling. The switched
+# arm is shifted band by band, because the builder's north band ends 0.067
+# ns after the south band (latest flops at 2.655 and 2.588 ns), and one
+# chain at the clock gate would narrow the south band's macro windows by
+# as much.
 proc insert_chain {iterm count prefix} {
-    global block cts_chain_buffer chain_length
+    global block cts_chain_buffer chain_length chain_stages
     set source_net [$iterm getNet]
     lassign [[$iterm getInst] getLocation] x y
     if {![info exists chain_length($prefix)]} {
@@ -407,79 +452,200 @@ proc insert_chain {iterm count prefix} {
         set name ${prefix}_delay_[incr chain_length($prefix)]
         set net [odb::dbNet_create $block ${name}_net]
         $net setSigType CLOCK
-        new_buffer $cts_chain_buffer $name $driver_net $net $x $y
+        lappend chain_stages($prefix) [new_buffer $cts_chain_buffer $name $driver_net $net $x $y]
         set driver_net $net
     }
     $iterm disconnect
     $iterm connect $driver_net
 }
 
-proc arm_means {} {
-    global clk_pins
-    set means {}
+# Bands of the switched arm by the nets below each band root
+array set band_of_net {}
+foreach band {south north} {
+    set root_net [[[$block findInst u_pbb.pbb_clk_${band}_buffer] findITerm X] getNet]
+    foreach net [buffered_nets $root_net] {
+        set band_of_net([$net getName]) $band
+    }
+}
+
+proc chain_groups {} {
+    global clk_pins band_of_net
+    array set group {west {} south {} switched_south {} switched_north {}}
     foreach {side pins} [arm_pins $clk_pins] {
-        lassign [clock_spread "clk $side arm" $pins] low mean high
-        dict set means $side $mean
+        if {$side ne "switched"} {
+            set group($side) $pins
+            continue
+        }
+        foreach pin $pins {
+            set net [[[sta::sta_to_db_pin $pin] getNet] getName]
+            if {![info exists band_of_net($net)]} {
+                utl::error FLW 63 "[get_full_name $pin] lies below no band root"
+            }
+            lappend group(switched_$band_of_net($net)) $pin
+        }
     }
-    return $means
+    return [array get group]
 }
 
-# The pin ahead of which each arm's chain goes
-set arm_roots [dict create \
-    west     [[$block findInst clk_west_buffer] findITerm A] \
-    south    [[$block findInst clk_south_buffer] findITerm A] \
-    switched [$gate findITerm CLK]]
+# Latest flop of each group, predicted once extracted
+proc group_latest {} {
+    global cts_arm_correction
+    set latest {}
+    foreach {name pins} [chain_groups] {
+        lassign [clock_spread "clk $name" $pins] low mean high
+        set side [lindex [split $name _] 0]
+        dict set latest $name [expr {$high + [dict get $cts_arm_correction $side]}]
+    }
+    return $latest
+}
 
-# A first stage is measured alone, since it also moves the arm's root, and
-# later rounds take the delay a stage from the one before.
-# Each arm is aimed at the target less the amount by which its extracted
-# latency exceeded the estimate. An arm deeper than that sets the target
-# for the others.
-set means [arm_means]
-set target $cts_flop_target
-dict for {side mean} $means {
-    set target [expr {max($target, $mean + [dict get $cts_arm_correction $side])}]
+set chain_roots [dict create \
+    west           [[$block findInst clk_west_buffer] findITerm A] \
+    south          [[$block findInst clk_south_buffer] findITerm A] \
+    switched_south [[$block findInst u_pbb.pbb_clk_south_buffer] findITerm A] \
+    switched_north [[$block findInst u_pbb.pbb_clk_north_buffer] findITerm A]]
+
+# Stages that the trim may swap
+proc trim_stages {prefix} {
+    global chain_stages
+    if {![info exists chain_stages($prefix)]} {
+        return 0
+    }
+    return [expr {max(0, [llength $chain_stages($prefix)] - 1)}]
 }
-set arm_target [dict create]
-dict for {side mean} $means {
-    dict set arm_target $side [expr {$target - [dict get $cts_arm_correction $side]}]
-    puts [format "cts: %s arm aimed at %.3f ns for %.3f ns once extracted" $side [dict get $arm_target $side] $target]
-}
+
+# Coarse chains
+# A first stage is measured alone, since it also moves the group's root
+# (0.14 ns against 0.10 for later stages), and later rounds take the delay
+# of a stage from the round before. A round stops below the ceiling where
+# the trim can close the rest, and goes to the nearest stage otherwise.
+set latest [group_latest]
 set growing {}
-dict for {side root} $arm_roots {
-    if {[dict get $means $side] < [dict get $arm_target $side] - $cts_chain_stage_ns} {
-        lappend growing $side
-    }
-}
 set added [dict create]
-foreach side $growing {
-    dict set added $side 1
+dict for {name value} $latest {
+    puts [format "cts: %s latest flop at %.3f ns once extracted, ceiling %.3f ns" $name $value $cts_flop_ceiling]
+    if {$value < $cts_flop_ceiling - $cts_chain_stage_ns} {
+        lappend growing $name
+        dict set added $name 1
+    }
 }
 for {set round 0} {$round < $cts_chain_rounds && [llength $growing] > 0} {incr round} {
-    foreach side $growing {
-        insert_chain [dict get $arm_roots $side] [dict get $added $side] clk_$side
+    foreach name $growing {
+        insert_chain [dict get $chain_roots $name] [dict get $added $name] clk_$name
     }
     legalize $original
     estimate_parasitics -placement
-    set previous $means
-    set means [arm_means]
+    set previous $latest
+    set latest [group_latest]
     set next {}
-    foreach side $growing {
-        set gained [expr {[dict get $means $side] - [dict get $previous $side]}]
-        set per_stage [expr {max($gained / [dict get $added $side], 0.02)}]
-        set more [expr {int(floor(([dict get $arm_target $side] - [dict get $means $side]) / $per_stage + 0.5))}]
-        puts [format "cts: %s arm, %.3f ns a stage, %d more stages" $side $per_stage $more]
+    foreach name $growing {
+        set gained [expr {[dict get $latest $name] - [dict get $previous $name]}]
+        set per_stage [expr {max($gained / [dict get $added $name], 0.02)}]
+        if {$round == 0} {
+            set per_stage $cts_chain_stage_ns
+        }
+        set gap [expr {$cts_flop_ceiling - [dict get $latest $name]}]
+        set more [expr {int(floor($gap / $per_stage))}]
+        set rest [expr {$gap - $more * $per_stage}]
+        set reach [expr {([trim_stages clk_$name] + $more) * $cts_chain_trim_ns}]
+        if {$rest > $reach && $rest > $per_stage / 2.0} {
+            incr more
+        }
+        puts [format "cts: %s, %d stages gained %.3f ns, %d more stages" $name \
+            [dict get $added $name] $gained $more]
         if {$more > 0} {
-            dict set added $side $more
-            lappend next $side
+            dict set added $name $more
+            lappend next $name
         }
     }
     set growing $next
 }
 
+# Trim
+# A chain stage given cts_trim_buffer in place of cts_chain_buffer runs
+# about cts_chain_trim_ns slower, which closes the last fraction of a stage.
+# The gain of a swap is measured once and the count corrected, and a
+# chain passes the ceiling by no more than a quarter of a swap. The last
+# stage drives the root buffer, and there the stronger cell gains nothing
+# (0.003 ns faster in a band's single stage), so it is never swapped.
+proc set_trim {prefix count} {
+    global chain_stages cts_chain_buffer cts_trim_buffer
+    set index 0
+    foreach inst $chain_stages($prefix) {
+        set master [expr {$index < $count ? $cts_trim_buffer : $cts_chain_buffer}]
+        if {[[$inst getMaster] getName] ne $master} {
+            $inst swapMaster [[ord::get_db] findMaster $master]
+        }
+        incr index
+    }
+}
+
+# A group that the coarse chain left over the ceiling gets cts_fast_buffer
+# as its last stage, which drives the root faster by about one swap. The
+# taps add load to the tree nets afterwards, and the flops then moved 0.01
+# to 0.03 ns later, so even a small excess is taken back.
+set fast {}
+dict for {name value} $latest {
+    if {$value > $cts_flop_ceiling && [info exists chain_stages(clk_$name)]} {
+        [lindex $chain_stages(clk_$name) end] swapMaster [[ord::get_db] findMaster $cts_fast_buffer]
+        lappend fast $name
+    }
+}
+if {[llength $fast] > 0} {
+    legalize $original
+    estimate_parasitics -placement
+    set previous $latest
+    set latest [group_latest]
+    foreach name $fast {
+        puts [format "cts: %s, last stage %s, %.3f ns gained" $name $cts_fast_buffer \
+            [expr {[dict get $latest $name] - [dict get $previous $name]}]]
+    }
+}
+
+set trimmed [dict create]
+set trim_step [dict create]
+dict for {name value} $latest {
+    dict set trimmed $name 0
+    dict set trim_step $name $cts_chain_trim_ns
+}
+for {set round 0} {$round < 2} {incr round} {
+    set changed {}
+    dict for {name value} $latest {
+        if {[trim_stages clk_$name] == 0} {
+            continue
+        }
+        set count [dict get $trimmed $name]
+        set needed [expr {($cts_flop_ceiling - $value) / [dict get $trim_step $name]}]
+        set wanted [expr {$count + int(floor($needed + 0.25))}]
+        set wanted [expr {max(0, min($wanted, [trim_stages clk_$name]))}]
+        if {$wanted != $count} {
+            set_trim clk_$name $wanted
+            dict set trimmed $name $wanted
+            dict set changed $name [expr {$wanted - $count}]
+        }
+    }
+    if {[dict size $changed] == 0} {
+        break
+    }
+    legalize $original
+    estimate_parasitics -placement
+    set previous $latest
+    set latest [group_latest]
+    dict for {name swaps} $changed {
+        set gained [expr {[dict get $latest $name] - [dict get $previous $name]}]
+        dict set trim_step $name [expr {max($gained / $swaps, 0.005)}]
+        puts [format "cts: %s, %d of %d stages trimmed, %.3f ns a swap" $name \
+            [dict get $trimmed $name] [llength $chain_stages(clk_$name)] [dict get $trim_step $name]]
+    }
+}
+
 legalize $original
 estimate_parasitics -placement
-arm_means
+dict for {name value} [group_latest] {
+    set stages [expr {[info exists chain_stages(clk_$name)] ? [llength $chain_stages(clk_$name)] : 0}]
+    puts [format "cts: %s latest flop at %.3f ns once extracted, %d stages, %d trimmed" $name $value \
+        $stages [dict get $trimmed $name]]
+}
 lassign [clock_spread "clk flops, shifted" $clk_pins] tree_min tree_mean tree_max
 
 # ----------------------------------------------------------------------------
@@ -505,7 +671,7 @@ proc pin_times {pins} {
 }
 
 # The arm of every tree net: the nets below each arm's root buffer or the
-# clock gate, and the arm's own delay chain ahead of it
+# clock gate, and the always-on arms' own delay chains ahead of them
 array set net_arm {}
 foreach {side root} [list \
         west     [[[$block findInst clk_west_buffer] findITerm X] getNet] \
@@ -516,16 +682,16 @@ foreach {side root} [list \
     }
 }
 foreach net [$block getNets] {
-    if {[regexp {^clk_(west|south|switched)_delay_[0-9]+_net$} [$net getName] -> side]} {
+    if {[regexp {^clk_(west|south)_delay_[0-9]+_net$} [$net getName] -> side]} {
         set net_arm([$net getName]) $side
     }
 }
 
-proc net_correction {net_name} {
+proc tap_correction {net_name} {
     if {![info exists ::net_arm($net_name)]} {
         return 0.0
     }
-    return [dict get $::cts_arm_correction $::net_arm($net_name)]
+    return [dict get $::cts_tap_correction $::net_arm($net_name)]
 }
 
 # Registers that drive a macro's inputs or take its read data, traced
@@ -588,14 +754,14 @@ proc macro_window {registers} {
 
 # The routed tap wire is faster than its estimate, so a measured arrival
 # is taken with only cts_tap_wire_scale of the wire's estimated delay, and
-# with the correction of the arm whose net feeds the tap.
+# with the tap correction of the arm whose net feeds the tap.
 proc tap_arrival {inst} {
     global block cts_tap_wire_scale tap_source
     set name [$inst getName]
     set tap [$block findInst "[string map {.u_macro {}} $name].clock_tap"]
     set pin_time [clock_time [get_pins $name/A_CLK]]
     set wire [expr {$pin_time - [clock_time [get_pins [$tap getName]/X]]}]
-    set time [expr {$pin_time - (1.0 - $cts_tap_wire_scale) * $wire + [net_correction $tap_source($name)]}]
+    set time [expr {$pin_time - (1.0 - $cts_tap_wire_scale) * $wire + [tap_correction $tap_source($name)]}]
     return [list $time $pin_time $wire]
 }
 
@@ -609,10 +775,13 @@ proc tap_estimate {net_time stages distance} {
     return [expr {$net_time + $chain + $cts_tap_stage_ns + $cts_tap_wire_scale * $wire}]
 }
 
-# Every net of the macro's own tree with every chain length. The buffers of
-# the taps are no candidates.
+# Every net of the macro's own arm with every chain length. The buffers of
+# the taps are no candidates. The arm is that of most of the macro's input
+# registers, so that the tap and its registers share one correction.
+# Allowed any arm, the flood list took the west arm's root net, whose tap
+# correction is unmeasured, and its load made the west arm 0.02 ns later.
 proc tap_choices {inst net_name current} {
-    global block dbu cts_max_fanout cts_tap_chain_max
+    global block dbu cts_max_fanout cts_tap_chain_max macro_arm
     set pin_box [[$inst findITerm A_CLK] getBBox]
     set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -623,11 +792,14 @@ proc tap_choices {inst net_name current} {
                 || [string match clk_register_* [[$driver getInst] getName]]} {
             continue
         }
+        if {![info exists ::net_arm([$net getName])] || $::net_arm([$net getName]) ne $macro_arm([$inst getName])} {
+            continue
+        }
         if {[sink_count $net] >= $cts_max_fanout && [$net getName] ne $current} {
             continue
         }
         set net_time [expr {[clock_time [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]] \
-            + [net_correction [$net getName]]}]
+            + [tap_correction [$net getName]]}]
         lassign [[$driver getInst] getLocation] x y
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
         for {set stages 0} {$stages <= $cts_tap_chain_max} {incr stages} {
@@ -685,8 +857,14 @@ proc connect_tap {inst net_name stages} {
 
 set tap_serial 0
 array set tap_registers {}
+array set macro_arm {}
 foreach {inst net_name} $macro_clock_nets {
     set tap_registers([$inst getName]) [macro_registers $inst]
+    array unset votes
+    foreach pin [dict get $tap_registers([$inst getName]) input] {
+        incr votes($register_arm([get_full_name $pin]))
+    }
+    set macro_arm([$inst getName]) [lindex [lsort -stride 2 -index 1 -integer -decreasing [array get votes]] 0]
 }
 
 # An input register that the tree clocks well ahead of its macro's other
@@ -871,6 +1049,14 @@ foreach {inst net_name} $macro_clock_nets {
     lappend macro_pins [get_pins [$inst getName]/A_CLK]
 }
 clock_spread "clk macros" $macro_pins
+set macro_times [lsort -real [lmap {inst net_name} $macro_clock_nets {lindex [tap_arrival $inst] 0}]]
+puts [format "cts: clk macros,       predicted once extracted: min %.3f, max %.3f ns" \
+    [lindex $macro_times 0] [lindex $macro_times end]]
+set flop_times [pin_times $clk_pins]
+set first [expr {min([lindex $flop_times 0], [lindex $macro_times 0])}]
+set last [expr {max([lindex $flop_times end], [lindex $macro_times end])}]
+puts [format "cts: clk window,       predicted once extracted: %.3f to %.3f ns, skew %.3f ns" \
+    $first $last [expr {$last - $first}]]
 clock_spread "pclk flops" [all_registers -clock pclk -clock_pins]
 
 set tap_report [open $report_dir/5_cts_macro_taps.txt a]

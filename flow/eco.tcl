@@ -70,23 +70,6 @@ proc legalize {original} {
     }
 }
 
-proc add_fillers {} {
-    global block fill_prefix fill_cells
-    filler_placement -prefix $fill_prefix $fill_cells
-    set region_box [lindex [[$block findRegion pbb_region] getBoundaries] 0]
-    set group [$block findGroup pbb_group]
-    foreach inst [$block getInsts] {
-        if {![string match $fill_prefix* [$inst getName]]} {
-            continue
-        }
-        lassign [$inst getLocation] x y
-        if {$x >= [$region_box xMin] && $y >= [$region_box yMin]} {
-            $inst rename "u_pbb.[$inst getName]"
-            $group addInst $inst
-        }
-    }
-}
-
 # A net that the resizer changes on the routed database loses its
 # parasitics (EST-0027) and then reads as a wire of no length, so the
 # resizer leaves long wires on failing paths as they are (run 18: a

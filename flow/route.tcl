@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl -- filler cells and detailed route
+# route.tcl -- decap and filler cells, detailed route
 # ============================================================================
 
 source $::env(FLOW_COMMON)
@@ -10,31 +10,11 @@ set ::clock_tree_built 1
 read_constraints
 read_wire_rc
 
-set block [ord::get_db_block]
-
 # ----------------------------------------------------------------------------
-# Filler cells
+# Decap and filler cells
 # ----------------------------------------------------------------------------
 
-# Plain fillers only, since the kit's decap cells break M1.b beside some
-# cells. Those in the switched region join u_pbb and its supply.
-filler_placement -prefix $fill_prefix $fill_cells
-set region_box [lindex [[$block findRegion pbb_region] getBoundaries] 0]
-set group [$block findGroup pbb_group]
-set switched_fill 0
-foreach inst [$block getInsts] {
-    if {![string match $fill_prefix* [$inst getName]]} {
-        continue
-    }
-    lassign [$inst getLocation] x y
-    if {$x >= [$region_box xMin] && $y >= [$region_box yMin]} {
-        $inst rename "u_pbb.[$inst getName]"
-        $group addInst $inst
-        incr switched_fill
-    }
-}
-puts "fill: $switched_fill filler cells in the switched region"
-
+add_fillers
 connect_supplies
 check_supplies $report_dir/7_route_supplies.txt
 check_region $report_dir/7_route_region.txt

@@ -5,8 +5,13 @@
 # CHECK_DB=DATABASE [CHECK_SPEF=FILE | CHECK_SPEF="slow=FILE fast=FILE"]
 # openroad -no_init -exit -threads 4 scripts/check_clock_window.tcl
 
-set window_ns        {2.4 3.0}
-set skew_limit_ns    0.6
+# The tree is judged on targets 50 ps inside the specification's window
+# and skew, since the flow's own extraction only estimates the chip's. The
+# specification's figures are printed beside the verdict.
+set window_ns        {2.45 2.95}
+set skew_limit_ns    0.55
+set spec_window_ns   {2.4 3.0}
+set spec_skew_ns     0.6
 set port_spread_ns   0.3
 set macro_lead_ns    {0.3 0.5}
 
@@ -371,10 +376,16 @@ puts ""
 set failures {}
 set offenders {}
 
-proc judge {check corner figure limit faults} {
+# A check whose target is tighter than the specification also prints the
+# specification's limit and its own verdict against it.
+proc judge {check corner figure limit faults {spec_limit ""} {spec_pass ""}} {
     global failures offenders
     set verdict [expr {[llength $faults] == 0 ? "pass" : "FAIL"}]
-    puts [format "%-24s %-6s %-22s %-18s %s" $check $corner $figure $limit $verdict]
+    set line [format "%-24s %-6s %-22s %-18s %-6s" $check $corner $figure $limit $verdict]
+    if {$spec_limit ne ""} {
+        append line [format " %-18s %s" $spec_limit [expr {$spec_pass ? "pass" : "fail"}]]
+    }
+    puts [string trimright $line]
     if {[llength $faults] > 0} {
         lappend failures "$check $corner ($figure)"
         foreach fault [lrange [lsort -real -decreasing -index 0 $faults] 0 4] {
@@ -383,7 +394,8 @@ proc judge {check corner figure limit faults} {
     }
 }
 
-puts [format "%-24s %-6s %-22s %-18s %s" check corner figure limit result]
+puts [format "%-24s %-6s %-22s %-18s %-6s %-18s %s" check corner figure target result specification result]
+set spec_pass 1
 
 # Insertion window at the slow corner
 lassign $window_ns low high
@@ -396,7 +408,17 @@ foreach pin $all_pins {
     }
 }
 lassign [spread $all_pins slow] min mean max
-judge "insertion window" slow [format "%.3f to %.3f" $min $max] "$low to $high" $faults
+lassign $spec_window_ns spec_low spec_high
+set inside [expr {$min >= $spec_low && $max <= $spec_high}]
+set spec_pass [expr {$spec_pass && $inside}]
+judge "insertion window" slow [format "%.3f to %.3f" $min $max] "$low to $high" $faults \
+    "$spec_low to $spec_high" $inside
+
+# The specification defines the window at the slow corner only, so the
+# fast corner's figure is printed and not judged.
+lassign [spread $all_pins fast] min mean max
+puts [format "%-24s %-6s %-22s %s" "insertion window" fast [format "%.3f to %.3f" $min $max] \
+    "not judged, the window is defined at the slow corner"]
 
 # Skew at every corner
 foreach corner $corners {
@@ -411,7 +433,9 @@ foreach corner $corners {
             }
         }
     }
-    judge skew $corner [format "%.3f" $skew] "at most $skew_limit_ns" $faults
+    set within [expr {$skew <= $spec_skew_ns}]
+    set spec_pass [expr {$spec_pass && $within}]
+    judge skew $corner [format "%.3f" $skew] "at most $skew_limit_ns" $faults "at most $spec_skew_ns" $within
 }
 
 # Port registers against their own mean, at every corner
@@ -483,6 +507,8 @@ if {[llength $offenders] > 0} {
     puts [join $offenders \n]
 }
 puts ""
+puts [format "clock_window: window %s to %s ns and skew %s ns of the specification: %s" \
+    {*}$spec_window_ns $spec_skew_ns [expr {$spec_pass ? "pass" : "fail"}]]
 if {[llength $failures] > 0} {
     fail_now [join $failures ", "]
 }

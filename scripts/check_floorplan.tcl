@@ -426,6 +426,194 @@ if {$stitched == 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Names, places, status and ties of the spares, and their reach
+set spare_faults 0
+
+proc spare_fault {text} {
+    incr ::spare_faults
+    if {$::spare_faults <= 10} {
+        fail spares $text
+    }
+}
+
+# Anything named like a spare is held to the naming rule, so that a spare
+# that lost its domain prefix still fails.
+proc is_spare {name} {
+    return [string match *spare_* $name]
+}
+
+if {$region eq "NULL"} {
+    puts "check_floorplan: pbb_region not found, so the spares cannot be checked"
+    exit 1
+}
+set region_box [lindex [$region getBoundaries] 0]
+
+proc part_of {bbox} {
+    global region_box
+    if {[$bbox xMin] >= [$region_box xMin] && [$bbox yMin] >= [$region_box yMin]} {
+        return region
+    }
+    return [expr {[$bbox yMin] >= [$region_box yMin] ? "west" : "south"}]
+}
+
+# Row segments by height, with their domain
+array set row_spans {}
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    lappend row_spans([$row_box yMin]) [list [$row_box xMin] [$row_box xMax] [part_of $row_box]]
+}
+
+set tie_masters [list [lindex $synth_tie_low 0] [lindex $synth_tie_high 0]]
+array set group_cells {}
+array set group_part {}
+foreach inst $cells {
+    set name [$inst getName]
+    if {![is_spare $name]} {
+        continue
+    }
+    if {![regexp {^(u_pbb\.)?spare_(west|south|region)([0-9]+)_([0-9]+)$} $name -> prefix part number index]} {
+        spare_fault "$name is not named spare_<group>_<n> or u_pbb.spare_<group>_<n>"
+        continue
+    }
+    set group $prefix$part$number
+    lappend group_cells($group) $inst
+    set group_part($group) $part
+    set bbox [$inst getBBox]
+    set where [part_of $bbox]
+    set switched [expr {$prefix ne ""}]
+    if {$where ne $part || $switched != ($part eq "region")} {
+        spare_fault "$name lies in the $where part, its name gives $part"
+    }
+    if {$switched != ([$inst getGroup] ne "NULL")} {
+        spare_fault "$name: switched name $switched, group member [expr {[$inst getGroup] ne "NULL"}]"
+    }
+    set in_row 0
+    if {[info exists row_spans([$bbox yMin])]} {
+        foreach span $row_spans([$bbox yMin]) {
+            lassign $span x0 x1 row_part
+            if {[$bbox xMin] >= $x0 && [$bbox xMax] <= $x1 && ($row_part eq "region") == $switched} {
+                set in_row 1
+            }
+        }
+    }
+    if {!$in_row} {
+        spare_fault "$name lies in no row of its domain"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        spare_fault "$name is [$inst getPlacementStatus], not FIRM or LOCKED"
+    }
+    if {![$inst isDoNotTouch]} {
+        spare_fault "$name is not dont_touch"
+    }
+}
+
+# Contents and ties of each group
+set mix {}
+foreach {master count} $spare_cells {
+    dict incr mix $master $count
+}
+set group_x {}
+set group_y {}
+set group_switched {}
+foreach group [lsort -dictionary [array names group_cells]] {
+    set found {}
+    set x0 1e18
+    set y0 1e18
+    set x1 -1e18
+    set y1 -1e18
+    foreach inst $group_cells($group) {
+        set master [[$inst getMaster] getName]
+        set bbox [$inst getBBox]
+        set x0 [expr {min($x0, [$bbox xMin])}]
+        set y0 [expr {min($y0, [$bbox yMin])}]
+        set x1 [expr {max($x1, [$bbox xMax])}]
+        set y1 [expr {max($y1, [$bbox yMax])}]
+        if {$master in $tie_masters} {
+            set loads [expr {[llength [[[$inst getFirstOutput] getNet] getITerms]] - 1}]
+            if {$loads > $spare_tie_fanout} {
+                spare_fault "[$inst getName] drives $loads inputs, over $spare_tie_fanout"
+            }
+            continue
+        }
+        dict incr found $master
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            set pin [$inst getName]/[[$iterm getMTerm] getName]
+            if {[$iterm isOutputSignal]} {
+                if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                    spare_fault "$pin drives [$net getName]"
+                }
+                continue
+            }
+            set driver [expr {$net eq "NULL" ? "" : [$net getFirstOutput]}]
+            if {$driver eq "" || $driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tie_masters
+                    || [lsearch -exact $group_cells($group) [$driver getInst]] < 0} {
+                spare_fault "$pin is not tied by a tie cell of $group"
+            }
+        }
+    }
+    if {[lsort -stride 2 $found] ne [lsort -stride 2 $mix]} {
+        spare_fault "$group holds {[lsort -stride 2 $found]}, expected {[lsort -stride 2 $mix]}"
+    }
+    lappend group_x [expr {($x0 + $x1) / 2.0}]
+    lappend group_y [expr {($y0 + $y1) / 2.0}]
+    lappend group_switched [expr {$group_part($group) eq "region"}]
+}
+
+set part_counts {}
+foreach part {west south region} {
+    set count [llength [lsearch -all [lmap group [array names group_part] {set group_part($group)}] $part]]
+    lappend part_counts "$part $count"
+    if {$count == 0} {
+        spare_fault "no spare group in the $part part"
+    }
+}
+
+# Distance from every logic cell to the nearest group of its domain
+set farthest 0.0
+set farthest_cell ""
+foreach inst $cells {
+    set name [$inst getName]
+    if {[is_spare $name] || [[$inst getMaster] getName] in $fill_cells} {
+        continue
+    }
+    set switched [string match $switched_pattern $name]
+    set bbox [$inst getBBox]
+    set x [expr {([$bbox xMin] + [$bbox xMax]) / 2.0}]
+    set y [expr {([$bbox yMin] + [$bbox yMax]) / 2.0}]
+    set nearest 1e18
+    foreach group_x_value $group_x group_y_value $group_y group_domain $group_switched {
+        if {$group_domain == $switched} {
+            set nearest [expr {min($nearest, hypot($x - $group_x_value, $y - $group_y_value))}]
+        }
+    }
+    if {$nearest > $farthest} {
+        set farthest $nearest
+        set farthest_cell $name
+    }
+}
+set farthest [um $farthest]
+if {$farthest > $spare_reach} {
+    spare_fault [format "%s lies %.1f um from the nearest spare group of its domain, over %.0f um" \
+        $farthest_cell $farthest $spare_reach]
+}
+
+if {$spare_faults > 10} {
+    fail spares "[expr {$spare_faults - 10}] more faults"
+}
+if {$spare_faults == 0} {
+    pass spares [format "%d groups (%s), fixed, named by domain, in their rows, inputs tied;\
+        farthest logic %.1f um from a group (%s, limit %.0f um)" [array size group_cells] \
+        [join $part_counts {, }] $farthest $farthest_cell $spare_reach]
+}
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 

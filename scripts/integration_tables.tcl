@@ -1,5 +1,5 @@
 # ============================================================================
-# integration_tables.tcl -- pin and supply tap tables from the database
+# integration_tables.tcl -- pin, supply tap and spare tables from the database
 # ============================================================================
 
 # make integration-tables TABLES_DB=DATABASE
@@ -166,6 +166,46 @@ foreach net [list $supply_always_on $supply_switched $supply_ground] {
 }
 
 # ----------------------------------------------------------------------------
+# Spare groups
+# ----------------------------------------------------------------------------
+
+array set group_box {}
+array set group_count {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(u_pbb\.)?spare_([a-z]+)([0-9]+)_[0-9]+$} [$inst getName] -> prefix part number]} {
+        continue
+    }
+    set group ${prefix}spare_$part$number
+    set box [$inst getBBox]
+    if {![info exists group_box($group)]} {
+        set group_box($group) [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set group_count($group) 0
+        set group_order($group) [list [expr {$prefix ne ""}] [lsearch {west south region} $part] $number]
+    }
+    lassign $group_box($group) x0 y0 x1 y1
+    set group_box($group) [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    incr group_count($group)
+}
+if {[array size group_box] == 0} {
+    puts "integration_tables: no spare cells in $database"
+    exit 1
+}
+set place_names {west "west column" south "south band" region "switched region"}
+set spare_rows {}
+set spare_cells 0
+foreach entry [lsort -integer -index 1 [lsort -integer -index 2 [lsort -integer -index 3 \
+        [lmap group [array names group_box] {concat [list $group] $group_order($group)}]]]] {
+    set group [lindex $entry 0]
+    lassign $group_box($group) x0 y0 x1 y1
+    set domain [expr {[lindex $entry 1] ? $supply_switched : $supply_always_on}]
+    regexp {spare_([a-z]+)} $group -> part
+    lappend spare_rows [list $group $domain [dict get $place_names $part] \
+        [um [expr {($x0 + $x1) / 2}]] [um [expr {($y0 + $y1) / 2}]] $group_count($group)]
+    incr spare_cells $group_count($group)
+}
+
+# ----------------------------------------------------------------------------
 # Fragment
 # ----------------------------------------------------------------------------
 
@@ -188,5 +228,14 @@ puts $channel "The supply taps are given in the following table. Each is a TopMe
 pin at the die edge, at the x positions listed (pin centres, um)."
 puts $channel ""
 puts $channel [rst_table {Supply Edge Layer "Size (um)" "Centre y (um)" "Centre x (um)"} $tap_rows]
+puts $channel ""
+puts $channel ".. spares"
+puts $channel ""
+puts $channel "The spare cell groups are given in the following table, by supply and\
+place. The cells of a group carry its name and a number from 0\
+(spare_west0_0). Positions are group centres from the die origin in um."
+puts $channel ""
+puts $channel [rst_table {Group Supply Place "Centre x (um)" "Centre y (um)" Cells} $spare_rows]
 close $channel
-puts "integration_tables: [llength $pin_rows] ports and $tap_count supply taps written to $output"
+puts "integration_tables: [llength $pin_rows] ports, $tap_count supply taps and [llength $spare_rows] spare groups\
+    ($spare_cells cells) written to $output"

@@ -99,10 +99,15 @@ foreach inst [$block getInsts] {
 if {[llength $scan_flops] == 0} {
     fail "no scan flop in the database"
 }
+
+# Spare flops stay outside the chains until an ECO takes one into use.
+set spare_flops 0
 foreach inst $plain_flops {
     set name [string map {\\ {}} [$inst getName]]
-    if {[lsearch -exact $scan_exclude $name] < 0} {
-        fail "flop $name is neither a scan flop nor excluded from the chains"
+    if {[lsearch -exact [lmap pattern $spare_pattern {string match $pattern $name}] 1] >= 0} {
+        incr spare_flops
+    } elseif {[lsearch -exact $scan_exclude $name] < 0} {
+        fail "flop $name is neither a scan flop, nor excluded from the chains, nor a spare"
     }
 }
 
@@ -257,7 +262,7 @@ if {$missing > 5} {
     fail "[expr {$missing - 5}] more scan flops are in no chain"
 }
 puts "scan chains: [llength $chain_lines] chains, [array size chain_of] of [llength $scan_flops] scan flops,\
-    [llength $plain_flops] flops outside the chains"
+    [llength $plain_flops] flops outside the chains, $spare_flops of them spares"
 
 if {$failures > 0 || [llength $chain_lines] != $scan_chain_count} {
     puts "FAIL scan chains: $failures faults"

@@ -423,6 +423,43 @@ if {[info exists split_faults]} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The switched spares take VDD_PBB and the always-on ones VDD, and each
+# domain holds some, so that an ECO finds spares on either side of a clamp.
+set spare_counts [dict create $supply_always_on 0 $supply_switched 0]
+set spare_faults {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[lsearch -exact [lmap pattern $spare_pattern {string match $pattern $name}] 1] < 0} {
+        continue
+    }
+    set expected [expr {[string match $switched_pattern $name] ? $supply_switched : $supply_always_on}]
+    dict incr spare_counts $expected
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} {
+            continue
+        }
+        set want [expr {$type eq "POWER" ? $expected : $supply_ground}]
+        set net [$iterm getNet]
+        set actual [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+        if {$actual ne $want} {
+            lappend spare_faults "$name/[[$iterm getMTerm] getName] on $actual, expected $want"
+        }
+    }
+}
+dict for {supply count} $spare_counts {
+    if {$count == 0} {
+        lappend spare_faults "no spare cell on $supply"
+    }
+}
+puts "upf_check: spares [dict get $spare_counts $supply_always_on] on $supply_always_on,\
+    [dict get $spare_counts $supply_switched] on $supply_switched, [llength $spare_faults] faults"
+fail_list spares $spare_faults
+
+# ----------------------------------------------------------------------------
 # Isolation
 # ----------------------------------------------------------------------------
 

@@ -12,7 +12,8 @@ switched supply domain (VDD_PBB) that the board regulator can turn off.
 
 The picture is run 26's final database, drawn by flow/image.tcl.
 
-Release 1.0 is commit 67d7846 (tag `release-1.0`). `make signoff` at 8
+Release 1.0 is commit 67d7846 (releases are named by commit; the
+repository carries no tags). `make signoff` at 8
 threads in a clean checkout of it (run 26, runs/closure.rst, section 12.13)
 printed SIGNOFF PASS with 30 checks passed, every project check passed
 with its bad input failing, and `signoff run signoff/brolga_ple.toml
