@@ -343,24 +343,67 @@ points inside the region, so each arm of the L gets its own tree. The clock
 gate is placed in the middle of the region's south edge, nearest the centre
 of the switched flops, and a strong buffer beside it drives the switched
 arm's two roots. The switched flops lie in two bands, below and above the
-south row's key macros, and each band has its own tree, since one
-tree over the whole region would have its branch points inside the macro
-rows. The clock gate has a trunk of its own from the root buffer, and every
-trunk from the root to an arm or the gate, and from the gate to a band root,
-carries a repeater every 450 um. A trunk driven by one buffer over a
-millimetre takes its delay from the wire's load, which hardly changes with
-the corner, while the trees and delay chains scale with the cells. The two
-band trunks get the same number of repeaters. A chain of buffers ahead of
-each arm's root brings every arm to the same mean arrival. Each macro's
-``A_CLK`` and ``A_BIST_CLK`` are driven by a tap buffer of their own, fed
-from a net of the macro's own arm through up to three sg13g2_buf_2 stages.
-A macro's window starts at 2.41 ns and at 0.5 ns before its latest input
-register, and ends 0.3 ns before its earliest input register and at its
-earliest read register. Each choice is measured on the placed tree, and the
-tap wire counts at half its estimated delay, as the extraction of run 16
-gave. The customer ways load alike address, read enable and result write
-data registers, which synthesis keeps apart for each way, so that each
-macro's input registers sit beside it.
+south row's key macros, and each band has its own tree, since one tree over
+the whole region would have its branch points inside the macro rows. Every
+trunk from the root to an arm or the gate, and from the gate to a band
+root, carries a repeater every 450 um, and the two band trunks get the same
+number of repeaters. A trunk driven by one buffer over a millimetre takes
+its delay from the wire's load, which hardly changes with the corner, while
+the trees and delay chains scale with the cells. A tree buffer whose own
+net shows more than 0.045 ns of wire delay is moved to the centre of its
+loads. A chain of sg13g2_buf_2 ahead of the root of each arm, and of each
+band, brings the latest flop below it to 2.92 ns, and stages of
+sg13g2_buf_4 (about 0.025 ns slower each) or a last stage of sg13g2_buf_8
+(about 0.03 ns faster) trim it. The bands get chains of their own because
+the north band ends 0.067 ns after the south band as the tree is built.
+Each macro's ``A_CLK`` and ``A_BIST_CLK`` are driven by a tap buffer of
+their own, fed from a net of the arm that clocks most of the macro's input
+registers, through up to three sg13g2_buf_2 stages. A macro's window
+starts at 2.47 ns and at 0.5 ns before its latest input register, and ends
+0.3 ns before its earliest input register and at its earliest read
+register. Each choice is measured on the placed tree, and the tap wire
+counts at 0.3 of its estimated delay, as the extraction of run 22 gave. The
+customer ways load alike address, read enable and result write data
+registers, which synthesis keeps apart for each way, so that each macro's
+input registers sit beside it.
+
+The tree is built to targets 50 ps inside the insertion window and the skew
+limit, because the flow's own extraction only estimates the chip's, and
+routing alone moved the extracted arrivals of one tree by about 0.02 ns
+between runs. The targets apply to the extracted final database, at the
+slow corner for the window and at both corners for the skew. They are given
+in the following table.
+
+=====================================  ==============  ==============
+Figure                                 Specification   Build target
+=====================================  ==============  ==============
+Earliest clock pin (flop or macro)     2.4 ns          2.45 ns
+Latest clock pin (flop or macro)       3.0 ns          2.95 ns
+Skew, slow and fast corner             0.6 ns          0.55 ns
+Macro lead on its input registers      0.3 to 0.5 ns   0.3 to 0.5 ns
+=====================================  ==============  ==============
+
+The tree stage aims at its own prediction of the extracted arrival: the
+placed estimate plus a correction for each arm, taken from earlier
+extractions of the same tree. The corrections are given in the following
+table.
+
+========================  ==============  ==============  ==============
+Correction (ns)           Switched arm    South arm       West arm
+========================  ==============  ==============  ==============
+Flip-flops                +0.100          -0.077          -0.015
+Macro taps                +0.088          -0.031          not used
+========================  ==============  ==============  ==============
+
+A tap shares only the part of its arm above the net that feeds it, so its
+correction differs from that of the flops. The latest flops are aimed at
+2.92 ns and the macros at 2.47 ns or later, which leaves 30 and 20 ps for
+the prediction's own error. The BIST sequencer's registers lie in the
+south arm and must follow every macro by 0.3 ns, so the earliest of them
+bound all eleven macro windows from above, and the south arm's spread
+decides how wide those windows are. Moving the one long branch of the south
+tree (32 counter flops that ran 0.045 ns after the rest) cut that spread
+from 0.21 to 0.14 ns.
 
 7.2 Crossings
 -------------
@@ -649,12 +692,218 @@ the peak phase's 104.3 mW (47.6 Mpps of 64-byte frames, every source address
 new, aging on), mainly in the SRAMs. Signals use Metal1 to Metal5, and
 nothing is drawn on TopMetal2.
 
+10.4 Spare cells
+----------------
+
+Without spare cells the final database holds only logic, buffers, fill and
+antenna diodes, so any fix after tapeout would need new base layers. Groups
+of spare cells are therefore placed in both supply domains, so that a
+metal-only ECO on the next release can change the logic of the always-on
+side or of the switched domain. Each group serves the small fixes of this
+block: a missed inversion or gating term, a wrong select in the way logic,
+a hash or compare bit, and a flag or state bit that needs a register. The
+contents of a group are given in the following table. Pins not listed as
+tied high are tied low.
+
+==================  =====  ===============  ==============================  ===========
+Cell                Count  Tied high        Use in an ECO                   Area (um2)
+==================  =====  ===============  ==============================  ===========
+``sg13g2_inv_1``    2                       inversion                       10.89
+``sg13g2_nand2_1``  2      A, B             AND term, inverter              14.52
+``sg13g2_nor2_1``   2                       OR term, inverter               14.52
+``sg13g2_a21oi_1``  1      A1, A2           AND-OR term                     9.07
+``sg13g2_xor2_1``   1                       hash and compare bits           14.52
+``sg13g2_mux2_1``   1                       select                          18.14
+``sg13g2_buf_2``    1                       buffer, delay                   9.07
+``sg13g2_dfrbp_1``  1                       register with reset             52.62
+``sg13g2_tielo``    2                       ties of the inputs above        14.52
+``sg13g2_tiehi``    1                       ties of the inputs above        7.26
+Group               14                                                      165.11
+==================  =====  ===============  ==============================  ===========
+
+The XOR is included because the hash and compare logic cannot be rebuilt
+from the two NAND gates of a group. The flop is ``sg13g2_dfrbp_1``, which
+is the kit's resettable flop that mapping and repair may use
+(``sg13g2_dfrbp_2`` is excluded from mapping and repair). A group is two
+rows high and 22.08 um wide.
+
+Every input is tied through a tie cell of its own group, and no tie cell
+drives more than 8 inputs, the default fanout limit of the cell library. The NAND
+inputs and the AND inputs of the AND-OR gate are tied high and every other
+input is tied low, so each gate passes a single input that an ECO takes over
+as an inverter or a buffer, with no second tie to move. The flop's D and
+clock are tied low, and so is RESET_B. The flop is held in reset, so its
+output is 0 from every power-up of its domain, and the four-state netlist
+simulations never see an unknown state in it. A register that an ECO uses
+must follow its domain's reset anyway, so the RESET_B connection is rewired
+in the same change. All outputs are left open.
+
+10.4.1 Placement and count
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every logic cell must lie within 150 um of a spare group of its own domain
+(centre to centre), so that a rewired net stays short enough for the
+repairs of the ECO. The groups are placed on a grid of at most 210 um pitch
+through each of the three parts of the floorplan, so that in open rows no
+cell is farther than half the grid's diagonal from a group. The grid of each
+part is given in the following table, with the groups of the database that
+the flow gives at this commit.
+
+===============  =======  ======  =============  ==================  ===========  ==========
+Part             Supply   Grid    Spacing (um)   Half diagonal (um)  Grid groups  All groups
+===============  =======  ======  =============  ==================  ===========  ==========
+west column      VDD      1 x 6   79.7 x 207.4   111                 6            6
+south band       VDD      11 x 2  208.1 x 141.4  126                 20           20
+switched region  VDD_PBB  11 x 6  200.9 x 207.4  144                 42           63
+Total                                                                68           89
+===============  =======  ======  =============  ==================  ===========  ==========
+
+A group never lies on a macro, in a macro's 5 um halo, in the soft blockages
+of the vertical channels and the south row's passages, or in the six-site
+gap at the region's west edge, and every row of a group lies in one row
+segment of its own domain. A grid point whose nearest legal spot lies more
+than a quarter pitch away is dropped, which removes the two points on the
+flood-list macro and 24 points on the switched macros. Further groups are
+then added one at a time beside the point that is farthest from a group of
+its domain, until every point is within the reach. The points are the
+placed logic cells and every row of the domain at 21 um steps, because the
+repairs after placement add buffers where no logic stood, in the soft
+blockages too. Row points that no legal spot can reach are passed over
+(74 at the top of the north row's channel, which ends at the north edge
+between two macros). These 21 groups stand around the result macros of
+ways 0 and 1, along the customer south row and at the mouths of the
+channels. The placed database measures 147.7 um from its farthest logic
+cell to a group.
+
+The 89 groups hold 1,246 cells and 14,695 um2 (89 x 165.11 um2). This is
+1.8% of the 816,778 um2 of cells of the released database, and 2.1% of the
+713,789 um2 of cells at placement. The always-on side holds 26 groups and
+the switched domain 63.
+
+10.4.2 Names, supplies and fixing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cells of a group are named after it with a number: 0 to 10 for the
+cells of the table in its order, 11 and 12 for the low ties and 13 for the
+high tie. Always-on cells are named ``spare_<group>_<n>`` and switched cells
+``u_pbb.spare_<group>_<n>``, where the group is ``west``, ``south`` or
+``region`` with its number (``spare_west0_3``, ``u_pbb.spare_region17_10``).
+The tie nets are ``<group>_low0``, ``<group>_low1`` and ``<group>_high0``. A
+later check can therefore list every spare by the patterns ``spare_*`` and
+``u_pbb.spare_*``. The ``u_pbb`` prefix places a cell in the switched
+domain, so switched spares are members of ``pbb_group`` and take VDD_PBB,
+and the always-on spares take VDD. The tables of the integration notes give
+every group with its supply, place and centre.
+
+The groups are placed after the repairs of the placement stage and fixed
+(FIRM) before its last legalization, which moves the logic aside. The cells
+and their tie nets are marked dont_touch, so the repairs of the clock tree,
+global route, routed repair and antenna stages neither move, resize nor
+remove them. The spare flops are not clock sinks, because their clock pins
+are tied, so the clock tree builder never reconnects them. The timer lists
+a tied clock pin as unclocked, and the flow's constraint check leaves out
+pins that a tie cell drives. The spare flops are not scan flops and stay
+outside the scan chains. An ECO that uses a spare must first clear
+dont_touch on the cell and on its tie net, because the database refuses to
+reconnect either.
+
+10.4.3 Checks
+~~~~~~~~~~~~~
+
+The checks of the spare cells are given in the following table.
+
+====================================  ==============================================================
+Target                                Holds
+====================================  ==============================================================
+``make check-floorplan``              groups in the west column, south band and switched region;
+                                      names by domain and part; cells in their own domain's rows,
+                                      FIRM or LOCKED and dont_touch; the whole mix in each group;
+                                      every input on a tie of its group, at most 8 loads a tie;
+                                      open outputs; every logic cell within 150 um of a group
+``make check-floorplan-spares-bad``   must fail on the placed database with the west column's
+                                      groups removed and one switched spare unfixed and moved
+                                      below the region
+``make upf-check``                    switched spares on VDD_PBB, always-on spares on VDD, both
+                                      domains holding spares
+``make upf-check-spares-bad``         must fail with one switched spare's power pin on VDD
+``make scan-shift``                   the chain trace counts the spare flops apart from the one
+                                      register excluded from the chains
+====================================  ==============================================================
+
+10.5 Decoupling
+---------------
+
+The rows are filled with the kit's decoupling cells ahead of its fillers, so
+that the SRAM reads and the clock tree draw their charge from capacitance
+beside them and not only through the grid. A decap is a pair of MOS
+capacitors 1 um long between the cell's VDD and VSS pins. Liberty marks these
+cells as decaps but gives them no capacitance, so it was measured with the
+kit's ngspice models at the typical corner (1.2 V, 25 C) from the reactive
+supply current at 125 MHz (``make decap-capacitance``). The cells are given
+in the following table.
+
+==============  =====  ========  ==============  ==========
+Cell            Sites  Area um2  Capacitance fF  Leakage nW
+==============  =====  ========  ==============  ==========
+sg13g2_decap_8  7      12.70     35.47           0.80
+sg13g2_decap_4  4      7.26      17.92           0.40
+==============  =====  ========  ==============  ==========
+
+The leakage is the simulated supply current at 1.2 V, and Liberty's 791 pW
+for sg13g2_decap_8 agrees with it within 2%. The capacitance is that of the
+cell's schematic, without its wiring, and that of sg13g2_decap_8 stays within
+0.01% from 1 MHz to 10 GHz.
+
+The fill pass offers the placer sg13g2_decap_8, sg13g2_decap_4, sg13g2_fill_2
+and sg13g2_fill_1, and the placer takes the widest master that fits first.
+Every gap of four sites or more therefore holds at least one decap, and the
+fillers take at most three sites of any gap. sg13g2_fill_8 and sg13g2_fill_4
+are not used, because they would take the gaps ahead of the decaps. The space
+beside the clock buffers and the macros' supply pins is filled by the same
+rule as every other gap, so no gap has priority. Decaps in the switched
+region are named into ``u_pbb`` and are on VDD_PBB, and the others are on
+VDD. The rule is applied before the detailed route and again at each refill
+after the routed repair and the diode rounds. The netlist with supplies,
+which LVS compares, contains every decap, and the netlist for simulation
+leaves them out.
+
+The kit's Metal1 rules hold with a decap beside any kit cell. Every cell of
+the library was set against each side of both decaps and checked for M1.b
+(0.18 um), and the kit's KLayout tables for Metal1, Activ, GatPoly, Cont,
+NWell, pSD and latch-up found no marker on run 28's global-route database
+after the fill. The Metal1 table also found none on an earlier run's
+routed database whose fillers were replaced by the fill pass without a new
+route, which is the state that a refill leaves for its router.
+
+The decoupling on run 28's global-route database is given in the following
+table. The free area is the row area less the logic cells, and the share is
+the part of it that the decaps take.
+
+========  ==============  ==============  =========  ========  =======  ==============
+Supply    sg13g2_decap_8  sg13g2_decap_4  Decap mm2  Free mm2  Share %  Capacitance nF
+========  ==============  ==============  =========  ========  =======  ==============
+VDD       32,762          2,497           0.434      0.450     96.5     1.21
+VDD_PBB   79,004          5,996           1.047      1.090     96.0     2.91
+========  ==============  ==============  =========  ========  =======  ==============
+
+On VDD_PBB the decaps hold 35 pC at a droop of 12 mV (1% of 1.2 V), against
+the 480 pC that the peak estimate of 60 mA draws in one 8 ns cycle. The
+decaps on VDD stay powered in standby and leak 27 uW at the typical corner
+and 100 uW at the fast corner (Liberty, 1.32 V, -40 C).
+
+``make decap-report`` prints these figures for the final database, or for
+any other given as DECAP_DB. It fails when a decap is not on the supply of
+its rows, or when a gap of four sites or more holds fillers only, as it does
+on a database whose sg13g2_decap_4 cells are turned into sg13g2_fill_4
+(``make decap-report-bad``).
+
 11 Test
 =======
 
 The design is fully scanned with 16 chains, each within one supply domain and
 one clock, so the always-on chains can be tested with the rail off. The
-``pwr_pbb_en`` register is the only flip-flop outside the chains. In test mode
+``pwr_pbb_en`` register is the only functional flip-flop outside the
+chains, and the spare flip-flops of section 10.4 stay outside them too. In test mode
 the internal resets follow ``rst_n`` (clk and switched domains) and
 ``presetn`` (pclk domain) directly, so that the tester controls them.
 
@@ -696,7 +945,8 @@ hold uncertainty 0.05 ns. Every net's transition is limited to 1.0 ns in every
 mode, one eighth of the clk period, in place of the Liberty default of
 2.507 ns: release 1.0's slowest data net reached 2.494 ns, a net that the
 repair never buffered. The limit is set on the design, so it covers the clock
-nets as well, whose tree is built to the tighter target of section 7.1.
+nets as well, whose slews lie far below it (the sign-off holds the clock
+pins to 150 ps at the typical corner).
 Placement, the repair after the tree and the routed repair fix it at both
 corners. Every crossing between ``clk`` and ``pclk``, and the
 asynchronous inputs ``pwr_pbb_good``, ``rst_n`` and ``presetn``, is bounded by

@@ -31,71 +31,6 @@ proc antenna_nets {report} {
     return $count
 }
 
-# repair_antennas on the routed database crashed in its diode placement
-# (signal 11 in RepairAntennas::setDiodeLoc), and its diodes, renamed into
-# u_pbb afterwards, stopped the router (DRT-0297). Each gate that the
-# checker reports gets a diode of its own instead, named into the gate's
-# domain when it is made and placed on the gate for the legalizer to move
-# aside.
-proc place_antenna_diodes {report master_name round} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $master_name]
-    set group [$block findGroup pbb_group]
-    set pins {}
-    set net ""
-    set pin ""
-    set channel [open $report r]
-    foreach line [split [read $channel] "\n"] {
-        if {[regexp {^Net:\s+(\S+)} $line -> net]} {
-            set pin ""
-        } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
-            continue
-        } elseif {[string match *VIOLATED* $line]} {
-            if {$pin eq ""} {
-                utl::error FLW 94 "antenna report: a violation of $net without a pin"
-            }
-            dict set pins $pin $net
-        }
-    }
-    close $channel
-
-    set names {}
-    dict for {pin net_name} $pins {
-        set slash [string last / $pin]
-        set gate [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        set net [$block findNet $net_name]
-        if {$gate eq "NULL" || $net eq "NULL"} {
-            utl::error FLW 95 "antenna report names $pin on $net_name, which the database lacks"
-        }
-        set switched [string match $::switched_pattern [$gate getName]]
-        # The rounds after the last repair name their diodes apart, since
-        # the first rounds' names are taken (odb::dbInst_create gave NULL).
-        set stage_prefix [expr {$::antenna_stage eq "8_antenna" ? "" : "fix_"}]
-        set name [expr {$switched ? "u_pbb." : ""}]${stage_prefix}antenna_diode_${round}_[llength $names]
-        set diode [odb::dbInst_create $block $master $name]
-        if {$diode eq "NULL"} {
-            utl::error FLW 97 "antenna diode $name could not be made (name taken)"
-        }
-        [$diode findITerm A] connect $net
-        if {[[$gate getMaster] isBlock]} {
-            set iterm [$gate findITerm [string range $pin [expr {$slash + 1}] end]]
-            if {$iterm eq "NULL"} {
-                utl::error FLW 128 "antenna report names $pin, whose macro has no such pin"
-            }
-            $diode setLocation {*}[macro_pin_diode_location $gate $iterm $master]
-        } else {
-            $diode setLocation {*}[$gate getLocation]
-        }
-        $diode setPlacementStatus PLACED
-        if {$switched} {
-            $group addInst $diode
-        }
-        lappend names $name
-    }
-    puts "antenna: round $round, [llength $names] diodes beside [dict size $pins] reported gates"
-    return $names
-}
-
 proc antenna_report_nets {report} {
     set channel [open $report r]
     set nets [regexp -all -inline -line {^Net:\s+(\S+)} [read $channel]]
@@ -103,31 +38,30 @@ proc antenna_report_nets {report} {
     return [lmap {line net} $nets {set net}]
 }
 
-# A macro's location is its lower left corner, so a diode placed there for
-# one of its input pins ended up far from that pin (run 25: nine diodes
-# about 400 um from A_BIST_ADDR[7] of way 1's result macro, each joined to
-# the net through Metal4, so the Metal3 run at the pin stayed at ratio
-# 377 against 200 through ten rounds). Its diode goes outside the halo on
-# the pin's edge, at the pin, for the router to join at the pin's level.
-proc macro_pin_diode_location {macro iterm master} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-    set halo [expr {round($::fp_macro_halo * $dbu)}]
-    set box [$macro getBBox]
-    lassign [$iterm getAvgXY] ok pin_x pin_y
-    set edges [list \
-        [list [expr {$pin_y - [$box yMin]}] bottom] \
-        [list [expr {[$box yMax] - $pin_y}] top] \
-        [list [expr {$pin_x - [$box xMin]}] left] \
-        [list [expr {[$box xMax] - $pin_x}] right]]
-    set edge [lindex [lsort -integer -index 0 $edges] 0 1]
-    switch $edge {
-        bottom { return [list $pin_x [expr {[$box yMin] - $halo - $row_height}]] }
-        top    { return [list $pin_x [expr {[$box yMax] + $halo}]] }
-        left   { return [list [expr {[$box xMin] - $halo - [$master getWidth]}] $pin_y] }
-        right  { return [list [expr {[$box xMax] + $halo}] $pin_y] }
+proc report_iterm {pin} {
+    set slash [string last / $pin]
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        return NULL
     }
+    return [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+}
+
+proc diode_beside {net iterm} {
+    set reach [expr {round($::antenna_diode_reach * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] getName] ne $::route_diode} {
+            continue
+        }
+        set box [[$other getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # ----------------------------------------------------------------------------
@@ -140,29 +74,89 @@ puts "antenna: $left nets over the ratio before round $round"
 if {$left > 0} {
     remove_fillers
     global_route -start_incremental
-    place_antenna_diodes $report $route_diode $round
 
-    # The router joins a new diode to the nearest part of the net's route,
-    # and left alone the piece at the gate kept its ratio (run 26: net21836
-    # at 279.92 on Metal2 through five rounds, with eight diodes beside the
-    # gate). A net over the ratio after a round with its diode loses its
-    # wires, so it is routed whole with its diodes.
+    # repair_antennas on the routed database crashed in its diode placement
+    # (signal 11 in RepairAntennas::setDiodeLoc), and its diodes, renamed
+    # into u_pbb afterwards, stopped the router (DRT-0297), so the round
+    # places its own.
+    #
+    # A net keeps its wires, and its gates within the margin get a diode
+    # each, unless a gate over the ratio already has a diode beside it or
+    # the net was over the ratio in the round before. The router joins a
+    # diode to the nearest part of the route, so such a net means that the
+    # join missed the gate's piece (run 26: net21836 at 279.92 on Metal2
+    # through five rounds, with eight diodes beside the gate). That net loses
+    # its wires and is routed whole, where any gate may end on a long piece,
+    # so every gate gets a diode in the same round (run 27: net22636 moved
+    # its violation over its fanout buffers, one diode a round).
+    set gates [antenna_gate_ratios $report]
+    set before {}
     if {$round > 1} {
-        set again [lsort -unique [antenna_report_nets $report]]
         set before [antenna_report_nets $report_dir/${antenna_stage}_round_[expr {$round - 1}].rpt]
-        set stripped 0
-        foreach net_name $again {
-            if {[lsearch -exact $before $net_name] < 0} {
-                continue
-            }
-            set wire [[$block findNet $net_name] getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr stripped
+    }
+    set threshold [expr {1.0 - $route_antenna_margin / 100.0}]
+    set reported {}
+    dict for {pin figures} $gates {
+        lassign $figures net_name worst whole
+        dict lappend reported $net_name [list $pin $worst]
+    }
+    set pins {}
+    set stripped 0
+    dict for {net_name list} $reported {
+        set net [$block findNet $net_name]
+        set whole [expr {[lsearch -exact $before $net_name] >= 0}]
+        foreach item $list {
+            lassign $item pin worst
+            set iterm [report_iterm $pin]
+            if {$worst >= 1.0 && $iterm ne "NULL" && [diode_beside $net $iterm]} {
+                set whole 1
             }
         }
-        puts "antenna: round $round, wires of $stripped nets over the ratio again removed"
+        set candidates {}
+        if {$whole} {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq $route_diode} {
+                    continue
+                }
+                set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                set worst 0.0
+                if {[dict exists $gates $pin]} {
+                    set worst [lindex [dict get $gates $pin] 1]
+                }
+                lappend candidates [list $pin [expr {max($worst, $threshold)}]]
+            }
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            set first [lindex [$net getITerms] 0]
+            $first disconnect
+            $first connect $net
+            incr stripped
+        } else {
+            foreach item $list {
+                if {[lindex $item 1] >= $threshold} {
+                    lappend candidates $item
+                }
+            }
+        }
+        set free {}
+        foreach item $candidates {
+            set iterm [report_iterm [lindex $item 0]]
+            if {$iterm ne "NULL" && ![diode_beside $net $iterm]} {
+                lappend free $item
+            }
+        }
+        foreach pin [pick_diode_gates $net_name $free] {
+            dict set pins $pin $net_name
+        }
     }
+
+    # The rounds after the last repair name their diodes apart, since the
+    # first rounds' names are taken (odb::dbInst_create gave NULL).
+    set stage_prefix [expr {$antenna_stage eq "8_antenna" ? "" : "fix_"}]
+    set names [place_gate_diodes $pins $route_diode ${stage_prefix}antenna_diode_$round]
+    puts "antenna: round $round, [llength $names] diodes beside gates of [dict size $reported] nets, wires of $stripped nets removed"
+
     set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
     if {[catch {detailed_placement -max_displacement $place_max_displacement} message] == 1} {
         save_stage ${antenna_stage}_failed

@@ -614,3 +614,149 @@ proc pull_into_domain {} {
     }
     puts "region: $moved cells moved to their own side of the region edge"
 }
+
+# ----------------------------------------------------------------------------
+# Antenna diodes
+# ----------------------------------------------------------------------------
+
+# Each gate pin of a check_antennas report, with its net and two fractions
+# of the rule: the worst cumulative ratio against the required one on any
+# metal layer, and the cumulative ratio on the top layer against the
+# required one on the pin's first layer. A diode raises the required ratio
+# only from the layer on which it joins the gate, so the second fraction
+# leaves out diodes that join the net above the gate's first layer.
+proc antenna_gate_ratios {report} {
+    set gates {}
+    set pin ""
+    set ratio ""
+    set channel [open $report r]
+    while {[gets $channel line] >= 0} {
+        set line [string trim $line]
+        switch -glob -- $line {
+            "Net:*" {
+                regexp {^Net:\s+(\S+)} $line -> net
+                set pin ""
+            }
+            "Pin:*" {
+                regexp {^Pin:\s+(\S+)} $line -> pin
+                set worst 0.0
+                set first ""
+            }
+            "Cumulative area ratio:*" {
+                set ratio [lindex $line 3]
+            }
+            "Required ratio:*(Cumulative area)*" {
+                set required [lindex $line 2]
+                if {$pin ne "" && $ratio ne "" && $required > 0} {
+                    set worst [expr {max($worst, $ratio / $required)}]
+                    if {$first eq ""} {
+                        set first $required
+                    }
+                    dict set gates $pin [list $net $worst [expr {$ratio / $first}]]
+                }
+                set ratio ""
+            }
+            "Required ratio:*" {
+                set ratio ""
+            }
+        }
+    }
+    close $channel
+    return $gates
+}
+
+# A macro's location is its lower left corner, so a diode placed there for
+# one of its input pins ended up far from that pin (run 25: nine diodes
+# about 400 um from A_BIST_ADDR[7] of way 1's result macro, each joined to
+# the net through Metal4, so the Metal3 run at the pin stayed at ratio
+# 377 against 200 through ten rounds). Its diode goes outside the halo on
+# the pin's edge, at the pin, for the router to join at the pin's level.
+proc macro_pin_diode_location {macro iterm master} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set halo [expr {round($::fp_macro_halo * $dbu)}]
+    set box [$macro getBBox]
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    set edges [list \
+        [list [expr {$pin_y - [$box yMin]}] bottom] \
+        [list [expr {[$box yMax] - $pin_y}] top] \
+        [list [expr {$pin_x - [$box xMin]}] left] \
+        [list [expr {[$box xMax] - $pin_x}] right]]
+    set edge [lindex [lsort -integer -index 0 $edges] 0 1]
+    switch $edge {
+        bottom { return [list $pin_x [expr {[$box yMin] - $halo - $row_height}]] }
+        top    { return [list $pin_x [expr {[$box yMax] + $halo}]] }
+        left   { return [list [expr {[$box xMin] - $halo - [$master getWidth]}] $pin_y] }
+        right  { return [list [expr {[$box xMax] + $halo}] $pin_y] }
+    }
+}
+
+# One diode beside each gate pin of the dictionary (pin to net), named into
+# the gate's domain when it is made and placed on the gate for the
+# legalizer to move aside, so that no name changes once the router has read
+# the design. Names are the prefix and a count; a name that is taken stops
+# the stage (odb::dbInst_create gives NULL).
+proc place_gate_diodes {pins master_name prefix} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set group [$block findGroup pbb_group]
+    set names {}
+    dict for {pin net_name} $pins {
+        set slash [string last / $pin]
+        set gate [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set net [$block findNet $net_name]
+        if {$gate eq "NULL" || $net eq "NULL"} {
+            utl::error FLW 95 "antenna report names $pin on $net_name, which the database lacks"
+        }
+        set switched [string match $::switched_pattern [$gate getName]]
+        set name [expr {$switched ? "u_pbb." : ""}]${prefix}_[llength $names]
+        set diode [odb::dbInst_create $block $master $name]
+        if {$diode eq "NULL"} {
+            utl::error FLW 97 "antenna diode $name could not be made (name taken)"
+        }
+        [$diode findITerm A] connect $net
+        if {[[$gate getMaster] isBlock]} {
+            set iterm [$gate findITerm [string range $pin [expr {$slash + 1}] end]]
+            if {$iterm eq "NULL"} {
+                utl::error FLW 128 "antenna report names $pin, whose macro has no such pin"
+            }
+            $diode setLocation {*}[macro_pin_diode_location $gate $iterm $master]
+        } else {
+            $diode setLocation {*}[$gate getLocation]
+        }
+        $diode setPlacementStatus PLACED
+        if {$switched} {
+            $group addInst $diode
+        }
+        lappend names $name
+    }
+    return $names
+}
+
+# Gates of one net (pin and fraction of the rule), in order of fraction.
+# Those over the rule always get a diode. The others get one while the
+# driver stays within the fanout limit, since each diode is a load of
+# fanout 1 (default_fanout_load) and no repair follows the last diodes.
+proc pick_diode_gates {net_name candidates} {
+    set net [[ord::get_db_block] findNet $net_name]
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    set room [expr {$::route_max_fanout - $loads}]
+    set picked {}
+    foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+        lassign $candidate pin fraction
+        if {$fraction >= 1.0} {
+            lappend picked $pin
+            incr room -1
+        } elseif {$room > 0} {
+            lappend picked $pin
+            incr room -1
+        }
+    }
+    return $picked
+}

@@ -396,16 +396,18 @@ set route_cap_margin       20
 # into the switched domain in run 4, 0.59 ns out of it in run 6 and in
 # both directions in run 18), and 0.1 ns to spare.
 set route_cross_rail_hold  0.70
+
 # Antennas. A macro input driven from over the reach gets a diode beside its
 # pin; 200 um of Metal2 on a 0.2 um2 SRAM input is the rule's ratio of 200.
 set route_diode            sg13g2_antennanp
 set route_macro_diode_reach 100.0
-# No repair rounds on the global routes. In run 16 the incremental route
-# after the first round stopped the stage (GRT-0183, heap underflow on
-# pbb_tbl_rdata[19]), and in run 10 the rounds cost 1.7 ns of setup with no
-# repair after them. The antenna stage repairs on the detailed routes.
-set route_antenna_iterations 0
+# Diode rounds on the global routes, before the last repair. A gate within
+# the margin (percent of the rule) of its ratio gets a diode, so that the
+# detailed route's own layer choice rarely takes it over.
+set route_antenna_iterations 2
 set route_antenna_margin   30
+# Liberty's default_max_fanout, which the diodes count against
+set route_max_fanout       8
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -462,9 +464,14 @@ set eco_fanout_buffer      sg13g2_buf_4
 # Routed antennas
 # ----------------------------------------------------------------------------
 
-# Each round's reroute makes a few new violators: run 16 went from 301 nets
-# to 28, 4 and 2, run 17 from 318 to 16, 2 and 1 in three rounds.
-set antenna_rounds         5
+# The global-route diodes leave a few nets to these rounds, and each round
+# mends every gate of its nets at once, so two rounds are expected. Each
+# round's reroute can still make a new violator: run 16 went from 301 nets
+# to 28, 4 and 2, run 17 from 318 to 16, 2 and 1.
+set antenna_rounds         3
+# A diode within this distance of a gate pin, on the gate's net, is taken
+# to be beside the gate (um).
+set antenna_diode_reach    15.0
 
 # Timing repair on the extracted routed database. On run 4's routed
 # database it took setup from -0.88 to -0.63 ns and hold from -0.16 to

@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
 }
 
 # The tree carries no non-default rules (cts.tcl, -apply_ndr none), and its
-# nets are held until the antenna repair.
+# nets are held through every repair of the stage.
 hold_clock_nets 1
 
 proc legalize {original} {
@@ -143,10 +143,105 @@ legalize $original
 pin_access
 route_and_count repaired
 
-# Legalization moved cells around the new buffers, so electrical faults and
-# the timing are repaired once more on the new routes. Pin access is taken
-# again after each legalization, since the estimate reads it and stopped on
-# a buffer that the repair had removed (DRT-0297).
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# Far-driven macro inputs get their diodes beside the pins first.
+save_stage 6_groute_repaired
+set original {}
+foreach inst [$block getInsts] {
+    lappend original [$inst getName]
+}
+place_macro_diodes $route_diode $route_macro_diode_reach
+legalize $original
+pin_access
+route_and_count diodes
+
+# Each round checks the global routes and gives every gate at risk a diode
+# of the flow's own. A gate is at risk within the margin of the rule, or
+# where the rule would break without the diodes that join its net above the
+# gate's first layer, since the detailed router picks its own layers (run
+# 23: 53 of the 279 nets left over the ratio read under 3% of the rule on
+# the global routes, their Metal5 run beside a diode moved to Metal4).
+# Clock nets are left to the routed rounds, so that the tree keeps its
+# arrivals.
+#
+# repair_antennas is not used: its diodes were legalized before they had a
+# domain (DPL-0036), a failed round stopped the incremental route after it
+# (run 16: GRT-0183), and its jumpers need not survive the detailed route.
+# Each round ends on a full route, which keeps the diodes. The incremental
+# route left pins without a route (EST-0026), and the repair after it
+# stopped (EST-0104).
+proc antenna_round {label} {
+    global block original
+    # The verbose check prints every pin of the violators to the log as
+    # well, so its output is only captured.
+    set report $::report_dir/6_groute_antenna_$label.rpt
+    utl::redirectStringBegin
+    check_antennas -verbose -report_file $report
+    set text [utl::redirectStringEnd]
+    if {![regexp {Found (\d+) net violations} $text -> over]} {
+        utl::error FLW 73 "antenna summary not found in the checker's output"
+    }
+    set gates [antenna_gate_ratios $report]
+    file delete $report
+
+    set threshold [expr {1.0 - $::route_antenna_margin / 100.0}]
+    set candidates {}
+    dict for {pin figures} $gates {
+        lassign $figures net_name worst whole
+        if {[info exists ::diode_gates($pin)] || ($worst < $threshold && $whole < 1.0)} {
+            continue
+        }
+        if {[[$block findNet $net_name] getSigType] eq "CLOCK"} {
+            continue
+        }
+        dict lappend candidates $net_name [list $pin [expr {max($worst, $whole)}]]
+    }
+    set pins {}
+    set channel [open $::report_dir/6_groute_antenna_$label.txt w]
+    dict for {net_name list} $candidates {
+        foreach pin [pick_diode_gates $net_name $list] {
+            dict set pins $pin $net_name
+            set ::diode_gates($pin) 1
+            lassign [dict get $gates $pin] net worst whole
+            puts $channel [format "%-60s %-40s %6.2f %6.2f" $pin $net_name $worst $whole]
+        }
+    }
+    close $channel
+    puts "antenna: round $label, $over nets over the ratio on the global routes, [dict size $pins] gates of [dict size $candidates] nets at risk"
+    if {[dict size $pins] == 0} {
+        return 0
+    }
+
+    lappend original {*}[place_gate_diodes $pins $::route_diode groute_diode_$label]
+    legalize $original
+    pin_access
+    set ::over_total [route_and_count antenna_$label]
+    return [dict size $pins]
+}
+
+for {set round 1} {$round <= $route_antenna_iterations} {incr round} {
+    if {[antenna_round $round] == 0} {
+        break
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Repair after the diodes
+# ----------------------------------------------------------------------------
+
+# The last repair comes after the diodes, which load their nets and moved
+# cells aside, so the stage ends on repaired timing. One more round covers
+# the nets that the repair changed; its few diodes get no repair after
+# them. Pin access is taken again after each legalization, since the
+# estimate reads it and stopped on a buffer that the repair had removed
+# (DRT-0297).
+set original {}
+foreach inst [$block getInsts] {
+    lappend original [$inst getName]
+}
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -156,54 +251,12 @@ repair_timing -hold -hold_margin $route_hold_margin \
     -max_buffer_percent $route_hold_buffer_percent
 legalize $original
 pin_access
-route_and_count second
-
-# ----------------------------------------------------------------------------
-# Antennas
-# ----------------------------------------------------------------------------
-
-# Far-driven macro inputs get their diodes beside the pins first. The
-# repair then adds jumpers and diodes elsewhere, with the region open, since
-# it legalizes each diode before the diode has a domain.
+set over_total [route_and_count second]
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+antenna_round repaired
 hold_clock_nets 0
-save_stage 6_groute_repaired
-set original {}
-foreach inst [$block getInsts] {
-    lappend original [$inst getName]
-}
-place_macro_diodes $route_diode $route_macro_diode_reach
-legalize $original
-pin_access
-set over_total [route_and_count diodes]
-# The repair legalizes its diodes on its own and stops with DPL-0036 where
-# one finds no site, so it runs one iteration a round. The router stays in
-# incremental mode while the round's diodes are legalized, so that only the
-# moved cells' nets are routed again and the jumpers stay. A full route
-# after each round dropped them, and the next round found 186 violations
-# where 76 had been left. Pin access is taken again after the renames, which
-# the router's incremental mode otherwise misses (DRT-0297).
-set region [$block findRegion pbb_region]
-for {set round 1} {$round <= $route_antenna_iterations} {incr round} {
-    $region setRegionType INCLUSIVE
-    set failed [catch {repair_antennas $route_diode -iterations 1 -ratio_margin $route_antenna_margin} message]
-    $region setRegionType EXCLUSIVE
-    global_route -start_incremental
-    claim_region_diodes $route_diode
-    legalize $original
-    drop_stray_diodes $route_diode
-    pin_access
-    utl::teeStringBegin
-    global_route -end_incremental
-    set route_log [utl::teeStringEnd]
-    if {[regexp -line {^Total\s.*?(\d+)\s*/\s*(\d+)\s*/\s*(\d+)\s*$} $route_log -> over_h over_v over_total]} {
-        puts "groute: antenna round $round, overflow horizontal $over_h, vertical $over_v, total $over_total"
-    }
-    if {!$failed} {
-        puts "antenna: round $round repaired every net of the estimate"
-        break
-    }
-    puts "antenna: round $round stopped, $message"
-}
 
 # ----------------------------------------------------------------------------
 # Supplies and checks
@@ -217,6 +270,14 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
+
+utl::teeStringBegin
+check_antennas -report_file $report_dir/6_groute_antenna.rpt
+set antenna_log [utl::teeStringEnd]
+if {![regexp {Found (\d+) net violations} $antenna_log -> antenna_nets]} {
+    utl::error FLW 74 "antenna summary not found in the checker's output"
+}
+puts "antenna: $antenna_nets nets over the ratio on the final global routes"
 
 estimate_parasitics -global_routing
 check_constraints $report_dir/6_groute_check_setup.txt
