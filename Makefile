@@ -137,7 +137,10 @@ $(BUILD)/5_cts.odb: $(BUILD)/5_cts.sha256
 $(BUILD)/6_groute.guide: $(BUILD)/6_groute.odb
 	@test -f $@
 $(BUILD)/6_groute.odb: $(BUILD)/6_groute.sha256
-	$(OPENROAD_RUN) flow/groute.tcl > $(LOGS)/6_groute.log 2>&1 || { tail -20 $(LOGS)/6_groute.log; exit 1; }
+	GROUTE_PART=repair $(OPENROAD_RUN) flow/groute.tcl > $(LOGS)/6_groute_repair.log 2>&1 \
+	    || { tail -20 $(LOGS)/6_groute_repair.log; exit 1; }
+	@grep -a -E "^(groute|region|worst slack)" $(LOGS)/6_groute_repair.log
+	GROUTE_PART=antenna $(OPENROAD_RUN) flow/groute.tcl > $(LOGS)/6_groute.log 2>&1 || { tail -20 $(LOGS)/6_groute.log; exit 1; }
 	@grep -a -E "^(groute|region|antenna|electrical|check_setup|tns|wns|worst slack|Design area)" $(LOGS)/6_groute.log
 
 $(BUILD)/7_route.odb: $(BUILD)/7_route.sha256
@@ -252,6 +255,8 @@ help:
 	@echo "  signoff              every result to GDS and views, signoff run and the project checks"
 	@echo "  project-checks       the project's own checks on the final database"
 	@echo "  decap-report         decap count, area and capacitance per supply (DECAP_DB)"
+	@echo "  cell-accounting      every instance of the final database by function, against synthesis"
+	@echo "  cell-accounting-bad  the accounting of a database with an unlisted instance must fail"
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -390,6 +395,42 @@ power-sources-bad: $(SOURCES_DB)
 	    grep "^power_sources: FAIL, the" $(SOURCES_DIR)/bad.log \
 	        || { tail -5 $(SOURCES_DIR)/bad.log; echo "power-sources-bad: no mismatch failure"; exit 1; }; \
 	    echo "power-sources-bad: failed as it must"; \
+	fi
+
+# ----------------------------------------------------------------------------
+# Instance accounting
+# ----------------------------------------------------------------------------
+
+ACCOUNT_STAGES ?= 2_floorplan 4_place 5_cts 6_groute 7_route 8_eco 8_antenna 8_fix 8_fix_antenna 9_final
+ACCOUNT_DIR    ?= build/cell_accounting
+ACCOUNT_RUN     = ACCOUNT_BUILD=$(BUILD) ACCOUNT_STAGES="$(ACCOUNT_STAGES)" \
+                  $(OPENROAD) -no_init -exit scripts/cell_accounting.tcl
+
+.PHONY: cell-accounting cell-accounting-bad
+
+# No stage databases as prerequisites: the accounting reads a build as it
+# is, and make would otherwise rebuild, or stamp, another run's folder.
+cell-accounting:
+	@mkdir -p $(ACCOUNT_DIR)
+	@rm -f $(ACCOUNT_DIR)/cell_accounting.txt $(ACCOUNT_DIR)/instances.tsv
+	ACCOUNT_REPORT=$(ACCOUNT_DIR)/cell_accounting.txt ACCOUNT_LIST=$(ACCOUNT_DIR)/instances.tsv \
+	    $(ACCOUNT_RUN) > $(ACCOUNT_DIR)/cell_accounting.log 2>&1; status=$$?; \
+	grep -E "^cell_accounting: (unclassified|ambiguous|FAIL|PASS)" $(ACCOUNT_DIR)/cell_accounting.log; \
+	test -f $(ACCOUNT_DIR)/cell_accounting.txt && awk 'NR > 2 && /^Final/ { exit } NR > 2' $(ACCOUNT_DIR)/cell_accounting.txt; \
+	exit $$status
+
+# An inverter added to a copy of the final database, which no stage made
+cell-accounting-bad:
+	@mkdir -p $(ACCOUNT_DIR)/bad
+	CASE_IN=$(BUILD)/$(lastword $(ACCOUNT_STAGES)).odb CASE_OUT=$(ACCOUNT_DIR)/bad/unlisted.odb \
+	    $(OPENROAD) -no_init -exit tests/cases/unlisted_instance.tcl > $(ACCOUNT_DIR)/bad/case.log 2>&1 \
+	    || { tail -5 $(ACCOUNT_DIR)/bad/case.log; exit 1; }
+	@if ACCOUNT_FINAL=$(ACCOUNT_DIR)/bad/unlisted.odb $(ACCOUNT_RUN) > $(ACCOUNT_DIR)/bad/cell_accounting.log 2>&1; then \
+	    echo "cell-accounting-bad: the accounting passed an unlisted instance"; exit 1; \
+	else \
+	    grep -E "^cell_accounting: FAIL unclassified: 1 of [0-9]+ instances .*u_pbb.unlisted_inverter" $(ACCOUNT_DIR)/bad/cell_accounting.log \
+	        || { tail -5 $(ACCOUNT_DIR)/bad/cell_accounting.log; echo "cell-accounting-bad: not the unlisted instance alone"; exit 1; }; \
+	    echo "cell-accounting-bad: failed as it must"; \
 	fi
 
 # ----------------------------------------------------------------------------
@@ -639,7 +680,7 @@ PROJECT_CHECKS = check-floorplan check-floorplan-bad check-floorplan-spares-bad 
                  power-sequence power-sequence-bad bist-gate bist-gate-bad \
                  cross-rail-timing cross-rail-timing-bad power-sources power-sources-bad \
                  upf-check upf-check-bad upf-check-spares-bad views-models views-models-bad \
-                 decap-report decap-report-bad
+                 decap-report decap-report-bad cell-accounting cell-accounting-bad
 SIGNOFF_DIR    = build/signoff
 
 .PHONY: signoff project-checks

@@ -897,6 +897,84 @@ its rows, or when a gap of four sites or more holds fillers only, as it does
 on a database whose sg13g2_decap_4 cells are turned into sg13g2_fill_4
 (``make decap-report-bad``).
 
+10.6 Antennas
+-------------
+
+The kit's rule limits the cumulative ratio of metal area to gate area to 200
+on Metal2 to Metal5. A gate whose piece of the net, at the layer being
+etched, holds a diode (``sg13g2_antennanp``, 2.0 um2 of diffusion) may carry
+a ratio of about 40,000, so one diode joined to the gate below its long run
+always mends it. Each diode loads its net with 1.1 fF and counts as one load
+against Liberty's fanout limit of 8. Diodes are placed at four points of the
+flow, and every one is named into its gate's domain when it is made, so that
+no name changes after the router has read the design.
+
+Macro inputs. Before the global-route rounds, every macro input whose driver
+lies more than 100 um away gets a diode outside the macro's halo at the pin.
+200 um of Metal2 on a 0.2 um2 SRAM input is the rule's ratio of 200.
+
+Global route. After the first repair on the global routes, the design is
+checked on its global routes in up to two rounds. A gate gets a diode when
+its cumulative ratio on any metal layer comes within 30% of the required
+ratio, or when it would break the rule if the diodes that join its net
+above the gate's first layer were left out. The second condition covers
+the detailed router's own choice of layer: it may move a long run from
+Metal5 to Metal4, away from a diode that joined the run on Metal5. Clock
+nets get no diode at this point, so that the tree keeps its arrivals.
+Each diode is placed on its gate and legalized, and a full global route
+follows each round. The last timing repair of the stage runs after the
+rounds, on routes that include the diodes, and one more round then covers
+the nets that the repair changed.
+
+Detailed route. The installed detailed router has no antenna option, so it
+routes to the diodes as they are placed.
+
+Routed rounds. The rounds on the routed database run one openroad session
+each, after the routed repair and again after the last repair. On every net
+over the ratio, each gate within 30% of its ratio gets a diode. A net whose
+gate over the ratio already has a diode within 15 um, or that was over the
+ratio in the round before, has its wires removed and is routed whole. Every
+gate of such a net gets a diode in the same round, because the new route
+can put any of them on a long piece. Diodes other than those of gates over
+the ratio are added only while the driver stays within its fanout limit.
+Up to three rounds run, and two are expected.
+
+The counts of the trial on run 28's clock-tree database are given in the
+following table (OpenROAD 26Q2, nets over the ratio by check_antennas).
+
+=====================================  ===================  ========  ==========
+Step                                   Nets over the ratio  Diodes    Run 28
+=====================================  ===================  ========  ==========
+Macro inputs, global routes            277                  314       314 diodes
+Global-route round 1                   277 before           2,587
+Global-route round 2                   58 before            362
+Round after the last repair            45 before            239
+Final global routes                    24                             not checked
+Detailed route                         29                             264
+Routed round 1 (on 7_route)            1 after              28
+Routed round 2                         0 after              3
+=====================================  ===================  ========  ==========
+
+The routed rounds ran on the detailed route without the routed repair in
+between. Round 2 routed whole the one net left (``net22604``, whose fanout
+buffers took the violation from one another). The global-route rounds added
+3,188 diodes (19,500 um2, about 1% of the design area). Because every full
+global route reshapes some nets, each round finds new nets over the ratio.
+The timing at the end of the global route and after the detailed route is
+given in the following table (slow corner, estimate on the global routes,
+extracted after the detailed route).
+
+=====================  =================  =================
+Figure                 Run 28             Trial
+=====================  =================  =================
+Global route, setup    -0.08 ns           -0.26 ns
+Global route, TNS      -0.27 ns           -4.32 ns
+Global route, hold     +0.09 ns           +0.08 ns
+Electrical violators   29                 16
+Detailed route, setup  -0.70 ns           -0.59 ns
+Detailed route, hold   +0.03 ns           +0.03 ns
+=====================  =================  =================
+
 11 Test
 =======
 

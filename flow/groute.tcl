@@ -5,8 +5,13 @@
 source $::env(FLOW_COMMON)
 source [file join [file dirname [info script]] repair.tcl]
 
+# The stage runs in two sessions, the repairs on the tree and the first
+# routes, then the antenna rounds with the last repair. In one session the
+# last repair stopped on the parasitics that the first repairs had left
+# (EST-0104, inconsistent parasitics state).
+set part [expr {[info exists ::env(GROUTE_PART)] ? $::env(GROUTE_PART) : "repair"}]
 set multi_corner 1
-load_stage 5_cts
+load_stage [expr {$part eq "repair" ? "5_cts" : "6_groute_repaired"}]
 set ::clock_tree_built 1
 read_constraints
 add_cross_rail_hold_margin $route_cross_rail_hold
@@ -69,26 +74,27 @@ proc legalize {original} {
     }
 }
 
-# ----------------------------------------------------------------------------
-# Repair with the tree
-# ----------------------------------------------------------------------------
+if {$part eq "repair"} {
 
-# Port budgets now count from the tree's mean arrival, so setup and hold are
-# repaired at both corners before routing. Hold repair here may not cost
-# setup: the cross-rail hold margin applies to every hold path into its
-# registers, and with setup violations allowed the repair put three delay
-# cells (2.1 ns) on the worst setup path into the customer queue's wait
-# counters and two (1.3 ns) on the switched reset, read at -3.02 ns and
-# -2.86 ns on run 9's first global route (runs/closure.rst, section 9). The
-# routed repair (eco.tcl) still allows them, so that hold is met at the end.
-set_wire_rc -clock -layer $cts_wire_layer
-estimate_parasitics -placement
-repair_electrical -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns $place_repair_tns
-repair_timing -hold -hold_margin $route_hold_margin \
-    -max_buffer_percent $route_hold_buffer_percent
-remove_buffer_chains
-legalize $original
+    # Repair with the tree
+
+    # Port budgets now count from the tree's mean arrival, so setup and hold are
+    # repaired at both corners before routing. Hold repair here may not cost
+    # setup: the cross-rail hold margin applies to every hold path into its
+    # registers, and with setup violations allowed the repair put three delay
+    # cells (2.1 ns) on the worst setup path into the customer queue's wait
+    # counters and two (1.3 ns) on the switched reset, read at -3.02 ns and
+    # -2.86 ns on run 9's first global route (runs/closure.rst, section 9). The
+    # routed repair (eco.tcl) still allows them, so that hold is met at the end.
+    set_wire_rc -clock -layer $cts_wire_layer
+    estimate_parasitics -placement
+    repair_electrical -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+    repair_timing -setup -setup_margin $route_setup_margin -repair_tns $place_repair_tns
+    repair_timing -hold -hold_margin $route_hold_margin \
+        -max_buffer_percent $route_hold_buffer_percent
+    remove_buffer_chains
+    legalize $original
+}
 
 # ----------------------------------------------------------------------------
 # Layers
@@ -118,37 +124,38 @@ proc route_and_count {label} {
     return $over_total
 }
 
-pin_access
-route_and_count first
+if {$part eq "repair"} {
+    pin_access
+    route_and_count first
 
-# ----------------------------------------------------------------------------
-# Repair on routed parasitics
-# ----------------------------------------------------------------------------
+    # Repair on routed parasitics
 
-# The router's incremental mode legalizes each new buffer at once, and
-# always-on buffers that repair drops inside the switched region then fail
-# (DPL-0036). The repair runs on the routed estimate without it, and the
-# design is routed again once the domains are sorted out.
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-repair_electrical -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -setup_margin $route_setup_margin -repair_tns $place_repair_tns
-repair_timing -hold -hold_margin $route_hold_margin \
-    -max_buffer_percent $route_hold_buffer_percent
-# No remove_buffer_chains here: removing a buffer that the repair inserted
-# after the route destroys a net that the router does not know, and run 9
-# stopped there (segmentation fault in GlobalRouter::removeNet).
-legalize $original
-pin_access
-route_and_count repaired
+    # The router's incremental mode legalizes each new buffer at once, and
+    # always-on buffers that repair drops inside the switched region then fail
+    # (DPL-0036). The repair runs on the routed estimate without it, and the
+    # design is routed again once the domains are sorted out.
+    estimate_parasitics -global_routing
+    report_worst_slack -max
+    report_worst_slack -min
+    repair_electrical -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+    repair_timing -setup -setup_margin $route_setup_margin -repair_tns $place_repair_tns
+    repair_timing -hold -hold_margin $route_hold_margin \
+        -max_buffer_percent $route_hold_buffer_percent
+    # No remove_buffer_chains here: removing a buffer that the repair inserted
+    # after the route destroys a net that the router does not know, and run 9
+    # stopped there (segmentation fault in GlobalRouter::removeNet).
+    legalize $original
+    pin_access
+    route_and_count repaired
+    save_stage 6_groute_repaired
+    exit
+}
 
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 
 # Far-driven macro inputs get their diodes beside the pins first.
-save_stage 6_groute_repaired
 set original {}
 foreach inst [$block getInsts] {
     lappend original [$inst getName]
