@@ -576,6 +576,67 @@ of cells, 21%, and the rest of the port logic sat in the south band. With the
 140 um column of run 4 the row alone set the core at
 2,349 um and the die at 3.779 mm2.
 
+The synthesized netlist holds 29,301 logic cells, 6,690 of them flip-flops,
+3,380 buffers, 2,558 tie cells and the 11 macros. The buffers come from the
+``buffer -c`` step of the ABC script (``synth_abc_script``), which splits
+every net of more than ten loads, ABC's default fanout, into a tree, so
+1,799 of them drive exactly ten loads. The floorplan removes all of them
+but the buffer of the clamp enable, which scan stitching finds by name, and
+placement buffers the nets again against the placed loads and Liberty's
+fanout limit of 8. Each tie cell drives one pin: the reset pins of 1,561
+flip-flops without a reset, the 960 bit-mask inputs and 11 delay inputs
+(``A_DLY``) of the macros, and the data inputs of 10 flip-flops. Scan
+stitching removes the 16 that drove the scan outputs.
+
+Every instance of release 1.0's final database is counted by function in
+the following table (run 26's twin, which repeats run 26 to the instance).
+A cell's row follows from its name, its master and the first stage
+database from which it stays in every later one. The repair commands name
+their cells (``fanout``, ``wire``, ``load_slew``, ``max_cap``,
+``rebuffer``, ``hold``, ``input``, ``output``), the tree builder its
+buffers and dummy loads (``clkbuf``, ``clkload``), and the flow scripts
+their own clock roots, repeaters, delay chains, macro taps, routed repair
+buffers, spares and diodes. Switched cells are those of ``u_pbb``.
+
+==================  =========  =======  ========  =====================================================
+Function            Synthesis  Final    Switched  Added by
+==================  =========  =======  ========  =====================================================
+logic               29,301     29,301   22,357    synthesis, flip-flops swapped for their scan twins
+                                                  at the floorplan
+scan output gates   0          27       0         scan stitching: a test-mode gate on each of the 16
+                                                  chains and a clamp on each of the 11 switched ones
+synthesis buffers   3,380      1        0         ABC ``buffer -c``, all but one removed at the
+                                                  floorplan
+placement repair    0          6,347    5,134     electrical and setup repair at placement (5,584
+                                                  fanout buffers)
+timing repair       0          498      441       electrical and setup repair at global route and
+                                                  on the routed database
+hold cells          0          1,923    1,282     hold repair at global route and in the last repair
+clock tree          0          1,293    927       tree builder (buffers and dummy loads), the flow's
+                                                  roots, repeaters, delay chains and macro taps
+port buffers        0          389      0         a buffer on every digital port (256 inputs,
+                                                  133 outputs)
+tie cells           2,558      2,542    2,270     one for each constant pin
+spares              0          0        0         none in release 1.0 (section 10.4)
+decap               0          0        0         none in release 1.0, whose fill was filler cells
+                                                  only (section 10.5)
+diodes              0          632      538       beside far-driven macro inputs at global route,
+                                                  and the routed diode rounds
+fill                0          130,337  92,661    detailed route, and put back by each later stage
+                                                  that moves cells
+macros              11         11       10        synthesis
+standard cells      35,239     42,321   32,411    every row but macros, fill, decap and diodes
+total               35,250     173,301  125,620
+==================  =========  =======  ========  =====================================================
+
+Every synthesized gate is still in the final database, since no repair
+takes one out. Of the 10,478 standard cells that the flow adds, 6,347 come
+from the repair at placement, most of them fanout buffers.
+``make cell-accounting`` writes this table for any build folder
+(``BUILD=``), and fails on a cell that no row takes or that two rows take.
+``make cell-accounting-bad`` adds an unlisted inverter to a copy of the
+final database and sees the accounting fail.
+
 10.2 Rows
 ---------
 
@@ -691,6 +752,33 @@ the window between the bench's figures ``capacity_start_ns`` and
 the peak phase's 104.3 mW (47.6 Mpps of 64-byte frames, every source address
 new, aging on), mainly in the SRAMs. Signals use Metal1 to Metal5, and
 nothing is drawn on TopMetal2.
+
+The sign-off power of the capacity phase, 126.2 mW on release 1.0's final
+database at the typical corner in the func_on mode, splits as given in the
+following table. The sign-off command groups the instances itself: macros
+by their LEF class, the clock network (every cell with a clock on an
+output, the clock gate included), the registers, and the rest as
+combinational logic, and the groups add up to its ``power_mw``. The supply
+columns join its per-instance powers with the cell accounting of run 27's
+twin, whose groups equal release 1.0's to 0.01 mW.
+
+====================  =======  =====  ========  ============
+Group                 mW       Share  VDD (mW)  VDD_PBB (mW)
+====================  =======  =====  ========  ============
+macros                47.39    37.6%  2.01      45.39
+registers             36.91    29.2%  9.07      27.84
+clock tree            34.77    27.6%  8.67      26.10
+combinational logic   7.11     5.6%   1.24      5.88
+total                 126.19   100%   20.99     105.20
+====================  =======  =====  ========  ============
+
+The clock group holds the tree's buffers with the switching of the clock
+nets that they drive, flip-flop clock pins included. Of the combinational
+logic, 2.39 mW is in the synthesized gates, 3.77 mW in the buffers of the
+placement repair, and 0.46, 0.36 and 0.14 mW in the timing repair, the hold
+cells and the port buffers. The workload draws 105.2 mW on VDD_PBB and
+21.0 mW on VDD, above the grid's sizing estimate of 72 and 8 mW, and the
+static drop stays within its limit (0.84% on VDD_PBB in run 26).
 
 10.4 Spare cells
 ----------------
@@ -1034,4 +1122,11 @@ The two rails come from different regulators and can sit at opposite ends of
 their tolerance. Paths between the domains are therefore also timed with the
 switched cells at 1.08 V and the always-on cells at 1.35 V (both slow silicon
 at 125 C), and with the opposite pair, for setup and hold. These paths are
-repaired to the worse result.
+repaired to the worse result. The ports belong to the always-on domain, and
+the chip's clock at the block's edge does not move when either rail does. In
+these pairings every port budget therefore counts from a fixed time, the
+arrival at nominal rails of the register that the constraints take as the
+reference (late for a launch, early for a capture), and not from that
+register's arrival at its moved rail. In func_on no switched register
+reaches an output, so the only port paths of the pairings are the inputs
+into the switched domain.

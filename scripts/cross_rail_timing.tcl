@@ -125,6 +125,61 @@ set always_on_ends [concat $members(always_on) [all_outputs]]
 # Constraints and parasitics
 # ----------------------------------------------------------------------------
 
+# The SDC counts each port budget from the register nearest the mean clock
+# arrival, which can lie in either domain and whose arrival follows its own
+# rail (0.50 ns apart into the switched domain in runs 26 and 27). Each
+# delay with a reference pin is issued against the clock edge instead, offset
+# by that pin's late or early arrival at nominal rails, so the budget stays
+# fixed like the chip's clock at the block's edge while a rail moves.
+namespace eval ::port_reference {
+    variable arrivals {}
+    variable ports {}
+}
+rename ::sta::set_input_delay_cmd  ::port_reference::set_input_delay
+rename ::sta::set_output_delay_cmd ::port_reference::set_output_delay
+
+proc ::port_reference::arrival {pin clock clock_edge side} {
+    variable arrivals
+    set key [list [sta::get_full_name $pin] $clock_edge $side]
+    if {![dict exists $arrivals $key]} {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $clock_edge $side]
+        if {$path eq "NULL"} {
+            error "reference pin [sta::get_full_name $pin] has no $side $clock_edge arrival"
+        }
+        dict set arrivals $key [expr {[$path arrival] - [$clock time $clock_edge]}]
+    }
+    return [dict get $arrivals $key]
+}
+
+# An output's reference is the capture clock, early for setup and late for
+# hold. The offset already holds the source latency, so it is marked included.
+proc ::port_reference::issue {direction pin edge clock clock_edge reference source network side add delay} {
+    set command ::port_reference::set_${direction}_delay
+    if {$reference eq "NULL"} {
+        return [$command $pin $edge $clock $clock_edge $reference $source $network $side $add $delay]
+    }
+    set sides [expr {$side eq "min_max" ? {min max} : [list $side]}]
+    foreach part $sides {
+        if {$direction eq "input"} {
+            set offset [arrival $reference $clock $clock_edge $part]
+        } else {
+            set capture [expr {$part eq "max" ? "min" : "max"}]
+            set offset [expr {-[arrival $reference $clock $clock_edge $capture]}]
+        }
+        $command $pin $edge $clock $clock_edge NULL 1 1 $part $add [expr {$delay + $offset}]
+    }
+    variable ports
+    dict lappend ports [list [sta::get_name $clock] $direction [sta::get_full_name $reference]] \
+        [sta::get_full_name $pin]
+}
+
+proc ::sta::set_input_delay_cmd {args} {
+    ::port_reference::issue input {*}$args
+}
+proc ::sta::set_output_delay_cmd {args} {
+    ::port_reference::issue output {*}$args
+}
+
 read_spef $spef
 set ::env(FLOW_SDC) [concat [file normalize constraints/func_on.sdc] $extra_sdc]
 read_constraints
@@ -132,6 +187,38 @@ read_constraints
 # The SDC's set_load after read_spef is timed wrongly until the parasitics
 # are read again.
 read_spef $spef
+
+# Reference of each port class
+set references {}
+dict for {key names} $::port_reference::ports {
+    lassign $key clock direction pin
+    set classes {}
+    foreach name [lsort -unique $names] {
+        regsub {\[[0-9]+\]$} $name "" base
+        dict incr classes $base
+    }
+    set listed {}
+    dict for {base count} $classes {
+        lappend listed [expr {$count > 1 ? "$base ($count)" : $base}]
+    }
+    set times {}
+    foreach side {max min} {
+        set arrival [list $pin rise $side]
+        if {[dict exists $::port_reference::arrivals $arrival]} {
+            lappend times [format "%s %.3f" [expr {$side eq "max" ? "late" : "early"}] \
+                [sta::time_sta_ui [dict get $::port_reference::arrivals $arrival]]]
+        }
+    }
+    lappend references [format "port reference %-4s %-7s %s at nominal rails (%s ns): %s" \
+        $clock ${direction}s $pin [join $times ", "] [join $listed ", "]]
+}
+if {[llength $references] == 0} {
+    if {$::clock_tree_built} {
+        puts "FAIL cross_rail: no port delay had a reference pin, so the port references are unknown"
+        exit 1
+    }
+    lappend references "port reference none, every port delay counts from the clock edge"
+}
 
 # ----------------------------------------------------------------------------
 # Pairings
@@ -169,7 +256,10 @@ proc worst {from to delay report} {
 # The reference pairing is the ordinary slow corner. It is listed for
 # comparison and judged by sign-off, not here.
 set results {}
+set port_results {}
 set failures 0
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
 foreach {pairing switched_rail always_on_rail} {
     reference 1.08 1.08
     always_on_high 1.08 1.35
@@ -202,6 +292,24 @@ foreach {pairing switched_rail always_on_rail} {
                 $pairing $switched_rail $always_on_rail $direction $check $shown $verdict]
         }
     }
+
+    # Port paths, judged within the rows above. In func_on no switched
+    # register reaches an output (the scan outputs are gated by test_mode),
+    # so that row reads "no path".
+    foreach {direction from to} [list \
+        switched_to_outputs $switched_points $outputs \
+        inputs_to_switched $inputs $switched_points] {
+        foreach {check delay} {setup max hold min} {
+            set slack [worst $from $to $delay $work_dir/${pairing}_${direction}_$check.rpt]
+            if {$slack eq ""} {
+                set shown "no path"
+            } else {
+                set shown [format %.3f $slack]
+            }
+            lappend port_results [format "%-15s %-8s %-8s %-22s %-6s %10s  %s" \
+                $pairing $switched_rail $always_on_rail $direction $check $shown "-"]
+        }
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -211,8 +319,9 @@ foreach {pairing switched_rail always_on_rail} {
 set channel [open $work_dir/cross_rail.rpt w]
 set heading [format "%-15s %-8s %-8s %-22s %-6s %10s  %s" \
     pairing switched always_on direction check "slack_ns" verdict]
-foreach line [concat [list "database $database" "parasitics $spef" "mode func_on, slow silicon at 125 C" \
-        "clock tree built $::clock_tree_built" "extra SDC {$extra_sdc}" "" $heading] $results] {
+set lines [list "database $database" "parasitics $spef" "mode func_on, slow silicon at 125 C" \
+    "clock tree built $::clock_tree_built" "extra SDC {$extra_sdc}"]
+foreach line [concat $lines $references [list "" $heading] $results [list "" "port paths" $heading] $port_results] {
     puts $channel $line
     if {$line ne ""} {
         puts "cross_rail: $line"
