@@ -12,14 +12,16 @@ switched supply domain (VDD_PBB) that the board regulator can turn off.
 
 The picture is run 26's final database, drawn by flow/image.tcl.
 
-Release 1.0 is commit 67d7846 (releases are named by commit; the
-repository carries no tags). `make signoff` at 8
-threads in a clean checkout of it (run 26, runs/closure.rst, section 12.13)
-printed SIGNOFF PASS with 30 checks passed, every project check passed
-with its bad input failing, and `signoff run signoff/brolga_ple.toml
---release` on the same build printed SIGNOFF PASS. Later commits change
-the antenna rounds (2afa173, section 12.14), the testbench (672fe50,
-runs/rtl_timing.rst, section 12) and the documents.
+Releases are named by commit; the repository carries no tags.
+
+| Release | Commit | Run | `make signoff` | `signoff run --release` |
+|---|---|---|---|---|
+| 1.0 | 67d7846 | run 26, clean checkout, 8 threads (runs/closure.rst, section 12.13) | SIGNOFF PASS, 30 passed; every project check passes and fails on its bad input | SIGNOFF PASS, 30 passed |
+| 1.1 | not yet released | run 29 of the release 1.1 flow (section 13), see below | not complete | not run |
+
+Later commits than 67d7846 change the antenna rounds (2afa173, section
+12.14), the testbench (672fe50, runs/rtl_timing.rst, section 12), and
+then the layout for release 1.1 (section "Release 1.1" below).
 
 ## RTL freeze
 
@@ -51,6 +53,49 @@ minutes).
 `signoff/pending` holds no row. The four checks that are not applicable
 have nothing to judge here: no view is frozen or rebuilt, no macro is a
 hardened level of the project's own, and no fault is listed.
+
+## Release 1.1 (in progress)
+
+Release 1.1 is a new layout of the same RTL. Its changes, each with its
+section of the specification (doc/specification.rst) and its record
+(runs/closure.rst, section 13):
+
+| Change | Specification | State |
+|---|---|---|
+| Spare cells: 89 groups of 14 cells (inverters, NAND2, NOR2, AND-OR, XOR, mux, buffer, resettable flop, ties) in the west column, the south band and the switched region, 1.8% of the cell area, every logic cell within 150 um of a group, fixed and dont_touch, named `spare_*` and `u_pbb.spare_*` | 10.4 | in the flow (place.tcl); `make check-floorplan`, `make upf-check` and their spare bad inputs |
+| Decoupling: sg13g2_decap_8 and _4 ahead of the fillers in every fill; 35.5 and 17.9 fF a cell (ngspice, typical corner); on run 28's global route 1.21 nF on VDD and 2.91 nF on VDD_PBB, 96% of the free area | 10.5 | in the flow (route.tcl, antenna.tcl, eco.tcl); `make decap-report` and its bad input |
+| Data slew limit of 1.0 ns (one eighth of the clk period) in every mode's SDC; release 1.0's database had 817 nets over it at the slow corner, none at the fast | 12 | in the SDC; repaired at placement, global route and the routed repair |
+| Clock window held 50 ps inside 2.4 to 3.0 ns, skew at most 0.55 ns; the tree aimed by its latest flop, the south arm's long branch moved, the taps with their own corrections | 7.1 | in the flow (cts.tcl); `make clock-window` holds the margin |
+| Antennas mended at global route (two rounds with a 30% margin before the last repair, one after it), routed rounds with a diode beside every gate at risk | 10.6 | in the flow (groute.tcl, antenna.tcl); trial on run 28's tree: 29 nets left the detailed route (release 1.0: 264), cleared in two routed rounds |
+| Cross-rail check: port budgets from the reference register's nominal arrival | 12 | `make cross-rail-timing`; runs 26 and 27 now agree (the old check read +0.601 and +0.104 ns on the same path) |
+| Instance accounting and power split | 10.1, 10.3 | `make cell-accounting` and its bad input; tables below |
+
+Release 1.0's final database by function (run 26's twin, which repeats run
+26 to the instance; `make cell-accounting`):
+
+| Function | Synthesis | Final | Of them switched |
+|---|---|---|---|
+| logic | 29,301 | 29,301 | 22,357 |
+| scan output gates | 0 | 27 | 0 |
+| synthesis buffers (ABC `buffer -c` in `synth_abc_script`) | 3,380 | 1 | 0 |
+| placement repair | 0 | 6,347 | 5,134 |
+| timing repair | 0 | 498 | 441 |
+| hold cells | 0 | 1,923 | 1,282 |
+| clock tree | 0 | 1,293 | 927 |
+| port buffers | 0 | 389 | 0 |
+| tie cells | 2,558 | 2,542 | 2,270 |
+| spares | 0 | 0 | 0 |
+| decap | 0 | 0 | 0 |
+| diodes | 0 | 632 | 538 |
+| fill | 0 | 130,337 | 92,661 |
+| macros | 11 | 11 | 10 |
+| standard cells | 35,239 | 42,321 | 32,411 |
+| total | 35,250 | 173,301 | 125,620 |
+
+Release 1.0's power in the capacity phase by group, from the sign-off's
+power check on run 26's twin (typical corner, func_on): macros 47.39 mW,
+registers 36.91 mW, clock tree 34.77 mW, combinational logic 7.11 mW,
+total 126.19 mW (VDD 20.99 mW, VDD_PBB 105.20 mW).
 
 ## Status against the targets
 
@@ -124,7 +169,7 @@ Nothing of the sign-off is open. These margins and weaknesses stand:
 | `tb/` | reference model (`ple_model_pkg.sv`), self-checking testbench, four-state reset bench, netlist benches (`tb/netlist/`) |
 | `constraints/` | SDC for the modes func_on, func_off, shift and bist, and the UPF |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, the views script and the flow settings |
-| `scripts/` | the project's own checks: floorplan and scan targets, clock window, four-state reset, scan shift, power sequence, BIST, cross-rail timing, UPF against the database, power sources against the taps, tables of the integration notes |
+| `scripts/` | the project's own checks: floorplan, spare and scan targets, clock window, four-state reset, scan shift, power sequence, BIST, cross-rail timing, UPF against the database, power sources against the taps, decap capacitance and report, instance accounting, tables of the integration notes |
 | `tests/cases/` | inputs that the project writes for its checks, the bad inputs among them |
 | `signoff/` | sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface datasheet, review table, integration notes |
@@ -147,9 +192,10 @@ The test command, which CI runs, is:
 It runs `signoff run signoff/brolga_ple.toml --only
 lock,design,bench,mutants,coverage`, the flow from synthesis through
 placement with the floorplan check (and the same check seen to fail on a
-database with a macro in R180), and `signoff run --early` on the placed
-database. It took 12 minutes 19 seconds at 8 threads in a clean clone of
-9918d4d, with an empty HOME, at lowered priority beside a flow run.
+database with a macro in R180 and on one with spares removed and moved),
+and `signoff run --early` on the placed database. It took 17 minutes 49
+seconds at 8 threads in a clean clone of 727a456, with an empty HOME, at
+lowered priority beside a flow run.
 
     make signoff
 
