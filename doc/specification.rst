@@ -834,16 +834,16 @@ Every logic cell must lie within 150 um of a spare group of its own domain
 repairs of the ECO. The groups are placed on a grid of at most 210 um pitch
 through each of the three parts of the floorplan, so that in open rows no
 cell is farther than half the grid's diagonal from a group. The grid of each
-part is given in the following table, with the groups of the database that
-the flow gives at this commit.
+part is given in the following table, with the groups of run 29's placed
+database.
 
 ===============  =======  ======  =============  ==================  ===========  ==========
 Part             Supply   Grid    Spacing (um)   Half diagonal (um)  Grid groups  All groups
 ===============  =======  ======  =============  ==================  ===========  ==========
 west column      VDD      1 x 6   79.7 x 207.4   111                 6            6
 south band       VDD      11 x 2  208.1 x 141.4  126                 20           20
-switched region  VDD_PBB  11 x 6  200.9 x 207.4  144                 42           63
-Total                                                                68           89
+switched region  VDD_PBB  11 x 6  200.9 x 207.4  144                 42           62
+Total                                                                68           88
 ===============  =======  ======  =============  ==================  ===========  ==========
 
 A group never lies on a macro, in a macro's 5 um halo, in the soft blockages
@@ -858,15 +858,15 @@ placed logic cells and every row of the domain at 21 um steps, because the
 repairs after placement add buffers where no logic stood, in the soft
 blockages too. Row points that no legal spot can reach are passed over
 (74 at the top of the north row's channel, which ends at the north edge
-between two macros). These 21 groups stand around the result macros of
+between two macros). These 20 groups stand around the result macros of
 ways 0 and 1, along the customer south row and at the mouths of the
-channels. The placed database measures 147.7 um from its farthest logic
+channels. Run 29's placed database measures 147.8 um from its farthest logic
 cell to a group.
 
-The 89 groups hold 1,246 cells and 14,695 um2 (89 x 165.11 um2). This is
-1.8% of the 816,778 um2 of cells of the released database, and 2.1% of the
-713,789 um2 of cells at placement. The always-on side holds 26 groups and
-the switched domain 63.
+The 88 groups of run 29 hold 1,232 cells and 14,530 um2 (88 x 165.11 um2).
+This is 1.8% of the 816,778 um2 of cells of release 1.0's final database,
+and 2.0% of the 737,994 um2 of cells at run 29's placement. The always-on
+side holds 26 groups and the switched domain 62.
 
 10.4.2 Names, supplies and fixing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -181,6 +181,16 @@ final-15   67d7846  final          +0.155    0         +0.035  0         0      
 final-16   2afa173  final          +0.148    0         +0.035  0         0      run 27 sign-off: record fails
                                                                                 (excepted endpoints); every
                                                                                 project check passes
+final-17   83cfd24  final          +0.15     0         +0.04   0                run 28, make final (flow's timing);
+                                                                                repeats run 27
+final-18   67d7846  final          +0.16     0         +0.04   0                run 26's twin from run 28's 8_eco;
+                                                                                repeats run 26 to the instance
+place-25   a94552c  placement      0.00      0                                  run 29; 88 spare groups, slew
+                                                                                limit; 1,800,252, 51%
+cts-22     a94552c  clock tree                                                  run 29; predicted 2.479 to 2.942 ns,
+                                                                                skew 0.463 ns
+groute-35  4d95249  global route   -0.56     -2.79     +0.06   0                run 29; 20 antenna nets on the
+                                                                                global routes; 1,925,368, 55%
 =========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
@@ -253,6 +263,10 @@ and tree figures (section 12.11). route-16 to final-15 are run 26, ``make signof
 clean checkout of 67d7846, which repeated run 25's figures up to the routed
 repair and is release 1.0 (section 12.13). final-16 is run 27, run 26's twin
 pulled to 2afa173 before its diode rounds (section 12.14).
+final-17 is run 28, ``make final`` in a clean checkout of 83cfd24, and
+final-18 run 26's twin, made from run 28's routed repair with 67d7846's
+diode rounds (section 13.1). place-25 to groute-35 are run 29, the flow of
+release 1.1 (section 13.5).
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
 platform's rules) at both corners, and the clocks are propagated. Hold is
