@@ -133,28 +133,26 @@ release run of 67d7846, unless a row names another run.
 
 ## Open items
 
-Nothing of the sign-off is open. These margins and weaknesses stand:
+Release 1.0 has nothing of the sign-off open. Release 1.1 is not yet
+released, and these items stand:
 
-- Clock window margins: run 26's always-on flip-flops reached 2.995 ns
-  and a macro 2.420 ns, against 2.4 to 3.0 ns, with skew 0.575 against
-  0.6 ns. A query of run 25's database, which has the same tree, puts the
-  south arm's BIST controller, APB and counter registers latest. The tree's target of 2.86 ns leaves 5 ps at the
-  top; runs 23 and 24 read 2.971 to 2.972 ns there.
-- Antenna rounds: a net whose diode is joined to it above the violating
-  layer keeps its ratio from round to round (run 26: net21836 over eight
-  rounds). 2afa173, after the release, takes the wires off such a net so
-  that it is routed whole with its diodes. Its only run, run 27 (run 26's
-  twin pulled to 2afa173 before its diode rounds, runs/closure.rst,
-  section 12.14), needed six rounds against run 26's nine, but a net with
-  five gates moved its violation from gate to gate over four rounds. Run
-  27's sign-off failed only the record's count of excepted endpoints
-  (23,580 against 23,582), which moved with the routed repairs, and
-  `runs/signoff.csv` is renewed from run 27 for the flow after the
-  release. Its project checks all passed, but the cross-rail setup margin
-  into the switched domain with its cells at 1.35 V read +0.104 ns
-  against run 26's +0.601 ns.
-- Margins of the release: hold +0.035 ns at the fast corner, setup +0.155
-  ns, slowest slew 13 ps inside its limit.
+- Run 29, the first run of release 1.1's flow, has reached the detailed
+  route (runs/closure.rst, section 13.5). Its sign-off, project checks and
+  record are not yet run. Release 1.1 then needs `runs/signoff.csv`
+  renewed from its layout and a clean `make signoff` of the release commit
+  with `signoff run --release` on its build.
+- Global-route setup after the last diode round: -0.56 ns in run 29
+  against -0.04 ns before that round (177 diodes on 168 nets within 30% of
+  the ratio). The routed repair took release 1.0's flow from -0.70 to
+  +0.09 ns; whether it recovers this is open.
+- Clock window: run 29's tree predicts 2.479 to 2.942 ns with skew 0.463
+  ns, 29 ps inside the target's lower edge (2.45 ns) and 8 ps inside its
+  upper edge (2.95 ns); the extracted figures are not yet read. The trial predicted one macro lead at 0.293 ns (limit 0.3 ns).
+- Release 1.0's margins: clock window 5 ps at the top and 20 ps at the
+  bottom, hold +0.035 ns at the fast corner, setup +0.155 ns, slowest slew
+  2.494 ns against the Liberty default (817 nets over the new 1.0 ns limit).
+- The decaps on VDD leak about 27 uW at the typical corner in standby, and
+  the detailed route with them takes about twice as long an iteration.
 - Bench: an AGE_INTERVAL of 1 to 7 cannot be told from 0, since an aging
   step takes 6 to 7 cycles, and aging at such an interval under traffic is
   not run (runs/rtl_timing.rst, section 12). The bench of 672fe50 has run
