@@ -1012,7 +1012,11 @@ nets get no diode at this point, so that the tree keeps its arrivals.
 Each diode is placed on its gate and legalized, and a full global route
 follows each round. The last timing repair of the stage runs after the
 rounds, on routes that include the diodes, and one more round then covers
-the nets that the repair changed.
+the nets that the repair changed. No repair follows that round, so it gives
+diodes only to gates over the rule, without the margin: with the margin
+its diodes took run 29's global route from -0.04 to -0.56 ns, and without
+it the same round ended at -0.08 ns (TNS -0.22 ns) with 18 nets over the
+ratio on the final global routes against 20.
 
 Detailed route. The installed detailed router has no antenna option, so it
 routes to the diodes as they are placed.

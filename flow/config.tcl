@@ -406,6 +406,7 @@ set route_macro_diode_reach 100.0
 # detailed route's own layer choice rarely takes it over.
 set route_antenna_iterations 2
 set route_antenna_margin   30
+set route_antenna_margin_last 0
 # Liberty's default_max_fanout, which the diodes count against
 set route_max_fanout       8
 

@@ -180,7 +180,7 @@ route_and_count diodes
 # Each round ends on a full route, which keeps the diodes. The incremental
 # route left pins without a route (EST-0026), and the repair after it
 # stopped (EST-0104).
-proc antenna_round {label} {
+proc antenna_round {label margin} {
     global block original
     # The verbose check prints every pin of the violators to the log as
     # well, so its output is only captured.
@@ -194,7 +194,7 @@ proc antenna_round {label} {
     set gates [antenna_gate_ratios $report]
     file delete $report
 
-    set threshold [expr {1.0 - $::route_antenna_margin / 100.0}]
+    set threshold [expr {1.0 - $margin / 100.0}]
     set candidates {}
     dict for {pin figures} $gates {
         lassign $figures net_name worst whole
@@ -230,7 +230,7 @@ proc antenna_round {label} {
 }
 
 for {set round 1} {$round <= $route_antenna_iterations} {incr round} {
-    if {[antenna_round $round] == 0} {
+    if {[antenna_round $round $route_antenna_margin] == 0} {
         break
     }
 }
@@ -262,7 +262,9 @@ set over_total [route_and_count second]
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-antenna_round repaired
+# No repair follows this round, so only gates over the rule get a diode.
+# With the margin its diodes took run 29 from -0.04 to -0.56 ns.
+antenna_round repaired $route_antenna_margin_last
 hold_clock_nets 0
 
 # ----------------------------------------------------------------------------

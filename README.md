@@ -136,15 +136,23 @@ release run of 67d7846, unless a row names another run.
 Release 1.0 has nothing of the sign-off open. Release 1.1 is not yet
 released, and these items stand:
 
-- Run 29, the first run of release 1.1's flow, has reached the detailed
-  route (runs/closure.rst, section 13.5). Its sign-off, project checks and
-  record are not yet run. Release 1.1 then needs `runs/signoff.csv`
-  renewed from its layout and a clean `make signoff` of the release commit
-  with `signoff run --release` on its build.
-- Global-route setup after the last diode round: -0.56 ns in run 29
-  against -0.04 ns before that round (177 diodes on 168 nets within 30% of
-  the ratio). The routed repair took release 1.0's flow from -0.70 to
-  +0.09 ns; whether it recovers this is open.
+- Run 29, the first run of release 1.1's flow, reached the detailed
+  route (runs/closure.rst, section 13.5). No run of the release 1.1 flow
+  has reached the routed repair, the sign-off or the project checks on a
+  final database, so the spares' LVS, the decaps' DRC and LVS, the data
+  slew limit at sign-off, the extracted clock window and the routed antenna
+  counts are unmeasured. Release 1.1 then needs `runs/signoff.csv` renewed
+  from its layout and a clean `make signoff` of the release commit with
+  `signoff run --release` on its build.
+- The detailed route with decaps in every gap stalls: run 29's iterations
+  grew from 5 to over 10 minutes at 126 to 128 violations, where release
+  1.0's flow reached 0 in 20 minutes (runs/closure.rst, section 13.6). A
+  fill that leaves room beside the logic cells, or a decap target by
+  capacitance, is the next trial. Until then the release 1.1 flow has not
+  been routed.
+- The last diode round of the global route now gives diodes only to gates
+  over the rule: its margin had cost run 29 0.5 ns of setup (-0.04 to
+  -0.56 ns); without it the stage ends at -0.08 ns (section 13.7).
 - Clock window: run 29's tree predicts 2.479 to 2.942 ns with skew 0.463
   ns, 29 ps inside the target's lower edge (2.45 ns) and 8 ps inside its
   upper edge (2.95 ns); the extracted figures are not yet read. The trial predicted one macro lead at 0.293 ns (limit 0.3 ns).
