@@ -145,7 +145,8 @@ released, and these items stand:
   from its layout and a clean `make signoff` of the release commit with
   `signoff run --release` on its build.
 - The detailed route with decaps in every gap stalls: run 29's iterations
-  grew from 5 to over 10 minutes at 126 to 128 violations, where release
+  grew from 5 to 15 minutes at 126 to 128 violations, and it was stopped
+  in its 15th iteration after 83 minutes, where release
   1.0's flow reached 0 in 20 minutes (runs/closure.rst, section 13.6). A
   fill that leaves room beside the logic cells, or a decap target by
   capacitance, is the next trial. Until then the release 1.1 flow has not
