@@ -146,7 +146,7 @@ released, and these items stand:
   `signoff run --release` on its build.
 - The detailed route with decaps in every gap stalls: run 29's iterations
   grew from 5 to 15 minutes at 126 to 128 violations, and it was stopped
-  in its 15th iteration after 83 minutes, where release
+  in its 15th iteration after 88 minutes, where release
   1.0's flow reached 0 in 20 minutes (runs/closure.rst, section 13.6). A
   fill that leaves room beside the logic cells, or a decap target by
   capacitance, is the next trial. Until then the release 1.1 flow has not
