@@ -200,9 +200,10 @@ It runs `signoff run signoff/brolga_ple.toml --only
 lock,design,bench,mutants,coverage`, the flow from synthesis through
 placement with the floorplan check (and the same check seen to fail on a
 database with a macro in R180 and on one with spares removed and moved),
-and `signoff run --early` on the placed database. It took 17 minutes 49
-seconds at 8 threads in a clean clone of 727a456, with an empty HOME, at
-lowered priority beside a flow run.
+and `signoff run --early` on the placed database. It took 15 minutes 41
+seconds at 8 threads in a clean clone of 0e8b421 (the last change of the
+flow; later commits change documents only), with an empty HOME, beside a
+flow run for its first ten minutes.
 
     make signoff
 
