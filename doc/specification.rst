@@ -950,8 +950,12 @@ are not used, because they would take the gaps ahead of the decaps. The space
 beside the clock buffers and the macros' supply pins is filled by the same
 rule as every other gap, so no gap has priority. Decaps in the switched
 region are named into ``u_pbb`` and are on VDD_PBB, and the others are on
-VDD. The rule is applied before the detailed route and again at each refill
-after the routed repair and the diode rounds. The netlist with supplies,
+VDD. The first detailed route sees fillers only, since with a decap in every
+gap every iteration of the router took longer (runs/closure.rst,
+section 13.8). The decaps and fillers then take the gaps, and the router
+mends any marker that they make before the stage ends. Each refill after the
+routed repair and the diode rounds places the decaps before its route. The
+netlist with supplies,
 which LVS compares, contains every decap, and the netlist for simulation
 leaves them out.
 

@@ -367,12 +367,20 @@ proc check_supplies {report} {
 # Filler and decap cells
 # ----------------------------------------------------------------------------
 
-# Decaps and fillers go in one pass. The decaps are renamed to their own
-# prefix, and the cells in the switched region join u_pbb and its supply.
-proc add_fillers {} {
+# Decaps and fillers go in one pass (with_decaps 0: fillers only). A decap
+# takes its own prefix, and a cell in the switched region joins u_pbb and its
+# supply. A cell whose name changes is made again under its final name rather
+# than renamed: after a rename, the next detailed_route of the same session
+# stopped with DRT-0297 (inst FILLER_75_166 not found in db), since the router
+# keeps the name that the cell was made with.
+proc add_fillers {{with_decaps 1}} {
     global fill_prefix fill_cells decap_prefix decap_cells supply_always_on supply_switched
     set block [ord::get_db_block]
-    filler_placement -prefix $fill_prefix [concat $decap_cells $fill_cells]
+    set masters $fill_cells
+    if {$with_decaps} {
+        set masters [concat $decap_cells $fill_cells]
+    }
+    filler_placement -prefix $fill_prefix $masters
 
     set region_box [lindex [[$block findRegion pbb_region] getBoundaries] 0]
     set group [$block findGroup pbb_group]
@@ -386,20 +394,34 @@ proc add_fillers {} {
         if {![string match $fill_prefix* $name]} {
             continue
         }
+        set master [$inst getMaster]
         set kind filler
-        if {[lsearch -exact $decap_cells [[$inst getMaster] getName]] >= 0} {
+        set final $name
+        if {[lsearch -exact $decap_cells [$master getName]] >= 0} {
             set kind decap
-            set name $decap_prefix[string range $name [string length $fill_prefix] end]
+            set final $decap_prefix[string range $name [string length $fill_prefix] end]
         }
         set supply $supply_always_on
         lassign [$inst getLocation] x y
-        if {$x >= [$region_box xMin] && $y >= [$region_box yMin]} {
-            set name u_pbb.$name
+        set switched [expr {$x >= [$region_box xMin] && $y >= [$region_box yMin]}]
+        if {$switched} {
+            set final u_pbb.$final
             set supply $supply_switched
-            $group addInst $inst
         }
-        if {$name ne [$inst getName] && ![$inst rename $name]} {
-            utl::error FLW 130 "fill cell [$inst getName] could not be renamed to $name"
+        if {$final ne $name} {
+            set orient [$inst getOrient]
+            set status [$inst getPlacementStatus]
+            odb::dbInst_destroy $inst
+            set inst [odb::dbInst_create $block $master $final]
+            if {$inst eq "NULL"} {
+                utl::error FLW 130 "fill cell $name could not be made again as $final"
+            }
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus $status
+        }
+        if {$switched} {
+            $group addInst $inst
         }
         incr count($kind,$supply)
     }

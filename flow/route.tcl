@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl -- decap and filler cells, detailed route
+# route.tcl -- filler cells, detailed route, decap cells
 # ============================================================================
 
 source $::env(FLOW_COMMON)
@@ -11,25 +11,39 @@ read_constraints
 read_wire_rc
 
 # ----------------------------------------------------------------------------
-# Decap and filler cells
+# Filler cells and the first route
 # ----------------------------------------------------------------------------
 
+# The first route sees filler cells only. With a decap in every gap, each of
+# the router's iterations took about 2.3 times as long from the first one and
+# 5 times as long by the 14th, on the same global route (runs/closure.rst,
+# section 13.8).
+add_fillers 0
+connect_supplies
+check_placement -verbose
+
+read_guides $build_dir/6_groute.guide
+set_routing_layers -signal $route_min_layer-$route_max_layer \
+    -clock $route_clock_min_layer-$route_clock_max_layer
+detailed_route -output_drc $report_dir/7_route_fill_drc.rpt \
+    -droute_end_iter $droute_iterations \
+    -save_guide_updates \
+    -verbose 1
+
+# ----------------------------------------------------------------------------
+# Decap cells
+# ----------------------------------------------------------------------------
+
+# The decaps and fillers then take the gaps, and the router keeps its routes
+# and mends any marker that the decaps make.
+remove_fillers
 add_fillers
 connect_supplies
 check_supplies $report_dir/7_route_supplies.txt
 check_region $report_dir/7_route_region.txt
 check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-
-read_guides $build_dir/6_groute.guide
-set_routing_layers -signal $route_min_layer-$route_max_layer \
-    -clock $route_clock_min_layer-$route_clock_max_layer
 detailed_route -output_drc $report_dir/7_route_drc.rpt \
     -droute_end_iter $droute_iterations \
-    -save_guide_updates \
     -verbose 1
 
 set channel [open $report_dir/7_route_drc.rpt r]
