@@ -144,24 +144,34 @@ released, and these items stand:
   counts are unmeasured. Release 1.1 then needs `runs/signoff.csv` renewed
   from its layout and a clean `make signoff` of the release commit with
   `signoff run --release` on its build.
-- The detailed route with decaps in every gap stalls: run 29's iterations
-  grew from 5 to 15 minutes at 126 to 128 violations, and it was stopped
-  in its 15th iteration after 88 minutes, where release
-  1.0's flow reached 0 in 20 minutes (runs/closure.rst, section 13.6). A
-  fill that leaves room beside the logic cells, or a decap target by
-  capacitance, is the next trial. Until then the release 1.1 flow has not
-  been routed.
+- The detailed route with decaps in every gap was slow, not stuck: run
+  29's iterations grew from 5 to 15 minutes at 126 to 128 violations (Metal3
+  shorts, as in release 1.0's route at the same iterations), and it was
+  stopped in its 15th iteration after 88 minutes (runs/closure.rst,
+  section 13.6). Since 78a7faf the first route sees fillers only (trial:
+  0 violations at the 22nd iteration in 25.5 minutes) and the decaps go in
+  afterwards (0 markers, 5.4 minutes), and fill cells are made again under
+  their final names, since a rename made the next route of the same session
+  stop with DRT-0297 (section 13.8). Run 30, the first full run of this
+  flow, is the measurement of record.
 - The last diode round of the global route now gives diodes only to gates
   over the rule: its margin had cost run 29 0.5 ns of setup (-0.04 to
   -0.56 ns); without it the stage ends at -0.08 ns (section 13.7).
 - Clock window: run 29's tree predicts 2.479 to 2.942 ns with skew 0.463
   ns, 29 ps inside the target's lower edge (2.45 ns) and 8 ps inside its
   upper edge (2.95 ns); the extracted figures are not yet read. The trial predicted one macro lead at 0.293 ns (limit 0.3 ns).
+  The window is held at the slow corner, as the specification (section 7.1)
+  applies it, and the skew at both corners. A window of 2.4 to 3.0 ns cannot
+  hold at the fast corner as well: there every tree's insertion is about
+  0.45 of its slow figure (release 1.0, run 26's database: 1.079 to 1.374 ns
+  fast against 2.419 to 2.995 ns slow), so a tree inside the window at one
+  corner is outside it at the other.
 - Release 1.0's margins: clock window 5 ps at the top and 20 ps at the
   bottom, hold +0.035 ns at the fast corner, setup +0.155 ns, slowest slew
   2.494 ns against the Liberty default (817 nets over the new 1.0 ns limit).
-- The decaps on VDD leak about 27 uW at the typical corner in standby, and
-  the detailed route with them takes about twice as long an iteration.
+- The decaps on VDD leak about 27 uW at the typical corner in standby. Each
+  route after a refill (routed repair, diode rounds) sees the decaps; in the
+  trial such a route took about 5 minutes (section 13.8).
 - Bench: an AGE_INTERVAL of 1 to 7 cannot be told from 0, since an aging
   step takes 6 to 7 cycles, and aging at such an interval under traffic is
   not run (runs/rtl_timing.rst, section 12). The bench of 672fe50 has run
