@@ -194,6 +194,9 @@ groute-35  4d95249  global route   -0.56     -2.79     +0.06   0                
 groute-36  0e8b421  global route   -0.08     -0.22     +0.07   0                antenna part from run 29's
                                                                                 6_groute_repaired, last round
                                                                                 without margin; 18 antenna nets
+route-17   78a7faf  routed                                       0         0      trial on groute-36: fillers only,
+                                                                                0 at the 22nd iteration in 25.5 min;
+                                                                                decaps then put in, 0 markers
 =========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
@@ -270,7 +273,9 @@ final-17 is run 28, ``make final`` in a clean checkout of 83cfd24, and
 final-18 run 26's twin, made from run 28's routed repair with 67d7846's
 diode rounds (section 13.1). place-25 to groute-35 are run 29, the flow of
 release 1.1 (section 13.5), and groute-36 its global route again with
-the last diode round of 0e8b421 (section 13.7).
+the last diode round of 0e8b421 (section 13.7). route-17 is the route
+trial on groute-36's database, 7 threads (section 13.8); its DRC figure is
+the router's own count.
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
 platform's rules) at both corners, and the clocks are propagated. Hold is
