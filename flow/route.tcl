@@ -18,9 +18,11 @@ read_wire_rc
 # the router's iterations took about 2.3 times as long from the first one and
 # 5 times as long by the 14th, on the same global route (runs/closure.rst,
 # section 13.8).
+# No check_placement here: after it, the next fill pass of the session placed
+# no cell (run 30: "Placed 0 filler instances"), since the placer kept the
+# sites of the removed fillers as taken.
 add_fillers 0
 connect_supplies
-check_placement -verbose
 
 read_guides $build_dir/6_groute.guide
 set_routing_layers -signal $route_min_layer-$route_max_layer \
@@ -38,6 +40,15 @@ detailed_route -output_drc $report_dir/7_route_fill_drc.rpt \
 # and mends any marker that the decaps make.
 remove_fillers
 add_fillers
+set decaps 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[lsearch -exact $decap_cells [[$inst getMaster] getName]] >= 0} {
+        incr decaps
+    }
+}
+if {$decaps == 0} {
+    utl::error FLW 131 "the fill pass after the first route placed no decap cell"
+}
 connect_supplies
 check_supplies $report_dir/7_route_supplies.txt
 check_region $report_dir/7_route_region.txt
