@@ -1071,6 +1071,18 @@ Detailed route, setup  -0.70 ns           -0.59 ns
 Detailed route, hold   +0.03 ns           +0.03 ns
 =====================  =================  =================
 
+Run 30, the first full run of the release 1.1 flow (runs/closure.rst,
+section 13.9), left 20 nets over the ratio after the detailed route and 31
+after the routed repair. Its routed rounds gave 5, 2 and 2 nets, and the
+rounds after the last repair 2 again, so the two-round target is not met.
+On each of the two nets left, a gate over the rule on Metal2 already has a
+diode beside it, and the checker credits that diode only from Metal3 up:
+the diode joins the net on another branch than the gate's long Metal2
+piece. The rounds give a gate one diode at most and route such a net again
+the same way. A remedy for this case (a diode on the gate's own piece, a
+buffer that parts the wire, or a route with less Metal2 on that net) is
+open.
+
 11 Test
 =======
 

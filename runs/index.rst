@@ -197,6 +197,14 @@ groute-36  0e8b421  global route   -0.08     -0.22     +0.07   0                
 route-17   78a7faf  routed                                       0         0      trial on groute-36: fillers only,
                                                                                 0 at the 22nd iteration in 25.5 min;
                                                                                 decaps then put in, 0 markers
+route-18   0029e75  routed         -0.11     -0.70     +0.06   0         0      run 30; 20 antenna nets;
+                                                                                114,908 decaps
+eco-16     0029e75  routed repair  -1.59     -24.39    +0.06             0      run 30; u_pbb.fanout36188
+                                                                                (buf_1, 2.06 ns); 31 antenna nets
+eco-17     0029e75  routed repair  -1.71     -28.18    +0.06             0      trial on route-18: fanout split
+                                                                                first; not taken
+eco-18     0029e75  last repair    +0.152    0         +0.058            0      run 30 (8_fix); 2 antenna nets
+                                                                                that the rounds do not mend
 =========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
@@ -275,7 +283,10 @@ diode rounds (section 13.1). place-25 to groute-35 are run 29, the flow of
 release 1.1 (section 13.5), and groute-36 its global route again with
 the last diode round of 0e8b421 (section 13.7). route-17 is the route
 trial on groute-36's database, 7 threads (section 13.8); its DRC figure is
-the router's own count.
+the router's own count. route-18 to eco-18 are run 30, ``make signoff
+THREADS=8`` in a clone of 78a7faf pulled to 0029e75 before its route stage,
+and eco-17 a trial of the routed repair on its route, 6 threads (section
+13.9). Their DRC figures are the router's counts.
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
 platform's rules) at both corners, and the clocks are propagated. Hold is
