@@ -17,7 +17,7 @@ Releases are named by commit; the repository carries no tags.
 | Release | Commit | Run | `make signoff` | `signoff run --release` |
 |---|---|---|---|---|
 | 1.0 | 67d7846 | run 26, clean checkout, 8 threads (runs/closure.rst, section 12.13) | SIGNOFF PASS, 30 passed; every project check passes and fails on its bad input | SIGNOFF PASS, 30 passed |
-| 1.1 | not yet released | run 29 of the release 1.1 flow (section 13), see below | not complete | not run |
+| 1.1 | not yet released | run 30 of the release 1.1 flow (section 13.9), see below | not complete: two antenna nets left, runs/signoff.csv not yet renewed | not run |
 
 Later commits than 67d7846 change the antenna rounds (2afa173, section
 12.14), the testbench (672fe50, runs/rtl_timing.rst, section 12), and
@@ -63,10 +63,10 @@ section of the specification (doc/specification.rst) and its record
 | Change | Specification | State |
 |---|---|---|
 | Spare cells: 88 groups of 14 cells (run 29) (inverters, NAND2, NOR2, AND-OR, XOR, mux, buffer, resettable flop, ties) in the west column, the south band and the switched region, 1.8% of release 1.0's cell area, every logic cell within 150 um of a group, fixed and dont_touch, named `spare_*` and `u_pbb.spare_*` | 10.4 | in the flow (place.tcl); `make check-floorplan`, `make upf-check` and their spare bad inputs |
-| Decoupling: sg13g2_decap_8 and _4 ahead of the fillers in every fill; 35.5 and 17.9 fF a cell (ngspice, typical corner); on run 28's global route 1.21 nF on VDD and 2.91 nF on VDD_PBB, 96% of the free area | 10.5 | in the flow (route.tcl, antenna.tcl, eco.tcl); `make decap-report` and its bad input; the detailed route with decaps in every gap stalls (open item) |
+| Decoupling: sg13g2_decap_8 and _4 ahead of the fillers in every fill; 35.5 and 17.9 fF a cell (ngspice, typical corner); on run 28's global route 1.21 nF on VDD and 2.91 nF on VDD_PBB, 96% of the free area | 10.5 | in the flow (route.tcl, antenna.tcl, eco.tcl); `make decap-report` and its bad input; since 78a7faf the first detailed route sees fillers only and the decaps go in after it; run 30's route: 34,425 decaps on VDD and 80,483 on VDD_PBB, 0 router markers |
 | Data slew limit of 1.0 ns (one eighth of the clk period) in every mode's SDC; release 1.0's database had 817 nets over it at the slow corner, none at the fast | 12 | in the SDC; repaired at placement, global route and the routed repair |
 | Clock window held 50 ps inside 2.4 to 3.0 ns, skew at most 0.55 ns; the tree aimed by its latest flop, the south arm's long branch moved, the taps with their own corrections | 7.1 | in the flow (cts.tcl); `make clock-window` holds the margin |
-| Antennas mended at global route (two rounds with a 30% margin before the last repair, one after it for gates over the rule), routed rounds with a diode beside every gate at risk | 10.6 | in the flow (groute.tcl, antenna.tcl); trial on run 28's tree: 29 nets left the detailed route (release 1.0: 264), cleared in two routed rounds; run 29's global route ends at -0.08 ns with 18 nets over the ratio (groute-36) |
+| Antennas mended at global route (two rounds with a 30% margin before the last repair, one after it for gates over the rule), routed rounds with a diode beside every gate at risk | 10.6 | in the flow (groute.tcl, antenna.tcl); trial on run 28's tree: 29 nets left the detailed route (release 1.0: 264), cleared in two routed rounds; run 29's global route ends at -0.08 ns with 18 nets over the ratio (groute-36); run 30: 20 nets after the detailed route, 31, 5, 2, 2, 2, 2 in the routed rounds (open item) |
 | Cross-rail check: port budgets from the reference register's nominal arrival | 12 | `make cross-rail-timing`; runs 26 and 27 now agree (the old check read +0.601 and +0.104 ns on the same path) |
 | Instance accounting and power split | 10.1, 10.3 | `make cell-accounting` and its bad input; tables below |
 
@@ -136,14 +136,26 @@ release run of 67d7846, unless a row names another run.
 Release 1.0 has nothing of the sign-off open. Release 1.1 is not yet
 released, and these items stand:
 
-- Run 29, the first run of release 1.1's flow, reached the detailed
-  route (runs/closure.rst, section 13.5). No run of the release 1.1 flow
-  has reached the routed repair, the sign-off or the project checks on a
-  final database, so the spares' LVS, the decaps' DRC and LVS, the data
-  slew limit at sign-off, the extracted clock window and the routed antenna
-  counts are unmeasured. Release 1.1 then needs `runs/signoff.csv` renewed
-  from its layout and a clean `make signoff` of the release commit with
-  `signoff run --release` on its build.
+- Run 30 (`make signoff THREADS=8` in a clone of 78a7faf pulled to
+  0029e75 before its route stage; runs/closure.rst, section 13.9) is the
+  first run of the release 1.1 flow past the detailed route. Its route had 0
+  violations with 114,908 decaps and 20 nets over the antenna ratio
+  (release 1.0: 264 to 269). The routed repair fell to -1.586 ns, since
+  the resizer's fanout repair put a sg13g2_buf_1 (u_pbb.fanout36188, 2.06
+  ns) on a 0.44 pF net that it read as a wire of no length; the last
+  repair buffered that net and ended at +0.152 ns setup and +0.058 ns hold.
+  A trial that split the fanout violators first did not help (-1.705 ns).
+  The routed diode rounds went 31, 5, 2, 2 and, after the last repair, 2,
+  2: on net25384 and net35976 a gate over the rule on Metal2 already has a
+  diode beside it that the checker credits only from Metal3 up, and the
+  rounds give a gate one diode at most (specification, section 10.6). Until
+  that is mended the antenna check cannot pass, so release 1.1 is not made.
+  The run was stopped before its sign-off run; its sign-off, LVS and DRC
+  with spares and decaps, and the slew limit at sign-off are not yet read
+  from it. Release
+  1.1 then needs `runs/signoff.csv` renewed from its layout and a clean
+  `make signoff` of the release commit with `signoff run --release` on its
+  build.
 - The detailed route with decaps in every gap was slow, not stuck: run
   29's iterations grew from 5 to 15 minutes at 126 to 128 violations (Metal3
   shorts, as in release 1.0's route at the same iterations), and it was
