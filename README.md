@@ -169,15 +169,26 @@ released, and these items stand:
 - The last diode round of the global route now gives diodes only to gates
   over the rule: its margin had cost run 29 0.5 ns of setup (-0.04 to
   -0.56 ns); without it the stage ends at -0.08 ns (section 13.7).
-- Clock window: run 29's tree predicts 2.479 to 2.942 ns with skew 0.463
-  ns, 29 ps inside the target's lower edge (2.45 ns) and 8 ps inside its
-  upper edge (2.95 ns); the extracted figures are not yet read. The trial predicted one macro lead at 0.293 ns (limit 0.3 ns).
+- Clock window: run 30's extracted final database reads 2.393 to 3.008 ns
+  with skew 0.615 ns at the slow corner (0.324 ns fast) and a least macro
+  lead of 0.244 ns, where the tree predicted 2.479 to 2.942 ns and skew
+  0.463 ns. This fails the specification's window and skew as well as the
+  50 ps target, so release 1.1's tree needs new corrections or a new cause
+  found; the cause is not yet read (runs/closure.rst, section 13.9).
   The window is held at the slow corner, as the specification (section 7.1)
   applies it, and the skew at both corners. A window of 2.4 to 3.0 ns cannot
   hold at the fast corner as well: there every tree's insertion is about
   0.45 of its slow figure (release 1.0, run 26's database: 1.079 to 1.374 ns
   fast against 2.419 to 2.995 ns slow), so a tree inside the window at one
   corner is outside it at the other.
+- Fanout: run 30's final database has one driver over the limit
+  (u_pbb.fanout28491/X, 9 against 8, four of the loads diodes).
+- Run 30's final figures so far: setup +0.15 ns, hold +0.06 ns, 185,852
+  instances (45,548 standard cells, 1,232 spares, 114,726 decaps, 2,821
+  diodes, 22,746 fillers), decaps 1.176 nF on VDD and 2.744 nF on VDD_PBB
+  (96% of the free area), no net over the 1.0 ns slew limit in the final
+  stage's electrical report (func_on, slow and fast corners; the sign-off's
+  other modes not yet read).
 - Release 1.0's margins: clock window 5 ps at the top and 20 ps at the
   bottom, hold +0.035 ns at the fast corner, setup +0.155 ns, slowest slew
   2.494 ns against the Liberty default (817 nets over the new 1.0 ns limit).
