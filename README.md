@@ -150,9 +150,9 @@ released, and these items stand:
   diode beside it that the checker credits only from Metal3 up, and the
   rounds give a gate one diode at most (specification, section 10.6). Until
   that is mended the antenna check cannot pass, so release 1.1 is not made.
-  The run was stopped before its sign-off run; its sign-off, LVS and DRC
-  with spares and decaps, and the slew limit at sign-off are not yet read
-  from it. Release 1.1 then needs `runs/signoff.csv` renewed from its layout and a clean
+  The kit's LVS passed on its layout with the spares and decaps (13 of
+  13). The run was stopped before its sign-off run; its sign-off, its DRC
+  and the slew limit in the sign-off's modes are not yet read. Release 1.1 then needs `runs/signoff.csv` renewed from its layout and a clean
   `make signoff` of the release commit with `signoff run --release` on its
   build.
 - The detailed route with decaps in every gap was slow, not stuck: run
@@ -173,7 +173,9 @@ released, and these items stand:
   lead of 0.244 ns, where the tree predicted 2.479 to 2.942 ns and skew
   0.463 ns. This fails the specification's window and skew as well as the
   50 ps target, so release 1.1's tree needs new corrections or a new cause
-  found; the cause is not yet read (runs/closure.rst, section 13.9).
+  found; the cause is not yet read (runs/closure.rst, section 13.9). The
+  decaps do not change the extracted capacitance (clock nets 1.0004 times
+  with them).
   The window is held at the slow corner, as the specification (section 7.1)
   applies it, and the skew at both corners. A window of 2.4 to 3.0 ns cannot
   hold at the fast corner as well: there every tree's insertion is about
