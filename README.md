@@ -17,7 +17,7 @@ Releases are named by commit; the repository carries no tags.
 | Release | Commit | Run | `make signoff` | `signoff run --release` |
 |---|---|---|---|---|
 | 1.0 | 67d7846 | run 26, clean checkout, 8 threads (runs/closure.rst, section 12.13) | SIGNOFF PASS, 30 passed; every project check passes and fails on its bad input | SIGNOFF PASS, 30 passed |
-| 1.1 | not yet released | run 30 of the release 1.1 flow (section 13.9), see below | not complete: two antenna nets left, runs/signoff.csv not yet renewed | not run |
+| 1.1 | not yet released | run 30 of the release 1.1 flow (section 13.9), see below | stopped before its end: FAIL antenna (two nets), the other finished checks PASS; runs/signoff.csv not yet renewed | not run |
 
 Later commits than 67d7846 change the antenna rounds (2afa173, section
 12.14), the testbench (672fe50, runs/rtl_timing.rst, section 12), and
@@ -150,9 +150,11 @@ released, and these items stand:
   diode beside it that the checker credits only from Metal3 up, and the
   rounds give a gate one diode at most (specification, section 10.6). Until
   that is mended the antenna check cannot pass, so release 1.1 is not made.
-  The kit's LVS passed on its layout with the spares and decaps (13 of
-  13). The run was stopped before its sign-off run; its sign-off, its DRC
-  and the slew limit in the sign-off's modes are not yet read. Release 1.1 then needs `runs/signoff.csv` renewed from its layout and a clean
+  The kit's LVS and DRC passed on its layout with the spares and decaps
+  (13 of 13, 3 of 3). Its sign-off run was stopped before it ended: it had
+  printed FAIL antenna (the two nets) and PASS for every other check that
+  finished, electrical, clocks, slack and corners among them (section
+  13.9). Release 1.1 then needs `runs/signoff.csv` renewed from its layout and a clean
   `make signoff` of the release commit with `signoff run --release` on its
   build.
 - The detailed route with decaps in every gap was slow, not stuck: run
