@@ -64,7 +64,7 @@ section of the specification (doc/specification.rst) and its record
 |---|---|---|
 | Spare cells: 88 groups of 14 cells (run 29) (inverters, NAND2, NOR2, AND-OR, XOR, mux, buffer, resettable flop, ties) in the west column, the south band and the switched region, 1.8% of release 1.0's cell area, every logic cell within 150 um of a group, fixed and dont_touch, named `spare_*` and `u_pbb.spare_*` | 10.4 | in the flow (place.tcl); `make check-floorplan`, `make upf-check` and their spare bad inputs |
 | Decoupling: sg13g2_decap_8 and _4 ahead of the fillers in every fill; 35.5 and 17.9 fF a cell (ngspice, typical corner); on run 28's global route 1.21 nF on VDD and 2.91 nF on VDD_PBB, 96% of the free area | 10.5 | in the flow (route.tcl, antenna.tcl, eco.tcl); `make decap-report` and its bad input; since 78a7faf the first detailed route sees fillers only and the decaps go in after it; run 30's route: 34,425 decaps on VDD and 80,483 on VDD_PBB, 0 router markers |
-| Data slew limit of 1.0 ns (one eighth of the clk period) in every mode's SDC; release 1.0's database had 817 nets over it at the slow corner, none at the fast | 12 | in the SDC; repaired at placement, global route and the routed repair; run 30's final stage: no net over it (func_on, both corners) |
+| Data slew limit of 1.0 ns (one eighth of the clk period) in every mode's SDC; release 1.0's database had 817 nets over it at the slow corner, none at the fast | 12 | in the SDC; repaired at placement, global route and the routed repair; run 30's final stage: no net over it (func_on, both corners); its sign-off's electrical check passes, 37 of 37 |
 | Clock window held 50 ps inside 2.4 to 3.0 ns, skew at most 0.55 ns; the tree aimed by its latest flop, the south arm's long branch moved, the taps with their own corrections | 7.1 | in the flow (cts.tcl); `make clock-window` holds the margin; run 30's extracted database fails it: 2.393 to 3.008 ns, skew 0.615 ns (open item) |
 | Antennas mended at global route (two rounds with a 30% margin before the last repair, one after it for gates over the rule), routed rounds with a diode beside every gate at risk | 10.6 | in the flow (groute.tcl, antenna.tcl); trial on run 28's tree: 29 nets left the detailed route (release 1.0: 264), cleared in two routed rounds; run 29's global route ends at -0.08 ns with 18 nets over the ratio (groute-36); run 30: 20 nets after the detailed route, 31, 5, 2, 2, 2, 2 in the routed rounds (open item) |
 | Cross-rail check: port budgets from the reference register's nominal arrival | 12 | `make cross-rail-timing`; runs 26 and 27 now agree (the old check read +0.601 and +0.104 ns on the same path) |
@@ -190,8 +190,8 @@ released, and these items stand:
   instances (45,548 standard cells, 1,232 spares, 114,726 decaps, 2,821
   diodes, 22,746 fillers), decaps 1.176 nF on VDD and 2.744 nF on VDD_PBB
   (96% of the free area), no net over the 1.0 ns slew limit in the final
-  stage's electrical report (func_on, slow and fast corners; the sign-off's
-  other modes not yet read).
+  stage's electrical report (func_on, slow and fast corners), and the
+  sign-off's electrical check passes (37 of 37).
 - Release 1.0's margins: clock window 5 ps at the top and 20 ps at the
   bottom, hold +0.035 ns at the fast corner, setup +0.155 ns, slowest slew
   2.494 ns against the Liberty default (817 nets over the new 1.0 ns limit).
