@@ -7,8 +7,12 @@
 # ----------------------------------------------------------------------------
 
 # clk and pclk are asynchronous. Every path between them ends in the first
-# stage of a ple_sync or in held data that a synchronized request qualifies,
-# so each direction is bounded to 8 ns and has no hold check.
+# stage of a ple_sync, or carries held data that changes only while a
+# synchronized level keeps the other side from reading it: the request or
+# acknowledge of a handshake, and for the counter snapshot and BIST results
+# alive, done and busy. Each direction is bounded to 8 ns and has no hold
+# check. The clk side spaces the changes of busy, done and the BIST results
+# by at least two clk cycles, which relies on this bound.
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 8.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -132,72 +132,74 @@ module ple_apb (
   logic desc_open_sync;
   logic flood_clearing_sync;
 
+  // presetn does not reset the clk side, so these have no reset and keep
+  // following it. Their levels are true in the first cycle after presetn.
   ple_sync u_sync_alive (
     .clk   (pclk),
-    .rst_n (pclk_rst_n),
+    .rst_n (1'b1),
     .d     (alive_q),
     .q     (alive_sync)
   );
 
   ple_sync u_sync_table_ack (
     .clk   (pclk),
-    .rst_n (pclk_rst_n),
+    .rst_n (1'b1),
     .d     (table_ack_q),
     .q     (table_ack_sync)
   );
 
   ple_sync u_sync_config_ack (
     .clk   (pclk),
-    .rst_n (pclk_rst_n),
+    .rst_n (1'b1),
     .d     (config_ack_q),
     .q     (config_ack_sync)
   );
 
   ple_sync u_sync_flood_ack (
     .clk   (pclk),
-    .rst_n (pclk_rst_n),
+    .rst_n (1'b1),
     .d     (flood_ack),
     .q     (flood_ack_sync)
   );
 
   ple_sync u_sync_snapshot_ack (
     .clk   (pclk),
-    .rst_n (pclk_rst_n),
+    .rst_n (1'b1),
     .d     (snapshot_ack),
     .q     (snapshot_ack_sync)
   );
 
   ple_sync u_sync_bist_ack (
     .clk   (pclk),
-    .rst_n (pclk_rst_n),
+    .rst_n (1'b1),
     .d     (bist_ack),
     .q     (bist_ack_sync)
   );
 
   ple_sync u_sync_bist_busy (
     .clk   (pclk),
-    .rst_n (pclk_rst_n),
+    .rst_n (1'b1),
     .d     (bist_busy),
     .q     (bist_busy_sync)
   );
 
   ple_sync u_sync_bist_done (
     .clk   (pclk),
-    .rst_n (pclk_rst_n),
+    .rst_n (1'b1),
     .d     (bist_done),
     .q     (bist_done_sync)
   );
 
   ple_sync u_sync_desc_open (
     .clk   (pclk),
-    .rst_n (pclk_rst_n),
+    .rst_n (1'b1),
     .d     (desc_open),
     .q     (desc_open_sync)
   );
 
   ple_sync u_sync_flood_clearing (
     .clk   (pclk),
-    .rst_n (pclk_rst_n),
+    .rst_n (1'b1),
     .d     (flood_clearing),
     .q     (flood_clearing_sync)
   );
@@ -469,16 +471,6 @@ module ple_apb (
       age_interval_q   <= AGE_RESET;
       wait_limit_q     <= WAIT_RESET;
       config_pending_q <= 1'b1;
-      tbl_index_q      <= '0;
-      tbl_way_q        <= '0;
-      tbl_table_q      <= 1'b0;
-      tbl_write_q      <= 1'b0;
-      tbl_data0_q      <= '0;
-      tbl_data1_q      <= '0;
-      tbl_data2_q      <= '0;
-      flood_write_q    <= 1'b0;
-      flood_index_q    <= '0;
-      flood_wdata_q    <= '0;
     end else begin
       // Configuration
       if (write_setup & ~is_flood & (word == ADDR_CTRL)) begin
@@ -497,7 +489,37 @@ module ple_apb (
       end else if (config_launch) begin
         config_pending_q <= 1'b0;
       end
+    end
+  end
 
+  // Held commands
+  // The clk side reads the table and flood-list commands while it sees
+  // their request up, which can last four clk edges into presetn. An
+  // asynchronous clear would change them under that read, bit by bit, so
+  // they are cleared through D instead. presetn stops their loads at once
+  // and clears them at the third pclk edge of the reset, once the clk side
+  // has let go.
+  logic [1:0] held_clear_q;
+
+  always_ff @(posedge pclk) begin
+    held_clear_q <= {held_clear_q[0], ~pclk_rst_n};
+  end
+
+  always_ff @(posedge pclk) begin
+    if (!pclk_rst_n) begin
+      if (held_clear_q[1]) begin
+        tbl_index_q   <= '0;
+        tbl_way_q     <= '0;
+        tbl_table_q   <= 1'b0;
+        tbl_write_q   <= 1'b0;
+        tbl_data0_q   <= '0;
+        tbl_data1_q   <= '0;
+        tbl_data2_q   <= '0;
+        flood_write_q <= 1'b0;
+        flood_index_q <= '0;
+        flood_wdata_q <= '0;
+      end
+    end else begin
       // Table command and data
       if (table_start) begin
         tbl_index_q <= pwdata[8:0];
@@ -546,9 +568,13 @@ module ple_apb (
   logic [6:0]  pwr_status;
   logic [1:0]  bist_status;
 
-  assign status      = {bist_busy_pclk, flood_clearing_sync, pbb_ready_pclk, desc_open_sync};
+  // Levels that change close together on the clk side are joined so that a
+  // word never shows a state the clk side did not have. desc_open rises one
+  // edge after the flood-list clear ends, and busy falls eleven edges after
+  // done rises.
+  assign status      = {bist_busy_pclk, flood_clearing_sync, pbb_ready_pclk, desc_open_sync & ~flood_clearing_sync};
   assign pwr_status  = {pbb_ready_pclk, rail_enable, rail_good, 1'b0, pwr_state};
-  assign bist_status = {bist_done_sync & ~bist_req_q & ~bist_release_q, bist_busy_pclk};
+  assign bist_status = {bist_done_sync & ~bist_busy_pclk, bist_busy_pclk};
 
   always_comb begin
     read_value    = 32'd0;
@@ -593,12 +619,19 @@ module ple_apb (
   // ----------------------------------------------------------------------------
 
   // Held clk-side data (counters, BIST results) is refused while the clk
-  // side is in reset, and so is a BIST start.
+  // side is in reset, and so is a BIST start. The data is read in the setup
+  // cycle with no handshake, so the clk side changes it only where a
+  // synchronized level warns of it. rst_n clears it at the release, long
+  // after alive has fallen. A BIST run raises done, writes its results and
+  // then lowers busy, and a read of the results between the two is refused.
   logic immediate_error;
+  logic bist_results_moving;
 
-  assign immediate_error = ~read_valid
-                         | (read_clk_data & ~pwrite & ~alive_sync)
-                         | (bist_start_write & ~alive_sync);
+  assign bist_results_moving = bist_done_sync & bist_busy_sync & ~bist_req_q & ~bist_release_q;
+  assign immediate_error     = ~read_valid
+                             | (read_clk_data & ~pwrite & ~alive_sync)
+                             | (read_clk_data & ~pwrite & ~is_counter & bist_results_moving)
+                             | (bist_start_write & ~alive_sync);
 
   always_ff @(posedge pclk or negedge pclk_rst_n) begin
     if (!pclk_rst_n) begin
@@ -695,12 +728,10 @@ module ple_apb (
   logic [23:0] age_shadow_q;
   logic [7:0]  wait_shadow_q;
 
-  always_ff @(posedge pclk or negedge pclk_rst_n) begin
-    if (!pclk_rst_n) begin
-      ctrl_shadow_q <= CTRL_RESET;
-      age_shadow_q  <= AGE_RESET;
-      wait_shadow_q <= WAIT_RESET;
-    end else if (config_launch) begin
+  // Like the held commands, it has no reset. It is loaded before every copy
+  // request, the first one after presetn included.
+  always_ff @(posedge pclk) begin
+    if (pclk_rst_n & config_launch) begin
       ctrl_shadow_q <= ctrl_q;
       age_shadow_q  <= age_interval_q;
       wait_shadow_q <= wait_limit_q;

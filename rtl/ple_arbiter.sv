@@ -47,6 +47,7 @@ module ple_arbiter (
 
   // APB starvation
   input  logic        apb_waiting,
+  input  logic        apb_active,
   input  logic        apb_table,
   input  logic [7:0]  tbl_wait_limit,
   output logic        desc_hold
@@ -87,7 +88,8 @@ module ple_arbiter (
 
   // The interval copy lives in the always-on domain. Its last count is
   // registered here, so that only this register and not the whole compare
-  // hangs on the crossing path. A new interval takes effect a cycle later.
+  // hangs on the crossing path. A new interval takes effect a cycle later,
+  // and a count already past a lowered last value ends the interval at once.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       interval_last <= '1;
@@ -96,7 +98,7 @@ module ple_arbiter (
     end
   end
 
-  assign interval_end = (age_count == interval_last);
+  assign interval_end = (age_count >= interval_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -185,7 +187,9 @@ module ple_arbiter (
   // ==========================================================================
 
   // Slot pairs are counted at odd edges. A pair in which the table of the
-  // waiting access had no free slot counts towards the limit.
+  // waiting access had no free slot counts towards the limit. The hold fires
+  // only once the access itself runs in its engine, so the slots it frees
+  // never serve a learn, aging or purge step.
   logic       table_free;
   logic       pair_free;
   logic [7:0] pairs_waited;
@@ -195,7 +199,7 @@ module ple_arbiter (
   logic [2:0] hold_guard;
 
   assign table_free = apb_table ? backbone_free : customer_free;
-  assign hold_fire  = apb_waiting & slot_phase & ~pair_free & ~table_free & ~desc_hold
+  assign hold_fire  = apb_waiting & apb_active & slot_phase & ~pair_free & ~table_free & ~desc_hold
                     & (hold_guard == 3'd0) & (pairs_waited >= tbl_wait_limit);
 
   // The slots that a hold frees reach the table only two to four cycles after

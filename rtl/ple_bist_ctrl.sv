@@ -54,6 +54,9 @@ module ple_bist_ctrl (
   // their macro reads
   localparam logic [3:0] DRAIN_LAST = 4'd9;
 
+  // Step of BIST_RELEASE that writes the results, eight edges after done
+  localparam logic [3:0] RESULT_STEP = 4'd9;
+
   bist_state_t bist_state_q;
   logic        request_sync;
   logic        start_ack_q;
@@ -134,6 +137,12 @@ module ple_bist_ctrl (
 
   // BIST_ENTER and BIST_LEAVE keep A_MEN and A_BIST_MEN low for at least two
   // cycles on each side of the A_BIST_EN edge. The datasheet asks for one.
+  // busy, done and the results cross to pclk separately and are read there
+  // with no handshake, so they change in an order that pclk can follow. At
+  // the start busy rises two edges before done falls. At the end done rises,
+  // the results are written eight edges later, once pclk has seen done, and
+  // busy falls three edges after that, past the fall of ready and the start
+  // of the flood-list clear.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_state_q  <= BIST_IDLE;
@@ -142,8 +151,6 @@ module ple_bist_ctrl (
       done_q        <= 1'b0;
       hold_q        <= 1'b0;
       ready_run_q   <= 1'b0;
-      fail_q        <= '0;
-      tested_q      <= '0;
       clear_fail_q  <= 1'b0;
       table_clear_q <= 1'b0;
       flood_clear_q <= 1'b0;
@@ -159,7 +166,6 @@ module ple_bist_ctrl (
         BIST_IDLE: begin
           if (start) begin
             busy_q       <= 1'b1;
-            done_q       <= 1'b0;
             ready_run_q  <= pbb_ready;
             clear_fail_q <= 1'b1;
             step_count_q <= '0;
@@ -167,6 +173,9 @@ module ple_bist_ctrl (
           end
         end
         BIST_DRAIN: begin
+          if (step_count_q == 4'd1) begin
+            done_q <= 1'b0;
+          end
           if (step_count_q != DRAIN_LAST) begin
             step_count_q <= step_count_q + 4'd1;
           end else if (~flood_clearing & (pbb_ready | pbb_quiet)) begin
@@ -214,17 +223,51 @@ module ple_bist_ctrl (
         default: begin
           step_count_q <= step_count_q + 4'd1;
           if (step_count_q == 4'd1) begin
+            done_q <= 1'b1;
+          end
+          if (step_count_q == RESULT_STEP) begin
             hold_q        <= 1'b0;
-            busy_q        <= 1'b0;
-            done_q        <= 1'b1;
-            fail_q        <= {flood_fail, pbb_fail & {10{ready_run_q}}};
-            tested_q      <= {1'b1, {10{ready_run_q}}};
             table_clear_q <= ready_run_q;
             flood_clear_q <= 1'b1;
-            bist_state_q  <= BIST_IDLE;
+          end
+          if (step_count_q == RESULT_STEP + 4'd3) begin
+            busy_q       <= 1'b0;
+            bist_state_q <= BIST_IDLE;
           end
         end
       endcase
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Results
+  // ----------------------------------------------------------------------------
+
+  // The results have no asynchronous reset, so that rst_n never changes
+  // them under an APB read. They are cleared at the first edge after rst_n
+  // is released, when pclk has long seen the clk side in reset.
+  logic released_q;
+  logic result_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      released_q <= 1'b0;
+    end else begin
+      released_q <= 1'b1;
+    end
+  end
+
+  assign result_write = (bist_state_q == BIST_RELEASE) & (step_count_q == RESULT_STEP);
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (!released_q) begin
+        fail_q   <= '0;
+        tested_q <= '0;
+      end else if (result_write) begin
+        fail_q   <= {flood_fail, pbb_fail & {10{ready_run_q}}};
+        tested_q <= {1'b1, {10{ready_run_q}}};
+      end
     end
   end
 

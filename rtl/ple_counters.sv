@@ -127,17 +127,39 @@ module ple_counters (
 
   // Every counter is copied at one edge. APB reads the copies as held data
   // once it has seen the acknowledge.
+  logic snapshot_take;
+
+  assign snapshot_take = apb_alive & request_sync & ~snapshot_ack_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_ack_q <= 1'b0;
-      snapshot_q     <= '0;
     end else if (!apb_alive) begin
       snapshot_ack_q <= 1'b0;
-    end else if (request_sync & ~snapshot_ack_q) begin
+    end else if (snapshot_take) begin
       snapshot_ack_q <= 1'b1;
-      snapshot_q     <= count_q;
     end else if (!request_sync) begin
       snapshot_ack_q <= 1'b0;
+    end
+  end
+
+  // The copies have no asynchronous reset, so that rst_n never changes them
+  // under an APB read. The first edge after rst_n is released copies the
+  // counters, which are 0 then, when pclk has long seen the clk side in
+  // reset.
+  logic released_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      released_q <= 1'b0;
+    end else begin
+      released_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n & (~released_q | snapshot_take)) begin
+      snapshot_q <= count_q;
     end
   end
 

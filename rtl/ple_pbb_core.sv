@@ -971,6 +971,7 @@ module ple_pbb_core #(
     .backbone_start_learn   (backbone_start_learn),
     .backbone_start_age     (backbone_start_age),
     .apb_waiting            (apb_waiting),
+    .apb_active             (apb_active),
     .apb_table              (command_table),
     .tbl_wait_limit         (tbl_wait_limit),
     .desc_hold              (desc_hold)
@@ -983,6 +984,7 @@ module ple_pbb_core #(
     .clear_start         (clear_start),
     .clearing            (customer_clearing),
     .idle                (customer_idle),
+    .apb_pending         (customer_apb_pending),
     .start_apb           (customer_start_apb),
     .start_learn         (customer_start_learn),
     .start_age           (customer_start_age),
@@ -1049,6 +1051,7 @@ module ple_pbb_core #(
     .clear_start         (clear_start),
     .clearing            (backbone_clearing),
     .idle                (backbone_idle),
+    .apb_pending         (backbone_apb_pending),
     .start_apb           (backbone_start_apb),
     .start_learn         (backbone_start_learn),
     .start_age           (backbone_start_age),

@@ -76,23 +76,24 @@ module ple_power_seq (
   // Synchronizers into pclk
   // ----------------------------------------------------------------------------
 
+  // No reset, so that their levels are true in the first cycle after presetn
   ple_sync u_sync_rail_good (
     .clk   (pclk),
-    .rst_n (pclk_rst_n),
+    .rst_n (1'b1),
     .d     (pwr_pbb_good),
     .q     (rail_good)
   );
 
   ple_sync u_sync_ready (
     .clk   (pclk),
-    .rst_n (pclk_rst_n),
+    .rst_n (1'b1),
     .d     (ready_q),
     .q     (pbb_ready_pclk)
   );
 
   ple_sync u_sync_quiet (
     .clk   (pclk),
-    .rst_n (pclk_rst_n),
+    .rst_n (1'b1),
     .d     (quiet_q),
     .q     (quiet_pclk)
   );

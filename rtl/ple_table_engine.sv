@@ -13,6 +13,7 @@ module ple_table_engine #(
   output logic         idle,
 
   // Operation start from the arbiter, only while idle
+  input  logic         apb_pending,
   input  logic         start_apb,
   input  logic         start_learn,
   input  logic         start_age,
@@ -288,10 +289,20 @@ module ple_table_engine #(
   logic write_done;
   logic resolve_hit;
   logic resolve_way;
+  logic slot_wait;
+  logic yield_to_apb;
 
   assign write_done  = (state == STATE_WRITE) && access_grant;
   assign resolve_hit = |(resolve_mac_equal & resolve_valid);
   assign resolve_way = resolve_mac_equal[1] & resolve_valid[1];
+
+  // A learn, aging or purge step that still waits for a slot gives the
+  // engine back to a pending APB access and is started again later. It has
+  // changed nothing yet, so the repeat reads the index afresh.
+  assign slot_wait    = ((state == STATE_RESOLVE) && !resolve_grant)
+                      || ((state == STATE_READ) && !access_grant)
+                      || ((state == STATE_WRITE) && !access_grant);
+  assign yield_to_apb = apb_pending && slot_wait && (operation != OP_APB_READ) && (operation != OP_APB_WRITE);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -316,7 +327,7 @@ module ple_table_engine #(
           state <= STATE_IDLE;
         end
       end
-    end else if (abort) begin
+    end else if (abort || yield_to_apb) begin
       state <= STATE_IDLE;
     end else begin
       case (state)

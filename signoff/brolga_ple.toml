@@ -200,7 +200,7 @@ from   = [
     "u_apb.flood_write_q_reg",
     "u_apb.flood_wdata_q[*]_reg",
 ]
-reason = "table and flood-list commands, held on pclk while the request is up and taken on clk after its synchronizer"
+reason = "table and flood-list commands, held on pclk while the request is up and taken on clk after its synchronizer; presetn clears them through D only after the clk side has seen it"
 
 [[crossing]]
 scheme = "qualified"
@@ -209,7 +209,7 @@ from   = [
     "u_apb.age_shadow_q[*]_reg",
     "u_apb.wait_shadow_q[*]_reg",
 ]
-reason = "configuration shadow, held on pclk while the copy request is up and copied on clk after u_sync_config_request"
+reason = "configuration shadow, held on pclk while the copy request is up, presetn included, and copied on clk after u_sync_config_request"
 
 [[crossing]]
 scheme = "qualified"
@@ -218,11 +218,17 @@ from   = [
     "u_apb.table_error_held_reg",
     "u_flood.apb_rdata_q[*]_reg",
     "u_flood.apb_error_q_reg",
+]
+reason = "table and flood-list responses, held while the acknowledge level is up and taken on pclk after its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = [
     "u_counters.snapshot_q[*]_reg",
     "u_bist_ctrl.fail_q[*]_reg",
     "u_bist_ctrl.tested_q[*]_reg",
 ]
-reason = "read data and status of the clk side, held while the acknowledge or done level is up and taken on pclk after its synchronizer"
+reason = "counter snapshot and BIST results, read on pclk only while u_sync_alive shows the clk side out of reset; they have no asynchronous reset and change only at the snapshot acknowledge, at the first clk edge after rst_n is released, or between the rise of done and the fall of busy, when u_sync_bist_done and u_sync_bist_busy refuse BIST result reads"
 
 # ----------------------------------------------------------------------------
 # Netlist structure
