@@ -152,12 +152,16 @@ when learning is disabled. A filtered result has ``da_hit`` 1 and
 
 The APB slave follows AMBA APB with ``pready`` and ``pslverr``. Addresses are
 byte addresses of 32-bit registers, and bits 1:0 of ``paddr`` are ignored.
-Registers without wait states complete in the access phase. Table, flood-list
-and counter-snapshot accesses insert wait states until the clk side has
-finished, and each of them ends within 64 ``pclk`` cycles of the access phase,
-with ``pslverr`` if it could not be served. An access to an address that the
-map does not list ends with ``pslverr``. Writes to read-only registers are
-ignored without an error. The register map is given in the following table.
+Registers without wait states complete in the access phase. An access whose
+setup phase ends at the first ``pclk`` edge at which ``presetn`` is high takes
+two more wait states, and one whose setup phase ends at the second such edge
+takes one more, because the slave leaves reset through a two-stage
+synchronizer. Table, flood-list and counter-snapshot accesses insert wait
+states until the clk side has finished, and each of them ends within 64
+``pclk`` cycles of the access phase, with ``pslverr`` if it could not be
+served. An access to an address that the map does not list ends with
+``pslverr``. Writes to read-only registers are ignored without an error. The
+register map is given in the following table.
 
 =======  ==============  ====  =============================================
 Offset   Name            Type  Description
@@ -197,8 +201,11 @@ Every register is reset by ``presetn`` alone, except that the counters, their
 snapshot registers and the BIST status registers (BIST_STATUS, BIST_FAIL,
 BIST_TESTED) belong to the clk domain and are reset by ``rst_n``. While
 ``rst_n`` holds the clk side, reads of the counters, BIST_FAIL and BIST_TESTED
-and a BIST start end with ``pslverr``. The fields of
-each register are given in the following tables, with reset values.
+and a BIST start end with ``pslverr``. A read of these registers whose setup
+phase ends at one of the first three ``pclk`` edges after ``rst_n`` falls can
+instead return the value that the register held before the reset. Bits that a
+register's table or description does not list read as 0 and ignore writes. The
+fields of each register are given in the following tables, with reset values.
 
 CTRL (0x004):
 
@@ -225,7 +232,8 @@ STATUS (0x010):
 ====  ==============  ===========================================================
 Bit   Name            Description
 ====  ==============  ===========================================================
-0     desc_open       ``desc_ready`` is allowed by reset, BIST and CTRL
+0     desc_open       ``desc_ready`` is allowed by reset, BIST and CTRL, 0 while the
+                      flood list is being cleared
 1     pbb_ready       switched domain running, cleared and unclamped
 2     flood_clearing  the flood list is being cleared
 3     bist_busy       a BIST run is in progress
@@ -259,7 +267,7 @@ PWR_TIMEOUT (0x02C), bits 23:0, reset 50,000 (1 ms at 50 MHz). A wait that
 has lasted PWR_TIMEOUT cycles ends with its fault in the next cycle, and a
 value lowered during a wait takes effect at once.
 
-TBL_CMD (0x040):
+TBL_CMD (0x040), reset 0:
 
 =====  =======  =============================================================
 Bits   Name     Description
@@ -271,42 +279,51 @@ Bits   Name     Description
 =====  =======  =============================================================
 
 The write of TBL_CMD completes when the table engine has carried out the
-access. A read fills TBL_DATA0 to TBL_DATA2 (TBL_DATA2 is 0 for the backbone
-table). The access ends with ``pslverr``, and changes nothing, when the
-switched domain is not ready, when a backbone access names way 2 or 3, a
-backbone index above 255, or when it is not served within 64 ``pclk`` cycles.
-On a backbone write the generation and used bits of the written word are
-ignored and kept by the hardware (specification section 5.4): used becomes
-1 when the written word is valid, and the generation is incremented when the
-word was used and the written MAC differs from the stored one. A delete that
-keeps the MAC therefore keeps the generation, and bits 63:57 are written as
-given. A customer write stores both words exactly as given. An access that
-is refused at once (switched domain not ready, bad backbone way or index)
-leaves TBL_CMD unchanged. An access that times out ends with ``pslverr`` but
-its request stays with the clk side, so it can still be carried out later.
-Writes of TBL_CMD and TBL_DATA wait until such a request has finished. A time
-out needs a TBL_WAIT_LIMIT far above its reset value.
+access. A read fills TBL_DATA0 to TBL_DATA2 (each reset 0, and TBL_DATA2 is 0
+for the backbone table). The access ends with ``pslverr``, and changes
+nothing, when the switched domain is not ready, when a backbone access names
+way 2 or 3, a backbone index above 255, or when it is not served within 64
+``pclk`` cycles. On a backbone write the generation and used bits of the
+written word are ignored and kept by the hardware (specification section 5.4):
+used becomes 1 when the written word is valid, and the generation is
+incremented when the word was used and the written MAC differs from the stored
+one. A delete that keeps the MAC therefore keeps the generation, and bits
+63:57 are written as given. A customer write stores both words exactly as
+given. An access that is refused at once (switched domain not ready, bad
+backbone way or index) leaves TBL_CMD unchanged. An access that times out ends
+with ``pslverr`` but its request stays with the clk side, so it can still be
+carried out later. A read that is carried out after its time-out leaves
+TBL_DATA unchanged. Writes of TBL_CMD and TBL_DATA wait until such a request
+has finished. A time out needs a TBL_WAIT_LIMIT far above its reset value.
 
 CNT_SNAPSHOT (0x07C): a write of any value copies all ten counters into
 CNT_DESC to CNT_EVICTED in one clk cycle. The write completes when the copy is
-made, so a following read sees the counts of one instant. The counters are
-32 bits wide and wrap. CNT_DESC, CNT_DA_HIT, CNT_FLOOD and CNT_SA_HIT count
-results as they leave the result register, so a descriptor is counted 10
-cycles after its acceptance, and every event reaches its counter two cycles
-after it happens.
+made, so a following read sees the counts of one instant. CNT_SNAPSHOT reads
+as 0. The counters and their registers are 32 bits wide, reset 0, and wrap.
+CNT_DESC, CNT_DA_HIT, CNT_FLOOD and CNT_SA_HIT count results as they leave the
+result register, so a descriptor is counted 10 cycles after its acceptance,
+and every event reaches its counter two cycles after it happens.
 
 BIST_CTRL (0x0C0), bit 0 ``start``: writing 1 starts a BIST run unless one is
 in progress. The bit reads as 0.
 
-BIST_STATUS (0x0C4): bit 0 ``busy``, bit 1 ``done`` (set at the end of a run,
-cleared by the next start). ``busy`` includes a start that is still crossing
-to the clk side. ``presetn`` does not stop a run.
+BIST_STATUS (0x0C4): bit 0 ``busy``, bit 1 ``done``. ``busy`` reads 1 from the
+write that starts a run, while the start is still crossing to the clk side,
+until the run ends, and ``done`` reads 1 from the end of the run until the
+next start. The register therefore reads ``busy`` 1 until it reads ``done`` 1,
+and never both. ``presetn`` does not stop a run. When a run ends, the flood
+list is cleared (STATUS.flood_clearing) and, with the switched domain on, the
+tables (STATUS.pbb_ready). Software reloads the flood list once flood_clearing
+is 0.
 
-BIST_FAIL (0x0C8) and BIST_TESTED (0x0CC), bits 10:0, one bit per macro in the
-following order: 0 to 3 customer key ways 0 to 3, 4 to 7 customer result ways
-0 to 3, 8 and 9 backbone ways 0 and 1, 10 flood list. Both are written at the
-end of a run and hold the previous run's values until then. A fail bit is set
-only for a tested macro.
+BIST_FAIL (0x0C8) and BIST_TESTED (0x0CC), bits 10:0, reset 0, one bit per
+macro in the following order: 0 to 3 customer key ways 0 to 3, 4 to 7
+customer result ways 0 to 3, 8 and 9 backbone ways 0 and 1, 10 flood list.
+Both are written at the end of a run and hold the previous run's values until
+then. A read of either ends with ``pslverr`` in the last cycles of a run, in
+which the results are written (specification section 9), and returns the new
+values once BIST_STATUS reads ``done`` 1. A fail bit is set only for a tested
+macro.
 
 FLOOD_LIST (0x800 to 0xFFC): entry S holds the port bitmap of service S in
 bits 13:0. Bits 31:14 are stored and read back but not used. An access waits
@@ -382,9 +399,10 @@ following table gives.
 Requests                                   Outcome
 =========================================  ===================================================
 APB table write and a learn on one index   executed one after the other, APB first if both
-                                           wait; the later one re-reads the index, so neither
-                                           is lost except that a learn does not overwrite a
-                                           static entry
+                                           wait for a slot; a learn after the APB write
+                                           re-reads the index, and an APB write replaces
+                                           whatever its way holds; a learn does not
+                                           overwrite a static entry
 APB table write and aging on one index     one after the other, order free; aging skips a
                                            static entry
 learn and aging on one index               one after the other, order free; a refresh
@@ -403,12 +421,18 @@ flood-list APB write against a lookup      the write uses a cycle in which looku
 BIST against traffic                       BIST start closes ``desc_ready``, lets the
                                            pipeline drain and the engines stop, and only
                                            then switches the macros; results of descriptors
-                                           accepted before the start are delivered normally
+                                           accepted before the start are delivered normally;
+                                           a table access that meets a BIST start is served
+                                           or ends with ``pslverr``, order free; the run
+                                           clears the tables afterwards
 power-down against an APB table access     the access ends with ``pslverr`` if the switched
                                            domain is not ready when it is served
 power-down request during power-up         the sequencer finishes the step that it is in
                                            and then powers down
 rst_n or presetn against a transfer        an APB access that meets ``rst_n`` ends with
-between clocks                             ``pslverr``; one that meets ``presetn`` is
-                                           abandoned with the bus
+between clocks                             ``pslverr``, except the reads of held clk-side
+                                           data that section 4 names; one that meets
+                                           ``presetn`` is abandoned with the bus, and a
+                                           table or flood-list write that it started is
+                                           carried out or not and changes no other entry
 =========================================  ===================================================

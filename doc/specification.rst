@@ -190,14 +190,15 @@ entry with an age above 0.
 ----------------
 
 Each of the two queues is a FIFO of LEARN_DEPTH entries (4 to 16 accepted).
-The design uses 13, the depth whose synthesis came nearest the planned
-31,000 logic cells. A customer entry holds the MAC, service, index, the kind of result
-and either the ingress port or backbone_sa. A backbone entry holds the MAC,
-index and uplink. A request whose key (MAC and service for the customer queue,
-MAC for the backbone queue) equals that of an entry in the queue or of the
-request being executed is dropped as a duplicate and counted in CNT_DUPLICATE.
-A request that finds its queue full is dropped, counted in CNT_DROPPED and
-reported by ``learn_dropped``. Otherwise it is written at E6 and reported by
+The design uses 13, the depth whose synthesis came nearest the planned 31,000
+logic cells. A customer entry holds the MAC, service, index, the kind of
+result and either the ingress port or backbone_sa. A backbone entry holds the
+MAC, index and uplink. A request whose key (MAC and service for the customer
+queue, MAC for the backbone queue) equals that of an entry in the queue or of
+the request being executed is dropped as a duplicate and counted in
+CNT_DUPLICATE. A request that finds its queue full is dropped, counted in
+CNT_DROPPED and reported by ``learn_dropped``. A duplicate is dropped as such
+even when the queue is full. Otherwise it is written at E6 and reported by
 ``learn_queued``. A burst of LEARN_DEPTH new addresses is therefore learned
 without loss however often each address repeats. An entry leaves its queue
 only when its operation has finished, so the entry being executed counts
@@ -231,7 +232,8 @@ A customer learn is carried out as follows.
 
 Every write counts in CNT_LEARNED. A customer request on decapsulation records
 how many backbone requests were outstanding when it was queued, its own
-included, and may start only when all of them have been carried out.
+included when it entered the backbone queue, and may start only when all of
+them have been carried out.
 
 A backbone learn is carried out as follows.
 
@@ -258,14 +260,17 @@ soon as a new peer takes its location.
 Because the generation wraps after eight changes, every change starts a purge
 of the customer table for that location: the customer engine sweeps the 512
 indices and invalidates each remote entry that holds the location with another
-generation, static entries included. A backbone learn or APB write that would
-change a generation waits until no purge is running, so at most one purge is in
-progress and a generation value never returns to a location while an entry
-that holds it remains. A backbone learn that meets a running purge is put
-back and retried after it. An APB write that meets one waits, and because a
-purge takes about 3,100 cycles under no load, the access normally ends with
-``pslverr`` and must be repeated. A peer that returns to its own location after aging
-keeps the generation, and its customer entries become valid again.
+generation, static entries included. A purge clears only the valid bit. A
+backbone learn or APB write that would change a generation waits until no
+purge is running, so at most one purge is in progress and a generation value
+never returns to a location while an entry that holds it remains. A backbone
+learn that meets a running purge is put back and retried after it. While a
+purge runs, the customer learns queued behind a decapsulated learn that waits
+for it wait as well. An APB write that meets one waits, and because a purge
+takes about 3,100 cycles under no load, the access normally ends with
+``pslverr``, and its request is carried out when the purge ends. A peer that
+returns to its own location after aging keeps the generation, and its customer
+entries become valid again.
 
 5.5 Aging
 ---------
@@ -273,15 +278,19 @@ keeps the generation, and its customer entries become valid again.
 When CTRL.aging_enable is 1, an aging step is due every AGE_INTERVAL cycles in
 the customer table and every 2 AGE_INTERVAL cycles in the backbone table. A
 step visits the next index in turn (0 to 511, or 0 to 255, then again from 0).
-For each valid non-static way it invalidates the entry if its age is 3 (counted
-in CNT_AGED), and otherwise increments the age. Only the valid bit and age
-change, so MAC, generation and used bits are kept. At most one step of each
-table is due at a time, and an interval that ends while a step is still due
-adds none. A new AGE_INTERVAL takes effect one cycle after its copy reaches
-the clk side. A step takes 6 to 7 cycles, so with an AGE_INTERVAL below 7 a
+For each valid non-static way it invalidates the entry if its age is 3
+(counted in CNT_AGED), and otherwise increments the age. Only the valid bit
+and age change, so MAC, generation and used bits are kept. An entry
+invalidated by aging keeps age 3. At most one step of each table is due at a
+time, and an interval that ends while a step is still due adds none. A new
+AGE_INTERVAL takes effect one cycle after its copy reaches the clk side, and
+an interval that has already run longer than the new value ends in that cycle.
+An aging step that gives way to an APB table access (section 6) visits the
+same index at the next interval, so each such access can lengthen a sweep by
+one interval. A step takes 6 to 7 cycles, so with an AGE_INTERVAL below 7 a
 sweep takes longer than 512 intervals. One sweep takes 512 intervals in both
-tables, so an entry that is
-not refreshed is removed between three and four sweeps after its last refresh.
+tables, so an entry that is not refreshed is removed between three and four
+sweeps after its last refresh.
 
 5.6 Clear
 ---------
@@ -301,16 +310,21 @@ Each table has a slot owner for every edge. A slot belongs to the search that
 needs it (section 3.2), and is free otherwise. The arbiter gives each free
 slot of a table to its engine, whose next operation is chosen when it is idle:
 an APB table access first, then learning and aging in turn, where a purge step
-takes the turn of aging. Learning and aging use free slots only, and never
-hold ``desc_ready`` low. An APB table access that has waited more than
+takes the turn of aging. A learn, aging or purge step that is still waiting
+for a slot when an APB table access arrives gives the engine back to the
+access. The step has changed nothing by then, and it is started again later
+with a fresh read of its index. Learning and aging use free slots only, and
+never hold ``desc_ready`` low. An APB table access that has waited more than
 TBL_WAIT_LIMIT slot pairs without a free slot holds ``desc_ready`` low for one
-slot pair, which frees one even and one odd slot.
+slot pair, which frees one even and one odd slot. The hold fires only while
+the access itself runs in its engine and asks for a slot, so the freed slots
+always serve the access.
 
 At 47.6 Mpps a descriptor arrives every 2.63 cycles, so 24% of the customer
 slots are free (1 - 2 / 2.63). A customer learn takes two slots, so up to
 about 5.7 M learns per second can be carried out at the peak rate with aging
 idle, and a burst of LEARN_DEPTH new addresses is learned within a few
-microseconds.
+microseconds with no purge running.
 
 7 Clocks and resets
 ===================
@@ -318,12 +332,12 @@ microseconds.
 7.1 Clocks
 ----------
 
-``clk`` runs at 125 MHz and ``pclk`` at 50 MHz, asynchronous to each other. In
-scan shift both carry a 20 MHz shift clock, and no scan chain mixes them. The
-switched domain's clock ``pbb_clk`` is ``clk`` gated by ``u_pbb_clock_gate``
-(an integrated clock gate with its test enable on ``test_mode``). Each macro's
-``A_CLK`` and ``A_BIST_CLK`` share one clock net, because the data outputs
-have timing arcs from ``A_CLK`` only.
+``clk`` runs at 125 MHz, and ``pclk`` runs at up to 50 MHz, in any phase to
+``clk``. In scan shift both carry a 20 MHz shift clock, and no scan chain mixes
+them. The switched domain's clock ``pbb_clk`` is ``clk`` gated by
+``u_pbb_clock_gate`` (an integrated clock gate with its test enable on
+``test_mode``). Each macro's ``A_CLK`` and ``A_BIST_CLK`` share one clock net,
+because the data outputs have timing arcs from ``A_CLK`` only.
 
 The ``clk`` insertion delay lies between 2.4 and 3.0 ns at every flip-flop and
 macro clock pin in both domains at the slow corner, with at most 0.6 ns of
@@ -422,36 +436,46 @@ crossing is bounded by a maximum delay of 8 ns.
 ``rst_n`` and ``presetn`` are asserted asynchronously and released through a
 reset synchronizer in their own domain. Registers that drive macro pins have no
 asynchronous reset. They are cleared through their D inputs, so that an
-asynchronous reset never changes a macro input between clock edges. Every table
-is cleared after any reset, so an access cut short by a reset never leaves a
-corrupt entry in use.
+asynchronous reset never changes a macro input between clock edges. The same
+holds for held data that the other clock domain reads without a synchronizer.
+The table and flood-list commands held on pclk are cleared at the third pclk
+edge of ``presetn``, after the clk side has let go of their requests, and the
+counter snapshot and the BIST results at the first clk edge after ``rst_n`` is
+released. The synchronizers that bring clk-side levels into pclk are not
+reset by ``presetn``, so the status and acknowledges that APB reads are true
+in the first cycle after it. Every table is cleared after any reset, so an
+access cut short by a reset never leaves a corrupt entry in use.
 
-``rst_n`` alone resets the clk domain: the descriptor and result pipelines, the
-counters, the clk-side half of every crossing, the BIST sequencer and the
+``rst_n`` alone resets the clk domain: the descriptor and result pipelines,
+the counters, the clk-side half of every crossing, the BIST sequencer and the
 clk-side power controls. The switched domain is clamped, its clock stopped and
 its reset asserted. On release the flood list is cleared (512 cycles), and
-``desc_ready`` rises in the 520th cycle after the release edge, whatever the
-rail state; its first cycle may move by one because of the synchronizer.
-Until the switched domain is running and cleared, lookups return a miss and the
-flood list. If the sequencer's state is STARTING or ON, the clk side repeats
-the tail of power-up by itself: clock, reset release, table clear, unclamp. The
-sequencer's state, the registers and ``pwr_pbb_en`` are not changed. An APB
-access to the clk side that meets ``rst_n`` ends with ``pslverr``.
+``desc_ready`` rises in the 520th cycle after the release edge, the first clk
+edge at which ``rst_n`` is high, whatever the rail state; its first cycle may
+move by one because of the synchronizer. Until the switched domain is running
+and cleared, lookups return a miss and the flood list. If the sequencer's
+state is STARTING or ON, the clk side repeats the tail of power-up by itself:
+clock, reset release, table clear, unclamp. The sequencer's state, the
+registers and ``pwr_pbb_en`` are not changed. An APB access to the clk side
+that meets ``rst_n`` ends with ``pslverr``, except that a read of a counter,
+BIST_FAIL or BIST_TESTED just after the fall of ``rst_n`` can return the value
+held before it (interface datasheet, section 4).
 
 ``presetn`` alone resets the pclk domain: the APB slave and its registers and
-the sequencer, which returns to OFF and so powers the switched domain down. ``presetn`` is synchronized into ``clk``, so
-the clamps and the switched reset are asserted on a clk edge, within four clk
-cycles, and ``pwr_pbb_en`` falls only after the clamps are on. The switched
-domain stays down until software requests power-up. The flood list, counters
-and ``desc_ready`` are not affected, apart from the configuration copies in the
-clk domain, which return to their reset values.
+the sequencer, which returns to OFF and so powers the switched domain down.
+``presetn`` is synchronized into ``clk``, so the clamps and the switched reset
+are asserted on a clk edge, within four clk cycles, and ``pwr_pbb_en`` falls
+only after the clamps are on. The switched domain stays down until software
+requests power-up. The flood list, counters and ``desc_ready`` are not
+affected, apart from the configuration copies in the clk domain, which return
+to their reset values.
 
 ``rst_n`` must be held low for at least 4 ``clk`` cycles and ``presetn`` for
 at least 4 ``pclk`` cycles (10 clk cycles), with both clocks running. This
 covers the two synchronizer stages of every crossing and of ``presetn`` into
-``clk``. No port accepts a transfer while the logic behind it is in reset:
-``desc_ready`` is 0 while ``rst_n`` is low, and APB is held in reset by
-``presetn``.
+``clk``, and the clear of the held commands. No port accepts a transfer while
+the logic behind it is in reset: ``desc_ready`` is 0 while ``rst_n`` is low,
+and APB is held in reset by ``presetn``.
 
 8 Supply domains and power sequencing
 =====================================
@@ -481,24 +505,25 @@ the scan chains, so scan shift moves neither the clamps nor the rail.
 
 The sequencer runs on ``pclk``. Its states are given in the following table.
 
-==========  =============  ===================================================
-State       pwr_pbb_en     Leaves for
-==========  =============  ===================================================
-OFF         0              WAIT_LOW when PWR_CTRL.power_on is 1
-WAIT_LOW    0              WAIT_GOOD once rail-good is low; OFF with
-                           low_timeout after PWR_TIMEOUT
-WAIT_GOOD   1              STARTING once rail-good is high; STOPPING with
-                           good_timeout after PWR_TIMEOUT
-STARTING    1              ON when the clk side reports ready
-ON          1              STOPPING when power_on is 0
-STOPPING    1, then 0      OFF when the clk side reports quiet and the enable
-                           has fallen
-==========  =============  ===================================================
+==========  =======================  ===================================================
+State       pwr_pbb_en               Leaves for
+==========  =======================  ===================================================
+OFF         0                        WAIT_LOW when PWR_CTRL.power_on is 1
+WAIT_LOW    0                        WAIT_GOOD once rail-good is low; OFF with
+                                     low_timeout after PWR_TIMEOUT
+WAIT_GOOD   1 from the second cycle  STARTING once rail-good is high; STOPPING with
+                                     good_timeout after PWR_TIMEOUT, where the wait
+                                     counts from the state's entry
+STARTING    1                        ON when the clk side reports ready
+ON          1                        STOPPING when power_on is 0
+STOPPING    1, then 0                OFF when the clk side reports quiet and the enable
+                                     has fallen
+==========  =======================  ===================================================
 
 A loss of rail-good in STARTING or ON is a fault (rail_lost): power_on is
-cleared and the sequencer goes to STOPPING, which clamps within 4 pclk and 4
-clk cycles of the loss. Any fault clears power_on, so software must request
-power-up again. Requiring rail-good low in WAIT_LOW means that a quick
+cleared and the sequencer goes to STOPPING, which clamps within 4 pclk cycles
+plus 4 clk cycles of the loss. Any fault clears power_on, so software must
+request power-up again. Requiring rail-good low in WAIT_LOW means that a quick
 power-down and power-up never accepts the old rail-good, and any loss of
 rail-good after the wait is a fault, so a dip during the table clear is never
 missed.
@@ -538,15 +563,21 @@ On start CTRL.lookup_enable is cleared and ``desc_ready`` falls. The sequencer
 waits 10 cycles for the pipeline to drain, raises the BIST hold (the engines
 abandon any operation in flight before its write, queued learns and a running
 purge are discarded, and an APB table access ends with an error), waits for
-the engines to go idle, holds ``A_MEN`` and ``A_BIST_MEN`` low for the
-cycle before and the cycle after ``A_BIST_EN`` changes, as the macro
-datasheet requires, and runs the March elements. Each ``ple_bist_compare``
-keeps a sticky fail flag for its macro. The switched macros are tested only
-when the domain is ready for the whole run, and are otherwise reported as not
-tested in BIST_TESTED. BIST destroys the contents, so at the end the flood
-list is cleared, and both tables are cleared through the sequencer's clk side
-(data clamps on) when the switched domain took part. ``desc_ready`` stays low until software sets
-CTRL.lookup_enable again, and software must reload the flood list.
+the engines to go idle, holds ``A_MEN`` and ``A_BIST_MEN`` low for the cycle
+before and the cycle after ``A_BIST_EN`` changes, as the macro datasheet
+requires, and runs the March elements. Each ``ple_bist_compare`` keeps a
+sticky fail flag for its macro. The switched macros are tested only when the
+domain is ready for the whole run, and are otherwise reported as not tested in
+BIST_TESTED. BIST destroys the contents, so at the end the flood list is
+cleared, and both tables are cleared through the sequencer's clk side (data
+clamps on) when the switched domain took part. Done is set once the macros
+have been switched back after the March elements. Eight cycles later the hold
+is released, the results are written to BIST_FAIL and BIST_TESTED and both
+clears start, and busy falls three cycles after that. Busy, done and the
+results cross to pclk separately, so this order lets the pclk side see the new
+results and both clears under way once it sees busy fall. ``desc_ready`` stays
+low until software sets CTRL.lookup_enable again, and software must reload the
+flood list.
 
 10 Floorplan and power grid
 ===========================
