@@ -366,6 +366,28 @@ clock-window-bad: $(BUILD)/4_place.odb
 	fi
 
 # ----------------------------------------------------------------------------
+# Crossings with bit skew
+# ----------------------------------------------------------------------------
+
+.PHONY: crossing-skew crossing-skew-bad
+
+crossing-skew:
+	scripts/crossing_skew.sh
+
+# With the held flood-list command cleared by presetn at once, a write that
+# meets presetn must reach the macro with part of its command cleared.
+crossing-skew-bad:
+	@mkdir -p build/crossing_skew
+	@if scripts/crossing_skew.sh tests/cases/flood_command_preset_clear.sed flood \
+	        > build/crossing_skew/bad.log 2>&1; then \
+	    echo "crossing-skew-bad: the check passed a held command that presetn clears"; exit 1; \
+	else \
+	    grep "^crossing_skew: FAIL .*the flood-list macro wrote [0-9a-f]* to entry 1f0" build/crossing_skew/bad.log \
+	        || { tail -5 build/crossing_skew/bad.log; echo "crossing-skew-bad: no write to another entry"; exit 1; }; \
+	    echo "crossing-skew-bad: failed as it must"; \
+	fi
+
+# ----------------------------------------------------------------------------
 # Project checks: supply taps as sign-off sources
 # ----------------------------------------------------------------------------
 
@@ -670,13 +692,13 @@ function:
 early: $(BUILD)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.odb --out build/ci/early
 
-ci: function ci-flow early
+ci: function ci-flow early crossing-skew crossing-skew-bad
 
 # Every result from the RTL to GDS and the views, then the sign-off run and
 # every project check on the final database. Each check runs whatever the
 # others give, and make fails if any of them fails.
 PROJECT_CHECKS = check-floorplan check-floorplan-bad check-floorplan-spares-bad reset-four-state reset-four-state-bad \
-                 clock-window clock-window-bad scan-shift scan-shift-bad \
+                 crossing-skew crossing-skew-bad clock-window clock-window-bad scan-shift scan-shift-bad \
                  power-sequence power-sequence-bad bist-gate bist-gate-bad \
                  cross-rail-timing cross-rail-timing-bad power-sources power-sources-bad \
                  upf-check upf-check-bad upf-check-spares-bad views-models views-models-bad \

@@ -1793,6 +1793,93 @@ class ple_bench;
     write_age_interval(previous);
   endtask
 
+  // Entries at the given indices that a run of consecutive aging steps
+  // visits, least and most over every start index
+  function range_t entries_visited(int indices [$], longint steps, int size);
+    range_t visited;
+    int     count;
+    visited = '{indices.size(), 0};
+    for (int start = 0; start < size; start++) begin
+      count = 0;
+      foreach (indices[k])
+        if (steps >= size || longint'((indices[k] - start + size) % size) < steps)
+          count++;
+      if (count < visited.low)
+        visited.low = count;
+      if (count > visited.high)
+        visited.high = count;
+    end
+    return visited;
+  endfunction
+
+  // AGE_INTERVAL lowered below the count that the running interval has
+  // reached. Entries of age 3, spread over both tables, leave at the first
+  // step that visits them, so CNT_AGED counts the indices that the steps of
+  // the new interval reach.
+  task aging_interval_lowered();
+    int          customer_list [$];
+    int          backbone_list [$];
+    int          index;
+    logic [31:0] aged;
+    int          aged_before;
+    longint      start;
+    longint      window;
+    range_t      period;
+    range_t      customer_steps;
+    range_t      backbone_steps;
+    range_t      customer_seen;
+    range_t      backbone_seen;
+
+    write_ctrl(1, 1, 0);
+    power_down();
+    power_up();
+    for (int k = 0; k < 8; k++) begin
+      index = 64 * k + 32;
+      customer_list.push_back(index);
+      table_store(0, 0, index, customer_key_word(customer_mac_at(31, index, customer_mac(8'h56, 0)), 9'd31,
+                  1'b1, 1'b0, 2'd3), local_result(4'd2));
+      index = 32 * k + 16;
+      backbone_list.push_back(index);
+      table_store(1, 0, index, backbone_word(peer_mac_at(index, peer_mac(16'h7000)), 1'b0, 1'b1, 1'b0, 2'd3,
+                  3'd0, 1'b0));
+    end
+
+    // 2,000 cycles into an interval of 3,000, then an interval of 10
+    write_age_interval(3000);
+    write_ctrl(1, 1, 1);
+    clk_cycles(2000);
+    apb_write(REG_CNT_SNAPSHOT, 32'd1);
+    apb_read(REG_CNT_AGED, aged);
+    aged_before = int'(aged);
+    apb_write(REG_AGE_INTERVAL, 32'd10);
+    start = edge_count;
+    model.set_aging(1, 10, edge_count);
+    clk_cycles(3000);
+    apb_write(REG_CNT_SNAPSHOT, 32'd1);
+    window = edge_count - start;
+    apb_read(REG_CNT_AGED, aged);
+    write_ctrl(1, 1, 0);
+
+    // The copy and the snapshot each cross between the clocks, which can
+    // cost the window up to 48 cycles
+    period         = model.step_period(0);
+    customer_steps = '{(window - 48) / period.high, window / period.low + 1};
+    period         = model.step_period(1);
+    backbone_steps = '{(window - 48) / period.high, window / period.low + 1};
+    customer_seen  = entries_visited(customer_list, customer_steps.low, CUSTOMER_INDICES);
+    backbone_seen  = entries_visited(backbone_list, backbone_steps.low, BACKBONE_INDICES);
+    customer_seen.high = entries_visited(customer_list, customer_steps.high, CUSTOMER_INDICES).high;
+    backbone_seen.high = entries_visited(backbone_list, backbone_steps.high, BACKBONE_INDICES).high;
+    note($sformatf("AGE_INTERVAL lowered from 3000 to 10: CNT_AGED rose by %0d in %0d cycles", int'(aged) - aged_before,
+                   window));
+    if (int'(aged) - aged_before < customer_seen.low + backbone_seen.low ||
+        int'(aged) - aged_before > customer_seen.high + backbone_seen.high)
+      fail($sformatf("AGE_INTERVAL lowered from 3000 to 10 after 2000 cycles of aging: CNT_AGED rose by %0d in %0d cycles, expected %0d to %0d from %0d to %0d customer and %0d to %0d backbone steps",
+                     int'(aged) - aged_before, window, customer_seen.low + backbone_seen.low,
+                     customer_seen.high + backbone_seen.high, customer_steps.low, customer_steps.high,
+                     backbone_steps.low, backbone_steps.high));
+  endtask
+
   task test_aging();
     logic [47:0] idle_local;
     logic [47:0] busy_local;
@@ -1902,6 +1989,9 @@ class ple_bench;
     entry_check(1, bway, bidx);
     entry_check(0, way, index);
     check_counters("aging");
+
+    // A lowered interval
+    aging_interval_lowered();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2193,6 +2283,138 @@ class ple_bench;
       @(negedge port.clk);
   endtask
 
+  // presetn for a number of pclk cycles, then one access whose setup phase
+  // begins in the first pclk cycle after the release. A register without
+  // wait states then takes two, while the slave leaves reset through its
+  // two-stage synchronizer.
+  task access_after_presetn(int cycles, logic [11:0] address, bit write, logic [31:0] data,
+                            output logic [31:0] read_data, output bit error, input string what);
+    int waits;
+    bit completed;
+    pulse_presetn(cycles);
+    apb_transfer(address, write, data, read_data, error, waits, completed);
+    note($sformatf("%s after %0d pclk cycles of presetn: %0d wait states", what, cycles, waits));
+    if (!completed) begin
+      fail($sformatf("%s as the first access after presetn did not end", what));
+      error = 1;
+    end else if (error)
+      fail($sformatf("%s as the first access after presetn ended with pslverr", what));
+    else if (access_kind(address, write) == ACCESS_PLAIN && waits > 2)
+      fail($sformatf("%s as the first access after presetn took %0d wait states, more than two", what, waits));
+    after_presetn_settled();
+  endtask
+
+  // Every kind of access to the clk side as the first transfer after
+  // presetn, with the rail off and no traffic. presetn leaves the flood list,
+  // the counters and the BIST registers alone, and does not stop a run.
+  task accesses_after_presetn();
+    logic [31:0] value;
+    logic [31:0] held;
+    bit          error;
+
+    if (powered)
+      power_down();
+    stop_traffic();
+    settle(100);
+
+    // A BIST run in progress
+    apb_write(REG_BIST_CTRL, 32'd1);
+    pclk_cycles(40);
+    access_after_presetn(5, REG_STATUS, 0, 32'd0, value, error, "STATUS read during BIST");
+    if (!error && value[3] !== 1'b1)
+      fail($sformatf("STATUS read as the first access after presetn during BIST reads %08h, bist_busy is not 1",
+                     value));
+    pclk_cycles(20);
+    access_after_presetn(7, REG_BIST_STATUS, 0, 32'd0, value, error, "BIST_STATUS read during BIST");
+    if (!error && value[1:0] !== 2'b01)
+      fail($sformatf("BIST_STATUS read as the first access after presetn during BIST reads %08h, not busy 1 and done 0",
+                     value));
+    wait_status(REG_BIST_STATUS, 32'h2, 32'h3, 3000, "BIST end after presetn");
+    apb_expect(REG_BIST_TESTED, {21'd0, BIST_ALWAYS_ON}, 32'h7FF, "after a BIST run that met presetn");
+    bist_tested_last = BIST_ALWAYS_ON;
+    model.flood_cleared();
+    wait_status(REG_STATUS, 32'h0, 32'h4, 100, "flood clear after BIST");
+    write_ctrl(1, 1, 0);
+
+    // A loaded flood list and a counter snapshot
+    flood_write(90, 32'h2D2D_1A1A);
+    push_traffic(6, 2, 40, 10);
+    drain();
+    apb_write(REG_CNT_SNAPSHOT, 32'd1);
+    apb_read(REG_CNT_DESC, held);
+
+    access_after_presetn(4, REG_FLOOD_LIST + 12'(4 * 90), 0, 32'd0, value, error, "FLOOD_LIST read");
+    if (!error && value != model.flood[90])
+      fail($sformatf("FLOOD_LIST read of entry 90 as the first access after presetn returned %08h, not %08h",
+                     value, model.flood[90]));
+    model.flood_write_start(91, 32'h0000_1357, edge_count);
+    access_after_presetn(5, REG_FLOOD_LIST + 12'(4 * 91), 1, 32'h0000_1357, value, error, "FLOOD_LIST write");
+    model.flood_write_end(91, edge_count + 1, !error);
+    flood_check(91);
+    access_after_presetn(6, REG_CNT_DESC, 0, 32'd0, value, error, "CNT_DESC read");
+    if (!error && value != held)
+      fail($sformatf("CNT_DESC read as the first access after presetn returned %08h, not the snapshot %08h",
+                     value, held));
+    access_after_presetn(7, REG_BIST_TESTED, 0, 32'd0, value, error, "BIST_TESTED read");
+    if (!error && value[10:0] != BIST_ALWAYS_ON)
+      fail($sformatf("BIST_TESTED read as the first access after presetn returned %08h, not %08h", value,
+                     {21'd0, BIST_ALWAYS_ON}));
+    access_after_presetn(8, REG_CNT_SNAPSHOT, 1, 32'd1, value, error, "CNT_SNAPSHOT write");
+    apb_expect(REG_CNT_DESC, held, 32'hFFFF_FFFF, "snapshot taken as the first access after presetn");
+    access_after_presetn(9, REG_STATUS, 0, 32'd0, value, error, "STATUS read");
+    if (!error && value[3:0] !== 4'b0001)
+      fail($sformatf("STATUS read as the first access after presetn reads %08h, not desc_open 1 alone", value));
+    check_counters("accesses after presetn");
+  endtask
+
+  // A counter read whose setup phase falls near the fall of rst_n, from
+  // before it to past the cycles in which the pclk side has not yet seen
+  // it. The read ends with pslverr or returns the word that the snapshot
+  // register held.
+  task counter_reads_against_rst_n();
+    logic [31:0] held;
+    logic [31:0] value;
+    bit          error;
+    int          waits;
+    bit          completed;
+    real         fall_ns;
+    real         setup_ns;
+
+    for (int offset = -4; offset <= 5; offset++) begin
+      push_traffic(4, 2, 40, 10);
+      drain();
+      apb_write(REG_CNT_SNAPSHOT, 32'd1);
+      apb_read(REG_CNT_DESC, held);
+      fork
+        begin
+          clk_cycles(offset < 0 ? 0 : offset);
+          pulse_rst_n(24);
+        end
+        begin
+          clk_cycles(offset < 0 ? -offset : 0);
+          apb_transfer(REG_CNT_DESC, 0, 32'd0, value, error, waits, completed);
+        end
+        begin
+          @(negedge port.rst_n);
+          fall_ns = $realtime;
+        end
+        begin
+          @(posedge port.psel);
+          @(posedge port.pclk);
+          setup_ns = $realtime;
+        end
+      join
+      if (!completed)
+        fail($sformatf("CNT_DESC read set up %0.1f ns after rst_n fell did not end", setup_ns - fall_ns));
+      else if (!error && value != held)
+        fail($sformatf("CNT_DESC read set up %0.1f ns after rst_n fell ended without pslverr and returned %08h, not the held %08h",
+                       setup_ns - fall_ns, value, held));
+      wait_ready_watch();
+      recover_after_rst_n();
+    end
+    check_counters("counter reads against rst_n");
+  endtask
+
   task test_resets();
     logic [31:0] value;
     logic [63:0] word;
@@ -2336,6 +2558,10 @@ class ple_bench;
         settle(400);
       check_counters($sformatf("reset round %0d", round));
     end
+
+    // First accesses after presetn, and counter reads that meet rst_n
+    accesses_after_presetn();
+    counter_reads_against_rst_n();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2689,6 +2915,139 @@ class ple_bench;
     stop_traffic();
   endtask
 
+  // Encapsulations in every cycle, each from a new source of a pool service,
+  // so that every customer slot carries a search and the customer learn
+  // queue stays full. No source falls on the avoided index.
+  task push_new_sources(int count, int avoided_index);
+    station_t    s;
+    logic [47:0] mac;
+    for (int k = 0; k < count; k++) begin
+      s   = locals[random_range(0, locals.size() - 1)];
+      mac = fresh_mac();
+      while (int'(customer_index(s.service[8:0], mac)) == avoided_index)
+        mac = fresh_mac();
+      push(encap(s.port, s.service, destination(s.service, 10, 35), mac));
+    end
+  endtask
+
+  // A customer table access while the engine has learn or aging work of its
+  // own and no slot is free. The one hold that the access causes must serve
+  // it, so exactly one slot pair closes and the access ends soon after.
+  task access_beside_engine(bit write, int limit, int way, int index, logic [63:0] key,
+                            logic [15:0] result, string what);
+    logic [31:0] value;
+    bit          error;
+    int          waits;
+    bit          completed;
+    longint      access_edge;
+    longint      delay;
+    int          wait_bound;
+
+    apb_write(REG_TBL_WAIT_LIMIT, limit);
+    window_closed     = 0;
+    closed_first_edge = -1;
+    window_on         = 1;
+    if (write) begin
+      apb_write(REG_TBL_DATA0, key[31:0]);
+      apb_write(REG_TBL_DATA1, key[63:32]);
+      apb_write(REG_TBL_DATA2, {16'd0, result});
+    end
+    access_edge = edge_count;
+    apb_transfer(REG_TBL_CMD, 1, table_command(0, way, index, write), value, error, waits, completed);
+    if (write && completed && !error)
+      model.apb_customer_write(way, index, key, result, edge_count);
+    clk_cycles(40);
+    window_on = 0;
+    delay     = closed_first_edge - access_edge;
+
+    // The hold comes within 2 TBL_WAIT_LIMIT + 24 cycles, the operation
+    // takes one slot pair after it, and the two crossings of the request
+    // and the response add up to six pclk cycles.
+    wait_bound = int'($ceil(real'(2 * limit + 24 + 8) * clk_period_ns / (2.0 * pclk_half_ns))) + 6;
+    note($sformatf("%s with TBL_WAIT_LIMIT %0d: %0d wait states, %0d slot pairs closed, the first %0d cycles after the access began",
+                   what, limit, waits, window_closed, delay));
+    if (!completed)
+      fail($sformatf("%s with TBL_WAIT_LIMIT %0d did not end", what, limit));
+    else if (error)
+      fail($sformatf("%s with TBL_WAIT_LIMIT %0d ended with pslverr after %0d wait states", what, limit,
+                     waits));
+    else if (waits > wait_bound)
+      fail($sformatf("%s with TBL_WAIT_LIMIT %0d took %0d wait states, more than the %0d of one hold",
+                     what, limit, waits, wait_bound));
+    if (window_closed != 1)
+      fail($sformatf("%s with TBL_WAIT_LIMIT %0d closed %0d slot pairs, expected exactly one", what, limit,
+                     window_closed));
+    else if (delay < 2 * limit || delay > 2 * limit + 24)
+      fail($sformatf("%s: desc_ready was held low %0d cycles after the access began with TBL_WAIT_LIMIT %0d",
+                     what, delay, limit));
+  endtask
+
+  // APB table accesses against learning and aging that wait for slots
+  task accesses_beside_engine();
+    int          index;
+    logic [47:0] learned;
+    logic [47:0] written;
+    logic [63:0] written_key;
+    logic [63:0] word;
+    logic [15:0] result;
+    bit          error;
+    longint      accepted_before;
+
+    // A write and a queued learn of one index: the write goes first, and the
+    // learn re-reads the index and takes the next way
+    settle(400);
+    index       = free_customer_index(400);
+    learned     = customer_mac_at(62, index, customer_mac(8'h68, 0));
+    written     = customer_mac_at(62, index, learned + 48'd1);
+    written_key = customer_key_word(written, 9'd62, 1'b1, 1'b0, 2'd0);
+    gap(0);
+    accepted_before = accepted_total;
+    push(encap(4, 62, BROADCAST, learned), expect_fields(ACTION_FLOOD, 0, 0, 0, 1, 0));
+    push_new_sources(800, index);
+    while (accepted_total == accepted_before)
+      @(negedge port.clk);
+    clk_cycles(40);
+    access_beside_engine(1, 16, 0, index, written_key, local_result(4'd7),
+                         "customer table write against a queued learn of its index");
+    stop_traffic();
+    settle(800);
+    table_read(0, 0, index, word, result, error);
+    if (error || word != written_key || result != local_result(4'd7))
+      fail($sformatf("APB write against a queued learn: way 0 of index %0d reads %016h/%04h, not the written %016h/%04h",
+                     index, word, result, written_key, local_result(4'd7)));
+    table_read(0, 1, index, word, result, error);
+    if (error || word[57] !== 1'b1 || word[56:0] != {9'd62, learned})
+      fail($sformatf("APB write against a queued learn: way 1 of index %0d reads %016h, not the learned %012h, so the learn did not follow the write",
+                     index, word, learned));
+    for (int w = 0; w < CUSTOMER_WAYS; w++)
+      entry_check(0, w, index, 0, "APB write against a queued learn");
+
+    // Reads while the learn queue is full
+    push_new_sources(800, -1);
+    clk_cycles(40);
+    access_beside_engine(0, 16, 1, 200, 64'd0, 16'd0, "customer table read beside a full learn queue");
+    stop_traffic();
+    push_new_sources(800, -1);
+    clk_cycles(40);
+    access_beside_engine(0, 23, 1, 200, 64'd0, 16'd0, "customer table read beside a full learn queue");
+    stop_traffic();
+    settle(800);
+
+    // A read while aging steps are due at every cycle, learning off. The
+    // interval is set before aging starts, so that the first interval ends
+    // at once.
+    write_age_interval(1);
+    write_ctrl(1, 0, 1);
+    push_new_sources(800, -1);
+    clk_cycles(40);
+    access_beside_engine(0, 16, 1, 200, 64'd0, 16'd0, "customer table read beside aging steps");
+    stop_traffic();
+    write_ctrl(1, 1, 0);
+    write_age_interval(32'h1000);
+    apb_write(REG_TBL_WAIT_LIMIT, 32'd16);
+    settle(400);
+  endtask
+
   task test_apb();
     logic [31:0] value;
     logic [31:0] reset;
@@ -2905,6 +3264,9 @@ class ple_bench;
     drain();
     settle(400);
     check_counters("apb");
+
+    // Table accesses against a busy engine
+    accesses_beside_engine();
   endtask
 
   // --------------------------------------------------------------------------
