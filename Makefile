@@ -369,7 +369,7 @@ clock-window-bad: $(BUILD)/4_place.odb
 # Crossings with bit skew
 # ----------------------------------------------------------------------------
 
-.PHONY: crossing-skew crossing-skew-bad
+.PHONY: crossing-skew crossing-skew-bad crossing-skew-early-bad
 
 crossing-skew:
 	scripts/crossing_skew.sh
@@ -385,6 +385,20 @@ crossing-skew-bad:
 	    grep "^crossing_skew: FAIL .*the flood-list macro wrote [0-9a-f]* to entry 1f0" build/crossing_skew/bad.log \
 	        || { tail -5 build/crossing_skew/bad.log; echo "crossing-skew-bad: no write to another entry"; exit 1; }; \
 	    echo "crossing-skew-bad: failed as it must"; \
+	fi
+
+# With the held commands cleared at the first pclk edge of presetn, the
+# clear can meet the clk edge that loads a write into the macro's port
+# registers.
+crossing-skew-early-bad:
+	@mkdir -p build/crossing_skew
+	@if scripts/crossing_skew.sh tests/cases/held_command_clear_early.sed flood \
+	        > build/crossing_skew/early_bad.log 2>&1; then \
+	    echo "crossing-skew-early-bad: the check passed a held command cleared at the first pclk edge"; exit 1; \
+	else \
+	    grep "^crossing_skew: FAIL .*the flood-list macro wrote [0-9a-f]* to entry" build/crossing_skew/early_bad.log \
+	        || { tail -5 build/crossing_skew/early_bad.log; echo "crossing-skew-early-bad: no write to another entry"; exit 1; }; \
+	    echo "crossing-skew-early-bad: failed as it must"; \
 	fi
 
 # ----------------------------------------------------------------------------
@@ -692,13 +706,13 @@ function:
 early: $(BUILD)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.odb --out build/ci/early
 
-ci: function ci-flow early crossing-skew crossing-skew-bad
+ci: function ci-flow early crossing-skew crossing-skew-bad crossing-skew-early-bad
 
 # Every result from the RTL to GDS and the views, then the sign-off run and
 # every project check on the final database. Each check runs whatever the
 # others give, and make fails if any of them fails.
 PROJECT_CHECKS = check-floorplan check-floorplan-bad check-floorplan-spares-bad reset-four-state reset-four-state-bad \
-                 crossing-skew crossing-skew-bad clock-window clock-window-bad scan-shift scan-shift-bad \
+                 crossing-skew crossing-skew-bad crossing-skew-early-bad clock-window clock-window-bad scan-shift scan-shift-bad \
                  power-sequence power-sequence-bad bist-gate bist-gate-bad \
                  cross-rail-timing cross-rail-timing-bad power-sources power-sources-bad \
                  upf-check upf-check-bad upf-check-spares-bad views-models views-models-bad \

@@ -23,6 +23,10 @@ module crossing_skew_tb;
   localparam real SKEW_MAX_NS    = 7.5;
 
   localparam real PRESET_STEP_NS = 0.5;
+  localparam real PHASE_STEP_NS  = 1.0;
+  localparam real CLEAR_STEP_NS  = 2.5;
+  localparam real CLEAR_EARLY_NS = 8.0;
+  localparam real CLEAR_LATE_NS  = 1.0;
   localparam int  PRESET_PCLK    = 4;
   localparam int  APB_WAIT_LIMIT = 80;
   localparam int  BIST_POLLS     = 2000;
@@ -231,7 +235,8 @@ module crossing_skew_tb;
   endfunction
 
   // Flood-list command patterns: 0 the high index and data bits and the
-  // write bit late, 1 the other bits late, 2 random
+  // write bit late, 1 the other bits late, 2 random, 3 the request and the
+  // bits of 0 late by the bound
   function automatic string skew_flood(int pattern);
     skew_none();
     case (pattern)
@@ -250,6 +255,15 @@ module crossing_skew_tb;
         for (int b = 0; b < 7; b++)
           flood_wdata_delay[b] = SKEW_LATE_NS;
         return "request, index 3:0 and data 6:0 3 ns late";
+      end
+      3: begin
+        flood_request_delay = SKEW_MAX_NS;
+        flood_write_delay   = SKEW_MAX_NS;
+        for (int b = 4; b < 9; b++)
+          flood_index_delay[b] = SKEW_MAX_NS;
+        for (int b = 7; b < 32; b++)
+          flood_wdata_delay[b] = SKEW_MAX_NS;
+        return "request, write, index 8:4 and data 31:7 7.5 ns late";
       end
       default: begin
         flood_request_delay = skew_random();
@@ -500,7 +514,54 @@ module crossing_skew_tb;
       end
     end
     skew_none();
-    $display("[%0.1f ns] flood list: %0d trials done", $realtime, flood_trials);
+  endtask
+
+  // The clk side can load the held command into the port registers of
+  // u_flood well after presetn falls. A clear at a pclk edge within the skew
+  // before that load mixes cleared and held bits, so pclk is moved against
+  // clk over its whole period, and presetn falls in each pclk cycle whose
+  // closing edge lies from 8 ns before to 1 ns after the load edge.
+  task automatic flood_clear_sweep();
+    real   load_ns;
+    real   edge_ns;
+    real   earliest_ns;
+    real   latest_ns;
+    int    phases;
+    int    first_trial;
+    string skew_text;
+    int    patterns [2] = '{3, 2};
+
+    foreach (patterns[p]) begin
+      phases      = 0;
+      first_trial = flood_trials;
+      earliest_ns = CLEAR_LATE_NS;
+      latest_ns   = -CLEAR_EARLY_NS;
+      for (real phase = 0.0; phase < 2.0 * PCLK_HALF_NS; phase += PHASE_STEP_NS) begin
+        pclk_stretch_ns = PHASE_STEP_NS;
+        skew_text       = skew_flood(patterns[p]);
+        flood_write_trial(0.0, 0, skew_text);
+        load_ns = macro_ns - setup_ns - CLK_PERIOD_NS;
+        for (int k = 1; k <= 3; k++) begin
+          edge_ns = 2.0 * PCLK_HALF_NS * real'(k);
+          if (edge_ns < load_ns - CLEAR_EARLY_NS || edge_ns > load_ns + CLEAR_LATE_NS)
+            continue;
+          phases++;
+          earliest_ns = (edge_ns - load_ns < earliest_ns) ? edge_ns - load_ns : earliest_ns;
+          latest_ns   = (edge_ns - load_ns > latest_ns) ? edge_ns - load_ns : latest_ns;
+          $display("[%0.1f ns] clear edge: %s, load %0.1f ns and pclk edge %0.1f ns after the setup edge",
+                   $realtime, skew_text, load_ns, edge_ns);
+          for (real offset = edge_ns - 2.0 * PCLK_HALF_NS + CLEAR_STEP_NS; offset < edge_ns;
+               offset += CLEAR_STEP_NS)
+            flood_write_trial(offset, 1, skew_text);
+        end
+      end
+      if (phases == 0)
+        fail($sformatf("flood-list clear (%s): no pclk phase puts a pclk edge near the load edge", skew_text));
+      else
+        $display("[%0.1f ns] flood list: %s, clear edge %0.1f to %0.1f ns from the load in %0d phases, %0d trials",
+                 $realtime, skew_text, earliest_ns, latest_ns, phases, flood_trials - first_trial);
+    end
+    skew_none();
   endtask
 
   // ==========================================================================
@@ -674,8 +735,11 @@ module crossing_skew_tb;
     rst_n = 1'b1;
     wait_register(ADDR_STATUS, 32'h1, 32'h5, 200, "flood-list clear after reset");
 
-    if (checks == "flood" || checks == "flood,bist")
+    if (checks == "flood" || checks == "flood,bist") begin
       flood_sweep();
+      flood_clear_sweep();
+      $display("[%0.1f ns] flood list: %0d trials done", $realtime, flood_trials);
+    end
     if (checks == "bist" || checks == "flood,bist")
       bist_sweep();
     verdict();
