@@ -64,6 +64,131 @@ proc diode_beside {net iterm} {
     return 0
 }
 
+# First layer over the rule, by pin
+proc antenna_violated_layers {report} {
+    set layers {}
+    set pin ""
+    set layer ""
+    set channel [open $report r]
+    while {[gets $channel line] >= 0} {
+        set line [string trim $line]
+        if {[regexp {^Pin:\s+(\S+)} $line -> pin]} {
+            continue
+        }
+        if {[regexp {^Layer:\s+(\S+)} $line -> layer]} {
+            continue
+        }
+        if {[string match "Required ratio:*(Cumulative area) (VIOLATED)*" $line]
+                && $pin ne "" && ![dict exists $layers $pin]} {
+            dict set layers $pin $layer
+        }
+    }
+    close $channel
+    return $layers
+}
+
+# The router joins a diode to the nearest part of the route, which for a
+# gate pin is often a via stack up to the next layer. The checker then
+# credits the diode only from that layer up, and the long piece below it
+# stays over the rule however many diodes sit beside the gate. This finds
+# the piece itself: the shapes on the violated layer and below that reach
+# the gate's pin, and the middle of its longest segment on the violated
+# layer, where a diode has that segment as its nearest shape.
+proc gate_piece_spot {net iterm layer_name} {
+    set tech [ord::get_db_tech]
+    set layer [$tech findLayer $layer_name]
+    set wire [$net getWire]
+    if {$layer eq "NULL" || $wire eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+        return ""
+    }
+    set top [$layer getNumber]
+
+    # Shapes as {lowest highest xmin ymin xmax ymax}, by layer number
+    set shapes {}
+    set itr [odb::dbWirePathItr]
+    $itr begin $wire
+    set path [odb::dbWirePath]
+    set item [odb::dbWirePathShape]
+    while {[$itr getNextPath $path]} {
+        while {[$itr getNextShape $item]} {
+            set shape [$item cget -shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                set low [[$via getBottomLayer] getNumber]
+                set high [[$via getTopLayer] getNumber]
+            } else {
+                set low [[$shape getTechLayer] getNumber]
+                set high $low
+            }
+            if {$high <= $top} {
+                lappend shapes [list $low $high [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+
+    # Grow the piece from the pin's Metal1 box
+    set pin_box [$iterm getBBox]
+    set metal1 [[$tech findRoutingLayer 1] getNumber]
+    set piece [list [list $metal1 $metal1 [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]]
+    set rest $shapes
+    for {set index 0} {$index < [llength $piece]} {incr index} {
+        lassign [lindex $piece $index] low high x0 y0 x1 y1
+        set left {}
+        foreach shape $rest {
+            lassign $shape other_low other_high u0 v0 u1 v1
+            if {$other_low <= $high && $low <= $other_high && $u0 <= $x1 && $x0 <= $u1 && $v0 <= $y1 && $y0 <= $v1} {
+                lappend piece $shape
+            } else {
+                lappend left $shape
+            }
+        }
+        set rest $left
+    }
+
+    set best ""
+    set best_length -1
+    foreach shape [lrange $piece 1 end] {
+        lassign $shape low high x0 y0 x1 y1
+        set length [expr {max($x1 - $x0, $y1 - $y0)}]
+        if {$low == $top && $high == $top && $length > $best_length} {
+            set best_length $length
+            set best [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+        }
+    }
+    return $best
+}
+
+# One diode centred on each spot (pin to net and spot), named into the
+# gate's domain like the diodes beside gates
+proc place_piece_diodes {spots master_name prefix} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set group [$block findGroup pbb_group]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set names {}
+    dict for {pin figures} $spots {
+        lassign $figures net_name x y
+        set gate [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        set switched [string match $::switched_pattern [$gate getName]]
+        set name [expr {$switched ? "u_pbb." : ""}]${prefix}_[llength $names]
+        set diode [odb::dbInst_create $block $master $name]
+        if {$diode eq "NULL"} {
+            utl::error FLW 97 "antenna diode $name could not be made (name taken)"
+        }
+        [$diode findITerm A] connect [$block findNet $net_name]
+        $diode setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - $row_height / 2}]
+        $diode setPlacementStatus PLACED
+        if {$switched} {
+            $group addInst $diode
+        }
+        lappend names $name
+    }
+    return $names
+}
+
 # ----------------------------------------------------------------------------
 # Rounds
 # ----------------------------------------------------------------------------
@@ -81,14 +206,16 @@ if {$left > 0} {
     # places its own.
     #
     # A net keeps its wires, and its gates within the margin get a diode
-    # each, unless a gate over the ratio already has a diode beside it or
-    # the net was over the ratio in the round before. The router joins a
-    # diode to the nearest part of the route, so such a net means that the
-    # join missed the gate's piece (run 26: net21836 at 279.92 on Metal2
-    # through five rounds, with eight diodes beside the gate). That net loses
-    # its wires and is routed whole, where any gate may end on a long piece,
-    # so every gate gets a diode in the same round (run 27: net22636 moved
-    # its violation over its fanout buffers, one diode a round).
+    # each. A gate over the ratio that already has a diode beside it means
+    # that the join missed the gate's piece (run 26: net21836 at 279.92 on
+    # Metal2 through five rounds, with eight diodes beside the gate; run 30:
+    # net25384 and net35976 on Metal2 through four rounds), so its diode goes
+    # on the middle of that piece's longest segment and the net keeps its
+    # wires for the router to join it there. A net over the ratio in the
+    # round before with no such piece found (a macro pin) loses its wires
+    # and is routed whole, where any gate may end on a long piece, so every
+    # gate gets a diode in the same round (run 27: net22636 moved its
+    # violation over its fanout buffers, one diode a round).
     set gates [antenna_gate_ratios $report]
     set before {}
     if {$round > 1} {
@@ -100,17 +227,34 @@ if {$left > 0} {
         lassign $figures net_name worst whole
         dict lappend reported $net_name [list $pin $worst]
     }
+    set layers [antenna_violated_layers $report]
     set pins {}
+    set spots {}
     set stripped 0
     dict for {net_name list} $reported {
         set net [$block findNet $net_name]
         set whole [expr {[lsearch -exact $before $net_name] >= 0}]
+        set pieces 0
         foreach item $list {
             lassign $item pin worst
             set iterm [report_iterm $pin]
             if {$worst >= 1.0 && $iterm ne "NULL" && [diode_beside $net $iterm]} {
-                set whole 1
+                set spot ""
+                if {[dict exists $layers $pin]} {
+                    set spot [gate_piece_spot $net $iterm [dict get $layers $pin]]
+                }
+                if {$spot eq ""} {
+                    set whole 1
+                } else {
+                    dict set spots $pin [list $net_name {*}$spot]
+                    incr pieces
+                }
             }
+        }
+
+        # A net with a diode on the piece keeps its wires for the diode to join
+        if {$pieces > 0} {
+            set whole 0
         }
         set candidates {}
         if {$whole} {
@@ -155,7 +299,8 @@ if {$left > 0} {
     # first rounds' names are taken (odb::dbInst_create gave NULL).
     set stage_prefix [expr {$antenna_stage eq "8_antenna" ? "" : "fix_"}]
     set names [place_gate_diodes $pins $route_diode ${stage_prefix}antenna_diode_$round]
-    puts "antenna: round $round, [llength $names] diodes beside gates of [dict size $reported] nets, wires of $stripped nets removed"
+    set piece_names [place_piece_diodes $spots $route_diode ${stage_prefix}antenna_piece_$round]
+    puts "antenna: round $round, [llength $names] diodes beside gates and [llength $piece_names] on the pieces over the rule of [dict size $reported] nets, wires of $stripped nets removed"
 
     set_placement_padding -global -left $place_pad_detail -right $place_pad_detail
     if {[catch {detailed_placement -max_displacement $place_max_displacement} message] == 1} {
