@@ -213,6 +213,15 @@ proc split_fanout_violators {} {
         }
         set driver [$inst findITerm [string range $pin_name [expr {$cut + 1}] end]]
         set net [$driver getNet]
+
+        # A held clock net over the limit carries a diode of the antenna
+        # rounds, which the sign-off counts as no fanout. Splitting it would
+        # move the tree's arrivals, and the resizer stops on a held net
+        # (RSZ-3006, run 32: clknet_leaf_4_clk_west, 10 against 8 with its diodes).
+        if {[$net isDoNotTouch]} {
+            puts "eco: fanout of held net [$net getName] left as it is ($fanout against $limit)"
+            continue
+        }
         lassign [$driver getAvgXY] ok driver_x driver_y
         set loads {}
         foreach load [$net getITerms] {
