@@ -165,7 +165,7 @@ reason = "an outside pin, rail-good from the VDD_PBB regulator"
 [[crossing]]
 scheme = "synchroniser"
 from   = [
-    "u_apb.alive_q_reg",
+    "u_counters.released_q_reg",
     "u_apb.bist_req_q_reg",
     "u_apb.config_ack_q_reg",
     "u_apb.config_req_q_reg",
@@ -184,7 +184,7 @@ from   = [
     "u_power_seq.ready_q_reg",
     "u_power_seq.run_q_reg",
 ]
-reason = "request and acknowledge levels of the four-phase handshakes, and status levels, each into its own ple_sync"
+reason = "request and acknowledge levels of the four-phase handshakes, and status levels, each into its own ple_sync; u_counters.released_q_reg is the clk side's alive level into u_sync_alive, since synthesis merges u_apb.alive_q and the released_q registers of u_counters and u_bist_ctrl, which are equal after rst_n"
 
 [[crossing]]
 scheme = "qualified"
