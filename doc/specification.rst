@@ -1058,13 +1058,19 @@ routes to the diodes as they are placed.
 
 Routed rounds. The rounds on the routed database run one openroad session
 each, after the routed repair and again after the last repair. On every net
-over the ratio, each gate within 30% of its ratio gets a diode. A net whose
-gate over the ratio already has a diode within 15 um, or that was over the
-ratio in the round before, has its wires removed and is routed whole. Every
-gate of such a net gets a diode in the same round, because the new route
-can put any of them on a long piece. Diodes other than those of gates over
-the ratio are added only while the driver stays within its fanout limit.
-Up to three rounds run, and two are expected.
+over the ratio, each gate within 30% of its ratio gets a diode. A gate over
+the ratio that already has a diode within 15 um is on a piece that the
+router did not join to that diode, because it joined the diode through a via
+stack above the violated layer. Its next diode is centred on the longest
+segment of that piece on the violated layer, found by following the net's
+wires on that layer and below from the gate's pin, and the net keeps its
+wires, so the router joins the diode to that segment. A net that was over
+the ratio in the round before and has no such piece (a macro pin) has its
+wires removed and is routed whole. Every gate of such a net gets a diode in
+the same round, because the new route can put any of them on a long piece.
+Diodes other than those of gates over the ratio are added only while the
+driver stays within its fanout limit. Up to three rounds run, and two are
+expected.
 
 The counts of the trial on run 28's clock-tree database are given in the
 following table (OpenROAD 26Q2, nets over the ratio by check_antennas).

@@ -205,6 +205,14 @@ eco-17     0029e75  routed repair  -1.71     -28.18    +0.06             0      
                                                                                 first; not taken
 eco-18     0029e75  last repair    +0.152    0         +0.058            0      run 30 (8_fix); 2 antenna nets
                                                                                 that the rounds do not mend
+route-19   062d04c  routed                                       0         0      run 31, the same as route-18;
+                                                                                one round with the diode on the
+                                                                                piece: 24 antenna nets to 2
+groute-37  63bafa7  global route   -0.18     -0.24     +0.06   0                1,927,799, 55%; run 32;
+                                                                                23 antenna nets
+route-20   63bafa7  routed         -0.74     -2.72     +0.03   0         0      run 32; 32 antenna nets;
+                                                                                114,669 decaps
+eco-19     528e361  routed repair  -0.53     -13.24    +0.03             0      run 32; routed rounds 40, 1, 0
 =========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
@@ -286,7 +294,12 @@ trial on groute-36's database, 7 threads (section 13.8); its DRC figure is
 the router's own count. route-18 to eco-18 are run 30, ``make signoff
 THREADS=8`` in a clone of 78a7faf pulled to 0029e75 before its route stage,
 and eco-17 a trial of the routed repair on its route, 6 threads (section
-13.9). Their DRC figures are the router's counts.
+13.9). Their DRC figures are the router's counts. route-19 is run 31,
+``make final THREADS=8`` in a clone of 062d04c, stopped in its routed
+repair, and the trial round on its route, 4 threads (section 14.1).
+groute-37 to eco-19 are run 32, ``make final THREADS=8`` in a clone of
+63bafa7 pulled to 528e361 before its antenna rounds and to 8833087 before
+its last repair (section 14.2).
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
 platform's rules) at both corners, and the clocks are propagated. Hold is

@@ -17,7 +17,7 @@ Releases are named by commit; the repository carries no tags.
 | Release | Commit | Run | `make signoff` | `signoff run --release` |
 |---|---|---|---|---|
 | 1.0 | 67d7846 | run 26, clean checkout, 8 threads (runs/closure.rst, section 12.13) | SIGNOFF PASS, 30 passed; every project check passes and fails on its bad input | SIGNOFF PASS, 30 passed |
-| 1.1 | not yet released | run 30 of the release 1.1 flow (section 13.9), see below | stopped before its end: FAIL antenna (two nets), the other finished checks PASS; runs/signoff.csv not yet renewed | not run |
+| 1.1 | not yet released | run 32 of the mended RTL (63bafa7) with the release 1.1 flow (runs/closure.rst, section 14.2), see below | not run as `make signoff`; its sign-off run on run 32's build: antenna, electrical, slack, clocks, LVS and every other finished check PASS, crossings FAIL on a renamed register (mended in 45b09db, PASS 15 of 15 when run again), DRC and record unfinished at the stop; project checks not run | not run |
 
 Later commits than 67d7846 change the antenna rounds (2afa173, section
 12.14), the testbench (672fe50, runs/rtl_timing.rst, section 12), and
@@ -35,6 +35,26 @@ one APB word register set per macro row, learn-queue storage enables on
 the learn offer, the learn queues' duplicate check one cycle ahead, and the
 aging interval's last count registered in the arbiter). Patches in `eco/`
 are only for ECO jobs after the release.
+
+Commit 63bafa7 mends six faults of the RTL that releases 1.0 and 1.1's
+flow were laid out with, so every layout before it (runs 26 to 31) holds
+them:
+
+| Fault | Mend | Test that fails before 63bafa7 |
+|---|---|---|
+| A learn, aging or purge step took the slot pair that the starvation hold freed for a waiting APB table access, so a write could replace a learn of its index and a read could need three holds | a step still waiting for a slot gives the engine back to a pending APB access; the hold fires only while the access itself asks for a slot | bench `+test=apb` (accesses_beside_engine) |
+| A lowered AGE_INTERVAL stopped aging until the 24-bit count wrapped | the interval ends once the count reaches or passes its last value | bench `+test=aging` (aging_interval_lowered) |
+| For two pclk cycles after presetn the synchronizers into pclk read 0, so flood-list, counter, BIST and snapshot accesses ended with pslverr and STATUS read 0 | the synchronizers into pclk have no presetn reset | bench `+test=resets` (accesses_after_presetn) |
+| presetn cleared the held flood-list and table commands while the clk side could still read them, so with skew a write reached another entry | the held commands are cleared through D at the third pclk edge of the reset | `make crossing-skew`, flood-list sweep |
+| BIST_STATUS could read busy 0 and done 0 at the end of a run | done rises, the results are written eight clk edges later, busy falls three edges after that, and the APB side joins done with busy | `make crossing-skew`, BIST sweep |
+| Counter and BIST result reads took clk registers into prdata with no qualifier | no asynchronous reset on the snapshot and results (cleared at the first clk edge after rst_n); result reads refused while they may change | bench `+test=resets` (counter_reads_against_rst_n), `make crossing-skew` |
+
+`make crossing-skew` (tb/crossing_skew_tb.sv, Icarus) forces the crossing
+nets to bit-by-bit delayed copies of their source registers, up to 7.5 ns,
+which no zero-delay simulation shows. It passes 774 trials on 63bafa7 and
+fails on its two bad inputs (the asynchronous clear restored, and the clear
+at the first pclk edge of the reset, which is also the sign-off bench's
+two surviving mutants of that logic).
 
 ## Release 1.0
 
@@ -56,7 +76,7 @@ hardened level of the project's own, and no fault is listed.
 
 ## Release 1.1 (in progress)
 
-Release 1.1 is a new layout of the same RTL. Its changes, each with its
+Release 1.1 is a new layout, with the RTL mends of 63bafa7. Its changes, each with its
 section of the specification (doc/specification.rst) and its record
 (runs/closure.rst, section 13):
 
@@ -66,7 +86,7 @@ section of the specification (doc/specification.rst) and its record
 | Decoupling: sg13g2_decap_8 and _4 ahead of the fillers in every fill; 35.5 and 17.9 fF a cell (ngspice, typical corner); on run 28's global route 1.21 nF on VDD and 2.91 nF on VDD_PBB, 96% of the free area | 10.5 | in the flow (route.tcl, antenna.tcl, eco.tcl); `make decap-report` and its bad input; since 78a7faf the first detailed route sees fillers only and the decaps go in after it; run 30's route: 34,425 decaps on VDD and 80,483 on VDD_PBB, 0 router markers |
 | Data slew limit of 1.0 ns (one eighth of the clk period) in every mode's SDC; release 1.0's database had 817 nets over it at the slow corner, none at the fast | 12 | in the SDC; repaired at placement, global route and the routed repair; run 30's final stage: no net over it (func_on, both corners); its sign-off's electrical check passes, 37 of 37 |
 | Clock window held 50 ps inside 2.4 to 3.0 ns, skew at most 0.55 ns; the tree aimed by its latest flop, the south arm's long branch moved, the taps with their own corrections | 7.1 | in the flow (cts.tcl); `make clock-window` holds the margin; run 30's extracted database fails it: 2.393 to 3.008 ns, skew 0.615 ns (open item) |
-| Antennas mended at global route (two rounds with a 30% margin before the last repair, one after it for gates over the rule), routed rounds with a diode beside every gate at risk | 10.6 | in the flow (groute.tcl, antenna.tcl); trial on run 28's tree: 29 nets left the detailed route (release 1.0: 264), cleared in two routed rounds; run 29's global route ends at -0.08 ns with 18 nets over the ratio (groute-36); run 30: 20 nets after the detailed route, 31, 5, 2, 2, 2, 2 in the routed rounds (open item) |
+| Antennas mended at global route (two rounds with a 30% margin before the last repair, one after it for gates over the rule), routed rounds with a diode beside every gate at risk, and on the piece over the rule where a diode beside the gate was joined above it | 10.6 | in the flow (groute.tcl, antenna.tcl); run 30: 20 nets after the detailed route, 31, 5, 2, 2, 2, 2 in the routed rounds; since 528e361 the diode on the piece; run 32: 32 nets after the detailed route, 40, 1, 0 in the routed rounds and 0 after the last repair; its sign-off's antenna check passes |
 | Cross-rail check: port budgets from the reference register's nominal arrival | 12 | `make cross-rail-timing`; runs 26 and 27 now agree (the old check read +0.601 and +0.104 ns on the same path) |
 | Instance accounting and power split | 10.1, 10.3 | `make cell-accounting` and its bad input; tables below |
 
@@ -136,27 +156,43 @@ release run of 67d7846, unless a row names another run.
 Release 1.0 has nothing of the sign-off open. Release 1.1 is not yet
 released, and these items stand:
 
-- Run 30 (`make signoff THREADS=8` in a clone of 78a7faf pulled to
-  0029e75 before its route stage; runs/closure.rst, section 13.9) is the
-  first run of the release 1.1 flow past the detailed route. Its route had 0
-  violations with 114,908 decaps and 20 nets over the antenna ratio
-  (release 1.0: 264 to 269). The routed repair fell to -1.586 ns, since
-  the resizer's fanout repair put a sg13g2_buf_1 (u_pbb.fanout36188, 2.06
-  ns) on a 0.44 pF net that it read as a wire of no length; the last
-  repair buffered that net and ended at +0.152 ns setup and +0.058 ns hold.
-  A trial that split the fanout violators first did not help (-1.705 ns).
-  The routed diode rounds went 31, 5, 2, 2 and, after the last repair, 2,
-  2: on net25384 and net35976 a gate over the rule on Metal2 already has a
-  diode beside it that the checker credits only from Metal3 up, and the
-  rounds give a gate one diode at most (specification, section 10.6). Until
-  that is mended the antenna check cannot pass, so release 1.1 is not made.
-  The kit's LVS and DRC passed on its layout with the spares and decaps
-  (13 of 13, 3 of 3). Its sign-off run was stopped before it ended: it had
-  printed FAIL antenna (the two nets) and PASS for every other check that
-  finished, electrical, clocks, slack and corners among them (section
-  13.9). Release 1.1 then needs `runs/signoff.csv` renewed from its layout and a clean
-  `make signoff` of the release commit with `signoff run --release` on its
-  build.
+- Run 32 (`make final THREADS=8` in a clone of 63bafa7, pulled to 528e361
+  before its routed antenna rounds and to 8833087 before its last repair;
+  runs/closure.rst, section 14.2) is the first layout of the mended RTL.
+  Its routed diode rounds went 40, 1, 0 and the rounds after the last
+  repair found none. Its final stage reads +0.136 ns setup and +0.031 ns
+  hold. The sign-off run on its build (`signoff run --record -j 12`) passed
+  antenna, electrical (37 of 37), slack (81 of 81), corners, clocks, LVS
+  (13 of 13), gatesim (22 of 22), equiv, bench, mutants, coverage, power,
+  IR and the rest that had finished at the stop; crossings failed because
+  synthesis merges u_apb.alive_q with the new released_q registers and
+  keeps the name u_counters.released_q_reg. The entry is renamed in 45b09db
+  and `signoff run --only crossings` on run 32's build then passes 15 of 15.
+  DRC and the record had not finished when the session stopped, so
+  runs/signoff.csv is not renewed.
+- Run 32's project checks were not run. A `make project-checks` from a
+  second clone with the build's absolute path rebuilt the floorplan, grid
+  and placement databases of run 32's folder, because the stamps hash the
+  input file names with their contents; it was stopped at the clock tree,
+  and the later databases are run 32's own. The clock window on run 32's
+  extracted database is therefore not measured (the tree predicted 2.454 to
+  2.919 ns, skew 0.464 ns; run 30 read 2.393 to 3.008 ns, skew 0.615 ns,
+  against that run's prediction of 2.479 to 2.942 ns).
+- Release 1.1 then needs `make signoff THREADS=8` from a clean checkout of
+  the release commit, `signoff run --release` on its build, and
+  runs/signoff.csv renewed from that layout.
+- The clock window is held at the slow corner, as the specification
+  (section 7.1) applies it, and the skew at both corners. A window of 2.4
+  to 3.0 ns cannot hold at the fast corner as well: there every tree's
+  insertion is about 0.45 of its slow figure (release 1.0, run 26's
+  database: 1.079 to 1.374 ns fast against 2.419 to 2.995 ns slow).
+- The routed repair of runs 30 and 32 ends below zero (-1.586 and -0.530
+  ns); the last repair brings both above it (+0.152 and +0.136 ns). Run
+  30's fall came from a sg13g2_buf_1 that the resizer's fanout repair put on
+  a 0.44 pF net read as a wire of no length (u_pbb.fanout36188).
+- A clock leaf can carry a routed round's diode over the fanout limit of 8
+  (run 32: clknet_leaf_4_clk_west, 10). The last repair leaves held nets
+  alone (8833087), and the sign-off counts no diode as fanout.
 - The detailed route with decaps in every gap was slow, not stuck: run
   29's iterations grew from 5 to 15 minutes at 126 to 128 violations (Metal3
   shorts, as in release 1.0's route at the same iterations), and it was
@@ -170,20 +206,6 @@ released, and these items stand:
 - The last diode round of the global route now gives diodes only to gates
   over the rule: its margin had cost run 29 0.5 ns of setup (-0.04 to
   -0.56 ns); without it the stage ends at -0.08 ns (section 13.7).
-- Clock window: run 30's extracted final database reads 2.393 to 3.008 ns
-  with skew 0.615 ns at the slow corner (0.324 ns fast) and a least macro
-  lead of 0.244 ns, where the tree predicted 2.479 to 2.942 ns and skew
-  0.463 ns. This fails the specification's window and skew as well as the
-  50 ps target, so release 1.1's tree needs new corrections or a new cause
-  found; the cause is not yet read (runs/closure.rst, section 13.9). The
-  decaps do not change the extracted capacitance (clock nets 1.0004 times
-  with them).
-  The window is held at the slow corner, as the specification (section 7.1)
-  applies it, and the skew at both corners. A window of 2.4 to 3.0 ns cannot
-  hold at the fast corner as well: there every tree's insertion is about
-  0.45 of its slow figure (release 1.0, run 26's database: 1.079 to 1.374 ns
-  fast against 2.419 to 2.995 ns slow), so a tree inside the window at one
-  corner is outside it at the other.
 - Fanout: run 30's final database has one driver over the limit
   (u_pbb.fanout28491/X, 9 against 8, four of the loads diodes).
 - Run 30's final figures so far: setup +0.15 ns, hold +0.06 ns, 185,852
@@ -236,10 +258,10 @@ It runs `signoff run signoff/brolga_ple.toml --only
 lock,design,bench,mutants,coverage`, the flow from synthesis through
 placement with the floorplan check (and the same check seen to fail on a
 database with a macro in R180 and on one with spares removed and moved),
-and `signoff run --early` on the placed database. It took 15 minutes 41
-seconds at 8 threads in a clean clone of 0e8b421 (the last change of the
-flow; later commits change documents only), with an empty HOME, beside a
-flow run for its first ten minutes.
+`signoff run --early` on the placed database, and the skew bench of the
+crossings with its two bad inputs (`make crossing-skew`). It took 20
+minutes 18 seconds at 8 threads in a clean clone of 528e361, with an empty
+HOME, beside a flow run of 8 threads throughout.
 
     make signoff
 
