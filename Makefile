@@ -151,7 +151,7 @@ $(BUILD)/7_route.spef: $(BUILD)/7_route.odb
 	@test -f $@
 $(BUILD)/8_eco.odb: $(BUILD)/8_eco.sha256
 	$(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/8_eco.log 2>&1 || { tail -20 $(LOGS)/8_eco.log; exit 1; }
-	@grep -a -E "^(eco|antenna|region|check_setup|tns|wns)" $(LOGS)/8_eco.log
+	@grep -a -E "^(eco|droute|antenna|region|check_setup|tns|wns)" $(LOGS)/8_eco.log
 # Diode rounds, one openroad session each, while antenna.tcl asks for more
 define antenna_rounds
 	@rm -f $(BUILD)/$(2).odb $(BUILD)/$(2).next $(LOGS)/$(2)_[0-9]*.log
@@ -179,7 +179,7 @@ $(BUILD)/8_antenna.spef: $(BUILD)/8_antenna.odb flow/common.tcl flow/extract.tcl
 $(BUILD)/8_fix.odb: $(BUILD)/8_fix.sha256
 	ECO_SOURCE=8_antenna ECO_STAGE=8_fix $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/8_fix.log 2>&1 \
 	    || { tail -20 $(LOGS)/8_fix.log; exit 1; }
-	@grep -a -E "^(eco|antenna|region|check_setup|tns|wns)" $(LOGS)/8_fix.log
+	@grep -a -E "^(eco|droute|antenna|region|check_setup|tns|wns)" $(LOGS)/8_fix.log
 
 # final.tcl writes these beside the database. A recipe of their own makes make
 # look at them again once the database is rebuilt, so that the GDS follows.

@@ -307,7 +307,9 @@ if {$left > 0} {
         save_stage ${antenna_stage}_failed
         utl::error FLW 96 "detailed placement failed, database in ${antenna_stage}_failed.odb: $message"
     }
-    global_route -end_incremental
+    # Congestion left to the detailed router, as in eco.tcl (run 33's last
+    # repair stopped on GRT-0232 in the same call).
+    global_route -end_incremental -allow_congestion
     add_fillers
     connect_supplies
     detailed_route -droute_end_iter $droute_iterations \

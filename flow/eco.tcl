@@ -386,12 +386,21 @@ if {$repair_needed} {
         incr rerouted
     }
     puts "eco: $rerouted nets to route again"
-    global_route -end_incremental
+    # Congestion is allowed here and left to the detailed router, whose
+    # markers are counted below and judged by the sign-off's DRC. Run 33's
+    # last repair resized 5 cells and routed 157 nets again, and the
+    # incremental global route stopped the stage with GRT-0232 (no report of
+    # where). The trial with congestion allowed is in runs/closure.rst.
+    global_route -end_incremental -allow_congestion
     add_fillers
     connect_supplies
     detailed_route -droute_end_iter $droute_iterations \
         -output_drc $report_dir/${eco_stage}_drc.rpt \
         -verbose 1
+    set channel [open $report_dir/${eco_stage}_drc.rpt r]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    puts "droute: $markers violations left by the router"
 }
 
 # ----------------------------------------------------------------------------
