@@ -109,6 +109,7 @@ set clock_names [join {
 set diode_names [join {
     {macro_diode_\d+}
     {(fix_)?antenna_diode_\d+_\d+}
+    {(fix_)?antenna_piece_\d+_\d+}
     {groute_diode_(\d+|repaired)_\d+}
     {ANTENNA_.*}
 } |]

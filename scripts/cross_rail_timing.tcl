@@ -112,6 +112,12 @@ foreach inst [get_cells *] {
     lappend members($domain) $inst
     if {![[$db_inst getMaster] isBlock]} {
         lappend cells($domain) [list $inst [[$db_inst getMaster] getName]]
+        # Spare cells are dont_touch in the database, and a relink of a
+        # dont_touch instance stops the check (ODB-0368, run 33). The
+        # database is read, never written, so the mark is cleared here.
+        if {[$db_inst isDoNotTouch]} {
+            $db_inst setDoNotTouch 0
+        }
     }
 }
 puts "cross_rail: [llength $members(switched)] switched and [llength $members(always_on)] always-on instances"
