@@ -213,6 +213,18 @@ groute-37  63bafa7  global route   -0.18     -0.24     +0.06   0                
 route-20   63bafa7  routed         -0.74     -2.72     +0.03   0         0      run 32; 32 antenna nets;
                                                                                 114,669 decaps
 eco-19     528e361  routed repair  -0.53     -13.24    +0.03             0      run 32; routed rounds 40, 1, 0
+groute-38  b0903eb  global route   -0.18     -0.24     +0.06   0                run 33, the figures of groute-37;
+                                                                                23 antenna nets
+route-21   b0903eb  routed         -0.78     -2.25     +0.03   0         0      run 33; 33 antenna nets;
+                                                                                114,669 decaps
+eco-20     b0903eb  routed repair  -0.77     -24.81    +0.03             0      run 33; routed rounds 31, 1, 2, 0;
+                                                                                the same at 0a02b63
+eco-21     b0903eb  last repair                                                 run 33; stopped, GRT-0232 in the
+                                                                                incremental global route
+eco-22     0a02b63  last repair    +0.176    0         +0.031            0      run 33 (8_fix), congestion left
+                                                                                to the router; round after: 0 nets
+final-19   0a02b63  final          +0.18     0         +0.03   0         0      run 33; sign-off PASS; clock
+                                                                                window 2.441 to 3.008 ns
 =========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
@@ -299,7 +311,10 @@ and eco-17 a trial of the routed repair on its route, 6 threads (section
 repair, and the trial round on its route, 4 threads (section 14.1).
 groute-37 to eco-19 are run 32, ``make final THREADS=8`` in a clone of
 63bafa7 pulled to 528e361 before its antenna rounds and to 8833087 before
-its last repair (section 14.2).
+its last repair (section 14.2). groute-38 to final-19 are run 33, ``make
+gds THREADS=8`` in a clean clone of b0903eb, resumed at 0a02b63 from its
+routed repair (section 14.3). Their DRC figures are the router's counts,
+and final-19's is the sign-off run's router check.
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
 platform's rules) at both corners, and the clocks are propagated. Hold is

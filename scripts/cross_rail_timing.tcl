@@ -113,8 +113,8 @@ foreach inst [get_cells *] {
     if {![[$db_inst getMaster] isBlock]} {
         lappend cells($domain) [list $inst [[$db_inst getMaster] getName]]
         # Spare cells are dont_touch in the database, and a relink of a
-        # dont_touch instance stops the check (ODB-0368, run 33). The
-        # database is read, never written, so the mark is cleared here.
+        # dont_touch instance fails (ODB-0368). The database is read,
+        # never written, so the mark is cleared here.
         if {[$db_inst isDoNotTouch]} {
             $db_inst setDoNotTouch 0
         }

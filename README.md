@@ -10,14 +10,15 @@ switched supply domain (VDD_PBB) that the board regulator can turn off.
 
 ![Routed layout](runs/final.png)
 
-The picture is run 26's final database, drawn by flow/image.tcl.
+The picture is run 33's final database (release 1.1's layout, not yet
+released), drawn by flow/image.tcl.
 
 Releases are named by commit; the repository carries no tags.
 
 | Release | Commit | Run | `make signoff` | `signoff run --release` |
 |---|---|---|---|---|
 | 1.0 | 67d7846 | run 26, clean checkout, 8 threads (runs/closure.rst, section 12.13) | SIGNOFF PASS, 30 passed; every project check passes and fails on its bad input | SIGNOFF PASS, 30 passed |
-| 1.1 | not yet released | run 32 of the mended RTL (63bafa7) with the release 1.1 flow (runs/closure.rst, section 14.2), see below | not run as `make signoff`; its sign-off run on run 32's build: antenna, electrical, slack, clocks, LVS and every other finished check PASS, crossings FAIL on a renamed register (mended in 45b09db, PASS 15 of 15 when run again), DRC and record unfinished at the stop; project checks not run | not run |
+| 1.1 | not released | run 33 of 0a02b63: a clean clone of b0903eb, resumed at 0a02b63 from its routed repair, 8 threads (runs/closure.rst, sections 14.3 and 14.4) | not run as one command; its steps: `make gds`, `make views` beside `signoff run --record` (SIGNOFF PASS, 28 passed), and the project checks (28 of 29 targets pass, four of them run again at 289fefc; clock-window fails, see Open items) | SIGNOFF PASS, 30 passed; not applicable: frozen, rebuilt, levels, faults |
 
 Later commits than 67d7846 change the antenna rounds (2afa173, section
 12.14), the testbench (672fe50, runs/rtl_timing.rst, section 12), and
@@ -85,9 +86,9 @@ section of the specification (doc/specification.rst) and its record
 | Spare cells: 88 groups of 14 cells (run 29) (inverters, NAND2, NOR2, AND-OR, XOR, mux, buffer, resettable flop, ties) in the west column, the south band and the switched region, 1.8% of release 1.0's cell area, every logic cell within 150 um of a group, fixed and dont_touch, named `spare_*` and `u_pbb.spare_*` | 10.4 | in the flow (place.tcl); `make check-floorplan`, `make upf-check` and their spare bad inputs |
 | Decoupling: sg13g2_decap_8 and _4 ahead of the fillers in every fill; 35.5 and 17.9 fF a cell (ngspice, typical corner); on run 28's global route 1.21 nF on VDD and 2.91 nF on VDD_PBB, 96% of the free area | 10.5 | in the flow (route.tcl, antenna.tcl, eco.tcl); `make decap-report` and its bad input; since 78a7faf the first detailed route sees fillers only and the decaps go in after it; run 30's route: 34,425 decaps on VDD and 80,483 on VDD_PBB, 0 router markers |
 | Data slew limit of 1.0 ns (one eighth of the clk period) in every mode's SDC; release 1.0's database had 817 nets over it at the slow corner, none at the fast | 12 | in the SDC; repaired at placement, global route and the routed repair; run 30's final stage: no net over it (func_on, both corners); its sign-off's electrical check passes, 37 of 37 |
-| Clock window held 50 ps inside 2.4 to 3.0 ns, skew at most 0.55 ns; the tree aimed by its latest flop, the south arm's long branch moved, the taps with their own corrections | 7.1 | in the flow (cts.tcl); `make clock-window` holds the margin; run 30's extracted database fails it: 2.393 to 3.008 ns, skew 0.615 ns (open item) |
-| Antennas mended at global route (two rounds with a 30% margin before the last repair, one after it for gates over the rule), routed rounds with a diode beside every gate at risk, and on the piece over the rule where a diode beside the gate was joined above it | 10.6 | in the flow (groute.tcl, antenna.tcl); run 30: 20 nets after the detailed route, 31, 5, 2, 2, 2, 2 in the routed rounds; since 528e361 the diode on the piece; run 32: 32 nets after the detailed route, 40, 1, 0 in the routed rounds and 0 after the last repair; its sign-off's antenna check passes |
-| Cross-rail check: port budgets from the reference register's nominal arrival | 12 | `make cross-rail-timing`; runs 26 and 27 now agree (the old check read +0.601 and +0.104 ns on the same path) |
+| Clock window held 50 ps inside 2.4 to 3.0 ns, skew at most 0.55 ns; the tree aimed by its latest flop, the south arm's long branch moved, the taps with their own corrections | 7.1 | in the flow (cts.tcl); `make clock-window` holds the margin; run 33's extracted database fails it: 2.441 to 3.008 ns, skew 0.568 ns (open item) |
+| Antennas mended at global route (two rounds with a 30% margin before the last repair, one after it for gates over the rule), routed rounds with a diode beside every gate at risk, and on the piece over the rule where a diode beside the gate was joined above it | 10.6 | in the flow (groute.tcl, antenna.tcl); run 30: 20 nets after the detailed route, 31, 5, 2, 2, 2, 2 in the routed rounds; since 528e361 the diode on the piece; run 33: 33 nets after the detailed route, 31, 1, 2, 0 in the routed rounds and 0 after the last repair; its sign-off's antenna check passes |
+| Cross-rail check: port budgets from the reference register's nominal arrival | 12 | `make cross-rail-timing`; runs 26 and 27 now agree (the old check read +0.601 and +0.104 ns on the same path); since 289fefc it relinks the dont_touch spare cells in memory (run 33 had stopped with ODB-0368) |
 | Instance accounting and power split | 10.1, 10.3 | `make cell-accounting` and its bad input; tables below |
 
 Release 1.0's final database by function (run 26's twin, which repeats run
@@ -119,112 +120,114 @@ total 126.19 mW (VDD 20.99 mW, VDD_PBB 105.20 mW).
 
 ## Status against the targets
 
-The figures come from run 26 (runs/closure.rst, section 12.13), the
-release run of 67d7846, unless a row names another run.
+The figures come from run 33 (runs/closure.rst, sections 14.3 and 14.4),
+the layout of release 1.1 at 0a02b63, which is not released; release 1.0's
+figures (run 26) are in runs/closure.rst, section 12.13. "Sign-off" is
+run 33's `signoff run --record` and `--release`, which gave the same
+figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Descriptor rate, offered every cycle | 62.5 M/s | 62.5 per us | run 26 (`bench_descriptors_per_us`) |
-| Peak phase at 47.6 Mpps | every descriptor accepted | accepted | run 26 (bench `+test=workload`) |
-| Latency | at most 10 cycles | 8 cycles | run 26 (`bench_latency_cycles`) |
-| Bench runs, RTL and netlists | all pass | 15 of 15 on the RTL; 22 of 22 gate-level items | run 26 (bench, gatesim) |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | run 26 (mutants) |
-| Coverage | 90% of lines and branches | 97.6% lines, 96.9% branches | run 26 (coverage) |
-| Logic cells at first synthesis | about 31,000 | 29,301 (6,690 flip-flops) | run 26's synthesis (35,239 with buffers) |
-| Instances in the final database | about 31,000 | 42,321 standard cells (logic, repair buffers, clock tree, port buffers) and 11 macros; 173,301 with 130,337 filler cells and 632 antenna diodes | run 26 (final database, counted by master) |
-| Die area | at most 3.6 mm2 | 3.579 mm2 (die 2,309.28 x 1,549.80 um) | run 26 (`die_area_um2`) |
-| Utilization, aspect | 52%, 1.45 to 1.55 | 53% final, 1.499 (core 2,289.12 x 1,527.12 um) | run 26 |
-| Placed timing, slow corner | WNS at least 0 | 0.00 ns, TNS 0 | runs/index.rst, place-24 (run 24; runs 25 and 26 gave the same placement) |
-| Global-route overflow | none | 0 at every step | run 26 |
-| Router and DRC markers | none | router 0; the kit's decks pass with no marker | run 26 (routing, drc) |
-| LVS | clean | clean, 13 of 13 | run 26 |
-| Setup, every mode and corner | no negative slack | met in every mode and corner (worst +0.155 ns, slow corner) | run 26 |
-| Hold | no negative slack | met in every mode and corner (worst +0.035 ns, fast corner) | run 26 |
-| Slew, load and fanout | within Liberty's and the SDC's limits | met in every mode and corner (slowest slew 2.494 ns against 2.507 ns) | run 26 |
-| Port buffers | every digital port meets a buffer or pad | every port has its own buffer (256 inputs, 133 outputs) | run 26 (electrical) |
-| clk insertion 2.4 to 3.0 ns, skew 0.6 ns | every flop and macro pin | 2.420 to 2.995 ns, skew 0.575 ns at the slow corner (0.295 ns fast) | make clock-window, run 26 |
-| Macro lead on inputs | 0.3 to 0.5 ns | 0.332 to 0.550 ns (the upper figure is over the BIST controller's registers, which every macro shares and which have no upper bound) | make clock-window, run 26 |
-| Power of the workload | | 126.2 mW in the capacity phase (23.7 to 39.8 us), typical corner | run 26 (`power_mw`) |
-| Static IR drop | 1.6% at the workload's highest power | VDD 0.63%, VDD_PBB 0.84%, VSS 0.70% at the ten taps of each rail | run 26 (ir) |
-| Cross-rail timing | no negative slack | passes in both pairings and directions (worst: setup +0.601 ns into the switched domain with it at 1.35 V, hold +0.833 ns into it with the always-on cells at 1.35 V) | make cross-rail-timing, run 26 |
-| Scan shift, power sequence, BIST, four-state reset, UPF, power sources, floorplan, clock window | pass | all pass, and each fails on its bad input | make project-checks, run 26 |
-| Timing models against the block | within 0.05 ns | pass, and the bad input fails | make views-models, run 26 |
-| Antennas | none | none (269 nets before the diode rounds; 0 after five rounds, the last repair and four more) | run 26 |
+| Descriptor rate, offered every cycle | 62.5 M/s | 62.5 per us | run 33 sign-off (`bench_descriptors_per_us`) |
+| Peak phase at 47.6 Mpps | every descriptor accepted | accepted | run 33 sign-off (bench `+test=workload`) |
+| Latency | at most 10 cycles | 8 cycles | run 33 sign-off (`bench_latency_cycles`) |
+| Bench runs, RTL and netlists | all pass | 15 of 15 on the RTL; 22 of 22 gate-level items (synthesized and final netlists) | run 33 sign-off (bench, gatesim) |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 (survivors listed under Open items) | run 33 sign-off (mutants) |
+| Coverage | 90% of lines and branches | 97.7% lines, 97.1% branches | run 33 sign-off (coverage) |
+| Logic cells at first synthesis | about 31,000 | 29,680 (6,688 flip-flops) | run 33's synthesis (36,252 with 3,483 buffers and 3,089 tie cells) |
+| Instances in the final database | about 31,000 | 46,218 standard cells (logic, repair buffers, clock tree, port buffers, 1,232 spares) and 11 macros; 186,609 with 114,487 decaps, 23,144 filler cells and 2,749 antenna diodes | run 33 (`make cell-accounting`) |
+| Die area | at most 3.6 mm2 | 3.579 mm2 (die 2,309.28 x 1,549.80 um) | run 33 sign-off (`die_area_um2`) |
+| Utilization, aspect | 52%, 1.45 to 1.55 | 51.6% at floorplan, 55% final, 1.499 (core 2,289.12 x 1,527.12 um) | run 33 (`make check-floorplan`, final stage) |
+| Placed timing, slow corner | WNS at least 0 | 0.00 ns, TNS 0 | run 33 (placement stage) |
+| Global-route overflow | none | 0 at every step | run 33 |
+| Router and DRC markers | none | router 0; the kit's decks pass with no marker | run 33 sign-off (routing, drc) |
+| LVS | clean | clean, 13 of 13 | run 33 sign-off |
+| Setup, every mode and corner | no negative slack | met in every mode and corner (worst +0.176 ns, slow corner) | run 33 sign-off |
+| Hold | no negative slack | met in every mode and corner (worst +0.031 ns, fast corner) | run 33 sign-off |
+| Slew, load and fanout | within Liberty's and the SDC's limits | met in every mode and corner (slowest data slew 0.979 ns against 1.0 ns; fanout 8 against 8, diodes not counted) | run 33 sign-off (electrical) |
+| Port buffers | every digital port meets a buffer or pad | no port meets logic without one | run 33 sign-off (electrical) |
+| clk insertion 2.4 to 3.0 ns, skew 0.6 ns | every flop and macro pin | **not met**: 2.441 to 3.008 ns at the slow corner, skew 0.568 ns (0.276 ns fast); the switched north band is 0.008 ns late | `make clock-window`, run 33 |
+| Macro lead on inputs | 0.3 to 0.5 ns | **not met**: 0.247 to 0.547 ns (the low figures are ctable ways 0 and 2 against the BIST controller's registers) | `make clock-window`, run 33 |
+| Power of the workload | | 127.0 mW in the capacity phase (23.7 to 39.8 us), typical corner: macros 47.4, registers 36.7, clock tree 35.3, combinational 7.7 mW | run 33 sign-off (`power_mw`) |
+| Static IR drop | 1.6% at the workload's highest power | VDD 0.80%, VDD_PBB 1.59%, VSS 0.73% at the ten taps of each rail | run 33 sign-off (ir) |
+| Cross-rail timing | no negative slack | passes in both pairings and directions (worst: setup +0.074 ns into the switched domain with it at 1.35 V, hold +0.555 ns into it with the always-on cells at 1.35 V) | `make cross-rail-timing`, run 33 |
+| Scan shift, power sequence, BIST, four-state reset, UPF, power sources, floorplan, decaps, accounting | pass | all pass, and each fails on its bad input | project checks, run 33 |
+| Clock window check | pass | fails (the two rows above); its bad input fails as it must | `make clock-window`, run 33 |
+| Timing models against the block | within 0.05 ns | pass (18 arcs in each of six views), and the bad input fails | `make views-models`, run 33 |
+| Antennas | none | none (33 nets after the detailed route; 31, 1, 2, 0 in the routed rounds, 0 after the last repair) | run 33 sign-off (antenna) |
 
 ## Open items
 
-Release 1.0 has nothing of the sign-off open. Release 1.1 is not yet
-released, and these items stand:
+Release 1.0 has nothing of the sign-off open. Release 1.1 is not released,
+and these items stand:
 
-- Run 32 (`make final THREADS=8` in a clone of 63bafa7, pulled to 528e361
-  before its routed antenna rounds and to 8833087 before its last repair;
-  runs/closure.rst, section 14.2) is the first layout of the mended RTL.
-  Its routed diode rounds went 40, 1, 0 and the rounds after the last
-  repair found none. Its final stage reads +0.136 ns setup and +0.031 ns
-  hold. The sign-off run on its build (`signoff run --record -j 12`) passed
-  antenna, electrical (37 of 37), slack (81 of 81), corners, clocks, LVS
-  (13 of 13), gatesim (22 of 22), equiv, bench, mutants, coverage, power,
-  IR and the rest that had finished at the stop; crossings failed because
-  synthesis merges u_apb.alive_q with the new released_q registers and
-  keeps the name u_counters.released_q_reg. The entry is renamed in 45b09db
-  and `signoff run --only crossings` on run 32's build then passes 15 of 15.
-  DRC and the record had not finished when the session stopped, so
-  runs/signoff.csv is not renewed.
-- Run 32's project checks were not run. A `make project-checks` from a
-  second clone with the build's absolute path rebuilt the floorplan, grid
-  and placement databases of run 32's folder, because the stamps hash the
-  input file names with their contents; it was stopped at the clock tree,
-  and the later databases are run 32's own. The clock window on run 32's
-  extracted database is therefore not measured (the tree predicted 2.454 to
-  2.919 ns, skew 0.464 ns; run 30 read 2.393 to 3.008 ns, skew 0.615 ns,
-  against that run's prediction of 2.479 to 2.942 ns).
-- Release 1.1 then needs `make signoff THREADS=8` from a clean checkout of
-  the release commit, `signoff run --release` on its build, and
-  runs/signoff.csv renewed from that layout.
+- The clock window. On run 33's final database `make clock-window` reads
+  2.441 to 3.008 ns at the slow corner, skew 0.568 ns (0.276 ns fast) and a
+  macro lead of 0.247 to 0.547 ns. The latest pins, in the switched north
+  band, are 0.008 ns over the specification's 3.0 ns (section 7.1), and the
+  build target (2.45 to 2.95 ns, skew 0.55 ns) and the macro lead (0.3 to
+  0.5 ns) fail as well. The skew is within the specification's 0.6 ns. The
+  sign-off's clocks check passes (it judges port skew and clock slew, not
+  this window). Cause, as far as traced (runs/closure.rst, section 14.4):
+  run 32, the same tree, read 2.440 to 2.971 ns; in run 33 the north trunk
+  net from u_pbb.pbb_clk_north_buffer_repeater_1 to repeater_2 has the same
+  extracted resistance and 41 fF more capacitance (137.6 against 96.7 fF),
+  which makes the whole north band and the macros on it 0.036 ns later. Two
+  different attempts have been made (run 30: corrections per arm, 2.393 to
+  3.008 ns; run 32: corrections per macro tap, 2.440 to 2.971 ns); the next
+  is a spacing or shield rule for the clock trunks ahead of the detailed
+  route, then a routed clock ECO for the pins still outside.
+- `make signoff` has not been run as one command on release 1.1's flow,
+  and release 1.1 needs it from a clean checkout of its release commit.
+  Run 33 ran its steps: `make gds THREADS=8` (stopped in the last repair
+  at b0903eb, resumed at 0a02b63), `make views THREADS=8` beside `signoff
+  run --record -j 10` (SIGNOFF PASS, 28 passed; lock not applicable, since
+  the clone had no lock beside it), then `signoff run --release -j 8`
+  (SIGNOFF PASS, 30 passed, lock included) and the project checks' recipe
+  target by target (28 of 29 pass; clock-window fails).
+- Run 33's folder is not one run from end to end. `make final-image
+  THREADS=1` in it rebuilt synthesis to the clock tree at one thread, since
+  each stamp holds the thread count; those stages and the global route
+  were made again at 8 threads, and the global route came out different in
+  bytes from run 33's own. The final database, its extraction, the GDS and
+  the views are run 33's own; the project checks were therefore run with
+  make's `-o` on every stage file, so that make remade nothing, and the
+  floorplan checks (and clock-window-bad) judged the re-made placement,
+  which gave the same log figures as run 33's (runs/closure.rst, section
+  14.3).
+- Synthesis does not repeat byte for byte: two runs of flow/synth.tcl on
+  the same inputs gave netlists that differ in 398 lines of internal net
+  numbers (`u_pbb._22231_` against `u_pbb._22239_`), so a clean checkout
+  makes a layout of its own, and runs 32 and 33 of the same RTL differ from
+  the detailed route on. The cause inside Yosys has not been traced.
+- Static IR drop on VDD_PBB reads 1.59% against the limit of 1.6% (run 33,
+  and 1.59% in run 32), at u_pbb.fanout27135; release 1.0 read 0.84%. The
+  cause of the rise has not been traced.
+- The routed repair of runs 32 and 33 ends below zero (-0.530 and -0.768
+  ns); the last repair brings both above it (+0.136 and +0.176 ns).
+- Four drivers reach a fanout of 9 against 8 in the flow's own report of
+  run 33's final stage, each with a routed round's diode among its loads
+  (one is the clock leaf clknet_leaf_4_clk_west, which the last repair
+  leaves alone since 8833087); the sign-off counts no diode as fanout and
+  reads 8.
 - The clock window is held at the slow corner, as the specification
   (section 7.1) applies it, and the skew at both corners. A window of 2.4
   to 3.0 ns cannot hold at the fast corner as well: there every tree's
-  insertion is about 0.45 of its slow figure (release 1.0, run 26's
-  database: 1.079 to 1.374 ns fast against 2.419 to 2.995 ns slow).
-- The routed repair of runs 30 and 32 ends below zero (-1.586 and -0.530
-  ns); the last repair brings both above it (+0.152 and +0.136 ns). Run
-  30's fall came from a sg13g2_buf_1 that the resizer's fanout repair put on
-  a 0.44 pF net read as a wire of no length (u_pbb.fanout36188).
-- A clock leaf can carry a routed round's diode over the fanout limit of 8
-  (run 32: clknet_leaf_4_clk_west, 10). The last repair leaves held nets
-  alone (8833087), and the sign-off counts no diode as fanout.
-- The detailed route with decaps in every gap was slow, not stuck: run
-  29's iterations grew from 5 to 15 minutes at 126 to 128 violations (Metal3
-  shorts, as in release 1.0's route at the same iterations), and it was
-  stopped in its 15th iteration after 88 minutes (runs/closure.rst,
-  section 13.6). Since 78a7faf the first route sees fillers only (trial:
-  0 violations at the 22nd iteration in 25.5 minutes) and the decaps go in
-  afterwards (0 markers, 5.4 minutes), and fill cells are made again under
-  their final names, since a rename made the next route of the same session
-  stop with DRT-0297 (section 13.8). Run 30, the first full run of this
-  flow, is the measurement of record.
-- The last diode round of the global route now gives diodes only to gates
-  over the rule: its margin had cost run 29 0.5 ns of setup (-0.04 to
-  -0.56 ns); without it the stage ends at -0.08 ns (section 13.7).
-- Fanout: run 30's final database has one driver over the limit
-  (u_pbb.fanout28491/X, 9 against 8, four of the loads diodes).
-- Run 30's final figures so far: setup +0.15 ns, hold +0.06 ns, 185,852
-  instances (45,548 standard cells, 1,232 spares, 114,726 decaps, 2,821
-  diodes, 22,746 fillers), decaps 1.176 nF on VDD and 2.744 nF on VDD_PBB
-  (96% of the free area), no net over the 1.0 ns slew limit in the final
-  stage's electrical report (func_on, slow and fast corners), and the
-  sign-off's electrical check passes (37 of 37).
-- Release 1.0's margins: clock window 5 ps at the top and 20 ps at the
-  bottom, hold +0.035 ns at the fast corner, setup +0.155 ns, slowest slew
-  2.494 ns against the Liberty default (817 nets over the new 1.0 ns limit).
-- The decaps on VDD leak about 27 uW at the typical corner in standby. Each
-  route after a refill (routed repair, diode rounds) sees the decaps; in the
-  trial such a route took about 5 minutes (section 13.8).
+  insertion is about 0.45 of its slow figure (run 33: 1.088 to 1.363 ns
+  fast against 2.441 to 3.008 ns slow).
+- The decaps on VDD leak about 27 uW at the typical corner in standby.
 - Bench: an AGE_INTERVAL of 1 to 7 cannot be told from 0, since an aging
   step takes 6 to 7 cycles, and aging at such an interval under traffic is
-  not run (runs/rtl_timing.rst, section 12). The bench of 672fe50 has run
-  on the RTL (bench, mutants, coverage) and on run 26's netlists (gatesim
-  22 of 22), not inside a full `make signoff`.
+  not run (runs/rtl_timing.rst, section 12).
+- Surviving mutants of run 33's sign-off (28 of 30 and 16 of 20 caught,
+  against at least 85% and 70%), which still need better tests: 20
+  (ple_reset_stage.sv:23, test_mode inverted in u_rst_bb_engine), 27
+  (ple_apb.sv:505, pclk_rst_n inverted in held_clear_q), 90 (ple_apb.sv:821,
+  table_ack_q never reset), 106 (ple_arbiter.sv:166, backbone_turn_age
+  inverted), 108 (ple_apb.sv:510, held_clear_q[1] inverted in tbl_data2_q)
+  and 111 (ple_apb.sv:426, started stuck at 1). 27 and 108 lie in the
+  presetn clear of the held commands, which `make crossing-skew` tests with
+  its bad inputs; the sign-off's mutant runs do not include that bench.
 
 ## Layout of the repository
 
@@ -259,8 +262,8 @@ lock,design,bench,mutants,coverage`, the flow from synthesis through
 placement with the floorplan check (and the same check seen to fail on a
 database with a macro in R180 and on one with spares removed and moved),
 `signoff run --early` on the placed database, and the skew bench of the
-crossings with its two bad inputs (`make crossing-skew`). It took 20
-minutes 18 seconds at 8 threads in a clean clone of 528e361, with an empty
+crossings with its two bad inputs (`make crossing-skew`). It took 19
+minutes 18 seconds at 8 threads in a clean clone of 0a02b63, with an empty
 HOME, beside a flow run of 8 threads throughout.
 
     make signoff
@@ -273,6 +276,12 @@ beside it throughout, took 3 hours 28 minutes: synthesis to placement 6
 minutes, the clock tree 9, the global route 16, the detailed route 25, the
 routed repair 11, the antenna rounds 35, the last repair 7 and its diode
 rounds 21, the final stage and GDS 1, the views 12, the sign-off run 41
-and the project checks 24 (beside the release run).
-`make help` lists the stages; a stage is redone only when the content of
-its inputs changes.
+and the project checks 24 (beside the release run). Run 33's stages of
+release 1.1's flow took longer: synthesis to placement 16 minutes, the
+clock tree 11, the global route 48, the detailed route 61, the routed
+repair 21 (20 again at 0a02b63), the antenna rounds 42 (43), the last
+repair 14, its diode round, the final stage and GDS 2, the views 18, the
+sign-off run with `--record` 41 (DRC alone 40) and the release run 37.
+`make help` lists the stages; a stage is redone when the content of its
+inputs, its settings or the thread count (which each stamp holds)
+changes.
