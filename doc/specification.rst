@@ -332,9 +332,15 @@ microseconds with no purge running.
 7.1 Clocks
 ----------
 
-``clk`` runs at 125 MHz, and ``pclk`` runs at up to 50 MHz, in any phase to
-``clk``. In scan shift both carry a 20 MHz shift clock, and no scan chain mixes
-them. The switched domain's clock ``pbb_clk`` is ``clk`` gated by
+``clk`` runs at 125 MHz, and ``pclk`` runs at 50 MHz (period 20 ns), in any
+phase to ``clk``; a slower ``pclk`` is not supported. The counter and BIST
+result reads of section 7.3 depend on this period: the pclk side refuses
+them at most 8 ns (the crossing bound, section 7.2) and two ``pclk`` periods,
+48 ns in all, after the fall of ``rst_n`` or the rise of a BIST run's done,
+while the counter snapshot changes no earlier than the third ``clk`` edge
+after the release of a 4-cycle ``rst_n`` (over 48 ns after its fall), and the
+BIST results 8 ``clk`` cycles (64 ns) after done. In scan shift both carry a
+20 MHz shift clock, and no scan chain mixes them. The switched domain's clock ``pbb_clk`` is ``clk`` gated by
 ``u_pbb_clock_gate`` (an integrated clock gate with its test enable on
 ``test_mode``). Each macro's ``A_CLK`` and ``A_BIST_CLK`` share one clock net,
 because the data outputs have timing arcs from ``A_CLK`` only.

@@ -573,3 +573,97 @@ stays uncovered. ``signoff run --only lock,design,bench,gatesim`` with this
 bench on run 26's build (a clone of 672fe50, where the lock was not
 compared) passed the bench 15 of 15 and the gate-level runs 22 of 22. It
 has not run inside a full ``make signoff``.
+
+13 The mends of 63bafa7
+=======================
+
+Commit 63bafa7 mends six faults of the RTL that release 1.0 and runs 26 to
+31 were laid out with. Each mend came with a test that fails on the RTL
+before it:
+
+1. Fault: A learn, aging or purge step took the slot pair that the
+   starvation hold freed for a waiting APB table access, so a write could
+   replace a learn of its index and a read could need three holds.
+
+   Mend: a step still waiting for a slot gives the engine back to a pending
+   APB access; the hold fires only while the access itself asks for a slot.
+
+   Test: bench ``+test=apb`` (accesses_beside_engine).
+
+2. Fault: A lowered AGE_INTERVAL stopped aging until the 24-bit count wrapped.
+
+   Mend: the interval ends once the count reaches or passes its last value.
+
+   Test: bench ``+test=aging`` (aging_interval_lowered).
+
+3. Fault: For two pclk cycles after presetn the synchronizers into pclk
+   read 0, so flood-list, counter, BIST and snapshot accesses ended with
+   pslverr and STATUS read 0.
+
+   Mend: the synchronizers into pclk have no presetn reset.
+
+   Test: bench ``+test=resets`` (accesses_after_presetn).
+
+4. Fault: presetn cleared the held flood-list and table commands while the
+   clk side could still read them, so with skew a write reached another
+   entry.
+
+   Mend: the held commands are cleared through D at the third pclk edge of
+   the reset.
+
+   Test: ``make crossing-skew``, flood-list sweep.
+
+5. Fault: BIST_STATUS could read busy 0 and done 0 at the end of a run.
+
+   Mend: done rises, the results are written eight clk edges later, busy
+   falls three edges after that, and the APB side joins done with busy.
+
+   Test: ``make crossing-skew``, BIST sweep.
+
+6. Fault: Counter and BIST result reads took clk registers into prdata with
+   no qualifier.
+
+   Mend: no asynchronous reset on the snapshot and results (cleared at the
+   first clk edge after rst_n); result reads refused while they may change.
+
+   Test: bench ``+test=resets`` (counter_reads_against_rst_n), ``make
+   crossing-skew``.
+
+``make crossing-skew`` (tb/crossing_skew_tb.sv, Icarus) forces the crossing
+nets to bit-by-bit delayed copies of their source registers, up to 7.5 ns,
+which no zero-delay simulation shows. It passed 774 trials on 63bafa7 and
+failed on its two bad inputs (the asynchronous clear restored, and the
+clear at the first pclk edge of the reset, which is also the logic of the
+sign-off bench's two surviving mutants 27 and 108 there).
+
+14 The pclk period of the reads after rst_n
+===========================================
+
+The specification (section 7.1) allowed any ``pclk`` up to 50 MHz. The
+counter and BIST result reads that 63bafa7 left without a qualifier other
+than the alive level hold only near 50 MHz. The figures, from the RTL and
+the constraints:
+
+- ``rst_n`` falls at t0. The alive level (``u_counters.released_q_reg``)
+  falls at once, crosses in at most 8 ns (the crossing bound) and passes
+  the two stages of ``u_apb.u_sync_alive``, so ``alive_sync`` is 0 at the
+  latest 8 ns plus two ``pclk`` periods after t0. A read whose setup phase
+  ends at an edge up to then loads ``prdata_q`` from the clk registers.
+- The counter snapshot is cleared at the third ``clk`` edge after the
+  release of ``rst_n`` (the two stages of ``u_rst_clk``, then the first
+  edge with ``released_q`` low). With ``rst_n`` at its minimum of 4
+  ``clk`` cycles that is over 48 ns after t0.
+- So the read sees the held value or ``pslverr`` when 8 ns plus two
+  ``pclk`` periods stays under 48 ns plus the snapshot's clock-to-output
+  and the data crossing's own delay: with the 20 ns period that is 48 ns
+  against just over 48 ns, and with a 50 ns period (20 MHz) 108 ns, so a
+  read at the second ``pclk`` edge after the fall returns the cleared 0
+  without ``pslverr``.
+- The BIST results are written 8 ``clk`` cycles (64 ns) after done rises,
+  and the pclk side refuses result reads once done has passed its
+  synchronizer, at most 8 ns and two ``pclk`` periods after the rise, so
+  these hold for periods up to 28 ns.
+
+The specification now states ``pclk`` at 50 MHz and no slower; the RTL is
+unchanged. No simulation of these windows at 50 MHz with the crossing
+delays at their bound has been run for this record.

@@ -37,25 +37,9 @@ the learn offer, the learn queues' duplicate check one cycle ahead, and the
 aging interval's last count registered in the arbiter). Patches in `eco/`
 are only for ECO jobs after the release.
 
-Commit 63bafa7 mends six faults of the RTL that releases 1.0 and 1.1's
-flow were laid out with, so every layout before it (runs 26 to 31) holds
-them:
-
-| Fault | Mend | Test that fails before 63bafa7 |
-|---|---|---|
-| A learn, aging or purge step took the slot pair that the starvation hold freed for a waiting APB table access, so a write could replace a learn of its index and a read could need three holds | a step still waiting for a slot gives the engine back to a pending APB access; the hold fires only while the access itself asks for a slot | bench `+test=apb` (accesses_beside_engine) |
-| A lowered AGE_INTERVAL stopped aging until the 24-bit count wrapped | the interval ends once the count reaches or passes its last value | bench `+test=aging` (aging_interval_lowered) |
-| For two pclk cycles after presetn the synchronizers into pclk read 0, so flood-list, counter, BIST and snapshot accesses ended with pslverr and STATUS read 0 | the synchronizers into pclk have no presetn reset | bench `+test=resets` (accesses_after_presetn) |
-| presetn cleared the held flood-list and table commands while the clk side could still read them, so with skew a write reached another entry | the held commands are cleared through D at the third pclk edge of the reset | `make crossing-skew`, flood-list sweep |
-| BIST_STATUS could read busy 0 and done 0 at the end of a run | done rises, the results are written eight clk edges later, busy falls three edges after that, and the APB side joins done with busy | `make crossing-skew`, BIST sweep |
-| Counter and BIST result reads took clk registers into prdata with no qualifier | no asynchronous reset on the snapshot and results (cleared at the first clk edge after rst_n); result reads refused while they may change | bench `+test=resets` (counter_reads_against_rst_n), `make crossing-skew` |
-
-`make crossing-skew` (tb/crossing_skew_tb.sv, Icarus) forces the crossing
-nets to bit-by-bit delayed copies of their source registers, up to 7.5 ns,
-which no zero-delay simulation shows. It passes 774 trials on 63bafa7 and
-fails on its two bad inputs (the asynchronous clear restored, and the clear
-at the first pclk edge of the reset, which is also the sign-off bench's
-two surviving mutants of that logic).
+Release 1.0 and the layouts before 63bafa7 (runs 26 to 31) carry six RTL
+faults that 63bafa7 mends; runs/rtl_timing.rst, section 13, lists them with
+their mends and tests.
 
 ## Release 1.0
 
