@@ -225,6 +225,9 @@ eco-22     0a02b63  last repair    +0.176    0         +0.031            0      
                                                                                 to the router; round after: 0 nets
 final-19   0a02b63  final          +0.18     0         +0.03   0         0      run 33; sign-off PASS; clock
                                                                                 window 2.441 to 3.008 ns
+clock-1    289fefc  routed trial                                         0      on final-19: 72 clock nets with
+                                                                                double spacing; window 2.319 to
+                                                                                2.865 ns (section 14.4)
 =========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites

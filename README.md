@@ -158,9 +158,12 @@ and these items stand:
   extracted resistance and 41 fF more capacitance (137.6 against 96.7 fF),
   which makes the whole north band and the macros on it 0.036 ns later. Two
   different attempts have been made (run 30: corrections per arm, 2.393 to
-  3.008 ns; run 32: corrections per macro tap, 2.440 to 2.971 ns); the next
-  is a spacing or shield rule for the clock trunks ahead of the detailed
-  route, then a routed clock ECO for the pins still outside.
+  3.008 ns; run 32: corrections per macro tap, 2.440 to 2.971 ns). A trial
+  on run 33's database that routed its 72 long clock-tree nets again with
+  double spacing read 2.319 to 2.865 ns, skew 0.546 ns, lead 0.303 to 0.508
+  ns: every arm 0.12 to 0.14 ns earlier. The third attempt is that rule in
+  the clock tree stage with the tree aimed about 0.13 ns later, which needs
+  a layout run from the clock tree on.
 - `make signoff` has not been run as one command on release 1.1's flow,
   and release 1.1 needs it from a clean checkout of its release commit.
   Run 33 ran its steps: `make gds THREADS=8` (stopped in the last repair
@@ -246,9 +249,10 @@ lock,design,bench,mutants,coverage`, the flow from synthesis through
 placement with the floorplan check (and the same check seen to fail on a
 database with a macro in R180 and on one with spares removed and moved),
 `signoff run --early` on the placed database, and the skew bench of the
-crossings with its two bad inputs (`make crossing-skew`). It took 19
-minutes 18 seconds at 8 threads in a clean clone of 0a02b63, with an empty
-HOME, beside a flow run of 8 threads throughout.
+crossings with its two bad inputs (`make crossing-skew`). It took 20
+minutes 34 seconds at 8 threads in a clean clone of ec1876e, with an empty
+HOME, beside a routing trial of 6 threads throughout (19 minutes 18 seconds
+for 0a02b63 beside a flow run of 8 threads).
 
     make signoff
 
