@@ -185,8 +185,10 @@ and these items stand:
 - Synthesis does not repeat byte for byte: two runs of flow/synth.tcl on
   the same inputs gave netlists that differ in 398 lines of internal net
   numbers (`u_pbb._22231_` against `u_pbb._22239_`), so a clean checkout
-  makes a layout of its own, and runs 32 and 33 of the same RTL differ from
-  the detailed route on. The cause inside Yosys has not been traced.
+  may make a layout of its own. Runs 32 and 33 of the same RTL agree in
+  their figures up to the global route and differ from the detailed route
+  on; whether that comes from synthesis has not been traced, nor the cause
+  inside Yosys.
 - Static IR drop on VDD_PBB reads 1.59% against the limit of 1.6% (run 33,
   and 1.59% in run 32), at u_pbb.fanout27135; release 1.0 read 0.84%. The
   cause of the rise has not been traced.
