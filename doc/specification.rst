@@ -404,17 +404,24 @@ Macro lead on its input registers      0.3 to 0.5 ns   0.3 to 0.5 ns
 =====================================  ==============  ==============
 
 The tree stage aims at its own prediction of the extracted arrival: the
-placed estimate plus a correction for each arm, taken from earlier
-extractions of the same tree. The corrections are given in the following
-table.
+placed estimate plus a correction for each group of sinks (the west and
+south arms and the north and south bands of the switched arm), taken from
+an extraction of the same tree. The long nets of the trees (the roots,
+trunks, repeaters, insertion chains and the builder's four upper levels,
+over 150 um of half-perimeter) route with twice the layers' spacing, so
+that their neighbours do not set their capacitance. The corrections are
+given in the following table.
 
-========================  ==============  ==============  ==============
-Correction (ns)           Switched arm    South arm       West arm
-========================  ==============  ==============  ==============
-Flip-flops                +0.100          -0.077          -0.015
-Macro taps                +0.088          -0.031          not used
-========================  ==============  ==============  ==============
+===========================  ==============  ==============  ==============  ==============
+Correction (ns)              Switched north  Switched south  South arm       West arm
+===========================  ==============  ==============  ==============  ==============
+Flip-flops, mean arrival     +0.032          -0.019          -0.161          -0.061
+Flip-flops, latest arrival   +0.054          -0.010          -0.156          -0.085
+Macro taps                   +0.010          -0.037          -0.142          not used
+===========================  ==============  ==============  ==============  ==============
 
+The latest arrival places each group's latest flop; the mean arrival
+predicts single registers, such as a macro's input and read registers.
 A tap shares only the part of its arm above the net that feeds it, so its
 correction differs from that of the flops. The latest flops are aimed at
 2.92 ns and the macros at 2.47 ns or later, which leaves 30 and 20 ps for

@@ -272,6 +272,15 @@ set cts_clock_gate         u_pbb_clock_gate.u_cell
 # one such net (0.054 ns), and the next longest read 0.033 ns.
 set cts_branch_wire_ns     0.045
 
+# Long tree nets route with spacing_factor times the layers' spacing
+# (OpenROAD create_ndr -spacing). Nets above cts_spaced_min_um of
+# half-perimeter whose driver's name matches cts_spaced_drivers get the
+# rule; cts.tcl, Trunk spacing.
+set cts_spacing_rule       clock_trunk_spacing
+set cts_spacing_factor     2
+set cts_spaced_min_um      150
+set cts_spaced_drivers     {clkbuf_[0-3]_|_repeater_[0-9]+$|_delay_[0-9]+$|_buffer$|pbb_clk_driver$|_root_buffer$}
+
 # Insertion window 2.4 to 3.0 ns, built to 2.45 to 2.95 ns once extracted.
 # The tree is measured as the clock window check reads it, by the mean of
 # early and late arrival, so the derate cancels. The latest flop of each
@@ -281,14 +290,23 @@ set cts_branch_wire_ns     0.045
 # at 2.995 ns in run 26.
 set cts_flop_ceiling       2.92
 
-# Extracted minus estimated mean clock arrival of each arm's flops at the
-# slow corner (ns), from run 22 (placed estimate of 5_cts against the
-# extraction of 9_final): switched 2.865 to 2.965, south 2.873 to 2.796,
-# west 2.882 to 2.867. The earlier values (-0.055, -0.145, -0.08, from run
-# 6, on late arrival) put run 22's always-on flops 0.16 ns below the
-# switched ones. The same figures predict the macros' input and read
-# registers once extracted.
-set cts_arm_correction     {switched 0.100 south -0.077 west -0.015}
+# Extracted minus estimated clock arrival of each group of flops at the
+# slow corner (ns): the always-on arms and the two bands of the switched
+# arm. The estimate is the placed one of 5_cts, the extraction that of the
+# routed tree with its long nets spaced (see Trunk spacing in cts.tcl):
+# run 33's final database with the 72 long clock nets routed again with
+# double spacing (runs/closure.rst, section 14.4). The arm correction is
+# taken on the mean arrival and predicts single registers (the macros'
+# input and read registers); the ceiling correction is taken on the
+# latest flop and places each group's latest flop. By mean: switched north
+# 2.773 to 2.805, switched south 2.763 to 2.744, south 2.943 to 2.782,
+# west 2.878 to 2.817; by latest flop: 2.811 to 2.865, 2.818 to 2.808,
+# 2.995 to 2.839, 2.936 to 2.851. Without the spacing, run 33 read the
+# latest flops 0.201, 0.127, -0.067 and -0.036 ns off their estimate,
+# against the single switched correction of 0.100 then in use, and the
+# north band ended at 3.008 ns.
+set cts_arm_correction     {switched_north 0.032 switched_south -0.019 south -0.161 west -0.061}
+set cts_ceiling_correction {switched_north 0.054 switched_south -0.010 south -0.156 west -0.085}
 set cts_chain_buffer       sg13g2_buf_2
 set cts_chain_stage_ns     0.10
 set cts_chain_rounds       4
@@ -350,13 +368,16 @@ set cts_tap_reach_penalty  0.1
 set cts_tap_wire_scale     0.3
 
 # Extracted minus estimated tap arrival, less the wire term above, by the
-# arm that feeds the tap (ns). A tap shares only the part of its arm above
-# the net it is fed from, so it differs from the flops' correction. Mean of
-# runs 23, 24 and 26, which routed the same tree: the ten switched taps
-# 0.061 to 0.106 (mean 0.088), the flood list's tap on the south arm's root
-# net -0.031, against the flops' 0.100 and -0.077. No tap has been fed from
-# the west arm, which keeps its flops' figure.
-set cts_tap_correction     {switched 0.088 south -0.031 west -0.015}
+# group of the net that feeds the tap (ns). A tap shares only the part of
+# its arm above the net it is fed from, so it differs from the flops'
+# correction. From the same spaced routing of run 33's tree, against the
+# tree stage's prediction with the earlier corrections (0.088 for the
+# switched taps, -0.031 for the south arm's): the four taps on south band
+# nets 0.113 to 0.135 ns earlier (mean 0.125), the six on north band nets
+# 0.046 to 0.110 ns earlier (mean 0.078), the flood list's tap on the
+# south arm 0.111 ns earlier. No tap has been fed from the west arm, which
+# keeps its flops' figure.
+set cts_tap_correction     {switched_north 0.010 switched_south -0.037 south -0.142 west -0.061}
 set cts_tap_rounds         3
 set cts_tap_trials         4
 set cts_tap_tolerance      0.02

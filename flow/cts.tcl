@@ -489,12 +489,11 @@ proc chain_groups {} {
 
 # Latest flop of each group, predicted once extracted
 proc group_latest {} {
-    global cts_arm_correction
+    global cts_ceiling_correction
     set latest {}
     foreach {name pins} [chain_groups] {
         lassign [clock_spread "clk $name" $pins] low mean high
-        set side [lindex [split $name _] 0]
-        dict set latest $name [expr {$high + [dict get $cts_arm_correction $side]}]
+        dict set latest $name [expr {$high + [dict get $cts_ceiling_correction $name]}]
     }
     return $latest
 }
@@ -653,17 +652,25 @@ lassign [clock_spread "clk flops, shifted" $clk_pins] tree_min tree_mean tree_ma
 # ----------------------------------------------------------------------------
 
 # Taps and registers are judged on their predicted extracted arrival: the
-# placed estimate plus the correction of the arm whose tree clocks them.
+# placed estimate plus the correction of the group (arm, or band of the
+# switched arm) whose tree clocks them. The groups are taken before any
+# register gets a chain of its own.
 array set register_arm {}
 foreach {side pins} [arm_pins $clk_pins] {
     foreach pin $pins {
         set register_arm([get_full_name $pin]) $side
     }
 }
+array set register_group {}
+foreach {name pins} [chain_groups] {
+    foreach pin $pins {
+        set register_group([get_full_name $pin]) $name
+    }
+}
 
 proc predicted_time {pin} {
-    set side $::register_arm([get_full_name $pin])
-    return [expr {[clock_time $pin] + [dict get $::cts_arm_correction $side]}]
+    set group $::register_group([get_full_name $pin])
+    return [expr {[clock_time $pin] + [dict get $::cts_arm_correction $group]}]
 }
 
 proc pin_times {pins} {
@@ -687,11 +694,19 @@ foreach net [$block getNets] {
     }
 }
 
+# A net below a band root takes its band's tap correction, any other net
+# of the switched arm (the trunk from the clock gate to the band roots)
+# that of the south band.
 proc tap_correction {net_name} {
     if {![info exists ::net_arm($net_name)]} {
         return 0.0
     }
-    return [dict get $::cts_tap_correction $::net_arm($net_name)]
+    set group $::net_arm($net_name)
+    if {$group eq "switched"} {
+        set band [expr {[info exists ::band_of_net($net_name)] ? $::band_of_net($net_name) : "south"}]
+        set group switched_$band
+    }
+    return [dict get $::cts_tap_correction $group]
 }
 
 # Registers that drive a macro's inputs or take its read data, traced
@@ -1024,6 +1039,59 @@ for {set round 1} {$round <= $cts_tap_rounds + 1 && [llength $pending] > 0} {inc
     }
 }
 close $tap_report
+
+# ----------------------------------------------------------------------------
+# Trunk spacing
+# ----------------------------------------------------------------------------
+
+# The long nets of the trees route with a non-default rule of wider
+# spacing, so that the wires that the router lays beside them no longer
+# set their capacitance. Run 33's north trunk net had run 32's resistance
+# and 41 fF more capacitance, which made the north band 0.036 ns later
+# (runs/closure.rst, section 14.4). The nets are those driven by a root
+# buffer, a trunk driver or repeater, a band or arm root buffer, an
+# insertion chain stage or the builder's four upper levels (clkbuf_0 to
+# clkbuf_3), whose half-perimeter exceeds cts_spaced_min_um. Leaf nets,
+# the macro taps and their chains keep the default rule.
+proc spaced_clock_nets {} {
+    global block dbu cts_spaced_drivers cts_spaced_min_um
+    set picked {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set driver_name [[$driver getInst] getName]
+        if {![regexp $cts_spaced_drivers $driver_name] || [string match *.clock_delay_* $driver_name]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set hpwl [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) \
+            + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
+        if {$hpwl > $cts_spaced_min_um} {
+            lappend picked $net
+        }
+    }
+    return $picked
+}
+create_ndr -name $cts_spacing_rule -spacing "*$cts_spacing_factor"
+set spaced [spaced_clock_nets]
+foreach net $spaced {
+    assign_ndr -ndr $cts_spacing_rule -net [$net getName]
+}
+puts "cts: [llength $spaced] clock nets with rule $cts_spacing_rule"
+if {[llength $spaced] == 0} {
+    utl::error FLW 64 "no clock net found for rule $cts_spacing_rule"
+}
 
 # ----------------------------------------------------------------------------
 # Supplies and checks
