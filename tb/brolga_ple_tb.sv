@@ -1880,6 +1880,105 @@ class ple_bench;
                      backbone_steps.low, backbone_steps.high));
   endtask
 
+  // Backbone learning and aging in turn. With AGE_INTERVAL 0 a backbone
+  // step is due whenever the engine is free, and peers that move between
+  // the uplinks keep the backbone learn queue from emptying, so the engine
+  // alternates. Way 1 of every index holds an entry of age 3, so every step
+  // counts once in CNT_AGED, and every move once in CNT_LEARNED. The
+  // customer sources are static, so they make no customer request. Two
+  // mixes of decapsulations (even backbone slots) and encapsulations with a
+  // peer read (odd slots) make the operations end in either slot phase.
+  task learning_and_aging_in_turn();
+    logic [47:0] peer [24];
+    logic [47:0] source;
+    logic [47:0] station;
+    logic [63:0] word;
+    logic [31:0] value;
+    bit          error;
+    int          waits;
+    bit          completed;
+    int          decaps;
+    int          mix_length;
+    logic [31:0] aged [4];
+    logic [31:0] learned [4];
+    longint      taken [4];
+    int          aged_delta;
+    int          learned_delta;
+
+    write_ctrl(1, 1, 0);
+    power_down();
+    power_up();
+    write_age_interval(0);
+
+    // Static customer entries, and peers in way 0 at every eighth index
+    source  = customer_mac(8'h57, 1);
+    station = customer_mac(8'h57, 2);
+    for (int k = 0; k < 24; k++) begin
+      peer[k] = peer_mac_at(8 * k + 2, peer_mac(16'h7400));
+      table_store(1, 0, 8 * k + 2, backbone_word(peer[k], 1'b0, 1'b1, 1'b0, 2'd0, 3'd0, 1'b0));
+    end
+    table_store(0, 0, int'(customer_index(9'd33, source)), customer_key_word(source, 9'd33, 1'b1, 1'b1, 2'd0),
+                local_result(4'd3));
+    table_store(0, 0, int'(customer_index(9'd33, station)), customer_key_word(station, 9'd33, 1'b1, 1'b1, 2'd0),
+                remote_result(9'd2, 3'd0));
+
+    // Only the low MAC bits differ between the entries of way 1
+    word = backbone_word({16'h0B0B, 32'd0}, 1'b0, 1'b1, 1'b0, 2'd3, 3'd0, 1'b0);
+    apb_write(REG_TBL_DATA1, word[63:32]);
+    apb_write(REG_TBL_DATA2, 32'd0);
+    for (int index = 0; index < BACKBONE_INDICES; index++) begin
+      word[31:0] = 32'(index);
+      apb_write(REG_TBL_DATA0, word[31:0]);
+      apb_transfer(REG_TBL_CMD, 1, table_command(1, 1, index, 1), value, error, waits, completed);
+      if (!completed || error)
+        fail($sformatf("backbone write of way 1 index %0d failed", index));
+      model.apb_backbone_write(1, index, word, edge_count);
+    end
+
+    // Two encapsulations and a decapsulation, then the reverse, each peer
+    // on the other uplink at each turn
+    mix_length = 450;
+    decaps     = 0;
+    gap(0);
+    for (int k = 0; k < 2 * mix_length; k++)
+      if ((k % 3 == 2) == (k >= mix_length))
+        push(encap(3, 33, station, source));
+      else begin
+        push(decap(12 + (decaps / 24) % 2, 33, BROADCAST, source, peer[decaps % 24]));
+        decaps++;
+      end
+    clk_cycles(120);
+    write_ctrl(1, 1, 1);
+    clk_cycles(60);
+
+    // Snapshots at both ends of each mix
+    for (int k = 0; k < 4; k++) begin
+      case (k)
+        0: ;
+        1: while (source_queue.size() > mix_length + 20) @(negedge port.clk);
+        2: while (source_queue.size() > mix_length - 90) @(negedge port.clk);
+        default: while (source_queue.size() > 20) @(negedge port.clk);
+      endcase
+      apb_write(REG_CNT_SNAPSHOT, 32'd1);
+      taken[k] = edge_count;
+      apb_read(REG_CNT_AGED, aged[k]);
+      apb_read(REG_CNT_LEARNED, learned[k]);
+    end
+    write_ctrl(1, 1, 0);
+    stop_traffic();
+    settle(400);
+
+    for (int k = 0; k < 4; k += 2) begin
+      aged_delta    = int'(aged[k + 1] - aged[k]);
+      learned_delta = int'(learned[k + 1] - learned[k]);
+      note($sformatf("learning and aging in turn, mix %0d: %0d backbone learns and %0d aging steps in %0d cycles",
+                     k / 2, learned_delta, aged_delta, taken[k + 1] - taken[k]));
+      if (aged_delta < 8 || learned_delta < 8 || aged_delta > learned_delta + 2 || learned_delta > aged_delta + 2)
+        fail($sformatf("learning and aging in turn, mix %0d: CNT_LEARNED rose by %0d and CNT_AGED by %0d in %0d cycles, not alternately",
+                       k / 2, learned_delta, aged_delta, taken[k + 1] - taken[k]));
+    end
+  endtask
+
   task test_aging();
     logic [47:0] idle_local;
     logic [47:0] busy_local;
@@ -1992,6 +2091,9 @@ class ple_bench;
 
     // A lowered interval
     aging_interval_lowered();
+
+    // Learning and aging against each other
+    learning_and_aging_in_turn();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2653,6 +2755,41 @@ class ple_bench;
                      cross_flood));
   endtask
 
+  // rst_n falls just as a table read ends, while the clk side still
+  // acknowledges it. TBL_DATA belongs to the pclk domain and no request is
+  // left, so a write of TBL_DATA2 while rst_n is still low completes
+  // without error and reads back.
+  task table_data_during_rst_n();
+    logic [31:0] value;
+    string       what;
+    for (int round = 0; round < 2; round++) begin
+      cross_prepare(0);
+      value = 32'h0000_3C00 + 32'(round);
+      fork
+        cross_access(0);
+        begin
+          @(posedge port.pready);
+          pulse_rst_n(48);
+        end
+        begin
+          @(negedge port.rst_n);
+          pclk_cycles(6);
+          apb_write(REG_TBL_DATA2, value);
+          apb_expect(REG_TBL_DATA2, value, 32'h0000_FFFF, "written while rst_n is low");
+          if (port.rst_n !== 1'b0)
+            fail("TBL_DATA2 write during rst_n: rst_n rose before the write and its read back ended");
+        end
+      join
+      what = $sformatf("table read with rst_n at its end, round %0d", round);
+      if (!cross_completed)
+        fail($sformatf("%s did not end", what));
+      cross_judge(0, cross_completed, cross_error, cross_data, what);
+      wait_ready_watch();
+      recover_after_rst_n();
+      cross_follow(0);
+    end
+  endtask
+
   task test_reset_cross();
     bit          completed;
     bit          error;
@@ -2758,6 +2895,9 @@ class ple_bench;
         cross_follow(kind);
       end
     end
+
+    // A data write while rst_n holds a finished table access
+    table_data_during_rst_n();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2818,6 +2958,56 @@ class ple_bench;
     else if (delay < 2 * limit || delay > 2 * limit + 24)
       fail($sformatf("desc_ready was held low %0d cycles after the access began with TBL_WAIT_LIMIT %0d", delay, limit));
     stop_traffic();
+  endtask
+
+  // A table read that times out under traffic in every cycle is carried out
+  // once the traffic stops, while the next command, a write, waits for it.
+  // The late read leaves TBL_DATA alone, so the write stores what software
+  // put there.
+  task read_after_timeout();
+    logic [63:0] key;
+    logic [15:0] result;
+    logic [31:0] value;
+    bit          error;
+    int          waits;
+    bit          completed;
+    int          index;
+
+    index  = free_customer_index(450);
+    key    = customer_key_word(customer_mac_at(63, index, customer_mac(8'h69, 0)), 9'd63, 1'b1, 1'b0, 2'd0);
+    result = local_result(4'd9);
+    apb_write(REG_TBL_WAIT_LIMIT, 32'd255);
+    apb_write(REG_TBL_DATA0, key[31:0]);
+    apb_write(REG_TBL_DATA1, key[63:32]);
+    apb_write(REG_TBL_DATA2, {16'd0, result});
+
+    // Read of way 3 index 100 without a free slot
+    push_traffic(600, 0, 40, 10);
+    clk_cycles(40);
+    apb_transfer(REG_TBL_CMD, 1, table_command(0, 3, 100, 0), value, error, waits, completed);
+    if (!completed || !error)
+      fail($sformatf("table read with TBL_WAIT_LIMIT 255 under traffic in every cycle %s",
+                     completed ? "ended without pslverr" : "did not end"));
+
+    // Write of another entry behind it
+    fork
+      apb_transfer(REG_TBL_CMD, 1, table_command(0, 0, index, 1), value, error, waits, completed);
+      begin
+        pclk_cycles(8);
+        stop_traffic();
+      end
+    join
+    if (!completed || error)
+      fail($sformatf("table write behind a timed-out read %s", completed ? "ended with pslverr" : "did not end"));
+    else
+      model.apb_customer_write(0, index, key, result, edge_count);
+    note($sformatf("table write behind a timed-out read took %0d wait states", waits));
+
+    apb_expect(REG_TBL_DATA0, key[31:0], 32'hFFFF_FFFF, "after a read carried out after its time-out");
+    apb_expect(REG_TBL_DATA1, key[63:32], 32'hFFFF_FFFF, "after a read carried out after its time-out");
+    apb_expect(REG_TBL_DATA2, {16'd0, result}, 32'h0000_FFFF, "after a read carried out after its time-out");
+    entry_check(0, 0, index, 1, "write behind a timed-out read");
+    entry_check(0, 3, 100, 1, "timed-out read");
   endtask
 
   // Two complementary words in each way, both valid, written and read back.
@@ -3220,6 +3410,7 @@ class ple_bench;
     starved_access(0, 16);
     starved_access(1, 4);
     starved_access(0, 0);
+    read_after_timeout();
     apb_write(REG_TBL_WAIT_LIMIT, 32'd16);
 
     // Table reads of learned entries under traffic with gaps
@@ -3554,7 +3745,9 @@ module brolga_ple_tb;
   logic         rst_n        = 1'b0;
   logic         desc_valid   = 1'b0;
   logic [189:0] desc_data    = '0;
-  logic         presetn      = 1'b0;
+  // presetn starts high and falls at the first copy, so that the pclk
+  // domain is reset by an edge before its first clock edge, as on a board
+  logic         presetn      = 1'b1;
   logic [11:0]  paddr        = '0;
   logic         psel         = 1'b0;
   logic         penable      = 1'b0;

@@ -129,6 +129,10 @@ package ple_model_pkg;
       REG_PWR_CTRL:       begin value = 32'd0;         mask = 32'h0000_0001; end
       REG_PWR_FAULT:      begin value = 32'd0;         mask = 32'h0000_0007; end
       REG_PWR_TIMEOUT:    begin value = 32'd50000;     mask = 32'h00FF_FFFF; end
+      REG_TBL_CMD:        begin value = 32'd0;         mask = 32'h0000_37FF; end
+      REG_TBL_DATA0:      begin value = 32'd0;         mask = 32'hFFFF_FFFF; end
+      REG_TBL_DATA1:      begin value = 32'd0;         mask = 32'hFFFF_FFFF; end
+      REG_TBL_DATA2:      begin value = 32'd0;         mask = 32'h0000_FFFF; end
       REG_BIST_CTRL:      begin value = 32'd0;         mask = 32'h0000_0001; end
       REG_BIST_STATUS:    begin value = 32'd0;         mask = 32'h0000_0003; end
       REG_BIST_FAIL:      begin value = 32'd0;         mask = 32'h0000_07FF; end
