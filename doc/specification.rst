@@ -406,7 +406,7 @@ Macro lead on its input registers      0.3 to 0.5 ns   0.3 to 0.5 ns
 The tree stage aims at its own prediction of the extracted arrival: the
 placed estimate plus a correction for each group of sinks (the west and
 south arms and the north and south bands of the switched arm), taken from
-an extraction of the same tree. The long nets of the trees (the roots,
+an extraction of a tree routed with the same rules. The long nets of the trees (the roots,
 trunks, repeaters, insertion chains and the builder's four upper levels,
 over 150 um of half-perimeter) route with twice the layers' spacing, so
 that their neighbours do not set their capacitance. The corrections are
@@ -415,9 +415,9 @@ given in the following table.
 ===========================  ==============  ==============  ==============  ==============
 Correction (ns)              Switched north  Switched south  South arm       West arm
 ===========================  ==============  ==============  ==============  ==============
-Flip-flops, mean arrival     +0.032          -0.019          -0.161          -0.061
-Flip-flops, latest arrival   +0.054          -0.010          -0.156          -0.085
-Macro taps                   +0.010          -0.037          -0.142          not used
+Flip-flops, mean arrival     -0.132          -0.075          -0.234          -0.056
+Flip-flops, latest arrival   -0.138          -0.033          -0.222          -0.077
+Macro taps                   -0.142          -0.076          -0.216          not used
 ===========================  ==============  ==============  ==============  ==============
 
 The latest arrival places each group's latest flop; the mean arrival

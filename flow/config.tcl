@@ -292,21 +292,19 @@ set cts_flop_ceiling       2.92
 
 # Extracted minus estimated clock arrival of each group of flops at the
 # slow corner (ns): the always-on arms and the two bands of the switched
-# arm. The estimate is the placed one of 5_cts, the extraction that of the
-# routed tree with its long nets spaced (see Trunk spacing in cts.tcl):
-# run 33's final database with the 72 long clock nets routed again with
-# double spacing (runs/closure.rst, section 14.4). The arm correction is
+# arm. The estimate is the placed one of 5_cts, the extraction that of
+# 7_route, both of run 34, whose long tree nets had the spacing rule from
+# the tree stage on (runs/closure.rst, section 14.5). The arm correction is
 # taken on the mean arrival and predicts single registers (the macros'
-# input and read registers); the ceiling correction is taken on the
-# latest flop and places each group's latest flop. By mean: switched north
-# 2.773 to 2.805, switched south 2.763 to 2.744, south 2.943 to 2.782,
-# west 2.878 to 2.817; by latest flop: 2.811 to 2.865, 2.818 to 2.808,
-# 2.995 to 2.839, 2.936 to 2.851. Without the spacing, run 33 read the
-# latest flops 0.201, 0.127, -0.067 and -0.036 ns off their estimate,
-# against the single switched correction of 0.100 then in use, and the
-# north band ended at 3.008 ns.
-set cts_arm_correction     {switched_north 0.032 switched_south -0.019 south -0.161 west -0.061}
-set cts_ceiling_correction {switched_north 0.054 switched_south -0.010 south -0.156 west -0.085}
+# input and read registers); the ceiling correction is taken on the latest
+# flop and places each group's latest flop. By mean: switched north 2.825
+# to 2.693, switched south 2.863 to 2.788, south 3.023 to 2.789, west 2.944
+# to 2.888; by latest flop: 2.864 to 2.726, 2.918 to 2.885, 3.074 to
+# 2.852, 3.002 to 2.925. The same trunks routed again with the spacing
+# after every other net (run 33's trial) had given the north band +0.054
+# ns, and the north band of run 34 ended 0.19 ns below its ceiling.
+set cts_arm_correction     {switched_north -0.132 switched_south -0.075 south -0.234 west -0.056}
+set cts_ceiling_correction {switched_north -0.138 switched_south -0.033 south -0.222 west -0.077}
 set cts_chain_buffer       sg13g2_buf_2
 set cts_chain_stage_ns     0.10
 set cts_chain_rounds       4
@@ -370,14 +368,13 @@ set cts_tap_wire_scale     0.3
 # Extracted minus estimated tap arrival, less the wire term above, by the
 # group of the net that feeds the tap (ns). A tap shares only the part of
 # its arm above the net it is fed from, so it differs from the flops'
-# correction. From the same spaced routing of run 33's tree, against the
-# tree stage's prediction with the earlier corrections (0.088 for the
-# switched taps, -0.031 for the south arm's): the four taps on south band
-# nets 0.113 to 0.135 ns earlier (mean 0.125), the six on north band nets
-# 0.046 to 0.110 ns earlier (mean 0.078), the flood list's tap on the
-# south arm 0.111 ns earlier. No tap has been fed from the west arm, which
-# keeps its flops' figure.
-set cts_tap_correction     {switched_north 0.010 switched_south -0.037 south -0.142 west -0.061}
+# correction. From run 34 (7_route), against the tree stage's prediction
+# with its corrections then (switched north +0.010, switched south
+# -0.037, south -0.142): the eight taps on north band nets 0.116 to 0.186
+# ns earlier (mean 0.152), the two on south band nets 0.029 and 0.049
+# earlier, the flood list's tap on the south arm 0.074 earlier. No tap has
+# been fed from the west arm, which keeps its flops' figure.
+set cts_tap_correction     {switched_north -0.142 switched_south -0.076 south -0.216 west -0.056}
 set cts_tap_rounds         3
 set cts_tap_trials         4
 set cts_tap_tolerance      0.02
