@@ -228,6 +228,15 @@ final-19   0a02b63  final          +0.18     0         +0.03   0         0      
 clock-1    289fefc  routed trial                                         0      on final-19: 72 clock nets with
                                                                                 double spacing; window 2.319 to
                                                                                 2.865 ns (section 14.4)
+cts-23     0d0e79c  clock tree     -2.14     -35.65    -2.72                    run 34; 72 nets spaced; predicted
+                                                                                2.481 to 2.937 ns
+groute-39  0d0e79c  global route   -0.42     -11.26    +0.08   0                1,934,374, 55%; run 34;
+                                                                                17 antenna nets
+route-22   0d0e79c  routed         -0.17     -2.03     +0.06   0         0      run 34; 31 antenna nets; clock
+                                                                                window 2.307 to 2.925 ns
+eco-23     0d0e79c  routed repair  -0.36     -2.08     +0.05             0      run 34 (8_eco)
+cts-24     662d37f  clock tree     -2.22     -38.32    -2.79                    run 35; corrections of run 34;
+                                                                                predicted 2.494 to 2.935 ns
 =========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
@@ -317,7 +326,11 @@ groute-37 to eco-19 are run 32, ``make final THREADS=8`` in a clone of
 its last repair (section 14.2). groute-38 to final-19 are run 33, ``make
 gds THREADS=8`` in a clean clone of b0903eb, resumed at 0a02b63 from its
 routed repair (section 14.3). Their DRC figures are the router's counts,
-and final-19's is the sign-off run's router check.
+and final-19's is the sign-off run's router check. cts-23 to eco-23 are run
+34, ``make signoff THREADS=8`` in a clean clone of 0d0e79c with run 33's
+synthesis to placement, stopped in its routed repair and resumed as ``make
+gds`` (section 14.5); cts-24 on are run 35, the same in a clean clone of
+662d37f. Their DRC figures are the router's counts.
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
 platform's rules) at both corners, and the clocks are propagated. Hold is

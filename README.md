@@ -208,15 +208,32 @@ and these items stand:
 - Bench: an AGE_INTERVAL of 1 to 7 cannot be told from 0, since an aging
   step takes 6 to 7 cycles, and aging at such an interval under traffic is
   not run (runs/rtl_timing.rst, section 12).
-- Surviving mutants of run 33's sign-off (28 of 30 and 16 of 20 caught,
-  against at least 85% and 70%), which still need better tests: 20
-  (ple_reset_stage.sv:23, test_mode inverted in u_rst_bb_engine), 27
-  (ple_apb.sv:505, pclk_rst_n inverted in held_clear_q), 90 (ple_apb.sv:821,
-  table_ack_q never reset), 106 (ple_arbiter.sv:166, backbone_turn_age
-  inverted), 108 (ple_apb.sv:510, held_clear_q[1] inverted in tbl_data2_q)
-  and 111 (ple_apb.sv:426, started stuck at 1). 27 and 108 lie in the
-  presetn clear of the held commands, which `make crossing-skew` tests with
-  its bad inputs; the sign-off's mutant runs do not include that bench.
+- Surviving mutants. Run 33's sign-off left six (28 of 30 and 16 of 20
+  caught). fcc75d6 adds tests that catch three of them, 106
+  (ple_arbiter.sv:166, backbone_turn_age inverted), 108 (ple_apb.sv:510,
+  held_clear_q[1] inverted in tbl_data2_q) and 111 (ple_apb.sv:426,
+  started stuck at 1); `signoff run --only mutants -j 4` on a copy of the
+  tree with the new testbench caught 28 of 30 and 19 of 20. Three remain.
+  20 (ple_reset_stage.sv:23, test_mode inverted in u_rst_bb_engine)
+  releases the backbone learn queue one clk edge early or late, in a cycle
+  in which the queue is flushed and offered nothing, so no port shows it.
+  27 (ple_apb.sv:505, pclk_rst_n inverted in held_clear_q) clears the held
+  commands one or two pclk edges earlier under presetn; the only effect
+  found at the ports, in a sweep of the presetn phase, is a flood-list
+  write that is carried out or not, which the interface datasheet (section
+  7) allows either way. 90 (ple_apb.sv:821, table_ack_q never reset)
+  clears the acknowledge at the first clk edge of rst_n rather than at its
+  fall, which can only turn a pslverr into a correct answer for an access
+  served just before rst_n, and the datasheet (section 4) allows both
+  outcomes there. The bench has no test for these three.
+- A run of the testbench (`+test=apb`) with registers started at random
+  values (Verilator's `+verilator+rand+reset+1`) stops at 4 ns on the
+  immediate assertion in rtl/ple_ctable.sv (the update copies against the
+  read stage's decision, line 175). The assertion is qualified by the
+  unit's reset level alone, which starts at a random value before any
+  reset edge has reached it. The sign-off's bench runs start from zero and
+  its mutant runs simulate the netlist without assertions, so neither sees
+  it; the assertion is not mended.
 
 ## Layout of the repository
 
