@@ -382,7 +382,11 @@ registers, through up to three sg13g2_buf_2 stages. A macro's window
 starts at 2.47 ns and at 0.5 ns before its latest input register, and ends
 0.3 ns before its earliest input register and at its earliest read
 register. Each choice is measured on the placed tree, and the tap wire
-counts at 0.3 of its estimated delay, as the extraction of run 22 gave. The
+counts at 0.3 of its estimated delay, as the extraction of run 22 gave. No
+tap is fed over more than 1,200 um, which keeps the slew at the macro's
+clock pins within its 0.38 ns limit at the fast corner. An input register
+predicted below 2.82 ns (the floor, the least lead and 0.05 ns) gets a
+delay chain of its own, since its macro would otherwise have no window. The
 customer ways load alike address, read enable and result write data
 registers, which synthesis keeps apart for each way, so that each macro's
 input registers sit beside it.

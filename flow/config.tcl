@@ -336,6 +336,10 @@ set cts_macro_lead_max     0.5
 # input registers, predicted once extracted, gets its own delay chain (ns)
 set cts_register_early     0.08
 
+# An input register predicted below the macro floor plus the least lead and
+# this margin gets one as well (ns)
+set cts_register_margin    0.05
+
 # A tap drives both clock pins of its macro over up to 500 um. With
 # sg13g2_buf_8 the pins saw 0.78 ns of slew at the slow corner, over the
 # macros' 0.595 ns limit (0.38 ns at the fast corner).
@@ -354,6 +358,11 @@ set cts_tap_wire_ns        0.18
 set cts_tap_chain_max      3
 set cts_tap_reach          600
 set cts_tap_reach_penalty  0.1
+
+# No tap is fed over more than this (um). Run 34's ctable way 0 result tap
+# took a net about 1.6 mm away, and its macro's clock pins then read a
+# slew of 0.385 ns at the fast corner, over the macro's 0.38 ns.
+set cts_tap_reach_max      1200
 
 # Extracted over estimated delay of the tap wires. Run 22's eleven taps,
 # against their placed estimate, came out at their arm's correction less

@@ -887,18 +887,25 @@ foreach {inst net_name} $macro_clock_nets {
 # leads allow (run 22: way 3's key_din_q[59], a sink of a branch net, 0.13
 # ns ahead of the other 75 once extracted). Such a register gets a chain
 # of its own ahead of its clock pin, about as long as it falls short of
-# the median of the macro's input registers.
+# the median of the macro's input registers. So does one predicted below
+# the macro floor plus the least lead and cts_register_margin, which
+# leaves its macro no window at all (run 35: btable way 0's din_q from
+# 2.737 ns and ctable way 0's result_din_q from 2.744 ns).
+set register_floor [expr {$cts_macro_floor + $cts_macro_lead_min + $cts_register_margin}]
 array set register_delay {}
 foreach {inst net_name} $macro_clock_nets {
     set pins [dict get $tap_registers([$inst getName]) input]
     set times [pin_times $pins]
     set median [lindex $times [expr {[llength $times] / 2}]]
     foreach pin $pins {
-        set short [expr {$median - [predicted_time $pin]}]
-        if {$short <= $cts_register_early} {
+        set time [predicted_time $pin]
+        set short [expr {$median - $time}]
+        set below [expr {$register_floor - $time}]
+        if {$short <= $cts_register_early && $below <= 0.0} {
             continue
         }
-        set stages [expr {max(1, int(floor($short / $cts_chain_stage_ns + 0.5)))}]
+        set stages [expr {max(1, int(floor($short / $cts_chain_stage_ns + 0.5)), int(ceil($below / $cts_chain_stage_ns)))}]
+        set short [expr {max($short, $below)}]
         set key [get_full_name $pin]
         if {![info exists register_delay($key)] || $stages > [lindex $register_delay($key) 1]} {
             set register_delay($key) [list $pin $stages $short [$inst getName]]
@@ -909,7 +916,7 @@ set serial 0
 foreach key [lsort [array names register_delay]] {
     lassign $register_delay($key) pin stages short macro
     insert_chain [sta::sta_to_db_pin $pin] $stages clk_register_[incr serial]
-    puts [format "cts: %s %.3f ns ahead of the median of %s, %d stages" $key $short $macro $stages]
+    puts [format "cts: %s %.3f ns early for %s, %d stages" $key $short $macro $stages]
 }
 puts "cts: $serial early input registers delayed"
 if {$serial > 0} {
@@ -936,7 +943,7 @@ foreach {inst net_name} $macro_clock_nets {
 }
 
 proc ranked_choices {inst net_name target} {
-    global choice offset measured cts_tap_reach cts_tap_reach_penalty
+    global choice offset measured cts_tap_reach cts_tap_reach_penalty cts_tap_reach_max
     set name [$inst getName]
     set current [expr {[info exists choice($name)] ? [lindex $choice($name) 0] : ""}]
     set ranked {}
@@ -947,6 +954,9 @@ proc ranked_choices {inst net_name target} {
             continue
         }
         set cost [expr {abs($estimate + $offset($name) - $target)}]
+        if {$distance > $cts_tap_reach_max} {
+            continue
+        }
         if {$distance > $cts_tap_reach} {
             set cost [expr {$cost + $cts_tap_reach_penalty}]
         }
