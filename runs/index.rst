@@ -237,6 +237,13 @@ route-22   0d0e79c  routed         -0.17     -2.03     +0.06   0         0      
 eco-23     0d0e79c  routed repair  -0.36     -2.08     +0.05             0      run 34 (8_eco)
 cts-24     662d37f  clock tree     -2.22     -38.32    -2.79                    run 35; corrections of run 34;
                                                                                 predicted 2.494 to 2.935 ns
+groute-40  662d37f  global route   -0.41     -6.28     +0.07   0                run 35
+route-23   662d37f  routed         -0.52     -23.76    +0.05   0         0      run 35; 29 antenna nets; clock
+                                                                                window 2.451 to 2.944 ns, lead
+                                                                                0.233 to 0.458 ns
+final-20   0d0e79c  final          +0.05     0         +0.05   0         0      run 34 (make gds); window 2.296
+                                                                                to 2.924 ns; electrical fails on
+                                                                                one tap's slew (section 14.6)
 =========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
@@ -329,8 +336,8 @@ routed repair (section 14.3). Their DRC figures are the router's counts,
 and final-19's is the sign-off run's router check. cts-23 to eco-23 are run
 34, ``make signoff THREADS=8`` in a clean clone of 0d0e79c with run 33's
 synthesis to placement, stopped in its routed repair and resumed as ``make
-gds`` (section 14.5); cts-24 on are run 35, the same in a clean clone of
-662d37f. Their DRC figures are the router's counts.
+gds`` (section 14.5), final-20 its final stage; cts-24 to route-23 are
+run 35, the same in a clean clone of 662d37f (section 14.6). Their DRC figures are the router's counts.
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
 platform's rules) at both corners, and the clocks are propagated. Hold is
