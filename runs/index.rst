@@ -241,6 +241,9 @@ groute-40  662d37f  global route   -0.41     -6.28     +0.07   0                
 route-23   662d37f  routed         -0.52     -23.76    +0.05   0         0      run 35; 29 antenna nets; clock
                                                                                 window 2.451 to 2.944 ns, lead
                                                                                 0.233 to 0.458 ns
+cts-25     8704f78  clock tree     -2.22     -38.20    -2.79                    run 36; 93 input registers
+                                                                                delayed; predicted 2.492 to
+                                                                                2.935 ns, leads from 0.304 ns
 final-20   0d0e79c  final          +0.05     0         +0.05   0         0      run 34 (make gds); window 2.296
                                                                                 to 2.924 ns; electrical fails on
                                                                                 one tap's slew (section 14.6)
@@ -337,7 +340,8 @@ and final-19's is the sign-off run's router check. cts-23 to eco-23 are run
 34, ``make signoff THREADS=8`` in a clean clone of 0d0e79c with run 33's
 synthesis to placement, stopped in its routed repair and resumed as ``make
 gds`` (section 14.5), final-20 its final stage; cts-24 to route-23 are
-run 35, the same in a clean clone of 662d37f (section 14.6). Their DRC figures are the router's counts.
+run 35, the same in a clean clone of 662d37f (section 14.6), and cts-25
+is run 36, of 8704f78 (section 14.7). Their DRC figures are the router's counts.
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
 platform's rules) at both corners, and the clocks are propagated. Hold is

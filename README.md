@@ -160,8 +160,9 @@ and these items stand:
   four macros start before 2.75 ns; run 34's final database read about
   0.011 ns earlier than its route, so run 35's bottom edge would lie about
   0.01 ns under the build target's 2.45 ns. 8704f78 delays such registers
-  and caps the tap reach; run 36 of it was started and had reached the
-  clock tree stage when this was written. Runs 35 and 36 have no final
+  and caps the tap reach; run 36 of it delayed 93 input registers, found
+  every macro a tap inside its window (predicted 2.492 to 2.935 ns, leads
+  from 0.304 ns) and had reached its global route when this was written. Runs 35 and 36 have no final
   database and no sign-off yet.
 - Run 34's final database fails the sign-off's electrical check on one
   macro: ctable way 0's result macro reads 0.3854 ns of clock slew at the
@@ -277,10 +278,10 @@ lock,design,bench,mutants,coverage`, the flow from synthesis through
 placement with the floorplan check (and the same check seen to fail on a
 database with a macro in R180 and on one with spares removed and moved),
 `signoff run --early` on the placed database, and the skew bench of the
-crossings with its two bad inputs (`make crossing-skew`). It took 20
-minutes 34 seconds at 8 threads in a clean clone of ec1876e, with an empty
-HOME, beside a routing trial of 6 threads throughout (19 minutes 18 seconds
-for 0a02b63 beside a flow run of 8 threads).
+crossings with its two bad inputs (`make crossing-skew`). It took 14
+minutes 57 seconds at 8 threads in a clean clone of 31b1e35, with an empty
+HOME, beside a layout run of 8 threads (20 minutes 34 seconds for ec1876e
+beside a routing trial of 6 threads).
 
     make signoff
 
