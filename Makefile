@@ -66,9 +66,9 @@ PLACE_INPUTS  = $(BUILD)/3_pdn.odb $(SDC_DEPS) flow/common.tcl flow/repair.tcl f
 CTS_INPUTS    = $(BUILD)/4_place.odb $(SDC_DEPS) flow/common.tcl flow/cts.tcl
 GROUTE_INPUTS = $(BUILD)/5_cts.odb $(SDC_DEPS) flow/common.tcl flow/repair.tcl flow/groute.tcl
 ROUTE_INPUTS  = $(BUILD)/6_groute.odb $(BUILD)/6_groute.guide $(SDC_DEPS) flow/common.tcl flow/route.tcl
-ECO_INPUTS    = $(BUILD)/7_route.odb $(BUILD)/7_route.spef $(SDC_DEPS) flow/common.tcl flow/repair.tcl flow/eco.tcl
+ECO_INPUTS    = $(BUILD)/7_route.odb $(BUILD)/7_route.spef $(SDC_DEPS) flow/common.tcl flow/repair.tcl flow/eco.tcl flow/clock_eco.tcl
 ANTENNA_INPUTS = $(BUILD)/8_eco.odb flow/common.tcl flow/antenna.tcl
-FIX_INPUTS    = $(BUILD)/8_antenna.odb $(BUILD)/8_antenna.spef $(SDC_DEPS) flow/common.tcl flow/repair.tcl flow/eco.tcl
+FIX_INPUTS    = $(BUILD)/8_antenna.odb $(BUILD)/8_antenna.spef $(SDC_DEPS) flow/common.tcl flow/repair.tcl flow/eco.tcl flow/clock_eco.tcl
 FIX_ANTENNA_INPUTS = $(BUILD)/8_fix.odb flow/common.tcl flow/antenna.tcl
 FINAL_INPUTS  = $(BUILD)/8_fix_antenna.odb $(SDC_DEPS) flow/common.tcl flow/final.tcl
 IMAGE_INPUTS  = $(BUILD)/4_place.odb flow/common.tcl flow/image.tcl
@@ -94,7 +94,7 @@ $(BUILD)/6_groute.sha256: $(BUILD)/5_cts.odb FORCE
 $(BUILD)/7_route.sha256: $(BUILD)/6_groute.odb FORCE
 	$(call stamp,Common|Clock tree|Global route|Detailed route,$(ROUTE_INPUTS),$(OPENROAD_VERSION))
 $(BUILD)/8_eco.sha256: $(BUILD)/7_route.odb FORCE
-	$(call stamp,Common|Placement|Global route|Detailed route|Routed repair,$(ECO_INPUTS),$(OPENROAD_VERSION))
+	$(call stamp,Common|Placement|Clock tree|Global route|Detailed route|Routed repair,$(ECO_INPUTS),$(OPENROAD_VERSION))
 $(BUILD)/8_antenna.sha256: $(BUILD)/8_eco.odb FORCE
 	$(call stamp,Common|Placement|Global route|Detailed route|Routed antennas,$(ANTENNA_INPUTS),$(OPENROAD_VERSION))
 $(BUILD)/8_fix.sha256: $(BUILD)/8_antenna.odb $(BUILD)/8_antenna.spef FORCE

@@ -488,6 +488,23 @@ set eco_antenna_rounds     0
 set fix_antenna_rounds     0
 set eco_fanout_buffer      sg13g2_buf_4
 
+# Clock pins moved by the routed repair (clock_eco.tcl), on the routed
+# stage's extraction at the slow corner. The floor lies 15 ps above the
+# 2.45 ns built edge, since run 34's final database read every clock pin
+# about 0.011 ns earlier than its route; the leads keep 10 ps inside 0.3 to
+# 0.5 ns, and a moved register stays 5 ps under the window's 2.95 ns
+# ceiling (the routing moved unmoved pins by -0.014 to +0.006 ns in the
+# trial below). A stage is one sg13g2_buf_2 at the pin; its delay range is
+# that of a trial on run 35's route: 0.089 to 0.124 ns ahead of 171
+# registers, 0.127 and 0.165 ns ahead of two macros.
+set eco_clock_moves          1
+set eco_clock_floor          2.465
+set eco_clock_ceiling        2.945
+set eco_clock_lead           {0.31 0.49}
+set eco_clock_buffer         sg13g2_buf_2
+set eco_clock_register_stage {0.085 0.125}
+set eco_clock_macro_stage    {0.12 0.17}
+
 # ----------------------------------------------------------------------------
 # Routed antennas
 # ----------------------------------------------------------------------------

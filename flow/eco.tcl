@@ -4,6 +4,7 @@
 
 source $::env(FLOW_COMMON)
 source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] clock_eco.tcl]
 
 # The stage runs twice: on the routed database (8_eco), and for the last
 # violations on the database after the diode rounds (8_fix, ECO_SOURCE and
@@ -274,6 +275,14 @@ puts [format "eco: before, worst setup %.3f ns, worst hold %.3f ns" $setup_befor
 set electrical_before [electrical_violator_nets]
 puts "eco: before, [llength $electrical_before] nets over a slew or load limit"
 
+# Clock pins of macros and macro input registers that miss the floor or
+# the least lead on the routed stage's extraction (clock_eco.tcl). The
+# last repair leaves the tree as it is.
+set clock_moves {}
+if {$eco_stage eq "8_eco" && $eco_clock_moves} {
+    set clock_moves [clock_moves]
+}
+
 # Nets over their antenna ratio on the source database lose their wires
 # with the nets that the repair changes, so that the router takes them
 # afresh beside their diodes (run 21: net21544 kept a Metal2 ratio of
@@ -312,7 +321,8 @@ if {$eco_stage ne "8_eco"} {
 # ----------------------------------------------------------------------------
 
 set repair_needed [expr {$eco_timing_repair && ($setup_before < $eco_setup_margin || $hold_before < $eco_hold_margin
-                                               || [llength $electrical_before] > 0 || [llength $antenna_before] > 0)}]
+                                               || [llength $electrical_before] > 0 || [llength $antenna_before] > 0
+                                               || [llength $clock_moves] > 0)}]
 if {!$eco_timing_repair} {
     puts "eco: timing repair is switched off in the settings"
 }
@@ -333,6 +343,7 @@ if {$repair_needed} {
     global_route -start_incremental
     set region [$block findRegion pbb_region]
     $region setRegionType INCLUSIVE
+    insert_clock_moves $clock_moves
     hold_clock_nets 1
     if {$eco_stage eq "8_eco"} {
         buffer_electrical_violators $electrical_before

@@ -1,0 +1,270 @@
+# ============================================================================
+# clock_eco.tcl -- clock pins moved on the routed database (8_eco)
+# ============================================================================
+
+# The tree stage aims the macros and their input registers on its own
+# prediction of the extracted arrivals, which misses the routed tree by a
+# few hundredths of a nanosecond (runs/closure.rst, sections 14.5 to 14.7).
+# The routed repair reads the routed stage's extraction and moves the
+# clock pins that still miss the window or the macro lead: a macro below
+# the floor, or an input register that leads its macro by less than the
+# least lead, gets buffer stages of its own ahead of its clock pins. Only
+# later, never earlier: a pin that is late is reported and left.
+# Sourced by eco.tcl, which calls clock_moves before the repair and
+# insert_clock_moves inside the router's incremental mode.
+
+# Mean of the early and late arrival of the rising clk edge at a pin, at one
+# corner, as scripts/check_clock_window.tcl measures it (ns)
+proc eco_clock_arrival {pin corner} {
+    set clock [sta::find_clock clk]
+    set edge_time [$clock time rise]
+    set early ""
+    set late ""
+    set vertex [lindex [$pin vertices] 0]
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ (\S+) \S+ (\S+) ([v^]) \(clock (prop|ideal)\)} [$path tag] \
+                    -> path_corner path_clock mark kind]} {
+                continue
+            }
+            if {$path_corner ne $corner || $path_clock ne "clk" || $mark ne "^"} {
+                continue
+            }
+            set time [expr {([$path arrival] - $edge_time) * 1e9}]
+            if {$side eq "min"} {
+                if {$early eq "" || $time < $early} {
+                    set early $time
+                }
+            } elseif {$late eq "" || $time > $late} {
+                set late $time
+            }
+        }
+        $paths finish
+    }
+    if {$early eq "" || $late eq ""} {
+        utl::error FLW 120 "[get_full_name $pin] has no clk arrival at the $corner corner"
+    }
+    return [expr {($early + $late) / 2.0}]
+}
+
+proc eco_shared_register {name} {
+    foreach pattern $::cts_shared_registers {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The clock pins to move, as a list of {pin_name kind stages}, kind being
+# macro or register. Each decision is printed. A stage's delay is taken as
+# a range (eco_clock_register_stage, eco_clock_macro_stage): the number of
+# stages is set by its least delay, and every bound is judged with the
+# delay that comes nearest to it.
+proc clock_moves {} {
+    global block eco_clock_floor eco_clock_ceiling eco_clock_lead
+    global eco_clock_register_stage eco_clock_macro_stage
+    lassign $eco_clock_lead lead_min lead_max
+    lassign $eco_clock_register_stage register_low register_high
+    lassign $eco_clock_macro_stage macro_low macro_high
+    sta::find_timing -full_update
+    clear_arrival_cache
+
+    # Flip-flops only: a macro's own clock pins are no input register
+    set clock_pin_of {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set owner [get_cells -of_objects $pin]
+        set inst [$block findInst [db_name [get_full_name $owner]]]
+        if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+            dict set clock_pin_of [get_full_name $owner] $pin
+        }
+    }
+
+    # Each macro's clock, input registers and first read register
+    set macros {}
+    set pin_of {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set cell [get_cells [sta_name [$inst getName]]]
+        set macro [get_full_name $cell]
+        set inputs {}
+        set outputs {}
+        foreach pin [get_pins -of_objects $cell] {
+            set pin_name [get_property $pin lib_pin_name]
+            if {[get_property $pin direction] eq "output"} {
+                lappend outputs $pin
+            } elseif {$pin_name ni {A_CLK A_BIST_CLK A_DLY}} {
+                lappend inputs $pin
+            }
+        }
+        set registers {}
+        foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+            if {![get_property $pin is_port]} {
+                set owner [get_full_name [get_cells -of_objects $pin]]
+                if {[dict exists $clock_pin_of $owner]} {
+                    set clock_pin [dict get $clock_pin_of $owner]
+                    set name [get_full_name $clock_pin]
+                    dict set pin_of $name $clock_pin
+                    dict set registers $name [cached_arrival $clock_pin slow]
+                }
+            }
+        }
+        set first_read 1e9
+        foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+            if {![get_property $pin is_port]} {
+                set owner [get_full_name [get_cells -of_objects $pin]]
+                if {[dict exists $clock_pin_of $owner]} {
+                    set first_read [expr {min($first_read, [cached_arrival [dict get $clock_pin_of $owner] slow])}]
+                }
+            }
+        }
+        dict set macros $macro [list [cached_arrival [get_pins $macro/A_CLK] slow] $registers $first_read]
+    }
+
+    # A macro below the floor moves only where its first read register stays
+    # after it and every own input register can still be given its least
+    # lead under its bounds; otherwise moving it would only trade one miss
+    # for another.
+    set moves {}
+    set shift {}
+    dict for {macro entry} $macros {
+        lassign $entry time registers first_read
+        dict set shift $macro {0.0 0.0}
+        if {$time >= $eco_clock_floor} {
+            continue
+        }
+        set stages [expr {int(ceil(($eco_clock_floor - $time) / $macro_low))}]
+        set early [expr {$time + $stages * $macro_low}]
+        set late [expr {$time + $stages * $macro_high}]
+        set reason ""
+        if {$late > $first_read} {
+            set reason [format "its read register at %.3f ns would be clocked first" $first_read]
+        }
+        dict for {name arrival} $registers {
+            if {$reason ne "" || [eco_shared_register $name]} {
+                continue
+            }
+            set lead [expr {$arrival - $late}]
+            if {$lead >= $lead_min} {
+                continue
+            }
+            set need [expr {int(ceil(($lead_min - $lead) / $register_low))}]
+            if {$arrival + $need * $register_high > min($eco_clock_ceiling, $early + $lead_max)} {
+                set reason [format "%s at %.3f ns could not be given its lead" $name $arrival]
+            }
+        }
+        if {$reason ne ""} {
+            puts [format "eco: clock %s at %.3f ns below the floor %.3f, left: %s" $macro $time $eco_clock_floor $reason]
+            continue
+        }
+        puts [format "eco: clock %s at %.3f ns below the floor %.3f, %d stages" $macro $time $eco_clock_floor $stages]
+        lappend moves [list $macro macro $stages]
+        dict set shift $macro [list [expr {$stages * $macro_low}] [expr {$stages * $macro_high}]]
+    }
+
+    # Input registers short of the least lead, each by its greatest need,
+    # moved only within every own macro's greatest lead and the ceiling
+    set need {}
+    set bound {}
+    dict for {macro entry} $macros {
+        lassign $entry time registers first_read
+        lassign [dict get $shift $macro] shift_low shift_high
+        dict for {name arrival} $registers {
+            if {![eco_shared_register $name]} {
+                dict lappend bound $name [expr {$time + $shift_low + $lead_max}]
+            }
+            set lead [expr {$arrival - $time - $shift_high}]
+            if {$lead >= $lead_min} {
+                continue
+            }
+            set stages [expr {int(ceil(($lead_min - $lead) / $register_low))}]
+            puts [format "eco: clock %s leads %s by %.3f ns, %d stages" $macro $name $lead $stages]
+            if {![dict exists $need $name] || [dict get $need $name] < $stages} {
+                dict set need $name $stages
+            }
+        }
+    }
+    dict for {name stages} $need {
+        set arrival [cached_arrival [dict get $pin_of $name] slow]
+        set limit $eco_clock_ceiling
+        if {[dict exists $bound $name]} {
+            set limit [tcl::mathfunc::min $limit {*}[dict get $bound $name]]
+        }
+        if {$arrival + $stages * $register_high > $limit} {
+            puts [format "eco: clock %s at %.3f ns, left: %d stages could take it over %.3f ns" \
+                      $name $arrival $stages $limit]
+            continue
+        }
+        lappend moves [list $name register $stages]
+    }
+    puts "eco: [llength $moves] clock pins to move"
+    return $moves
+}
+
+# Arrivals are read once for each pin and corner: the timer's path
+# iterator is slow on the routed database.
+proc clear_arrival_cache {} {
+    array unset ::eco_arrival_cache
+}
+
+proc cached_arrival {pin corner} {
+    set key "[get_full_name $pin] $corner"
+    if {![info exists ::eco_arrival_cache($key)]} {
+        set ::eco_arrival_cache($key) [eco_clock_arrival $pin $corner]
+    }
+    return $::eco_arrival_cache($key)
+}
+
+# Buffer stages ahead of the moved clock pins: a register's clock pin, or
+# both clock pins of a macro, which share their tap net. The stages stand
+# at the pin and are legalized with the repair's cells.
+proc insert_clock_moves {moves} {
+    global block eco_clock_buffer
+    set master [[ord::get_db] findMaster $eco_clock_buffer]
+    if {$master eq "NULL"} {
+        utl::error FLW 122 "clock buffer $eco_clock_buffer not found"
+    }
+    set serial 0
+    foreach move $moves {
+        lassign $move name kind stages
+        if {$kind eq "macro"} {
+            set inst [$block findInst [db_name $name]]
+            set iterms [list [$inst findITerm A_CLK] [$inst findITerm A_BIST_CLK]]
+        } else {
+            set split [string last / $name]
+            set inst [$block findInst [db_name [string range $name 0 [expr {$split - 1}]]]]
+            set iterms [list [$inst findITerm [string range $name [expr {$split + 1}] end]]]
+        }
+        set source [[lindex $iterms 0] getNet]
+        foreach iterm $iterms {
+            if {[$iterm getNet] ne $source} {
+                utl::error FLW 121 "$name: the clock pins of [$inst getName] lie on different nets"
+            }
+        }
+        lassign [[lindex $iterms 0] getAvgXY] ok x y
+        set driver_net $source
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            set buffer_name "eco_clock_[incr serial]"
+            if {[string match $::switched_pattern [$inst getName]]} {
+                set buffer_name "u_pbb.$buffer_name"
+            }
+            set net [odb::dbNet_create $block ${buffer_name}_net]
+            $net setSigType CLOCK
+            set buffer [odb::dbInst_create $block $master $buffer_name]
+            [$buffer findITerm A] connect $driver_net
+            [$buffer findITerm X] connect $net
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            set driver_net $net
+        }
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $driver_net
+        }
+    }
+    puts "eco: $serial clock buffers inserted ahead of [llength $moves] clock pins"
+}
