@@ -437,14 +437,17 @@ tree (32 counter flops that ran 0.045 ns after the rest) cut that spread
 from 0.21 to 0.14 ns.
 
 The routed repair measures the routed tree on its extraction and moves
-what the prediction missed, later only: a macro below 2.465 ns (the
-built edge and the 0.011 ns by which the final database reads earlier than
-its route) and an input register that leads its macro by less than 0.31 ns
-each get sg13g2_buf_2 stages ahead of their clock pins. A stage counts as
-0.085 to 0.125 ns ahead of a register and 0.12 to 0.17 ns ahead of a macro,
-and a pin moves only where it stays under 2.945 ns, within 0.49 ns of its
-macros, and, for a macro, ahead of its read registers and with every input
-register still able to reach its lead.
+what the prediction missed, later only. A macro below 2.465 ns (the built
+edge and the 0.011 ns by which the final database reads earlier than its
+route) first gets slower cells in its tap, the tap buffer and the chain
+stages that feed only it, each swap measured on the routed parasitics with
+the clock pin's slew held under 0.30 ns; where no swap reaches the floor it
+gets sg13g2_buf_2 stages ahead of its clock pins, each counted as 0.12 to
+0.17 ns. An input register that leads its macro by less than 0.31 ns gets
+sg13g2_buf_2 stages ahead of its clock pin, each counted as 0.085 to 0.125
+ns. A pin moves only where it stays under 2.945 ns and within 0.49 ns of
+its macros, and a macro only where it stays ahead of its read registers and
+every input register can still reach its lead.
 
 7.2 Crossings
 -------------

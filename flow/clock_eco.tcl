@@ -16,6 +16,9 @@
 # Mean of the early and late arrival of the rising clk edge at a pin, at one
 # corner, as scripts/check_clock_window.tcl measures it (ns)
 proc eco_clock_arrival {pin corner} {
+    # The path iterator reads the arrivals as they stand: bring them up to
+    # date after a swap
+    sta::find_timing
     set clock [sta::find_clock clk]
     set edge_time [$clock time rise]
     set early ""
@@ -58,14 +61,14 @@ proc eco_shared_register {name} {
     return 0
 }
 
-# The clock pins to move, as a list of {pin_name kind stages}, kind being
-# macro or register. Each decision is printed. A stage's delay is taken as
+# The clock pins to move, as a list of {name kind value}: kind macro or
+# register with a number of stages, or resize with a macro's tap swaps. Each decision is printed. A stage's delay is taken as
 # a range (eco_clock_register_stage, eco_clock_macro_stage): the number of
 # stages is set by its least delay, and every bound is judged with the
 # delay that comes nearest to it.
 proc clock_moves {} {
     global block eco_clock_floor eco_clock_ceiling eco_clock_lead
-    global eco_clock_register_stage eco_clock_macro_stage
+    global eco_clock_register_stage eco_clock_macro_stage eco_clock_resize_error
     lassign $eco_clock_lead lead_min lead_max
     lassign $eco_clock_register_stage register_low register_high
     lassign $eco_clock_macro_stage macro_low macro_high
@@ -125,7 +128,10 @@ proc clock_moves {} {
         dict set macros $macro [list [cached_arrival [get_pins $macro/A_CLK] slow] $registers $first_read]
     }
 
-    # A macro below the floor moves only where its first read register stays
+    # A macro below the floor first gets slower cells in its tap (the tap
+    # buffer and the chain stages that feed only it), each swap measured on
+    # the routed parasitics, and only where that cannot reach the floor,
+    # buffer stages. It moves only where its first read register stays
     # after it and every own input register can still be given its least
     # lead under its bounds; otherwise moving it would only trade one miss
     # for another.
@@ -137,26 +143,25 @@ proc clock_moves {} {
         if {$time >= $eco_clock_floor} {
             continue
         }
+        lassign [tap_resize $macro $time] swaps resized
+        if {[llength $swaps] > 0} {
+            set early [expr {$resized - $eco_clock_resize_error}]
+            set late [expr {$resized + $eco_clock_resize_error}]
+            set reason [macro_move_blocked $registers $first_read $early $late]
+            if {$reason eq ""} {
+                puts [format "eco: clock %s at %.3f ns below the floor %.3f, tap cells %s give %.3f ns" \
+                          $macro $time $eco_clock_floor $swaps $resized]
+                lappend moves [list $macro resize $swaps]
+                dict set shift $macro [list [expr {$early - $time}] [expr {$late - $time}]]
+                continue
+            }
+            puts [format "eco: clock %s: tap cells %s would give %.3f ns, not taken: %s" \
+                      $macro $swaps $resized $reason]
+        }
         set stages [expr {int(ceil(($eco_clock_floor - $time) / $macro_low))}]
         set early [expr {$time + $stages * $macro_low}]
         set late [expr {$time + $stages * $macro_high}]
-        set reason ""
-        if {$late > $first_read} {
-            set reason [format "its read register at %.3f ns would be clocked first" $first_read]
-        }
-        dict for {name arrival} $registers {
-            if {$reason ne "" || [eco_shared_register $name]} {
-                continue
-            }
-            set lead [expr {$arrival - $late}]
-            if {$lead >= $lead_min} {
-                continue
-            }
-            set need [expr {int(ceil(($lead_min - $lead) / $register_low))}]
-            if {$arrival + $need * $register_high > min($eco_clock_ceiling, $early + $lead_max)} {
-                set reason [format "%s at %.3f ns could not be given its lead" $name $arrival]
-            }
-        }
+        set reason [macro_move_blocked $registers $first_read $early $late]
         if {$reason ne ""} {
             puts [format "eco: clock %s at %.3f ns below the floor %.3f, left: %s" $macro $time $eco_clock_floor $reason]
             continue
@@ -205,6 +210,128 @@ proc clock_moves {} {
     return $moves
 }
 
+# Why a macro moved to between early and late (ns) would miss a bound: its
+# first read register clocked before it, or an own input register that no
+# number of stages can give its least lead. Empty where it may move.
+proc macro_move_blocked {registers first_read early late} {
+    global eco_clock_ceiling eco_clock_lead eco_clock_register_stage
+    lassign $eco_clock_lead lead_min lead_max
+    lassign $eco_clock_register_stage register_low register_high
+    if {$late > $first_read} {
+        return [format "its read register at %.3f ns would be clocked first" $first_read]
+    }
+    dict for {name arrival} $registers {
+        if {[eco_shared_register $name]} {
+            continue
+        }
+        set lead [expr {$arrival - $late}]
+        if {$lead >= $lead_min} {
+            continue
+        }
+        set need [expr {int(ceil(($lead_min - $lead) / $register_low))}]
+        if {$arrival + $need * $register_high > min($eco_clock_ceiling, $early + $lead_max)} {
+            return [format "%s at %.3f ns could not be given its lead" $name $arrival]
+        }
+    }
+    return ""
+}
+
+# Slower cells in a macro's tap: the tap buffer and the chain stages that
+# feed only it, each tried at every smaller size of eco_clock_tap_sizes on
+# the routed parasitics. The swap that reaches the floor with the least
+# delay is taken; where none does, the slowest is taken and the next round
+# tries again, up to three swaps. Every swap is undone before the return,
+# and the result is {swaps arrival}: swaps as {instance master} pairs, or
+# empty where the floor is not reached within the slew limit.
+proc tap_resize {macro time} {
+    global block eco_clock_floor eco_clock_tap_sizes eco_clock_slew_max
+    set pin [get_pins $macro/A_CLK]
+    set chain {}
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {[llength $chain] < 4} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            break
+        }
+        set inst [$driver getInst]
+        if {![string match *.clock_tap [$inst getName]] && ![string match *.clock_delay_* [$inst getName]]} {
+            break
+        }
+        lappend chain $inst
+        set net [[$inst findITerm A] getNet]
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads != 1} {
+            break
+        }
+    }
+
+    set applied {}
+    set current $time
+    set result [list {} $time]
+    for {set round 0} {$round < 3} {incr round} {
+        set reach {}
+        set best {}
+        foreach inst $chain {
+            set cell [get_cells [sta_name [$inst getName]]]
+            set master [[$inst getMaster] getName]
+            set index [lsearch -exact $eco_clock_tap_sizes $master]
+            if {$index < 0} {
+                continue
+            }
+            foreach smaller [lrange $eco_clock_tap_sizes [expr {$index + 1}] end] {
+                replace_cell $cell $smaller
+                set arrival [eco_clock_arrival $pin slow]
+                set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+                replace_cell $cell $master
+                if {$slew > $eco_clock_slew_max} {
+                    continue
+                }
+                if {$arrival >= $eco_clock_floor} {
+                    if {$reach eq "" || $arrival < [lindex $reach 2]} {
+                        set reach [list $inst $smaller $arrival]
+                    }
+                } elseif {$arrival > $current && ($best eq "" || $arrival > [lindex $best 2])} {
+                    set best [list $inst $smaller $arrival]
+                }
+            }
+        }
+        if {$reach ne ""} {
+            set step $reach
+        } else {
+            set step $best
+        }
+        if {$step eq ""} {
+            break
+        }
+        lassign $step inst smaller arrival
+        lappend applied [list $inst [[$inst getMaster] getName] $smaller]
+        replace_cell [get_cells [sta_name [$inst getName]]] $smaller
+        set current $arrival
+        if {$reach ne ""} {
+            set swaps {}
+            foreach swap $applied {
+                lappend swaps [list [[lindex $swap 0] getName] [lindex $swap 2]]
+            }
+            set result [list $swaps $arrival]
+            break
+        }
+    }
+    foreach swap [lreverse $applied] {
+        replace_cell [get_cells [sta_name [[lindex $swap 0] getName]]] [lindex $swap 1]
+    }
+    return $result
+}
+
 # Arrivals are read once for each pin and corner: the timer's path
 # iterator is slow on the routed database.
 proc clear_arrival_cache {} {
@@ -229,8 +356,17 @@ proc insert_clock_moves {moves} {
         utl::error FLW 122 "clock buffer $eco_clock_buffer not found"
     }
     set serial 0
+    set swapped 0
     foreach move $moves {
         lassign $move name kind stages
+        if {$kind eq "resize"} {
+            foreach swap $stages {
+                lassign $swap inst_name master_name
+                replace_cell [get_cells [sta_name $inst_name]] $master_name
+                incr swapped
+            }
+            continue
+        }
         if {$kind eq "macro"} {
             set inst [$block findInst [db_name $name]]
             set iterms [list [$inst findITerm A_CLK] [$inst findITerm A_BIST_CLK]]
@@ -266,5 +402,5 @@ proc insert_clock_moves {moves} {
             $iterm connect $driver_net
         }
     }
-    puts "eco: $serial clock buffers inserted ahead of [llength $moves] clock pins"
+    puts "eco: $serial clock buffers inserted and $swapped tap cells resized for [llength $moves] clock moves"
 }

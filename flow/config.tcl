@@ -504,6 +504,15 @@ set eco_clock_lead           {0.31 0.49}
 set eco_clock_buffer         sg13g2_buf_2
 set eco_clock_register_stage {0.085 0.125}
 set eco_clock_macro_stage    {0.12 0.17}
+# A macro below the floor first gets slower tap cells (the tap buffer and
+# the chain stages that feed only it), measured on the routed parasitics:
+# its nets route again, so the measured arrival is taken within this error
+# (ns). The slew at the macro's clock pin stays under the limit, the
+# fast corner's 0.38 ns less margin, read at the slow corner where it is
+# larger.
+set eco_clock_tap_sizes      {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+set eco_clock_resize_error   0.01
+set eco_clock_slew_max       0.30
 
 # ----------------------------------------------------------------------------
 # Routed antennas
