@@ -244,6 +244,17 @@ route-23   662d37f  routed         -0.52     -23.76    +0.05   0         0      
 cts-25     8704f78  clock tree     -2.22     -38.20    -2.79                    run 36; 93 input registers
                                                                                 delayed; predicted 2.492 to
                                                                                 2.935 ns, leads from 0.304 ns
+groute-41  8704f78  global route   -0.43     -20.09    +0.08   0                1,931,689, 55%; run 36
+route-24   8704f78  routed         -0.08     -0.44     +0.05   0         0      run 36; 34 antenna nets; clock
+                                                                                window 2.453 to 2.935 ns, lead
+                                                                                0.316 to 0.447 ns (PASS)
+eco-24     ae2bbfc  routed repair  -0.07     -0.20     +0.05             0      run 36; one tap swapped
+                                                                                (section 14.8)
+clock-2    b849cd8  routed trial   -2.17               +0.05             0      on route-23, 4 threads: 173
+                                                                                clock pins moved; lead 0.129
+                                                                                to 0.433 ns
+clock-3    ae2bbfc  routed trial   -1.58               +0.05             0      on route-23, 4 threads: 2 taps
+                                                                                swapped, 181 registers moved
 final-20   0d0e79c  final          +0.05     0         +0.05   0         0      run 34 (make gds); window 2.296
                                                                                 to 2.924 ns; electrical fails on
                                                                                 one tap's slew (section 14.6)
@@ -341,7 +352,10 @@ and final-19's is the sign-off run's router check. cts-23 to eco-23 are run
 synthesis to placement, stopped in its routed repair and resumed as ``make
 gds`` (section 14.5), final-20 its final stage; cts-24 to route-23 are
 run 35, the same in a clean clone of 662d37f (section 14.6), and cts-25
-is run 36, of 8704f78 (section 14.7). Their DRC figures are the router's counts.
+is run 36, of 8704f78 (section 14.7), with groute-41 and route-24; eco-24
+is run 36's routed repair at ae2bbfc, and clock-2 and clock-3 are trials of
+the routed clock moves on route-23 (section 14.8). Their DRC figures are the
+router's counts.
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
 platform's rules) at both corners, and the clocks are propagated. Hold is
