@@ -70,9 +70,7 @@ ECO_INPUTS    = $(BUILD)/7_route.odb $(BUILD)/7_route.spef $(SDC_DEPS) flow/comm
 ANTENNA_INPUTS = $(BUILD)/8_eco.odb flow/common.tcl flow/antenna.tcl
 FIX_INPUTS    = $(BUILD)/8_antenna.odb $(BUILD)/8_antenna.spef $(SDC_DEPS) flow/common.tcl flow/repair.tcl flow/eco.tcl flow/clock_eco.tcl
 FIX_ANTENNA_INPUTS = $(BUILD)/8_fix.odb flow/common.tcl flow/antenna.tcl
-FIX2_INPUTS   = $(BUILD)/8_fix_antenna.odb $(BUILD)/8_fix_antenna.spef $(SDC_DEPS) flow/common.tcl flow/repair.tcl flow/eco.tcl flow/clock_eco.tcl
-FIX2_ANTENNA_INPUTS = $(BUILD)/8_fix2.odb flow/common.tcl flow/antenna.tcl
-FINAL_INPUTS  = $(BUILD)/8_fix2_antenna.odb $(SDC_DEPS) flow/common.tcl flow/final.tcl
+FINAL_INPUTS  = $(BUILD)/8_fix_antenna.odb $(SDC_DEPS) flow/common.tcl flow/final.tcl
 IMAGE_INPUTS  = $(BUILD)/4_place.odb flow/common.tcl flow/image.tcl
 
 .PHONY: FORCE
@@ -103,11 +101,7 @@ $(BUILD)/8_fix.sha256: $(BUILD)/8_antenna.odb $(BUILD)/8_antenna.spef FORCE
 	$(call stamp,Common|Placement|Global route|Detailed route|Routed repair,$(FIX_INPUTS),$(OPENROAD_VERSION))
 $(BUILD)/8_fix_antenna.sha256: $(BUILD)/8_fix.odb FORCE
 	$(call stamp,Common|Placement|Global route|Detailed route|Routed antennas,$(FIX_ANTENNA_INPUTS),$(OPENROAD_VERSION))
-$(BUILD)/8_fix2.sha256: $(BUILD)/8_fix_antenna.odb $(BUILD)/8_fix_antenna.spef FORCE
-	$(call stamp,Common|Placement|Global route|Detailed route|Routed repair,$(FIX2_INPUTS),$(OPENROAD_VERSION))
-$(BUILD)/8_fix2_antenna.sha256: $(BUILD)/8_fix2.odb FORCE
-	$(call stamp,Common|Placement|Global route|Detailed route|Routed antennas,$(FIX2_ANTENNA_INPUTS),$(OPENROAD_VERSION))
-$(BUILD)/9_final.sha256: $(BUILD)/8_fix2_antenna.odb FORCE
+$(BUILD)/9_final.sha256: $(BUILD)/8_fix_antenna.odb FORCE
 	$(call stamp,Common|Detailed route,$(FINAL_INPUTS),$(OPENROAD_VERSION))
 $(BUILD)/place_image.sha256: $(BUILD)/4_place.odb FORCE
 	$(call stamp,Common,$(IMAGE_INPUTS),$(OPENROAD_VERSION))
@@ -175,8 +169,6 @@ $(BUILD)/8_antenna.odb: $(BUILD)/8_antenna.sha256
 	$(call antenna_rounds,8_eco,8_antenna)
 $(BUILD)/8_fix_antenna.odb: $(BUILD)/8_fix_antenna.sha256
 	$(call antenna_rounds,8_fix,8_fix_antenna)
-$(BUILD)/8_fix2_antenna.odb: $(BUILD)/8_fix2_antenna.sha256
-	$(call antenna_rounds,8_fix2,8_fix2_antenna)
 
 # The last repair reads the diode rounds' database extracted in a session of
 # its own, since extraction drops the router's patches from the database in
@@ -188,18 +180,6 @@ $(BUILD)/8_fix.odb: $(BUILD)/8_fix.sha256
 	ECO_SOURCE=8_antenna ECO_STAGE=8_fix $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/8_fix.log 2>&1 \
 	    || { tail -20 $(LOGS)/8_fix.log; exit 1; }
 	@grep -a -E "^(eco|droute|antenna|region|check_setup|tns|wns)" $(LOGS)/8_fix.log
-
-# A second last repair reads the first one's result extracted. The resizer
-# judges a net that it has changed as a wire of no length (EST-0027), so the
-# first round reads better than its extraction: run 36's read +0.155 ns and
-# its extraction -0.031 ns on the same paths.
-$(BUILD)/8_fix_antenna.spef: $(BUILD)/8_fix_antenna.odb flow/common.tcl flow/extract.tcl
-	EXTRACT_STAGE=8_fix_antenna $(OPENROAD_RUN) flow/extract.tcl > $(LOGS)/8_fix_antenna_extract.log 2>&1 \
-	    || { tail -20 $(LOGS)/8_fix_antenna_extract.log; exit 1; }
-$(BUILD)/8_fix2.odb: $(BUILD)/8_fix2.sha256
-	ECO_SOURCE=8_fix_antenna ECO_STAGE=8_fix2 $(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/8_fix2.log 2>&1 \
-	    || { tail -20 $(LOGS)/8_fix2.log; exit 1; }
-	@grep -a -E "^(eco|droute|antenna|region|check_setup|tns|wns)" $(LOGS)/8_fix2.log
 
 # final.tcl writes these beside the database. A recipe of their own makes make
 # look at them again once the database is rebuilt, so that the GDS follows.
@@ -259,7 +239,7 @@ help:
 	@echo "  route                decap and filler cells, detailed route: 7_route.odb"
 	@echo "  eco                  timing and antenna repair on the routed database: 8_eco.odb"
 	@echo "  antenna              diode rounds on the routed database: 8_antenna.odb"
-	@echo "  fix                  last timing and fanout repair after the diode rounds, and diode rounds again, twice: 8_fix2_antenna.odb"
+	@echo "  fix                  last timing and fanout repair after the diode rounds, and diode rounds again: 8_fix_antenna.odb"
 	@echo "  final                final database, netlist, DEF and SPEF: 9_final.odb"
 	@echo "  gds                  GDS streamed from the final DEF: 9_final.gds"
 	@echo "  image                picture of the placed design: place.png"
@@ -287,7 +267,7 @@ groute: $(BUILD)/6_groute.odb
 route: $(BUILD)/7_route.odb
 eco: $(BUILD)/8_eco.odb
 antenna: $(BUILD)/8_antenna.odb
-fix: $(BUILD)/8_fix2_antenna.odb
+fix: $(BUILD)/8_fix_antenna.odb
 final: $(BUILD)/9_final.odb
 gds: $(BUILD)/9_final.gds
 image: $(BUILD)/place.png
@@ -457,7 +437,7 @@ power-sources-bad: $(SOURCES_DB)
 # Instance accounting
 # ----------------------------------------------------------------------------
 
-ACCOUNT_STAGES ?= 2_floorplan 4_place 5_cts 6_groute 7_route 8_eco 8_antenna 8_fix 8_fix_antenna 8_fix2 8_fix2_antenna 9_final
+ACCOUNT_STAGES ?= 2_floorplan 4_place 5_cts 6_groute 7_route 8_eco 8_antenna 8_fix 8_fix_antenna 9_final
 ACCOUNT_DIR    ?= build/cell_accounting
 ACCOUNT_RUN     = ACCOUNT_BUILD=$(BUILD) ACCOUNT_STAGES="$(ACCOUNT_STAGES)" \
                   $(OPENROAD) -no_init -exit scripts/cell_accounting.tcl

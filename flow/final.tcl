@@ -5,7 +5,7 @@
 source $::env(FLOW_COMMON)
 
 set multi_corner 1
-load_stage 8_fix2_antenna
+load_stage 8_fix_antenna
 set ::clock_tree_built 1
 read_constraints
 read_wire_rc

@@ -79,9 +79,9 @@ proc rule {row rule_stages pattern kinds} {
 # that netlist less the buffers that it removes, with the flip-flops swapped
 # for their scan twins under their own names.
 set netlist_stage   [lindex $stages 0]
-set repair_stages   {6_groute 8_eco 8_fix 8_fix2}
-set diode_stages    {6_groute 7_route 8_eco 8_antenna 8_fix 8_fix_antenna 8_fix2 8_fix2_antenna}
-set fill_stages     {7_route 8_eco 8_antenna 8_fix 8_fix_antenna 8_fix2 8_fix2_antenna}
+set repair_stages   {6_groute 8_eco 8_fix}
+set diode_stages    {6_groute 7_route 8_eco 8_antenna 8_fix 8_fix_antenna}
+set fill_stages     {7_route 8_eco 8_antenna 8_fix 8_fix_antenna}
 set resizer_names   {^(fanout|wire|load_slew|max_cap|rebuffer|split)\d+$}
 set cell_kinds      {logic inverter buffer delay tie}
 set netlist_names   {^(?!spare_)}
@@ -121,10 +121,9 @@ rule "placement repair"  {4_place}        $resizer_names                        
 rule "placement repair"  {4_place}        {^clone_?\d+$}                            {logic inverter}
 rule "timing repair"     $repair_stages   $resizer_names                            {buffer inverter}
 rule "timing repair"     $repair_stages   {^clone_?\d+$}                            {logic inverter}
-rule "timing repair"     {8_eco 8_fix 8_fix2} {^eco_(wire|load|fanout)_\d+$}        {buffer}
+rule "timing repair"     {8_eco 8_fix}    {^eco_(wire|load|fanout)_\d+$}            {buffer}
 rule "hold cells"        $repair_stages   {^hold\d+$}                               {delay buffer}
 rule "clock tree"        {5_cts}          "^($clock_names)$"                        {buffer inverter}
-rule "clock tree"        {8_eco}          {^eco_clock_\d+$}                         {buffer}
 rule "port buffers"      {4_place}        {^(input|output)\d+$}                     {buffer}
 rule "tie cells"         $netlist_stage   $netlist_names                            {tie}
 rule "spares"            $stages          {^spare_}                                 $cell_kinds
