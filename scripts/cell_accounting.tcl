@@ -124,6 +124,7 @@ rule "timing repair"     $repair_stages   {^clone_?\d+$}                        
 rule "timing repair"     {8_eco 8_fix}    {^eco_(wire|load|fanout)_\d+$}            {buffer}
 rule "hold cells"        $repair_stages   {^hold\d+$}                               {delay buffer}
 rule "clock tree"        {5_cts}          "^($clock_names)$"                        {buffer inverter}
+rule "clock tree"        {8_eco}          {^eco_clock_\d+$}                         {buffer}
 rule "port buffers"      {4_place}        {^(input|output)\d+$}                     {buffer}
 rule "tie cells"         $netlist_stage   $netlist_names                            {tie}
 rule "spares"            $stages          {^spare_}                                 $cell_kinds
