@@ -255,6 +255,12 @@ clock-2    b849cd8  routed trial   -2.17               +0.05             0      
                                                                                 to 0.433 ns
 clock-3    ae2bbfc  routed trial   -1.58               +0.05             0      on route-23, 4 threads: 2 taps
                                                                                 swapped, 181 registers moved
+fix-7      ae2bbfc  last repair    -0.03     -0.05     +0.05             0      run 36; resizer read +0.155 ns
+final-21   ae2bbfc  final          -0.03     -0.05     +0.05   0         0      run 36; clock window 2.455 to
+                                                                                2.936 ns, lead 0.315 to 0.445 ns
+                                                                                (PASS; section 14.8)
+fix-8      6aeab6e  second repair  -0.03     -0.04     +0.05             0      run 37 (8_fix2); reverted at
+                                                                                4d09b2f (section 14.9)
 final-20   0d0e79c  final          +0.05     0         +0.05   0         0      run 34 (make gds); window 2.296
                                                                                 to 2.924 ns; electrical fails on
                                                                                 one tap's slew (section 14.6)
@@ -354,7 +360,9 @@ gds`` (section 14.5), final-20 its final stage; cts-24 to route-23 are
 run 35, the same in a clean clone of 662d37f (section 14.6), and cts-25
 is run 36, of 8704f78 (section 14.7), with groute-41 and route-24; eco-24
 is run 36's routed repair at ae2bbfc, and clock-2 and clock-3 are trials of
-the routed clock moves on route-23 (section 14.8). Their DRC figures are the
+the routed clock moves on route-23 (section 14.8); fix-7 and final-21 are
+run 36's last repair and final stage at ae2bbfc, and fix-8 is run 37's
+second last repair (section 14.9). Their DRC figures are the
 router's counts.
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
