@@ -10,8 +10,8 @@ switched supply domain (VDD_PBB) that the board regulator can turn off.
 
 ![Routed layout](runs/final.png)
 
-The picture is run 33's final database (release 1.1's layout, not yet
-released), drawn by flow/image.tcl.
+The picture is run 36's final database (the candidate layout of release
+1.1, not yet released), drawn by flow/image.tcl.
 
 Releases are named by commit; the repository carries no tags.
 
@@ -70,7 +70,7 @@ section of the specification (doc/specification.rst) and its record
 | Spare cells: 88 groups of 14 cells (run 29) (inverters, NAND2, NOR2, AND-OR, XOR, mux, buffer, resettable flop, ties) in the west column, the south band and the switched region, 1.8% of release 1.0's cell area, every logic cell within 150 um of a group, fixed and dont_touch, named `spare_*` and `u_pbb.spare_*` | 10.4 | in the flow (place.tcl); `make check-floorplan`, `make upf-check` and their spare bad inputs |
 | Decoupling: sg13g2_decap_8 and _4 ahead of the fillers in every fill; 35.5 and 17.9 fF a cell (ngspice, typical corner); on run 28's global route 1.21 nF on VDD and 2.91 nF on VDD_PBB, 96% of the free area | 10.5 | in the flow (route.tcl, antenna.tcl, eco.tcl); `make decap-report` and its bad input; since 78a7faf the first detailed route sees fillers only and the decaps go in after it; run 30's route: 34,425 decaps on VDD and 80,483 on VDD_PBB, 0 router markers |
 | Data slew limit of 1.0 ns (one eighth of the clk period) in every mode's SDC; release 1.0's database had 817 nets over it at the slow corner, none at the fast | 12 | in the SDC; repaired at placement, global route and the routed repair; run 30's final stage: no net over it (func_on, both corners); its sign-off's electrical check passes, 37 of 37 |
-| Clock window held 50 ps inside 2.4 to 3.0 ns, skew at most 0.55 ns; the tree aimed by the latest flop of each arm and band, the south arm's long branch moved, the taps with their own corrections; the long tree nets with double spacing (0d0e79c), corrections of a tree routed so (662d37f), early macro input registers delayed and taps within 1,200 um (8704f78) | 7.1 | in the flow (cts.tcl); `make clock-window` holds the margin; run 33's final database fails it (2.441 to 3.008 ns, skew 0.568 ns); run 35's route meets window and skew (2.451 to 2.944 ns, 0.493 ns) and misses the macro lead (0.233 to 0.458 ns); run 36 is under way (open item) |
+| Clock window held 50 ps inside 2.4 to 3.0 ns, skew at most 0.55 ns; the tree aimed by the latest flop of each arm and band, the south arm's long branch moved, the taps with their own corrections; the long tree nets with double spacing (0d0e79c), corrections of a tree routed so (662d37f), early macro input registers delayed and taps within 1,200 um (8704f78), and the routed repair's clock moves: slower tap cells or buffer stages for a macro below 2.465 ns, buffer stages for an input register short of its lead (b849cd8, ae2bbfc) | 7.1 | in the flow (cts.tcl, clock_eco.tcl); `make clock-window` holds the margin; run 33's final database fails it (2.441 to 3.008 ns, skew 0.568 ns); run 36's final database meets it: 2.455 to 2.936 ns, skew 0.481 ns slow and 0.260 ns fast, macro lead 0.315 to 0.445 ns (scripts/check_clock_window.tcl on 9_final with its slow and fast SPEF; runs/closure.rst, section 14.8) |
 | Antennas mended at global route (two rounds with a 30% margin before the last repair, one after it for gates over the rule), routed rounds with a diode beside every gate at risk, and on the piece over the rule where a diode beside the gate was joined above it | 10.6 | in the flow (groute.tcl, antenna.tcl); run 30: 20 nets after the detailed route, 31, 5, 2, 2, 2, 2 in the routed rounds; since 528e361 the diode on the piece; run 33: 33 nets after the detailed route, 31, 1, 2, 0 in the routed rounds and 0 after the last repair; its sign-off's antenna check passes |
 | Cross-rail check: port budgets from the reference register's nominal arrival | 12 | `make cross-rail-timing`; runs 26 and 27 now agree (the old check read +0.601 and +0.104 ns on the same path); since 289fefc it relinks the dont_touch spare cells in memory (run 33 had stopped with ODB-0368) |
 | Instance accounting and power split | 10.1, 10.3 | `make cell-accounting` and its bad input; tables below |
@@ -130,8 +130,8 @@ figures.
 | Hold | no negative slack | met in every mode and corner (worst +0.031 ns, fast corner) | run 33 sign-off |
 | Slew, load and fanout | within Liberty's and the SDC's limits | met in every mode and corner (slowest data slew 0.979 ns against 1.0 ns; fanout 8 against 8, diodes not counted) | run 33 sign-off (electrical) |
 | Port buffers | every digital port meets a buffer or pad | no port meets logic without one | run 33 sign-off (electrical) |
-| clk insertion 2.4 to 3.0 ns, skew 0.6 ns | every flop and macro pin | **not met**: 2.441 to 3.008 ns at the slow corner, skew 0.568 ns (0.276 ns fast); the switched north band is 0.008 ns late. Run 35's route (not a final database): 2.451 to 2.944 ns, skew 0.493 ns (0.267 ns fast) | `make clock-window`, run 33; scripts/check_clock_window.tcl on run 35's 7_route (runs/closure.rst, section 14.6) |
-| Macro lead on inputs | 0.3 to 0.5 ns | **not met**: 0.247 to 0.547 ns (the low figures are ctable ways 0 and 2 against the BIST controller's registers). Run 35's route: 0.233 to 0.458 ns (btable ways 0 and 1, ctable results of ways 0 and 1 short) | `make clock-window`, run 33; run 35's 7_route |
+| clk insertion 2.4 to 3.0 ns, skew 0.6 ns | every flop and macro pin | met: 2.455 to 2.936 ns at the slow corner, skew 0.481 ns (0.260 ns fast), inside the build target of 2.45 to 2.95 ns and 0.55 ns (run 33: 2.441 to 3.008 ns, not met) | scripts/check_clock_window.tcl on run 36's 9_final with its slow and fast SPEF (runs/closure.rst, section 14.8) |
+| Macro lead on inputs | 0.3 to 0.5 ns | met: 0.315 to 0.445 ns (run 33: 0.247 to 0.547 ns, not met) | the same run |
 | Power of the workload | | 127.0 mW in the capacity phase (23.7 to 39.8 us), typical corner: macros 47.4, registers 36.7, clock tree 35.3, combinational 7.7 mW | run 33 sign-off (`power_mw`) |
 | Static IR drop | 1.6% at the workload's highest power | VDD 0.80%, VDD_PBB 1.59%, VSS 0.73% at the ten taps of each rail | run 33 sign-off (ir) |
 | Cross-rail timing | no negative slack | passes in both pairings and directions (worst: setup +0.074 ns into the switched domain with it at 1.35 V, hold +0.555 ns into it with the always-on cells at 1.35 V) | `make cross-rail-timing`, run 33 |
