@@ -18,7 +18,7 @@ Releases are named by commit; the repository carries no tags.
 | Release | Commit | Run | `make signoff` | `signoff run --release` |
 |---|---|---|---|---|
 | 1.0 | 67d7846 | run 26, clean checkout, 8 threads (runs/closure.rst, section 12.13) | SIGNOFF PASS, 30 passed; every project check passes and fails on its bad input | SIGNOFF PASS, 30 passed |
-| 1.1 | not released | run 33 of 0a02b63: a clean clone of b0903eb, resumed at 0a02b63 from its routed repair, 8 threads (runs/closure.rst, sections 14.3 and 14.4) | not run as one command; its steps: `make gds`, `make views` beside `signoff run --record` (SIGNOFF PASS, 28 passed), and the project checks (28 of 29 targets pass, four of them run again at 289fefc; clock-window fails, see Open items) | SIGNOFF PASS, 30 passed; not applicable: frozen, rebuilt, levels, faults |
+| 1.1 | not released | run 36 of ae2bbfc: `make signoff THREADS=8` in a clean clone of 8704f78 with run 33's synthesis to placement, moved to ae2bbfc at its routed repair (runs/closure.rst, sections 14.7 to 14.9) | not one command: make was stopped twice and its last steps run by hand (`make views`, then `signoff run --record -j 10` beside `make project-checks`); SIGNOFF FAIL, 28 passed, slack failed (-0.031 ns); project checks 29 of 29 pass | not run |
 
 Later commits than 67d7846 change the antenna rounds (2afa173, section
 12.14), the testbench (672fe50, runs/rtl_timing.rst, section 12), and
@@ -104,11 +104,12 @@ total 126.19 mW (VDD 20.99 mW, VDD_PBB 105.20 mW).
 
 ## Status against the targets
 
-The figures come from run 33 (runs/closure.rst, sections 14.3 and 14.4),
-the layout of release 1.1 at 0a02b63, which is not released; release 1.0's
-figures (run 26) are in runs/closure.rst, section 12.13. "Sign-off" is
-run 33's `signoff run --record` and `--release`, which gave the same
-figures.
+Rows that name run 36 come from run 36 (ae2bbfc; runs/closure.rst,
+sections 14.7 to 14.9), the candidate layout of release 1.1: its `signoff
+run --record -j 10` (SIGNOFF FAIL: 28 passed, slack failed) and its project
+checks (29 of 29 targets pass). The other rows come from run 33 (sections
+14.3 and 14.4), the layout before it; release 1.0's figures (run 26) are in
+runs/closure.rst, section 12.13.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -116,28 +117,28 @@ figures.
 | Peak phase at 47.6 Mpps | every descriptor accepted | accepted | run 33 sign-off (bench `+test=workload`) |
 | Latency | at most 10 cycles | 8 cycles | run 33 sign-off (`bench_latency_cycles`) |
 | Bench runs, RTL and netlists | all pass | 15 of 15 on the RTL; 22 of 22 gate-level items (synthesized and final netlists) | run 33 sign-off (bench, gatesim) |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 16 of 20 (survivors listed under Open items) | run 33 sign-off (mutants) |
-| Coverage | 90% of lines and branches | 97.7% lines, 97.1% branches | run 33 sign-off (coverage) |
+| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors listed under Open items) | run 36 sign-off (mutants) |
+| Coverage | 90% of lines and branches | 97.7% lines, 97.1% branches | run 36 sign-off (coverage) |
 | Logic cells at first synthesis | about 31,000 | 29,680 (6,688 flip-flops) | run 33's synthesis (36,252 with 3,483 buffers and 3,089 tie cells) |
-| Instances in the final database | about 31,000 | 46,218 standard cells (logic, repair buffers, clock tree, port buffers, 1,232 spares) and 11 macros; 186,609 with 114,487 decaps, 23,144 filler cells and 2,749 antenna diodes | run 33 (`make cell-accounting`) |
+| Instances in the final database | about 31,000 | 46,276 standard cells (logic, repair buffers, clock tree, port buffers, spares) and 11 macros; 186,447 in all with decaps, filler cells and antenna diodes | run 36 (`make cell-accounting`) |
 | Die area | at most 3.6 mm2 | 3.579 mm2 (die 2,309.28 x 1,549.80 um) | run 33 sign-off (`die_area_um2`) |
 | Utilization, aspect | 52%, 1.45 to 1.55 | 51.6% at floorplan, 55% final, 1.499 (core 2,289.12 x 1,527.12 um) | run 33 (`make check-floorplan`, final stage) |
 | Placed timing, slow corner | WNS at least 0 | 0.00 ns, TNS 0 | run 33 (placement stage) |
 | Global-route overflow | none | 0 at every step | run 33 |
-| Router and DRC markers | none | router 0; the kit's decks pass with no marker | run 33 sign-off (routing, drc) |
-| LVS | clean | clean, 13 of 13 | run 33 sign-off |
-| Setup, every mode and corner | no negative slack | met in every mode and corner (worst +0.176 ns, slow corner) | run 33 sign-off |
-| Hold | no negative slack | met in every mode and corner (worst +0.031 ns, fast corner) | run 33 sign-off |
-| Slew, load and fanout | within Liberty's and the SDC's limits | met in every mode and corner (slowest data slew 0.979 ns against 1.0 ns; fanout 8 against 8, diodes not counted) | run 33 sign-off (electrical) |
+| Router and DRC markers | none | router 0; the kit's decks pass with no marker | run 36 sign-off (routing, drc) |
+| LVS | clean | clean, 13 of 13 | run 36 sign-off |
+| Setup, every mode and corner | no negative slack | **not met**: -0.031 ns at the slow corner in func_on, func_off and bist, 2 of 14,589 endpoints (u_power_seq.ready_q to ctable way 2's key_din_q[63]); run 33: +0.176 ns | run 36 sign-off (slack) |
+| Hold | no negative slack | met in every mode and corner (worst +0.045 ns) | run 36 sign-off (`hold_slack_ns`) |
+| Slew, load and fanout | within Liberty's and the SDC's limits | met in every mode and corner, macro clock pins included (slowest data slew 0.997 ns against 1.0 ns; fanout 8 against 8, diodes not counted) | run 36 sign-off (electrical, 37 of 37) |
 | Port buffers | every digital port meets a buffer or pad | no port meets logic without one | run 33 sign-off (electrical) |
 | clk insertion 2.4 to 3.0 ns, skew 0.6 ns | every flop and macro pin | met: 2.455 to 2.936 ns at the slow corner, skew 0.481 ns (0.260 ns fast), inside the build target of 2.45 to 2.95 ns and 0.55 ns (run 33: 2.441 to 3.008 ns, not met) | scripts/check_clock_window.tcl on run 36's 9_final with its slow and fast SPEF (runs/closure.rst, section 14.8) |
 | Macro lead on inputs | 0.3 to 0.5 ns | met: 0.315 to 0.445 ns (run 33: 0.247 to 0.547 ns, not met) | the same run |
-| Power of the workload | | 127.0 mW in the capacity phase (23.7 to 39.8 us), typical corner: macros 47.4, registers 36.7, clock tree 35.3, combinational 7.7 mW | run 33 sign-off (`power_mw`) |
-| Static IR drop | 1.6% at the workload's highest power | VDD 0.80%, VDD_PBB 1.59%, VSS 0.73% at the ten taps of each rail | run 33 sign-off (ir) |
-| Cross-rail timing | no negative slack | passes in both pairings and directions (worst: setup +0.074 ns into the switched domain with it at 1.35 V, hold +0.555 ns into it with the always-on cells at 1.35 V) | `make cross-rail-timing`, run 33 |
-| Scan shift, power sequence, BIST, four-state reset, UPF, power sources, floorplan, decaps, accounting | pass | all pass, and each fails on its bad input | project checks, run 33 |
-| Clock window check | pass | fails (the two rows above); its bad input fails as it must | `make clock-window`, run 33 |
-| Timing models against the block | within 0.05 ns | pass (18 arcs in each of six views), and the bad input fails | `make views-models`, run 33 |
+| Power of the workload | | 127.2 mW in the capacity phase (23.7 to 39.8 us), typical corner | run 36 sign-off (`power_mw`) |
+| Static IR drop | 1.6% at the workload's highest power | VDD 1.00%, VDD_PBB 1.43%, VSS 0.73% at the ten taps of each rail | run 36 sign-off (ir) |
+| Cross-rail timing | no negative slack | passes in both pairings and directions (worst: setup +0.019 ns into the switched domain with it at 1.35 V, hold +0.512 ns into it with the always-on cells at 1.35 V) | `make cross-rail-timing`, run 36 |
+| Scan shift, power sequence, BIST, four-state reset, UPF, power sources, floorplan, decaps, accounting | pass | all pass, and each fails on its bad input | project checks, run 36 |
+| Clock window check | pass | passes; its bad input fails as it must | `make clock-window`, run 36 |
+| Timing models against the block | within 0.05 ns | pass, and the bad input fails | `make views-models`, run 36 |
 | Antennas | none | none (33 nets after the detailed route; 31, 1, 2, 0 in the routed rounds, 0 after the last repair) | run 33 sign-off (antenna) |
 
 ## Open items
@@ -145,43 +146,27 @@ figures.
 Release 1.0 has nothing of the sign-off open. Release 1.1 is not released,
 and these items stand:
 
-- The clock window. On run 33's final database `make clock-window` reads
-  2.441 to 3.008 ns at the slow corner, skew 0.568 ns (0.276 ns fast) and a
-  macro lead of 0.247 to 0.547 ns; the north band's trunk had 41 fF more
-  coupling than in run 32 (runs/closure.rst, section 14.4). The sign-off's
-  clocks check passes (it judges port skew and clock slew, not this
-  window). Since then (sections 14.5 to 14.7): run 34 put double spacing
-  on the 72 long tree nets in the tree stage with corrections from a
-  routed trial, and missed further (2.307 to 2.925 ns at its route, skew
-  0.618 ns), since the trial had not seen the trunks that the flow now
-  lays; run 35 took its corrections from run 34's own extraction and met
-  the window and the skew at its route (2.451 to 2.944 ns, 0.493 ns) but
-  not the macro lead (0.233 to 0.458 ns), because the input registers of
-  four macros start before 2.75 ns; run 34's final database read about
-  0.011 ns earlier than its route, so run 35's bottom edge would lie about
-  0.01 ns under the build target's 2.45 ns. 8704f78 delays such registers
-  and caps the tap reach; run 36 of it delayed 93 input registers, found
-  every macro a tap inside its window (predicted 2.492 to 2.935 ns, leads
-  from 0.304 ns) and had reached its global route when this was written. Runs 35 and 36 have no final
-  database and no sign-off yet.
-- Run 34's final database fails the sign-off's electrical check on one
-  macro: ctable way 0's result macro reads 0.3854 ns of clock slew at the
-  fast corner against 0.38 ns, through a tap fed over about 1.6 mm (`signoff
-  run --only ... electrical`; slack, routing and antenna pass). 8704f78
-  caps the tap reach at 1,200 um; not yet seen on a routed database.
-- `make signoff` has not been run as one command on release 1.1's flow,
-  and release 1.1 needs it from a clean checkout of its release commit.
-  Runs 34 to 36 were started as `make signoff THREADS=8` in clean clones
-  of 0d0e79c, 662d37f and 8704f78, each with run 33's synthesis to
-  placement copied in (their stamps matched, so make began at the clock
-  tree); run 34 was stopped in its routed repair and finished as `make
-  gds`, and runs 35 and 36 had not finished when this was written.
-  Run 33 ran its steps: `make gds THREADS=8` (stopped in the last repair
-  at b0903eb, resumed at 0a02b63), `make views THREADS=8` beside `signoff
-  run --record -j 10` (SIGNOFF PASS, 28 passed; lock not applicable, since
-  the clone had no lock beside it), then `signoff run --release -j 8`
-  (SIGNOFF PASS, 30 passed, lock included) and the project checks' recipe
-  target by target (28 of 29 pass; clock-window fails).
+- Setup at the slow corner. Run 36's final database misses by 0.031 ns
+  on two endpoints (u_power_seq.ready_q through the switched domain's
+  enable buffers into ctable way 2's key_din_q[63]; func_on, func_off and
+  bist), the only check that fails its sign-off run. The last repair's
+  resizer read +0.155 ns where the extraction gave -0.031 ns, since a net
+  that it changes loses its parasitics (EST-0027); a second last repair
+  (run 37) gained 0.002 ns and was taken out. 7e2fadd sizes the cells on
+  such paths first, each swap measured on the extracted parasitics: on
+  run 36's final database three buffers to sg13g2_buf_16 gave +0.006 ns,
+  on its last repair's input -0.029 ns before the resizer (runs/closure.rst,
+  section 14.9). No layout has been made with it yet.
+- Release 1.1 needs a layout that passes, `make signoff` as one command
+  from a clean checkout of its commit, and `signoff run --release`.
+- The clock window is met on run 36's final database (2.455 to 2.936 ns,
+  skew 0.481 ns slow and 0.260 ns fast, macro lead 0.315 to 0.445 ns; `make
+  clock-window` in its project checks), with the routed repair's clock
+  moves of ae2bbfc, which swapped one tap there. A layout made with 7e2fadd
+  changes only the last repair, so its tree should stand; that is not yet
+  measured. Its bottom edge lies 0.005 ns above the build target.
+- Run 34's electrical miss on a macro clock pin (0.3854 ns of slew against
+  0.38) is gone: run 36's sign-off passes the electrical check, 37 of 37.
 - Run 33's folder is not one run from end to end. `make final-image
   THREADS=1` in it rebuilt synthesis to the clock tree at one thread, since
   each stamp holds the thread count; those stages and the global route
@@ -199,9 +184,9 @@ and these items stand:
   their figures up to the global route and differ from the detailed route
   on; whether that comes from synthesis has not been traced, nor the cause
   inside Yosys.
-- Static IR drop on VDD_PBB reads 1.59% against the limit of 1.6% (run 33,
-  and 1.59% in run 32), at u_pbb.fanout27135; release 1.0 read 0.84%. The
-  cause of the rise has not been traced.
+- Static IR drop on VDD_PBB read 1.59% against the limit of 1.6% in runs
+  32 and 33, and 1.43% in run 36 (at u_pbb.fanout27135 in all three);
+  release 1.0 read 0.84%. The cause of the rise has not been traced.
 - The routed repair of runs 32 and 33 ends below zero (-0.530 and -0.768
   ns); the last repair brings both above it (+0.136 and +0.176 ns).
 - Four drivers reach a fanout of 9 against 8 in the flow's own report of
