@@ -18,7 +18,7 @@ Releases are named by commit; the repository carries no tags.
 | Release | Commit | Run | `make signoff` | `signoff run --release` |
 |---|---|---|---|---|
 | 1.0 | 67d7846 | run 26, clean checkout, 8 threads (runs/closure.rst, section 12.13) | SIGNOFF PASS, 30 passed; every project check passes and fails on its bad input | SIGNOFF PASS, 30 passed |
-| 1.1 | not released | run 36 of ae2bbfc: `make signoff THREADS=8` in a clean clone of 8704f78 with run 33's synthesis to placement, moved to ae2bbfc at its routed repair (runs/closure.rst, sections 14.7 to 14.9) | not one command: make was stopped twice and its last steps run by hand (`make views`, then `signoff run --record -j 10` beside `make project-checks`); SIGNOFF FAIL, 28 passed, slack failed (-0.031 ns); project checks 29 of 29 pass | not run |
+| 1.1 | not released | run 36 of ae2bbfc: `make signoff THREADS=8` in a clean clone of 8704f78 with run 33's synthesis to placement, moved to ae2bbfc at its routed repair (runs/closure.rst, sections 14.7 to 14.9) | not one command: make was stopped three times (a session's end, the move to ae2bbfc, and ahead of the sign-off run once setup had missed) and its last steps run by hand (`make views`, then `signoff run --record -j 10` beside `make project-checks`); SIGNOFF FAIL, 28 passed, slack failed (-0.031 ns); project checks 29 of 29 pass | not run |
 
 Later commits than 67d7846 change the antenna rounds (2afa173, section
 12.14), the testbench (672fe50, runs/rtl_timing.rst, section 12), and
@@ -73,6 +73,7 @@ section of the specification (doc/specification.rst) and its record
 | Clock window held 50 ps inside 2.4 to 3.0 ns, skew at most 0.55 ns; the tree aimed by the latest flop of each arm and band, the south arm's long branch moved, the taps with their own corrections; the long tree nets with double spacing (0d0e79c), corrections of a tree routed so (662d37f), early macro input registers delayed and taps within 1,200 um (8704f78), and the routed repair's clock moves: slower tap cells or buffer stages for a macro below 2.465 ns, buffer stages for an input register short of its lead (b849cd8, ae2bbfc) | 7.1 | in the flow (cts.tcl, clock_eco.tcl); `make clock-window` holds the margin; run 33's final database fails it (2.441 to 3.008 ns, skew 0.568 ns); run 36's final database meets it: 2.455 to 2.936 ns, skew 0.481 ns slow and 0.260 ns fast, macro lead 0.315 to 0.445 ns (scripts/check_clock_window.tcl on 9_final with its slow and fast SPEF; runs/closure.rst, section 14.8) |
 | Antennas mended at global route (two rounds with a 30% margin before the last repair, one after it for gates over the rule), routed rounds with a diode beside every gate at risk, and on the piece over the rule where a diode beside the gate was joined above it | 10.6 | in the flow (groute.tcl, antenna.tcl); run 30: 20 nets after the detailed route, 31, 5, 2, 2, 2, 2 in the routed rounds; since 528e361 the diode on the piece; run 33: 33 nets after the detailed route, 31, 1, 2, 0 in the routed rounds and 0 after the last repair; its sign-off's antenna check passes |
 | Cross-rail check: port budgets from the reference register's nominal arrival | 12 | `make cross-rail-timing`; runs 26 and 27 now agree (the old check read +0.601 and +0.104 ns on the same path); since 289fefc it relinks the dont_touch spare cells in memory (run 33 had stopped with ODB-0368) |
+| Last repair: cells on paths below 0.05 ns upsized first, each swap measured on the extracted parasitics, ahead of the resizer (7e2fadd) | none | in the flow (size_eco.tcl); trials on run 36's databases (runs/closure.rst, section 14.9); no layout made with it yet |
 | Instance accounting and power split | 10.1, 10.3 | `make cell-accounting` and its bad input; tables below |
 
 Release 1.0's final database by function (run 26's twin, which repeats run
