@@ -487,15 +487,6 @@ set eco_antenna_rounds     0
 # the first).
 set fix_antenna_rounds     0
 set eco_fanout_buffer      sg13g2_buf_4
-# The last repair first upsizes cells on paths below this slack, measured
-# on the extracted parasitics (size_eco.tcl): up to this many paths a
-# round, and rounds while a size is kept. Registers, delay cells and clock
-# gates keep their size. A trial on run 36's final database took three
-# sg13g2_buf_8 on its worst path to sg13g2_buf_16, from -0.031 to +0.006 ns.
-set eco_size_slack         0.05
-set eco_size_paths         20
-set eco_size_rounds        6
-set eco_size_skip          {sg13g2_sdf* sg13g2_df* sg13g2_dly* sg13g2_*lgcp* sg13g2_dll*}
 
 # Clock pins moved by the routed repair (clock_eco.tcl), on the routed
 # stage's extraction at the slow corner. The floor lies 15 ps above the

@@ -5,7 +5,6 @@
 source $::env(FLOW_COMMON)
 source [file join [file dirname [info script]] repair.tcl]
 source [file join [file dirname [info script]] clock_eco.tcl]
-source [file join [file dirname [info script]] size_eco.tcl]
 
 # The stage runs twice: on the routed database (8_eco), and for the last
 # violations on the database after the diode rounds (8_fix, ECO_SOURCE and
@@ -358,7 +357,6 @@ if {$repair_needed} {
         # that the resizer makes reads as a wire of no length (EST-0027),
         # and the first trial of this stage, with the full repair, put a
         # sg13g2_buf_1 (fanout30405) on a long wire at 1.32 ns (-1.39 ns).
-        size_failing_paths
         buffer_electrical_violators $electrical_before
         split_fanout_violators
         repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp \
