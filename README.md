@@ -73,7 +73,6 @@ section of the specification (doc/specification.rst) and its record
 | Clock window held 50 ps inside 2.4 to 3.0 ns, skew at most 0.55 ns; the tree aimed by the latest flop of each arm and band, the south arm's long branch moved, the taps with their own corrections; the long tree nets with double spacing (0d0e79c), corrections of a tree routed so (662d37f), early macro input registers delayed and taps within 1,200 um (8704f78), and the routed repair's clock moves: slower tap cells or buffer stages for a macro below 2.465 ns, buffer stages for an input register short of its lead (b849cd8, ae2bbfc) | 7.1 | in the flow (cts.tcl, clock_eco.tcl); `make clock-window` holds the margin; run 33's final database fails it (2.441 to 3.008 ns, skew 0.568 ns); run 36's final database meets it: 2.455 to 2.936 ns, skew 0.481 ns slow and 0.260 ns fast, macro lead 0.315 to 0.445 ns (scripts/check_clock_window.tcl on 9_final with its slow and fast SPEF; runs/closure.rst, section 14.8) |
 | Antennas mended at global route (two rounds with a 30% margin before the last repair, one after it for gates over the rule), routed rounds with a diode beside every gate at risk, and on the piece over the rule where a diode beside the gate was joined above it | 10.6 | in the flow (groute.tcl, antenna.tcl); run 30: 20 nets after the detailed route, 31, 5, 2, 2, 2, 2 in the routed rounds; since 528e361 the diode on the piece; run 33: 33 nets after the detailed route, 31, 1, 2, 0 in the routed rounds and 0 after the last repair; its sign-off's antenna check passes |
 | Cross-rail check: port budgets from the reference register's nominal arrival | 12 | `make cross-rail-timing`; runs 26 and 27 now agree (the old check read +0.601 and +0.104 ns on the same path); since 289fefc it relinks the dont_touch spare cells in memory (run 33 had stopped with ODB-0368) |
-| Last repair: cells on paths below 0.05 ns upsized first, each swap measured on the extracted parasitics, ahead of the resizer (7e2fadd) | none | in the flow (size_eco.tcl); trials on run 36's databases (runs/closure.rst, section 14.9); no layout made with it yet |
 | Instance accounting and power split | 10.1, 10.3 | `make cell-accounting` and its bad input; tables below |
 
 Release 1.0's final database by function (run 26's twin, which repeats run
@@ -153,19 +152,19 @@ and these items stand:
   bist), the only check that fails its sign-off run. The last repair's
   resizer read +0.155 ns where the extraction gave -0.031 ns, since a net
   that it changes loses its parasitics (EST-0027); a second last repair
-  (run 37) gained 0.002 ns and was taken out. 7e2fadd sizes the cells on
-  such paths first, each swap measured on the extracted parasitics: on
-  run 36's final database three buffers to sg13g2_buf_16 gave +0.006 ns,
-  on its last repair's input -0.029 ns before the resizer (runs/closure.rst,
-  section 14.9). No layout has been made with it yet.
+  (run 37) gained 0.002 ns and was taken out. Sizing the cells first, each
+  swap measured on the extracted parasitics (7e2fadd), gave +0.006 ns on
+  run 36's final database in place, but a trial of the whole last repair
+  with it read -0.107 ns after its route, since the larger buffers loaded
+  their drivers and the route changed; it was taken out again (9472cd1,
+  runs/closure.rst, section 14.9). No fix is in the flow yet.
 - Release 1.1 needs a layout that passes, `make signoff` as one command
   from a clean checkout of its commit, and `signoff run --release`.
 - The clock window is met on run 36's final database (2.455 to 2.936 ns,
   skew 0.481 ns slow and 0.260 ns fast, macro lead 0.315 to 0.445 ns; `make
   clock-window` in its project checks), with the routed repair's clock
-  moves of ae2bbfc, which swapped one tap there. A layout made with 7e2fadd
-  changes only the last repair, so its tree should stand; that is not yet
-  measured. Its bottom edge lies 0.005 ns above the build target.
+  moves of ae2bbfc, which swapped one tap there. Its bottom edge lies
+  0.005 ns above the build target.
 - Run 34's electrical miss on a macro clock pin (0.3854 ns of slew against
   0.38) is gone: run 36's sign-off passes the electrical check, 37 of 37.
 - Run 33's folder is not one run from end to end. `make final-image
