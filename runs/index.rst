@@ -261,6 +261,9 @@ final-21   ae2bbfc  final          -0.03     -0.05     +0.05   0         0      
                                                                                 (PASS; section 14.8)
 fix-8      6aeab6e  second repair  -0.03     -0.04     +0.05             0      run 37 (8_fix2); reverted at
                                                                                 4d09b2f (section 14.9)
+fix-9      7e2fadd  last repair    -0.11               +0.05             0      trial on run 36's 8_antenna, 3
+                                                                                threads; sizing first; reverted
+                                                                                at 9472cd1 (section 14.9)
 final-20   0d0e79c  final          +0.05     0         +0.05   0         0      run 34 (make gds); window 2.296
                                                                                 to 2.924 ns; electrical fails on
                                                                                 one tap's slew (section 14.6)
@@ -362,7 +365,8 @@ is run 36, of 8704f78 (section 14.7), with groute-41 and route-24; eco-24
 is run 36's routed repair at ae2bbfc, and clock-2 and clock-3 are trials of
 the routed clock moves on route-23 (section 14.8); fix-7 and final-21 are
 run 36's last repair and final stage at ae2bbfc, and fix-8 is run 37's
-second last repair (section 14.9). Their DRC figures are the
+second last repair and fix-9 a trial of the last repair with sizing first
+(section 14.9). Their DRC figures are the
 router's counts.
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
