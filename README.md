@@ -265,7 +265,7 @@ database with a macro in R180 and on one with spares removed and moved),
 `signoff run --early` on the placed database, and the skew bench of the
 crossings with its two bad inputs (`make crossing-skew`). It took 14
 minutes 9 seconds at 8 threads in a clean clone of 47e550d, with an empty
-HOME, beside a sign-off run of 10 cores, and 16 minutes 57 seconds for
+HOME, beside a 3-thread routed trial, and 16 minutes 57 seconds for
 ae2bbfc beside a layout run of 8 threads. Later commits change the routed
 repair's stages back to ae2bbfc's, the instance accounting and documents,
 none of which CI runs.
