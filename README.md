@@ -55,7 +55,7 @@ minutes).
 | `make signoff` (project checks) | all 20 targets pass: floorplan, four-state reset, clock window, scan shift, power sequence, BIST, cross-rail timing, power sources, UPF and timing models, and for each the target that sees it fail on its bad input |
 | `signoff run --release` | SIGNOFF PASS brolga_ple: 30 passed; not applicable: frozen, rebuilt, levels, faults |
 
-`signoff/pending` holds no row. The four checks that are not applicable
+At release 1.0, `signoff/pending` held no row. The four checks that are not applicable
 have nothing to judge here: no view is frozen or rebuilt, no macro is a
 hardened level of the project's own, and no fault is listed.
 
@@ -157,7 +157,9 @@ and these items stand:
   run 36's final database in place, but a trial of the whole last repair
   with it read -0.107 ns after its route, since the larger buffers loaded
   their drivers and the route changed; it was taken out again (9472cd1,
-  runs/closure.rst, section 14.9). No fix is in the flow yet.
+  runs/closure.rst, section 14.9). No fix is in the flow yet; the item
+  stands in signoff/pending, so that a sign-off run of this layout reads
+  SIGNOFF OPEN rather than FAIL (run 36's own run had no such row).
 - Release 1.1 needs a layout that passes, `make signoff` as one command
   from a clean checkout of its commit, and `signoff run --release`.
 - The clock window is met on run 36's final database (2.455 to 2.936 ns,
