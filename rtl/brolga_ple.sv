@@ -70,6 +70,7 @@ module brolga_ple #(
   logic        pbb_clock_enable;
   logic        pbb_rst_n;
   logic        pbb_ready;
+  logic        pbb_ready_next;
   logic        pbb_quiet;
   logic        pbb_clear_start;
   logic        data_clamp_q;
@@ -251,6 +252,7 @@ module brolga_ple #(
     .age_interval     (age_interval),
     .tbl_wait_limit   (tbl_wait_limit),
     .ready            (pbb_ready),
+    .ready_next       (pbb_ready_next),
     .clear_start      (pbb_clear_start),
     .clear_done       (pbb_clear_done),
     .idle             (pbb_idle),
@@ -508,6 +510,7 @@ module brolga_ple #(
     .pbb_rst_n           (pbb_rst_n),
     .pbb_clear_start     (pbb_clear_start),
     .ready               (pbb_ready),
+    .ready_next          (pbb_ready_next),
     .quiet               (pbb_quiet),
     .apb_alive           (apb_alive)
   );

@@ -24,6 +24,7 @@ module ple_pbb_core #(
   input  logic [7:0]  tbl_wait_limit,
 
   input  logic        ready,
+  input  logic        ready_next,
   input  logic        clear_start,
   output logic        clear_done,
   output logic        idle,
@@ -166,6 +167,28 @@ module ple_pbb_core #(
   // Enables
   // ==========================================================================
 
+  // Own copy of the sequencer's ready, loaded from its next value, so that
+  // the enables of the tables, queues and engines start at a register beside
+  // them rather than at the end of a long wire from the always-on region.
+  // Both registers clear with the switched reset or before it, and the copy
+  // leaves reset while ready is 0, so they are equal.
+  logic ready_q;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= ready_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      assert (ready_q == ready)
+        else $error("u_pbb.ready_q differs from the sequencer's ready");
+    end
+  end
+
   logic customer_clearing;
   logic backbone_clearing;
   logic clearing;
@@ -175,10 +198,10 @@ module ple_pbb_core #(
   logic engine_abort;
 
   assign clearing      = customer_clearing | backbone_clearing;
-  assign search_enable = ready & ~clearing;
-  assign queue_enable  = ready & ~clearing & ~bist_hold;
-  assign engine_enable = ready & ~clearing & ~bist_hold;
-  assign engine_abort  = ~ready | bist_hold;
+  assign search_enable = ready_q & ~clearing;
+  assign queue_enable  = ready_q & ~clearing & ~bist_hold;
+  assign engine_enable = ready_q & ~clearing & ~bist_hold;
+  assign engine_abort  = ~ready_q | bist_hold;
 
   // ==========================================================================
   // Hashes

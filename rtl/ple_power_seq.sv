@@ -36,6 +36,7 @@ module ple_power_seq (
   output logic        pbb_rst_n,
   output logic        pbb_clear_start,
   output logic        ready,
+  output logic        ready_next,
   output logic        quiet,
   output logic        apb_alive
 );
@@ -256,6 +257,7 @@ module ple_power_seq (
   logic       clock_enable_q;
   logic       pbb_reset_n_q;
   logic       clear_start_q;
+  logic       ready_d;
 
   ple_sync u_sync_run (
     .clk   (clk),
@@ -272,6 +274,27 @@ module ple_power_seq (
   );
 
   assign stop = ~run_sync | ~apb_alive;
+
+  // Ready rises with the data clamps' release once the clear is done, and
+  // falls when the domain stops or a table clear starts. u_pbb loads its own
+  // copy from this value, so that both registers are equal.
+  always_comb begin
+    ready_d = ready_q;
+    case (pbb_state_q)
+      PBB_CLEAR: begin
+        if (!stop && step_count_q[1] && clear_done) begin
+          ready_d = 1'b1;
+        end
+      end
+      PBB_RUN: begin
+        if (stop || table_clear_request) begin
+          ready_d = 1'b0;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
 
   // Power-up: clock, reset release one cycle later, status clamps off with
   // the clear start one cycle after that, clear done, data clamps off.
@@ -291,6 +314,7 @@ module ple_power_seq (
       quiet_q        <= 1'b1;
     end else begin
       clear_start_q <= 1'b0;
+      ready_q       <= ready_d;
       case (pbb_state_q)
         PBB_OFF: begin
           if (!stop) begin
@@ -322,7 +346,6 @@ module ple_power_seq (
             pbb_state_q    <= PBB_RESET;
           end else if (step_count_q[1] & clear_done) begin
             data_clamp_q <= 1'b0;
-            ready_q      <= 1'b1;
             pbb_state_q  <= PBB_RUN;
           end else if (!step_count_q[1]) begin
             step_count_q <= step_count_q + 2'd1;
@@ -332,11 +355,9 @@ module ple_power_seq (
           if (stop) begin
             data_clamp_q   <= 1'b1;
             status_clamp_q <= 1'b1;
-            ready_q        <= 1'b0;
             pbb_state_q    <= PBB_RESET;
           end else if (table_clear_request) begin
             data_clamp_q  <= 1'b1;
-            ready_q       <= 1'b0;
             clear_start_q <= 1'b1;
             step_count_q  <= '0;
             pbb_state_q   <= PBB_CLEAR;
@@ -365,6 +386,7 @@ module ple_power_seq (
   assign pbb_clock_enable = clock_enable_q;
   assign pbb_clear_start  = clear_start_q;
   assign ready            = ready_q;
+  assign ready_next       = ready_d;
   assign quiet            = quiet_q;
 
 endmodule
