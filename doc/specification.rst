@@ -14,8 +14,8 @@ aggregation switch with 12 customer ports (0 to 11) and 2 backbone uplinks
 (12 and 13). It sits between the classifier and the forwarding stage. For
 every frame descriptor it searches the customer table for the destination,
 learns the source, and returns an 80-bit forwarding result at a fixed latency
-of 8 cycles. Ports, packing and registers are given in the interface datasheet
-(doc/interface.rst), which is part of this specification.
+of 8 cycles. Ports, packing and registers are given in the interface
+datasheet, which is part of this specification.
 
 The block is flat, is built in IHP SG13G2, and holds about 31,000 standard
 cells and 11 SRAM macros. It runs at 125 MHz on ``clk``, with APB on its own
@@ -29,11 +29,11 @@ A descriptor is accepted at most once every two cycles, because the destination
 macros. This gives 62.5 M descriptors per second, against 47.6 Mpps of 64-byte
 frames at 32 Gb/s (12 x 1 Gb/s plus 2 x 10 Gb/s at 84 bytes a frame).
 
-The RTL was frozen at commit db6de3d, which gave the switched domain its own
-copy of the slot phase. It was changed twice after that, to remove the worst
-setup, crossing and recovery paths of the routed databases (run record "RTL
-timing fixes", sections 1 and 6). Later changes are made as ECOs on the frozen
-design.
+The switched domain keeps its own copies of the slot phase and of ``ready``.
+Each is loaded from the next value of the always-on register that it copies,
+so both are equal in every cycle, and the enables of the switched pipeline,
+queues and engines start at a register inside the region rather than at the
+end of a long wire from the always-on logic.
 
 2 Units
 =======
@@ -382,9 +382,11 @@ registers, through up to three sg13g2_buf_2 stages. A macro's window
 starts at 2.47 ns and at 0.5 ns before its latest input register, and ends
 0.3 ns before its earliest input register and at its earliest read
 register. Each choice is measured on the placed tree, and the tap wire
-counts at 0.3 of its estimated delay, as the extraction of run 22 gave. No
-tap is fed over more than 1,200 um, which keeps the slew at the macro's
-clock pins within its 0.38 ns limit at the fast corner. An input register
+counts at 0.3 of its estimated delay, because an extracted tap arrives
+earlier than its placed estimate by about 0.7 of that delay (run record
+"Outline and closure runs", section 12.9). No tap is fed over more than
+1,200 um, which keeps the slew at the macro's clock pins within its 0.38 ns
+limit at the fast corner. An input register
 predicted below 2.82 ns (the floor, the least lead and 0.05 ns) gets a
 delay chain of its own, since its macro would otherwise have no window. The
 customer ways load alike address, read enable and result write data
@@ -393,10 +395,10 @@ input registers sit beside it.
 
 The tree is built to targets 50 ps inside the insertion window and the skew
 limit, because the flow's own extraction only estimates the chip's, and
-routing alone moved the extracted arrivals of one tree by about 0.02 ns
-between runs. The targets apply to the extracted final database, at the
-slow corner for the window and at both corners for the skew. They are given
-in the following table.
+routing alone moves the extracted arrivals of one tree by about 0.02 ns
+(run record "Outline and closure runs", section 12.11). The targets apply
+to the extracted final database, at the slow corner for the window and at
+both corners for the skew. They are given in the following table.
 
 =====================================  ==============  ==============
 Figure                                 Specification   Build target
@@ -410,7 +412,8 @@ Macro lead on its input registers      0.3 to 0.5 ns   0.3 to 0.5 ns
 The tree stage aims at its own prediction of the extracted arrival: the
 placed estimate plus a correction for each group of sinks (the west and
 south arms and the north and south bands of the switched arm), taken from
-an extraction of a tree routed with the same rules. The long nets of the trees (the roots,
+an extraction of a tree routed with the same rules (run record "Outline
+and closure runs", section 14.5). The long nets of the trees (the roots,
 trunks, repeaters, insertion chains and the builder's four upper levels,
 over 150 um of half-perimeter) route with twice the layers' spacing, so
 that their neighbours do not set their capacitance. The corrections are
@@ -432,14 +435,16 @@ correction differs from that of the flops. The latest flops are aimed at
 the prediction's own error. The BIST sequencer's registers lie in the
 south arm and must follow every macro by 0.3 ns, so the earliest of them
 bound all eleven macro windows from above, and the south arm's spread
-decides how wide those windows are. Moving the one long branch of the south
-tree (32 counter flops that ran 0.045 ns after the rest) cut that spread
-from 0.21 to 0.14 ns.
+decides how wide those windows are. The move of a long branch to the
+centre of its loads keeps that spread narrow, since the one long branch of
+the south tree (32 counter flops, 0.045 ns after the rest of the arm)
+widens it from 0.14 to 0.21 ns when left in place.
 
 The routed repair measures the routed tree on its extraction and moves
 what the prediction missed, later only. A macro below 2.465 ns (the built
-edge and the 0.011 ns by which the final database reads earlier than its
-route) first gets slower cells in its tap, the tap buffer and the chain
+edge and the 0.011 ns by which the final database can read earlier than its
+route, as given in the run record "Outline and closure runs", section 14.6)
+first gets slower cells in its tap, the tap buffer and the chain
 stages that feed only it, each swap measured on the routed parasitics with
 the clock pin's slew held under 0.30 ns; where no swap reaches the floor it
 gets sg13g2_buf_2 stages ahead of its clock pins, each counted as 0.12 to
@@ -615,88 +620,83 @@ flood list.
 10.1 Sizes
 ----------
 
-The cells and macros measured 1.823 mm2 at RTL freeze (0.775 mm2 of cells
-after routing and 1.048 mm2 of macros). The outline goal is a die of at most
-3.6 mm2, which is 52% utilization in a 1.5:1 core with the block's edge
-margins (10.08 um east and west, 11.34 um north and south). The floorplan
-script sizes the core from the synthesized cell area, grown by 1.22 for scan,
-the clock tree and repair, at 53% utilization and 1.5:1, and rounds it up
-to whole sites and row pairs. A customer row needs two ways of 1,031.68 um
-(a 784.48 um key macro, a 10.40 um gap on the site grid, a 236.80 um result
-macro), the 140 um
-vertical channel and the always-on column with its halo, so the row sets a
-lower bound on the width as well.
+The outline is derived from 1.823 mm2 of cells and macros at RTL freeze
+(0.775 mm2 of cells after routing and 1.048 mm2 of macros). The outline
+goal is a die of at most 3.6 mm2, which is 52% utilization in a 1.5:1 core
+with the block's edge margins (10.08 um east and west, 11.34 um north and
+south). The floorplan script sizes the core from the synthesized cell area,
+grown by 1.22 for scan, the clock tree and repair, at 53% utilization and
+1.5:1, and rounds it up to whole sites and row pairs. A customer row needs
+two ways of 1,031.68 um (a 784.48 um key macro, a 10.40 um gap on the site
+grid, a 236.80 um result macro), the 140 um vertical channel and the
+always-on column with its halo, so the row sets a lower bound on the width
+as well.
 
-The always-on column holds the port logic of the descriptor and result ports,
-their clamps and buffers, which took 34,000 um2 in run 4, or 27 um of the
-column's 1,280 um height at full density. At 80 um the column is a third full and still
-takes its two TopMetal1 straps. The row then needs 2,288.8 um, and the core is
-2,289.12 x 1,527.12 um (aspect 1.499), the die 2,309.28 x 1,549.80 um
-(3.579 mm2). In run 6 the column's rows (76.8 x 1,243.6 um) held 19,791 um2
-of cells, 21%, and the rest of the port logic sat in the south band. With the
-140 um column of run 4 the row alone set the core at
-2,349 um and the die at 3.779 mm2.
+The always-on column holds the port logic of the descriptor and result
+ports, their clamps and buffers. These take about 34,000 um2 of cells (run
+record "Outline and closure runs", section 2), or 27 um of the column's
+1,280 um height at full density. At 80 um the column is a third full and
+still takes its two TopMetal1 straps. The row then needs 2,288.8 um, and
+the core is 2,289.12 x 1,527.12 um (aspect 1.499), the die 2,309.28 x
+1,549.80 um (3.579 mm2). The column's rows measure 76.8 x 1,243.6 um, and
+placement puts part of the port logic in the south band.
 
-The synthesized netlist holds 29,301 logic cells, 6,690 of them flip-flops,
-3,380 buffers, 2,558 tie cells and the 11 macros. The buffers come from the
-``buffer -c`` step of the ABC script (``synth_abc_script``), which splits
-every net of more than ten loads, ABC's default fanout, into a tree, so
-1,799 of them drive exactly ten loads. The floorplan removes all of them
-but the buffer of the clamp enable, which scan stitching finds by name, and
-placement buffers the nets again against the placed loads and Liberty's
-fanout limit of 8. Each tie cell drives one pin: the reset pins of 1,561
-flip-flops without a reset, the 960 bit-mask inputs and 11 delay inputs
-(``A_DLY``) of the macros, and the data inputs of 10 flip-flops. Scan
-stitching removes the 16 that drove the scan outputs.
+The buffers of the synthesized netlist come from the ``buffer -c`` step of
+the ABC script (``synth_abc_script``), which splits every net of more than
+ten loads, ABC's default fanout, into a tree, so many of them drive exactly
+ten loads. The floorplan removes all of them but the buffer of the clamp
+enable, which scan stitching finds by name, and placement buffers the nets
+again against the placed loads and Liberty's fanout limit of 8. Each tie
+cell drives one pin: the reset pin of a flip-flop without a reset, one of
+the 960 bit-mask inputs or 11 delay inputs (``A_DLY``) of the macros, or
+the data input of a flip-flop. Scan stitching removes the 16 that drive the
+scan outputs. The counts of the present synthesis (logic cells,
+flip-flops, buffers and tie cells) are given in the README's status table.
 
-Every instance of release 1.0's final database is counted by function in
-the following table (run 26's twin, which repeats run 26 to the instance).
-A cell's row follows from its name, its master and the first stage
-database from which it stays in every later one. The repair commands name
-their cells (``fanout``, ``wire``, ``load_slew``, ``max_cap``,
-``rebuffer``, ``hold``, ``input``, ``output``), the tree builder its
-buffers and dummy loads (``clkbuf``, ``clkload``), and the flow scripts
-their own clock roots, repeaters, delay chains, macro taps, routed repair
-buffers, spares and diodes. Switched cells are those of ``u_pbb``.
+Every instance of a final database is counted by function as the
+following table defines. A cell's row follows from its name, its master
+and the first stage database from which it stays in every later one. The
+repair commands name their cells (``fanout``, ``wire``, ``load_slew``,
+``max_cap``, ``rebuffer``, ``hold``, ``input``, ``output``), the tree
+builder its buffers and dummy loads (``clkbuf``, ``clkload``), and the flow
+scripts their own clock roots, repeaters, delay chains, macro taps, routed
+repair buffers, spares and diodes. Switched cells are those of ``u_pbb``.
 
-==================  =========  =======  ========  =====================================================
-Function            Synthesis  Final    Switched  Added by
-==================  =========  =======  ========  =====================================================
-logic               29,301     29,301   22,357    synthesis, flip-flops swapped for their scan twins
-                                                  at the floorplan
-scan output gates   0          27       0         scan stitching: a test-mode gate on each of the 16
-                                                  chains and a clamp on each of the 11 switched ones
-synthesis buffers   3,380      1        0         ABC ``buffer -c``, all but one removed at the
-                                                  floorplan
-placement repair    0          6,347    5,134     electrical and setup repair at placement (5,584
-                                                  fanout buffers)
-timing repair       0          498      441       electrical and setup repair at global route and
-                                                  on the routed database
-hold cells          0          1,923    1,282     hold repair at global route and in the last repair
-clock tree          0          1,293    927       tree builder (buffers and dummy loads), the flow's
-                                                  roots, repeaters, delay chains and macro taps
-port buffers        0          389      0         a buffer on every digital port (256 inputs,
-                                                  133 outputs)
-tie cells           2,558      2,542    2,270     one for each constant pin
-spares              0          0        0         none in release 1.0 (section 10.4)
-decap               0          0        0         none in release 1.0, whose fill was filler cells
-                                                  only (section 10.5)
-diodes              0          632      538       beside far-driven macro inputs at global route,
-                                                  and the routed diode rounds
-fill                0          130,337  92,661    detailed route, and put back by each later stage
-                                                  that moves cells
-macros              11         11       10        synthesis
-standard cells      35,239     42,321   32,411    every row but macros, fill, decap and diodes
-total               35,250     173,301  125,620
-==================  =========  =======  ========  =====================================================
+==================  ==============================================================
+Function            Contents
+==================  ==============================================================
+logic               synthesized cells, flip-flops swapped for their scan twins at
+                    the floorplan
+scan output gates   scan stitching: a test-mode gate on each of the 16 chains and
+                    a clamp on each of the 11 switched ones
+synthesis buffers   ABC ``buffer -c``, all but one removed at the floorplan
+placement repair    electrical and setup repair at placement, most of them fanout
+                    buffers
+timing repair       electrical and setup repair at global route and on the routed
+                    database
+hold cells          hold repair at global route and in the last repair
+clock tree          tree builder (buffers and dummy loads), the flow's roots,
+                    repeaters, delay chains and macro taps, and the routed
+                    repair's clock moves
+port buffers        a buffer on every digital port (256 inputs, 133 outputs)
+tie cells           one for each constant pin
+spares              the spare groups of section 10.4 with their tie cells
+decap               the decoupling cells of the fill (section 10.5)
+diodes              antenna diodes beside far-driven macro inputs, of the
+                    global-route rounds and of the routed rounds (section 10.6)
+fill                filler cells of the detailed route, put back by each later
+                    stage that moves cells
+macros              the 11 SRAM macros
+standard cells      every row but macros, fill, decap and diodes
+total               every instance
+==================  ==============================================================
 
 Every synthesized gate is still in the final database, since no repair
-takes one out. Of the 10,478 standard cells that the flow adds, 6,347 come
-from the repair at placement, most of them fanout buffers.
-``make cell-accounting`` writes this table for any build folder
-(``BUILD=``), and fails on a cell that no row takes or that two rows take.
-``make cell-accounting-bad`` adds an unlisted inverter to a copy of the
-final database and sees the accounting fail.
+takes one out. ``make cell-accounting`` writes the counts of this table for
+any build folder (``BUILD=``), and fails on a cell that no row takes or
+that two rows take. ``make cell-accounting-bad`` adds an unlisted inverter
+to a copy of the final database and sees the accounting fail. The counts of
+release 1.0 and of the present layout are given in the README.
 
 10.2 Rows
 ---------
@@ -732,40 +732,40 @@ TopMetal1 carries only supplies, so no signal crosses a macro row vertically.
 The north customer row is split between its two ways by a vertical channel
 140 um wide, and the south row's passage beside way 0 contains the same
 channel. It carries the peer index and peer location between the customer and
-backbone channels. With 100 um, the first global route overflowed at the
-mouths of the macro rows. The backbone row is split under the same channel,
-with 247 um free at each end, so that the south band reaches the channels
-through three passages. With the backbone macros side by side from the west,
-only the always-on column and the east end were left, and the first global
-route read -5.8 ns of setup on detoured nets from the APB unit and the BIST
-sequencer.
+backbone channels. At 100 um the channel overflows in the first global route
+at the mouths of the macro rows. The backbone row is split under the same
+channel, with 247 um free at each end, so that the south band reaches the
+channels through three passages. With the backbone macros side by side from
+the west, only the always-on column and the east end would be open, and the
+nets from the south band would detour at a cost of about 5.8 ns of setup in
+the first global route (run record "Outline and closure runs", section 3).
 
 The customer channel reaches the APB unit, the descriptor ports and the
-backbone channel only across the south row. In run 13's placement 500 nets
-had pins on both sides of that row, most of them between x 800 and 1,600 um:
-the table command's write data, the APB word registers of the customer
-rows, the lookup keys and the compare results. With both ways' key and
-result macros in the row, the only passages were the 85 um always-on
-column, the 141 um channel and two 10 um gaps, and the first global route
-overflowed at their mouths (runs 9, 12 and 13) and read 4 to 8 ns below the
-placed timing. The south row's two result macros therefore stand under the
-outer ends of their key macros, way 0's at the west end and way 1's at the
-east end, turned to R0 with their pins down, 5.22 um below the key macros,
-and the row keeps only the key macros. The gap keeps the NWells of the two
-macros the kit's 1.8 um apart (NW.b1); at 1.44 um run 16's DRC run found
-136 markers along the two abutments. Their former places become passages that are
-open from the backbone channel to the customer channel: 388 um between way
-0's key macro and way 1's, the channel included, and 247 um at the east end.
-With the always-on column, 720 um of the row's 2,290 um are open. The
-result macros' pins face the backbone channel, way 1's across a strip of
-134 um above the backbone row and way 0's above the row's west end, and
-their read data goes to the way select through the always-on column and
-the east passage, a path of a full cycle. At the outer ends the result
-macros stand where the fewest of the backbone channel's nets run east and
-west: in run 15's placement 271 nets crossed x 214 um within the channel
-and 148 crossed x 1,934 um, against 520 at x 760 um. Under the inner ends of
-the key macros they cut that flow, and the first global route detoured
-nets across the die (runs/closure.rst, section 11).
+backbone channel only across the south row. About 500 nets have pins on
+both sides of that row, most of them between x 800 and 1,600 um: the table
+command's write data, the APB word registers of the customer rows, the
+lookup keys and the compare results. With both ways' key and result macros
+in the row, the only passages would be the always-on column, the vertical
+channel and two 10 um gaps, and the global route overflows at their mouths
+(run record "Outline and closure runs", sections 10 and 11). The south
+row's two result macros therefore stand under the outer ends of their key
+macros, way 0's at the west end and way 1's at the east end, turned to R0
+with their pins down, 5.22 um below the key macros, and the row keeps only
+the key macros. The gap keeps the NWells of the two macros the kit's 1.8 um
+apart (NW.b1), which a gap of 1.44 um breaks along both abutments (run
+record "Outline and closure runs", section 11.2). Their former places
+become passages that are open from the backbone channel to the customer
+channel: 388 um between way 0's key macro and way 1's, the channel
+included, and 247 um at the east end. With the always-on column, 720 um of
+the row's 2,290 um are open. The result macros' pins face the backbone
+channel, way 1's across a strip of 134 um above the backbone row and way
+0's above the row's west end, and their read data goes to the way select
+through the always-on column and the east passage, a path of a full cycle.
+At the outer ends the result macros stand where the fewest of the backbone
+channel's nets run east and west (about 270 and 150 nets, against 520
+under the inner ends of the key macros). Under the inner ends they would
+cut that flow, and the global route would detour nets across the die (run
+record "Outline and closure runs", section 11).
 
 Soft blockages keep logic out of the vertical channels and the south row's
 passages. The rows
@@ -809,37 +809,33 @@ of 72 mW on VDD_PBB and 8 mW on VDD (flow settings, power grid section), and
 the drop is judged by the sign-off run at the power of the workload run's
 capacity phase (a descriptor offered in every slot, every address learned),
 the window between the bench's figures ``capacity_start_ns`` and
-``capacity_end_ns``. That phase drew 120.1 mW on run 6's database, more than
-the peak phase's 104.3 mW (47.6 Mpps of 64-byte frames, every source address
-new, aging on), mainly in the SRAMs. Signals use Metal1 to Metal5, and
-nothing is drawn on TopMetal2.
+``capacity_end_ns``. That phase draws more power than the peak phase (47.6
+Mpps of 64-byte frames, every source address new, aging on), mainly in the
+SRAMs, as the run record "Outline and closure runs" gives in sections 5.2
+and 11.2 (104.3 mW in the peak phase and 120.1 mW in the capacity phase of
+one database). Signals use Metal1 to Metal5, and nothing is drawn on
+TopMetal2.
 
-The sign-off power of the capacity phase, 126.2 mW on release 1.0's final
-database at the typical corner in the func_on mode, splits as given in the
-following table. The sign-off command groups the instances itself: macros
-by their LEF class, the clock network (every cell with a clock on an
-output, the clock gate included), the registers, and the rest as
-combinational logic, and the groups add up to its ``power_mw``. The supply
-columns join its per-instance powers with the cell accounting of run 27's
-twin, whose groups equal release 1.0's to 0.01 mW.
+The sign-off power of the capacity phase is split by the sign-off command
+into the groups of the following table, which add up to its ``power_mw``.
+The split by supply joins its per-instance powers with the cell accounting
+of section 10.1.
 
-====================  =======  =====  ========  ============
-Group                 mW       Share  VDD (mW)  VDD_PBB (mW)
-====================  =======  =====  ========  ============
-macros                47.39    37.6%  2.01      45.39
-registers             36.91    29.2%  9.07      27.84
-clock tree            34.77    27.6%  8.67      26.10
-combinational logic   7.11     5.6%   1.24      5.88
-total                 126.19   100%   20.99     105.20
-====================  =======  =====  ========  ============
+====================  ==============================================================
+Group                 Contents
+====================  ==============================================================
+macros                the SRAM macros, by their LEF class
+clock tree            every cell with a clock on an output, the clock gate
+                      included, with the switching of the clock nets that they
+                      drive, flip-flop clock pins included
+registers             the sequential cells (flip-flops)
+combinational logic   every other cell
+====================  ==============================================================
 
-The clock group holds the tree's buffers with the switching of the clock
-nets that they drive, flip-flop clock pins included. Of the combinational
-logic, 2.39 mW is in the synthesized gates, 3.77 mW in the buffers of the
-placement repair, and 0.46, 0.36 and 0.14 mW in the timing repair, the hold
-cells and the port buffers. The workload draws 105.2 mW on VDD_PBB and
-21.0 mW on VDD, above the grid's sizing estimate of 72 and 8 mW, and the
-static drop stays within its limit (0.84% on VDD_PBB in run 26).
+The workload draws more than the grid's sizing estimate on both rails, and
+the static drop is judged at the workload's power. The power of release 1.0
+by group and supply, and the power and static drop of the present layout,
+are given in the README.
 
 10.4 Spare cells
 ----------------
@@ -895,17 +891,16 @@ Every logic cell must lie within 150 um of a spare group of its own domain
 repairs of the ECO. The groups are placed on a grid of at most 210 um pitch
 through each of the three parts of the floorplan, so that in open rows no
 cell is farther than half the grid's diagonal from a group. The grid of each
-part is given in the following table, with the groups of run 29's placed
-database.
+part is given in the following table.
 
-===============  =======  ======  =============  ==================  ===========  ==========
-Part             Supply   Grid    Spacing (um)   Half diagonal (um)  Grid groups  All groups
-===============  =======  ======  =============  ==================  ===========  ==========
-west column      VDD      1 x 6   79.7 x 207.4   111                 6            6
-south band       VDD      11 x 2  208.1 x 141.4  126                 20           20
-switched region  VDD_PBB  11 x 6  200.9 x 207.4  144                 42           62
-Total                                                                68           88
-===============  =======  ======  =============  ==================  ===========  ==========
+===============  =======  ======  =============  ==================  ===========
+Part             Supply   Grid    Spacing (um)   Half diagonal (um)  Grid groups
+===============  =======  ======  =============  ==================  ===========
+west column      VDD      1 x 6   79.7 x 207.4   111                 6
+south band       VDD      11 x 2  208.1 x 141.4  126                 20
+switched region  VDD_PBB  11 x 6  200.9 x 207.4  144                 42
+Total                                                                68
+===============  =======  ======  =============  ==================  ===========
 
 A group never lies on a macro, in a macro's 5 um halo, in the soft blockages
 of the vertical channels and the south row's passages, or in the six-site
@@ -917,17 +912,15 @@ then added one at a time beside the point that is farthest from a group of
 its domain, until every point is within the reach. The points are the
 placed logic cells and every row of the domain at 21 um steps, because the
 repairs after placement add buffers where no logic stood, in the soft
-blockages too. Row points that no legal spot can reach are passed over
-(74 at the top of the north row's channel, which ends at the north edge
-between two macros). These 20 groups stand around the result macros of
-ways 0 and 1, along the customer south row and at the mouths of the
-channels. Run 29's placed database measures 147.8 um from its farthest logic
-cell to a group.
+blockages too. Row points that no legal spot can reach are passed over,
+such as those at the top of the north row's channel, which ends at the
+north edge between two macros. The added groups stand around the result
+macros of ways 0 and 1, along the customer south row and at the mouths of
+the channels, and their number follows from the placement.
 
-The 88 groups of run 29 hold 1,232 cells and 14,530 um2 (88 x 165.11 um2).
-This is 1.8% of the 816,778 um2 of cells of release 1.0's final database,
-and 2.0% of the 737,994 um2 of cells at run 29's placement. The always-on
-side holds 26 groups and the switched domain 62.
+A group takes 165.11 um2, so the spares take that area times the number of
+groups. The count of the present layout and its share of the cell area are
+given in the README.
 
 10.4.2 Names, supplies and fixing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -986,7 +979,7 @@ The rows are filled with the kit's decoupling cells ahead of its fillers, so
 that the SRAM reads and the clock tree draw their charge from capacitance
 beside them and not only through the grid. A decap is a pair of MOS
 capacitors 1 um long between the cell's VDD and VSS pins. Liberty marks these
-cells as decaps but gives them no capacitance, so it was measured with the
+cells as decaps but gives them no capacitance, so it is measured with the
 kit's ngspice models at the typical corner (1.2 V, 25 C) from the reactive
 supply current at 125 MHz (``make decap-capacitance``). The cells are given
 in the following table.
@@ -1009,46 +1002,41 @@ Every gap of four sites or more therefore holds at least one decap, and the
 fillers take at most three sites of any gap. sg13g2_fill_8 and sg13g2_fill_4
 are not used, because they would take the gaps ahead of the decaps. The space
 beside the clock buffers and the macros' supply pins is filled by the same
-rule as every other gap, so no gap has priority. Decaps in the switched
-region are named into ``u_pbb`` and are on VDD_PBB, and the others are on
-VDD. The first detailed route sees fillers only, since with a decap in every
-gap every iteration of the router took longer (runs/closure.rst,
-section 13.8). The decaps and fillers then take the gaps, and the router
-mends any marker that they make before the stage ends. Each refill after the
-routed repair and the diode rounds places the decaps before its route. The
-netlist with supplies,
-which LVS compares, contains every decap, and the netlist for simulation
-leaves them out.
+rule as every other gap, so no gap has priority. Decaps in the switched region
+are named into ``u_pbb`` and are on VDD_PBB, and the others are on VDD. The
+first detailed route sees fillers only, since with a decap in every gap every
+iteration of the router takes longer (run record "Outline and closure runs",
+section 13.8). The decaps and fillers then take the gaps, and the router mends
+any marker that they make before the stage ends. Each refill after the routed
+repair and the diode rounds places the decaps before its route. The netlist
+with supplies, which LVS compares, contains every decap, and the netlist for
+simulation leaves them out.
 
-The kit's Metal1 rules hold with a decap beside any kit cell. Every cell of
-the library was set against each side of both decaps and checked for M1.b
-(0.18 um), and the kit's KLayout tables for Metal1, Activ, GatPoly, Cont,
-NWell, pSD and latch-up found no marker on run 28's global-route database
-after the fill. The Metal1 table also found none on an earlier run's
-routed database whose fillers were replaced by the fill pass without a new
-route, which is the state that a refill leaves for its router.
+The kit's Metal1 rules hold with a decap beside any kit cell. Every cell
+of the library set against each side of both decaps meets M1.b (0.18 um).
+The kit's KLayout tables for Metal1, Activ, GatPoly, Cont, NWell, pSD and
+latch-up find no marker on a global-route database after the fill (run
+record "Outline and closure runs", section 13.4), and the Metal1 table
+finds none on a routed database whose fillers the fill pass has replaced
+without a new route, which is the state that a refill leaves for its
+router.
 
-The decoupling on run 28's global-route database is given in the following
-table. The free area is the row area less the logic cells, and the share is
-the part of it that the decaps take.
+``make decap-report`` prints the decoupling of the final database, or of
+any other given as DECAP_DB, for each supply: the number of each decap
+cell, the decap area, the free area (the row area less the logic cells),
+the share of the free area that the decaps take, and the capacitance. It
+fails when a decap is not on the supply of its rows, or when a gap of four
+sites or more holds fillers only, as it does on a database whose
+sg13g2_decap_4 cells are turned into sg13g2_fill_4 (``make
+decap-report-bad``). The figures of the present layout are given in the
+README.
 
-========  ==============  ==============  =========  ========  =======  ==============
-Supply    sg13g2_decap_8  sg13g2_decap_4  Decap mm2  Free mm2  Share %  Capacitance nF
-========  ==============  ==============  =========  ========  =======  ==============
-VDD       32,762          2,497           0.434      0.450     96.5     1.21
-VDD_PBB   79,004          5,996           1.047      1.090     96.0     2.91
-========  ==============  ==============  =========  ========  =======  ==============
-
-On VDD_PBB the decaps hold 35 pC at a droop of 12 mV (1% of 1.2 V), against
-the 480 pC that the peak estimate of 60 mA draws in one 8 ns cycle. The
-decaps on VDD stay powered in standby and leak 27 uW at the typical corner
-and 100 uW at the fast corner (Liberty, 1.32 V, -40 C).
-
-``make decap-report`` prints these figures for the final database, or for
-any other given as DECAP_DB. It fails when a decap is not on the supply of
-its rows, or when a gap of four sites or more holds fillers only, as it does
-on a database whose sg13g2_decap_4 cells are turned into sg13g2_fill_4
-(``make decap-report-bad``).
+The decaps take about 96% of the free area and give about 2.9 nF on
+VDD_PBB (run record "Outline and closure runs", sections 13.4 and 13.9),
+which holds 35 pC at a droop of 12 mV (1% of 1.2 V), against the 480 pC
+that the peak estimate of 60 mA draws in one 8 ns cycle. The decaps on
+VDD stay powered in standby and leak about 27 uW at the typical corner and
+100 uW at the fast corner (Liberty, 1.32 V, -40 C).
 
 10.6 Antennas
 -------------
@@ -1067,21 +1055,21 @@ lies more than 100 um away gets a diode outside the macro's halo at the pin.
 200 um of Metal2 on a 0.2 um2 SRAM input is the rule's ratio of 200.
 
 Global route. After the first repair on the global routes, the design is
-checked on its global routes in up to two rounds. A gate gets a diode when
-its cumulative ratio on any metal layer comes within 30% of the required
-ratio, or when it would break the rule if the diodes that join its net
-above the gate's first layer were left out. The second condition covers
-the detailed router's own choice of layer: it may move a long run from
-Metal5 to Metal4, away from a diode that joined the run on Metal5. Clock
-nets get no diode at this point, so that the tree keeps its arrivals.
-Each diode is placed on its gate and legalized, and a full global route
-follows each round. The last timing repair of the stage runs after the
-rounds, on routes that include the diodes, and one more round then covers
-the nets that the repair changed. No repair follows that round, so it gives
-diodes only to gates over the rule, without the margin: with the margin
-its diodes took run 29's global route from -0.04 to -0.56 ns, and without
-it the same round ended at -0.08 ns (TNS -0.22 ns) with 18 nets over the
-ratio on the final global routes against 20.
+checked on its global routes in up to two rounds. A gate gets a diode when its
+cumulative ratio on any metal layer comes within 30% of the required ratio, or
+when it would break the rule if the diodes that join its net above the gate's
+first layer were left out. The second condition covers the detailed router's
+own choice of layer: it may move a long run from Metal5 to Metal4, away from a
+diode that joined the run on Metal5. Clock nets get no diode at this point, so
+that the tree keeps its arrivals. Each diode is placed on its gate and
+legalized, and a full global route follows each round. Because every full
+global route reshapes some nets, each round finds new nets over the ratio. The
+last timing repair of the stage runs after the rounds, on routes that include
+the diodes, and one more round then covers the nets that the repair changed.
+No repair follows that round, so it gives diodes only to gates over the rule,
+without the margin. With the margin its diodes cost about 0.5 ns of setup
+there, and without it the round leaves no more nets over the ratio on the
+final global routes (run record "Outline and closure runs", section 13.7).
 
 Detailed route. The installed detailed router has no antenna option, so it
 routes to the diodes as they are placed.
@@ -1101,54 +1089,6 @@ the same round, because the new route can put any of them on a long piece.
 Diodes other than those of gates over the ratio are added only while the
 driver stays within its fanout limit. Up to three rounds run, and two are
 expected.
-
-The counts of the trial on run 28's clock-tree database are given in the
-following table (OpenROAD 26Q2, nets over the ratio by check_antennas).
-
-=====================================  ===================  ========  ==========
-Step                                   Nets over the ratio  Diodes    Run 28
-=====================================  ===================  ========  ==========
-Macro inputs, global routes            277                  314       314 diodes
-Global-route round 1                   277 before           2,587
-Global-route round 2                   58 before            362
-Round after the last repair            45 before            239
-Final global routes                    24                             not checked
-Detailed route                         29                             264
-Routed round 1 (on 7_route)            1 after              28
-Routed round 2                         0 after              3
-=====================================  ===================  ========  ==========
-
-The routed rounds ran on the detailed route without the routed repair in
-between. Round 2 routed whole the one net left (``net22604``, whose fanout
-buffers took the violation from one another). The global-route rounds added
-3,188 diodes (19,500 um2, about 1% of the design area). Because every full
-global route reshapes some nets, each round finds new nets over the ratio.
-The timing at the end of the global route and after the detailed route is
-given in the following table (slow corner, estimate on the global routes,
-extracted after the detailed route).
-
-=====================  =================  =================
-Figure                 Run 28             Trial
-=====================  =================  =================
-Global route, setup    -0.08 ns           -0.26 ns
-Global route, TNS      -0.27 ns           -4.32 ns
-Global route, hold     +0.09 ns           +0.08 ns
-Electrical violators   29                 16
-Detailed route, setup  -0.70 ns           -0.59 ns
-Detailed route, hold   +0.03 ns           +0.03 ns
-=====================  =================  =================
-
-Run 30, the first full run of the release 1.1 flow (runs/closure.rst,
-section 13.9), left 20 nets over the ratio after the detailed route and 31
-after the routed repair. Its routed rounds gave 5, 2 and 2 nets, and the
-rounds after the last repair 2 again, so the two-round target is not met.
-On each of the two nets left, a gate over the rule on Metal2 already has a
-diode beside it, and the checker credits that diode only from Metal3 up:
-the diode joins the net on another branch than the gate's long Metal2
-piece. The rounds give a gate one diode at most and route such a net again
-the same way. A remedy for this case (a diode on the gate's own piece, a
-buffer that parts the wire, or a route with less Metal2 on that net) is
-open.
 
 11 Test
 =======
@@ -1196,8 +1136,9 @@ prdata, pready, pslverr, pwr_pbb_en      pclk               8.0
 The setup uncertainty is 0.24 ns on ``clk`` and 0.6 ns on ``pclk``, and the
 hold uncertainty 0.05 ns. Every net's transition is limited to 1.0 ns in every
 mode, one eighth of the clk period, in place of the Liberty default of
-2.507 ns: release 1.0's slowest data net reached 2.494 ns, a net that the
-repair never buffered. The limit is set on the design, so it covers the clock
+2.507 ns, which a data net that the repair never buffers can come close to
+(2.494 ns on release 1.0's layout, run record "Outline and closure runs",
+section 13.2). The limit is set on the design, so it covers the clock
 nets as well, whose slews lie far below it (the sign-off holds the clock
 pins to 150 ps at the typical corner).
 Placement, the repair after the tree and the routed repair fix it at both

@@ -667,3 +667,44 @@ the constraints:
 The specification now states ``pclk`` at 50 MHz and no slower; the RTL is
 unchanged. No simulation of these windows at 50 MHz with the crossing
 delays at their bound has been run for this record.
+
+15 The switched copy of ready
+=============================
+
+Run 36's sign-off (run record "Layout closure", section 14.10) failed on
+one setup path at the slow corner, the same in func_on, func_off and bist:
+
+.. code-block:: text
+
+   FAIL  slack        78 of 81 items passed
+     setup/func_on/slow_1p08V_125C -0.030871 ns (at least 0), u_power_seq.ready_q_reg/Q to
+       u_pbb.u_ctable.g_way[2].key_din_q[63]_reg/D; 2 of 14589 endpoints miss
+
+The path starts at the sequencer's ``ready`` register in the always-on
+region and runs through the enables of ``u_pbb`` (search, queue and engine
+enable, engine abort), the arbiter and the table engine's load decision
+into the write data registers of a customer way. Run 20's worst path after
+its routed repair (-0.675 ns) started at the same register. The placement
+and repair steps buffer this net but cannot move its start, which lies
+outside the switched region.
+
+4daad19 gives ``u_pbb`` a register of its own, ``u_pbb.ready_q``, as
+db6de3d did for the slot phase. ``u_power_seq`` now gives the next value of
+its ``ready_q`` (``ready_next``), and the copy loads it at every edge. The
+copy is reset by the core's reset stage, which is asserted only while
+``ready`` is 0, so both registers hold the same value in every cycle, and
+no behaviour at the ports changes. The enables take the copy.
+
+An immediate assertion in ple_pbb_core compares the copy with the
+sequencer's register at every clk edge out of reset. ``signoff run --only
+bench`` passed 15 of 15 with it. In a copy of the tree with the copy loaded
+from ``ready`` (one edge late), the same run failed in every test:
+
+.. code-block:: text
+
+   FAIL  bench        0 of 15 items passed
+   [9108000] %Error: ple_pbb_core.sv:188: Assertion failed in brolga_ple_tb.dut.u_pbb:
+     u_pbb.ready_q differs from the sequencer's ready
+
+Synthesis of 4daad19 keeps both registers (``u_pbb.ready_q_reg`` and
+``u_power_seq.ready_q_reg``), since their resets differ.
