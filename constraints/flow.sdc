@@ -4,15 +4,15 @@
 # ============================================================================
 
 # The flow repairs one set of constraints, and sign-off judges four modes.
-# func_on.sdc holds test_mode low, so the paths that exist only in test
-# mode were never repaired: in run 6 the reset bypass of the unit reset
-# stages (rst_n straight to the switched registers, recovery -1.21 ns in
-# shift) and the clamp bypass (pwr_pbb_good to scan_out, -0.42 ns in shift)
-# failed at sign-off. Both bypasses are selected by test_mode alone, so here
-# test_mode is left free and the repair sees the functional paths and these
-# test-mode paths together. The clock periods are the functional ones, which
-# bounds every such path at least as tightly as shift.sdc's 50 ns does; the
-# bounds on asynchronous inputs are the same in every mode.
+# func_on.sdc holds test_mode low, so the paths that exist only in test mode
+# would go unrepaired and fail in shift at sign-off: the reset bypass of the
+# unit reset stages (rst_n straight to the switched registers) and the clamp
+# bypass (pwr_pbb_good to scan_out). Both bypasses are selected by test_mode
+# alone, so here test_mode is left free and the repair sees the functional
+# paths and these test-mode paths together. The clock periods are the
+# functional ones, which bounds every such path at least as tightly as
+# shift.sdc's 50 ns does; the bounds on asynchronous inputs are the same in
+# every mode.
 #
 # scan_en stays low as in func_on.sdc: left free, it is an input without a
 # delay that reaches the scan enable of every register (check_setup counts

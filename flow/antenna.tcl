@@ -4,8 +4,8 @@
 
 source $::env(FLOW_COMMON)
 
-# One round a session, since a second detailed route in one session looked
-# up the fillers that the first round had removed and made again (DRT-0297).
+# One round a session, since a second detailed route in one session looks
+# up the fillers that the first round removed and made again (DRT-0297).
 # The rounds run after the routed repair (8_eco into 8_antenna) and again
 # after the last repair (8_fix into 8_fix_antenna, ANTENNA_SOURCE and
 # ANTENNA_STAGE set), whose rerouted nets can break the rule again.
@@ -207,15 +207,13 @@ if {$left > 0} {
     #
     # A net keeps its wires, and its gates within the margin get a diode
     # each. A gate over the ratio that already has a diode beside it means
-    # that the join missed the gate's piece (run 26: net21836 at 279.92 on
-    # Metal2 through five rounds, with eight diodes beside the gate; run 30:
-    # net25384 and net35976 on Metal2 through four rounds), so its diode goes
-    # on the middle of that piece's longest segment and the net keeps its
-    # wires for the router to join it there. A net over the ratio in the
-    # round before with no such piece found (a macro pin) loses its wires
-    # and is routed whole, where any gate may end on a long piece, so every
-    # gate gets a diode in the same round (run 27: net22636 moved its
-    # violation over its fanout buffers, one diode a round).
+    # that the join missed the gate's piece, which then stays over the ratio
+    # however many diodes follow. Its diode goes on the middle of that
+    # piece's longest segment, and the net keeps its wires for the router
+    # to join it there. A net over the ratio in the round before with no
+    # such piece found (a macro pin) loses its wires and is routed whole,
+    # where any gate may end on a long piece, so every gate gets a diode in
+    # the same round rather than one a round.
     set gates [antenna_gate_ratios $report]
     set before {}
     if {$round > 1} {
@@ -307,8 +305,8 @@ if {$left > 0} {
         save_stage ${antenna_stage}_failed
         utl::error FLW 96 "detailed placement failed, database in ${antenna_stage}_failed.odb: $message"
     }
-    # Congestion left to the detailed router, as in eco.tcl (run 33's last
-    # repair stopped on GRT-0232 in the same call).
+    # Congestion left to the detailed router, as in eco.tcl, since the
+    # same call can otherwise stop on GRT-0232.
     global_route -end_incremental -allow_congestion
     add_fillers
     connect_supplies

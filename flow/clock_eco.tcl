@@ -4,7 +4,8 @@
 
 # The tree stage aims the macros and their input registers on its own
 # prediction of the extracted arrivals, which misses the routed tree by a
-# few hundredths of a nanosecond (runs/closure.rst, sections 14.5 to 14.7).
+# few hundredths of a nanosecond ("Outline and closure runs", sections
+# 14.5 to 14.7).
 # The routed repair reads the routed stage's extraction and moves the
 # clock pins that still miss the window or the macro lead: a macro below
 # the floor, or an input register that leads its macro by less than the

@@ -39,10 +39,9 @@ proc read_libraries {} {
 }
 
 # The platform's wire values put Metal5 at half the capacitance of Metal4.
-# Against this design's own extraction, nets over 50 fF carried 1.33 times
-# the global-route estimate (one in 40 signal nets sampled on the routed
-# database), and the repair at global route left paths that read 2.3 ns
-# worse once routed. Metal5 is therefore estimated at Metal4's value.
+# Against this design's own extraction, nets over 50 fF come out about a
+# third above the global-route estimate, and paths repaired at global
+# route fail once routed. Metal5 is therefore estimated at Metal4's value.
 # Capacitance is then scaled by corner, as sign-off's timing scales it.
 proc read_wire_rc {} {
     global platform_dir rc_cap_scale
@@ -173,8 +172,7 @@ proc read_constraints {} {
 
 # repair_design skips nets under case analysis, and scan_en reaches every
 # scan flop. Its functional constant is lifted while buffering, or its tree
-# keeps the buffers of the first pass however far legalization moves them
-# (run 16: 7 pins at 3.88 ns behind one sg13g2_buf_1, against 2.51 ns).
+# keeps the buffers of the first pass however far legalization moves them.
 proc repair_electrical {args} {
     set scan_enable [get_ports $::scan_enable_port]
     unset_case_analysis $scan_enable
@@ -182,10 +180,9 @@ proc repair_electrical {args} {
     set_case_analysis 0 $scan_enable
 }
 
-# The tree's nets are held during the repairs after the tree. Run 20's
-# global-route repair put two buffers on the switched domain's clock trunk
-# (u_pbb.rebuffer30140 and 30143 on pbb_clk_trunk), and its clock window
-# came out at 2.522 to 3.511 ns against run 19's 2.396 to 2.970.
+# The tree's nets are held during the repairs after the tree. Otherwise the
+# global-route repair can buffer a clock trunk and push the switched
+# domain's insertion delay out of its window.
 proc hold_clock_nets {hold} {
     set count 0
     foreach net [[ord::get_db_block] getNets] {
@@ -371,7 +368,7 @@ proc check_supplies {report} {
 # takes its own prefix, and a cell in the switched region joins u_pbb and its
 # supply. A cell whose name changes is made again under its final name rather
 # than renamed: after a rename, the next detailed_route of the same session
-# stopped with DRT-0297 (inst FILLER_75_166 not found in db), since the router
+# stops with DRT-0297 (inst not found in db), since the router
 # keeps the name that the cell was made with.
 proc add_fillers {{with_decaps 1}} {
     global fill_prefix fill_cells decap_prefix decap_cells supply_always_on supply_switched
@@ -471,8 +468,8 @@ proc is_dummy_load {inst} {
 # Cells that a tool added since the list was taken join u_pbb when a switched
 # cell drives them, so the clamps remain the first always-on cells on every
 # path out. A cell that drives switched cells only joins when the tool put
-# it inside the region. Moving one in from outside left always-on drivers on
-# wires of several hundred um that no later repair saw. Clamps added by the
+# it inside the region. Moving one in from outside leaves always-on drivers on
+# wires of several hundred um that no later repair sees. Clamps added by the
 # flow are always-on by definition.
 proc assign_new_cells {original} {
     global joined
@@ -688,10 +685,8 @@ proc antenna_gate_ratios {report} {
 }
 
 # A macro's location is its lower left corner, so a diode placed there for
-# one of its input pins ended up far from that pin (run 25: nine diodes
-# about 400 um from A_BIST_ADDR[7] of way 1's result macro, each joined to
-# the net through Metal4, so the Metal3 run at the pin stayed at ratio
-# 377 against 200 through ten rounds). Its diode goes outside the halo on
+# one of its input pins ends up hundreds of um from that pin, joined to the
+# net above the layer that breaks the rule. Its diode goes outside the halo on
 # the pin's edge, at the pin, for the router to join at the pin's level.
 proc macro_pin_diode_location {macro iterm master} {
     set block [ord::get_db_block]

@@ -65,17 +65,17 @@ set synth_abc_script       {+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsiz
 
 # Mapped as separate modules and flattened last. This keeps the u_pbb prefix
 # on every switched cell and stops logic from merging across the domain edge
-# or into the clamps. The unit reset stages are alike, and run 6's synthesis
-# merged all seven into one flop that drove every unit.
+# or into the clamps. The seven unit reset stages are alike and would
+# otherwise merge into one flop that drives every unit.
 set synth_keep_modules     {ple_pbb_core ple_clamp ple_reset_stage}
 
 # The data clamp enable is where the switched scan chains get their clamp.
 set synth_keep_nets        {ple_clamp data_clamp}
 
 # Port registers that every way loads alike stay one set a way. Merged, one
-# set drove the address and write data of all eight customer macros from
-# one place, and its clock arrival could lead none of the four result
-# macros by 0.3 to 0.5 ns (run 16: 28 shared registers spread over 0.19 ns).
+# set drives the address and write data of all eight customer macros from
+# one place, and its clock arrival cannot lead the four result macros by
+# 0.3 to 0.5 ns ("Outline and closure runs", section 12.2).
 set synth_keep_registers   {
     ple_ctable {index_q ren_q result_din_q}
     ple_btable {index_q ren_q}
@@ -120,7 +120,7 @@ set scan_band              40.0
 set fp_site                CoreSite
 # 53% keeps the die within the outline goal of 3.6 mm2 once the core is
 # rounded up to whole row pairs and sites. With the customer ways' port
-# registers kept apart, 52.5% gave a die of 3.606 mm2 (run 19).
+# registers kept apart, 52.5% gives a die just over 3.6 mm2.
 set fp_utilization         0.53
 set fp_aspect              1.5
 set fp_margin              {10.08 11.34}
@@ -136,10 +136,9 @@ set fp_customer_chan       400.0
 set fp_backbone_chan       200.0
 
 # The west column holds the always-on port logic of the descriptor and
-# result ports, their clamps and buffers: 34,000 um2 of cells in run 4, or
-# 27 um of the column's 1,280 um height at full density. At 80 um the column
-# is a third full and still takes two 16 um TopMetal1 straps. With 140 um the
-# column alone set the core width 55 um above the 52% outline.
+# result ports, their clamps and buffers. At 80 um the column is about a
+# third full and still takes two 16 um TopMetal1 straps. At 140 um the
+# column alone sets the core width above the 52% outline.
 set fp_west_column         80.0
 set fp_way_channel         140.0
 set fp_way_gap             10.0
@@ -149,7 +148,7 @@ set fp_result_clearance    100.0
 set fp_macro_halo          5.0
 
 # Sites left empty between the domains at the region's west edge. With two
-# (0.96 um) the NWells of the two sides stood 0.48 um apart, under NW.b's
+# (0.96 um) the NWells of the two sides stand 0.48 um apart, under NW.b's
 # 0.62 um, and NWells of different nets need 1.8 um (NW.b1).
 set fp_domain_gap          6
 
@@ -268,8 +267,8 @@ set cts_trunk_step         450
 set cts_clock_gate         u_pbb_clock_gate.u_cell
 
 # Wire delay of a tree buffer's own net, on the estimate, beyond which the
-# buffer is moved to the centre of its loads (ns). The builder's tree had
-# one such net (0.054 ns), and the next longest read 0.033 ns.
+# buffer is moved to the centre of its loads (ns). The limit lies between
+# a misplaced buffer's net and the longest net of the rest of the tree.
 set cts_branch_wire_ns     0.045
 
 # Long tree nets route with spacing_factor times the layers' spacing
@@ -284,25 +283,20 @@ set cts_spaced_drivers     {clkbuf_[0-3]_|_repeater_[0-9]+$|_delay_[0-9]+$|_buff
 # Insertion window 2.4 to 3.0 ns, built to 2.45 to 2.95 ns once extracted.
 # The tree is measured as the clock window check reads it, by the mean of
 # early and late arrival, so the derate cancels. The latest flop of each
-# arm and band is aimed at 2.92 ns. Routing moved the same tree's extracted
-# arrivals by up to 0.025 ns between runs 23, 24 and 26, and the trim below
-# leaves about 0.01 ns. Aimed by its mean at 2.86 ns, the south arm ended
-# at 2.995 ns in run 26.
+# arm and band is aimed at 2.92 ns, which leaves room for the routing's
+# spread of up to 0.025 ns between routes of the same tree and for the
+# trim's 0.01 ns. A group aimed by its mean arrival can end with its latest
+# flop over 2.95 ns.
 set cts_flop_ceiling       2.92
 
 # Extracted minus estimated clock arrival of each group of flops at the
 # slow corner (ns): the always-on arms and the two bands of the switched
-# arm. The estimate is the placed one of 5_cts, the extraction that of
-# 7_route, both of run 34, whose long tree nets had the spacing rule from
-# the tree stage on (runs/closure.rst, section 14.5). The arm correction is
-# taken on the mean arrival and predicts single registers (the macros'
-# input and read registers); the ceiling correction is taken on the latest
-# flop and places each group's latest flop. By mean: switched north 2.825
-# to 2.693, switched south 2.863 to 2.788, south 3.023 to 2.789, west 2.944
-# to 2.888; by latest flop: 2.864 to 2.726, 2.918 to 2.885, 3.074 to
-# 2.852, 3.002 to 2.925. The same trunks routed again with the spacing
-# after every other net (run 33's trial) had given the north band +0.054
-# ns, and the north band of run 34 ended 0.19 ns below its ceiling.
+# arm. The estimate is the placed one of 5_cts and the extraction that of
+# 7_route, with the spacing rule on the long tree nets from the tree stage
+# on ("Outline and closure runs", sections 14.5 and 14.6). The arm
+# correction is taken on the mean arrival and predicts single registers
+# (the macros' input and read registers). The ceiling correction is taken
+# on the latest flop and places each group's latest flop.
 set cts_arm_correction     {switched_north -0.132 switched_south -0.075 south -0.234 west -0.056}
 set cts_ceiling_correction {switched_north -0.138 switched_south -0.033 south -0.222 west -0.077}
 set cts_chain_buffer       sg13g2_buf_2
@@ -323,9 +317,8 @@ set cts_fast_buffer        sg13g2_buf_8
 # Macro taps are measured by the mean of early and late arrival, so these
 # figures are the specification's own. Each macro leads its input
 # registers by 0.3 to 0.5 ns. The floor lies 20 ps above the 2.45 ns built
-# edge, for the routing's 0.02 ns from run to run. The tap corrections
-# below fit the three runs' mean within 0.027 ns. A floor of 2.45 ns gave
-# 2.419 ns in run 26, with the flops' corrections on the taps.
+# edge, since routing moves a tap's extracted arrival by about 0.02 ns from
+# one route to the next.
 set cts_macro_clock_pins   {A_CLK A_BIST_CLK}
 set cts_shared_registers   {u_bist_ctrl.*}
 set cts_macro_floor        2.47
@@ -347,11 +340,11 @@ set cts_tap_buffer         sg13g2_buf_16
 
 # Tap delay on the estimate: the tap buffer, the chain stages ahead of it
 # (the first, which drives the tap, and each further one), and the wire,
-# which grows with the square of the distance (ns per mm squared). Fitted
-# to the eleven taps of run 16 from 180 to 1,070 um. A net farther than
-# the reach is taken only when it comes over the penalty closer to the
-# target. With a penalty of 1 ns run 19 kept way 3's result macro 0.135 ns
-# late (a lead of 0.22 ns extracted) rather than tap beyond the reach.
+# which grows with the square of the distance (ns per mm squared), fitted
+# to taps of 180 to 1,070 um. A net farther than the reach is taken only
+# when it comes over the penalty closer to the target. The penalty is
+# small, since a large one keeps a macro late rather than tap it beyond
+# the reach.
 set cts_tap_stage_ns       0.115
 set cts_tap_chain_ns       {0.15 0.10}
 set cts_tap_wire_ns        0.18
@@ -359,30 +352,24 @@ set cts_tap_chain_max      3
 set cts_tap_reach          600
 set cts_tap_reach_penalty  0.1
 
-# No tap is fed over more than this (um). Run 34's ctable way 0 result tap
-# took a net about 1.6 mm away, and its macro's clock pins then read a
-# slew of 0.385 ns at the fast corner, over the macro's 0.38 ns.
+# No tap is fed over more than this (um). From a net about 1.6 mm away, a
+# tap puts the slew at its macro's clock pins over the macro's 0.38 ns at
+# the fast corner.
 set cts_tap_reach_max      1200
 
-# Extracted over estimated delay of the tap wires. Run 22's eleven taps,
-# against their placed estimate, came out at their arm's correction less
-# 0.7 of the estimated wire delay (way 3's result macro: 0.502 ns of wire
-# estimated, 0.337 ns earlier once extracted; the taps with under 0.03 ns
-# of wire 0.06 to 0.07 ns later). Run 16 had given 0.5. The placement
-# estimate gives a tap net the signal wire's values (0.194 fF/um and 2.07
-# ohm/um, one lumped resistance), while the routed wire has about 0.6
-# ohm/um on Metal3 to Metal5.
+# Extracted over estimated delay of the tap wires. Once extracted, a tap
+# comes out at its arm's correction less about 0.7 of its estimated wire
+# delay. The placement estimate gives a tap net the signal wire's values
+# (0.194 fF/um and 2.07 ohm/um, one lumped resistance), while the routed
+# wire has about 0.6 ohm/um on Metal3 to Metal5.
 set cts_tap_wire_scale     0.3
 
 # Extracted minus estimated tap arrival, less the wire term above, by the
 # group of the net that feeds the tap (ns). A tap shares only the part of
 # its arm above the net it is fed from, so it differs from the flops'
-# correction. From run 34 (7_route), against the tree stage's prediction
-# with its corrections then (switched north +0.010, switched south
-# -0.037, south -0.142): the eight taps on north band nets 0.116 to 0.186
-# ns earlier (mean 0.152), the two on south band nets 0.029 and 0.049
-# earlier, the flood list's tap on the south arm 0.074 earlier. No tap has
-# been fed from the west arm, which keeps its flops' figure.
+# correction. The figures are measured on the routed tree (7_route)
+# ("Outline and closure runs", section 14.6). The west arm has no measured
+# tap and keeps its flops' figure.
 set cts_tap_correction     {switched_north -0.142 switched_south -0.076 south -0.216 west -0.056}
 set cts_tap_rounds         3
 set cts_tap_trials         4
@@ -395,9 +382,9 @@ set cts_tap_tolerance      0.02
 # Signals route on Metal2 to Metal5, as the specification requires (signals
 # on Metal1 to Metal5, the grid on Metal5 and TopMetal1). Over the macros
 # Metal1 to Metal4 are blocked and Metal5 runs horizontally, so a net that
-# crosses a macro row goes through the channels (runs/closure.rst, section
-# 9.1). Clock nets stay on Metal4 and Metal5, whose resistance the tree was
-# built with.
+# crosses a macro row goes through the channels ("Outline and closure runs",
+# section 9.1). Clock nets stay on Metal4 and Metal5, whose resistance the
+# tree was built with.
 set route_min_layer        Metal2
 set route_max_layer        Metal5
 set route_clock_min_layer  Metal4
@@ -405,23 +392,21 @@ set route_clock_max_layer  Metal5
 set route_adjustment       {Metal2 0.5 Metal3 0.4 Metal4 0.1 Metal5 0.1}
 set route_iterations       50
 
-# Repair from the tree on, at the slow and fast corners. Routed hold read
-# 0.07 ns worse than global route, so the hold margin covers that.
+# Repair from the tree on, at the slow and fast corners. Routed hold reads
+# about 0.07 ns worse than global route, so the hold margin covers that.
 set route_setup_margin     0.05
 set route_hold_margin      0.08
 set route_hold_buffer_percent 25
 
 # Electrical repair on the global routes keeps a margin, since the routed
-# loads came out above the estimate (run 16: 87.7 fF on a macro output
-# against its 64 fF limit, flop outputs up to 321 fF against 300).
+# loads come out above the global-route estimate.
 set route_slew_margin      20
 set route_cap_margin       20
 
 # Minimum delay between the domains' registers: the difference by which
-# hold across the domains read worse with the launching domain's cells at
-# 1.35 V than with both rails at 1.08 V (make cross-rail-timing: 0.58 ns
-# into the switched domain in run 4, 0.59 ns out of it in run 6 and in
-# both directions in run 18), and 0.1 ns to spare.
+# hold across the domains reads worse with the launching domain's cells at
+# 1.35 V than with both rails at 1.08 V (about 0.6 ns in either direction
+# in make cross-rail-timing), and 0.1 ns to spare.
 set route_cross_rail_hold  0.70
 
 # Antennas. A macro input driven from over the reach gets a diode beside its
@@ -457,19 +442,19 @@ set extract_rules          $platform_dir/rcx_patterns.rules
 # Routed repair
 # ----------------------------------------------------------------------------
 
-# The antenna stage after this one cost run 16 0.15 ns of setup (-0.19 to
-# -0.34 ns) and run 17 0.06 ns, so the repair aims above zero.
+# The antenna stage after this one costs up to 0.15 ns of setup, so the
+# repair aims above zero.
 set eco_setup_margin       0.15
 set eco_hold_margin        0.02
 
-# The antenna stage's diodes and routes come after this repair, and took
-# run 19b's u_bist_ctrl.bist_addr[3] output to 304.7 fF against 300.
+# The antenna stage's diodes and routes come after this repair and add
+# load, which can take a flop output just over its 300 fF limit.
 set eco_slew_margin        10
 set eco_cap_margin         10
 
 # Buffers beside the drivers of long wires in slow stages of failing paths,
-# ahead of the resizer. A buffer behind the tree's own sg13g2_buf_16 made
-# its stage slower (run 18's routed database, -0.71 to -1.18 ns).
+# ahead of the resizer. Clock nets are passed by, since a buffer behind the
+# tree's own sg13g2_buf_16 makes its stage slower.
 set eco_wire_reach         150.0
 set eco_wire_stage         0.6
 set eco_wire_buffer        sg13g2_buf_8
@@ -477,26 +462,24 @@ set eco_wire_paths         1000
 # The repair's diode rounds on the routed database stay off. The router
 # keeps its diodes by their first names, so a diode inside the region that is
 # renamed into u_pbb, or made again under that name, stops the next detailed
-# route (DRT-0297, run 4's routed database). Routed diodes go in at the
-# antenna stage.
+# route (DRT-0297). Routed diodes go in at the antenna stage.
 set eco_antenna_rounds     0
 # The last repair, after the diode rounds (8_fix), routes the nets over
-# their ratio afresh with the nets that it changes; the diode rounds then
-# run once more (8_fix_antenna). Its first trial with jumper rounds in the
-# same session stopped in the second detailed route (DRT-0297, a filler of
-# the first).
+# their ratio afresh with the nets that it changes, and the diode rounds
+# then run once more (8_fix_antenna). Jumper rounds in the same session
+# stop the second detailed route on a filler of the first (DRT-0297).
 set fix_antenna_rounds     0
 set eco_fanout_buffer      sg13g2_buf_4
 
 # Clock pins moved by the routed repair (clock_eco.tcl), on the routed
 # stage's extraction at the slow corner. The floor lies 15 ps above the
-# 2.45 ns built edge, since run 34's final database read every clock pin
-# about 0.011 ns earlier than its route; the leads keep 10 ps inside 0.3 to
+# 2.45 ns built edge, since the final database reads every clock pin about
+# 0.01 ns earlier than its route. The leads keep 10 ps inside 0.3 to
 # 0.5 ns, and a moved register stays 5 ps under the window's 2.95 ns
-# ceiling (the routing moved unmoved pins by -0.014 to +0.006 ns in the
-# trial below). A stage is one sg13g2_buf_2 at the pin; its delay range is
-# that of a trial on run 35's route: 0.089 to 0.124 ns ahead of 171
-# registers, 0.127 and 0.165 ns ahead of two macros.
+# ceiling, for the routing's shift of the pins that are not moved. A stage
+# is one sg13g2_buf_2 at the pin, and its delay range is the one measured
+# ahead of registers and of macros on a routed database ("Outline and
+# closure runs", section 14.8).
 set eco_clock_moves          1
 set eco_clock_floor          2.465
 set eco_clock_ceiling        2.945
@@ -519,17 +502,14 @@ set eco_clock_slew_max       0.30
 # ----------------------------------------------------------------------------
 
 # The global-route diodes leave a few nets to these rounds, and each round
-# mends every gate of its nets at once, so two rounds are expected. Each
-# round's reroute can still make a new violator: run 16 went from 301 nets
-# to 28, 4 and 2, run 17 from 318 to 16, 2 and 1.
+# mends every gate of its nets at once, so two rounds are expected. The
+# third covers a new violator that a round's reroute can still make.
 set antenna_rounds         3
 # A diode within this distance of a gate pin, on the gate's net, is taken
 # to be beside the gate (um).
 set antenna_diode_reach    15.0
 
-# Timing repair on the extracted routed database. On run 4's routed
-# database it took setup from -0.88 to -0.63 ns and hold from -0.16 to
-# +0.01 ns, with every net routed.
+# Timing repair on the extracted routed database
 set eco_timing_repair      1
 
 # ----------------------------------------------------------------------------

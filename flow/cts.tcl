@@ -48,9 +48,9 @@ set_wire_rc -clock -layer $cts_wire_layer
 estimate_parasitics -placement
 
 # The always-on flops form an L along the west and south edges around the
-# switched region. One tree over the L's bounding box puts its branch
-# points inside the region, and moving them out stretched the clk tree to
-# 5.3 ns. Each arm therefore gets its own root buffer and its own tree.
+# switched region. One tree over the L's bounding box puts its branch points
+# inside the region, and moving them out stretches the clk tree far past the
+# window. Each arm therefore gets its own root buffer and its own tree.
 set region_box [lindex [[$block findRegion pbb_region] getBoundaries] 0]
 
 proc new_buffer {master name net_in net_out x y} {
@@ -116,7 +116,7 @@ proc split_always_on_clock {port} {
     return $nets
 }
 
-# The switched tree starts at its clock gate, which placement left beside
+# The switched tree starts at its clock gate, which placement leaves beside
 # the sequencer in the south-west. Moved to the middle of the region's south
 # edge, it is 1,200 um nearer the centre of the switched flops.
 set gate [$block findInst $cts_clock_gate]
@@ -125,9 +125,9 @@ $gate setLocation [expr {([$region_box xMin] + [$region_box xMax]) / 2}] \
     [expr {[$region_box yMin] - 3 * $row_height}]
 
 # The switched flops lie in two bands, below and above the lowest row of
-# customer macros. One tree over the whole region put its branch points
-# inside the macro rows, and legalization left 26 of its buffers 500 to
-# 1,200 um from their loads, in a cluster on the rows above the macros.
+# customer macros. One tree over the whole region puts its branch points
+# inside the macro rows, and legalization then leaves many of its buffers
+# hundreds of um from their loads, on the rows above the macros.
 # Each band gets its own tree, and a strong buffer beside the gate drives
 # both roots, since the gate cell itself has a single drive strength.
 proc split_switched_clock {gate} {
@@ -195,12 +195,12 @@ lappend tree_nets {*}[split_switched_clock $gate]
 # A buffer that drives a millimetre of trunk takes most of its delay from
 # the wire's load, which hardly changes with the corner, while the delay
 # chains of the other arms scale with the cells. Aligned at the slow corner,
-# the south arm ran 0.49 ns behind the west arm at the fast corner. Every
-# trunk from a root to an arm, the clock gate or a band root therefore gets
-# repeaters, one every cts_trunk_step um along its first vertical and then
-# horizontal leg, which keeps the always-on trunks in the west column and
-# south band and the switched trunk in the vertical channel. The two band
-# roots get as many repeaters as the longer trunk needs, so that both
+# the south arm runs about 0.5 ns behind the west arm at the fast corner.
+# Every trunk from a root to an arm, the clock gate or a band root therefore
+# gets repeaters, one every cts_trunk_step um along its first vertical and
+# then horizontal leg, which keeps the always-on trunks in the west column
+# and south band and the switched trunk in the vertical channel. The two
+# band roots get as many repeaters as the longer trunk needs, so that both
 # bands scale alike with the corner.
 proc add_repeaters {net_name balanced} {
     global block dbu cts_root_buffer cts_trunk_step
@@ -261,10 +261,9 @@ foreach {trunk balanced} {clk_root 0 pclk_root 0 pbb_clk_trunk 1} {
     add_repeaters $trunk $balanced
 }
 
-# No non-default rules on the tree: with them, run 20's first setup repair at
-# global route stopped when it undid a move on a tree net (ODB-0445, no
-# undo_updateField support for dbTechNonDefaultRule). The nets were then
-# stripped of their rules at global route, up to run 20.
+# No non-default rules from the builder: with them, the setup repair at
+# global route stops when it undoes a move on a tree net (ODB-0445, no
+# undo_updateField support for dbTechNonDefaultRule).
 clock_tree_synthesis -clk_nets $tree_nets \
     -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -sink_clustering_enable \
@@ -360,12 +359,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Branches
-# The builder left clkbuf_5_1__f_clk_south 120 to 290 um west of the four
-# leaf buffers that it drives, and their 32 counter flops ran 0.045 ns
-# after the rest of the south arm (run 26). A tree buffer whose own net
-# shows more wire delay than cts_branch_wire_ns is moved to the centre of
-# its loads. The longer wire ahead of it delays its siblings by about 0.02
-# ns.
+# The builder can leave a buffer a few hundred um from the leaf buffers that
+# it drives, and their flops then run behind the rest of the arm. A tree
+# buffer whose own net shows more wire delay than cts_branch_wire_ns is
+# moved to the centre of its loads. The longer wire ahead of it delays its
+# siblings by about 0.02 ns.
 set moved 0
 foreach inst [$block getInsts] {
     set output [$inst findITerm X]
@@ -433,13 +431,12 @@ save_stage 5_cts_tree
 # ----------------------------------------------------------------------------
 
 # The arms come out of the builder 1.0 (west), 1.6 (south) and 2.4 ns
-# (switched) deep, and none reaches the window by itself. A chain of
-# buffers ahead of each root shifts its flops as a whole, until the latest
-# of them, predicted once extracted, lies at cts_flop_ceiling. The switched
-# arm is shifted band by band, because the builder's north band ends 0.067
-# ns after the south band (latest flops at 2.655 and 2.588 ns), and one
-# chain at the clock gate would narrow the south band's macro windows by
-# as much.
+# (switched) deep, and none reaches the window by itself. A chain of buffers
+# ahead of each root shifts its flops as a whole, until the latest of them,
+# predicted once extracted, lies at cts_flop_ceiling. The switched arm is
+# shifted band by band, because the builder's north band ends later than the
+# south band, and one chain at the clock gate would narrow the south band's
+# macro windows by as much.
 proc insert_chain {iterm count prefix} {
     global block cts_chain_buffer chain_length chain_stages
     set source_net [$iterm getNet]
@@ -581,7 +578,7 @@ proc set_trim {prefix count} {
 
 # A group that the coarse chain left over the ceiling gets cts_fast_buffer
 # as its last stage, which drives the root faster by about one swap. The
-# taps add load to the tree nets afterwards, and the flops then moved 0.01
+# taps add load to the tree nets afterwards, and the flops then move 0.01
 # to 0.03 ns later, so even a small excess is taken back.
 set fast {}
 dict for {name value} $latest {
@@ -793,8 +790,8 @@ proc tap_estimate {net_time stages distance} {
 # Every net of the macro's own arm with every chain length. The buffers of
 # the taps are no candidates. The arm is that of most of the macro's input
 # registers, so that the tap and its registers share one correction.
-# Allowed any arm, the flood list took the west arm's root net, whose tap
-# correction is unmeasured, and its load made the west arm 0.02 ns later.
+# Allowed any arm, a tap can take another arm's root net, whose tap
+# correction is unmeasured, and its load delays that arm.
 proc tap_choices {inst net_name current} {
     global block dbu cts_max_fanout cts_tap_chain_max macro_arm
     set pin_box [[$inst findITerm A_CLK] getBBox]
@@ -826,7 +823,7 @@ proc tap_choices {inst net_name current} {
 
 # The tap buffer and its chain sit at the driver of the chosen net and
 # carry the long wire to the macro, since a long branch on a tree net
-# slowed the whole subtree below it.
+# slows the whole subtree below it.
 proc connect_tap {inst net_name stages} {
     global block cts_tap_buffer cts_chain_buffer cts_macro_clock_pins tap_chain tap_serial tap_source
     set name [$inst getName]
@@ -884,13 +881,11 @@ foreach {inst net_name} $macro_clock_nets {
 
 # An input register that the tree clocks well ahead of its macro's other
 # input registers narrows the macro's window below the 0.2 ns that the
-# leads allow (run 22: way 3's key_din_q[59], a sink of a branch net, 0.13
-# ns ahead of the other 75 once extracted). Such a register gets a chain
-# of its own ahead of its clock pin, about as long as it falls short of
-# the median of the macro's input registers. So does one predicted below
-# the macro floor plus the least lead and cts_register_margin, which
-# leaves its macro no window at all (run 35: btable way 0's din_q from
-# 2.737 ns and ctable way 0's result_din_q from 2.744 ns).
+# leads allow (a sink of a branch net, for example). Such a register gets
+# a chain of its own ahead of its clock pin, about as long as it falls
+# short of the median of the macro's input registers. So does one
+# predicted below the macro floor plus the least lead and
+# cts_register_margin, which leaves its macro no window at all.
 set register_floor [expr {$cts_macro_floor + $cts_macro_lead_min + $cts_register_margin}]
 array set register_delay {}
 foreach {inst net_name} $macro_clock_nets {
@@ -1054,15 +1049,15 @@ close $tap_report
 # Trunk spacing
 # ----------------------------------------------------------------------------
 
-# The long nets of the trees route with a non-default rule of wider
-# spacing, so that the wires that the router lays beside them no longer
-# set their capacitance. Run 33's north trunk net had run 32's resistance
-# and 41 fF more capacitance, which made the north band 0.036 ns later
-# (runs/closure.rst, section 14.4). The nets are those driven by a root
-# buffer, a trunk driver or repeater, a band or arm root buffer, an
-# insertion chain stage or the builder's four upper levels (clkbuf_0 to
-# clkbuf_3), whose half-perimeter exceeds cts_spaced_min_um. Leaf nets,
-# the macro taps and their chains keep the default rule.
+# The long nets of the trees route with a non-default rule of wider spacing,
+# so that the wires that the router lays beside them do not set their
+# capacitance. Without it, a band's arrival moves by a few hundredths of a
+# nanosecond from one route of the same tree to the next ("Outline and
+# closure runs", section 14.4). The nets are those driven by a root buffer,
+# a trunk driver or repeater, a band or arm root buffer, an insertion chain
+# stage or the builder's four upper levels (clkbuf_0 to clkbuf_3), whose
+# half-perimeter exceeds cts_spaced_min_um. Leaf nets, the macro taps and
+# their chains keep the default rule.
 proc spaced_clock_nets {} {
     global block dbu cts_spaced_drivers cts_spaced_min_um
     set picked {}

@@ -8,9 +8,8 @@ source [file join [file dirname [info script]] clock_eco.tcl]
 
 # The stage runs twice: on the routed database (8_eco), and for the last
 # violations on the database after the diode rounds (8_fix, ECO_SOURCE and
-# ECO_STAGE set). Run 21's diode rounds took setup from +0.072 ns after the
-# routed repair to -0.083 ns at sign-off, and left one buffer at a fanout
-# of 10 and one net over its antenna ratio.
+# ECO_STAGE set). The diode rounds can cost setup and leave a driver over
+# its fanout limit or a net over its antenna ratio.
 set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "7_route"}]
 set eco_stage  [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "8_eco"}]
 set eco_rounds [expr {$eco_stage eq "8_eco" ? $eco_antenna_rounds : $fix_antenna_rounds}]
@@ -31,8 +30,8 @@ foreach {layer adjustment} $route_adjustment {
 }
 
 # The timer's names back to the database's, which escape the brackets.
-# Without it, no instance of a bus register or of the ways' hierarchy was
-# found for a timer's pin name, and buffer_long_wires passed them by.
+# Without it, no instance of a bus register or of the ways' hierarchy is
+# found for a timer's pin name, and buffer_long_wires passes them by.
 proc db_name {name} {
     return [string map {[ \\[ ] \\]} [sta_name $name]]
 }
@@ -73,8 +72,7 @@ proc legalize {original} {
 
 # A net that the resizer changes on the routed database loses its
 # parasitics (EST-0027) and then reads as a wire of no length, so the
-# resizer leaves long wires on failing paths as they are (run 18: a
-# sg13g2_nand4_1 over 285 um took 1.60 ns while the repair read +0.16 ns).
+# resizer leaves long wires on failing paths as they are.
 # Each slow stage on a failing path of the extracted timing whose farthest
 # load lies beyond the reach gets a buffer beside its driver first.
 proc buffer_long_wires {} {
@@ -130,11 +128,9 @@ proc buffer_long_wires {} {
 }
 
 # Pins over their slew or load limit on the extracted parasitics, by the
-# nets that hold them. The resizer judged these nets on its own estimate and
-# left them (run 20: u_apb.tbl_data0_q[27]_reg/Q at 327 fF and two BIST
-# address registers at 322 and 332 fF against 300 both before and after its
-# repair, a result macro's A_BIST_EN at 1.015 ns against 1.0), so each such
-# net gets a buffer beside its driver, which then sees one input pin.
+# nets that hold them. The resizer judges these nets on its own estimate
+# and leaves them over the limit, so each such net gets a buffer beside
+# its driver, which then sees one input pin.
 proc electrical_violator_nets {} {
     global block
     utl::teeStringBegin
@@ -192,8 +188,7 @@ proc buffer_electrical_violators {nets} {
     puts "eco: $buffered nets over a slew or load limit buffered at their drivers; not buffered (port, macro or clock driven): [llength $skipped] [lrange $skipped 0 9]"
 }
 
-# Drivers over the fanout limit, the antenna diodes counted (run 21:
-# u_pbb.fanout25068 with eight gates and two diodes against 8). The
+# Drivers over the fanout limit, the antenna diodes counted. The
 # farthest gates that bring the count down to the limit, and one more, move
 # behind a buffer at their centre.
 proc split_fanout_violators {} {
@@ -218,7 +213,7 @@ proc split_fanout_violators {} {
         # A held clock net over the limit carries a diode of the antenna
         # rounds, which the sign-off counts as no fanout. Splitting it would
         # move the tree's arrivals, and the resizer stops on a held net
-        # (RSZ-3006, run 32: clknet_leaf_4_clk_west, 10 against 8 with its diodes).
+        # (RSZ-3006).
         if {[$net isDoNotTouch]} {
             puts "eco: fanout of held net [$net getName] left as it is ($fanout against $limit)"
             continue
@@ -261,10 +256,9 @@ proc split_fanout_violators {} {
 # ----------------------------------------------------------------------------
 
 # The cross-rail hold margin stays at global route, whose hold repair may
-# not cost setup. Here, with setup violations allowed, it put 1.36 ns of
-# delay cells on run 20's worst path (u_power_seq.ready_q into the
-# customer key registers, -0.675 ns after the repair); without it the same
-# repair read +0.123 ns.
+# not cost setup. Here, with setup violations allowed, the margin's hold
+# repair puts delay cells on the worst setup paths, enough to make them
+# fail.
 
 # The routed stage's SPEF, since extraction here would drop the router's
 # patches from the database
@@ -285,8 +279,8 @@ if {$eco_stage eq "8_eco" && $eco_clock_moves} {
 
 # Nets over their antenna ratio on the source database lose their wires
 # with the nets that the repair changes, so that the router takes them
-# afresh beside their diodes (run 21: net21544 kept a Metal2 ratio of
-# 259.5 against 200 through five diode rounds).
+# afresh beside their diodes. With its wires kept, such a net can stay over
+# its ratio through every diode round.
 proc antenna_net_names {report} {
     utl::teeStringBegin
     check_antennas -report_file $report
@@ -335,8 +329,8 @@ if {$repair_needed} {
     remove_fillers
 
     # The repair runs inside the router's incremental mode, so that the
-    # router knows the nets of the new buffers; started after the repair,
-    # it left 191 of them without wires. The resizer legalizes each new
+    # router knows the nets of the new buffers. Started after the repair,
+    # it leaves many of them without wires. The resizer legalizes each new
     # buffer at once, before it has a domain, so the region admits other
     # cells meanwhile (DPL-0036 otherwise), and the domains are sorted out
     # after.
@@ -353,10 +347,9 @@ if {$repair_needed} {
         repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations \
             -max_buffer_percent $route_hold_buffer_percent
     } else {
-        # The last repair makes no new nets but the fanout splits: a net
+        # The last repair makes no new nets but the fanout splits. A net
         # that the resizer makes reads as a wire of no length (EST-0027),
-        # and the first trial of this stage, with the full repair, put a
-        # sg13g2_buf_1 (fanout30405) on a long wire at 1.32 ns (-1.39 ns).
+        # so the full repair can put a weak buffer on a long wire.
         buffer_electrical_violators $electrical_before
         split_fanout_violators
         repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp \
@@ -398,10 +391,9 @@ if {$repair_needed} {
     }
     puts "eco: $rerouted nets to route again"
     # Congestion is allowed here and left to the detailed router, whose
-    # markers are counted below and judged by the sign-off's DRC. Run 33's
-    # last repair resized 5 cells and routed 157 nets again, and the
-    # incremental global route stopped the stage with GRT-0232 (no report of
-    # where). The trial with congestion allowed is in runs/closure.rst.
+    # markers are counted below and judged by the sign-off's DRC. Otherwise
+    # the incremental global route can stop the stage with GRT-0232, which
+    # does not report where ("Outline and closure runs", section 14.3).
     global_route -end_incremental -allow_congestion
     add_fillers
     connect_supplies

@@ -256,15 +256,14 @@ if {$backbone_channel < $fp_backbone_chan} {
 # open from the backbone channel to the customer channel: 388 um beside the
 # way channel and 247 um at the east end, against the 141 um channel and
 # two 10 um gaps with the result macros in the row. Nothing crosses a macro
-# row vertically below TopMetal1, and 500 nets of run 13's placement had
-# pins on both sides of the south row, most of them at x 800 to 1,600 um.
+# row vertically below TopMetal1, and hundreds of nets have pins on both
+# sides of the south row, most of them at x 800 to 1,600 um.
 # At the outer ends of the backbone channel the result macros stand where
 # the fewest of its nets run east and west. Under the inner ends of the key
-# macros they cut that flow, and the first global route detoured nets
-# across the die.
+# macros they cut that flow and detour nets across the die.
 # A halo between the result and key macros keeps their NWells the kit's
-# 1.8 um apart (NW.b1). Level with the key macros, 1.44 um apart, run 16's
-# sign-off found 136 markers along both abutments.
+# 1.8 um apart (NW.b1). Level with the key macros, they stand only 1.44 um
+# apart, which DRC flags along both abutments.
 set south_result_y [snap [expr {$south_row_y - $fp_macro_halo - $result_height}] $row_height]
 set south_result_offset [snap [expr {$key_width - $result_width}] $site_width]
 foreach way {0 1 2 3} {
@@ -288,8 +287,8 @@ if {$result_clearance < $fp_result_clearance} {
 # Backbone row, pins up into the backbone channel, split under the way
 # channel. No signal crosses a macro row, so the south band reaches the
 # channels through that gap and past both ends of the row. With the row
-# side by side from the west, the always-on column and the east pocket were
-# the only ways up, and the first global route read -5.8 ns on detours.
+# side by side from the west, the always-on column and the east pocket are
+# the only ways up, and the detours cost several nanoseconds of setup.
 set backbone_x0 [expr {$west_way_x + $way_width - $backbone_width}]
 set backbone_x1 $east_way_x
 if {$backbone_x0 < $west_way_x || $backbone_x1 + $backbone_width > $core_width} {

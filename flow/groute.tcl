@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] repair.tcl]
 
 # The stage runs in two sessions, the repairs on the tree and the first
 # routes, then the antenna rounds with the last repair. In one session the
-# last repair stopped on the parasitics that the first repairs had left
+# last repair stops on the parasitics that the first repairs leave
 # (EST-0104, inconsistent parasitics state).
 set part [expr {[info exists ::env(GROUTE_PART)] ? $::env(GROUTE_PART) : "repair"}]
 set multi_corner 1
@@ -19,10 +19,9 @@ add_cross_rail_hold_margin $route_cross_rail_hold
 # Input ports that feed registers of the switched domain cross the rails as
 # well: their buffers are always-on cells, and their budget counts from the
 # clock pin of the register nearest the mean arrival, which may be an
-# always-on one. Run 24's cross-rail check read hold -0.022 ns from
-# scan_in[9] into u_pbb.stage5_bsa[8]_reg with the always-on cells at
-# 1.35 V, where the budget took u_counters.count_q[2]_reg's clock; run 23,
-# the same tree, read +0.44 ns, where it took a switched register's clock.
+# always-on one. Hold into a switched register then depends on the domain
+# of the clock that the budget takes, and can fail with the always-on
+# cells at 1.35 V.
 # Those paths get the same minimum delay as the registers' crossings. Of
 # the input ports, the scan inputs of the switched chains are the only data
 # inputs that reach switched registers directly; rst_n and test_mode, which
@@ -78,14 +77,13 @@ if {$part eq "repair"} {
 
     # Repair with the tree
 
-    # Port budgets now count from the tree's mean arrival, so setup and hold are
-    # repaired at both corners before routing. Hold repair here may not cost
-    # setup: the cross-rail hold margin applies to every hold path into its
-    # registers, and with setup violations allowed the repair put three delay
-    # cells (2.1 ns) on the worst setup path into the customer queue's wait
-    # counters and two (1.3 ns) on the switched reset, read at -3.02 ns and
-    # -2.86 ns on run 9's first global route (runs/closure.rst, section 9). The
-    # routed repair (eco.tcl) still allows them, so that hold is met at the end.
+    # Port budgets now count from the tree's mean arrival, so setup and hold
+    # are repaired at both corners before routing. Hold repair here may not
+    # cost setup: the cross-rail hold margin applies to every hold path into
+    # its registers, and with setup violations allowed the repair puts delay
+    # cells of a nanosecond or more on the worst setup paths ("Outline and
+    # closure runs", section 9.2). The routed repair (eco.tcl) still allows
+    # them, so that hold is met at the end.
     set_wire_rc -clock -layer $cts_wire_layer
     estimate_parasitics -placement
     repair_electrical -slew_margin $route_slew_margin -cap_margin $route_cap_margin
@@ -142,8 +140,8 @@ if {$part eq "repair"} {
     repair_timing -hold -hold_margin $route_hold_margin \
         -max_buffer_percent $route_hold_buffer_percent
     # No remove_buffer_chains here: removing a buffer that the repair inserted
-    # after the route destroys a net that the router does not know, and run 9
-    # stopped there (segmentation fault in GlobalRouter::removeNet).
+    # after the route destroys a net that the router does not know, and the
+    # router then crashes (segmentation fault in GlobalRouter::removeNet).
     legalize $original
     pin_access
     route_and_count repaired
@@ -168,18 +166,17 @@ route_and_count diodes
 # Each round checks the global routes and gives every gate at risk a diode
 # of the flow's own. A gate is at risk within the margin of the rule, or
 # where the rule would break without the diodes that join its net above the
-# gate's first layer, since the detailed router picks its own layers (run
-# 23: 53 of the 279 nets left over the ratio read under 3% of the rule on
-# the global routes, their Metal5 run beside a diode moved to Metal4).
+# gate's first layer, since the detailed router picks its own layers and
+# can move a net's run beside a diode down a layer.
 # Clock nets are left to the routed rounds, so that the tree keeps its
 # arrivals.
 #
-# repair_antennas is not used: its diodes were legalized before they had a
-# domain (DPL-0036), a failed round stopped the incremental route after it
-# (run 16: GRT-0183), and its jumpers need not survive the detailed route.
-# Each round ends on a full route, which keeps the diodes. The incremental
-# route left pins without a route (EST-0026), and the repair after it
-# stopped (EST-0104).
+# repair_antennas is not used: its diodes are legalized before they have a
+# domain (DPL-0036), a failed round stops the incremental route after it
+# (GRT-0183), and its jumpers need not survive the detailed route. Each
+# round ends on a full route, which keeps the diodes. The incremental route
+# leaves pins without a route (EST-0026), and the repair after it stops
+# (EST-0104).
 proc antenna_round {label margin} {
     global block original
     # The verbose check prints every pin of the violators to the log as
@@ -243,7 +240,7 @@ for {set round 1} {$round <= $route_antenna_iterations} {incr round} {
 # cells aside, so the stage ends on repaired timing. One more round covers
 # the nets that the repair changed; its few diodes get no repair after
 # them. Pin access is taken again after each legalization, since the
-# estimate reads it and stopped on a buffer that the repair had removed
+# estimate reads it and stops on a buffer that the repair removed
 # (DRT-0297).
 set original {}
 foreach inst [$block getInsts] {
@@ -263,7 +260,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 # No repair follows this round, so only gates over the rule get a diode.
-# With the margin its diodes took run 29 from -0.04 to -0.56 ns.
+# With the margin, its extra diodes cost setup that nothing repairs.
 antenna_round repaired $route_antenna_margin_last
 hold_clock_nets 0
 

@@ -93,12 +93,12 @@ source $::env(FLOW_SCAN)
 # Port buffers
 # ----------------------------------------------------------------------------
 
-# Every digital port meets a buffer of its own first: sign-off's electrical
-# check (port_buffers) found 181 ports that met logic directly in runs 19b
-# and 21 (158 in run 20), among them the clamped scan outputs. buffer_ports
-# passes inputs under case analysis by, so scan_en's is lifted meanwhile.
-# The buffers join a domain as the repair's do (assign_new_cells): one that
-# drives switched cells only, inside the region, becomes part of u_pbb.
+# Every digital port meets a buffer of its own first, the clamped scan
+# outputs included, as sign-off's electrical check (port_buffers) requires.
+# buffer_ports passes inputs under case analysis by, so scan_en's is lifted
+# meanwhile. The buffers join a domain as the repair's do
+# (assign_new_cells): one that drives switched cells only, inside the
+# region, becomes part of u_pbb.
 set scan_enable [get_ports $scan_enable_port]
 unset_case_analysis $scan_enable
 buffer_ports -inputs -outputs -buffer_cell $place_port_buffer
@@ -307,9 +307,8 @@ proc spare_spot {target_x target_y switched} {
 
 # Points to cover: the logic cells by the side of the region edge they lie
 # on, then every row at a tenth of the pitch. The later repairs put buffers
-# where no logic stood at placement, in the soft blockages too (a trial
-# global route left one 152 um from its nearest group when only the cells
-# were covered).
+# where no logic stood at placement, in the soft blockages too, and a
+# grid over the cells alone leaves some of them out of reach.
 set logic_x {}
 set logic_y {}
 set logic_switched {}

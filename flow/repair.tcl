@@ -94,13 +94,12 @@ proc place_macro_diodes {master_name reach} {
 # Paths between the domains are also timed with one rail at its upper limit
 # while the other stays at the slow corner's 1.08 V. With the launching
 # domain fast, its clock arrives early and its data is fast, so hold into
-# the other domain loses that difference (run 6: -0.325 ns out of the
-# switched domain). Paths from one domain's registers to the other's get a
-# minimum delay of that difference during repair, which the hold check
-# adds to the capture clock, so that hold is repaired to the result of the
-# pairings. A clock uncertainty on the endpoints' clock pins, used up to
-# run 19, changed no slack with propagated clocks. The exception is
-# flow-only; the sign-off constraints do not carry it.
+# the other domain loses that difference. Paths from one domain's registers
+# to the other's get a minimum delay of that difference during repair, which
+# the hold check adds to the capture clock, so that hold is repaired to the
+# result of the pairings. A clock uncertainty on the endpoints' clock pins
+# would change no slack with propagated clocks. The exception is flow-only,
+# and the sign-off constraints do not carry it.
 proc add_cross_rail_hold_margin {margin} {
     set registers {}
     foreach cell [all_registers -cells] {
@@ -140,20 +139,19 @@ proc add_cross_rail_hold_margin {margin} {
 }
 
 # The database escapes the brackets of bus registers (key_din_q\[3\]_reg),
-# the timer does not. Compared by the database's names, no bus register was
-# taken for a register, and the crossings into and out of them went without
-# the margin up to run 19.
+# the timer does not. Compared by the database's names, no bus register is
+# taken for a register, and the crossings into and out of them go without
+# the margin.
 proc sta_name {name} {
     return [string map {\\[ [ \\] ]} $name]
 }
 
 # The reset stages' (ple_reset_stage) logic is the test-mode bypass from
 # their reset input to their output, which no functional mode uses, so the
-# trace does not pass it. Through it, the trace took in 3,028 switched
-# registers that it reaches by no other way (4,176 against 1,148), and run 21's
-# first global route ended at -0.78 ns (TNS -1.08 ns) on a recovery path
-# from u_power_seq.pbb_reset_n_q through that bypass; with the trace
-# stopped there, the same stage ended at -0.04 ns.
+# trace does not pass it. Through it, the trace takes in thousands of
+# switched registers that it reaches by no other way, and a recovery path
+# from u_power_seq.pbb_reset_n_q through that bypass then fails at global
+# route.
 set ::reset_stage_pattern {u_pbb.u_rst_*}
 
 proc cross_rail_endpoints {registers from_switched} {
@@ -183,9 +181,9 @@ proc cross_rail_endpoints {registers from_switched} {
                     if {![$load isInputSignal]} {
                         continue
                     }
-                    # A macro's inputs are endpoints in the macro's domain
-                    # (run 20: hold -0.231 ns from u_bist_ctrl into a result
-                    # macro's BIST inputs, outside the margin).
+                    # A macro's inputs are endpoints in the macro's domain,
+                    # or hold from u_bist_ctrl into the result macros' BIST
+                    # inputs goes without the margin.
                     if {[[$sink getMaster] isBlock]} {
                         if {[string match $::switched_pattern $sink_name] != $from_switched} {
                             dict set macro_pins "$sink_name/[[$load getMTerm] getName]" 1
@@ -240,8 +238,7 @@ proc drop_stray_diodes {master_name} {
 }
 
 # repair_timing can string buffers in series on a side path, each driving
-# the next: run 7's placement had 35 in a row within 10 um, 3.5 ns on a path
-# into u_cust_engine.state (worst slack -1.04 ns, -0.27 ns without them).
+# the next, dozens in a row within a few um that add nanoseconds to a path.
 # Chained repair buffers are taken out, and the caller repairs the paths
 # again without buffering.
 proc remove_buffer_chains {} {

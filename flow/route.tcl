@@ -14,12 +14,11 @@ read_wire_rc
 # Filler cells and the first route
 # ----------------------------------------------------------------------------
 
-# The first route sees filler cells only. With a decap in every gap, each of
-# the router's iterations took about 2.3 times as long from the first one and
-# 5 times as long by the 14th, on the same global route (runs/closure.rst,
-# section 13.8).
-# No check_placement here: after it, the next fill pass of the session placed
-# no cell (run 30: "Placed 0 filler instances"), since the placer kept the
+# The first route sees filler cells only. With a decap in every gap, the
+# router's iterations take several times as long ("Outline and closure
+# runs", section 13.8).
+# No check_placement here: after it, the next fill pass of the session
+# places no cell ("Placed 0 filler instances"), since the placer keeps the
 # sites of the removed fillers as taken.
 add_fillers 0
 connect_supplies

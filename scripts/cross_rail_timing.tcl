@@ -133,7 +133,7 @@ set always_on_ends [concat $members(always_on) [all_outputs]]
 
 # The SDC counts each port budget from the register nearest the mean clock
 # arrival, which can lie in either domain and whose arrival follows its own
-# rail (0.50 ns apart into the switched domain in runs 26 and 27). Each
+# rail (about 0.5 ns apart into the switched domain). Each
 # delay with a reference pin is issued against the clock edge instead, offset
 # by that pin's late or early arrival at nominal rails, so the budget stays
 # fixed like the chip's clock at the block's edge while a rail moves.
