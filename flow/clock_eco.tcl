@@ -11,6 +11,9 @@
 # the floor, or an input register that leads its macro by less than the
 # least lead, gets buffer stages of its own ahead of its clock pins. Only
 # later, never earlier: a pin that is late is reported and left.
+# A whole group of the tree (an always-on arm or a switched band) whose
+# latest clock pin lies over the ceiling moves earlier instead: stages of
+# the delay chain ahead of its root come out.
 # Sourced by eco.tcl, which calls clock_moves before the repair and
 # insert_clock_moves inside the router's incremental mode.
 
@@ -62,8 +65,10 @@ proc eco_shared_register {name} {
     return 0
 }
 
-# The clock pins to move, as a list of {name kind value}: kind macro or
-# register with a number of stages, or resize with a macro's tap swaps. Each decision is printed. A stage's delay is taken as
+# The clock pins to move, as a list of {name kind value}: kind group with
+# the chain stages taken out ahead of a group's root, macro or register
+# with a number of stages, or resize with a macro's tap swaps. Each
+# decision is printed. A stage's delay is taken as
 # a range (eco_clock_register_stage, eco_clock_macro_stage): the number of
 # stages is set by its least delay, and every bound is judged with the
 # delay that comes nearest to it.
@@ -75,16 +80,26 @@ proc clock_moves {} {
     lassign $eco_clock_macro_stage macro_low macro_high
     sta::find_timing -full_update
     clear_arrival_cache
+    array unset ::eco_net_shift
 
     # Flip-flops only: a macro's own clock pins are no input register
     set clock_pin_of {}
+    set group_pins {}
     foreach pin [all_registers -clock clk -clock_pins] {
         set owner [get_cells -of_objects $pin]
         set inst [$block findInst [db_name [get_full_name $owner]]]
         if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
             dict set clock_pin_of [get_full_name $owner] $pin
+            lappend group_pins $pin flop
+        } elseif {$inst ne "NULL"} {
+            lappend group_pins $pin macro
         }
     }
+
+    # Whole groups first: every arrival read after this takes the chosen
+    # shifts into account
+    set moves [group_moves $group_pins]
+    clear_arrival_cache
 
     # Each macro's clock, input registers and first read register
     set macros {}
@@ -136,7 +151,6 @@ proc clock_moves {} {
     # after it and every own input register can still be given its least
     # lead under its bounds; otherwise moving it would only trade one miss
     # for another.
-    set moves {}
     set shift {}
     dict for {macro entry} $macros {
         lassign $entry time registers first_read
@@ -291,7 +305,7 @@ proc tap_resize {macro time} {
             }
             foreach smaller [lrange $eco_clock_tap_sizes [expr {$index + 1}] end] {
                 replace_cell $cell $smaller
-                set arrival [eco_clock_arrival $pin slow]
+                set arrival [expr {[eco_clock_arrival $pin slow] - [eco_pin_shift $pin]}]
                 set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
                 replace_cell $cell $master
                 if {$slew > $eco_clock_slew_max} {
@@ -342,9 +356,178 @@ proc clear_arrival_cache {} {
 proc cached_arrival {pin corner} {
     set key "[get_full_name $pin] $corner"
     if {![info exists ::eco_arrival_cache($key)]} {
-        set ::eco_arrival_cache($key) [eco_clock_arrival $pin $corner]
+        if {$corner ne "slow"} {
+            utl::error FLW 124 "clock arrivals are read at the slow corner only, not $corner"
+        }
+        set ::eco_arrival_cache($key) [expr {[eco_clock_arrival $pin $corner] - [eco_pin_shift $pin]}]
     }
     return $::eco_arrival_cache($key)
+}
+
+# ----------------------------------------------------------------------------
+# Group shifts
+# ----------------------------------------------------------------------------
+
+# The tree stage sets the delay chain ahead of each group's root on its
+# prediction of the extracted arrivals, and a new placement can move a
+# group's routed arrivals by more than a tenth of a nanosecond from that
+# prediction. A group whose latest clock pin (flip-flop or macro) reads
+# over eco_clock_ceiling on the routed extraction loses the fewest chain
+# stages that bring it to eco_clock_group_aim. The stages come out just
+# ahead of the chain's last one, which keeps driving the root, and the
+# shift is read on the routed parasitics as the arrival at the last stage's
+# input less that at the first stage taken out. No flip-flop of the group
+# is taken below eco_clock_floor. Every pin below the root (the group's
+# flip-flops, its macro taps and their chains) moves by the same shift,
+# and the macro and register moves that follow are judged with it.
+
+# Nets below a root net through buffers only (as the tree stage reads them)
+proc eco_buffered_nets {root} {
+    set found [list $root]
+    set queue [list $root]
+    while {[llength $queue] > 0} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {![[$inst getMaster] isBlock] && [string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+                set next [[$inst findITerm X] getNet]
+                if {$next ne "NULL"} {
+                    lappend found $next
+                    lappend queue $next
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# The delay chain ahead of a root buffer, first stage first: the tree
+# stage's chain buffers (clk_<group>_delay_<n>), each the only load of
+# the stage before it
+proc eco_chain_stages {root} {
+    set stages {}
+    set net [[$root findITerm A] getNet]
+    while {$net ne "NULL"} {
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
+            }
+        }
+        if {$driver eq "" || $loads != 1} {
+            break
+        }
+        set inst [$driver getInst]
+        if {![regexp {(^|\.)clk_[a-z_]+_delay_[0-9]+$} [$inst getName]]} {
+            break
+        }
+        set stages [linsert $stages 0 $inst]
+        set net [[$inst findITerm A] getNet]
+    }
+    return $stages
+}
+
+# Shift (ns) of the pin's group at the slow corner, 0 outside a shifted group
+proc eco_pin_shift {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL"} {
+        return 0.0
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![info exists ::eco_net_shift([$net getName])]} {
+        return 0.0
+    }
+    return $::eco_net_shift([$net getName])
+}
+
+# group_pins: clk clock pins, each followed by its kind (flop or macro).
+# Returns the group moves {root group {stages taken out}} and sets the
+# shift of every net below a moved root.
+proc group_moves {group_pins} {
+    global block eco_clock_groups eco_clock_ceiling eco_clock_group_aim eco_clock_floor
+    set pin_net {}
+    foreach {pin kind} $group_pins {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net ne "NULL"} {
+            dict lappend pin_net [$net getName] $pin $kind
+        }
+    }
+    set moves {}
+    foreach {group root_name} $eco_clock_groups {
+        set root [$block findInst $root_name]
+        if {$root eq "NULL"} {
+            utl::error FLW 123 "root buffer $root_name of clock group $group not found"
+        }
+        set nets [eco_buffered_nets [[$root findITerm X] getNet]]
+        set latest ""
+        set earliest_flop ""
+        set count 0
+        foreach net $nets {
+            if {![dict exists $pin_net [$net getName]]} {
+                continue
+            }
+            foreach {pin kind} [dict get $pin_net [$net getName]] {
+                set time [cached_arrival $pin slow]
+                incr count
+                if {$latest eq "" || $time > $latest} {
+                    set latest $time
+                }
+                if {$kind eq "flop" && ($earliest_flop eq "" || $time < $earliest_flop)} {
+                    set earliest_flop $time
+                }
+            }
+        }
+        if {$count == 0} {
+            utl::error FLW 125 "clock group $group has no clk pin below $root_name"
+        }
+        set stages [eco_chain_stages $root]
+        set length [llength $stages]
+        if {$latest <= $eco_clock_ceiling} {
+            puts [format "eco: clock group %s, %d pins, latest %.3f ns, kept (%d chain stages)"                       $group $count $latest $length]
+            continue
+        }
+        if {$length < 2} {
+            puts [format "eco: clock group %s, %d pins, latest %.3f ns over the ceiling %.3f, left: %d chain stages"                       $group $count $latest $eco_clock_ceiling $length]
+            continue
+        }
+        set last [lindex $stages end]
+        set last_input [eco_clock_arrival [get_pins [sta_name [$last getName]]/A] slow]
+        set take 0
+        set shift 0.0
+        for {set k 1} {$k < $length} {incr k} {
+            set from [lindex $stages [expr {$length - 1 - $k}]]
+            set trial [expr {$last_input - [eco_clock_arrival [get_pins [sta_name [$from getName]]/A] slow]}]
+            if {$earliest_flop ne "" && $earliest_flop - $trial < $eco_clock_floor} {
+                break
+            }
+            set take $k
+            set shift $trial
+            if {$latest - $trial <= $eco_clock_group_aim} {
+                break
+            }
+        }
+        if {$take == 0} {
+            puts [format "eco: clock group %s, %d pins, latest %.3f ns over the ceiling %.3f, left: one stage takes its earliest flop %.3f ns below the floor"                       $group $count $latest $eco_clock_ceiling $earliest_flop]
+            continue
+        }
+        set taken {}
+        foreach inst [lrange $stages [expr {$length - 1 - $take}] [expr {$length - 2}]] {
+            lappend taken [$inst getName]
+        }
+        puts [format "eco: clock group %s, %d pins, %.3f to %.3f ns, %d of %d chain stages out, %.3f ns earlier"                   $group $count $earliest_flop $latest $take $length $shift]
+        lappend moves [list $root_name group $taken]
+        foreach net $nets {
+            set ::eco_net_shift([$net getName]) $shift
+        }
+    }
+    return $moves
 }
 
 # Buffer stages ahead of the moved clock pins: a register's clock pin, or
@@ -358,8 +541,30 @@ proc insert_clock_moves {moves} {
     }
     set serial 0
     set swapped 0
+    set taken 0
     foreach move $moves {
         lassign $move name kind stages
+        if {$kind eq "group"} {
+            # The chain's last stage takes its input from ahead of the
+            # stages taken out
+            set chain [eco_chain_stages [$block findInst $name]]
+            set first [$block findInst [lindex $stages 0]]
+            if {$first eq "NULL" || [lsearch -exact $chain $first] < 0} {
+                utl::error FLW 126 "[lindex $stages 0] is no chain stage ahead of $name"
+            }
+            set source [[$first findITerm A] getNet]
+            set input [[lindex $chain end] findITerm A]
+            $input disconnect
+            $input connect $source
+            foreach stage_name $stages {
+                set inst [$block findInst $stage_name]
+                set output [[$inst findITerm X] getNet]
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
+                incr taken
+            }
+            continue
+        }
         if {$kind eq "resize"} {
             foreach swap $stages {
                 lassign $swap inst_name master_name
@@ -403,5 +608,5 @@ proc insert_clock_moves {moves} {
             $iterm connect $driver_net
         }
     }
-    puts "eco: $serial clock buffers inserted and $swapped tap cells resized for [llength $moves] clock moves"
+    puts "eco: $serial clock buffers inserted, $taken chain stages taken out and $swapped tap cells resized for [llength $moves] clock moves"
 }

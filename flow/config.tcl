@@ -496,6 +496,15 @@ set eco_clock_macro_stage    {0.12 0.17}
 set eco_clock_tap_sizes      {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
 set eco_clock_resize_error   0.01
 set eco_clock_slew_max       0.30
+# Groups of the tree, each by the root buffer that its delay chain drives.
+# A group whose latest clk pin reads over eco_clock_ceiling loses chain
+# stages until its latest pin lies at or under the aim (clock_eco.tcl,
+# Group shifts); the aim keeps 25 ps under the ceiling for the routing of
+# the nets that change.
+set eco_clock_groups         {west clk_west_buffer south clk_south_buffer
+                              switched_south u_pbb.pbb_clk_south_buffer
+                              switched_north u_pbb.pbb_clk_north_buffer}
+set eco_clock_group_aim      2.92
 
 # ----------------------------------------------------------------------------
 # Routed antennas
