@@ -267,6 +267,19 @@ fix-9      7e2fadd  last repair    -0.11               +0.05             0      
 final-20   0d0e79c  final          +0.05     0         +0.05   0         0      run 34 (make gds); window 2.296
                                                                                 to 2.924 ns; electrical fails on
                                                                                 one tap's slew (section 14.6)
+place-20   4daad19  placement      0.00      0                                  1,805,547, 52%; run 38, make
+                                                                                signoff in a clean clone
+cts-26     4daad19  clock tree     -2.39     -42.94    -2.85                    run 38; predicted 2.493 to
+                                                                                2.935 ns
+groute-42  4daad19  global route   0.00      0         -0.04   0                1,926,647, 55%; run 38; 25
+                                                                                antenna nets
+route-25   4daad19  routed         -0.20     -3.48     +0.05   0         0      run 38; 29 antenna nets
+eco-25     4daad19  routed repair  -0.69     -17.82    +0.04             0      run 38; 21 clock moves (3 taps,
+                                                                                18 buffers)
+fix-10     4daad19  last repair    +0.129    0         +0.023            0      run 38; 3 cells resized, resizer
+                                                                                read +0.154 ns
+final-22   4daad19  final          +0.13     0         +0.02   0         0      run 38, 1,928,499, 55%
+                                                                                (section 14.11)
 =========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
@@ -366,8 +379,9 @@ is run 36's routed repair at ae2bbfc, and clock-2 and clock-3 are trials of
 the routed clock moves on route-23 (section 14.8); fix-7 and final-21 are
 run 36's last repair and final stage at ae2bbfc, and fix-8 is run 37's
 second last repair and fix-9 a trial of the last repair with sizing first
-(section 14.9). Their DRC figures are the
-router's counts.
+(section 14.9). place-20 to final-22 are run 38, ``make signoff
+THREADS=8`` in a clean clone of 4daad19 (section 14.11). Their DRC figures
+are the router's counts.
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the
 platform's rules) at both corners, and the clocks are propagated. Hold is

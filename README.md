@@ -10,19 +10,29 @@ switched supply domain (VDD_PBB) that the board regulator can turn off.
 
 ![Routed layout](runs/final.png)
 
-The picture is run 36's final database (the candidate layout of release
-1.1, not yet released), drawn by flow/image.tcl.
+The picture is run 38's final database (4daad19, the RTL of the head; not
+released, since its clock window misses), drawn by flow/image.tcl.
 
 Releases are named by commit; the repository carries no tags.
 
 | Release | Commit | Run | `make signoff` | `signoff run --release` |
 |---|---|---|---|---|
 | 1.0 | 67d7846 | run 26, clean checkout, 8 threads (runs/closure.rst, section 12.13) | SIGNOFF PASS, 30 passed; every project check passes and fails on its bad input | SIGNOFF PASS, 30 passed |
-| 1.1 | not released | run 36 of ae2bbfc: `make signoff THREADS=8` in a clean clone of 8704f78 with run 33's synthesis to placement, moved to ae2bbfc at its routed repair (runs/closure.rst, sections 14.7 to 14.9) | not one command: make was stopped three times (a session's end, the move to ae2bbfc, and ahead of the sign-off run once setup had missed) and its last steps run by hand (`make views`, then `signoff run --record -j 10` beside `make project-checks`); SIGNOFF FAIL, 28 passed, slack failed (-0.031 ns); project checks 29 of 29 pass | not run |
+| 1.1 | not released | run 38 of 4daad19: `make signoff THREADS=8 SIGNOFF_ARGS="--record -j 10"` as one command in a clean clone, 314 minutes (runs/closure.rst, section 14.11) | exit 2. The sign-off run reads SIGNOFF PASS, 29 passed (not applicable: frozen, rebuilt, levels, faults, record); the project checks pass 28 of 29 and clock-window fails: 2.455 to 3.085 ns and skew 0.631 ns at the slow corner, against 2.4 to 3.0 ns and 0.6 ns | SIGNOFF PASS, 30 passed, on run 38's build; no release, since a project check fails |
 
 Later commits than 67d7846 change the antenna rounds (2afa173, section
 12.14), the testbench (672fe50, runs/rtl_timing.rst, section 12), and
 then the layout for release 1.1 (section "Release 1.1" below).
+
+The last signed-off and released layout is release 1.0 at 67d7846, which
+carries the six RTL faults that runs/rtl_timing.rst, section 13, lists.
+The last finished layout of the mended RTL is run 38 of 4daad19, whose RTL
+is the head's: its sign-off run passes (setup +0.129 ns, hold +0.020 ns)
+and its clock window misses, so release 1.1 is not made. Run 36 of ae2bbfc,
+the layout before it, failed its sign-off on setup (-0.031 ns); 4daad19
+mends that path's cause, and run 38 shows it closed. Commits after 4daad19
+change documents and comments (935bd9f, d6182f9) and the routed repair's
+clock moves (55f18ee, group shifts), which no layout has run yet.
 
 ## RTL freeze
 
@@ -70,7 +80,7 @@ section of the specification (doc/specification.rst) and its record
 | Spare cells: 88 groups of 14 cells (run 29) (inverters, NAND2, NOR2, AND-OR, XOR, mux, buffer, resettable flop, ties) in the west column, the south band and the switched region, 1.8% of release 1.0's cell area, every logic cell within 150 um of a group, fixed and dont_touch, named `spare_*` and `u_pbb.spare_*` | 10.4 | in the flow (place.tcl); `make check-floorplan`, `make upf-check` and their spare bad inputs |
 | Decoupling: sg13g2_decap_8 and _4 ahead of the fillers in every fill; 35.5 and 17.9 fF a cell (ngspice, typical corner); on run 28's global route 1.21 nF on VDD and 2.91 nF on VDD_PBB, 96% of the free area | 10.5 | in the flow (route.tcl, antenna.tcl, eco.tcl); `make decap-report` and its bad input; since 78a7faf the first detailed route sees fillers only and the decaps go in after it; run 30's route: 34,425 decaps on VDD and 80,483 on VDD_PBB, 0 router markers |
 | Data slew limit of 1.0 ns (one eighth of the clk period) in every mode's SDC; release 1.0's database had 817 nets over it at the slow corner, none at the fast | 12 | in the SDC; repaired at placement, global route and the routed repair; run 30's final stage: no net over it (func_on, both corners); its sign-off's electrical check passes, 37 of 37 |
-| Clock window held 50 ps inside 2.4 to 3.0 ns, skew at most 0.55 ns; the tree aimed by the latest flop of each arm and band, the south arm's long branch moved, the taps with their own corrections; the long tree nets with double spacing (0d0e79c), corrections of a tree routed so (662d37f), early macro input registers delayed and taps within 1,200 um (8704f78), and the routed repair's clock moves: slower tap cells or buffer stages for a macro below 2.465 ns, buffer stages for an input register short of its lead (b849cd8, ae2bbfc) | 7.1 | in the flow (cts.tcl, clock_eco.tcl); `make clock-window` holds the margin; run 33's final database fails it (2.441 to 3.008 ns, skew 0.568 ns); run 36's final database meets it: 2.455 to 2.936 ns, skew 0.481 ns slow and 0.260 ns fast, macro lead 0.315 to 0.445 ns (scripts/check_clock_window.tcl on 9_final with its slow and fast SPEF; runs/closure.rst, section 14.8) |
+| Clock window held 50 ps inside 2.4 to 3.0 ns, skew at most 0.55 ns; the tree aimed by the latest flop of each arm and band, the south arm's long branch moved, the taps with their own corrections; the long tree nets with double spacing (0d0e79c), corrections of a tree routed so (662d37f), early macro input registers delayed and taps within 1,200 um (8704f78), and the routed repair's clock moves: slower tap cells or buffer stages for a macro below 2.465 ns, buffer stages for an input register short of its lead (b849cd8, ae2bbfc), and chain stages taken out ahead of a group's root where its latest pin lies over 2.945 ns (55f18ee) | 7.1 | in the flow (cts.tcl, clock_eco.tcl); `make clock-window` holds the margin; run 33's final database fails it (2.441 to 3.008 ns, skew 0.568 ns); run 36's final database meets it: 2.455 to 2.936 ns, skew 0.481 ns slow and 0.260 ns fast, macro lead 0.315 to 0.445 ns (scripts/check_clock_window.tcl on 9_final with its slow and fast SPEF; runs/closure.rst, section 14.8); run 38's final database fails it: 2.455 to 3.085 ns, skew 0.631 ns, with its always-on flip-flops 0.15 ns over the tree stage's prediction (section 14.11); the group shifts have run on no layout yet |
 | Antennas mended at global route (two rounds with a 30% margin before the last repair, one after it for gates over the rule), routed rounds with a diode beside every gate at risk, and on the piece over the rule where a diode beside the gate was joined above it | 10.6 | in the flow (groute.tcl, antenna.tcl); run 30: 20 nets after the detailed route, 31, 5, 2, 2, 2, 2 in the routed rounds; since 528e361 the diode on the piece; run 33: 33 nets after the detailed route, 31, 1, 2, 0 in the routed rounds and 0 after the last repair; its sign-off's antenna check passes |
 | Cross-rail check: port budgets from the reference register's nominal arrival | 12 | `make cross-rail-timing`; runs 26 and 27 now agree (the old check read +0.601 and +0.104 ns on the same path); since 289fefc it relinks the dont_touch spare cells in memory (run 33 had stopped with ODB-0368) |
 | Instance accounting and power split | 10.1, 10.3 | `make cell-accounting` and its bad input; tables below |
@@ -104,71 +114,72 @@ total 126.19 mW (VDD 20.99 mW, VDD_PBB 105.20 mW).
 
 ## Status against the targets
 
-Rows that name run 36 come from run 36 (ae2bbfc; runs/closure.rst,
-sections 14.7 to 14.9), the candidate layout of release 1.1: its `signoff
-run --record -j 10` (SIGNOFF FAIL: 28 passed, slack failed) and its project
-checks (29 of 29 targets pass). The other rows come from run 33 (sections
-14.3 and 14.4), the layout before it; release 1.0's figures (run 26) are in
-runs/closure.rst, section 12.13.
+Rows that name run 38 come from run 38 (4daad19, the head's RTL;
+runs/closure.rst, section 14.11), `make signoff` as one command in a clean
+clone: its sign-off run (`signoff run --record -j 10`, SIGNOFF PASS: 29
+passed; runs/signoff.csv) and its project checks (28 of 29 targets pass,
+clock-window fails). Run 38's build folder is gone with the machine it ran
+on; where the run record and runs/signoff.csv keep no figure of it, the row
+names run 36 (ae2bbfc, sections 14.7 to 14.9) or run 33 (sections 14.3 and
+14.4), and says what run 38's check gave. Release 1.0's figures (run 26)
+are in runs/closure.rst, section 12.13.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Descriptor rate, offered every cycle | 62.5 M/s | 62.5 per us | run 33 sign-off (`bench_descriptors_per_us`) |
-| Peak phase at 47.6 Mpps | every descriptor accepted | accepted | run 33 sign-off (bench `+test=workload`) |
-| Latency | at most 10 cycles | 8 cycles | run 33 sign-off (`bench_latency_cycles`) |
-| Bench runs, RTL and netlists | all pass | 15 of 15 on the RTL; 22 of 22 gate-level items (synthesized and final netlists) | run 33 sign-off (bench, gatesim) |
-| Mutants | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 (survivors listed under Open items) | run 36 sign-off (mutants) |
-| Coverage | 90% of lines and branches | 97.7% lines, 97.1% branches | run 36 sign-off (coverage) |
-| Logic cells at first synthesis | about 31,000 | 29,680 (6,688 flip-flops) | run 33's synthesis (36,252 with 3,483 buffers and 3,089 tie cells) |
-| Instances in the final database | about 31,000 | 46,276 standard cells (logic, repair buffers, clock tree, port buffers, spares) and 11 macros; 186,447 in all with decaps, filler cells and antenna diodes | run 36 (`make cell-accounting`) |
-| Die area | at most 3.6 mm2 | 3.579 mm2 (die 2,309.28 x 1,549.80 um) | run 33 sign-off (`die_area_um2`) |
-| Utilization, aspect | 52%, 1.45 to 1.55 | 51.6% at floorplan, 55% final, 1.499 (core 2,289.12 x 1,527.12 um) | run 33 (`make check-floorplan`, final stage) |
-| Placed timing, slow corner | WNS at least 0 | 0.00 ns, TNS 0 | run 33 (placement stage) |
-| Global-route overflow | none | 0 at every step | run 33 |
-| Router and DRC markers | none | router 0; the kit's decks pass with no marker | run 36 sign-off (routing, drc) |
-| LVS | clean | clean, 13 of 13 | run 36 sign-off |
-| Setup, every mode and corner | no negative slack | **not met**: -0.031 ns at the slow corner in func_on, func_off and bist, 2 of 14,589 endpoints (u_power_seq.ready_q to ctable way 2's key_din_q[63]); run 33: +0.176 ns | run 36 sign-off (slack) |
-| Hold | no negative slack | met in every mode and corner (worst +0.045 ns) | run 36 sign-off (`hold_slack_ns`) |
-| Slew, load and fanout | within Liberty's and the SDC's limits | met in every mode and corner, macro clock pins included (slowest data slew 0.997 ns against 1.0 ns; fanout 8 against 8, diodes not counted) | run 36 sign-off (electrical, 37 of 37) |
-| Port buffers | every digital port meets a buffer or pad | no port meets logic without one | run 33 sign-off (electrical) |
-| clk insertion 2.4 to 3.0 ns, skew 0.6 ns | every flop and macro pin | met: 2.455 to 2.936 ns at the slow corner, skew 0.481 ns (0.260 ns fast), inside the build target of 2.45 to 2.95 ns and 0.55 ns (run 33: 2.441 to 3.008 ns, not met) | scripts/check_clock_window.tcl on run 36's 9_final with its slow and fast SPEF (runs/closure.rst, section 14.8) |
-| Macro lead on inputs | 0.3 to 0.5 ns | met: 0.315 to 0.445 ns (run 33: 0.247 to 0.547 ns, not met) | the same run |
-| Power of the workload | | 127.2 mW in the capacity phase (23.7 to 39.8 us), typical corner | run 36 sign-off (`power_mw`) |
-| Static IR drop | 1.6% at the workload's highest power | VDD 1.00%, VDD_PBB 1.43%, VSS 0.73% at the ten taps of each rail | run 36 sign-off (ir) |
-| Cross-rail timing | no negative slack | passes in both pairings and directions (worst: setup +0.019 ns into the switched domain with it at 1.35 V, hold +0.512 ns into it with the always-on cells at 1.35 V) | `make cross-rail-timing`, run 36 |
-| Scan shift, power sequence, BIST, four-state reset, UPF, power sources, floorplan, decaps, accounting | pass | all pass, and each fails on its bad input | project checks, run 36 |
-| Clock window check | pass | passes; its bad input fails as it must | `make clock-window`, run 36 |
-| Timing models against the block | within 0.05 ns | pass, and the bad input fails | `make views-models`, run 36 |
-| Antennas | none | none (33 nets after the detailed route; 31, 1, 2, 0 in the routed rounds, 0 after the last repair) | run 33 sign-off (antenna) |
+| Descriptor rate, offered every cycle | 62.5 M/s | 62.5 per us | run 38 sign-off (`bench_descriptors_per_us`) |
+| Peak phase at 47.6 Mpps | every descriptor accepted | accepted | run 38 sign-off (bench `+test=workload`) |
+| Latency | at most 10 cycles | 8 cycles | run 38 sign-off (`bench_latency_cycles`) |
+| Bench runs, RTL and netlists | all pass | 15 of 15 on the RTL; 22 of 22 gate-level items (synthesized and final netlists) | run 38 sign-off (bench, gatesim) |
+| Mutants | 26 of 30, 14 of 20 in control | passes with the three survivors listed under Open items; run 36: 28 of 30, 19 of 20 | run 38 sign-off (mutants) |
+| Coverage | 90% of lines and branches | passes, 3 of 3 items; run 36: 97.7% lines, 97.1% branches | run 38 sign-off (coverage) |
+| Logic cells at first synthesis | about 31,000 | 36,253 cells from synthesis (run 33: 29,680 logic cells, 6,688 flip-flops, with 3,483 buffers and 3,089 tie cells, 36,252 in all) | run 38 sign-off (`synth_cells`) |
+| Instances in the final database | about 31,000 | 46,276 standard cells (logic, repair buffers, clock tree, port buffers, spares) and 11 macros; 186,447 in all with decaps, filler cells and antenna diodes | run 36 (`make cell-accounting`); run 38's accounting check passes |
+| Die area | at most 3.6 mm2 | 3.579 mm2 (die 2,309.28 x 1,549.80 um) | run 38 sign-off (`die_area_um2`) |
+| Utilization, aspect | 52%, 1.45 to 1.55 | 52% at placement, 55% final, 1.499 (core 2,289.12 x 1,527.12 um) | run 38 (placement and final stages) |
+| Placed timing, slow corner | WNS at least 0 | 0.00 ns, TNS 0 | run 38 (placement stage) |
+| Global-route overflow | none | 0 | run 38 |
+| Router and DRC markers | none | router 0; the kit's decks pass with no marker | run 38 sign-off (routing, drc) |
+| LVS | clean | clean, 13 of 13 | run 38 sign-off |
+| Setup, every mode and corner | no negative slack | met: +0.129 ns (run 36: -0.031 ns on the path that 4daad19 mends) | run 38 sign-off (slack, 81 of 81; `setup_slack_ns`) |
+| Hold | no negative slack | met in every mode and corner (worst +0.020 ns) | run 38 sign-off (`hold_slack_ns`) |
+| Slew, load and fanout | within Liberty's and the SDC's limits | met in every mode and corner, macro clock pins included; run 36's slowest data slew 0.997 ns against 1.0 ns, fanout 8 against 8, diodes not counted | run 38 sign-off (electrical, 37 of 37) |
+| Port buffers | every digital port meets a buffer or pad | no port meets logic without one | run 38 sign-off (electrical) |
+| clk insertion 2.4 to 3.0 ns, skew 0.6 ns | every flop and macro pin | **not met**: 2.455 to 3.085 ns at the slow corner, skew 0.631 ns (0.267 ns fast); always-on flip-flops 2.873 to 3.085 ns, switched 2.664 to 2.926 ns, macros 2.455 to 2.674 ns (run 36: 2.455 to 2.936 ns, skew 0.481 ns, met) | scripts/check_clock_window.tcl on run 38's 9_final with its slow and fast SPEF (`make clock-window`, section 14.11) |
+| Macro lead on inputs | 0.3 to 0.5 ns | met: 0.307 to 0.579 ns, the largest on a BIST sequencer register, which serves every macro and takes only the lower bound | the same run |
+| Power of the workload | | 126.6 mW in the capacity phase (23.7 to 39.8 us), typical corner | run 38 sign-off (`power_mw`) |
+| Static IR drop | 1.6% at the workload's highest power | passes, 3 of 3; run 36: VDD 1.00%, VDD_PBB 1.43%, VSS 0.73% at the ten taps of each rail | run 38 sign-off (ir) |
+| Cross-rail timing | no negative slack | passes; run 36's worst: setup +0.019 ns into the switched domain with it at 1.35 V, hold +0.512 ns into it with the always-on cells at 1.35 V | `make cross-rail-timing`, run 38 |
+| Scan shift, power sequence, BIST, four-state reset, UPF, power sources, floorplan, decaps, accounting | pass | all pass, and each fails on its bad input | project checks, run 38 |
+| Clock window check | pass | **fails** on the final database (above) | `make clock-window`, run 38 |
+| Timing models against the block | within 0.05 ns | pass, and the bad input fails | `make views-models`, run 38 |
+| Antennas | none | none (32 nets after the routed repair, 0 after the routed rounds and the last repair) | run 38 sign-off (antenna) |
 
 ## Open items
 
 Release 1.0 has nothing of the sign-off open. Release 1.1 is not released,
 and these items stand:
 
-- Setup at the slow corner. Run 36's final database misses by 0.031 ns
-  on two endpoints (u_power_seq.ready_q through the switched domain's
-  enable buffers into ctable way 2's key_din_q[63]; func_on, func_off and
-  bist), the only check that fails its sign-off run. The last repair's
-  resizer read +0.155 ns where the extraction gave -0.031 ns, since a net
-  that it changes loses its parasitics (EST-0027); a second last repair
-  (run 37) gained 0.002 ns and was taken out. Sizing the cells first, each
-  swap measured on the extracted parasitics (7e2fadd), gave +0.006 ns on
-  run 36's final database in place, but a trial of the whole last repair
-  with it read -0.107 ns after its route, since the larger buffers loaded
-  their drivers and the route changed; it was taken out again (9472cd1,
-  runs/closure.rst, section 14.9). No fix is in the flow yet; the item
-  stands in signoff/pending, so that a sign-off run of this layout reads
-  SIGNOFF OPEN rather than FAIL (run 36's own run had no such row).
+- The clock window. Run 38's final database reads 2.455 to 3.085 ns at the
+  slow corner and 0.631 ns of skew, against 2.4 to 3.0 ns and 0.6 ns: its
+  always-on flip-flops (2.873 to 3.085 ns, mean 3.013 ns, the latest in
+  u_counters) came out about 0.15 ns later than the tree stage predicted
+  (at most 2.931 ns), and already read so at its detailed route (2.457 to
+  3.084 ns). The tree stage predicts the extracted arrivals with
+  corrections measured on run 34, whose placement runs 35 and 36 shared;
+  run 38 was placed afresh, and the corrections missed its always-on arms.
+  Which part of the arms' routed delay changed has not been traced.
+  55f18ee makes the routed repair take chain stages out ahead of a
+  group's root where its latest pin reads over 2.945 ns, so that the
+  routed arrivals set the shift rather than the prediction; no layout has
+  run it yet. The sign-off run has no check of the window, so
+  signoff/pending holds no row for it; `make signoff` fails on it.
 - Release 1.1 needs a layout that passes, `make signoff` as one command
   from a clean checkout of its commit, and `signoff run --release`.
-- The clock window is met on run 36's final database (2.455 to 2.936 ns,
-  skew 0.481 ns slow and 0.260 ns fast, macro lead 0.315 to 0.445 ns; `make
-  clock-window` in its project checks), with the routed repair's clock
-  moves of ae2bbfc, which swapped one tap there. Its bottom edge lies
-  0.005 ns above the build target.
-- Run 34's electrical miss on a macro clock pin (0.3854 ns of slew against
-  0.38) is gone: run 36's sign-off passes the electrical check, 37 of 37.
+- Setup is met on run 38 (+0.129 ns), whose RTL gives u_pbb its own copy
+  of the sequencer's ready (4daad19). The last repair's resizer read
+  +0.154 ns and the extraction +0.129 ns; on run 36 the same pair was
+  +0.155 and -0.031 ns, since a net that the resizer changes loses its
+  parasitics (EST-0027) and reads as a wire of no length.
 - Run 33's folder is not one run from end to end. `make final-image
   THREADS=1` in it rebuilt synthesis to the clock tree at one thread, since
   each stamp holds the thread count; those stages and the global route
@@ -267,9 +278,9 @@ database with a macro in R180 and on one with spares removed and moved),
 `signoff run --early` on the placed database, and the skew bench of the
 crossings with its two bad inputs (`make crossing-skew`). It took 14
 minutes 9 seconds at 8 threads in a clean clone of 47e550d, with an empty
-HOME, beside a 3-thread routed trial, and 16 minutes 57 seconds for
-ae2bbfc beside a layout run of 8 threads. Later commits change the routed
-repair's stages back to ae2bbfc's, the instance accounting and documents,
+HOME, beside a 3-thread routed trial, 16 minutes 57 seconds for ae2bbfc
+beside a layout run of 8 threads, and 1,095 seconds for 4daad19. Later
+commits change documents, comments and the routed repair's clock moves,
 none of which CI runs.
 
     make signoff
@@ -288,6 +299,9 @@ clock tree 11, the global route 48, the detailed route 61, the routed
 repair 21 (20 again at 0a02b63), the antenna rounds 42 (43), the last
 repair 14, its diode round, the final stage and GDS 2, the views 18, the
 sign-off run with `--record` 41 (DRC alone 40) and the release run 37.
+Run 38 (4daad19), one command from synthesis to the project checks, took
+314 minutes at 8 threads with `-j 10` for the sign-off run, with a twin
+run of 4 threads beside it up to its routed repair.
 `make help` lists the stages; a stage is redone when the content of its
 inputs, its settings or the thread count (which each stamp holds)
 changes.
