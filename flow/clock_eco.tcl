@@ -376,8 +376,12 @@ proc cached_arrival {pin corner} {
 # stages that bring it to eco_clock_group_aim. The stages come out just
 # ahead of the chain's last one, which keeps driving the root, and the
 # shift is read on the routed parasitics as the arrival at the last stage's
-# input less that at the first stage taken out. No flip-flop of the group
-# is taken below eco_clock_floor. Every pin below the root (the group's
+# input less that at the first stage taken out. No clock pin of the group,
+# flip-flop or macro, is taken below eco_clock_floor: a macro's tap moves
+# only later, and an input register can block that move (clock_moves), so
+# a macro taken below the floor could stay there. A single late pin on a
+# leaf thus leaves a group with an early macro where it is. Every pin
+# below the root (the group's
 # flip-flops, its macro taps and their chains) moves by the same shift,
 # and the macro and register moves that follow are judged with it.
 
@@ -467,7 +471,7 @@ proc group_moves {group_pins} {
         }
         set nets [eco_buffered_nets [[$root findITerm X] getNet]]
         set latest ""
-        set earliest_flop ""
+        set earliest ""
         set count 0
         foreach net $nets {
             if {![dict exists $pin_net [$net getName]]} {
@@ -479,8 +483,8 @@ proc group_moves {group_pins} {
                 if {$latest eq "" || $time > $latest} {
                     set latest $time
                 }
-                if {$kind eq "flop" && ($earliest_flop eq "" || $time < $earliest_flop)} {
-                    set earliest_flop $time
+                if {$earliest eq "" || $time < $earliest} {
+                    set earliest $time
                 }
             }
         }
@@ -490,11 +494,13 @@ proc group_moves {group_pins} {
         set stages [eco_chain_stages $root]
         set length [llength $stages]
         if {$latest <= $eco_clock_ceiling} {
-            puts [format "eco: clock group %s, %d pins, latest %.3f ns, kept (%d chain stages)"                       $group $count $latest $length]
+            puts [format "eco: clock group %s, %d pins, latest %.3f ns, kept (%d chain stages)" \
+                      $group $count $latest $length]
             continue
         }
         if {$length < 2} {
-            puts [format "eco: clock group %s, %d pins, latest %.3f ns over the ceiling %.3f, left: %d chain stages"                       $group $count $latest $eco_clock_ceiling $length]
+            puts [format "eco: clock group %s, %d pins, latest %.3f ns over the ceiling %.3f, left: %d chain stages" \
+                      $group $count $latest $eco_clock_ceiling $length]
             continue
         }
         set last [lindex $stages end]
@@ -504,7 +510,7 @@ proc group_moves {group_pins} {
         for {set k 1} {$k < $length} {incr k} {
             set from [lindex $stages [expr {$length - 1 - $k}]]
             set trial [expr {$last_input - [eco_clock_arrival [get_pins [sta_name [$from getName]]/A] slow]}]
-            if {$earliest_flop ne "" && $earliest_flop - $trial < $eco_clock_floor} {
+            if {$earliest - $trial < $eco_clock_floor} {
                 break
             }
             set take $k
@@ -514,14 +520,16 @@ proc group_moves {group_pins} {
             }
         }
         if {$take == 0} {
-            puts [format "eco: clock group %s, %d pins, latest %.3f ns over the ceiling %.3f, left: one stage takes its earliest flop %.3f ns below the floor"                       $group $count $latest $eco_clock_ceiling $earliest_flop]
+            puts [format "eco: clock group %s, %d pins, latest %.3f ns over the ceiling %.3f, left: one stage takes its earliest pin %.3f ns below the floor" \
+                      $group $count $latest $eco_clock_ceiling $earliest]
             continue
         }
         set taken {}
         foreach inst [lrange $stages [expr {$length - 1 - $take}] [expr {$length - 2}]] {
             lappend taken [$inst getName]
         }
-        puts [format "eco: clock group %s, %d pins, %.3f to %.3f ns, %d of %d chain stages out, %.3f ns earlier"                   $group $count $earliest_flop $latest $take $length $shift]
+        puts [format "eco: clock group %s, %d pins, %.3f to %.3f ns, %d of %d chain stages out, %.3f ns earlier" \
+                      $group $count $earliest $latest $take $length $shift]
         lappend moves [list $root_name group $taken]
         foreach net $nets {
             set ::eco_net_shift([$net getName]) $shift
