@@ -280,6 +280,11 @@ fix-10     4daad19  last repair    +0.129    0         +0.023            0      
                                                                                 read +0.154 ns
 final-22   4daad19  final          +0.13     0         +0.02   0         0      run 38, 1,928,499, 55%
                                                                                 (section 14.11)
+route-26   55f18ee  routed         -0.23               +0.04   0         0      run 40, from a clean clone
+                                                                                (section 14.12)
+eco-26     605b819  routed repair  -0.44     -5.82                       0      run 40's route; south arm 0.205 ns
+                                                                                earlier; window 2.458 to 2.997 ns,
+                                                                                skew 0.539 ns
 =========  =======  =============  ========  ========  ======  ========  =====  ========================
 
 place-5 is the clean-clone CI run of 5009303, the first with six sites
@@ -380,7 +385,10 @@ the routed clock moves on route-23 (section 14.8); fix-7 and final-21 are
 run 36's last repair and final stage at ae2bbfc, and fix-8 is run 37's
 second last repair and fix-9 a trial of the last repair with sizing first
 (section 14.9). place-20 to final-22 are run 38, ``make signoff
-THREADS=8`` in a clean clone of 4daad19 (section 14.11). Their DRC figures
+THREADS=8`` in a clean clone of 4daad19 (section 14.11). route-26 is run
+40, the same command in a clean clone of 55f18ee, stopped in its routed
+repair, and eco-26 the routed repair of 605b819 on its route (section
+14.12). Their DRC figures
 are the router's counts.
 
 From place-4 on, the timing of routed stages is extracted (OpenRCX, the

@@ -32,7 +32,8 @@ and its clock window misses, so release 1.1 is not made. Run 36 of ae2bbfc,
 the layout before it, failed its sign-off on setup (-0.031 ns); 4daad19
 mends that path's cause, and run 38 shows it closed. Commits after 4daad19
 change documents and comments (935bd9f, d6182f9) and the routed repair's
-clock moves (55f18ee, group shifts), which no layout has run yet.
+clock moves (55f18ee and 605b819, group shifts), which run 40 ran up to
+its routed repair only (runs/closure.rst, section 14.12).
 
 ## RTL freeze
 
@@ -80,7 +81,7 @@ section of the specification (doc/specification.rst) and its record
 | Spare cells: 88 groups of 14 cells (run 29) (inverters, NAND2, NOR2, AND-OR, XOR, mux, buffer, resettable flop, ties) in the west column, the south band and the switched region, 1.8% of release 1.0's cell area, every logic cell within 150 um of a group, fixed and dont_touch, named `spare_*` and `u_pbb.spare_*` | 10.4 | in the flow (place.tcl); `make check-floorplan`, `make upf-check` and their spare bad inputs |
 | Decoupling: sg13g2_decap_8 and _4 ahead of the fillers in every fill; 35.5 and 17.9 fF a cell (ngspice, typical corner); on run 28's global route 1.21 nF on VDD and 2.91 nF on VDD_PBB, 96% of the free area | 10.5 | in the flow (route.tcl, antenna.tcl, eco.tcl); `make decap-report` and its bad input; since 78a7faf the first detailed route sees fillers only and the decaps go in after it; run 30's route: 34,425 decaps on VDD and 80,483 on VDD_PBB, 0 router markers |
 | Data slew limit of 1.0 ns (one eighth of the clk period) in every mode's SDC; release 1.0's database had 817 nets over it at the slow corner, none at the fast | 12 | in the SDC; repaired at placement, global route and the routed repair; run 30's final stage: no net over it (func_on, both corners); its sign-off's electrical check passes, 37 of 37 |
-| Clock window held 50 ps inside 2.4 to 3.0 ns, skew at most 0.55 ns; the tree aimed by the latest flop of each arm and band, the south arm's long branch moved, the taps with their own corrections; the long tree nets with double spacing (0d0e79c), corrections of a tree routed so (662d37f), early macro input registers delayed and taps within 1,200 um (8704f78), and the routed repair's clock moves: slower tap cells or buffer stages for a macro below 2.465 ns, buffer stages for an input register short of its lead (b849cd8, ae2bbfc), and chain stages taken out ahead of a group's root where its latest pin lies over 2.945 ns (55f18ee) | 7.1 | in the flow (cts.tcl, clock_eco.tcl); `make clock-window` holds the margin; run 33's final database fails it (2.441 to 3.008 ns, skew 0.568 ns); run 36's final database meets it: 2.455 to 2.936 ns, skew 0.481 ns slow and 0.260 ns fast, macro lead 0.315 to 0.445 ns (scripts/check_clock_window.tcl on 9_final with its slow and fast SPEF; runs/closure.rst, section 14.8); run 38's final database fails it: 2.455 to 3.085 ns, skew 0.631 ns, with its always-on flip-flops 0.15 ns over the tree stage's prediction (section 14.11); the group shifts have run on no layout yet |
+| Clock window held 50 ps inside 2.4 to 3.0 ns, skew at most 0.55 ns; the tree aimed by the latest flop of each arm and band, the south arm's long branch moved, the taps with their own corrections; the long tree nets with double spacing (0d0e79c), corrections of a tree routed so (662d37f), early macro input registers delayed and taps within 1,200 um (8704f78), and the routed repair's clock moves: slower tap cells or buffer stages for a macro below 2.465 ns, buffer stages for an input register short of its lead (b849cd8, ae2bbfc), and chain stages taken out ahead of a group's root where its latest pin lies over 2.945 ns, no pin of the group below the floor (55f18ee, 605b819) | 7.1 | in the flow (cts.tcl, clock_eco.tcl); `make clock-window` holds the margin; run 33's final database fails it (2.441 to 3.008 ns, skew 0.568 ns); run 36's final database meets it: 2.455 to 2.936 ns, skew 0.481 ns slow and 0.260 ns fast, macro lead 0.315 to 0.445 ns (scripts/check_clock_window.tcl on 9_final with its slow and fast SPEF; runs/closure.rst, section 14.8); run 38's final database fails it: 2.455 to 3.085 ns, skew 0.631 ns, with its always-on flip-flops 0.15 ns over the tree stage's prediction (section 14.11); the group shifts have run in run 40's routed repair only (section 14.12) |
 | Antennas mended at global route (two rounds with a 30% margin before the last repair, one after it for gates over the rule), routed rounds with a diode beside every gate at risk, and on the piece over the rule where a diode beside the gate was joined above it | 10.6 | in the flow (groute.tcl, antenna.tcl); run 30: 20 nets after the detailed route, 31, 5, 2, 2, 2, 2 in the routed rounds; since 528e361 the diode on the piece; run 33: 33 nets after the detailed route, 31, 1, 2, 0 in the routed rounds and 0 after the last repair; its sign-off's antenna check passes |
 | Cross-rail check: port budgets from the reference register's nominal arrival | 12 | `make cross-rail-timing`; runs 26 and 27 now agree (the old check read +0.601 and +0.104 ns on the same path); since 289fefc it relinks the dont_touch spare cells in memory (run 33 had stopped with ODB-0368) |
 | Instance accounting and power split | 10.1, 10.3 | `make cell-accounting` and its bad input; tables below |
@@ -168,11 +169,25 @@ and these items stand:
   corrections measured on run 34, whose placement runs 35 and 36 shared;
   run 38 was placed afresh, and the corrections missed its always-on arms.
   Which part of the arms' routed delay changed has not been traced.
-  55f18ee makes the routed repair take chain stages out ahead of a
-  group's root where its latest pin reads over 2.945 ns, so that the
-  routed arrivals set the shift rather than the prediction; no layout has
-  run it yet. The sign-off run has no check of the window, so
-  signoff/pending holds no row for it; `make signoff` fails on it.
+  55f18ee and 605b819 make the routed repair take chain stages out ahead
+  of a group's root where its latest pin reads over 2.945 ns, no clock pin
+  of the group going below the 2.465 ns floor, so that the routed arrivals
+  set the shift rather than the prediction. Run 40 (runs/closure.rst,
+  section 14.12) repeats run 38's figures up to its global route; on its
+  route 605b819's routed
+  repair took 2 of the south arm's 13 stages out (0.205 ns earlier, its
+  latest pin 3.087 ns before), and the window of that routed repair read
+  2.458 to 2.997 ns and 0.539 ns of skew (inside the specification, over
+  the build target's 2.95 ns) with a least macro lead of 0.299 ns (1 ps
+  short) and setup at -0.44 ns ahead of the last repair. Its antenna
+  rounds, last repair and final stage were not run, so no final database
+  has shown the window met with the group shifts. A second cause stands beside
+  it: one switched flip-flop, u_pbb.u_cust_queue.entry_data[104], reads
+  3.003 ns at run 40's route, placed 275 um from its leaf buffer on 1,203
+  um of leaf wire, while the rest of its band ends at 2.936 ns; its band
+  cannot shift, since the band's macros lie at the floor. Nothing in the
+  flow mends such a pin yet. The sign-off run has no check of the window,
+  so signoff/pending holds no row for it; `make signoff` fails on it.
 - Release 1.1 needs a layout that passes, `make signoff` as one command
   from a clean checkout of its commit, and `signoff run --release`.
 - Setup is met on run 38 (+0.129 ns), whose RTL gives u_pbb its own copy
